@@ -1,0 +1,76 @@
+// Single-clock FIFO
+
+module sched_fifo #(
+  parameter int WIDTH = 10,
+  parameter int DEPTH = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_en,
+  input  logic                     push,
+  input  logic [WIDTH-1:0]         push_data,
+  input  logic                     pop,
+  output logic [WIDTH-1:0]         head_data,
+  output logic                     not_empty,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int PW = $clog2(DEPTH);
+
+  logic [PW-1:0]    write_ptr;
+  logic [PW-1:0]    read_ptr;
+  logic [WIDTH-1:0] entry [DEPTH];
+
+  // Advance pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= (write_ptr == PW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      count <= count + push - pop;
+    end
+  end
+
+  // Store words
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic write_entry;
+
+    assign write_entry = push && write_ptr == PW'(i);
+
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write_entry),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [WIDTH-1:0] word;
+
+    always_ff @(posedge entry_clk) begin
+      word <= push_data;
+    end
+
+    assign entry[i] = word;
+  end
+
+  assign head_data = entry[read_ptr];
+  assign not_empty = count != '0;
+
+  // Check bounds
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == ($clog2(DEPTH+1))'(DEPTH)));
+      assert (!(pop && count == '0));
+    end
+  end
+
+endmodule

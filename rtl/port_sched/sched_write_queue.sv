@@ -1,0 +1,169 @@
+// Macro write queue with forwarding
+
+module sched_write_queue #(
+  parameter int DEPTH = 6,
+  parameter int WIDTH = 64
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_en,
+
+  input  logic                       push_a,
+  input  logic [7:0]                 push_a_row,
+  input  logic [WIDTH-1:0]                push_a_data,
+  input  logic                       push_b,
+  input  logic [7:0]                 push_b_row,
+  input  logic [WIDTH-1:0]                push_b_data,
+
+  input  logic [7:0]                 lookup_row,
+  output logic                       lookup_hit,
+  output logic [WIDTH-1:0]                lookup_data,
+
+  input  logic                       drain,
+  output logic                       head_valid,
+  output logic [7:0]                 head_row,
+  output logic [WIDTH-1:0]                head_data,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int PW = $clog2(DEPTH);
+  localparam int CW = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0] valid;
+  logic [7:0]       row [DEPTH];
+  logic [WIDTH-1:0]      data [DEPTH];
+  logic [PW-1:0]    read_ptr;
+  logic [PW-1:0]    write_ptr;
+  logic [PW-1:0]    write_ptr_next;
+  logic             pop;
+  logic [DEPTH-1:0] merge_a;
+  logic [DEPTH-1:0] merge_b;
+  logic             append_a;
+  logic             append_b;
+  logic [PW-1:0]    slot_a;
+  logic [PW-1:0]    slot_b;
+
+  function automatic logic [PW-1:0] step(input logic [PW-1:0] ptr);
+    return (ptr == PW'(DEPTH - 1)) ? '0 : ptr + 1'b1;
+  endfunction
+
+  assign head_valid = valid[read_ptr];
+  assign head_row   = row[read_ptr];
+  assign head_data  = data[read_ptr];
+  assign pop        = drain && head_valid;
+
+  // Merge a push into a queued write of the same row, never into the head entry
+  // The head entry may drain in this cycle, so a newer image of its row takes an entry of
+  // its own. The match terms use only queue state and rows, which keeps the push valid
+  // off the deep part of the entry enables.
+  logic [DEPTH-1:0] head_entry;
+  logic             any_merge_a;
+  logic             any_merge_b;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      head_entry[i] = PW'(i) == read_ptr;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      merge_a[i] = valid[i] && !head_entry[i] && row[i] == push_a_row;
+      merge_b[i] = valid[i] && !head_entry[i] && row[i] == push_b_row;
+    end
+  end
+
+  assign any_merge_a    = merge_a != '0;
+  assign any_merge_b    = merge_b != '0;
+  assign append_a       = push_a && !any_merge_a;
+  assign append_b       = push_b && !any_merge_b;
+  assign slot_b         = write_ptr;
+  assign slot_a         = append_b ? step(write_ptr) : write_ptr;
+  assign write_ptr_next = append_a ? step(slot_a) : (append_b ? step(write_ptr) : write_ptr);
+
+  // Track occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid     <= '0;
+      read_ptr  <= '0;
+      write_ptr <= '0;
+      count     <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if ((append_a && slot_a == PW'(i)) || (append_b && slot_b == PW'(i))) begin
+          valid[i] <= 1'b1;
+        end else if (pop && read_ptr == PW'(i)) begin
+          valid[i] <= 1'b0;
+        end
+      end
+      if (pop) begin
+        read_ptr <= step(read_ptr);
+      end
+      write_ptr <= write_ptr_next;
+      count     <= count + CW'(append_a) + CW'(append_b) - CW'(pop);
+    end
+  end
+
+  // Store entries behind one clock gate each
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             take_a;
+    logic             take_b;
+    logic             entry_clk;
+    logic [7:0]       row_word;
+    logic [WIDTH-1:0] data_word;
+
+    assign take_a = push_a && (any_merge_a ? merge_a[i] : slot_a == PW'(i));
+    assign take_b = push_b && (any_merge_b ? merge_b[i] : slot_b == PW'(i));
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (take_a || take_b),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (take_b) begin
+        row_word  <= push_b_row;
+        data_word <= push_b_data;
+      end else begin
+        row_word  <= push_a_row;
+        data_word <= push_a_data;
+      end
+    end
+
+    assign row[i]  = row_word;
+    assign data[i] = data_word;
+  end
+
+  // Forward the newest queued image to a read of the same row
+  // A row can sit in the head entry and in one newer entry, and the newer one wins.
+  logic             newer_hit;
+  logic [WIDTH-1:0] newer_data;
+  logic             head_hit;
+
+  always_comb begin
+    newer_hit  = 1'b0;
+    newer_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (valid[i] && !head_entry[i] && row[i] == lookup_row) begin
+        newer_hit  = 1'b1;
+        newer_data = newer_data | data[i];
+      end
+    end
+  end
+
+  assign head_hit    = head_valid && head_row == lookup_row;
+  assign lookup_hit  = newer_hit || head_hit;
+  assign lookup_data = newer_hit ? newer_data : head_data;
+
+  // Check bounds and merge rules
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push_a && push_b && push_a_row == push_b_row));
+      assert (count + CW'(append_a) + CW'(append_b) - CW'(pop) <= CW'(DEPTH));
+      assert ($countones(merge_a) <= 1 && $countones(merge_b) <= 1);
+    end
+  end
+
+endmodule

@@ -1,0 +1,803 @@
+// Port scheduler unit bench
+
+`timescale 1ps/1ps
+
+module tb_port_sched #(
+  parameter int CAL_BUCKETS = 256
+);
+
+  localparam int CORE_HALF = 625;
+  localparam int PORT_HALF = 1280;
+  localparam int EMPTY      = -1;
+  localparam int UNEXPECTED = -2;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic port_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic port_rst_n = 1'b0;
+
+  always #CORE_HALF core_clk = ~core_clk;
+  always #PORT_HALF port_clk = ~port_clk;
+
+  // Partition ports
+  logic        enq_valid = 1'b0;
+  logic [9:0]  enq_flow = '0;
+  logic        enq_ready;
+  logic        enq_dec_valid;
+  logic        enq_dec_cache;
+  logic        enq_dec_slot;
+  logic        grant_valid;
+  logic [9:0]  grant_flow;
+  logic        grant_slot;
+  logic        grant_refill;
+  logic        head_valid = 1'b0;
+  logic [37:0] head_desc = '0;
+  logic        req_accept = 1'b0;
+  logic        rsp_valid = 1'b0;
+  logic [9:0]  rsp_flow = '0;
+  logic        rsp_slot = 1'b0;
+  logic        rsp_dec_valid;
+  logic        rsp_dec_accept;
+  logic        cfg_valid = 1'b0;
+  logic [1:0]  cfg_op = '0;
+  logic [9:0]  cfg_flow = '0;
+  logic [11:0] cfg_wdata = '0;
+  logic        cfg_rvalid;
+  logic [31:0] cfg_rdata;
+  logic        sched_enable = 1'b0;
+  logic        stat_clear = 1'b0;
+  logic        init_done;
+  logic        dep_valid;
+  logic [47:0] dep_data;
+  logic        dep_credit = 1'b0;
+  logic [1:0]  scan_out;
+
+  port_sched #(
+    .CAL_BUCKETS (CAL_BUCKETS)
+  ) u_dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .port_clk       (port_clk),
+    .port_rst_n     (port_rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (2'b00),
+    .scan_out       (scan_out),
+    .enq_valid      (enq_valid),
+    .enq_flow       (enq_flow),
+    .enq_ready      (enq_ready),
+    .enq_dec_valid  (enq_dec_valid),
+    .enq_dec_cache  (enq_dec_cache),
+    .enq_dec_slot   (enq_dec_slot),
+    .grant_valid    (grant_valid),
+    .grant_flow     (grant_flow),
+    .grant_slot     (grant_slot),
+    .grant_refill   (grant_refill),
+    .head_valid     (head_valid),
+    .head_desc      (head_desc),
+    .req_accept     (req_accept),
+    .rsp_valid      (rsp_valid),
+    .rsp_flow       (rsp_flow),
+    .rsp_slot       (rsp_slot),
+    .rsp_dec_valid  (rsp_dec_valid),
+    .rsp_dec_accept (rsp_dec_accept),
+    .cfg_valid      (cfg_valid),
+    .cfg_op         (cfg_op),
+    .cfg_flow       (cfg_flow),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_rvalid     (cfg_rvalid),
+    .cfg_rdata      (cfg_rdata),
+    .sched_enable   (sched_enable),
+    .stat_clear     (stat_clear),
+    .init_done      (init_done),
+    .dep_valid      (dep_valid),
+    .dep_data       (dep_data),
+    .dep_credit     (dep_credit)
+  );
+
+  // Test settings
+  string test_name;
+  int    head_delay;
+  int    accept_delay;
+  int    refill_min;
+  int    refill_max;
+  int    errors;
+  int    cycle;
+
+  // Cell bookkeeping, a cell named flow << 18 | sequence
+  int          cell_length [int];
+  int          ungranted [1024][$];
+  int          undeparted [1024][$];
+  int          head_bank [1024][2];
+  int          next_sequence [1024];
+  int          pending_enq [$];
+  int          active_flows [$];
+  int          backlog_target;
+  bit          feeding;
+  int          first_length [int];
+  int          steady_length;
+
+  // Timed events
+  typedef struct {
+    int time_due;
+    int flow;
+    int slot;
+    int cell_id;
+  } event_t;
+
+  event_t head_queue [$];
+  event_t refill_queue [$];
+  event_t rsp_pending [$];
+  int     accept_queue [$];
+  int     credit_queue [$];
+
+  int  last_grant [int];
+  int  grants;
+  int  departures;
+  bit  fair_window;
+  int  fair_sum [int];
+  int  fair_max [int];
+  int  fair_cells [int];
+  int  weight_of [int];
+  int port_cycle;
+  int refused;
+  bit drops_allowed;
+  int dropped;
+  int port_resets;
+  int stale [1024][$];
+
+  function automatic logic [37:0] descriptor(int cell_id);
+    logic [37:0] word;
+    word        = '0;
+    word[27:0]  = 28'(cell_id);
+    word[34:28] = 7'(cell_length[cell_id] - 1);
+    return word;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  // Enqueue side, seeing enq_ready two cycles late like the top does
+  logic ready_seen;
+  logic ready_seen_late;
+  int   feed_index;
+
+  // Enqueues placed at a chosen cycle, ahead of the regular feed
+  int manual_due [$];
+  int manual_flow [$];
+
+  function automatic void enqueue_cell(int flow);
+    int cell_id;
+    cell_id = (flow << 18) | next_sequence[flow];
+    if (next_sequence[flow] == 0 && first_length.exists(flow)) begin
+      cell_length[cell_id] = first_length[flow];
+    end else if (steady_length != 0) begin
+      cell_length[cell_id] = steady_length;
+    end else begin
+      cell_length[cell_id] = 1 + ($urandom % 128);
+    end
+    next_sequence[flow]++;
+    ungranted[flow].push_back(cell_id);
+    undeparted[flow].push_back(cell_id);
+    pending_enq.push_back(cell_id);
+  endfunction
+
+  always @(posedge core_clk) begin
+    ready_seen      <= enq_ready;
+    ready_seen_late <= ready_seen;
+    enq_valid       <= 1'b0;
+    if (manual_due.size() != 0 && manual_due[0] <= cycle && ready_seen_late) begin
+      void'(manual_due.pop_front());
+      enqueue_cell(manual_flow[0]);
+      enq_valid <= 1'b1;
+      enq_flow  <= 10'(manual_flow.pop_front());
+    end else if (feeding && ready_seen_late && active_flows.size() != 0) begin
+      for (int tries = 0; tries < active_flows.size(); tries++) begin
+        int flow;
+        flow       = active_flows[feed_index];
+        feed_index = (feed_index + 1) % active_flows.size();
+        if (undeparted[flow].size() < backlog_target) begin
+          enqueue_cell(flow);
+          enq_valid <= 1'b1;
+          enq_flow  <= 10'(flow);
+          break;
+        end
+      end
+    end
+  end
+
+  // Head bank model
+  always @(posedge core_clk) begin
+    cycle++;
+
+    if (enq_dec_valid) begin
+      int cell_id;
+      int flow;
+      if (pending_enq.size() == 0) begin
+        fail("enqueue decision without an enqueue");
+      end else begin
+        cell_id = pending_enq.pop_front();
+        flow = cell_id >> 18;
+        if (enq_dec_cache) begin
+          if (head_bank[flow][enq_dec_slot] != EMPTY) begin
+            fail($sformatf("flow %0d cached into full slot %0d", flow, enq_dec_slot));
+          end
+          head_bank[flow][enq_dec_slot] = cell_id;
+        end
+      end
+    end
+
+    if (grant_valid) begin
+      int flow;
+      int cell_id;
+      flow = int'(grant_flow);
+      grants++;
+      last_grant[flow] = cycle;
+      if (fair_window && ungranted[flow].size() != 0) begin
+        int increment;
+        increment = cell_length[ungranted[flow][0]] * weight_of[flow];
+        if (increment > (CAL_BUCKETS - 2) * 1024 - 1) begin
+          increment = (CAL_BUCKETS - 2) * 1024 - 1;
+        end
+        fair_sum[flow] += increment;
+        fair_cells[flow]++;
+        if (increment > fair_max[flow]) begin
+          fair_max[flow] = increment;
+        end
+      end
+      if (ungranted[flow].size() == 0) begin
+        fail($sformatf("grant of empty flow %0d", flow));
+      end else begin
+        cell_id = ungranted[flow].pop_front();
+        if (head_bank[flow][grant_slot] != cell_id) begin
+          fail($sformatf("grant of flow %0d slot %0d holds %0h, head is %0h", flow, grant_slot,
+                         head_bank[flow][grant_slot], cell_id));
+        end
+        head_bank[flow][grant_slot] = EMPTY;
+        head_queue.push_back('{cycle + head_delay, flow, int'(grant_slot), cell_id});
+        if (grant_refill) begin
+          if (ungranted[flow].size() < 2) begin
+            fail($sformatf("refill for flow %0d with %0d cells left", flow, ungranted[flow].size()));
+          end else begin
+            int latency;
+            latency = refill_min + ($urandom % (refill_max - refill_min + 1));
+            refill_queue.push_back('{cycle + accept_delay + latency, flow, int'(grant_slot),
+                                     ungranted[flow][1]});
+            accept_queue.push_back(cycle + accept_delay);
+          end
+        end
+      end
+    end
+
+    if (rsp_dec_valid) begin
+      event_t entry;
+      if (rsp_pending.size() == 0) begin
+        fail("response decision without a response");
+      end else begin
+        entry = rsp_pending.pop_front();
+        if (entry.cell_id == UNEXPECTED) begin
+          refused++;
+          if (rsp_dec_accept) begin
+            fail($sformatf("unexpected response for flow %0d slot %0d accepted", entry.flow, entry.slot));
+          end
+        end else if (!rsp_dec_accept) begin
+          fail($sformatf("refill of flow %0d slot %0d refused", entry.flow, entry.slot));
+        end else begin
+          if (head_bank[entry.flow][entry.slot] != EMPTY) begin
+            fail($sformatf("refill of flow %0d into full slot %0d", entry.flow, entry.slot));
+          end
+          head_bank[entry.flow][entry.slot] = entry.cell_id;
+        end
+      end
+    end
+  end
+
+  // Return head descriptors, accept pulses and refills
+  always @(posedge core_clk) begin
+    head_valid <= 1'b0;
+    req_accept <= 1'b0;
+    rsp_valid  <= 1'b0;
+
+    if (head_queue.size() != 0 && head_queue[0].time_due <= cycle) begin
+      event_t entry;
+      entry = head_queue.pop_front();
+      head_valid <= 1'b1;
+      head_desc  <= descriptor(entry.cell_id);
+    end
+
+    if (accept_queue.size() != 0 && accept_queue[0] <= cycle) begin
+      void'(accept_queue.pop_front());
+      req_accept <= 1'b1;
+    end
+
+    for (int i = 0; i < refill_queue.size(); i++) begin
+      if (refill_queue[i].time_due <= cycle) begin
+        rsp_valid <= 1'b1;
+        rsp_flow  <= 10'(refill_queue[i].flow);
+        rsp_slot  <= 1'(refill_queue[i].slot);
+        rsp_pending.push_back(refill_queue[i]);
+        refill_queue.delete(i);
+        break;
+      end
+    end
+  end
+
+  // MAC model: check order, return a credit per cell
+  always @(posedge port_clk) begin
+    port_cycle++;
+    dep_credit <= 1'b0;
+    if (credit_queue.size() != 0 && credit_queue[0] <= port_cycle) begin
+      void'(credit_queue.pop_front());
+      dep_credit <= 1'b1;
+    end
+    if (!port_rst_n) begin
+      credit_queue.delete();
+    end else if (dep_valid) begin
+      int flow;
+      int cell_id;
+      int place;
+      flow = int'(dep_data[9:0]);
+      cell_id = int'(dep_data[37:10]);
+      departures++;
+      credit_queue.push_back(port_cycle + 1);
+      place = -1;
+      for (int i = 0; i < undeparted[flow].size(); i++) begin
+        if (undeparted[flow][i] == cell_id) begin
+          place = i;
+          break;
+        end
+      end
+      if (place == 0) begin
+        void'(undeparted[flow].pop_front());
+      end else if (place > 0 && drops_allowed) begin
+        // Cells flushed from the port FIFO by a port reset
+        for (int i = 0; i <= place; i++) begin
+          void'(undeparted[flow].pop_front());
+        end
+        dropped += place;
+      end else if (stale[flow].size() != 0 && stale[flow][0] == cell_id) begin
+        void'(stale[flow].pop_front());
+      end else begin
+        fail($sformatf("flow %0d departed %0h, expected %0h", flow, cell_id,
+                       undeparted[flow].size() != 0 ? undeparted[flow][0] : -1));
+      end
+      if (dep_data[47:45] != 3'd0 || int'(dep_data[44:38]) != cell_length[cell_id] - 1) begin
+        fail($sformatf("departure of flow %0d carries a wrong descriptor", flow));
+      end
+    end
+  end
+
+  // Configuration access
+  task automatic configure(input logic [1:0] op, input int flow, input int value,
+                           output logic [31:0] result);
+    @(posedge core_clk);
+    cfg_valid <= 1'b1;
+    cfg_op    <= op;
+    cfg_flow  <= 10'(flow);
+    cfg_wdata <= 12'(value);
+    @(posedge core_clk);
+    cfg_valid <= 1'b0;
+    while (!cfg_rvalid) begin
+      @(posedge core_clk);
+    end
+    result = cfg_rdata;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    for (int i = 0; i < count; i++) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic int bank_of(int flow);
+    return (flow ^ (flow >> 2) ^ (flow >> 4) ^ (flow >> 6) ^ (flow >> 8)) & 3;
+  endfunction
+
+  function automatic int total_left();
+    int sum;
+    sum = 0;
+    for (int f = 0; f < 1024; f++) begin
+      sum += undeparted[f].size();
+    end
+    return sum;
+  endfunction
+
+  // Short queues and slow refills: flows empty, park and come back all the time
+  task automatic run_churn();
+    logic [31:0] result;
+    for (int i = 0; i < 160; i++) begin
+      active_flows.push_back(($urandom % 1024));
+    end
+    backlog_target = 4;
+    refill_min     = 100;
+    refill_max     = 400;
+    sched_enable <= 1'b1;
+    feeding      <= 1'b1;
+    for (int round = 0; round < 12; round++) begin
+      wait_cycles(500);
+      for (int i = 0; i < 4; i++) begin
+        configure(2'd0, active_flows[$urandom % 160], 1 + ($urandom % 4095), result);
+      end
+      if (round == 6) begin
+        sched_enable <= 1'b0;
+        wait_cycles(300);
+        sched_enable <= 1'b1;
+      end
+    end
+    drain(30000);
+  endtask
+
+  // Measure the share of slots that grant
+  task automatic measure(input int slots, input real floor, input string label);
+    int start_grants;
+    real rate;
+    start_grants = grants;
+    wait_cycles(2 * slots);
+    rate = real'(grants - start_grants) / real'(slots);
+    $display("RATE %s: %0d grants in %0d slots = %0.4f of slots (%0.1f M grants/s)", label,
+             grants - start_grants, slots, rate, rate * 400.0);
+    if (rate < floor) begin
+      fail($sformatf("%s rate %0.4f below %0.4f", label, rate, floor));
+    end
+  endtask
+
+  // Reset the core in mid-traffic, where queued cells may be lost but never reordered
+  task automatic reset_core(input int length);
+    feeding = 1'b0;
+    @(negedge core_clk);
+    core_rst_n <= 1'b0;
+    wait_cycles(2);
+    for (int f = 0; f < 1024; f++) begin
+      while (undeparted[f].size() != 0) begin
+        stale[f].push_back(undeparted[f].pop_front());
+      end
+      ungranted[f].delete();
+      head_bank[f][0] = EMPTY;
+      head_bank[f][1] = EMPTY;
+    end
+    pending_enq.delete();
+    head_queue.delete();
+    refill_queue.delete();
+    rsp_pending.delete();
+    accept_queue.delete();
+    wait_cycles(length);
+    @(negedge core_clk);
+    core_rst_n <= 1'b1;
+    wait (init_done);
+    $display("core reset released, init done at cycle %0d", cycle);
+  endtask
+
+  // Let the queues empty, counting cells lost to a port reset
+  task automatic drain_with_drops(input int limit);
+    logic [31:0] result;
+    int          lost;
+    feeding = 1'b0;
+    wait_cycles(limit);
+    lost = dropped;
+    for (int f = 0; f < 1024; f++) begin
+      lost += undeparted[f].size();
+      if (ungranted[f].size() != 0) begin
+        fail($sformatf("flow %0d still holds %0d ungranted cells", f, ungranted[f].size()));
+      end
+    end
+    configure(2'd2, 1, 0, result);
+    $display("cells lost %0d, drop statistic %0d, port resets %0d", lost, result, port_resets);
+
+    // A word already in the output register when the port reset asserts is lost uncounted
+    if (32'(lost) < result || 32'(lost) > result + 32'(port_resets)) begin
+      fail("drop statistic does not account for the cells lost");
+    end
+  endtask
+
+  // Let the queues empty and check that every cell left
+  task automatic drain(input int limit);
+    int waited;
+    wait_cycles(20);
+    feeding = 1'b0;
+    waited  = 0;
+    while (total_left() != 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (total_left() != 0) begin
+      fail($sformatf("%0d cells never departed", total_left()));
+    end else begin
+      $display("drained after %0d cycles, %0d departures", waited, departures);
+    end
+  endtask
+
+  initial begin
+    logic [31:0] result;
+    int          flow;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "mixed";
+    end
+    if (!$value$plusargs("head_delay=%d", head_delay)) begin
+      head_delay = 3;
+    end
+    if (!$value$plusargs("accept_delay=%d", accept_delay)) begin
+      accept_delay = 4;
+    end
+    refill_min     = 20;
+    refill_max     = 60;
+    backlog_target = 6;
+    steady_length  = 0;
+    for (int f = 0; f < 1024; f++) begin
+      head_bank[f][0] = EMPTY;
+      head_bank[f][1] = EMPTY;
+    end
+
+    wait_cycles(5);
+    core_rst_n = 1'b1;
+    port_rst_n = 1'b1;
+    wait (init_done);
+    $display("init done at cycle %0d, %0d calendar buckets", cycle, $bits(u_dut.u_calendar.occupied));
+
+    case (test_name)
+      "mixed": begin
+        // Random flows, weights and lengths, with weight changes under traffic
+        for (int i = 0; i < 48; i++) begin
+          active_flows.push_back(($urandom % 1024));
+        end
+        for (int i = 0; i < 8; i++) begin
+          configure(2'd0, active_flows[i], 64 + ($urandom % 1024), result);
+        end
+        configure(2'd1, active_flows[0], 0, result);
+        $display("weight read back %0h", result);
+        sched_enable <= 1'b1;
+        feeding      <= 1'b1;
+        wait_cycles(3000);
+        // Responses for slots that wait for nothing
+        for (int i = 0; i < 6; i++) begin
+          int idle;
+          idle = 1023 - i;
+          foreach (active_flows[j]) begin
+            if (active_flows[j] == idle) begin
+              idle = 1000 - i;
+            end
+          end
+          refill_queue.push_back('{cycle + 10 * i, idle, i % 2, UNEXPECTED});
+        end
+        for (int i = 8; i < 24; i++) begin
+          configure(2'd0, active_flows[i], 16 + ($urandom % 2048), result);
+        end
+        wait_cycles(3000);
+        drain(20000);
+        $display("unexpected responses refused: %0d of 6", refused);
+        if (refused != 6) begin
+          fail("unexpected responses went missing");
+        end
+        configure(2'd2, 0, 0, result);
+        $display("grant statistic %0d, bench grants %0d", result, grants);
+        if (result != 32'(grants)) begin
+          fail("grant statistic differs from the grants seen");
+        end
+      end
+
+      "churn": begin
+        run_churn();
+      end
+
+      "hold": begin
+        // Refill requests accepted only 300 cycles after their grant, so grants must pause
+        accept_delay = 300;
+        run_churn();
+      end
+
+      "portreset": begin
+        // Port reset alone, in mid-traffic, at its minimum length of four port cycles
+        for (int i = 0; i < 64; i++) begin
+          active_flows.push_back(($urandom % 1024));
+        end
+        sched_enable  <= 1'b1;
+        feeding       <= 1'b1;
+        drops_allowed = 1'b1;
+        wait_cycles(1500);
+        for (int round = 0; round < 3; round++) begin
+          @(negedge port_clk);
+          port_rst_n <= 1'b0;
+          repeat (4) @(negedge port_clk);
+          port_rst_n <= 1'b1;
+          port_resets++;
+          wait_cycles(700 + ($urandom % 100));
+        end
+        drain_with_drops(6000);
+      end
+
+      "corereset": begin
+        // Core reset alone in mid-traffic, then traffic again
+        for (int i = 0; i < 64; i++) begin
+          active_flows.push_back(($urandom % 1024));
+        end
+        sched_enable <= 1'b1;
+        feeding      <= 1'b1;
+        wait_cycles(1500 + ($urandom % 20));
+        reset_core(32);
+        sched_enable <= 1'b1;
+        feeding      <= 1'b1;
+        wait_cycles(2000);
+        drain(20000);
+      end
+
+      "fairness": begin
+        // Backlogged flows of different weights, two of them clamped: compare served
+        // increments. No flow asks for more than one grant per reinsertion time.
+        for (int i = 0; i < 16; i++) begin
+          active_flows.push_back(i * 61 + 1);
+          weight_of[i * 61 + 1] = (i < 8) ? 128 : ((i < 14) ? 256 : 4095);
+          configure(2'd0, i * 61 + 1, weight_of[i * 61 + 1], result);
+          fair_sum[i * 61 + 1] = 0;
+          fair_max[i * 61 + 1] = 0;
+        end
+        backlog_target = 220;
+        refill_min     = 4;
+        refill_max     = 8;
+        feeding        <= 1'b1;
+        wait_cycles(7100);
+        sched_enable <= 1'b1;
+        wait_cycles(200);
+        fair_window = 1'b1;
+        wait_cycles(2000);
+        fair_window = 1'b0;
+        foreach (fair_sum[a]) begin
+          if (undeparted[a].size() < 4) begin
+            fail($sformatf("flow %0d ran dry during the window", a));
+          end
+        end
+        // Report the gap to the start-time fair queuing bound, and check that service
+        // follows the weights. A flow is out of the calendar while its departure is in
+        // flight, so V can pass its new tag, and the bound is not met exactly.
+        begin
+          int worst;
+          int heavy;
+          int light;
+          worst = 0;
+          heavy = 0;
+          light = 0;
+          foreach (fair_sum[a]) begin
+            foreach (fair_sum[b]) begin
+              int gap;
+              gap = fair_sum[a] - fair_sum[b] - fair_max[a] - fair_max[b] - 2048;
+              if (gap > worst) begin
+                worst = gap;
+              end
+            end
+            if (weight_of[a] == 128) begin
+              heavy += fair_cells[a];
+            end else if (weight_of[a] == 256) begin
+              light += fair_cells[a];
+            end
+            $display("flow %0d inverse weight %0d served %0d cells, %0d units", a, weight_of[a],
+                     fair_cells[a], fair_sum[a]);
+          end
+          $display("FAIRNESS largest excess over the bound %0d units", worst);
+          $display("FAIRNESS cells per flow at 128 and 256: %0d and %0d", heavy / 8, light / 6);
+          if (heavy * 6 < light * 8 * 16 / 10 || heavy * 6 > light * 8 * 24 / 10) begin
+            fail("service does not follow the weights");
+          end
+        end
+        drain(20000);
+      end
+
+      "sustained": begin
+        // Sixty-four equal flows with refills 160 cycles after acceptance, so every flow parks
+        for (int i = 0; i < 64; i++) begin
+          active_flows.push_back((i * 331 + 7) % 1024);
+        end
+        backlog_target = 10;
+        refill_min     = 160;
+        refill_max     = 160;
+        feeding        <= 1'b1;
+        wait_cycles(1400);
+        sched_enable <= 1'b1;
+        wait_cycles(800);
+        measure(1000, 0.977, "sustained, 64 flows, refill 160");
+        drain(20000);
+      end
+
+      "window": begin
+        // One flow, enqueued again in each cycle around its grant and reinsertion
+        sched_enable <= 1'b1;
+        for (int cells = 1; cells <= 3; cells++) begin
+          for (int offset = -4; offset <= 16; offset++) begin
+            int seen_grant;
+            for (int i = 0; i < cells; i++) begin
+              manual_due.push_back(cycle + 1 + i);
+              manual_flow.push_back(77);
+            end
+            seen_grant = last_grant.exists(77) ? last_grant[77] : -1;
+            while (!last_grant.exists(77) || last_grant[77] == seen_grant) begin
+              @(posedge core_clk);
+            end
+            manual_due.push_back(last_grant[77] + offset < cycle + 1 ? cycle + 1
+                                                                    : last_grant[77] + offset);
+            manual_flow.push_back(77);
+            wait_cycles(60 + 30 * cells);
+            if (undeparted[77].size() != 0) begin
+              fail($sformatf("flow 77 stuck with %0d cells, %0d cached, offset %0d", undeparted[77].size(),
+                             cells, offset));
+              undeparted[77].delete();
+              ungranted[77].delete();
+            end
+          end
+        end
+        drain(2000);
+      end
+
+      "bucket": begin
+        // Sixteen flows, one per bucket, each stepping sixteen buckets per cell
+        for (int i = 0; i < 16; i++) begin
+          active_flows.push_back(i * 37 + 5);
+          first_length[i * 37 + 5] = 4 * (i + 1);
+        end
+        steady_length  = 64;
+        backlog_target = 24;
+        refill_min     = 16;
+        refill_max     = 30;
+        feeding        <= 1'b1;
+        wait_cycles(900);
+        sched_enable <= 1'b1;
+        wait_cycles(200);
+        measure(600, 0.977, "one flow per bucket");
+        drain(20000);
+      end
+
+      "backlog": begin
+        // Many flows backlogged over all banks
+        for (int i = 0; i < 96; i++) begin
+          active_flows.push_back((i * 211 + 3) % 1024);
+        end
+        backlog_target = 8;
+        feeding        <= 1'b1;
+        wait_cycles(1700);
+        sched_enable <= 1'b1;
+        wait_cycles(200);
+        measure(800, 0.977, "backlogged flows");
+        drain(20000);
+      end
+
+      "onebank": begin
+        // Every flow in bank 0
+        flow = 0;
+        while (active_flows.size() < 32) begin
+          if (bank_of(flow) == 0) begin
+            active_flows.push_back(flow);
+          end
+          flow += 3;
+        end
+        backlog_target = 12;
+        feeding        <= 1'b1;
+        wait_cycles(900);
+        sched_enable <= 1'b1;
+        wait_cycles(200);
+        measure(600, 0.45, "one descriptor bank");
+        drain(30000);
+      end
+
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    if (errors == 0) begin
+      $display("PASS %s", test_name);
+    end else begin
+      $display("FAIL %s with %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(2 * CORE_HALF * 200000);
+    $display("FAIL %s: watchdog", test_name);
+    $finish;
+  end
+
+endmodule
