@@ -40,7 +40,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "suwannee_tm_tb",
+    "files": [
+      "rtl/common/sram_2048x39.sv",
+      "rtl/top/apb_bridge.sv",
+      "rtl/top/departure_port.sv",
+      "rtl/top/enqueue_lane.sv",
+      "rtl/top/error_counter.sv",
+      "rtl/top/head_slice.sv",
+      "rtl/top/refill_lane.sv",
+      "rtl/top/register_block.sv",
+      "rtl/top/sync_queue.sv",
+      "rtl/top/suwannee_tm.sv",
+      "tb/tb_pkg.sv",
+      "tb/enqueue_driver.sv",
+      "tb/buffer_manager_lane.sv",
+      "tb/mac_model.sv",
+      "tb/test_program.sv",
+      "tb/suwannee_tm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": [

@@ -163,7 +163,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "port_sched"
   ],
   "platform": "asap7",
   "flow": {
