@@ -1,0 +1,181 @@
+Suwannee-TM design review
+=========================
+
+The plan was reviewed against the requirements before design work began.
+The reviewers worked concrete cases through it and reported only faults
+that they could show. Rows R1 to R9 come from that review. Rows C1 to C6
+come from a second review of the plan by reading, in which nothing was run,
+and each of its six cases held. The fixes are part of the specification,
+and each row names the testbench run (``test=NAME``), model or flow check
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A backlogged flow has cells A and B cached and C and D in DRAM. If a
+       refill names the cached cell after the departing one, the departure
+       of A costs a read of A, a second read of B to form the request and a
+       write of the response: three head-bank accesses against two per slot,
+       267 M cells/s. When B leaves before C returns, nothing cached is left
+       to name, so refills serialize.
+     - high
+     - The request names the departing cell and the buffer manager returns
+       the cell two links after it. The request carries the port bit, the
+       local flow and the freed slot, and the response echoes them. The bank
+       sees one read and one write per departure, two refills can be in
+       flight per flow, and no tag table is needed.
+     - ``make model`` (head-cell protocol), ``test=workload``, ``test=order``
+   * - R2
+     - Without a write mask, every partial update is a read and a write, so
+       the descriptor banks need eight accesses per departure when refill
+       reports touch the banks (97.7% of four banks). With the bank taken
+       from f[1:0], flows 0, 4, 8 and so on all fall into bank 0 and the
+       port drops to about 100 M cells/s.
+     - high
+     - Slot state lives in flops, the bank is an XOR fold of the flow
+       number, reads come before writes and enqueues come last. The
+       specification gives the budget and the rate when all flows share one
+       bank. C2 later raised the budget to seven accesses.
+     - ``make model`` (performance model), ``test=onebank``, ``test=workload``
+   * - R3
+     - With one flow per occupied bucket, each grant waits for the
+       find-first, the update of V and a bucket-macro read before the next
+       head is known: one grant every three to four cycles, 200 to 267 M
+       cells/s.
+     - high
+     - The select runs up to two buckets ahead of the one being served and
+       their heads are prefetched into registers.
+     - ``test=bucket``
+   * - R4
+     - A grant reads count 1 at cycle 0, an enqueue reads 1 and writes 2 at
+       cycle 2, and the reinsertion writes 0 from its cycle-0 copy at cycle
+       10. The new cell is stranded.
+     - high
+     - A table of the flows between grant and reinsertion is compared by
+       flow, enqueues to those flows merge into it, and the reinsertion
+       decides from the merged count.
+     - ``make model`` (pipeline), ``test=reinsert``
+   * - R5
+     - V advances during a reinsertion and while a flow is parked, so F'
+       can fall behind V's bucket and the flow waits a whole calendar turn.
+       A bucket number taken from the bits of V skips buckets at the wrap
+       when there are 192 buckets, and a flow idle for half the tag range
+       compares wrongly.
+     - medium
+     - Every insert uses V at insert time, and V's bucket is kept in its
+       own counter. A tag ahead of V within the window goes to its bucket, a
+       tag that V passed by less than one calendar turn goes to the head of
+       V's bucket and keeps its credit, and any other tag starts at V. The
+       effect of a long idle time is bounded to one calendar turn.
+     - RTL assertion that no insert lands behind V, in every run;
+       ``test=order`` (a flow left idle across the tag wrap)
+   * - R6
+     - A core reset clears the departure FIFO's write pointer while the
+       port side keeps its read pointer, and the port sends 27 stale
+       departures. An APB reset alone replays stale commands and returns
+       stale read data.
+     - high
+     - Either side's reset clears both sides of every two-clock FIFO
+       through a synchronized handshake. Each side stays closed until both
+       are out of reset, and flushed words are counted. An APB access
+       during a core reset ends with ``pslverr``.
+     - ``test=resets``, ``test=minreset``, ``test=apb``
+   * - R7
+     - After a core reset the descriptor rows keep their counts (and hold
+       unknown values after power-up), so flows are never activated again.
+       Refill responses from before the reset arrive after it, and credits
+       are lost.
+     - high
+     - Every core reset is followed by an init sweep of all rows with the
+       lanes held off. The buffer manager's responder shares
+       ``core_rst_n``, and the top returns response credits only after the
+       sweep. Reset lengths and the init time are specified.
+     - ``test=resets``, ``test=minreset``, four-state simulation
+   * - R8
+     - The boundary registers and the trunk and port buffers sit in
+       channels without rails, and the head-cell banks' horizontal M4
+       supply pins have no M5 to connect to.
+     - high
+     - Rails run in every top cell row, channels included, with M5 straps
+       over the head-cell banks and in every channel, joined to M6 and up.
+     - flow check for unconnected supplies at placement; signoff grid and IR checks
+   * - R9
+     - Partitions 86 um wide with a 200 um column and six 12 um channels
+       give a die of 616 x 298 um, which is not 2:1.
+     - medium
+     - Partitions of about 84 x 134 um give a die of about 608 x 304 um.
+       The die is now derived from the partition's outline, which is made
+       49.47 um taller than wide so that the die is 2:1 with any cell count.
+     - floorplan check
+   * - C1
+     - Flow f holds A, B and C. The departure of A asks for C by naming A,
+       but the request waits on ``dram_req_ready`` while A leaves on its
+       port. The buffer manager frees A and gives it to another flow, which
+       rewrites A's link. When the request is finally taken, the walk ends
+       in the other flow's list and a wrong cell is cached and sent.
+     - high
+     - A departure that asked for a refill is released to its port only
+       after its request has been taken. The buffer manager resolves the
+       walk at acceptance and frees no cell that an accepted, unanswered
+       request needs.
+     - ``test=weights`` (request held by ``dram_req_ready``), ``make model`` (head-cell protocol with buffer reuse)
+   * - C2
+     - A flow whose head is in slot 1 gets slot 0's refill and must not be
+       inserted. A parked flow gets slot 1's refill and then slot 0's, and
+       must be inserted on the second. The slot-valid flops look the same
+       in both cases. Deciding also needs the head bit and F from the bank,
+       which raises the budget to seven or eight accesses per departure.
+     - high
+     - Each flow has a pending-refill mark per slot, a parked flag and the
+       parked slot in flops. A parked flow's refill reads its row once. The
+       start tag is derived from V at grant and not written on insert, so
+       the budget is seven accesses.
+     - ``make model`` (pipeline and performance), ``test=workload``, ``test=order``
+   * - C3
+     - Bucket 10 is served and 12 and 14 are prefetched. An insert into
+       empty bucket 11 flushes the prefetch, which costs two extra reads.
+       With one such flush every ten grants the bucket macro needs 859 M
+       accesses/s of its 800 M.
+     - medium
+     - A newly occupied bucket between the current and a prefetched one
+       goes straight into the prefetch registers and displaces the farthest
+       bucket, which is written back if changed. The budget stays at two
+       accesses per departure.
+     - ``test=bucket``, ``test=weights`` (a heavier flow reinserted between
+       the current and a prefetched bucket), ``make model`` (performance)
+   * - C4
+     - With 256 buckets, a flow at 10.8 bucket widths with a clamped
+       increment of 254.9 widths gets F' = 265.7 while V is still at 10.
+       That is outside the 255-width window, so the tag is taken as stale
+       and the flow is served again at once. Low-weight flows get about
+       twice their share.
+     - medium
+     - The increment is clamped below ``CAL_BUCKETS`` - 2 bucket widths, so
+       a tag that starts in V's bucket stays inside the window.
+     - ``test=order`` (fairness bound with a flow at the clamp)
+   * - C5
+     - The planned head-cell protocol model uses two-cell queues. A refill
+       needs a flow of three cells and two refills in flight need four, so
+       the model never sends a request, parks a flow or uses a credit.
+     - medium
+     - The model holds at least four cells for one flow, lets responses
+       come in any permitted order and shows by cover checks that two
+       outstanding refills, a parked flow and a response after the second
+       departure are reached.
+     - ``make model``
+   * - C6
+     - Flow 5 is granted at cycle 0 with its old inverse weight. A weight
+       write at cycle 4 rewrites its row, and the reinsertion at cycle 11
+       writes back the whole row with the old weight. The write completed
+       without error and is lost.
+     - medium
+     - Weight writes pass the descriptor arbiter like enqueues and merge
+       into the flow's in-flight entry.
+     - ``test=weights``, ``make model`` (pipeline)

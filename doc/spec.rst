@@ -1,0 +1,965 @@
+Suwannee-TM specification
+=========================
+
+Suwannee-TM is the per-flow fair-queuing scheduler and head-cell cache of one
+slice of a 3.2 Tb/s edge-router traffic manager. A slice serves eight 400GbE
+egress ports and 8,192 flow queues whose cells wait in DRAM behind a
+neighbouring buffer manager. The block is built in ASAP7 for 800 MHz at the
+SS corner (0.63 V, 100 C) and has two levels:
+
+* ``port_sched``, the hardened partition, schedules the 1,024 flows of one
+  port by start-time fair queuing on a calendar. It is placed eight times,
+  as ``u_port0`` to ``u_port7``.
+* ``suwannee_tm``, the top, takes enqueues, keeps the two oldest cell
+  descriptors of every flow in eight head-cell banks (``u_head0`` to
+  ``u_head7``), refills them from DRAM and holds the APB registers.
+
+The ports, words, handshakes and registers are given in the Suwannee-TM
+interface document. This document gives the algorithm, the rates, the
+sizes, the resets, the clocking and the floorplan. Figures marked as
+estimates rest on the plan or on abstract SRAM models and are replaced by
+measured ones as runs produce them.
+
+Operation
+---------
+
+The core runs in slots of two core cycles. In every slot each partition can
+take one enqueue and grant one departure, which is 400 M cells/s per port
+against the 390.625 M cells/s that the port clock drains. Every SRAM is
+single-port, so each macro offers two accesses per slot.
+
+A cell goes through the block as follows:
+
+#. An enqueue word arrives on the lane of its port pair. The top splits the
+   lane to its two ports, holds the descriptor in the port's pending queue
+   and passes the local flow to the partition.
+#. The partition reads and rewrites the flow's descriptor row and increments
+   the cell count. If the flow was idle it is activated and inserted into
+   the calendar. The partition tells the top to cache the descriptor into
+   one of the flow's two head-cell slots, or to drop it when the flow
+   already has two cells ahead of it.
+#. The select finds the first occupied calendar bucket at or after the
+   virtual time's bucket and grants its head flow. The grant names the
+   head-cell slot of the flow's oldest cell.
+#. The top reads that slot from the head-cell bank and returns the
+   descriptor to the partition. If the flow still holds two or more cells
+   after this one, the top also sends a refill request naming the departing
+   cell, so that the buffer manager returns the cell two links further on
+   into the freed slot.
+#. The partition computes the flow's new tag, reinserts the flow if its next
+   cell is cached, and passes the departure through a release queue and a
+   two-clock FIFO to the port clock, where a credit counter paces it to the
+   MAC.
+#. A refill response is written into the slot it names and reported to the
+   partition, which inserts the flow if it was waiting for that cell.
+
+Flow state
+----------
+
+Each partition keeps one 64-bit descriptor row per flow in four 256x64
+descriptor banks (``u_desc0`` to ``u_desc3``). Flow f (local number, 10
+bits) is held in bank f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^ f[9:8] at row
+f[9:2]. The XOR fold spreads any run of flow numbers with a common stride
+over the four banks.
+
+.. list-table:: Descriptor row
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - content
+   * - [24:0]
+     - F
+     - start tag of the flow's last departure plus its increment, 25 bits, modulo 2^25
+   * - [36:25]
+     - winv
+     - inverse weight, 12 bits
+   * - [52:37]
+     - count
+     - cells of the flow in the block and in DRAM, 16 bits
+   * - [62:53]
+     - link
+     - next flow in the same calendar bucket
+   * - [63]
+     - head
+     - head-cell slot of the flow's oldest cell
+
+The init sweep writes F = 0, winv = 0x100, count = 0, link = 0 and head = 0
+into every row. A flow can hold at most 65,535 cells, and the buffer manager
+must not enqueue more to one flow.
+
+The state of the two head-cell slots of every flow is kept in flops, so
+that a refill report never needs a bank access. Each flow has four bits:
+a pending-refill mark per slot (a refill was asked for that slot and has
+not arrived), a parked flag and the slot it is parked on. No valid bit is
+kept, because while the count is above zero the new head slot always holds
+or awaits a cell, so a slot that is not pending holds its cell wherever
+that matters.
+
+A grant sets the pending mark of its slot when it asks for a refill and
+clears it otherwise. A response is accepted exactly when the pending mark
+of its slot is set. It clears the mark and, if the flow is parked on that
+slot, clears the parked flag and puts the flow into the parked-ready queue,
+where it waits for a read of its tag and is then inserted. A response for a
+slot that is not pending changes nothing. If a response for the new head
+slot is accepted in the cycle of the departure's release or the cycle
+before, the release takes the cell as arrived and reinserts the flow
+instead of parking it. Enqueues do not write the slot state.
+
+Each bucket of the calendar has one 32-bit word in the bucket macro: [9:0]
+head flow, [19:10] tail flow, [30:20] number of flows, and [31] written as 0.
+
+Head-cell slots
+~~~~~~~~~~~~~~~
+
+A flow always has min(count, 2) cells cached or requested. Its oldest cell
+is in slot ``head`` and the next one in the other slot.
+
+* An enqueue to a flow whose old count is 0 activates the flow and caches
+  the cell into the head slot. With an old count of 1 the cell is cached
+  into the other slot. With an old count of 2 or more the descriptor is
+  dropped, and the cell stays in DRAM.
+* A grant departs the cell in the head slot, decrements the count, toggles
+  ``head`` and adds the increment to the tag. It asks for a refill
+  (``grant_refill``) when the count before the departure is 3 or more,
+  because then the cell two links after the departing one exists and is
+  not cached.
+* If cells remain and the new head slot's cell has arrived, the flow is
+  reinserted within 12 core cycles of the grant. If it has not arrived, the
+  flow is parked on that slot and inserted when the top reports that
+  slot's refill.
+
+Fair queuing
+------------
+
+Tags and virtual time are counted in units, and a calendar bucket is 2^10
+units wide. The partition has ``CAL_BUCKETS`` buckets, numbered 0 to
+``CAL_BUCKETS`` - 1. Tags and V are 25 bits wide and wrap modulo 2^25.
+Below, W denotes the insert window (``CAL_BUCKETS`` - 1) x 1024 units.
+
+Increment
+   A departing cell of length L bytes (the length field plus one) adds
+   inc = min(L x winv, (``CAL_BUCKETS`` - 2) x 1024 - 1) units to its
+   flow's tag. The clamp keeps a tag that starts anywhere in V's bucket
+   inside the insert window after its increment: the tag starts less than
+   1024 units after V, so F' - V is at most W - 2.
+
+Virtual time
+   V is the start of the bucket being served, so its low 10 bits are 0,
+   and vb is that bucket's index, kept in its own counter because
+   ``CAL_BUCKETS`` need not be a power of two. When the select moves from
+   vb to the next occupied bucket b', found by a circular search from vb,
+   V advances by ((b' - vb) mod ``CAL_BUCKETS``) x 1024 and vb becomes b'.
+
+Windows
+   Two windows are measured from V. A tag T is in the forward window when
+   (T - V) mod 2^25 < W. It is in the lag window when it is not in the
+   forward window and (V - T) mod 2^25 < ``CAL_BUCKETS`` x 1024, that is,
+   when V has passed it by less than one calendar turn.
+
+Activation
+   An enqueue to a flow whose count was 0 and which is not in flight takes
+   S = F if F is in the forward window of V, and S = V otherwise. The
+   enqueue's own row write stores F = S with the new count, so this costs
+   no extra access. The flow is appended at the tail of bucket
+   (vb + (((S - V) mod 2^25) >> 10)) mod ``CAL_BUCKETS``.
+
+Reinsertion and parked flows
+   A reinsertion uses its new tag F', and a parked flow its stored F, with
+   V taken at insert time. A tag in the forward window goes to the tail of
+   bucket (vb + (((T - V) mod 2^25) >> 10)) mod ``CAL_BUCKETS``. A tag in the
+   lag window is kept and the flow goes to the head of V's own bucket. Any
+   other tag is stale, and the flow goes to the tail of V's bucket and will
+   start at V. An insert never changes the stored F.
+
+Grant
+   The select grants the head flow of V's bucket. At grant, S = F if F is
+   in the forward or the lag window of the current V, and S = V otherwise,
+   and the departure writes F' = S + inc. The descriptor read at grant
+   provides F, winv and the count, and the write at reinsertion stores F',
+   the count and ``head``.
+
+A flow that V passes while it is in flight or parked therefore keeps its
+credit, up to one calendar turn. It goes to the head of V's bucket because
+every other flow there has a tag at or after V. At the tail it would be
+served last, the grant that empties the bucket would move V on while the
+flow is in flight again, and its lag would grow by one increment per round.
+
+Prefetch
+   The select runs up to two occupied buckets ahead of the one being
+   served, and their head, tail and count are held in registers. An insert
+   into the current bucket or a prefetched one updates the registers only.
+   An insert into an empty bucket that lies between the current bucket and
+   a prefetched one is placed straight into the prefetch registers. It
+   displaces the farthest prefetched bucket, which is written back to the
+   bucket macro if it was changed. A bucket change therefore costs no slot
+   and no extra macro access.
+
+No insert lands behind V's bucket, because a tag behind V goes into V's
+own bucket. The RTL asserts this, and also that a reinsertion is never taken
+as stale while V has passed it by less than the lag window.
+
+Idle flows and tag wrap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A flow that has been idle keeps its old F, and its activation uses only the
+forward window. As long as V has advanced less than 2^25 - W units beyond
+F, F is outside the forward window and the flow starts at V,
+like a new flow. For ``CAL_BUCKETS`` = 256 that is 33,293,312 units, about
+1,016 increments of a 128-byte cell at the default inverse weight.
+
+If V has advanced further, the wrapped difference can fall inside the
+window, and the flow is inserted with S = F. Its bucket is then at most
+``CAL_BUCKETS`` - 2 buckets ahead of V's, so the first cell after the idle
+period waits at most one calendar turn (W units of virtual time) longer
+than that of a newly activated flow. The error is bounded and does not
+repeat, because that cell's departure sets F' = S + inc from a tag inside
+the window.
+
+Weights
+~~~~~~~
+
+The inverse weight scales a flow's increment. Its reset value 0x100 gives a
+128-byte cell an increment of 32,768 units (32 buckets). Because of the
+clamp, inverse weights above ((``CAL_BUCKETS`` - 2) x 1024 - 1) / 128
+give a 128-byte cell the same increment, which is 2,031 for 256 buckets.
+Weight ratios beyond that are not kept for full-size cells. A weight write
+passes the descriptor arbiter like an enqueue and merges into the flow's
+in-flight entry if the flow is between grant and reinsertion, so the
+reinsertion does not restore the old value.
+
+Fairness
+~~~~~~~~
+
+Take two flows i and j that are both backlogged over an interval, that is,
+both hold cells throughout and neither is parked. Over the cells granted in
+the interval, the sums of their clamped increments differ by at most
+
+   inc_max_i + inc_max_j + 2 x 1024 units,
+
+where inc_max is the largest clamped increment of the flow in the interval.
+The testbench checks this bound. A flow whose departures come faster than
+its refills can follow is parked and keeps its credit for one calendar turn
+at most, so a test of the bound must keep each flow's share below the
+per-flow limit of the next section.
+
+The lag window exists because of this bound. A flow is out of the calendar
+for 10 to 12 cycles between its grant and its reinsertion, and V can pass
+its new tag in that time, most plainly when many flows share one bucket and
+a heavier flow is granted last from it. With a plain stale rule, where a
+tag behind V starts again at V, such a flow lost that service. The
+partition's unit bench then found 23% of reinsertions overtaken and the
+largest pair 20 to 38 bucket widths over the bound, and the testbench runs
+``order`` and ``weights`` reached 165 to 167% of it. Whether the bound holds
+with the lag window is shown only by those runs on the RTL that has it.
+
+Throughput
+----------
+
+Refill latency and backlog
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Full rate assumes a refill latency of R = 160 core cycles, counted from the
+acceptance of a request on ``dram_req{i}`` to the response. A flow has at
+most two refills in flight, so it can depart at most two cells every R
+cycles, or 4/R of its port's slots. At R = 160 that is 1/40 of the port.
+The block adds about 14 cycles of its own to each refill (request, report,
+parked-flow read and insert), so the share is closer to 4/(R + 14), and a
+port needs at least 44 backlogged flows to stay full.
+
+Independently of R, a flow is out of the calendar from its grant to its
+reinsertion, 10 to 12 cycles. One flow therefore gets at most one grant
+every five to six slots, 67 to 80 M cells/s, whatever its weight. The
+testbench run ``reinsert`` measured 49.6 M cells/s for a lone flow with a
+refill latency of 6 cycles.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The sustained workload is the one that full rate is specified and measured
+for:
+
+* every port has 64 backlogged flows, local flows 0 to 63, which the XOR
+  fold spreads as 16 flows per descriptor bank;
+* every flow keeps at least three cells queued, and its cells have random
+  lengths of 1 to 128 bytes;
+* all flows have the reset inverse weight 0x100;
+* the buffer manager takes every request at once and answers it R = 160
+  core cycles after acceptance;
+* every MAC drains one cell per ``port_clk`` cycle;
+* each enqueue lane alternates between its two ports.
+
+The last rule matters. A random split of a lane between its two ports is a
+random walk against each partition's fixed rate of one enqueue per slot,
+and no finite pending queue lets it reach full rate.
+
+Each port must then depart 390.6 M cells/s or more over the measurement
+window, so that its MAC never waits. The lanes must take the enqueues at
+the same rate, so that the backlog lasts. A port that departs at full rate
+only while its backlog runs down does not meet the target. With 64 flows each flow needs 1/64 of
+the port, below its limit of 1/43.5. Two ports share one enqueue lane, which
+needs 2 x 390.625 = 781.25 M words/s of its 800 M. Under this workload a
+flow is granted about every 131 cycles, while its next head arrives R + 8
+cycles after the request made two departures earlier, so nearly every
+departure parks its flow.
+
+Access budget
+~~~~~~~~~~~~~
+
+No macro has a write mask, so every partial update of a row is a read and a
+write. The table gives the accesses per departure in the worst case, with
+one enqueue per departure and every departure parking its flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 12 28
+
+   * - macros
+     - accesses per departure
+     - per slot
+     - use at 390.625 M departures/s
+   * - descriptor banks, 4 x 256x64
+     - grant read, departure write, parked-flow read, old-tail read and write, enqueue read and write: 7
+     - 8
+     - 2,734 of 3,200 M accesses/s, 85.4%
+   * - bucket macro, 256x32
+     - insert into a non-empty bucket (read and write), or into an empty one (write) and its later prefetch read: 2
+     - 2
+     - 781 of 800 M accesses/s, 97.7%
+   * - head-cell bank, 2048x39 (one per port)
+     - departure read, fill write: 2
+     - 2
+     - 781 of 800 M accesses/s, 97.7%
+
+Without parked flows the descriptor banks need six accesses, 73.2%. Reads
+have priority over writes, and among the reads the departure head comes
+first, then the old tail, then the parked flow, and the enqueue or weight
+command last. Overload therefore lowers ``enq_ready`` before it delays a
+reinsertion. Writes wait in a write queue per macro until a cycle without a
+read. A later read of a queued row is served from the queue, and a second
+write to a queued row is merged into its entry. The queue sizes and the
+marks at which grants stop are given in `Queues and FIFOs`_.
+
+The slot-level performance model (``model/perf_model.py --credits 12``,
+seeds 1 and 2) gives the following for one partition. It charges accesses cycle by cycle with the
+priorities and write queues above and assumes the pipeline latencies of the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - case
+     - M cells/s
+     - descriptor accesses per grant
+     - bucket accesses per grant
+     - busiest descriptor bank, bucket macro
+   * - sustained workload
+     - 390.6
+     - 5.8
+     - 1.9
+     - 85%, 93%
+   * - sustained, mixed inverse weights 0x40 to 0x200
+     - 390.6
+     - 5.1
+     - 0.7
+     - 80%, 36%
+   * - sustained, R from 160 to 224, responses reordered
+     - 390.6
+     - 5.8
+     - 2.0
+     - 87%, 96%
+   * - one flow per bucket, 64 flows
+     - 390.6
+     - 4.9
+     - 2.0
+     - 74%, 97.7%
+   * - one descriptor bank, 64 flows, enqueues offered continuously
+     - 268.2
+     - 3.0
+     - 0.0
+     - 100%, 0%
+
+With the port not draining, the sustained workload leaves 0.997 grants per
+slot against the 0.977 that 390.625 M cells/s needs, a margin of 2% that the
+bucket macro sets. The model leaves out the enqueues of the lane's other
+port, the exact RTL pipeline, weight commands and the init sweep.
+
+In the RTL the narrowest resource is the insert slot. A partition inserts at
+most one flow per slot, reinsertions first, then parked flows, then
+activations. Under the sustained workload every grant needs one insert, so
+the insert slot is 98% busy. The partition's unit bench measured 0.984 to
+0.988 grants per slot (394 to 395 M cells/s) with 64 equal flows, R = 160
+and every departure parking.
+
+All flows in one descriptor bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When every active flow of a port falls into one descriptor bank, that bank
+alone offers two accesses per slot to all the traffic. Enqueues have the
+lowest priority, so they lose to departures. The flows then run down to one
+or two cells, they gather in few buckets and the old-tail accesses
+disappear. About four accesses per departure remain (grant read, departure
+write, enqueue read and write), and the port reaches about one departure
+every two slots, 200 M cells/s. The performance model gives 268 M cells/s
+with write merging and 203 M cells/s without it, and the partition's unit
+bench (``tests/unit/port_sched/run.sh``, seeds 1 to 3) measured 256 to
+264 M cells/s with 32 flows in bank 0. The testbench run
+``onebank`` uses 64 backlogged flows of one port, all in descriptor bank 0,
+equal weights, R = 160 and enqueues offered continuously, and requires at
+least 180 M cells/s over its measurement window.
+
+One flow per calendar bucket is the case that prefetching serves. Because
+the select runs two buckets ahead, a bucket change costs no slot, and the
+port reaches full rate with the bucket macro at 97.7%.
+
+Queues and FIFOs
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - queue
+     - size
+     - reason
+   * - departure FIFO, per port
+     - 16 x 48
+     - covers the crossing loop and stalls of the release, derived below
+   * - departure credits, per port
+     - 8
+     - covers the credit loop through the MAC, derived below
+   * - release queue, per partition
+     - 16
+     - grants stop while queued and in-flight departures reach 16
+   * - in-flight table, per partition
+     - 8
+     - an entry lives from the cycle after its grant to its release, 8 to 12 cycles, with one grant per slot
+   * - enqueue queue, per partition
+     - 8
+     - ``enq_ready`` is 1 while at most 3 enqueues are queued or in the input register, so the 3-cycle skid and the registers fit
+   * - write queue, per descriptor bank
+     - 8 rows
+     - see below
+   * - write queue, bucket macro
+     - 4
+     - at most one write per insert, and at least one drain per slot
+   * - parked-ready queue, per partition
+     - 32
+     - parked flows whose refill has arrived, waiting for their tag read. Grants are held while it holds 16 or more, so that each held grant leaves its insert slot to a parked flow
+   * - wake queue, per partition
+     - 4
+     - parked flows with their tag, waiting for an insert slot. With 2 entries the insert slot went unused 5% of the time under the sustained workload
+   * - pending queue, per port (top)
+     - 16
+     - descriptors wait here from the lane until the partition's decision, about 10 cycles at full rate, and 3 entries stay free for words already on their way (8 entries gave 0.469 instead of 0.488 departures per core cycle)
+   * - refill request queue, per port (top)
+     - 8
+     - the partition keeps at most 8 refill grants not yet accepted, derived below
+   * - response queue, per refill lane (top)
+     - 16
+     - one entry per response credit, derived below
+
+A descriptor bank's write queue coalesces writes to one row and forwards
+queued rows to later reads. Grants are issued to a bank only while its load
+(queued writes, in-flight entries of that bank and operations in their
+modify cycle) is at most 6, and parked-flow reads, weight commands and
+enqueues only while it is at most 4. Above those marks only old-tail reads
+use the bank, at most one per slot, so every slot drains at least one write
+and 8 entries are enough. The RTL asserts that no queue overflows. The
+slot-level performance model sees up to 12 writes queued when the queues
+are not bounded, and a queue of 6 lets the port fall to 323 to 346 M
+cells/s.
+
+The bucket macro's queue is smaller in the RTL than in the performance
+model. The model also queues prefetch write-backs there and needs 6 entries
+to keep full rate when responses are reordered (4 entries give 382 to
+387 M cells/s). The RTL's 4 entries rest on its rule of one write per insert and
+are confirmed only by the testbench's sustained workload with reordered
+responses.
+
+Departure FIFO
+~~~~~~~~~~~~~~
+
+The departure FIFO is a two-clock FIFO on the model of the SAPHO
+Peripherals document, section FIFOs, 16 words deep. A word written on
+``core_clk`` is visible on ``port_clk`` two to three port cycles later, and
+a word read frees its entry for the writer two to three core cycles later.
+The core side can write one word per slot, 400 M words/s, which is faster
+than the port drains, so under load the FIFO runs full and the release
+queue behind it holds the rest.
+
+The FIFO must keep the port busy while the writer learns that an entry is
+free and fills it again. That loop takes at most 3 core cycles for the
+pointer, 1 for the write and 3 port cycles until the word is visible:
+3.75 + 1.25 + 7.68 = 12.7 ns, about 5 port cycles. A full FIFO of 16 words
+covers it three times over, and the rest lets the port keep sending while
+the release stalls. Sixteen words last 16 port cycles (41 ns, 32 core
+cycles). A departure that waits for its refill request to be taken, or a
+run of bank conflicts in front of the release, can stall the release for
+that long before the port waits. The path from a grant to the release queue
+takes 2 + k + 1 core cycles, where k is the top's head latency given in the
+interface document, section Partition interface, so 16
+words also cover a release queue that has run empty.
+
+Departure credits
+~~~~~~~~~~~~~~~~~
+
+A word leaves the partition's output flop, passes the top's boundary
+register in ``port_clk{p}`` and reaches the MAC's buffer. The MAC drains it
+and returns a credit, which passes the top's input register and the
+partition's before the counter sees it. With a MAC that returns the credit
+in the cycle after the word arrives, that loop takes about seven port
+cycles (estimate), so eight credits let the port send a word in every
+cycle.
+
+Refill requests and response credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A departure that asked for a refill stays in the release queue until its
+request has been accepted, and a request is never dropped, however long
+``dram_req{i}_ready`` stays low. The partition counts its refill grants
+minus its ``req_accept`` pulses and grants no departure that would ask for
+a refill while that count is 8. The top's request queue of 8 per port
+(16 per lane) therefore never overflows. Eight outstanding requests are
+enough for full rate: a request normally reaches ``dram_req{i}_valid`` 5
+cycles after its grant and is taken at once, so about three per port are
+outstanding at one grant per slot.
+
+Under the sustained workload every departure asks for a refill, so one lane
+carries 2 x 390.625 = 781.25 M responses/s, 0.977 per core cycle. With C
+credits and a credit loop of L core cycles (from the response at the pins
+to the credit back at the responder, the responder's own cycle included) a
+lane carries at most C / L responses per cycle, so C must be at least
+0.977 x L. The top returns a credit only after the partition's decision and
+the head-bank write, and the loop was measured by the testbench run
+``workload`` at 9 to 12 cycles. That needs at least 12 credits, and
+RSP_CREDITS is 16, with one response-queue entry per credit. An earlier
+design with 4 credits limited every port to 174 M cells/s.
+
+Resets
+------
+
+Each domain has its own reset synchronizer at each level, with asynchronous
+assertion and a two-flop synchronous release. In scan mode ``test_mode``
+bypasses it. Every other flop has a synchronous reset or none, because no
+ASAP7 scan flop has an asynchronous reset. A reset of one domain clears
+both sides of every two-clock FIFO it touches through a synchronized reset
+handshake, and each side's valid and ready stay low until both sides are
+out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 12 26
+
+   * - reset
+     - what it does alone
+     - minimum
+     - why
+   * - ``core_rst_n``
+     - stops grants, lowers every lane's ready, clears the core state, flushes the departure FIFOs and the APB FIFOs, then runs the init sweep. The buffer manager's responder is reset with it.
+     - 40 ns
+     - four ``apb_clk`` cycles, the slowest clock whose FIFOs it flushes
+   * - ``port_rst_n{p}``
+     - flushes port p's departure FIFO, counting the words, and sets its credit count to 8. The MAC is reset with it. Departures wait in front of the FIFO.
+     - 10.24 ns
+     - four ``port_clk`` cycles, the slowest clock it reaches
+   * - ``apb_rst_n``
+     - returns every register to its reset value, core-side ones included, pulses ``stat_clear`` to the partitions and flushes the APB FIFOs. Flow weights and traffic are not touched.
+     - 40 ns
+     - four ``apb_clk`` cycles
+
+A reset must last four cycles of the slowest clock that it has to reach.
+The two-clock FIFOs latch a request to clear on either side, so they catch
+a reset of any length while both clocks run. At power-up, however, both
+sides of every FIFO must be in reset together for three cycles of each
+clock, and the fourth cycle covers the asynchronous assertion against the
+clock edge. A core reset reaches the APB FIFOs, so it is measured in
+``apb_clk`` cycles.
+
+The interface document, section Ports during reset, gives what each port
+shows during a reset and which cells a reset removes.
+
+Init sweep
+~~~~~~~~~~
+
+After a core reset is released, each partition writes all 256 rows of its
+four descriptor banks in parallel, one row per cycle, with ``enq_ready``
+low. It then raises ``init_done``. When all eight partitions have done so,
+the top raises the lanes' ready, sets ``STATUS[0]`` and starts handing
+over the response credits, one per cycle. The sweep takes 256 core cycles,
+and with the synchronizers and the boundary registers the block is ready
+within 300 core cycles (375 ns) of the release of ``core_rst_n``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 48
+
+   * - clock
+     - period
+     - pin
+     - tree
+   * - ``core_clk``
+     - 1.25 ns
+     - southwest corner
+     - balanced trunk to the eight partition pins and the center column
+   * - ``port_clk0`` .. ``port_clk7``
+     - 2.56 ns
+     - north, above each port
+     - one small tree per port from its pin
+   * - ``apb_clk``
+     - 10 ns
+     - west
+     - small tree in the APB block
+
+All clocks are asynchronous to each other and meet only in two-clock FIFOs
+and synchronizers. In scan shift every clock runs at 10 ns from the tester.
+Setup uncertainty is 40 ps on ``core_clk``, 80 ps on the port clocks and
+300 ps on ``apb_clk``, and hold uncertainty is 10 ps.
+
+Core clock
+~~~~~~~~~~
+
+``core_clk`` enters at the southwest corner, 650 to 880 um of wire from the
+farthest partition pin. The top builds one balanced trunk on M7 and M6 with
+a double-width, double-space rule to the eight partition ``core_clk`` pins
+and to the leaves of the center column, and matches the arrival at the
+partition pins within 20 ps.
+
+The insertion delay is at most 600 ps to any flop or macro at SS. It is
+shared out as follows (estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - part
+     - budget
+     - basis
+   * - trunk, pin to partition pin
+     - 330 ps
+     - about 8 buffered segments of 110 um over 880 um, about 40 ps each
+   * - partition tree
+     - 200 ps
+     - four to five buffer levels over an 84 x 134 um partition
+   * - scheduled offsets and margin
+     - 70 ps
+     - 5% OCV on 530 ps (27 ps) and up to 40 ps of late offset
+   * - total
+     - 600 ps
+     -
+
+Skew stays within 80 ps inside a partition. With the 20 ps match at the
+partition pins, skew across the hierarchy stays within 100 ps. Scheduled
+offsets are exceptions to both and are listed in the offset table.
+
+Scheduled offsets
+~~~~~~~~~~~~~~~~~
+
+Two kinds of offset are planned:
+
+* Every SRAM clock pin is about 40 ps early against the mean of its
+  partition's flops. The SRAM inputs need 50 ps of hold at every corner,
+  and the early clock cuts the hold buffers at those pins to the 10 ps of
+  hold uncertainty. The SRAM output paths gain the same 40 ps, which the
+  0.22 ns clock-to-output needs.
+* The select-loop registers get the offset that the loop's slack needs,
+  within the 70 ps above.
+
+The SRAM clock pins are taken off the net before the tree is built and hung
+on the register tree after it, so that the tool does not balance them with
+the flops. The offset table lists every scheduled offset at each SRAM clock
+pin and loop register, with setup and hold slack on both sides, read from
+the routed database.
+
+Port and APB clocks
+~~~~~~~~~~~~~~~~~~~
+
+Each port clock has its own small tree from its north pin to the port's
+registers in the partition and in the top's channel. The port registers sit
+within 5% of the period (128 ps) or 30 ps of their mean, whichever is
+smaller. ``apb_clk`` has a small tree of its own in the APB block on the
+west side of the center column.
+
+Fixed paths
+-----------
+
+Three paths are fixed by the architecture and cannot be pipelined further:
+
+#. The select loop, from the last selected bucket through the find-first
+   and back into that register, is two register stages (segment
+   find-first, then segment select) and selects one bucket per slot.
+#. An insert's bucket-macro read gives the old tail, which drives a
+   descriptor bank's address in the next cycle through the bank-select
+   mux, macro output to macro input. The path has 1250 - 40 - 220 - 50 =
+   940 ps for the wire and the mux before OCV, with 40 ps of uncertainty,
+   0.22 ns clock-to-output and 50 ps setup.
+#. A granted flow whose next head is cached is back in its bucket, with
+   its bitmap bit set, within 12 core cycles of the grant. The RTL asserts
+   this.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with the partitions in two rows of four around a
+center column that holds the head-cell banks and the top logic. Every
+partition is the same abstract. Ports 0 and 1 are in the westmost column
+and ports 2 and 3 in the next, with the even port in the north row. Ports 4
+to 7 fill the east half the same way, and their partitions are mirrored
+about the vertical axis (MY), so that every partition's interface edge
+faces the center column.
+
+Center column
+~~~~~~~~~~~~~
+
+The eight 2048x39 head-cell banks (20.33 x 166.6 um) stand at mid-height in
+four mirrored pairs. Each pair faces a shared 8 um pin channel, and the
+pairs are 1.08 um apart, so the banks need
+4 x (2 x 20.33 + 8) + 3 x 1.08 = 197.88 um of width. The enqueue lanes and
+pending queues sit south of the banks, the refill logic north of them and
+the APB block on their west side.
+
+Die
+~~~
+
+With partitions of width w and height h, channels of width c and a center
+column of width C, the die is 4w + 6c + C wide and 2h + 3c high. There are
+six vertical channels (the two die edges, the channel between the two
+partition columns of each half and the channels on both sides of the
+center column) and three horizontal ones (the two die edges and the one
+between the rows). The die is 2:1 when 4w + 6c + C = 2 x (2h + 3c), that is
+when h - w = C / 4 = 49.47 um. The partition's outline is set to meet this.
+
+Channels are at most 12 um wide, and the flow uses 10.8 um, which is on the
+placement grid in both directions. A channel holds the boundary registers of the partitions
+beside it, the trunk buffers and the port clock buffers, and the east edge
+channel holds the refill lanes' registers. One partition needs about 200
+boundary flops (its core ports in both directions and its departure port),
+about 70 um2, against about 1,400 um2 of a 10.8 um channel beside it
+(estimate).
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - item
+     - area
+   * - standard cells, about 22,000 (estimate)
+     - 2,800 um2
+   * - four 256x64 macros, 16.72 x 42.0 um each
+     - 2,809 um2
+   * - one 256x32 macro, 8.36 x 42.0 um
+     - 351 um2
+   * - cells and macros
+     - 5,960 um2
+   * - core at 53% starting utilization, 5,960 / 0.53
+     - 11,245 um2
+
+A core of w x (w + 49.47) = 11,245 um2 gives w = 84.2 um and h = 133.6 um,
+and the die is then 2 x 133.6 + 3 x 10.8 = 299.6 um high and 599.3 um wide
+(estimate). The flow's synthesis of the partition (``make
+synth-port_sched``) gives 85,481 cells for the first RTL and 67,833 cells
+for the RTL that was placed next, about three times the estimate, so the
+outline is derived again once ``CAL_BUCKETS`` and the RTL are settled.
+The same rule then gives the die.
+
+The four descriptor banks stand in two stacks of two against the
+partition's outer edges with their pins facing a central spine. The bucket
+macro stands in the spine beside the bitmap and select. The departure FIFO
+and the port logic sit at the north end under the port pins. Macros sit on
+the placement grid with halos and a strip beside each pin edge that leaves
+room for about five hold buffers per input pin.
+
+Pin sides
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - side
+     - top
+     - partition
+   * - north
+     - departure ports and port clocks, each above its partition's column, in port order from west to east
+     - departure port, ``port_clk``, ``port_rst_n``, port scan chain
+   * - east
+     - refill request and response lanes
+     - every other pin, facing the center column (west after the MY mirror)
+   * - south
+     - enqueue lanes, below the center column
+     - ``core_clk``
+   * - west
+     - APB, every reset, scan and test pins
+     -
+   * - southwest corner
+     - ``core_clk``
+     -
+
+The port budgets, the driver and the load are listed in the Suwannee-TM
+integration notes, section Pins and timing.
+
+Layers and power
+----------------
+
+The partitions route signals on M2 to M5 and carry supply up to M5, with M1
+and M2 rails, M5 straps over every macro and supply pins on M5. The top
+routes signals up to M7 and crosses the partitions on M6 and M7. Its grid
+has M1 and M2 rails in every top row (channels included), M5 straps over
+the head-cell banks, whose supply pins are horizontal M4, and in every
+channel, M6 and M7 straps, and an M8 and M9 mesh fed from a 50 um bump
+array, which signoff takes as the power sources.
+
+The static IR drop limit of 3% per rail is shared between the levels,
+because their drops add: 1% inside a partition and 2% at the top. At the
+0.63 V SS supply that is 6.3 mV and 12.6 mV. IR analysis takes the macro
+powers below (estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - macro
+     - power
+     - per level
+   * - 256x64 descriptor bank
+     - 1.5 mW
+     - 6.0 mW per partition
+   * - 256x32 bucket macro
+     - 1.0 mW
+     - 1.0 mW per partition
+   * - 2048x39 head-cell bank
+     - 3.0 mW
+     - 24 mW at the top
+
+SLVT cells stay under 25% of the cells at each level, and hold buffers
+under 8% of the cell area.
+
+Scan
+----
+
+Flops are swapped for scan flops (SDFH) after the floorplan and stitched by
+placement after global placement. No chain mixes clock domains, so no
+lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - level
+     - chains
+     - content
+   * - partition
+     - 2
+     - chain 0 on ``core_clk``, chain 1 on ``port_clk``
+   * - top
+     - 17
+     - chains 0 to 7 on ``core_clk`` (partition p's core chain and a share of the top's core flops), 8 to 15 on ``port_clk0`` to ``port_clk7`` (partition p's port chain and the top's port flops), 16 on ``apb_clk``
+
+In scan mode ``test_mode`` = 1 bypasses the reset synchronizers and enables
+the clock gates' test input. The flops of the reset synchronizers and the
+first stages of the data synchronizers are left out of the chains or kept
+away from chain ends, so that a shift never depends on a synchronizer's
+first stage. Scan outputs are tied to 0 in the RTL and the chains are
+stitched by the flow.
+
+Protocol models
+---------------
+
+The head-cell cache protocol (enqueue fill, departure read, refill request
+and response, credits and departure release) and the partition's
+grant-to-reinsertion pipeline are model-checked in Murphi. ``make model``
+runs both models and the slot-level performance model outside CI.
+
+Head-cell cache protocol
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model holds one port with two flows (flow 0 up to four cells, flow 1 up
+to two), six DRAM buffers that are reused as soon as their cell has been
+sent, and one response credit. The buffer manager links each new cell at
+enqueue, resolves the two-link walk when it accepts a request and frees a
+buffer when the MAC sends its cell. Responses may come in any order, and a
+response to a slot that is not waiting for a refill is an error.
+
+It checks that a request names a live cell of its flow and that the walk
+ends two cells later in the same flow, that cells leave each flow in order
+without loss or duplication, that the cached cells are always the flow's
+next two, that a flow is parked exactly when its head slot is awaited, that
+credits are conserved, and that every queue can drain from every reachable
+state. The run explores 139,712 states in 8 s with no error, and its cover
+checks reach two outstanding refills, a parked flow, a response after the
+second departure, responses out of order and a responder waiting for a
+credit. Planted faults are found: departures not held for ``req_accept``,
+a response that unparks a flow whatever its slot, and a responder that
+ignores credits.
+
+The model settled these rules, which this specification states:
+
+* The walk is resolved at acceptance, so the only ordering rule is that a
+  departure is released after its request has been accepted.
+* The MAC frees cells in send order.
+* An enqueue at count 1 goes to the slot that is not the head, which is
+  then empty.
+* A grant never finds its head slot awaited, because the flow is parked
+  instead.
+
+The model leaves out timing, the lane's second port, check fields and
+reserved bits, resets, the head-cell bank's write queue and forwarding, and
+it uses one credit, with which the credit wait is reachable. A variant with
+four credits, three cells per flow and seven buffers ran for 13 minutes
+without error and is not part of ``make model``. The counterexample that
+the model finds without the release rule is the testbench run ``weights``,
+which holds ``dram_req{i}_ready`` low after a departure that asked for a
+refill while the buffer manager reuses freed buffers at once.
+
+Partition pipeline
+~~~~~~~~~~~~~~~~~~
+
+The pipeline model follows the partition cycle by cycle from the grant to
+the reinsertion: the slot phase, the bank arbiter with its gating marks,
+the coalescing write queue with forwarding, the modify stage one cycle after
+every read, the in-flight table with enqueue and weight merges, the
+release, one insert per slot, the bucket registers with the successor
+register, the old-tail read and the parked-flow path. It uses three flows in
+one descriptor bank, so that every request collides, counts up to two, one
+calendar bucket, head latency k = 6 and at most three enqueues and one
+weight command per run.
+
+It checks every read against a reference count, weight and tag per flow,
+that a flow with cells is in exactly one place, that the select grants the
+list head, that a reinsertion is placed within 12 cycles of
+``grant_valid``, that the write queue never overflows, and that every flow
+can drain. The run explores 169,350 states in 20 s with no error, and its
+cover checks reach an enqueue and a weight write merged into an in-flight
+entry, a grant served from the write queue and a parked flow woken. Planted
+faults are found: an enqueue or a weight write to an in-flight flow that
+goes to the bank (the cases of rows R4 and C6 of the design review), no
+forwarding, no successor register, and k = 7. Keeping the old-tail write to
+a flow in flight instead of dropping it gives no error, because the release
+always writes a newer image of the row. The RTL drops it to save a write.
+
+The model decided that enqueue and weight modifies run before the release
+in the same cycle, so a merge in the release cycle is carried, and that a
+parked-flow report counts only for a flow that is already parked. It leaves
+out tags, V, the select loop, prefetch, the bucket macro, several banks,
+response decisions, resets and the departure FIFO, which the performance
+model and the testbench cover. With four enqueues the safety check passes
+1,710,000 states in 38 s, but the liveness proof runs past the time limit,
+so ``make model`` uses three.
+
+Calendar size
+-------------
+
+``CAL_BUCKETS`` is a parameter of ``port_sched`` (128, 192 or 256) and sets
+the bitmap, the select and every size that depends on the calendar. It is
+planned at 256, the value that the first synthesis checks against the cell
+target of about 22,000 cells per partition. The throughput does not depend
+on it. The RTL's default is 128 at present, and no run record chooses it
+yet. It is set to N after the first synthesis, see runs/.
