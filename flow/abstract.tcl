@@ -1,0 +1,18 @@
+# Partition views for the top
+
+source $::env(FLOW_DIR)/platform.tcl
+read_db $build_dir/place.odb
+
+# Time the block without input drivers, since write_timing_model would count
+# the driving cell into every arc
+set ::env(SDC_WITHOUT_DRIVERS) 1
+read_constraints
+estimate_parasitics -placement
+
+# Write the abstract once, from the slow session
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  puts "abstract: wrote $build_dir/$design.lef"
+}
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+puts "abstract: wrote $build_dir/${design}_$corner.lib at corner $corner"

@@ -1,0 +1,46 @@
+# Partition settings
+
+# Floorplan
+set core_utilization 0.53
+# Die height minus die width. The top is 2:1 when its centre column is four
+# times this: four head bank pairs (two 20.33 um banks around an 8 um pin
+# channel) with 1.08 um between pairs make 197.88 um.
+set die_height_excess 49.47
+set core_margin_x 0.864
+set core_margin_y 2.16
+set macro_halo 0.54
+set stack_gap 1.2
+set tap_distance 25
+
+# Hold buffer room beside macro pins
+set hold_buffers_per_pin 5
+set hold_strip_fill 70
+
+# Pin sides, first match wins
+set pin_sides {
+  north {dep_valid dep_data* dep_credit port_clk port_rst_n scan_in[1] scan_out[1]}
+  south {core_clk}
+  east  {*}
+}
+
+# Routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+
+# Placement
+set place_density 0.65
+set place_overflow 0.1
+
+# Scan chains: index, clock port, block chains joined in
+set scan_chains {
+  {0 core_clk {}}
+  {1 port_clk {}}
+}

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Continuous-integration checks
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-4}
+failed=0
+
+# Run one named step and remember its verdict
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}"
+  local start=$SECONDS
+  if "$@"; then
+    echo "--- ${name}: pass ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  else
+    echo "--- ${name}: FAIL ($((SECONDS - start)) s)"
+    failed=$((failed + 1))
+    failures+=("${name}")
+  fi
+}
+
+passed=0
+failures=()
+
+step "function checks (lock, design, bench, mutants)" \
+  signoff run signoff/suwannee_tm.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
+
+step "partition flow through global placement" \
+  make gpl-port_sched NUM_THREADS="${threads}"
+
+step "floorplan and scan targets" \
+  make check-floorplan-port_sched
+
+step "early signoff, partition" \
+  signoff run signoff/port_sched.toml --early build/port_sched/global_place.odb --out build/ci/early_port_sched
+
+step "top synthesis" \
+  make synth-suwannee_tm NUM_THREADS="${threads}"
+
+step "early signoff, top" \
+  signoff run signoff/suwannee_tm.toml --early build/suwannee_tm/synth.v --out build/ci/early_suwannee_tm
+
+echo "${passed} passed, ${failed} failed"
+if [ "${failed}" -ne 0 ]; then
+  printf 'failed: %s\n' "${failures[@]}"
+  exit 1
+fi
