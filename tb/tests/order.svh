@@ -1,0 +1,100 @@
+// Random traffic, fairness and idle flows
+
+task automatic test_order();
+  int fair [$];
+  int group [$];
+  int clamped [$];
+  int weights [3] = '{128, 256, 512};
+  int probe;
+  int probe_gaps [3] = '{300, 2200, 4600};
+  int turns_worst;
+
+  // Random bursts on ports 0 to 4, late and reordered refill answers
+  for (int port = 0; port < 5; port++) begin
+    random_flows[port] = 40 + 30 * port;
+    random_base[port] = 100 * port;
+  end
+  for (int lane = 0; lane < 3; lane++) begin
+    random_pct[lane] = 30;
+    refill_latency[lane] = 30;
+    refill_jitter[lane] = 90;
+    req_ready_mode[lane] = 1;
+    req_ready_pct[lane] = 60;
+  end
+  bm.reorder = 1;
+  enq_gap_pct = '{20, 20, 20, 0};
+  mac_drain_mode[1] = 1;
+  mac_drain_mode[4] = 1;
+
+  // Port 6 alone on lane 3: weighted flows plus one at the increment clamp. The MAC drains
+  // at half rate so that refill answers never wait for credits and no flow parks.
+  refill_latency[3] = 4;
+  for (int k = 0; k < 16; k++) begin
+    fair.push_back((k * 41 + 3) % FLOWS);
+  end
+  for (int k = 0; k < 16; k++) begin
+    if (k % 3 != 1) set_weight(6 * FLOWS + fair[k], (k == 15) ? 4000 : weights[k % 3]);
+  end
+  feed_flows(6, fair, 6);
+  mac_drain_mode[6] = 1;
+  mac_drain_pct[6] = 50;
+  void'($value$plusargs("fair_latency=%d", refill_latency[3]));
+  void'($value$plusargs("fair_drain_pct=%d", mac_drain_pct[6]));
+
+  // Port 7: eight flows at the clamp move V a calendar turn every eight grants, so an idle
+  // flow sees half the 25-bit tag range pass, and then all of it, within a few thousand cycles
+  for (int k = 0; k < 8; k++) begin
+    clamped.push_back(k * 100 + 17);
+    set_weight(7 * FLOWS + clamped[k], 4000);
+  end
+  feed_flows(7, clamped, 4, 128);
+  probe = 7 * FLOWS + 999;
+
+  interleave_feed();
+  prefill(8'hC0);
+  random_on = 1;
+  core_wait(300);
+
+  // Fairness window on port 6 while the idle probe runs on port 7
+  foreach (fair[k]) group.push_back(6 * FLOWS + fair[k]);
+  sb.fairness_start(6, group);
+  turns_worst = 0;
+  foreach (probe_gaps[k]) begin
+    longint unsigned start_count;
+    longint unsigned start_cycle;
+    longint unsigned gap_start;
+    int waited;
+    gap_start = sb.departed[7];
+    core_wait(probe_gaps[k]);
+    push_cell(probe, 64, 3'b011);
+    while (queued[probe] != 0) core_wait(1);
+    start_count = sb.departed[7];
+    start_cycle = core_cycle;
+    while (sb.backlog(probe) != 0 && core_cycle < start_cycle + 3000) core_wait(2);
+    waited = int'(sb.departed[7] - start_count);
+
+    // Eight flows at the clamp move V about a clamped increment per eight grants
+    tb_note($sformatf("idle probe after %0d cycles: %0d grants of port 7 in the gap, V moved about %0d M units (tags wrap at 33.5 M), waited %0d departures",
+                      probe_gaps[k], start_count - gap_start, (start_count - gap_start) * INC_CLAMP / 8 / 1000000, waited));
+    if (waited > turns_worst) turns_worst = waited;
+
+    // A new flow starts in V's bucket, a wrapped tag at most one turn (eight grants) later
+    if (sb.backlog(probe) != 0 || waited > 24) begin
+      tb_error($sformatf("idle flow %0d on port 7 waited %0d departures after %0d idle cycles, more than three calendar turns",
+                         probe % FLOWS, waited, probe_gaps[k]));
+    end
+  end
+  sb.fairness_stop(6);
+  tb_note($sformatf("idle probe waited %0d departures at most; fairness: %0d pair checks, worst spread %0d.%0d%% of the bound",
+                    turns_worst, sb.fair_checks, sb.worst_ratio_milli[6] / 10, sb.worst_ratio_milli[6] % 10));
+  if (sb.fair_checks < 1000) begin
+    tb_error($sformatf("fairness check ran only %0d times", sb.fair_checks));
+  end
+
+  drain(8000);
+  check_idle();
+  check_counters("after random traffic");
+  check_grants();
+  tb_note($sformatf("%0d cells, %0d refill requests", sb.enqueued_cells,
+                    bm.requests_accepted[0] + bm.requests_accepted[1] + bm.requests_accepted[2] + bm.requests_accepted[3]));
+endtask

@@ -1,0 +1,133 @@
+// Reinsertion stress and the enqueue sweep over the reinsertion window
+
+task automatic test_reinsert();
+  int crowd [$];
+  int flow;
+  real min_rate;
+  int min_port;
+
+  // Ports 0 to 3: four flows in one bank, kept at one to three cells
+  flow = 1;
+  while (crowd.size() < 4) begin
+    if (bank_of(flow) == 1) crowd.push_back(flow);
+    flow += 5;
+  end
+  for (int port = 0; port < 4; port++) begin
+    feed_flows(port, crowd, 3);
+  end
+  for (int lane = 0; lane < 2; lane++) begin
+    refill_latency[lane] = 6;
+    refill_jitter[lane] = 10;
+  end
+  bm.reorder = 1;
+
+  // Ports 4 to 7: one flow alone, topped up to two cached cells
+  for (int port = 4; port < PORTS; port++) begin
+    int lone [$];
+    lone.push_back(port * 3 + 700);
+    feed_flows(port, lone, 2, 64);
+  end
+  refill_latency[2] = 6;
+  refill_latency[3] = 6;
+  interleave_feed();
+  feed_on = 1;
+  core_wait(300);
+
+  // Rewrite the crowded flows' weights while they are granted
+  fork
+    begin
+      for (int round = 0; round < 4; round++) begin
+        for (int port = 0; port < 4; port++) begin
+          set_weight(port * FLOWS + crowd[round % 4], (round % 2 == 0) ? 64 : 300);
+        end
+      end
+    end
+    begin
+      measure_rates(1000, min_rate, min_port);
+    end
+  join
+  begin
+    real lone_rate;
+    lone_rate = 1.0e9;
+    for (int port = 4; port < PORTS; port++) begin
+      real rate;
+      rate = PORT_MCPS * real'(dep_valid_cycles[port]) / real'(dep_window_cycles[port]);
+      if (rate < lone_rate) lone_rate = rate;
+    end
+    $display("FIGURE lone_flow_rate_mcps %0.3f", lone_rate);
+  end
+
+  // Read back the last weights written
+  for (int port = 0; port < 4; port++) begin
+    int winv;
+    read_weight(port * FLOWS + crowd[3], winv);
+    if (winv != 300) begin
+      tb_error($sformatf("port %0d flow %0d: weight written under traffic reads back %0d, expected 300",
+                         port, crowd[3], winv));
+    end
+  end
+
+  drain();
+  check_idle();
+  check_counters("after reinsertion stress");
+  check_grants();
+  feed_on = 0;
+  clear_feed();
+  test_window();
+endtask
+
+// Enqueue to a flow at each offset around its grant
+task automatic window_sweep(int port, int flow, int initial_cells, int offsets);
+  int global_flow;
+  longint unsigned last_enqueue;
+  int request_delay;
+
+  global_flow = port * FLOWS + flow;
+  request_delay = -1;
+  for (int offset = 0; offset < offsets; offset++) begin
+    longint unsigned start;
+
+    repeat (initial_cells) push_cell(global_flow, 1 + offset % 128, 3'(offset));
+    while (queued[global_flow] != 0) core_wait(1);
+    last_enqueue = core_cycle;
+    core_wait(offset);
+    push_cell(global_flow, 100, 3'b111);
+
+    start = core_cycle;
+    while (queued[global_flow] != 0 || sb.backlog(global_flow) != 0) begin
+      core_wait(1);
+      if (core_cycle > start + 3000) begin
+        tb_error($sformatf("window sweep port %0d flow %0d offset %0d: cells never left", port, flow, offset));
+        return;
+      end
+    end
+    if (initial_cells >= 3 && bm.last_request_cycle[global_flow] > last_enqueue && request_delay < 0) begin
+      request_delay = int'(bm.last_request_cycle[global_flow] - last_enqueue);
+    end
+    core_wait(5);
+  end
+  tb_note($sformatf("window sweep port %0d: %0d starting cells, extra enqueue 0..%0d cycles after the last one%s",
+                    port, initial_cells, offsets - 1,
+                    request_delay >= 0 ? $sformatf(", first refill request %0d cycles after it", request_delay) : ""));
+endtask
+
+task automatic test_window();
+  for (int lane = 0; lane < LANES; lane++) begin
+    refill_latency[lane] = 12;
+    refill_jitter[lane] = 0;
+  end
+  fork
+    window_sweep(0, 21, 2, 36);
+    window_sweep(1, 600, 3, 36);
+    window_sweep(2, 342, 3, 36);
+    window_sweep(3, 77, 2, 36);
+    window_sweep(4, 1000, 4, 36);
+    window_sweep(5, 5, 2, 36);
+    window_sweep(6, 7, 3, 36);
+    window_sweep(7, 250, 4, 36);
+  join
+  drain();
+  check_idle();
+  check_counters("after window sweep");
+  check_grants();
+endtask

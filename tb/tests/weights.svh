@@ -1,0 +1,87 @@
+// Weight change under traffic, and a refill request held back
+
+task automatic test_weights();
+  int flows [$];
+  int group [$];
+  int busy;
+  int held [$];
+  longint unsigned hold_seen [2];
+  longint unsigned window_start;
+
+  // Port 0 alone on lane 0: 32 flows with 64-byte cells, drained at 60% so that refill
+  // answers never wait for credits; one flow's weight is rewritten while it is granted
+  for (int k = 0; k < 32; k++) flows.push_back(k * 31 + 1);
+  busy = flows[5];
+  feed_flows(0, flows, 5, 64);
+  refill_latency[0] = 16;
+  mac_drain_mode[0] = 1;
+  mac_drain_pct[0] = 60;
+
+  // Ports 2 and 3 on lane 1: every flow keeps three or more cells, so every grant asks a refill
+  for (int k = 0; k < 6; k++) held.push_back(k * 97 + 11);
+  feed_flows(2, held, 6);
+  feed_flows(3, held, 6);
+  refill_latency[1] = 30;
+
+  // Ports 4 to 7: buffers freed there are handed out again at once
+  for (int port = 4; port < PORTS; port++) begin
+    random_flows[port] = 30;
+    random_base[port] = 200;
+  end
+  random_pct = '{0, 0, 40, 40};
+  interleave_feed();
+  prefill(8'h0D);
+  random_on = 1;
+  core_wait(300);
+
+  // Change the busy flow's weight at varied times, read it back, check the shares
+  for (int change = 0; change < 4; change++) begin
+    int winv;
+    int target;
+    target = (change % 2 == 0) ? 128 : 600;
+    apb_wait(int'($urandom % 8));
+    #($urandom % 1000 / 100.0);
+    sb.fairness_stop(0);
+    set_weight(0 * FLOWS + busy, target);
+    read_weight(0 * FLOWS + busy, winv);
+    if (winv != target) begin
+      tb_error($sformatf("weight of busy flow %0d written %0d under traffic reads back %0d", busy, target, winv));
+    end
+
+    // Departures granted before the read returned may carry the old weight
+    begin
+      longint unsigned seen;
+      seen = sb.departed_flow[0 * FLOWS + busy];
+      while (sb.departed_flow[0 * FLOWS + busy] < seen + 2) core_wait(4);
+    end
+    group.delete();
+    foreach (flows[k]) group.push_back(0 * FLOWS + flows[k]);
+    sb.fairness_start(0, group);
+    window_start = sb.departed_flow[0 * FLOWS + busy];
+    core_wait(600);
+    tb_note($sformatf("busy flow at inverse weight %0d: %0d of its cells left in the window, worst spread %0d.%0d%% of the bound",
+                      target, sb.departed_flow[0 * FLOWS + busy] - window_start,
+                      sb.window_ratio_milli[0] / 10, sb.window_ratio_milli[0] % 10));
+  end
+  sb.fairness_stop(0);
+  tb_note($sformatf("weights: %0d pair checks, worst spread %0d.%0d%% of bound", sb.fair_checks,
+                    sb.worst_ratio_milli[0] / 10, sb.worst_ratio_milli[0] % 10));
+
+  // Hold lane 1's requests: no departure of ports 2 and 3 may pass its request
+  req_ready_mode[1] = 2;
+  core_wait(150);
+  hold_seen[0] = sb.departed[2];
+  hold_seen[1] = sb.departed[3];
+  core_wait(450);
+  if (sb.departed[2] != hold_seen[0] || sb.departed[3] != hold_seen[1]) begin
+    tb_error($sformatf("ports 2 and 3 sent %0d and %0d cells while their refill requests were held",
+                       sb.departed[2] - hold_seen[0], sb.departed[3] - hold_seen[1]));
+  end
+  req_ready_mode[1] = 0;
+  core_wait(300);
+
+  drain(8000);
+  check_idle();
+  check_counters("after weight changes");
+  check_grants();
+endtask
