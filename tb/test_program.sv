@@ -71,7 +71,7 @@ module test_program (
   int unsigned apb_reset_cycles;
 
   //--------------------------------------------------------------------------
-  // Clock-cycle helpers
+  // Clock waits
 
   task automatic core_wait(int cycles);
     repeat (cycles) @(posedge core_clk);

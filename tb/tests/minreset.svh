@@ -54,7 +54,7 @@ endtask
 
 // One core reset while eight departures are at staggered points of their crossing to the
 // port clocks, and while an APB read crosses to the core
-task automatic crossing_core_sweep(int lead, int apb_offset);
+task automatic crossing_core_sweep(int delay, int apb_offset);
   int delivered;
   int flow;
   logic [31:0] rdata;
@@ -75,7 +75,7 @@ task automatic crossing_core_sweep(int lead, int apb_offset);
       for (int port = 0; port < PORTS; port++) begin
         push_cell(port * FLOWS + 12, 10 + port, 3'b011);
       end
-      core_wait(lead);
+      core_wait(delay);
       core_reset(CORE_RESET_NS);
     end
   join
@@ -92,7 +92,7 @@ task automatic crossing_core_sweep(int lead, int apb_offset);
   if (!done) outcome = "abandoned";
   else if (slverr) outcome = "failed";
   tb_note($sformatf("core reset %0d cycles after the enqueues and %0d.%0d apb cycles into a read: %0d of 8 cells left first, read %s",
-                    lead, apb_offset + lead / 8, (lead % 8) * 10 / 8, delivered, outcome));
+                    delay, apb_offset + delay / 8, (delay % 8) * 10 / 8, delivered, outcome));
 
   // No stale answer, and each flow starts again from empty
   apb_expect(REG_FLOW_WINV, 32'h100, "weight read after a core reset");
