@@ -1,7 +1,7 @@
 // Port scheduler partition
 
 module port_sched #(
-  parameter int CAL_BUCKETS = 256
+  parameter int CAL_BUCKETS = 128
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -208,43 +208,41 @@ module port_sched #(
   logic        insert_valid;
   logic [9:0]  insert_flow;
   logic [14:0] insert_tag;
+  logic        insert_fraction;
   logic        insert_timed;
   logic [3:0]  insert_age;
   logic        tail_valid;
-  logic        tail_late;
   logic [9:0]  tail_flow;
-  logic [9:0]  tail_held_flow;
   logic [9:0]  tail_link;
 
   sched_calendar #(
     .CAL_BUCKETS (CAL_BUCKETS)
   ) u_calendar (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .test_en      (test_mode),
-    .run          (run),
-    .second       (second),
-    .cand_valid   (cand_valid),
-    .cand_flow    (cand_flow),
-    .grant_go     (grant_go),
-    .grant_fire   (grant_fire),
-    .link_flow    (link_flow),
-    .virtual_time (vtime),
-    .insert_valid (insert_valid),
-    .insert_flow  (insert_flow),
-    .insert_tag   (insert_tag),
-    .insert_timed (insert_timed),
-    .insert_age   (insert_age),
-    .tail_valid   (tail_valid),
-    .tail_late    (tail_late),
-    .tail_flow    (tail_flow),
-    .tail_held_flow (tail_held_flow),
-    .tail_link    (tail_link),
-    .bucket_ce    (bucket_ce),
-    .bucket_we    (bucket_we),
-    .bucket_addr  (bucket_addr),
-    .bucket_wdata (bucket_wdata),
-    .bucket_rdata (bucket_rdata)
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .test_en         (test_mode),
+    .run             (run),
+    .second          (second),
+    .cand_valid      (cand_valid),
+    .cand_flow       (cand_flow),
+    .grant_go        (grant_go),
+    .grant_fire      (grant_fire),
+    .link_flow       (link_flow),
+    .virtual_time    (vtime),
+    .insert_valid    (insert_valid),
+    .insert_flow     (insert_flow),
+    .insert_tag      (insert_tag),
+    .insert_fraction (insert_fraction),
+    .insert_timed    (insert_timed),
+    .insert_age      (insert_age),
+    .tail_valid      (tail_valid),
+    .tail_flow       (tail_flow),
+    .tail_link       (tail_link),
+    .bucket_ce       (bucket_ce),
+    .bucket_we       (bucket_we),
+    .bucket_addr     (bucket_addr),
+    .bucket_wdata    (bucket_wdata),
+    .bucket_rdata    (bucket_rdata)
   );
 
   // Descriptor pipeline
@@ -271,67 +269,66 @@ module port_sched #(
   sched_descriptor #(
     .CAL_BUCKETS (CAL_BUCKETS)
   ) u_descriptor (
-    .clk            (core_clk),
-    .rst_n          (core_reset_n),
-    .test_en        (test_mode),
-    .run            (run),
-    .second         (second),
-    .init_active    (init_active),
-    .init_row       (init_row),
-    .sched_enable   (sched_enable_q),
-    .cand_valid     (cand_valid),
-    .cand_flow      (cand_flow),
-    .grant_go       (grant_go),
-    .grant_fire     (grant_fire),
-    .link_flow      (link_flow),
-    .vtime          (vtime),
-    .insert_valid   (insert_valid),
-    .insert_flow    (insert_flow),
-    .insert_tag     (insert_tag),
-    .insert_timed   (insert_timed),
-    .insert_age     (insert_age),
-    .tail_valid     (tail_valid),
-    .tail_late      (tail_late),
-    .tail_flow      (tail_flow),
-    .tail_held_flow (tail_held_flow),
-    .tail_link      (tail_link),
-    .enq_push       (enq_valid_q),
-    .enq_flow       (enq_flow_q),
-    .enq_held       (enq_held),
-    .enq_dec_valid  (enq_decide),
-    .enq_dec_cache  (enq_decide_cache),
-    .enq_dec_slot   (enq_decide_slot),
-    .grant_valid    (granted),
-    .grant_flow     (granted_flow),
-    .grant_slot     (granted_slot),
-    .grant_refill   (granted_refill),
-    .head_valid     (head_valid_q),
-    .head_desc      (head_desc_q),
-    .dep_push       (dep_push),
-    .dep_word       (dep_word),
-    .dep_refill     (dep_refill),
-    .dep_held       (dep_held),
-    .req_accept     (req_accept_q),
-    .rsp_valid      (rsp_valid_q),
-    .rsp_flow       (rsp_flow_q),
-    .rsp_slot       (rsp_slot_q),
-    .rsp_dec_valid  (rsp_decide),
-    .rsp_dec_accept (rsp_decide_accept),
-    .cmd_valid      (cmd_valid),
-    .cmd_write      (!cfg_op_q[0]),
-    .cmd_flow       (cfg_flow_q),
-    .cmd_wdata      (cfg_wdata_q),
-    .cmd_done       (cmd_done),
-    .cmd_rdata      (cmd_rdata),
-    .bank_ce        (bank_ce),
-    .bank_we        (bank_we),
-    .bank_addr      (bank_addr),
-    .bank_wdata     (bank_wdata),
-    .bank_rdata     (bank_rdata)
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .test_en         (test_mode),
+    .run             (run),
+    .second          (second),
+    .init_active     (init_active),
+    .init_row        (init_row),
+    .sched_enable    (sched_enable_q),
+    .cand_valid      (cand_valid),
+    .cand_flow       (cand_flow),
+    .grant_go        (grant_go),
+    .grant_fire      (grant_fire),
+    .link_flow       (link_flow),
+    .vtime           (vtime),
+    .insert_valid    (insert_valid),
+    .insert_flow     (insert_flow),
+    .insert_tag      (insert_tag),
+    .insert_fraction (insert_fraction),
+    .insert_timed    (insert_timed),
+    .insert_age      (insert_age),
+    .tail_valid      (tail_valid),
+    .tail_flow       (tail_flow),
+    .tail_link       (tail_link),
+    .enq_push        (enq_valid_q),
+    .enq_flow        (enq_flow_q),
+    .enq_held        (enq_held),
+    .enq_dec_valid   (enq_decide),
+    .enq_dec_cache   (enq_decide_cache),
+    .enq_dec_slot    (enq_decide_slot),
+    .grant_valid     (granted),
+    .grant_flow      (granted_flow),
+    .grant_slot      (granted_slot),
+    .grant_refill    (granted_refill),
+    .head_valid      (head_valid_q),
+    .head_desc       (head_desc_q),
+    .dep_push        (dep_push),
+    .dep_word        (dep_word),
+    .dep_refill      (dep_refill),
+    .dep_held        (dep_held),
+    .req_accept      (req_accept_q),
+    .rsp_valid       (rsp_valid_q),
+    .rsp_flow        (rsp_flow_q),
+    .rsp_slot        (rsp_slot_q),
+    .rsp_dec_valid   (rsp_decide),
+    .rsp_dec_accept  (rsp_decide_accept),
+    .cmd_valid       (cmd_valid),
+    .cmd_write       (!cfg_op_q[0]),
+    .cmd_flow        (cfg_flow_q),
+    .cmd_wdata       (cfg_wdata_q),
+    .cmd_done        (cmd_done),
+    .cmd_rdata       (cmd_rdata),
+    .bank_ce         (bank_ce),
+    .bank_we         (bank_we),
+    .bank_addr       (bank_addr),
+    .bank_wdata      (bank_wdata),
+    .bank_rdata      (bank_rdata)
   );
 
   // Departures
-  logic drop;
+  logic [1:0] drop;
 
   sched_departure u_departure (
     .core_clk    (core_clk),

@@ -1,7 +1,7 @@
 // Calendar, select loop and bucket registers
 
 module sched_calendar #(
-  parameter int CAL_BUCKETS = 256
+  parameter int CAL_BUCKETS = 128
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,13 +19,12 @@ module sched_calendar #(
   input  logic        insert_valid,
   input  logic [9:0]  insert_flow,
   input  logic [14:0] insert_tag,
+  input  logic        insert_fraction,
   input  logic        insert_timed,
   input  logic [3:0]  insert_age,
 
   output logic        tail_valid,
-  output logic        tail_late,
   output logic [9:0]  tail_flow,
-  output logic [9:0]  tail_held_flow,
   output logic [9:0]  tail_link,
 
   output logic        bucket_ce,
@@ -116,6 +115,10 @@ module sched_calendar #(
   logic [BW-1:0]          stage_offset;
   logic [BW-1:0]          stage_target;
   logic [14:0]            stage_vtime;
+  logic [14:0]            stage_tag;
+  logic                   stage_fraction;
+  logic                   stage_stale;
+  logic                   stage_behind;
   logic                   stage_timed;
   logic [3:0]             stage_age;
   logic                   append_want;
@@ -282,6 +285,27 @@ module sched_calendar #(
   assign offset_move   = distance_move < 15'(CAL_BUCKETS - 1) ? distance_move[BW-1:0] : '0;
   assign tag_offset    = advance ? offset_move : offset_stay;
 
+  // Classify a tag behind V by less than one calendar turn, or outside both windows
+  // A tag behind V keeps its credit and goes to the head of V's bucket, ahead of the tags
+  // that V has reached. A stale tag restarts at V and goes to the tail. The grant applies
+  // the same windows to the stored tag.
+  logic [14:0] lag_stay;
+  logic [14:0] lag_move;
+  logic        stale_stay;
+  logic        stale_move;
+  logic        tag_stale;
+  logic        tag_behind;
+
+  assign lag_stay   = vtime - insert_tag;
+  assign lag_move   = ahead[0].vstart - insert_tag;
+  assign stale_stay = distance_stay >= 15'(CAL_BUCKETS - 1)
+                      && (lag_stay > 15'(CAL_BUCKETS) || (lag_stay == 15'(CAL_BUCKETS) && !insert_fraction));
+  assign stale_move = distance_move >= 15'(CAL_BUCKETS - 1)
+                      && (lag_move > 15'(CAL_BUCKETS) || (lag_move == 15'(CAL_BUCKETS) && !insert_fraction));
+  assign tag_stale  = advance ? stale_move : stale_stay;
+  assign tag_behind = tag_offset == '0 && !tag_stale
+                      && (advance ? distance_move : distance_stay) >= 15'(CAL_BUCKETS - 1);
+
   // With a power-of-two calendar V's bucket is V[24:10] modulo the size, so the target
   // bucket is the tag's own bucket bits, or V's bucket when the tag is outside the window.
   if ((CAL_BUCKETS & (CAL_BUCKETS - 1)) == 0) begin : g_target_bits
@@ -429,6 +453,18 @@ module sched_calendar #(
     return result;
   endfunction
 
+  // Put a flow ahead of the head, keeping the old head as its successor until the flow's
+  // own link is written a slot later
+  function automatic bucket_t prepended(input bucket_t list, input logic [9:0] flow);
+    bucket_t result;
+    result            = list;
+    result.head       = flow;
+    result.count      = list.count + 1'b1;
+    result.next_valid = 1'b1;
+    result.next       = list.head;
+    return result;
+  endfunction
+
   function automatic bucket_t single(input logic [9:0] flow);
     bucket_t result;
     result       = '0;
@@ -443,6 +479,7 @@ module sched_calendar #(
   logic          displace;
   logic          register_tail;
   logic [9:0]    register_tail_flow;
+  logic [9:0]    register_tail_link;
   ahead_t        created;
 
   always_comb begin
@@ -460,6 +497,7 @@ module sched_calendar #(
     displace           = 1'b0;
     register_tail      = 1'b0;
     register_tail_flow = '0;
+    register_tail_link = stage_flow;
 
     if (head_wait) begin
       current_placed.head = link_flow;
@@ -469,6 +507,11 @@ module sched_calendar #(
       if (hit_current) begin
         if (current.count == '0) begin
           current_placed = single(stage_flow);
+        end else if (stage_behind) begin
+          register_tail       = 1'b1;
+          register_tail_flow  = stage_flow;
+          register_tail_link  = current_placed.head;
+          current_placed      = prepended(current_placed, stage_flow);
         end else begin
           current_placed      = appended(current_placed, stage_flow);
           register_tail       = 1'b1;
@@ -546,8 +589,6 @@ module sched_calendar #(
 
   // A tail held from a register append waits for this cycle to stay clear of grant reads.
   assign tail_valid     = second && (append_read_data || tail_hold);
-  assign tail_late      = second && append_read_data;
-  assign tail_held_flow = tail_hold_flow;
   assign tail_flow      = append_read_data ? read_word[19:10] : tail_hold_flow;
   assign tail_link      = append_read_data ? append_flow : tail_hold_link;
 
@@ -571,6 +612,10 @@ module sched_calendar #(
       stage_offset     <= '0;
       stage_target     <= '0;
       stage_vtime      <= '0;
+      stage_tag        <= '0;
+      stage_fraction   <= 1'b0;
+      stage_stale      <= 1'b0;
+      stage_behind     <= 1'b0;
       stage_timed      <= 1'b0;
       stage_age        <= '0;
       append_want      <= 1'b0;
@@ -614,6 +659,10 @@ module sched_calendar #(
       stage_offset <= tag_offset;
       stage_target <= tag_target;
       stage_vtime  <= vtime_next;
+      stage_tag      <= insert_tag;
+      stage_fraction <= insert_fraction;
+      stage_stale    <= tag_stale;
+      stage_behind   <= tag_behind;
       stage_timed  <= insert_timed;
       stage_age    <= insert_age + 1'b1;
     end else begin
@@ -643,7 +692,7 @@ module sched_calendar #(
 
       tail_hold      <= register_tail;
       tail_hold_flow <= register_tail_flow;
-      tail_hold_link <= stage_flow;
+      tail_hold_link <= register_tail_link;
 
       // Replace a consumed select result by the search launched from it
       if (displace) begin
@@ -675,9 +724,16 @@ module sched_calendar #(
     end
   end
 
+  // Measure a reinsertion's lag behind V in tag units, a part bucket counted as one unit
+  logic [24:0] stage_lag;
+
+  assign stage_lag = {stage_vtime, 10'd0} - {stage_tag, 9'd0, stage_fraction};
+
   // Check the pipeline rules
   always_ff @(posedge clk) begin
     if (rst_n && run) begin
+      assert (!(second && stage_valid && stage_timed && stage_stale)
+              || stage_lag >= 25'(CAL_BUCKETS * 1024));
       assert (!(second && stage_valid) || stage_vtime == vtime);
       assert (!(second && stage_valid) || stage_target == bucket_add(vbucket, stage_offset));
       assert (!(second && stage_valid && stage_timed) || stage_age <= 4'd11);

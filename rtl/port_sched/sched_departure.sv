@@ -12,7 +12,7 @@ module sched_departure (
   input  logic        push_refill,
   input  logic        req_accept,
   output logic [4:0]  held,
-  output logic        drop,
+  output logic [1:0]  drop,
 
   output logic        dep_valid,
   output logic [47:0] dep_data,
@@ -26,6 +26,7 @@ module sched_departure (
   logic        fifo_ready;
   logic        fifo_valid;
   logic [47:0] fifo_data;
+  logic        fifo_drop;
   logic        take;
   logic        credit_in;
   logic [3:0]  credits;
@@ -68,7 +69,7 @@ module sched_departure (
     .wr_valid (release_word),
     .wr_ready (fifo_ready),
     .wr_data  (head_entry[47:0]),
-    .wr_drop  (drop),
+    .wr_drop  (fifo_drop),
     .rd_clk   (port_clk),
     .rd_rst_n (port_rst_n),
     .rd_valid (fifo_valid),
@@ -95,6 +96,39 @@ module sched_departure (
       end
     end
   end
+
+  // Count the word lost from the output register to a port reset
+  // The register clears at the first port edge in reset, and the MAC, in reset too, never
+  // takes the word. The loss is held for two port cycles in a flop, so that the core side
+  // synchronizer sees it once. These flops only delay dep_valid and need no reset.
+  logic lost_now;
+  logic lost_late;
+  logic lost_level;
+  logic lost_seen;
+  logic lost_seen_last;
+
+  always_ff @(posedge port_clk) begin
+    lost_now   <= dep_valid && !port_rst_n;
+    lost_late  <= lost_now;
+    lost_level <= lost_now || lost_late;
+  end
+
+  sync_bit u_lost_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (lost_level),
+    .q     (lost_seen)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      lost_seen_last <= 1'b0;
+    end else begin
+      lost_seen_last <= lost_seen;
+    end
+  end
+
+  assign drop = 2'(fifo_drop) + 2'(lost_seen && !lost_seen_last);
 
   // Check counters
   always_ff @(posedge core_clk) begin

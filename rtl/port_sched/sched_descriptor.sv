@@ -1,7 +1,7 @@
 // Descriptor banks, in-flight table and finish-time unit
 
 module sched_descriptor #(
-  parameter int CAL_BUCKETS = 256
+  parameter int CAL_BUCKETS = 128
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,13 +22,12 @@ module sched_descriptor #(
   output logic             insert_valid,
   output logic [9:0]       insert_flow,
   output logic [14:0]      insert_tag,
+  output logic             insert_fraction,
   output logic             insert_timed,
   output logic [3:0]       insert_age,
 
   input  logic             tail_valid,
-  input  logic             tail_late,
   input  logic [9:0]       tail_flow,
-  input  logic [9:0]       tail_held_flow,
   input  logic [9:0]       tail_link,
 
   input  logic             enq_push,
@@ -89,6 +88,10 @@ module sched_descriptor #(
 
   // Largest increment, two bucket widths below the calendar span
   localparam logic [24:0] CLAMP = 25'((CAL_BUCKETS - 2) * 1024 - 1);
+
+  // Tag windows around V, ahead for a tag still to be served, behind for kept credit
+  localparam logic [24:0] FORWARD_SPAN = 25'((CAL_BUCKETS - 1) * 1024);
+  localparam logic [24:0] LAG_SPAN     = 25'(CAL_BUCKETS * 1024);
 
   localparam logic [63:0] INIT_WORD = 64'(12'h100) << 25;
 
@@ -174,14 +177,14 @@ module sched_descriptor #(
 
   // Parked flows with their tag, ready to insert
   logic        wake_push;
-  logic [24:0] wake_push_data;
+  logic [25:0] wake_push_data;
   logic        wake_pop;
-  logic [24:0] wake_head;
+  logic [25:0] wake_head;
   logic        wake_present;
   logic [2:0]  wake_count;
 
   sched_fifo #(
-    .WIDTH (25),
+    .WIDTH (26),
     .DEPTH (4)
   ) u_wake_queue (
     .clk       (clk),
@@ -197,14 +200,14 @@ module sched_descriptor #(
 
   // Activated flows with their tag, ready to insert
   logic        activate_push;
-  logic [24:0] activate_push_data;
+  logic [25:0] activate_push_data;
   logic        activate_pop;
-  logic [24:0] activate_head;
+  logic [25:0] activate_head;
   logic        activate_present;
   logic [2:0]  activate_count;
 
   sched_fifo #(
-    .WIDTH (25),
+    .WIDTH (26),
     .DEPTH (4)
   ) u_activate_queue (
     .clk       (clk),
@@ -289,8 +292,7 @@ module sched_descriptor #(
   // and off every bank while an old tail comes straight from the bucket macro, so that
   // neither decision lies on their address paths.
   assign busy_grant  = cand_valid ? 4'(1) << grant_bank : 4'd0;
-  assign busy_tail   = busy_grant | (tail_late ? 4'hF
-                                            : (tail_valid ? 4'(1) << bank_of(tail_held_flow) : 4'd0));
+  assign busy_tail   = busy_grant | (tail_valid ? 4'(1) << tail_bank : 4'd0);
 
   logic       parked_modify;
   logic       enq_modify;
@@ -432,15 +434,15 @@ module sched_descriptor #(
 
   row_t        grant_row;
   row_t        tail_row;
-  logic [3:0][14:0] bank_tag;
-  logic [14:0]      parked_tag;
+  logic [3:0][15:0] bank_tag;
+  logic [15:0]      parked_tag;
   row_t        cmd_row;
   row_t        enq_row;
 
   assign grant_row  = row_data[bank_of(grant_modify_flow)];
   assign tail_row   = row_data[bank_of(tail_modify_flow)];
   for (genvar k = 0; k < 4; k++) begin : g_bank_tag
-    assign bank_tag[k] = row_data[k][24:10];
+    assign bank_tag[k] = {row_data[k][24:10], row_data[k][9:0] != 10'd0};
   end
 
   assign parked_tag = bank_tag[bank_of(parked_modify_flow)];
@@ -542,9 +544,24 @@ module sched_descriptor #(
   assign enq_old_count  = enq_in_table ? enq_table_count : enq_row.count;
   assign enq_old_head   = enq_in_table ? enq_table_head : enq_row.head;
   assign enq_write_bank = enq_modify && !enq_in_table;
+
+  // Start an activated flow at its tag if that is still ahead of V, else at V
+  // The start is written back with the count, so a tag left behind by an idle flow never
+  // counts as credit at its next grant.
+  logic [24:0] enq_vstart;
+  logic [24:0] enq_distance;
+  logic [24:0] enq_start;
+
+  assign enq_vstart   = {vtime, 10'd0};
+  assign enq_distance = enq_row.tag - enq_vstart;
+  assign enq_start    = enq_distance < FORWARD_SPAN ? enq_row.tag : enq_vstart;
+
   always_comb begin
     enq_write_data       = enq_row;
     enq_write_data.count = enq_row.count + 1'b1;
+    if (enq_row.count == 16'd0) begin
+      enq_write_data.tag = enq_start;
+    end
   end
 
   assign enq_dec_valid = enq_modify;
@@ -553,7 +570,7 @@ module sched_descriptor #(
 
   // Activate an idle flow, leaving a flow in the table to its release
   assign activate_push      = enq_modify && !enq_in_table && enq_row.count == 16'd0;
-  assign activate_push_data = {enq_row.tag[24:10], enq_modify_flow};
+  assign activate_push_data = {enq_start[24:10], enq_start[9:0] != 10'd0, enq_modify_flow};
 
   // Accept refills into pending slots
   logic rsp_pending;
@@ -574,16 +591,22 @@ module sched_descriptor #(
   end
 
   // Finish time in two stages
+  // The tag is kept when it lies ahead of the grant's V or behind it by less than one
+  // calendar turn, because V can pass the tag while the flow is in flight or parked.
   logic [7:0]    length;
   logic [24:0]   start_tag;
+  logic [24:0]   start_vgrant;
   logic [24:0]   start_distance;
+  logic [24:0]   start_lag;
   logic [15:0]   product_low;
   logic [14:0]   product_high;
 
   assign length         = {1'b0, head_desc[34:28]} + 8'd1;
-  assign start_distance = table_tag[length_ptr] - {table_vgrant[length_ptr], 10'd0};
-  assign start_tag      = start_distance < 25'((CAL_BUCKETS - 1) * 1024)
-                          ? table_tag[length_ptr] : {table_vgrant[length_ptr], 10'd0};
+  assign start_vgrant   = {table_vgrant[length_ptr], 10'd0};
+  assign start_distance = table_tag[length_ptr] - start_vgrant;
+  assign start_lag      = start_vgrant - table_tag[length_ptr];
+  assign start_tag      = (start_distance < FORWARD_SPAN || start_lag < LAG_SPAN)
+                          ? table_tag[length_ptr] : start_vgrant;
   assign product_low    = 16'(length[3:0]) * 16'(table_winv[length_ptr]);
   assign product_high   = 15'(length[7:4]) * 15'(table_winv[length_ptr]);
 
@@ -658,23 +681,27 @@ module sched_descriptor #(
   logic        reinsert_valid;
   logic [9:0]  reinsert_flow;
   logic [14:0] reinsert_tag;
+  logic        reinsert_fraction;
   logic [3:0]  reinsert_age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reinsert_valid <= 1'b0;
-      reinsert_flow  <= '0;
-      reinsert_tag   <= '0;
-      reinsert_age   <= '0;
+      reinsert_valid    <= 1'b0;
+      reinsert_flow     <= '0;
+      reinsert_tag      <= '0;
+      reinsert_fraction <= 1'b0;
+      reinsert_age      <= '0;
     end else if (second) begin
-      reinsert_valid <= release_reinsert;
-      reinsert_flow  <= release_flow;
-      reinsert_tag   <= release_tag;
-      reinsert_age   <= merged_age[release_ptr];
+      reinsert_valid    <= release_reinsert;
+      reinsert_flow     <= release_flow;
+      reinsert_tag      <= release_tag;
+      reinsert_fraction <= table_tag[release_ptr][9:0] != 10'd0;
+      reinsert_age      <= merged_age[release_ptr];
     end else begin
       reinsert_valid <= 1'b0;
     end
   end
+
 
   // Offer one insert per slot: reinsertion, then parked flow, then activation
   assign insert_valid = !second && (reinsert_valid || wake_present || activate_present);
@@ -683,14 +710,17 @@ module sched_descriptor #(
 
   always_comb begin
     if (reinsert_valid) begin
-      insert_flow = reinsert_flow;
-      insert_tag  = reinsert_tag;
+      insert_flow     = reinsert_flow;
+      insert_tag      = reinsert_tag;
+      insert_fraction = reinsert_fraction;
     end else if (wake_present) begin
-      insert_flow = wake_head[9:0];
-      insert_tag  = wake_head[24:10];
+      insert_flow     = wake_head[9:0];
+      insert_tag      = wake_head[25:11];
+      insert_fraction = wake_head[10];
     end else begin
-      insert_flow = activate_head[9:0];
-      insert_tag  = activate_head[24:10];
+      insert_flow     = activate_head[9:0];
+      insert_tag      = activate_head[25:11];
+      insert_fraction = activate_head[10];
     end
   end
 

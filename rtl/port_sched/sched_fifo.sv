@@ -38,28 +38,18 @@ module sched_fifo #(
     end
   end
 
-  // Store words
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic write_entry;
+  // Store words behind one clock gate, the entry chosen by the write pointer
+  logic store_clk;
 
-    assign write_entry = push && write_ptr == PW'(i);
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (push),
+    .test_en (test_en),
+    .gclk    (store_clk)
+  );
 
-    logic entry_clk;
-
-    clock_gate u_gate (
-      .clk     (clk),
-      .enable  (write_entry),
-      .test_en (test_en),
-      .gclk    (entry_clk)
-    );
-
-    logic [WIDTH-1:0] word;
-
-    always_ff @(posedge entry_clk) begin
-      word <= push_data;
-    end
-
-    assign entry[i] = word;
+  always_ff @(posedge store_clk) begin
+    entry[write_ptr] <= push_data;
   end
 
   assign head_data = entry[read_ptr];

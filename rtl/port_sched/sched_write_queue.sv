@@ -104,36 +104,35 @@ module sched_write_queue #(
     end
   end
 
-  // Store entries behind one clock gate each
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic             take_a;
-    logic             take_b;
-    logic             entry_clk;
-    logic [7:0]       row_word;
-    logic [WIDTH-1:0] data_word;
+  // Store entries behind one clock gate, each entry enabled by its own push
+  logic [DEPTH-1:0] take_a;
+  logic [DEPTH-1:0] take_b;
+  logic             store_clk;
 
-    assign take_a = push_a && (any_merge_a ? merge_a[i] : slot_a == PW'(i));
-    assign take_b = push_b && (any_merge_b ? merge_b[i] : slot_b == PW'(i));
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      take_a[i] = push_a && (any_merge_a ? merge_a[i] : slot_a == PW'(i));
+      take_b[i] = push_b && (any_merge_b ? merge_b[i] : slot_b == PW'(i));
+    end
+  end
 
-    clock_gate u_gate (
-      .clk     (clk),
-      .enable  (take_a || take_b),
-      .test_en (test_en),
-      .gclk    (entry_clk)
-    );
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (push_a || push_b),
+    .test_en (test_en),
+    .gclk    (store_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      if (take_b) begin
-        row_word  <= push_b_row;
-        data_word <= push_b_data;
-      end else begin
-        row_word  <= push_a_row;
-        data_word <= push_a_data;
+  always_ff @(posedge store_clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (take_b[i]) begin
+        row[i]  <= push_b_row;
+        data[i] <= push_b_data;
+      end else if (take_a[i]) begin
+        row[i]  <= push_a_row;
+        data[i] <= push_a_data;
       end
     end
-
-    assign row[i]  = row_word;
-    assign data[i] = data_word;
   end
 
   // Forward the newest queued image to a read of the same row

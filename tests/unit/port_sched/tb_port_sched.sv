@@ -3,7 +3,7 @@
 `timescale 1ps/1ps
 
 module tb_port_sched #(
-  parameter int CAL_BUCKETS = 256
+  parameter int CAL_BUCKETS = 128
 );
 
   localparam int CORE_HALF = 625;
@@ -117,6 +117,7 @@ module tb_port_sched #(
   bit          feeding;
   int          first_length [int];
   int          steady_length;
+  int          shortest;
 
   // Timed events
   typedef struct {
@@ -139,7 +140,11 @@ module tb_port_sched #(
   int  fair_sum [int];
   int  fair_max [int];
   int  fair_cells [int];
+  int  fair_spread [int][int];
+  int  fair_dry [int];
   int  weight_of [int];
+  int  drain_percent;
+  int  last_drain;
   int port_cycle;
   int refused;
   bit drops_allowed;
@@ -179,7 +184,7 @@ module tb_port_sched #(
     end else if (steady_length != 0) begin
       cell_length[cell_id] = steady_length;
     end else begin
-      cell_length[cell_id] = 1 + ($urandom % 128);
+      cell_length[cell_id] = shortest + ($urandom % (129 - shortest));
     end
     next_sequence[flow]++;
     ungranted[flow].push_back(cell_id);
@@ -248,6 +253,16 @@ module tb_port_sched #(
         fair_cells[flow]++;
         if (increment > fair_max[flow]) begin
           fair_max[flow] = increment;
+        end
+        // Track the largest lead of this flow over every other one
+        foreach (fair_sum[other]) begin
+          if (fair_sum[flow] - fair_sum[other] > fair_spread[flow][other]) begin
+            fair_spread[flow][other] = fair_sum[flow] - fair_sum[other];
+          end
+        end
+        // A flow left without a cell is idle, and the bound no longer covers it
+        if (ungranted[flow].size() == 1) begin
+          fair_dry[flow]++;
         end
       end
       if (ungranted[flow].size() == 0) begin
@@ -344,7 +359,10 @@ module tb_port_sched #(
       flow = int'(dep_data[9:0]);
       cell_id = int'(dep_data[37:10]);
       departures++;
-      credit_queue.push_back(port_cycle + 1);
+      // Drain at the set share of port cycles, time kept in hundredths of a cycle
+      last_drain = (100 * (port_cycle + 1) > last_drain + 10000 / drain_percent)
+                   ? 100 * (port_cycle + 1) : last_drain + 10000 / drain_percent;
+      credit_queue.push_back((last_drain + 99) / 100);
       place = -1;
       for (int i = 0; i < undeparted[flow].size(); i++) begin
         if (undeparted[flow][i] == cell_id) begin
@@ -488,11 +506,91 @@ module tb_port_sched #(
     configure(2'd2, 1, 0, result);
     $display("cells lost %0d, drop statistic %0d, port resets %0d", lost, result, port_resets);
 
-    // A word already in the output register when the port reset asserts is lost uncounted
-    if (32'(lost) < result || 32'(lost) > result + 32'(port_resets)) begin
+    if (32'(lost) != result) begin
       fail("drop statistic does not account for the cells lost");
     end
   endtask
+
+  // Set up backlogged flows for a fairness run
+  // The largest increment starts at the largest one a flow can carry into the window.
+  task automatic fair_flows(input int count, input int stride);
+    logic [31:0] result;
+    int          longest;
+    longest = (steady_length != 0) ? steady_length : 128;
+    for (int i = 0; i < count; i++) begin
+      int flow;
+      flow = i * stride + 1;
+      active_flows.push_back(flow);
+      if (weight_of[flow] != 256) begin
+        configure(2'd0, flow, weight_of[flow], result);
+      end
+      fair_sum[flow] = 0;
+      fair_max[flow] = longest * weight_of[flow];
+      if (fair_max[flow] > (CAL_BUCKETS - 2) * 1024 - 1) begin
+        fair_max[flow] = (CAL_BUCKETS - 2) * 1024 - 1;
+      end
+      fair_cells[flow] = 0;
+      fair_dry[flow] = 0;
+    end
+    foreach (fair_sum[a]) begin
+      foreach (fair_sum[b]) begin
+        fair_spread[a][b] = 0;
+      end
+    end
+  endtask
+
+  // Check the bound on served increments between every pair of backlogged flows
+  // The spread of a pair is the largest lead of each flow over the other, added, so it
+  // covers every interval inside the window. Without enforce the spread is only reported.
+  task automatic check_fairness(input string label, input bit enforce);
+    int  worst_pair [2];
+    real worst;
+    worst = 0.0;
+    worst_pair = '{0, 0};
+    foreach (fair_sum[a]) begin
+      if (fair_dry[a] != 0) begin
+        fail($sformatf("flow %0d ran out of cells %0d times in the window", a, fair_dry[a]));
+      end
+      foreach (fair_sum[b]) begin
+        int  bound;
+        int  spread;
+        real share;
+        if (b <= a) begin
+          continue;
+        end
+        bound  = fair_max[a] + fair_max[b] + 2 * 1024;
+        spread = fair_spread[a][b] + fair_spread[b][a];
+        share  = real'(spread) / real'(bound);
+        if (share > worst) begin
+          worst = share;
+          worst_pair = '{a, b};
+        end
+        if (enforce && spread > bound) begin
+          fail($sformatf("%s: flows %0d and %0d (inverse weights %0d and %0d) spread %0d units, bound %0d",
+                         label, a, b, weight_of[a], weight_of[b], spread, bound));
+        end
+      end
+    end
+    $display("FAIRNESS %s: worst spread %0.1f%% of the bound, flows %0d and %0d", label,
+             100.0 * worst, worst_pair[0], worst_pair[1]);
+  endtask
+
+  // Report the cells served per inverse weight
+  function automatic int cells_at(int inverse);
+    int cells;
+    int flows;
+    cells = 0;
+    flows = 0;
+    foreach (fair_cells[a]) begin
+      if (weight_of[a] == inverse) begin
+        cells += fair_cells[a];
+        flows++;
+      end
+    end
+    $display("FAIRNESS %0d flows at inverse weight %0d served %0d cells each on average", flows,
+             inverse, flows == 0 ? 0 : cells / flows);
+    return flows == 0 ? 0 : cells / flows;
+  endfunction
 
   // Let the queues empty and check that every cell left
   task automatic drain(input int limit);
@@ -526,8 +624,11 @@ module tb_port_sched #(
     end
     refill_min     = 20;
     refill_max     = 60;
+    drain_percent  = 100;
+    last_drain     = 0;
     backlog_target = 6;
     steady_length  = 0;
+    shortest       = 1;
     for (int f = 0; f < 1024; f++) begin
       head_bank[f][0] = EMPTY;
       head_bank[f][1] = EMPTY;
@@ -626,15 +727,11 @@ module tb_port_sched #(
       end
 
       "fairness": begin
-        // Backlogged flows of different weights, two of them clamped: compare served
-        // increments. No flow asks for more than one grant per reinsertion time.
+        // Backlogged flows of different weights, two of them clamped
         for (int i = 0; i < 16; i++) begin
-          active_flows.push_back(i * 61 + 1);
           weight_of[i * 61 + 1] = (i < 8) ? 128 : ((i < 14) ? 256 : 4095);
-          configure(2'd0, i * 61 + 1, weight_of[i * 61 + 1], result);
-          fair_sum[i * 61 + 1] = 0;
-          fair_max[i * 61 + 1] = 0;
         end
+        fair_flows(16, 61);
         backlog_target = 220;
         refill_min     = 4;
         refill_max     = 8;
@@ -645,43 +742,81 @@ module tb_port_sched #(
         fair_window = 1'b1;
         wait_cycles(2000);
         fair_window = 1'b0;
-        foreach (fair_sum[a]) begin
-          if (undeparted[a].size() < 4) begin
-            fail($sformatf("flow %0d ran dry during the window", a));
-          end
-        end
-        // Report the gap to the start-time fair queuing bound, and check that service
-        // follows the weights. A flow is out of the calendar while its departure is in
-        // flight, so V can pass its new tag, and the bound is not met exactly.
+        // Short cells ask for more than one grant per reinsertion time, which a flow cannot
+        // get, so the bound is reported here and checked by the weight runs below.
+        check_fairness("16 flows, inverse weights 128, 256 and 4095", 1'b0);
         begin
-          int worst;
           int heavy;
           int light;
-          worst = 0;
-          heavy = 0;
-          light = 0;
-          foreach (fair_sum[a]) begin
-            foreach (fair_sum[b]) begin
-              int gap;
-              gap = fair_sum[a] - fair_sum[b] - fair_max[a] - fair_max[b] - 2048;
-              if (gap > worst) begin
-                worst = gap;
-              end
-            end
-            if (weight_of[a] == 128) begin
-              heavy += fair_cells[a];
-            end else if (weight_of[a] == 256) begin
-              light += fair_cells[a];
-            end
-            $display("flow %0d inverse weight %0d served %0d cells, %0d units", a, weight_of[a],
-                     fair_cells[a], fair_sum[a]);
-          end
-          $display("FAIRNESS largest excess over the bound %0d units", worst);
-          $display("FAIRNESS cells per flow at 128 and 256: %0d and %0d", heavy / 8, light / 6);
-          if (heavy * 6 < light * 8 * 16 / 10 || heavy * 6 > light * 8 * 24 / 10) begin
+          heavy = cells_at(128);
+          light = cells_at(256);
+          if (heavy * 10 < light * 16 || heavy * 10 > light * 24) begin
             fail("service does not follow the weights");
           end
         end
+        drain(20000);
+      end
+
+      "double": begin
+        // Thirty-one flows at inverse weight 256 and one at 128, all cells 64 bytes. The
+        // light flows share one bucket and the heavy one lands halfway to their next one.
+        for (int i = 0; i < 32; i++) begin
+          weight_of[i * 31 + 1] = (i == 5) ? 128 : 256;
+        end
+        steady_length  = 64;
+        fair_flows(32, 31);
+        backlog_target = 5;
+        drain_percent  = 60;
+        refill_min     = 16;
+        refill_max     = 16;
+        feeding        <= 1'b1;
+        wait_cycles(600);
+        sched_enable <= 1'b1;
+        wait_cycles(300);
+        fair_window = 1'b1;
+        wait_cycles(3000);
+        fair_window = 1'b0;
+        check_fairness("32 flows, one at twice the weight", 1'b1);
+        begin
+          int heavy;
+          int light;
+          heavy = cells_at(128);
+          light = cells_at(256);
+          if (heavy * 10 < light * 18 || heavy * 10 > light * 22) begin
+            fail("flow 156 does not get twice the share of the others");
+          end
+        end
+        drain(20000);
+      end
+
+      "weighted", "longcells": begin
+        // Random lengths, inverse weights 128, 256 and 512 and one clamped flow, with the
+        // port draining at half rate. Cells held behind the port count in the backlog, so
+        // the backlog is deep enough to keep every flow in the calendar. The long-cell run
+        // keeps every flow below one grant per reinsertion time.
+        for (int i = 0; i < 16; i++) begin
+          weight_of[i * 67 + 1] = (i < 5) ? 128 : ((i < 10) ? 256 : ((i < 15) ? 512 : 4000));
+        end
+        if (test_name == "longcells") begin
+          shortest = 64;
+        end
+        fair_flows(16, 67);
+        backlog_target = 24;
+        refill_min     = 16;
+        refill_max     = 16;
+        drain_percent  = 50;
+        feeding        <= 1'b1;
+        wait_cycles(600);
+        sched_enable <= 1'b1;
+        wait_cycles(300);
+        fair_window = 1'b1;
+        wait_cycles(4000);
+        fair_window = 1'b0;
+        check_fairness($sformatf("16 flows, inverse weights 128 to 4000, cells %0d to 128 bytes",
+                                 shortest), 1'b1);
+        void'(cells_at(128));
+        void'(cells_at(256));
+        void'(cells_at(512));
         drain(20000);
       end
 
@@ -778,6 +913,13 @@ module tb_port_sched #(
         wait_cycles(200);
         measure(600, 0.45, "one descriptor bank");
         drain(30000);
+      end
+
+      "idle": begin
+        // No traffic, for measuring simulation speed
+        sched_enable <= 1'b1;
+        wait_cycles(40000);
+        $display("idle for 40000 core cycles");
       end
 
       default: begin
