@@ -961,5 +961,10 @@ Calendar size
 the bitmap, the select and every size that depends on the calendar. It is
 planned at 256, the value that the first synthesis checks against the cell
 target of about 22,000 cells per partition. The throughput does not depend
-on it. The RTL's default is 128 at present, and no run record chooses it
-yet. It is set to N after the first synthesis, see runs/.
+on it. The first synthesis at 256 gave about 68,000 cells, so ``CAL_BUCKETS``
+is set to 128, the value that comes nearest the target (record
+runs/port_sched-synth-cal-buckets.rst). The partition stays about three times
+the planned size at 128, because the per-flow slot state (four flops for each
+of 1,024 flows, with their decode and read ports) and the four forwarding
+write queues of the descriptor banks alone exceed the plan's estimate. No
+logic is added or removed to move the count.

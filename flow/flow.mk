@@ -26,11 +26,18 @@ CLOCK_PS_port_sched := 1250
 CLOCK_PS_suwannee_tm := 1250
 
 # Listed RTL files and the other sources in their folders
-design_files = $(wildcard $(addsuffix /*.sv,$(sort $(dir $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))))))
+design_files = $(wildcard $(addsuffix *.sv,$(sort $(dir $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))))))
 
 flow_env = DESIGN=$(1) BUILD_DIR=build/$(1) FLOW_DIR=$(FLOW_DIR) LIB_DIR=$(LIB_DIR) \
   NUM_THREADS=$(NUM_THREADS) MACROS="$(MACROS_$(1))" SDC_FILE=$(SDC_$(1)) \
   BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))"
+
+# Content stamps: a stage reruns when a file it reads changes in content, not
+# when a fresh checkout gives the file a new date
+stamp = $(patsubst %,build/stamps/%.sha,$(1))
+build/stamps/%.sha: %
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
 
 # Run one stage of a design, with its log and run time beside the checkpoint
 define run_stage
@@ -44,14 +51,14 @@ endef
 # Uncompressed Liberty, a run-time copy outside the repository
 $(LIB_DIR)/.unzipped:
 	@mkdir -p $(LIB_DIR)
-	@for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{SS,FF}_nldm_2[12]*.lib*; do \
+	@for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{SS,TT,FF}_nldm_2[12]*.lib*; do \
 	  name=$$(basename $$lib .gz); \
 	  case $$lib in *.gz) gunzip -c $$lib > $(LIB_DIR)/$$name ;; *) cp $$lib $(LIB_DIR)/$$name ;; esac; \
 	done
 	@touch $@
 
 # Synthesis
-build/%/synth.v: $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_speed.script $$(JSON_$$*) $$(call design_files,$$(JSON_$$*)) $(LIB_DIR)/.unzipped
+build/%/synth.v: $(call stamp,$(FLOW_DIR)/synth.tcl) $(call stamp,$(FLOW_DIR)/abc_speed.script) $$(call stamp,$$(JSON_$$*)) $$(call stamp,$$(call design_files,$$(JSON_$$*))) $(LIB_DIR)/.unzipped
 	@mkdir -p build/$*
 	@echo "flow: $* synth"
 	@start=$$(date +%s); \
@@ -61,25 +68,25 @@ build/%/synth.v: $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_speed.script $$(JSON_$$*)
 	echo "synth $$(( $$(date +%s) - start )) s" | tee build/$*/synth.time
 
 # Floorplan with tracks, taps, pins and scan swap
-build/%/floorplan.odb: build/%/synth.v $(FLOW_DIR)/floorplan_%.tcl $(FLOW_DIR)/%_settings.tcl \
-    $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/scan_swap.tcl $$(SDC_$$*) $$(BLOCK_VIEWS_$$*)
+build/%/floorplan.odb: build/%/synth.v $$(call stamp,$(FLOW_DIR)/floorplan_$$*.tcl) $$(call stamp,$(FLOW_DIR)/$$*_settings.tcl) \
+    $(call stamp,$(FLOW_DIR)/platform.tcl) $(call stamp,$(FLOW_DIR)/scan_swap.tcl) $$(call stamp,$$(SDC_$$*)) $$(BLOCK_VIEWS_$$*)
 	$(call run_stage,$*,floorplan,floorplan_$*.tcl)
 
 # Power grid
-build/%/pdn.odb: build/%/floorplan.odb $(FLOW_DIR)/pdn_%.tcl $(FLOW_DIR)/%_settings.tcl
+build/%/pdn.odb: build/%/floorplan.odb $$(call stamp,$(FLOW_DIR)/pdn_$$*.tcl) $$(call stamp,$(FLOW_DIR)/$$*_settings.tcl)
 	$(call run_stage,$*,pdn,pdn_$*.tcl)
 
 # Global placement and scan stitching
-build/%/global_place.odb: build/%/pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl \
-    $(FLOW_DIR)/%_settings.tcl $$(SDC_$$*)
+build/%/global_place.odb: build/%/pdn.odb $(call stamp,$(FLOW_DIR)/global_place.tcl) $(call stamp,$(FLOW_DIR)/scan_stitch.tcl) \
+    $$(call stamp,$(FLOW_DIR)/$$*_settings.tcl) $$(call stamp,$$(SDC_$$*))
 	$(call run_stage,$*,global_place,global_place.tcl)
 
 # Repair, detailed placement and timing
-build/%/place.odb: build/%/global_place.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/%_settings.tcl $$(SDC_$$*)
+build/%/place.odb: build/%/global_place.odb $(call stamp,$(FLOW_DIR)/detail_place.tcl) $$(call stamp,$(FLOW_DIR)/$$*_settings.tcl) $$(call stamp,$$(SDC_$$*))
 	$(call run_stage,$*,place,detail_place.tcl)
 
 # Layout picture; KLayout reads relative LEF paths from the DEF's folder
-build/%/place.png: build/%/place.odb $(FLOW_DIR)/picture.py
+build/%/place.png: build/%/place.odb $(call stamp,$(FLOW_DIR)/picture.py)
 	@echo "flow: $* picture"
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/picture.py -rd def=build/$*/place.def \
 	  -rd lefs="$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
@@ -87,18 +94,20 @@ build/%/place.png: build/%/place.odb $(FLOW_DIR)/picture.py
 
 # Partition views for the top, one corner per session
 build/port_sched/port_sched.lef build/port_sched/port_sched_SS.lib &: build/port_sched/place.odb \
-    $(FLOW_DIR)/abstract.tcl $(SDC_port_sched)
+    $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched))
 	$(call run_stage,port_sched,abstract_SS,abstract.tcl,CORNER=SS)
-build/port_sched/port_sched_FF.lib: build/port_sched/place.odb $(FLOW_DIR)/abstract.tcl $(SDC_port_sched)
+build/port_sched/port_sched_FF.lib: build/port_sched/place.odb $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched))
 	$(call run_stage,port_sched,abstract_FF,abstract.tcl,CORNER=FF)
+build/port_sched/port_sched_TT.lib: build/port_sched/place.odb $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched))
+	$(call run_stage,port_sched,abstract_TT,abstract.tcl,CORNER=TT)
 
 # Floorplan and scan check on the placed design (global placement onwards)
-check-floorplan-%: build/%/global_place.odb $(FLOW_DIR)/check_floorplan.tcl
+check-floorplan-%: build/%/global_place.odb $(call stamp,$(FLOW_DIR)/check_floorplan.tcl)
 	$(call flow_env,$*) PLACED_DB=$(or $(PLACED_DB),build/$*/global_place.odb) CHECK_FAULT=$(CHECK_FAULT) \
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
 # The check must fail on a deliberately broken placement
-check-floorplan-fault-port_sched: build/port_sched/global_place.odb $(FLOW_DIR)/check_floorplan.tcl
+check-floorplan-fault-port_sched: build/port_sched/global_place.odb $(call stamp,$(FLOW_DIR)/check_floorplan.tcl)
 	@if $(MAKE) --no-print-directory check-floorplan-port_sched CHECK_FAULT=tests/cases/floorplan_fault.tcl; then \
 	  echo "check: the fault case passed, so the check is broken"; exit 1; \
 	else \
@@ -116,4 +125,4 @@ pdn-%: build/%/pdn.odb ;
 gpl-%: build/%/global_place.odb ;
 place-%: build/%/place.odb build/%/place.png ;
 abstract-port_sched: build/port_sched/port_sched.lef build/port_sched/port_sched_SS.lib \
-  build/port_sched/port_sched_FF.lib ;
+  build/port_sched/port_sched_FF.lib build/port_sched/port_sched_TT.lib ;

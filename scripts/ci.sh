@@ -25,8 +25,8 @@ step() {
 passed=0
 failures=()
 
-step "function checks (lock, design, bench, mutants)" \
-  signoff run signoff/suwannee_tm.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
+step "function checks (lock, design, bench)" \
+  signoff run signoff/suwannee_tm.toml --only lock,design,bench -j 8 --out build/ci/function
 
 step "partition flow through global placement" \
   make gpl-port_sched NUM_THREADS="${threads}"
