@@ -47,5 +47,17 @@ arrives (one gate level, stated in the interface document), and
 ``core_rst_n`` runs unregistered from the west edge to all eight partitions
 under a two-cycle maximum delay.
 
+Run 3
+-----
+
+Run 3 (die 799 x 400 um from the smaller partition abstract) ended at WNS
+-94.2 ps, TNS -4.33 ns. Its worst path starts at the ``dram_req0_ready`` pin:
+about 400 ps of wire from the east edge to the centre column, then a few
+gates into the enable of ``dram_req0_data[1]``. Global placement and repair
+took 1,386 s and 1,641 s because the run shared the machine with a CI dry
+run. The fix belongs in the RTL: register ``dram_req{i}_ready`` and give the
+request register a skid entry, or place the request registers at the east
+edge.
+
 The final run at the commit that the README names is recorded in
 ``runs/index.rst``.

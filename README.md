@@ -1,0 +1,91 @@
+# Suwannee-TM
+
+Suwannee-TM is the per-flow fair-queuing scheduler and head-cell cache of one
+traffic-manager slice: eight 400GbE egress ports and 8,192 flows whose cells
+wait in DRAM behind a neighbouring buffer manager. It is built in ASAP7 for
+800 MHz at the SS corner (0.63 V, 100 C) in two levels. `port_sched`, the
+hardened partition, schedules the 1,024 flows of one port by start-time fair
+queuing on a calendar and is placed eight times (`u_port0` to `u_port7`).
+`suwannee_tm`, the top, takes enqueues, keeps the two oldest cell descriptors
+of every flow in eight 2048x39 head-cell banks, refills them from DRAM and
+holds the APB registers.
+
+![Placed top level, run 3](runs/suwannee_tm_place.png)
+
+The specification is `doc/spec.rst`, the ports and registers are in
+`doc/interface.rst`, the constraints in `doc/constraints.rst`, the integration
+notes in `doc/integration.rst` and the design review table in
+`doc/design_review.rst`. Run records are in `runs/`.
+
+## Status
+
+This is the trial netlist: both levels are synthesized at full size and placed
+at the real clocks. Nothing is routed yet, and neither level is signed off.
+The bench, model and partition figures below come from commit 73b735c (RTL)
+with the flow of commit d7c2d06 (records in `runs/index.rst`). The top's
+placement figures come from its run 3, on the top RTL of commit 8fb58f2 with
+views of an uncommitted partition working copy of 19:37; the top's rerun at
+73b735c was still in global placement when this README was written.
+
+| target | required | measured | run |
+|---|---|---|---|
+| departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | bench test=workload |
+| bench runs | all pass | 9 of 10 (test=order fails the fairness bound by about 5%) | tb/run.sh |
+| partition setup WNS after placement, SS, core_clk | no worse than -0.06 ns | -0.0016 ns (TNS -0.0055 ns) | port_sched placement |
+| top setup WNS after placement, SS, core_clk | no worse than -0.06 ns | -0.094 ns (TNS -4.33 ns), missed | suwannee_tm placement run 3 |
+| partition cells | about 22,000 planned | 64,736 after placement (60,793 logic cells after synthesis) | port_sched synthesis |
+| top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 60,178 logic cells after synthesis | suwannee_tm synthesis |
+| partition utilization at floorplan | 53% | 52.6% (core 133.92 x 181.44 um) | port_sched floorplan |
+| SLVT share | under 25% | 19.7% partition, 17.8% top (after synthesis) | synthesis |
+| setup and hold in both modes, SS and FF | met | not run (no clock tree or routing yet) | |
+| insertion delay, skew, hold-buffer area, offset table | as specified | not run | |
+| static IR drop | 1% partition, 2% top | not run | |
+
+What is closed: the specification, interface, integration and review
+documents; the Murphi cache and pipeline models and the slot-level
+performance model (`make model` passes); full-size RTL of both levels; the
+self-checking testbench with ten runs; constraints of both levels in both
+modes, passing `signoff run --early`; the flow through detailed placement of
+both levels with scan flops swapped and chains stitched by placement; the
+floorplan and scan check, seen to fail on its fault case.
+
+What is open, each also in `signoff/pending` where sign-off judges it:
+- The fairness bound of the specification fails by about 5% in test=order. A
+  flow cannot be granted again until it is reinserted, 10 to 12 core cycles
+  after its grant, so a flow of short cells falls behind; the bound has no
+  term for this yet.
+- Mutants are not in CI, because the bench does not pass every run.
+- Both levels are about three times their planned cell counts. The partition
+  is within the sign-off size bar; the top is over it. The causes are the
+  per-flow slot state and the forwarding write queues in the partition, and
+  the pending queues and response pools in the top.
+- The top misses its placed setup target (-0.094 ns against -0.06 ns). Its
+  worst path starts at `dram_req0_ready`, which the top uses in the cycle it
+  arrives, 400 um from the pin; `core_rst_n` also crosses the die
+  unregistered. The fix is in the RTL (a registered ready with a skid entry).
+- No clock tree, hold repair, routing, GDS or full `signoff run` yet; the top's
+  timing rests on views of the placed partition, so its figures are estimates.
+  The fakeram macros have abstract models only, so every memory timing is an
+  estimate too.
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off),
+Yosys with read_slang, OpenROAD and OpenSTA, Verilator, KLayout, ImageMagick
+and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME/platforms/asap7`. `make model` also needs rumur and gcc (Debian
+package rumur). Only SIGNOFF PASS is signed off.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make test` | the CI sequence: signoff lock, design and bench checks, partition flow through global placement, floorplan and scan check, early constraint checks of both levels |
+| `make bench` | builds the bench once and runs its ten runs on the RTL |
+| `make model` | the two Murphi models and the performance model (outside CI) |
+| `make place-port_sched abstract-port_sched` | partition from synthesis to detailed placement, and its views |
+| `make place-suwannee_tm` | top from synthesis to detailed placement, with the partition's views |
+| `make check-floorplan-port_sched` | floorplan and scan targets on the placed partition |
+
+Set `NUM_THREADS` (default 4) to pin the thread count. Build output goes to
+`build/`; a stage reruns when the content of a file it reads changes.
