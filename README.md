@@ -63,6 +63,11 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   worst path starts at `dram_req0_ready`, which the top uses in the cycle it
   arrives, 400 um from the pin; `core_rst_n` also crosses the die
   unregistered. The fix is in the RTL (a registered ready with a skid entry).
+- Scan stitching leaves the last stitched chain's output on the net that the
+  RTL's constant had, which is named after `scan_out[0]`, so the written
+  netlist of the placed partition reads `assign scan_out[1] = scan_out[0]`
+  (seen in `build/port_sched/place.v`; signoff's crossing check failed on it).
+  Every scan output must get a net of its own in `flow/scan_stitch.tcl`.
 - No clock tree, hold repair, routing, GDS or full `signoff run` yet; the top's
   timing rests on views of the placed partition, so its figures are estimates.
   The fakeram macros have abstract models only, so every memory timing is an
