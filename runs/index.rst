@@ -91,3 +91,12 @@ overflow or DRC count yet. Area is cells and macros.
      - -10.9 ps
      - 235,452 um2 (75%)
      - suwannee_tm-placement.rst
+   * - 4
+     - suwannee_tm
+     - 73b735c, views of port_sched run 8
+     - global placement (detailed placement still running at the stop)
+     - -2,427 ps before repair
+     - -56.8 ns before repair
+     - not read
+     - 241,017 um2 (75%)
+     - not diagnosed; run 1 read -1,910 ps at the same point, all on scan-port wires, before repair

@@ -25,7 +25,8 @@ The bench, model and partition figures below come from commit 73b735c (RTL)
 with the flow of commit d7c2d06 (records in `runs/index.rst`). The top's
 placement figures come from its run 3, on the top RTL of commit 8fb58f2 with
 views of an uncommitted partition working copy of 19:37; the top's rerun at
-73b735c was still in global placement when this README was written.
+73b735c (run 4) reached global placement at -2,427 ps before repair and was
+still in detailed placement when this README was written.
 
 | target | required | measured | run |
 |---|---|---|---|
