@@ -4,10 +4,10 @@
     "rtl/common/sync_bit.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/sync_fifo.sv",
     "rtl/common/cdc_fifo.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sram_256x32.sv",
-    "rtl/port_sched/sched_fifo.sv",
     "rtl/port_sched/sched_write_queue.sv",
     "rtl/port_sched/sched_slot_state.sv",
     "rtl/port_sched/sched_calendar.sv",
@@ -51,7 +51,6 @@
       "rtl/top/head_slice.sv",
       "rtl/top/refill_lane.sv",
       "rtl/top/register_block.sv",
-      "rtl/top/sync_queue.sv",
       "rtl/top/suwannee_tm.sv",
       "tb/tb_pkg.sv",
       "tb/enqueue_driver.sv",

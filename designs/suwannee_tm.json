@@ -4,11 +4,11 @@
     "rtl/common/sync_bit.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/sync_fifo.sv",
     "rtl/common/cdc_fifo.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sram_256x32.sv",
     "rtl/common/sram_2048x39.sv",
-    "rtl/port_sched/sched_fifo.sv",
     "rtl/port_sched/sched_write_queue.sv",
     "rtl/port_sched/sched_slot_state.sv",
     "rtl/port_sched/sched_calendar.sv",
@@ -22,7 +22,6 @@
     "rtl/top/head_slice.sv",
     "rtl/top/refill_lane.sv",
     "rtl/top/register_block.sv",
-    "rtl/top/sync_queue.sv",
     "rtl/top/suwannee_tm.sv"
   ],
   "inc": [],

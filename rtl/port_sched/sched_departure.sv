@@ -32,7 +32,7 @@ module sched_departure (
   logic [3:0]  credits;
 
   // Hold departures in grant order until their refill request is accepted
-  sched_fifo #(
+  sync_fifo #(
     .WIDTH (49),
     .DEPTH (16)
   ) u_release_queue (

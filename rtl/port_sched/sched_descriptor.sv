@@ -137,7 +137,7 @@ module sched_descriptor #(
   logic [9:0]  enq_head;
   logic        enq_present;
 
-  sched_fifo #(
+  sync_fifo #(
     .WIDTH (10),
     .DEPTH (8)
   ) u_enq_queue (
@@ -160,7 +160,7 @@ module sched_descriptor #(
   logic        parked_present;
   logic [5:0]  parked_count;
 
-  sched_fifo #(
+  sync_fifo #(
     .WIDTH (10),
     .DEPTH (32)
   ) u_parked_queue (
@@ -183,7 +183,7 @@ module sched_descriptor #(
   logic        wake_present;
   logic [2:0]  wake_count;
 
-  sched_fifo #(
+  sync_fifo #(
     .WIDTH (26),
     .DEPTH (4)
   ) u_wake_queue (
@@ -206,7 +206,7 @@ module sched_descriptor #(
   logic        activate_present;
   logic [2:0]  activate_count;
 
-  sched_fifo #(
+  sync_fifo #(
     .WIDTH (26),
     .DEPTH (4)
   ) u_activate_queue (

@@ -367,7 +367,7 @@ module head_slice #(
   end
 
   // Queue refill requests for the lane
-  sync_queue #(
+  sync_fifo #(
     .WIDTH (39),
     .DEPTH (REQUEST_DEPTH)
   ) u_request_queue (

@@ -1,6 +1,6 @@
 // Single-clock FIFO
 
-module sched_fifo #(
+module sync_fifo #(
   parameter int WIDTH = 10,
   parameter int DEPTH = 4
 ) (
