@@ -94,7 +94,7 @@ overflow or DRC count yet. Area is cells and macros.
    * - 4
      - suwannee_tm
      - 73b735c, views of port_sched run 8
-     - global placement (detailed placement still running at the stop)
+     - global placement (detailed placement stopped unfinished)
      - -2,427 ps before repair
      - -56.8 ns before repair
      - not read

@@ -26,7 +26,10 @@ with the flow of commit d7c2d06 (records in `runs/index.rst`). The top's
 placement figures come from its run 3, on the top RTL of commit 8fb58f2 with
 views of an uncommitted partition working copy of 19:37; the top's rerun at
 73b735c (run 4) reached global placement at -2,427 ps before repair and was
-still in detailed placement when this README was written.
+stopped during detailed placement. Commit f162779 then replaced the top's own
+copy of the single-clock FIFO by the partition's (now rtl/common/sync_fifo.sv);
+the ten bench runs give the same figures on it, and neither level was placed
+again after it.
 
 | target | required | measured | run |
 |---|---|---|---|
