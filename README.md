@@ -34,7 +34,7 @@ again after it.
 | target | required | measured | run |
 |---|---|---|---|
 | departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | bench test=workload |
-| bench runs | all pass | 9 of 10 (test=order fails the fairness bound by about 5%) | tb/run.sh |
+| bench runs | all pass | 9 of 10 (test=order exceeds the fairness bound, worst spread 131.4% of it) | tb/run.sh |
 | partition setup WNS after placement, SS, core_clk | no worse than -0.06 ns | -0.0016 ns (TNS -0.0055 ns) | port_sched placement |
 | top setup WNS after placement, SS, core_clk | no worse than -0.06 ns | -0.094 ns (TNS -4.33 ns), missed | suwannee_tm placement run 3 |
 | partition cells | about 22,000 planned | 64,736 after placement (60,793 logic cells after synthesis) | port_sched synthesis |
@@ -54,10 +54,14 @@ both levels with scan flops swapped and chains stitched by placement; the
 floorplan and scan check, seen to fail on its fault case.
 
 What is open, each also in `signoff/pending` where sign-off judges it:
-- The fairness bound of the specification fails by about 5% in test=order. A
-  flow cannot be granted again until it is reinserted, 10 to 12 core cycles
-  after its grant, so a flow of short cells falls behind; the bound has no
-  term for this yet.
+- test=order exceeds the fairness bound (first error 105.4%, worst 131.4%).
+  Each pair over it spans a time in which one flow held no cell in the
+  partition: the bench counts a cell until it leaves the MAC, the partition
+  only until its grant, and an idle flow restarts at V by the Activation
+  rule. With a feed of 10 cells no flow goes idle, yet the run still reaches
+  103.0% because a flow of short cells falls behind V while it is out of the
+  calendar. The specification does not yet state the per-cell condition or
+  the lag term that this needs (`runs/bench-integration.rst`).
 - Mutants are not in CI, because the bench does not pass every run.
 - Both levels are about three times their planned cell counts. The partition
   is within the sign-off size bar; the top is over it. The causes are the
