@@ -232,17 +232,34 @@ reinsertion does not restore the old value.
 Fairness
 ~~~~~~~~
 
-Take two flows i and j that are both backlogged over an interval, that is,
-both hold cells throughout and neither is parked. Over the cells granted in
-the interval, the sums of their clamped increments differ by at most
+Take two flows i and j that are both backlogged in the partition over an
+interval, that is, both hold cells that have been enqueued and not yet
+granted throughout, and neither is parked. Over the cells granted in the
+interval, the sums of their clamped increments differ by at most
 
-   inc_max_i + inc_max_j + 2 x 1024 units,
+   inc_max_i + inc_max_j + 2 x 1024 + lag_i + lag_j units,
 
-where inc_max is the largest clamped increment of the flow in the interval.
-The testbench checks this bound. A flow whose departures come faster than
-its refills can follow is parked and keeps its credit for one calendar turn
-at most, so a test of the bound must keep each flow's share below the
-per-flow limit of the next section.
+where inc_max is the largest clamped increment of the flow in the interval
+and lag is the larger of the flow's lag at the start and at the end of the
+interval. A flow's lag is how far V has passed its tag (0 when the tag is at
+or ahead of V), and the lag window keeps it below ``CAL_BUCKETS`` x 1024.
+The testbench checks this bound. Cells that have been granted and wait in
+the departure path or in the MAC do not count as held, so a test of the
+bound must keep more cells queued per flow than the departure path holds.
+
+The first three terms follow from the calendar. A backlogged flow's tag
+never runs more than its increment and one bucket width ahead of V, and its
+service over the interval is the advance of its tag. The lag terms come from
+the re-grant limit of the next section. A flow is out of the calendar for 10
+to 12 cycles after each grant, and when V moves on by more than the flow's
+increment in that time, the flow falls behind its tag. This happens for a
+single short cell even when the flow's average share is far below the limit.
+The lag window keeps that credit, and the flow repays it from the head of V's
+bucket. A flow whose every increment exceeds V's advance during its
+reinsertion never lags, and the bound then has only the first three terms.
+A parked flow keeps its credit while its tag stays in the lag window. A flow
+that runs out of cells gives up its lag, because an activation uses only the
+forward window.
 
 The lag window exists because of this bound. A flow is out of the calendar
 for 10 to 12 cycles between its grant and its reinsertion, and V can pass
@@ -251,8 +268,9 @@ a heavier flow is granted last from it. With a plain stale rule, where a
 tag behind V starts again at V, such a flow lost that service. The
 partition's unit bench then found 23% of reinsertions overtaken and the
 largest pair 20 to 38 bucket widths over the bound, and the testbench runs
-``order`` and ``weights`` reached 165 to 167% of it. Whether the bound holds
-with the lag window is shown only by those runs on the RTL that has it.
+``order`` and ``weights`` reached 165 to 167% of the bound without its lag
+terms. With the lag window, the lag terms are what a short cell can leave
+behind, never more than one calendar turn.
 
 Throughput
 ----------
