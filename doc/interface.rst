@@ -13,8 +13,9 @@ you can verify the block from its pins. The algorithm, the clocks, the
 resets and the sizes that follow from them are in the Suwannee-TM
 specification. Bits are numbered from 0, the least significant bit. Every
 top output is driven by a flop. Every top input is registered before it is
-used, except ``dram_req{i}_ready``, which passes one gate level to the
-request output register so that a taken request is never offered twice.
+used, except ``dram_req{i}_ready``. In the cycle it arrives, it loads the
+request output register and its one-entry skid register, so that a taken
+request is never offered twice. Every other use of it is registered first.
 
 Flows and cells
 ---------------

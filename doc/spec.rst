@@ -524,7 +524,8 @@ minus its ``req_accept`` pulses and grants no departure that would ask for
 a refill while that count is 8. The top's request queue of 8 per port
 (16 per lane) therefore never overflows. Eight outstanding requests are
 enough for full rate: a request normally reaches ``dram_req{i}_valid`` 5
-cycles after its grant and is taken at once, so about three per port are
+cycles after its grant and is taken at once, and its ``req_accept`` pulse
+reaches the partition 3 cycles later, so about four per port are
 outstanding at one grant per slot.
 
 Under the sustained workload every departure asks for a refill, so one lane

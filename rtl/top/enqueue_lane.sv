@@ -25,23 +25,29 @@ module enqueue_lane #(
 
   localparam int PW = $clog2(PENDING_DEPTH);
 
+  logic        offered;
+  logic        ready_seen;
   logic        word_valid;
   logic [63:0] word;
   logic        lane_match;
   logic [PW:0] space_limit;
 
-  // Register the word taken from the pins
+  // Register the pins, and keep the ready that the offer met
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      word_valid <= 1'b0;
+      offered    <= 1'b0;
+      ready_seen <= 1'b0;
     end else begin
-      word_valid <= enq_valid && enq_ready;
+      offered    <= enq_valid;
+      ready_seen <= enq_ready;
     end
   end
 
   always_ff @(posedge core_clk) begin
     word <= enq_data;
   end
+
+  assign word_valid = offered && ready_seen;
 
   // Split by port and check the reserved bits
   assign lane_match = word[12:11] == 2'(LANE);

@@ -49,8 +49,13 @@ module refill_lane (
   // Request side
   logic        take;
   logic        load;
+  logic        offer;
+  logic        offer_ready;
+  logic [39:0] offer_data;
   logic        select;
   logic        prefer_odd;
+  logic        skid_valid;
+  logic [39:0] skid_data;
 
   // Response input register
   logic        rsp_valid;
@@ -94,34 +99,67 @@ module refill_lane (
   logic [IW:0]        released;
   logic [IW:0]        released_count;
 
-  // Present one request, alternating between the two ports
-  // dram_req_ready is used in the cycle it arrives, so that a taken word is never offered
-  // twice. It passes one gate level before the output register and the queue pointers.
-  assign take   = dram_req_valid && dram_req_ready;
-  assign load   = !dram_req_valid || take;
-  assign select = req_valid[1] && (!req_valid[0] || prefer_odd);
+  // Choose one request, alternating between the two ports
+  // The queues see only the registered skid flag, so that dram_req_ready stays out of the pop
+  // logic and the queue pointers.
+  assign offer_ready = !skid_valid;
+  assign offer       = req_valid != 2'b00;
+  assign select      = req_valid[1] && (!req_valid[0] || prefer_odd);
+  assign offer_data  = {req_data[select], select};
 
-  assign req_pop[0] = load && req_valid[0] && !select;
-  assign req_pop[1] = load && req_valid[1] && select;
+  assign req_pop[0] = offer_ready && req_valid[0] && !select;
+  assign req_pop[1] = offer_ready && req_valid[1] && select;
 
-  assign req_accept[0] = take && !dram_req_data[0];
-  assign req_accept[1] = take && dram_req_data[0];
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      prefer_odd <= 1'b0;
+    end else if (offer_ready && offer) begin
+      prefer_odd <= !select;
+    end
+  end
+
+  // Present the request, with one skid entry
+  // dram_req_ready is used in the cycle it arrives, because a registered ready would offer a
+  // taken word a second time. It reaches only the request register, the skid flag and the
+  // report of taken requests.
+  assign take = dram_req_valid && dram_req_ready;
+  assign load = !dram_req_valid || take;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       dram_req_valid <= 1'b0;
-      prefer_odd     <= 1'b0;
-    end else if (load) begin
-      dram_req_valid <= req_valid != 2'b00;
-      if (req_valid != 2'b00) begin
-        prefer_odd <= !select;
+      skid_valid     <= 1'b0;
+    end else begin
+      if (load) begin
+        dram_req_valid <= skid_valid || (offer_ready && offer);
+      end
+      if (skid_valid) begin
+        skid_valid <= !load;
+      end else begin
+        skid_valid <= offer && !load;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (load && req_valid != 2'b00) begin
-      dram_req_data <= {req_data[select], select};
+    if (load) begin
+      dram_req_data <= skid_valid ? skid_data : offer_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!skid_valid) begin
+      skid_data <= offer_data;
+    end
+  end
+
+  // Report taken requests to their port
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      req_accept <= '0;
+    end else begin
+      req_accept[0] <= take && !dram_req_data[0];
+      req_accept[1] <= take && dram_req_data[0];
     end
   end
 
