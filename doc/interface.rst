@@ -548,8 +548,11 @@ While any logic behind a port is in reset, that port accepts no transfer.
      - core reset, init sweep
      - every access ends with ``apb_pslverr`` = 1
 
-A pin in the reset's own clock domain reaches its held value by the second
-edge of that clock after the reset pin is asserted. A pin on the far side of a
+A pin on ``core_clk`` reaches its held value by the third ``core_clk`` edge
+after ``core_rst_n`` is asserted, because the synchronized core reset passes
+one more register in front of each unit of the top. A pin on a port clock or
+on ``apb_clk`` reaches its held value by the second edge of that clock after
+its reset pin is asserted. A pin on the far side of a
 two-clock FIFO learns of the reset through a synchronizer. After a core
 reset is asserted, a departure port can still send words that were written
 before it for up to 1 ``core_clk`` cycle and 5 ``port_clk{p}`` cycles, and

@@ -550,6 +550,16 @@ both sides of every two-clock FIFO it touches through a synchronized reset
 handshake, and each side's valid and ready stay low until both sides are
 out of reset.
 
+At the top, the synchronized core reset passes one register in front of
+each unit (every enqueue lane, refill lane and head slice, the register
+block and the core side of the APB bridge), so that no reset net crosses the
+die within one cycle. The top's core logic therefore enters and leaves reset
+one ``core_clk`` cycle after its synchronizer. The top waits for every
+partition's ``init_done`` after a release, so the time to the first accepted
+transfer does not change. The shift is much shorter than the fourth
+``apb_clk`` cycle that the minimum lengths below keep for the asynchronous
+assertion, so those lengths still hold.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 46 12 26

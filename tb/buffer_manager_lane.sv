@@ -40,10 +40,10 @@ module buffer_manager_lane #(
       rsp_credits[LANE] = 0;
       sent_cycle.delete();
       held_valid = 0;
-      if (reset_cycles >= 3 && dram_req_valid) begin
+      if (reset_cycles >= 4 && dram_req_valid) begin
         tb_error($sformatf("dram_req%0d_valid is high at core edge %0d of a reset", LANE, reset_cycles));
       end
-      if (reset_cycles >= 3 && dram_rsp_credit) begin
+      if (reset_cycles >= 4 && dram_rsp_credit) begin
         tb_error($sformatf("dram_rsp%0d_credit pulses at core edge %0d of a reset", LANE, reset_cycles));
       end
       dram_req_ready <= 0;

@@ -32,7 +32,7 @@ module enqueue_driver #(
       since_release = 0;
       awaiting_ready = 1;
       ready_delay[LANE] = -1;
-      if (reset_cycles >= 3 && enq_ready) begin
+      if (reset_cycles >= 4 && enq_ready) begin
         tb_error($sformatf("enq%0d_ready is high at core edge %0d of a reset", LANE, reset_cycles));
       end
     end else begin

@@ -198,6 +198,23 @@ module suwannee_tm (
     .rst_out_n (apb_rst_sync_n)
   );
 
+  // Register the core reset once per unit
+  // Each unit takes core_rst_sync_n through a register of its own, here and in the unit
+  // loops below, so that only these registers hang on the net that crosses the die. They are
+  // marked keep, because synthesis would otherwise merge flops with the same input into one.
+  logic register_rst_n;
+  logic bridge_rst_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    register_rst_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    bridge_rst_n <= core_rst_sync_n;
+  end
+
   // Tie scan outputs low
   assign scan_out = '0;
 
@@ -293,6 +310,12 @@ module suwannee_tm (
   // Enqueue lanes
   for (genvar i = 0; i < 4; i++) begin : g_enqueue
     logic [PW:0] count [2];
+    logic        lane_rst_n;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      lane_rst_n <= core_rst_sync_n;
+    end
 
     assign count[0] = pending_count[2 * i];
     assign count[1] = pending_count[2 * i + 1];
@@ -302,7 +325,7 @@ module suwannee_tm (
       .PENDING_DEPTH (PENDING_DEPTH)
     ) u_lane (
       .core_clk       (core_clk),
-      .core_rst_n     (core_rst_sync_n),
+      .core_rst_n     (lane_rst_n),
       .core_ready     (core_ready),
       .enq_valid      (enq_valid[i]),
       .enq_data       (enq_data[i]),
@@ -322,6 +345,12 @@ module suwannee_tm (
     logic [37:0] pair_lookup_desc [2];
     logic [9:0]  pair_fill_flow [2];
     logic [37:0] pair_fill_desc [2];
+    logic        lane_rst_n;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      lane_rst_n <= core_rst_sync_n;
+    end
 
     assign pair_req_data[0]        = req_data[2 * i];
     assign pair_req_data[1]        = req_data[2 * i + 1];
@@ -336,7 +365,7 @@ module suwannee_tm (
 
     refill_lane u_lane (
       .core_clk         (core_clk),
-      .core_rst_n       (core_rst_sync_n),
+      .core_rst_n       (lane_rst_n),
       .test_en          (test_mode),
       .dram_req_valid   (dram_req_valid[i]),
       .dram_req_data    (dram_req_data[i]),
@@ -372,12 +401,19 @@ module suwannee_tm (
 
   // Head-cell control, one slice per port
   for (genvar p = 0; p < 8; p++) begin : g_slice
+    logic slice_rst_n;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      slice_rst_n <= core_rst_sync_n;
+    end
+
     head_slice #(
       .PENDING_DEPTH (PENDING_DEPTH),
       .REQUEST_DEPTH (REQUEST_DEPTH)
     ) u_slice (
       .core_clk            (core_clk),
-      .core_rst_n          (core_rst_sync_n),
+      .core_rst_n          (slice_rst_n),
       .test_en             (test_mode),
       .enq_push            (slice_push[p]),
       .enq_entry           (lane_entry[p / 2]),
@@ -450,7 +486,7 @@ module suwannee_tm (
   // Core ready after every partition's init sweep
   // The initial response credits start in the cycle before core_ready rises.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
+    if (!register_rst_n) begin
       core_ready <= 1'b0;
     end else begin
       core_ready <= init_done == 8'hFF;
@@ -462,7 +498,7 @@ module suwannee_tm (
   // Registers and APB
   register_block u_registers (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_sync_n),
+    .core_rst_n        (register_rst_n),
     .core_ready        (core_ready),
     .apb_reset         (apb_reset),
     .cmd_valid         (cmd_valid),
@@ -490,7 +526,7 @@ module suwannee_tm (
     .apb_clk     (apb_clk),
     .apb_rst_n   (apb_rst_sync_n),
     .core_clk    (core_clk),
-    .core_rst_n  (core_rst_sync_n),
+    .core_rst_n  (bridge_rst_n),
     .test_en     (test_mode),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
