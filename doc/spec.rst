@@ -542,7 +542,8 @@ minus its ``req_accept`` pulses and grants no departure that would ask for
 a refill while that count is 8. The top's request queue of 8 per port
 (16 per lane) therefore never overflows. Eight outstanding requests are
 enough for full rate: a request normally reaches ``dram_req{i}_valid`` 5
-cycles after its grant and is taken at once, so about three per port are
+cycles after its grant and is taken at once, and its ``req_accept`` pulse
+reaches the partition 3 cycles later, so about four per port are
 outstanding at one grant per slot.
 
 Under the sustained workload every departure asks for a refill, so one lane
@@ -566,6 +567,16 @@ ASAP7 scan flop has an asynchronous reset. A reset of one domain clears
 both sides of every two-clock FIFO it touches through a synchronized reset
 handshake, and each side's valid and ready stay low until both sides are
 out of reset.
+
+At the top, the synchronized core reset passes one register in front of
+each unit (every enqueue lane, refill lane and head slice, the register
+block and the core side of the APB bridge), so that no reset net crosses the
+die within one cycle. The top's core logic therefore enters and leaves reset
+one ``core_clk`` cycle after its synchronizer. The top waits for every
+partition's ``init_done`` after a release, so the time to the first accepted
+transfer does not change. The shift is much shorter than the fourth
+``apb_clk`` cycle that the minimum lengths below keep for the asynchronous
+assertion, so those lengths still hold.
 
 .. list-table::
    :header-rows: 1
