@@ -157,6 +157,7 @@ module test_program (
   task automatic set_weight(int flow, int winv);
     apb_write(REG_FLOW_SEL, 32'(flow));
     apb_write(REG_FLOW_WINV, 32'(winv));
+    sb.weight_written(flow, winv);
     sb.winv_before[flow] = sb.winv[flow];
     sb.winv[flow] = winv;
   endtask
@@ -166,6 +167,7 @@ module test_program (
     apb_write(REG_FLOW_SEL, 32'(flow));
     apb_read(REG_FLOW_WINV, rdata);
     winv = int'(rdata);
+    if (winv == sb.winv[flow]) sb.weight_read_back(flow);
   endtask
 
   task automatic read_port_stat(int port, int stat, output logic [31:0] value);
@@ -290,6 +292,12 @@ module test_program (
     end
   endfunction
 
+  // Keep flows backlogged in the partition. The feeder counts a cell from the lane queue
+  // until it leaves the pins, so add the cells that the enqueue and departure paths hold.
+  task automatic feed_backlogged(int port, int flows [$], int held, int length = 0);
+    feed_flows(port, flows, held + ENQUEUE_PATH_CELLS + DEPARTURE_PATH_CELLS, length);
+  endtask
+
   function automatic void clear_feed();
     for (int lane = 0; lane < LANES; lane++) begin
       foreach (feed_list[lane][k]) feed_target[feed_list[lane][k]] = 0;
@@ -371,6 +379,7 @@ module test_program (
       end
     end
     tb_note($sformatf("prefilled %0d cells in %0d core cycles", sb.enqueued_cells, core_cycle - start));
+    sb.start_tags();
     apb_write(REG_PORT_ENABLE, 32'hFF);
   endtask
 

@@ -35,7 +35,8 @@ task automatic test_order();
   for (int k = 0; k < 16; k++) begin
     if (k % 3 != 1) set_weight(6 * FLOWS + fair[k], (k == 15) ? 4000 : weights[k % 3]);
   end
-  feed_flows(6, fair, 6);
+  sb.track_tags(6);
+  feed_backlogged(6, fair, 6);
   mac_drain_mode[6] = 1;
   mac_drain_pct[6] = 50;
   void'($value$plusargs("fair_latency=%d", refill_latency[3]));
@@ -85,8 +86,9 @@ task automatic test_order();
     end
   end
   sb.fairness_stop(6);
-  tb_note($sformatf("idle probe waited %0d departures at most; fairness: %0d pair checks, worst spread %0d.%0d%% of the bound",
-                    turns_worst, sb.fair_checks, sb.worst_ratio_milli[6] / 10, sb.worst_ratio_milli[6] % 10));
+  tb_note($sformatf("idle probe waited %0d departures at most", turns_worst));
+  tb_note($sformatf("fairness: %s", sb.fairness_summary(6)));
+  tb_note($sformatf("worst pair: %s", sb.worst_pair[6]));
   if (sb.fair_checks < 1000) begin
     tb_error($sformatf("fairness check ran only %0d times", sb.fair_checks));
   end

@@ -12,7 +12,8 @@ task automatic test_weights();
   // answers never wait for credits; one flow's weight is rewritten while it is granted
   for (int k = 0; k < 32; k++) flows.push_back(k * 31 + 1);
   busy = flows[5];
-  feed_flows(0, flows, 5, 64);
+  sb.track_tags(0);
+  feed_backlogged(0, flows, 5, 64);
   refill_latency[0] = 16;
   mac_drain_mode[0] = 1;
   mac_drain_pct[0] = 60;
@@ -52,7 +53,7 @@ task automatic test_weights();
     begin
       longint unsigned seen;
       seen = sb.departed_flow[0 * FLOWS + busy];
-      while (sb.departed_flow[0 * FLOWS + busy] < seen + 2) core_wait(4);
+      while (sb.departed_flow[0 * FLOWS + busy] < seen + 2 || !sb.weight_settled(0 * FLOWS + busy)) core_wait(4);
     end
     group.delete();
     foreach (flows[k]) group.push_back(0 * FLOWS + flows[k]);
@@ -64,8 +65,11 @@ task automatic test_weights();
                       sb.window_ratio_milli[0] / 10, sb.window_ratio_milli[0] % 10));
   end
   sb.fairness_stop(0);
-  tb_note($sformatf("weights: %0d pair checks, worst spread %0d.%0d%% of bound", sb.fair_checks,
-                    sb.worst_ratio_milli[0] / 10, sb.worst_ratio_milli[0] % 10));
+  tb_note($sformatf("weights: %s", sb.fairness_summary(0)));
+  tb_note($sformatf("worst pair: %s", sb.worst_pair[0]));
+  if (sb.fair_checks < 1000) begin
+    tb_error($sformatf("fairness check ran only %0d times", sb.fair_checks));
+  end
 
   // Hold lane 1's requests: no departure of ports 2 and 3 may pass its request
   req_ready_mode[1] = 2;
@@ -80,7 +84,7 @@ task automatic test_weights();
   req_ready_mode[1] = 0;
   core_wait(300);
 
-  drain(8000);
+  drain(12000);
   check_idle();
   check_counters("after weight changes");
   check_grants();
