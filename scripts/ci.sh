@@ -25,8 +25,12 @@ step() {
 passed=0
 failures=()
 
-step "function checks (lock, design, bench)" \
-  signoff run signoff/suwannee_tm.toml --only lock,design,bench -j 8 --out build/ci/function
+# Run the function checks beside the flow, since the mutants take as long
+# as the flow does; their log is printed when they end
+mkdir -p build/ci
+signoff run signoff/suwannee_tm.toml --only lock,design,bench,mutants -j 8 --out build/ci/function \
+  > build/ci/function.log 2>&1 &
+function_pid=$!
 
 step "partition flow through global placement" \
   make gpl-port_sched NUM_THREADS="${threads}"
@@ -42,6 +46,15 @@ step "top synthesis" \
 
 step "early signoff, top" \
   signoff run signoff/suwannee_tm.toml --early build/suwannee_tm/synth.v --out build/ci/early_suwannee_tm
+
+# Collect the function checks started above
+finish_function_checks() {
+  local status=0
+  wait "${function_pid}" || status=$?
+  cat build/ci/function.log
+  return "${status}"
+}
+step "function checks (lock, design, bench, mutants)" finish_function_checks
 
 echo "${passed} passed, ${failed} failed"
 if [ "${failed}" -ne 0 ]; then
