@@ -645,6 +645,7 @@ module sched_descriptor #(
   logic        release_pending;
   logic [9:0]  release_flow;
   logic [14:0] release_tag;
+  logic [9:0]  release_tag_low;
   logic        release_cached;
   logic        release_reinsert;
   logic        release_park;
@@ -653,6 +654,7 @@ module sched_descriptor #(
 
   assign release_flow = table_flow[release_ptr];
   assign release_tag  = table_bucket[release_ptr];
+  assign release_tag_low = 10'(table_tag[release_ptr]);
 
   // Cells remain if the table held some or an enqueue merges in this cycle
   assign release_left = table_cells[release_ptr] != '0 || (enq_modify && enq_match[release_ptr]);
@@ -695,7 +697,7 @@ module sched_descriptor #(
       reinsert_valid    <= release_reinsert;
       reinsert_flow     <= release_flow;
       reinsert_tag      <= release_tag;
-      reinsert_fraction <= table_tag[release_ptr][9:0] != 10'd0;
+      reinsert_fraction <= release_tag_low != 10'd0;
       reinsert_age      <= merged_age[release_ptr];
     end else begin
       reinsert_valid <= 1'b0;
