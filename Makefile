@@ -24,3 +24,4 @@ check-bench:
 
 -include model/model.mk
 -include flow/flow.mk
+-include tests/sims.mk
