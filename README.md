@@ -95,6 +95,9 @@ package rumur). Only SIGNOFF PASS is signed off.
 | `make place-port_sched abstract-port_sched` | partition from synthesis to detailed placement, and its views |
 | `make place-suwannee_tm` | top from synthesis to detailed placement, with the partition's views |
 | `make check-floorplan-port_sched` | floorplan and scan targets on the placed partition |
+| `make xcheck` | resets at their minimum length on the top RTL in Icarus, then no X on any ready, valid, credit or APB response pin for 2,000 core cycles. `make xcheck-fault` must see it fail on two reset faults |
+| `make scan-flush-port_sched` | traces both scan chains of `build/port_sched/place.v` (or `NETLIST=`) and shifts a pattern through each in Verilator with the scan clocks at 10 ns. `make scan-flush-fault-port_sched` must see it fail on a swapped, a cut and an aliased chain |
+| `make scan-flush-suwannee_tm` | the same for the 17 chains of `build/suwannee_tm/place.v`, with the partitions as the netlist in `PARTITION_NETLIST` (default `build/port_sched/place.v`) |
 
 Set `NUM_THREADS` (default 4) to pin the thread count. Build output goes to
 `build/`; a stage reruns when the content of a file it reads changes.
