@@ -178,6 +178,7 @@ class Netlist:
         self.driver = {}                   # net -> (instance, pin)
         self.inputs = {}                   # net -> input port bit
         self.outputs = defaultdict(list)   # net -> [output port bits]
+        self.multiple = []                 # (net, first driver, second driver)
         self.instances = {}
         for cell, name, pins in module.instances:
             self.instances[name] = (cell, pins)
@@ -193,6 +194,8 @@ class Netlist:
                 for pin_bit, bit in zip(names, bits):
                     net = self.find(bit)
                     if direction == "output":
+                        if net in self.driver:
+                            self.multiple.append((net, self.driver[net][0], name))
                         self.driver[net] = (name, pin_bit)
                     else:
                         self.loads[net].append((name, pin_bit))
@@ -308,6 +311,13 @@ def trace_level(level, netlist, chains, block_chains, problems):
         problems.append(f"{level}: {len(census[None])} scan flops with a clock that reaches no port, "
                         f"first {census[None][0]}")
 
+    # Report nets with two drivers. A net that keeps the name of a port bit (scan_out[0])
+    # after the port was moved off it reads back as that port in Verilog.
+    for net, first, second in netlist.multiple[:5]:
+        problems.append(f"{level}: net {net} is driven by both {first} and {second}")
+    if len(netlist.multiple) > 5:
+        problems.append(f"{level}: {len(netlist.multiple) - 5} more nets with two drivers")
+
     results = {}
     placed = {}
     for index, clock, segments in chains:
@@ -368,7 +378,7 @@ def trace_level(level, netlist, chains, block_chains, problems):
 
         # The only chain of a clock must hold every scan flop of that clock, a count that does
         # not depend on the stitching. Chains that share a clock keep their traced length, and
-        # the census below checks their sum.
+        # the census below checks that together they hold every flop of the clock.
         expected = traced
         segment_inversions = 0
         if sum(1 for other in chains if other[1] == clock) == 1:
