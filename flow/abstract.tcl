@@ -1,13 +1,23 @@
 # Partition views for the top
 
 source $::env(FLOW_DIR)/platform.tcl
-read_db $build_dir/place.odb
+set source final
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+  set source $::env(ABSTRACT_SOURCE)
+}
+read_db $build_dir/$source.odb
 
 # Time the block without input drivers, since write_timing_model would count
 # the driving cell into every arc
 set ::env(SDC_WITHOUT_DRIVERS) 1
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+if {$source eq "final"} {
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the abstract once, from the slow session
 if {$corner eq "SS"} {

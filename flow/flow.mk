@@ -9,6 +9,7 @@ FLOW_DIR := flow
 LIB_DIR := build/lib
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -no_init -exit
+PYTHON_EXE ?= python3
 export TMPDIR := /tmp
 
 # Design inputs
@@ -21,7 +22,7 @@ MACROS_suwannee_tm := fakeram7_2048x39
 BLACKBOXES_suwannee_tm := port_sched
 BLOCK_LEFS_suwannee_tm := build/port_sched/port_sched.lef
 BLOCK_LIBS_suwannee_tm := build/port_sched/port_sched__CORNER_.lib
-BLOCK_VIEWS_suwannee_tm := build/port_sched/port_sched.lef build/port_sched/port_sched_SS.lib
+BLOCK_TIMING_suwannee_tm := build/port_sched/port_sched_SS.lib build/port_sched/port_sched_FF.lib
 CLOCK_PS_port_sched := 1250
 CLOCK_PS_suwannee_tm := 1250
 
@@ -69,7 +70,8 @@ build/%/synth.v: $(call stamp,$(FLOW_DIR)/synth.tcl) $(call stamp,$(FLOW_DIR)/ab
 
 # Floorplan with tracks, taps, pins and scan swap
 build/%/floorplan.odb: build/%/synth.v $$(call stamp,$(FLOW_DIR)/floorplan_$$*.tcl) $$(call stamp,$(FLOW_DIR)/$$*_settings.tcl) \
-    $(call stamp,$(FLOW_DIR)/platform.tcl) $(call stamp,$(FLOW_DIR)/scan_swap.tcl) $$(call stamp,$$(SDC_$$*)) $$(BLOCK_VIEWS_$$*)
+    $(call stamp,$(FLOW_DIR)/platform.tcl) $(call stamp,$(FLOW_DIR)/scan_swap.tcl) $$(call stamp,$$(SDC_$$*)) \
+    $$(call stamp,$$(BLOCK_LEFS_$$*))
 	$(call run_stage,$*,floorplan,floorplan_$*.tcl)
 
 # Power grid
@@ -85,6 +87,42 @@ build/%/global_place.odb: build/%/pdn.odb $(call stamp,$(FLOW_DIR)/global_place.
 build/%/place.odb: build/%/global_place.odb $(call stamp,$(FLOW_DIR)/detail_place.tcl) $$(call stamp,$(FLOW_DIR)/$$*_settings.tcl) $$(call stamp,$$(SDC_$$*))
 	$(call run_stage,$*,place,detail_place.tcl)
 
+# Clock tree and setup repair, at the slow corner alone so that arrivals are
+# measured at one corner
+build/%/clock_tree.odb: build/%/place.odb $(call stamp,$(FLOW_DIR)/clock_tree.tcl) $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) \
+    $(call stamp,$(FLOW_DIR)/clock_trunk.tcl) $(call stamp,$(FLOW_DIR)/platform.tcl) $$(call stamp,$$(SDC_$$*)) \
+    $$(call stamp,$$(BLOCK_TIMING_$$*))
+	$(call run_stage,$*,clock_tree,clock_tree.tcl)
+
+# Global and detailed routing with fill, hold repaired at both corners
+build/%/route.odb: build/%/clock_tree.odb $(call stamp,$(FLOW_DIR)/route.tcl) $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) $$(call stamp,$$(SDC_$$*)) \
+    $$(call stamp,$$(BLOCK_TIMING_$$*))
+	$(call run_stage,$*,route,route.tcl,CORNERS="SS FF")
+
+# Final database, netlist and parasitics
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/route.odb $(call stamp,$(FLOW_DIR)/final.tcl)
+	$(call run_stage,$*,final,final.tcl,CORNERS="SS FF")
+
+# GDS by KLayout from the final DEF and the cells' layouts. The technology file
+# is a run-time copy with the LEF paths of this build.
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+BLOCK_GDS_suwannee_tm := build/port_sched/final.gds
+build/%/klayout.lyt: $$(BLOCK_LEFS_$$*)
+	@mkdir -p build/$*
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	  $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(BLOCK_LEFS_$*)) \
+	  --reference-dir $(abspath build/$*)
+build/%/final.gds: build/%/final.def build/%/klayout.lyt $$(BLOCK_GDS_$$*)
+	@echo "flow: $* gds"
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$* \
+	  -rd in_def=build/$*/final.def -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$*)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$*/gds.log
+
 # Layout picture; KLayout reads relative LEF paths from the DEF's folder
 build/%/place.png: build/%/place.odb $(call stamp,$(FLOW_DIR)/picture.py)
 	@echo "flow: $* picture"
@@ -92,14 +130,18 @@ build/%/place.png: build/%/place.odb $(call stamp,$(FLOW_DIR)/picture.py)
 	  -rd lefs="$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
 	  asap7sc7p5t_28_SL_1x_220121a $(MACROS_$*),$(PLATFORM_DIR)/lef/$(lef).lef) $(abspath $(BLOCK_LEFS_$*))" -rd png=$@
 
-# Partition views for the top, one corner per session
-build/port_sched/port_sched.lef build/port_sched/port_sched_SS.lib &: build/port_sched/place.odb \
+# Partition views for the top, one corner per session, from the routed
+# database with its parasitics. ABSTRACT_SOURCE=clock_tree gives early views
+# for a trial of the top before the partition is routed.
+ABSTRACT_SOURCE ?= final
+ABSTRACT_DB := build/port_sched/$(ABSTRACT_SOURCE).odb
+build/port_sched/port_sched.lef build/port_sched/port_sched_SS.lib &: $(ABSTRACT_DB) \
     $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched))
-	$(call run_stage,port_sched,abstract_SS,abstract.tcl,CORNER=SS)
-build/port_sched/port_sched_FF.lib: build/port_sched/place.odb $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched))
-	$(call run_stage,port_sched,abstract_FF,abstract.tcl,CORNER=FF)
-build/port_sched/port_sched_TT.lib: build/port_sched/place.odb $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched))
-	$(call run_stage,port_sched,abstract_TT,abstract.tcl,CORNER=TT)
+	$(call run_stage,port_sched,abstract_SS,abstract.tcl,CORNER=SS ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+build/port_sched/port_sched_FF.lib: $(ABSTRACT_DB) $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched))
+	$(call run_stage,port_sched,abstract_FF,abstract.tcl,CORNER=FF ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+build/port_sched/port_sched_TT.lib: $(ABSTRACT_DB) $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched))
+	$(call run_stage,port_sched,abstract_TT,abstract.tcl,CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
 
 # Floorplan and scan check on the placed design (global placement onwards)
 check-floorplan-%: build/%/global_place.odb $(call stamp,$(FLOW_DIR)/check_floorplan.tcl)
@@ -115,7 +157,8 @@ check-floorplan-fault-port_sched: build/port_sched/global_place.odb $(call stamp
 	fi
 
 # Keep every checkpoint, since make would delete them as intermediates
-.PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/place.odb build/%/place.png
+.PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/place.odb build/%/place.png \
+  build/%/clock_tree.odb build/%/route.odb build/%/final.odb build/%/final.gds
 
 # Stage targets
 .PHONY: check-floorplan-% check-floorplan-fault-port_sched abstract-port_sched
@@ -124,5 +167,9 @@ floorplan-%: build/%/floorplan.odb ;
 pdn-%: build/%/pdn.odb ;
 gpl-%: build/%/global_place.odb ;
 place-%: build/%/place.odb build/%/place.png ;
+cts-%: build/%/clock_tree.odb ;
+route-%: build/%/route.odb ;
+final-%: build/%/final.odb ;
+gds-%: build/%/final.gds ;
 abstract-port_sched: build/port_sched/port_sched.lef build/port_sched/port_sched_SS.lib \
   build/port_sched/port_sched_FF.lib build/port_sched/port_sched_TT.lib ;

@@ -5,23 +5,36 @@ set design $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 
-# Read one corner's Liberty, RVT first
+# Read the Liberty of one corner, or of each corner in CORNERS for hold
+# repair at the fast corner, RVT first
 set corner SS
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  set corner [lindex $corners 0]
+  define_corners {*}$corners
+}
 set lib_dir $::env(LIB_DIR)
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib
+foreach lib_corner $corners {
+  set corner_flag {}
+  if {[llength $corners] > 1} {
+    set corner_flag [list -corner $lib_corner]
   }
-}
-foreach macro $::env(MACROS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-if {[info exists ::env(BLOCK_LIBS)]} {
-  foreach lib $::env(BLOCK_LIBS) {
-    read_liberty [string map [list _CORNER_ $corner] $lib]
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_${release}.lib
+    }
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$corner_flag $platform/lib/NLDM/$macro.lib
+  }
+  if {[info exists ::env(BLOCK_LIBS)]} {
+    foreach lib $::env(BLOCK_LIBS) {
+      read_liberty {*}$corner_flag [string map [list _CORNER_ $lib_corner] $lib]
+    }
   }
 }
 

@@ -234,37 +234,39 @@ foreach clock [dict keys $chains_of_clock] {
       }
     }
 
-    # Drive the scan output port through a buffer placed at the port. The RTL
-    # tied the port to a constant, whose other loads move to a net of their own.
-    set port_net [$scan_out getNet]
-    if {[llength [$port_net getBTerms]] > 1} {
-      # Ports tied to one constant share a net, so give this one its own
+    # Drive the scan output port through a buffer placed at the port, on a net
+    # of its own. The RTL tied the port to a constant, and ports tied to one
+    # constant share its net, whose name would otherwise stay on this port.
+    set constant_net [$scan_out getNet]
+    if {$constant_net ne "NULL"} {
       $scan_out disconnect
-      set port_net [odb::dbNet_create $block "scan_chain_out_$index"]
-      $scan_out connect $port_net
     }
-    set driver ""
-    set loads {}
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+    set port_net [odb::dbNet_create $block "scan_chain_out_$index"]
+    $scan_out connect $port_net
+
+    # Remove the constant's driver and net once nothing else reads them
+    if {$constant_net ne "NULL" && [llength [$constant_net getBTerms]] == 0} {
+      set driver ""
+      set loads 0
+      foreach iterm [$constant_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } else {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        if {$driver ne ""} {
+          set driver_inst [$driver getInst]
+          $driver disconnect
+          if {[regexp {^(BUF|TIE)} [[$driver_inst getMaster] getName]]} {
+            odb::dbInst_destroy $driver_inst
+          }
+        }
+        odb::dbNet_destroy $constant_net
       } else {
-        lappend loads $iterm
-      }
-    }
-    if {$driver ne "" && [llength $loads] > 0} {
-      set constant_net [odb::dbNet_create $block "scan_out_${index}_constant"]
-      $driver disconnect
-      $driver connect $constant_net
-      foreach load $loads {
-        $load disconnect
-        $load connect $constant_net
-      }
-    } elseif {$driver ne ""} {
-      set driver_inst [$driver getInst]
-      $driver disconnect
-      if {[regexp {^(BUF|TIE)} [[$driver_inst getMaster] getName]]} {
-        odb::dbInst_destroy $driver_inst
+        # The constant still feeds other pins, so take the port's name off it
+        $constant_net rename "scan_out_${index}_constant"
       }
     }
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]

@@ -1,0 +1,215 @@
+# Clock tree and post-tree repair
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/${design}_settings.tcl
+source $::env(FLOW_DIR)/${design}_route_settings.tcl
+read_db $build_dir/place.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAM clock pins off the net, so that the tree builder does not
+# balance them with the flops; they are hung on the built tree below
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm $sram_clock_pin]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  lappend sram_clock_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Take the partitions' clock pins off too; the trunk drives them
+set partition_clock_pins {}
+if {[info exists partition_master]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    set pin [$inst findITerm core_clk]
+    lappend partition_clock_pins [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+  puts "clock tree: [llength $partition_clock_pins] partition clock pins taken off the tree"
+}
+
+# Measure a pin's arrival midway between early and late, as the port
+# budgets do
+proc mid_arrival {name} {
+  set pin [get_pins $name]
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+proc sram_arrival {pin} {
+  estimate_parasitics -placement
+  mid_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]
+}
+
+# Build the trees with clock wires estimated on the clock layers
+set_wire_rc -clock -layer $clock_estimate_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Drive the partitions through the trunk
+if {[llength $partition_clock_pins]} {
+  source $::env(FLOW_DIR)/clock_trunk.tcl
+}
+
+# Find the tree's buffer outputs on the ungated branch of a clock, with
+# their arrival, so that an SRAM can join the net that reaches its offset
+proc tree_taps {root_port} {
+  set taps {}
+  set pending [list [[[ord::get_db_block] findBTerm $root_port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set out_net [$output getNet]
+      if {$out_net eq "NULL"} {
+        continue
+      }
+      lappend pending $out_net
+
+      # The trunk's own nets are no taps
+      if {[string match clock_trunk_* [$inst getName]]} {
+        continue
+      }
+      set pin_name [$inst getName]/Y
+      set arrival [mid_arrival $pin_name]
+      lappend taps [list $out_net $arrival [$inst getLocation]]
+    }
+  }
+  return $taps
+}
+
+# Drive each SRAM clock pin from a buffer of its own beside the pin, and
+# join that buffer to the tap that brings the pin nearest its scheduled
+# offset against the mean flop arrival. Candidates are ranked by a simple
+# estimate and the best few are tried with parasitics.
+set flop_mean [mean_clock_arrival core_clk $corner]
+set target [expr {$flop_mean + $sram_clock_offset}]
+puts [format "clock tree: mean flop arrival %.1f ps, SRAM target %.1f ps" $flop_mean $target]
+set taps [tree_taps core_clk]
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_index 0
+foreach entry $sram_clock_pins {
+  lassign $entry pin net_name
+  set pin_box [$pin getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set macro_box [[$pin getInst] getBBox]
+  if {abs($px - [$macro_box xMin]) < abs($px - [$macro_box xMax])} {
+    set bx [expr {[$macro_box xMin] - int(2.0 * $dbu) - [$sram_buffer_master getWidth]}]
+  } else {
+    set bx [expr {[$macro_box xMax] + int(2.0 * $dbu)}]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$sram_index"]
+  $buffer setLocation $bx [expr {$py - $py % int(0.27 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block "sram_clock_$sram_index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  incr sram_index
+
+  # Try the tap with the best estimate, then correct the estimate by what
+  # was measured and try again
+  set estimates {}
+  foreach tap $taps {
+    lassign $tap net arrival location
+    lassign $location x y
+    set distance [expr {(abs($x - $bx) + abs($y - $py)) / double($dbu)}]
+    lappend estimates [list $net [expr {$arrival + $sram_buffer_ps + $sram_tap_ps_per_um * $distance}]]
+  }
+  set correction 0.0
+  set tried {}
+  set best ""
+  set best_error 0
+  for {set attempt 0} {$attempt < $sram_tap_tries} {incr attempt} {
+    set pick ""
+    foreach candidate $estimates {
+      lassign $candidate net estimate
+      if {[lsearch -exact $tried $net] >= 0} {
+        continue
+      }
+      set miss [expr {abs($estimate + $correction - $target)}]
+      if {$pick eq "" || $miss < $pick_miss} {
+        set pick $net
+        set pick_estimate $estimate
+        set pick_miss $miss
+      }
+    }
+    if {$pick eq ""} {
+      break
+    }
+    lappend tried $pick
+    [$buffer findITerm A] connect $pick
+    set measured [sram_arrival $pin]
+    [$buffer findITerm A] disconnect
+    set correction [expr {$measured - $pick_estimate}]
+    set error [expr {abs($measured - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $pick
+      set best_error $error
+    }
+  }
+  [$buffer findITerm A] connect $best
+  puts "clock tree: [[$pin getInst] getName] buffered from [$best getName]"
+}
+estimate_parasitics -placement
+foreach entry $sram_clock_pins {
+  set name [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]
+  set arrival [mid_arrival $name]
+  puts [format "clock tree: %s arrives at %.1f ps, offset %.1f ps" $name $arrival [expr {$arrival - $flop_mean}]]
+}
+
+# Read the constraints again, so that the port delays count from the mean
+# arrival of the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_wns
+report_tns
+
+# Repair setup. Hold is repaired after global routing, where the wire
+# estimates are close enough to be worth the buffers.
+repair_timing -setup -skip_last_gasp -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/clock_tree.odb
+
+# Report timing at each corner
+estimate_parasitics -placement
+set report $build_dir/clock_tree_timing.txt
+report_design_area
+report_clock_skew > $report
+report_wns >> $report
+report_tns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+foreach clock [all_clocks] {
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 3 -to $clock >> $report
+}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
+set handle [open $report]
+puts [join [lrange [split [read $handle] "\n"] 0 20] "\n"]
+close $handle

@@ -1,0 +1,35 @@
+# Final views, parasitics and timing
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/${design}_settings.tcl
+source $::env(FLOW_DIR)/${design}_route_settings.tcl
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Write the views before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+
+# Extract and time every corner loaded
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+set report $build_dir/final_timing.txt
+report_design_area
+report_clock_skew > $report
+report_wns >> $report
+report_tns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+foreach clock [all_clocks] {
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 3 -to $clock >> $report
+}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
+set handle [open $report]
+puts [join [lrange [split [read $handle] "\n"] 0 20] "\n"]
+close $handle

@@ -1,0 +1,29 @@
+# Top settings after placement
+
+# Clock tree. SRAM clock pins join the built tree at the tap whose arrival
+# is nearest the scheduled offset; a tap's distance counts against it.
+set clock_estimate_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set sram_clock_pin clk
+set sram_clock_offset -40.0
+set sram_clock_buffer BUFx4_ASAP7_75t_SL
+set sram_buffer_ps 35.0
+set sram_tap_ps_per_um 0.3
+set sram_tap_tries 4
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Core clock trunk to the partition pins. The partition's flops lie its own
+# mean insertion behind its pin (296 ps at SS, clock_tree run of port_sched),
+# and the top's tree is delayed to meet them.
+set partition_master port_sched
+set partition_channel $channel
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_step 80.0
+set trunk_match_ps 15.0
+set partition_latency_ps 296.0
