@@ -94,9 +94,14 @@ build/%/clock_tree.odb: build/%/place.odb $(call stamp,$(FLOW_DIR)/clock_tree.tc
     $$(call stamp,$$(BLOCK_TIMING_$$*))
 	$(call run_stage,$*,clock_tree,clock_tree.tcl)
 
-# Global and detailed routing with fill, hold repaired at both corners
-build/%/route.odb: build/%/clock_tree.odb $(call stamp,$(FLOW_DIR)/route.tcl) $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) $$(call stamp,$$(SDC_$$*)) \
-    $$(call stamp,$$(BLOCK_TIMING_$$*))
+# Global route and setup repair at the slow corner
+build/%/groute.odb: build/%/clock_tree.odb $(call stamp,$(FLOW_DIR)/global_route.tcl) $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) \
+    $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
+	$(call run_stage,$*,groute,global_route.tcl)
+
+# Hold repair at both corners, fill and detailed route
+build/%/route.odb: build/%/groute.odb $(call stamp,$(FLOW_DIR)/route.tcl) $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) \
+    $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
 	$(call run_stage,$*,route,route.tcl,CORNERS="SS FF")
 
 # Final database, netlist and parasitics
@@ -158,7 +163,7 @@ check-floorplan-fault-port_sched: build/port_sched/global_place.odb $(call stamp
 
 # Keep every checkpoint, since make would delete them as intermediates
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/place.odb build/%/place.png \
-  build/%/clock_tree.odb build/%/route.odb build/%/final.odb build/%/final.gds
+  build/%/clock_tree.odb build/%/groute.odb build/%/route.odb build/%/final.odb build/%/final.gds
 
 # Stage targets
 .PHONY: check-floorplan-% check-floorplan-fault-port_sched abstract-port_sched
@@ -168,6 +173,7 @@ pdn-%: build/%/pdn.odb ;
 gpl-%: build/%/global_place.odb ;
 place-%: build/%/place.odb build/%/place.png ;
 cts-%: build/%/clock_tree.odb ;
+groute-%: build/%/groute.odb ;
 route-%: build/%/route.odb ;
 final-%: build/%/final.odb ;
 gds-%: build/%/final.gds ;

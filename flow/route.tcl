@@ -1,27 +1,22 @@
-# Global route, repair, fill and detailed route
+# Hold repair, fill and detailed route
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/${design}_settings.tcl
 source $::env(FLOW_DIR)/${design}_route_settings.tcl
-read_db $build_dir/clock_tree.odb
+read_db $build_dir/groute.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route globally with some room left on every layer
+# Route globally again after the setup repair, then repair hold at both
+# corners with the scan enable free, so that shift paths are repaired too
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $build_dir/congestion.rpt
-
-# Repair against global-route parasitics, scan enable free for hold
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
-report_wns
-report_tns
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
+report_worst_slack -min
 unset_case_analysis [get_ports {scan_en}]
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
