@@ -1,4 +1,4 @@
-# Hold repair, fill and detailed route
+# Hold repair, global route, fill and detailed route
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/${design}_settings.tcl
@@ -9,18 +9,21 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route globally again after the setup repair, then repair hold at both
-# corners with the scan enable free, so that shift paths are repaired too
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt
-estimate_parasitics -global_routing
+# Repair hold at both corners against placement parasitics, with the scan
+# enable free so that shift paths are repaired too. With global-route
+# parasitics every inserted buffer would be routed again, which made repair
+# at global route many times slower.
+estimate_parasitics -placement
 report_worst_slack -min
 unset_case_analysis [get_ports {scan_en}]
-global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 set_case_analysis [expr {$::env(SIGNOFF_MODE) eq "shift"}] [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# Route globally with some room left on every layer
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_wns
 report_tns
