@@ -1,4 +1,4 @@
-# Global route and setup repair at the slow corner
+# Global route and slew repair at the slow corner
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/${design}_settings.tcl
@@ -17,10 +17,14 @@ estimate_parasitics -global_routing
 report_wns
 report_tns
 
-# Repair slew and setup against global-route parasitics. Each move recomputes
-# the required times of the whole block, so the setup repair is capped.
+# Repair slew against global-route parasitics. Setup is repaired here only
+# when groute_setup_iterations asks for it: each move updates the timing of
+# the whole block with every touched net routed again, and 2,548 endpoints
+# made no visible progress in 20 minutes.
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns $groute_repair_tns -max_iterations $groute_setup_iterations
+if {$groute_setup_iterations > 0} {
+  repair_timing -setup -skip_last_gasp -repair_tns $groute_repair_tns -max_iterations $groute_setup_iterations
+}
 detailed_placement
 check_placement -verbose
 

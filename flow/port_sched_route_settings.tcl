@@ -18,6 +18,6 @@ set routing_adjustment 0.25
 set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
-# Setup repair at global route: endpoints in percent, and a cap on moves
+# Setup repair at global route, off: endpoints in percent, and a cap on moves
 set groute_repair_tns 100
-set groute_setup_iterations 300
+set groute_setup_iterations 0

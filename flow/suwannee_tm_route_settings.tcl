@@ -28,6 +28,6 @@ set trunk_step 80.0
 set trunk_match_ps 15.0
 set partition_latency_ps 296.0
 
-# Setup repair at global route: endpoints in percent, and a cap on moves
+# Setup repair at global route, off: endpoints in percent, and a cap on moves
 set groute_repair_tns 100
-set groute_setup_iterations 300
+set groute_setup_iterations 0
