@@ -25,3 +25,4 @@ check-bench:
 -include model/model.mk
 -include flow/flow.mk
 -include tests/sims.mk
+-include scripts/checks/checks.mk

@@ -1,0 +1,162 @@
+# Shared check procedures
+
+# Scheduled clock offsets: SRAM clock pins by macro, select loop registers by
+# instance name inside the partition
+set scheduled_offsets {
+  port_sched {
+    memories {fakeram_256x64 fakeram7_256x32}
+    loop {u_calendar.found_valid* u_calendar.found_index* u_calendar.seg_*}
+  }
+  suwannee_tm {
+    memories {fakeram7_2048x39}
+    loop {}
+  }
+}
+
+set failures 0
+
+proc verdict {item passed detail} {
+  if {$passed} {
+    puts "check: PASS $item ($detail)"
+  } else {
+    puts "check: FAIL $item ($detail)"
+    incr ::failures
+  }
+}
+
+proc finish {check} {
+  if {$::failures > 0} {
+    puts "$check: FAIL ($::failures items failed)"
+    exit 1
+  }
+  puts "$check: PASS"
+  exit 0
+}
+
+# End a check that cannot run as a failure
+proc stop {check reason} {
+  puts "check: FAIL $check cannot run ($reason)"
+  puts "$check: FAIL"
+  exit 1
+}
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Read the level's database, apply a fault case if one is given
+proc read_database {check} {
+  set database [env_or DB ""]
+  if {$database eq "" || ![file exists $database]} {
+    stop $check "no database '$database'"
+  }
+  puts "$check: reading $database"
+  read_db $database
+  set ::block [ord::get_db_block]
+  set fault [env_or CHECK_FAULT ""]
+  if {$fault ne ""} {
+    puts "$check: applying fault case $fault"
+    uplevel #0 [list source $fault]
+  }
+}
+
+# Time the database with propagated clocks, on SPEF when given
+proc time_database {check} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set spef [env_or SPEF ""]
+  if {$spef ne ""} {
+    if {![file exists $spef]} {
+      stop $check "no SPEF '$spef'"
+    }
+    puts "$check: parasitics from $spef"
+    read_spef $spef
+    set ::parasitics "SPEF"
+  } else {
+    puts "$check: no SPEF given, parasitics estimated from placement"
+    estimate_parasitics -placement
+    set ::parasitics "placement estimate"
+  }
+}
+
+# Kind of a clock sink: flop, memory, loop, block or offset-free flop
+proc sink_kind {pin levels} {
+  set instance [$pin instance]
+  set master [[$instance cell] name]
+  set leaf [lindex [split [get_full_name $instance] /] end]
+  foreach level $levels {
+    if {$master in [dict get $::scheduled_offsets $level memories]} {
+      return memory
+    }
+    foreach pattern [dict get $::scheduled_offsets $level loop] {
+      if {[string match $pattern $leaf]} {
+        return loop
+      }
+    }
+  }
+  if {![string match *_ASAP7_75t_* $master]} {
+    return block
+  }
+  return flop
+}
+
+# Arrival of the rising clock edge at every register clock pin of a clock,
+# as {pin kind picoseconds}: the late arrival, or with mid the mean of the
+# early and late arrival
+proc sink_arrivals {clock levels {side max}} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      continue
+    }
+    if {$side eq "mid"} {
+      set arrival [expr {($arrival + [get_property $pin arrival_min_rise]) / 2.0}]
+    }
+    lappend sinks [list $pin [sink_kind $pin $levels] $arrival]
+  }
+  return $sinks
+}
+
+# Minimum, maximum and mean of the arrivals of the given kinds
+proc arrival_stats {sinks kinds} {
+  set values {}
+  set early ""
+  set late ""
+  foreach sink $sinks {
+    lassign $sink pin kind arrival
+    if {$kind ni $kinds} {
+      continue
+    }
+    lappend values $arrival
+    if {$early eq "" || $arrival < [lindex $early 1]} {
+      set early [list [get_full_name $pin] $arrival]
+    }
+    if {$late eq "" || $arrival > [lindex $late 1]} {
+      set late [list [get_full_name $pin] $arrival]
+    }
+  }
+  if {[llength $values] == 0} {
+    return {}
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [dict create count [llength $values] early $early late $late mean $mean]
+}
+
+# Worst slack over a list of pins, or "" when none is constrained
+proc worst_slack {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

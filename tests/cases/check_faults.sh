@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Fault cases of the physical checks
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+mkdir -p build/faults
+failed=0
+
+# Run a check on its case, which must fail it on the named item
+fault() {
+  local target=$1 case=$2 item=$3
+  shift 3
+  local log=build/faults/${target}.log
+  echo "faults: ${target} on ${case}"
+  if make --no-print-directory "${target}" CHECK_FAULT="${case}" "$@" > "${log}" 2>&1; then
+    echo "faults: ${target} passed on ${case}, so the check is broken (${log})"
+    failed=$((failed + 1))
+  elif ! grep -qF "check: FAIL ${item}" "${log}"; then
+    echo "faults: ${target} failed, but not on '${item}' (${log})"
+    grep -F "check: FAIL" "${log}" | head -5
+    failed=$((failed + 1))
+  else
+    grep -F "check: FAIL ${item}" "${log}" | head -1
+    echo "faults: ${target} failed on '${item}' as it must"
+  fi
+}
+
+fault check-clock-port_sched tests/cases/clock_late_flops.tcl "core_clk skew"
+fault check-hold-buffers-port_sched tests/cases/hold_buffer_area.tcl "hold buffer area"
+fault check-cells-port_sched tests/cases/slvt_swap.tcl "SLVT share"
+fault offset-table-port_sched tests/cases/sram_clock_late.tcl "SRAM offsets within" \
+  OFFSET_CORNERS=SS OFFSET_DIR=build/faults
+fault flat-timing tests/cases/flat_skew.tcl "core_clk flat skew" FLAT_MODES=func
+
+if [ "${failed}" -ne 0 ]; then
+  echo "faults: ${failed} checks did not fail on their cases"
+  exit 1
+fi
+echo "faults: every check failed on its case"
