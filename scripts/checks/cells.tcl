@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Sort instances by kind; taps, fillers and decaps are physical only and
 # stay out of the cell count
-set kinds {macro tap filler flop clock_gate clock_buffer hold_buffer buffer inverter tie logic}
+set kinds {partition macro tap filler flop clock_gate clock_buffer hold_buffer buffer inverter tie logic}
 foreach kind $kinds {
   set count($kind) 0
   set area($kind) 0.0
@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set type [$master getType]
-  if {[$master isBlock]} {
+  if {[$master isBlock] && ![string match fakeram* $name]} {
+    set kind partition
+  } elseif {[$master isBlock]} {
     set kind macro
   } elseif {[regexp {^(CORE_WELLTAP|ENDCAP)} $type]} {
     set kind tap
@@ -48,7 +50,7 @@ foreach inst [$block getInsts] {
   }
   incr count($kind)
   set area($kind) [expr {$area($kind) + $size}]
-  if {$kind in {macro tap filler}} {
+  if {$kind in {partition macro tap filler}} {
     continue
   }
   incr cells
@@ -72,12 +74,12 @@ set share [expr {double($slvt) / $cells}]
 verdict "SLVT share" [expr {$share <= $slvt_limit}] \
   [format "%d of %d cells, %.1f%%, limit %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $slvt_limit}]]
 
-# Utilization: standard cells and macros over the core, reported only
+# Utilization: standard cells, macros and partitions over the core, reported only
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set utilization [expr {($cell_area + $area(macro)) / $core_area}]
+set utilization [expr {($cell_area + $area(macro) + $area(partition)) / $core_area}]
 verdict "utilization measured" [expr {$utilization > 0 && $utilization <= 1}] \
-  [format "%.1f%% of %.1f um2 core, cells %.1f um2, macros %.1f um2" \
-    [expr {100 * $utilization}] $core_area $cell_area $area(macro)]
+  [format "%.1f%% of %.1f um2 core, cells %.1f um2, macros %.1f um2, partitions %.1f um2" \
+    [expr {100 * $utilization}] $core_area $cell_area $area(macro) $area(partition)]
 
 finish cells

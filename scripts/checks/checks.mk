@@ -39,12 +39,13 @@ FLAT_TOP_SPEF ?= build/suwannee_tm/final.spef
 FLAT_PARTITION_SPEF ?= build/port_sched/final.spef
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
+FLAT_CRPR ?= 1
 flat-timing: $(LIB_DIR)/.unzipped
 	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  SIGNOFF_MODE=$$mode CORNER=$$corner LIB_DIR=$(LIB_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_suwannee_tm) \
 	    TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
-	    TOP_SPEF="$(FLAT_TOP_SPEF)" PARTITION_SPEF="$(FLAT_PARTITION_SPEF)" CHECK_FAULT=$(CHECK_FAULT) \
+	    TOP_SPEF="$(FLAT_TOP_SPEF)" PARTITION_SPEF="$(FLAT_PARTITION_SPEF)" CHECK_FAULT=$(CHECK_FAULT) FLAT_CRPR=$(FLAT_CRPR) \
 	    $(STA) $(CHECKS_DIR)/flat_timing.tcl || status=1; \
 	done; done; \
 	exit $$status

@@ -63,10 +63,11 @@ proc read_database {check} {
   }
 }
 
-# Time the database with propagated clocks, on SPEF when given
+# Time the database with propagated clocks, on SPEF when given. The port
+# delays of the constraints count from the mean arrival once the tree is
+# flagged as built, so the SPEF goes in first.
 proc time_database {check} {
-  read_constraints
-  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
   set spef [env_or SPEF ""]
   if {$spef ne ""} {
     if {![file exists $spef]} {
@@ -74,15 +75,19 @@ proc time_database {check} {
     }
     puts "$check: parasitics from $spef"
     read_spef $spef
-    set ::parasitics "SPEF"
+    set ::parasitics SPEF
+    read_constraints
   } else {
+    read_constraints
     puts "$check: no SPEF given, parasitics estimated from placement"
     estimate_parasitics -placement
     set ::parasitics "placement estimate"
   }
+  set_propagated_clock [all_clocks]
 }
 
-# Kind of a clock sink: flop, memory, loop, block or offset-free flop
+# Kind of a clock sink: memory or loop register with a scheduled offset,
+# block, or flop
 proc sink_kind {pin levels} {
   set instance [$pin instance]
   set master [[$instance cell] name]
@@ -109,6 +114,10 @@ proc sink_kind {pin levels} {
 proc sink_arrivals {clock levels {side max}} {
   set sinks {}
   foreach pin [all_registers -clock_pins -clock $clock] {
+    # A block's timing model lists every clock pin under each of its clocks
+    if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
       continue

@@ -61,6 +61,15 @@ if {$top_spef eq "" || $partition_spef eq ""} {
 }
 set parasitics [join $parasitics ", "]
 
+# Keep clock reconvergence pessimism removal on, as sign-off has it. A
+# development netlist without a tree at the top can need it off, because its
+# path tags then outgrow the memory; the analysis is then pessimistic.
+set crpr [env_or FLAT_CRPR 1]
+set sta_crpr_enabled $crpr
+if {!$crpr} {
+  puts "flat_timing: clock reconvergence pessimism removal is off, so every slack and skew below is pessimistic"
+}
+
 # Read the top constraints with the tree in place
 set ::clock_tree_built 1
 puts "flat_timing: reading $sdc_file in mode $mode"
@@ -77,14 +86,14 @@ for {set port 0} {$port < 8} {incr port} {
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
 }
-puts "flat_timing: suwannee_tm flat, corner $corner, mode $mode, propagated clocks, $parasitics"
+puts "flat_timing: suwannee_tm flat, corner $corner, mode $mode, propagated clocks, CRPR [expr {$crpr ? "on" : "off"}], $parasitics"
 
 # Report the worst slack per capture clock
 set analyses [dict get {SS {max setup min hold} FF {min hold}} $corner]
 foreach {side check} $analyses {
   puts "flat_timing: timing $check at $corner"
   set worst {}
-  foreach path_end [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
     set clock [get_property $path_end endpoint_clock]
     set clock_name [expr {$clock eq "NULL" || $clock eq "" ? "unclocked" : [get_name $clock]}]
     set slack [get_property $path_end slack]

@@ -30,7 +30,7 @@ fault check-hold-buffers-port_sched tests/cases/hold_buffer_area.tcl "hold buffe
 fault check-cells-port_sched tests/cases/slvt_swap.tcl "SLVT share"
 fault offset-table-port_sched tests/cases/sram_clock_late.tcl "SRAM offsets within" \
   OFFSET_CORNERS=SS OFFSET_DIR=build/faults
-fault flat-timing tests/cases/flat_skew.tcl "core_clk flat skew" FLAT_MODES=func
+fault flat-timing tests/cases/flat_late_clock.tcl "port_clk3 flat insertion delay" FLAT_MODES=func FLAT_CORNERS=SS
 
 if [ "${failed}" -ne 0 ]; then
   echo "faults: ${failed} checks did not fail on their cases"

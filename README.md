@@ -42,7 +42,7 @@ again after it.
 | partition utilization at floorplan | 53% | 52.6% (core 133.92 x 181.44 um) | port_sched floorplan |
 | SLVT share | under 25% | 19.7% partition, 17.8% top (after synthesis) | synthesis |
 | setup and hold in both modes, SS and FF | met | not run (no clock tree or routing yet) | |
-| insertion delay, skew, hold-buffer area, offset table | as specified | not run | |
+| insertion delay, skew, hold-buffer area, offset table | as specified | not run on a routed database; the checks are in `scripts/checks` | |
 | static IR drop | 1% partition, 2% top | not run | |
 
 What is closed: the specification, interface, integration and review
@@ -102,6 +102,23 @@ package rumur). Only SIGNOFF PASS is signed off.
 | `make xcheck` | resets at their minimum length on the top RTL in Icarus, then no X on any ready, valid, credit or APB response pin for 2,000 core cycles. `make xcheck-fault` must see it fail on two reset faults |
 | `make scan-flush-port_sched` | traces both scan chains of `build/port_sched/place.v` (or `NETLIST=`) and shifts a pattern through each in Verilator with the scan clocks at 10 ns. `make scan-flush-fault-port_sched` must see it fail on a swapped, a cut and an aliased chain |
 | `make scan-flush-suwannee_tm` | the same for the 17 chains of `build/suwannee_tm/place.v`, with the partitions as the netlist in `PARTITION_NETLIST` (default `build/port_sched/place.v`) |
+| `make check-clock-<level>` | insertion delay and skew with propagated clocks, scheduled offsets left out |
+| `make check-hold-buffers-<level>` | hold buffer area against the standard-cell area |
+| `make check-cells-<level>` | SLVT share, utilization and cells by kind |
+| `make offset-table-<level>` | the offset table at SS and FF, with slack on both sides of every scheduled element |
+| `make flat-timing` | setup and hold of the top with every partition copy, and skew across the hierarchy |
+| `make check-faults` | runs each of the five checks above on its fault case, which it must fail |
 
 Set `NUM_THREADS` (default 4) to pin the thread count. Build output goes to
 `build/`; a stage reruns when the content of a file it reads changes.
+
+The physical checks read the routed database `build/<level>/final.odb` with
+`build/<level>/final.spef`. You can point them at another checkpoint with
+`DB=`, and add `SPEF=` to time it on extracted parasitics instead of a
+placement estimate. `make flat-timing` reads `final.v` and `final.spef` of both
+levels unless you set `FLAT_TOP_NETLIST`, `FLAT_PARTITION_NETLIST`,
+`FLAT_TOP_SPEF` and `FLAT_PARTITION_SPEF`, and it runs one session for each
+mode (func, shift) and corner (SS, FF). The SRAM clock pins and select loop
+registers that carry a scheduled offset are listed in
+`scripts/checks/common.tcl`. Each check ends with a PASS or FAIL line, and it
+exits with status 1 when it fails or cannot run.
