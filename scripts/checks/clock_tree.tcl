@@ -29,6 +29,7 @@ foreach clock $clocks {
     dict incr counts [lindex $sink 1]
   }
   puts "clock_tree: $clock sinks by kind: $counts"
+  verdict_reached $clock $sinks
 
   # Insertion delay to every flop and macro clock pin
   set all_sinks [arrival_stats $sinks {flop memory loop}]

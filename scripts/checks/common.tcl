@@ -113,6 +113,7 @@ proc sink_kind {pin levels} {
 # early and late arrival
 proc sink_arrivals {clock levels {side max}} {
   set sinks {}
+  set ::unreached($clock) {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     # A block's timing model lists every clock pin under each of its clocks
     if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} {
@@ -120,6 +121,7 @@ proc sink_arrivals {clock levels {side max}} {
     }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      lappend ::unreached($clock) [get_full_name $pin]
       continue
     }
     if {$side eq "mid"} {
@@ -128,6 +130,13 @@ proc sink_arrivals {clock levels {side max}} {
     lappend sinks [list $pin [sink_kind $pin $levels] $arrival]
   }
   return $sinks
+}
+
+# Judge that the clock edge reaches every register clock pin of a clock
+proc verdict_reached {clock sinks} {
+  set missing $::unreached($clock)
+  verdict "$clock reaches every register" [expr {[llength $missing] == 0}] \
+    "[llength $sinks] clock pins with an arrival, [llength $missing] without[expr {[llength $missing] ? ", such as [lrange $missing 0 2]" : ""}]"
 }
 
 # Minimum, maximum and mean of the arrivals of the given kinds

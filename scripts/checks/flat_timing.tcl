@@ -123,6 +123,7 @@ foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   puts "flat_timing: measuring $clock_name across the hierarchy"
   set sinks [sink_arrivals $clock_name {port_sched suwannee_tm}]
+  verdict_reached $clock_name $sinks
   set all_sinks [arrival_stats $sinks {flop memory loop}]
   set flops [arrival_stats $sinks flop]
   if {$all_sinks eq "" || $flops eq ""} {

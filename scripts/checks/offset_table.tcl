@@ -21,6 +21,7 @@ set loops 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set sinks [sink_arrivals $clock_name $design mid]
+  verdict_reached $clock_name $sinks
   set flops [arrival_stats $sinks flop]
   foreach sink $sinks {
     lassign $sink pin kind arrival
@@ -102,7 +103,9 @@ dict for {clock_name text} $means {
 }
 file mkdir [file dirname $table_file]
 set handle [open $table_file w]
-puts $handle "Each arrival is the mean of the early and late arrival of the rising clock edge. Offsets are taken against the mean arrival of the flops of the same clock ([join [lmap {clock_name text} $means {string cat "``$clock_name`` " $text}] {, }])."
+set flop_means [join [lmap {clock_name text} $means {string cat "``$clock_name`` " $text}] {, }]
+puts $handle "Each arrival is the mean of the early and late arrival of the rising clock edge."
+puts $handle "Offsets are taken against the mean arrival of the flops of the same clock ($flop_means)."
 puts $handle ""
 puts $handle [join $lines "\n"]
 close $handle
