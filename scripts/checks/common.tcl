@@ -80,6 +80,13 @@ proc time_database {check} {
   } else {
     read_constraints
     puts "$check: no SPEF given, parasitics estimated from placement"
+
+    # Estimate clock wires on the layer the clock tree stage assumes
+    set settings $::env(FLOW_DIR)/${::design}_route_settings.tcl
+    if {[file exists $settings]} {
+      uplevel #0 [list source $settings]
+      set_wire_rc -clock -layer $::clock_estimate_layer
+    }
     estimate_parasitics -placement
     set ::parasitics "placement estimate"
   }
