@@ -8,8 +8,8 @@ set slvt_limit [env_or SLVT_LIMIT 0.25]
 set hold_pattern [env_or HOLD_BUFFER_PATTERN {hold[0-9]*}]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sort instances by kind; taps, fillers and decaps are physical only and
-# stay out of the cell count
+# Sort instances by kind. Taps, fillers and decaps are physical only and
+# stay out of the cell count.
 set kinds {partition macro tap filler flop clock_gate clock_buffer hold_buffer buffer inverter tie logic}
 foreach kind $kinds {
   set count($kind) 0

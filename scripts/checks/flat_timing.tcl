@@ -63,7 +63,7 @@ set parasitics [join $parasitics ", "]
 
 # Keep clock reconvergence pessimism removal on, as sign-off has it. A
 # development netlist without a tree at the top can need it off, because its
-# path tags then outgrow the memory; the analysis is then pessimistic.
+# path tags then outgrow the memory. The analysis is then pessimistic.
 set crpr [env_or FLAT_CRPR 1]
 set sta_crpr_enabled $crpr
 if {!$crpr} {

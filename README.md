@@ -121,4 +121,7 @@ levels unless you set `FLAT_TOP_NETLIST`, `FLAT_PARTITION_NETLIST`,
 mode (func, shift) and corner (SS, FF). The SRAM clock pins and select loop
 registers that carry a scheduled offset are listed in
 `scripts/checks/common.tcl`. Each check ends with a PASS or FAIL line, and it
-exits with status 1 when it fails or cannot run.
+exits with status 1 when it fails or cannot run. On netlists without a clock
+tree at the top, set `FLAT_CRPR=0`: with clock reconvergence pessimism
+removal on, the flat run of such a netlist grew past 30 GB before its first
+report. Every slack and skew is then pessimistic.
