@@ -5,13 +5,14 @@ source $::env(FLOW_DIR)/${design}_settings.tcl
 read_db $build_dir/global_place.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
 
 # Give each tie load a tie cell of its own beside it. One tie cell fed the
 # reset synchronizers across the whole top, a net that no repair buffers.
 foreach tie_port {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
   repair_tie_fanout -separation 1.0 $tie_port
 }
+
+estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup. The test pins are lifted
 # from case analysis meanwhile, since repair_design leaves a constant net
