@@ -13,10 +13,15 @@ set sram_tap_ps_per_um 0.3
 set sram_tap_tries 4
 set hold_margin 10
 
-# Routing
+# Routing. The placer fills beside each cell with fill of the same
+# threshold voltage, so every flavour is offered.
 set routing_adjustment 0.25
-set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # Setup repair at global route, off: endpoints in percent, and a cap on moves
 set groute_repair_tns 100
