@@ -520,6 +520,7 @@ module test_program (
   `include "tests/errors.svh"
   `include "tests/apb.svh"
   `include "tests/weights.svh"
+  `include "tests/corners.svh"
 
   //--------------------------------------------------------------------------
   // Run control
@@ -574,6 +575,7 @@ module test_program (
       "errors":   test_errors();
       "apb":      test_apb();
       "weights":  test_weights();
+      "corners":  test_corners();
       default:    tb_error($sformatf("unknown test %s", test_name));
     endcase
 

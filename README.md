@@ -48,7 +48,7 @@ again after it.
 What is closed: the specification, interface, integration and review
 documents; the Murphi cache and pipeline models and the slot-level
 performance model (`make model` passes); full-size RTL of both levels; the
-self-checking testbench with ten runs; constraints of both levels in both
+self-checking testbench with eleven runs; constraints of both levels in both
 modes, passing `signoff run --early`; the flow through detailed placement of
 both levels with scan flops swapped and chains stitched by placement; the
 floorplan and scan check, seen to fail on its fault case.
@@ -94,7 +94,7 @@ package rumur). Only SIGNOFF PASS is signed off.
 | command | what it does |
 |---|---|
 | `make test` | the CI sequence: signoff lock, design and bench checks, partition flow through global placement, floorplan and scan check, early constraint checks of both levels |
-| `make bench` | builds the bench once and runs its ten runs on the RTL |
+| `make bench` | builds the bench once and runs its eleven runs on the RTL |
 | `make model` | the two Murphi models and the performance model (outside CI) |
 | `make place-port_sched abstract-port_sched` | partition from synthesis to detailed placement, and its views |
 | `make place-suwannee_tm` | top from synthesis to detailed placement, with the partition's views |
