@@ -43,6 +43,7 @@
   "bench": {
     "top": "suwannee_tm_tb",
     "files": [
+      "tb/models/fakeram7_2048x39.sv",
       "rtl/common/sram_2048x39.sv",
       "rtl/top/apb_bridge.sv",
       "rtl/top/departure_port.sv",
@@ -66,7 +67,15 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=onebank",
+      "+test=bucket",
+      "+test=reinsert",
+      "+test=resets",
+      "+test=minreset +seed=3",
+      "+test=errors",
+      "+test=apb",
+      "+test=weights +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
