@@ -12,6 +12,7 @@ module suwannee_tm_tb;
   logic [7:0]  port_rst_n;
   logic        apb_clk;
   logic        apb_rst_n;
+  logic        test_mode;
   logic [16:0] scan_out;
 
   logic [3:0]  enq_valid;
@@ -89,7 +90,7 @@ module suwannee_tm_tb;
     .apb_clk         (apb_clk),
     .apb_rst_n       (apb_rst_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (17'h0),
     .scan_out        (scan_out),
     .enq0_valid      (enq_valid[0]),
@@ -203,6 +204,7 @@ module suwannee_tm_tb;
     .core_rst_n  (core_rst_n),
     .port_rst_n  (port_rst_n),
     .apb_rst_n   (apb_rst_n),
+    .test_mode   (test_mode),
     .enq_ready   (enq_ready),
     .dep_valid   (dep_valid),
     .apb_psel    (apb_psel),

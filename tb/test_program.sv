@@ -9,6 +9,7 @@ module test_program (
   output logic        core_rst_n,
   output logic [7:0]  port_rst_n,
   output logic        apb_rst_n,
+  output logic        test_mode,
   input  logic [3:0]  enq_ready,
   input  logic [7:0]  dep_valid,
   output logic        apb_psel,
@@ -519,6 +520,7 @@ module test_program (
     core_rst_n  = 0;
     port_rst_n  = '0;
     apb_rst_n   = 0;
+    test_mode   = 0;
     apb_psel    = 0;
     apb_penable = 0;
     apb_pwrite  = 0;

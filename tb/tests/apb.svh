@@ -111,6 +111,64 @@ task automatic test_apb();
   end
   apb_expect(REG_ID, ID_VALUE, "ID after core reset");
 
+  // Posted writes racing a core reset. A write that completes more than one apb_clk cycle
+  // after the reset was queued while the core was in reset, so the flush must count it.
+  // One that completed two cycles before the reset had already reached the core.
+  begin
+    int counted;
+    int must;
+    int may;
+    must = 0;
+    may = 0;
+    counted = 0;
+    for (int step = 0; step < 16; step++) begin
+      logic [31:0] drops;
+      bit slverr;
+      bit done;
+      realtime reset_ns;
+      realtime done_ns;
+      apb_wait(1);
+      fork
+        begin
+          apb_access(1, REG_FLOW_SEL, 32'(step), value, slverr, done);
+          done_ns = $realtime;
+        end
+        begin
+          #(1.3 + 4.1 * step);
+          reset_ns = $realtime;
+          core_reset(CORE_RESET_NS);
+        end
+      join
+      wait_ready();
+      sb.forget_lossable();
+      apb_read(REG_FIFO_DROP, drops);
+      if (!done) begin
+        tb_error($sformatf("write racing a core reset %0.1f ns into the access never completed", 1.3 + 4.1 * step));
+      end else if (slverr && drops != 0) begin
+        tb_error($sformatf("write refused by a core reset %0.1f ns into the access left FIFO_DROP at %0d", 1.3 + 4.1 * step, drops));
+      end else if (!slverr && done_ns > reset_ns + 10.0 && drops != 1) begin
+        tb_error($sformatf("write completed %0.1f ns after a core reset, FIFO_DROP reads %0d, expected 1", done_ns - reset_ns, drops));
+      end else if (!slverr && done_ns < reset_ns - 20.0 && drops != 0) begin
+        tb_error($sformatf("write completed %0.1f ns before a core reset, FIFO_DROP reads %0d, expected 0", reset_ns - done_ns, drops));
+      end else if (drops > 1) begin
+        tb_error($sformatf("one write racing a core reset left FIFO_DROP at %0d", drops));
+      end
+      if (!slverr && done_ns > reset_ns + 10.0) must++;
+      else if (!slverr && done_ns >= reset_ns - 20.0) may++;
+      counted += int'(drops);
+
+      // Any write clears the counter
+      if (drops != 0) begin
+        apb_write(REG_FIFO_DROP, 32'h0000_1234);
+        apb_expect(REG_FIFO_DROP, 32'h0, "FIFO_DROP after a clearing write");
+      end
+    end
+    tb_note($sformatf("writes racing a core reset: %0d dropped and counted, %0d had to be, %0d may have been", counted, must, may));
+    if (must == 0) begin
+      tb_error("no write of the core reset sweep was queued after the reset");
+    end
+  end
+
   // Traffic works again
   for (int port = 0; port < PORTS; port++) push_cell(port * FLOWS + 3, 64);
   core_wait(400);

@@ -36,4 +36,70 @@ task automatic test_bucket();
   check_idle();
   check_counters("after bucket traffic");
   check_grants();
+  test_clamp();
+endtask
+
+// Increments at the clamp. Flows at inverse weights 1100 and 4000 both step the clamp for a
+// 128-byte cell and share equally, and each of eight flows at 0x100 gets about 3.9 times
+// their grants. With ten flows no flow comes near the per-flow limit of one grant in five
+// slots, so none parks and the fairness bound of the scoreboard holds over the window.
+task automatic test_clamp();
+  int flows [$];
+  longint unsigned start [PORTS][10];
+  longint unsigned checks_before;
+
+  for (int k = 0; k < 10; k++) flows.push_back(40 + 3 * k);
+  clear_feed();
+  refill_latency = '{6, 6, 6, 6};
+  refill_jitter = '{0, 0, 0, 0};
+  for (int port = 0; port < PORTS; port++) begin
+    set_weight(port * FLOWS + flows[0], 1100);
+    set_weight(port * FLOWS + flows[1], 4000);
+    feed_flows(port, flows, 6, 128);
+  end
+  interleave_feed();
+  prefill(8'hFF);
+  core_wait(200);
+
+  // Share the port's grants over a window
+  checks_before = sb.fair_checks;
+  for (int port = 0; port < PORTS; port++) begin
+    int group [$];
+    foreach (flows[k]) begin
+      group.push_back(port * FLOWS + flows[k]);
+      start[port][k] = sb.departed_flow[port * FLOWS + flows[k]];
+    end
+    sb.fairness_start(port, group);
+  end
+  core_wait(1500);
+  for (int port = 0; port < PORTS; port++) begin
+    longint unsigned count [10];
+    int low;
+    int high;
+    sb.fairness_stop(port);
+    foreach (flows[k]) count[k] = sb.departed_flow[port * FLOWS + flows[k]] - start[port][k];
+    low = 1000000;
+    high = 0;
+    for (int k = 2; k < 10; k++) begin
+      if (int'(count[k]) < low) low = int'(count[k]);
+      if (int'(count[k]) > high) high = int'(count[k]);
+    end
+    tb_note($sformatf("port %0d: flows at inverse weights 1100 and 4000 sent %0d and %0d cells, flows at 0x100 %0d to %0d",
+                      port, count[0], count[1], low, high));
+    if (count[0] > count[1] + 2 || count[1] > count[0] + 2) begin
+      tb_error($sformatf("port %0d: flows at the clamp sent %0d and %0d cells, expected equal shares",
+                         port, count[0], count[1]));
+    end
+    if (low < 3 * int'(count[0]) || high > 5 * int'(count[0]) + 5) begin
+      tb_error($sformatf("port %0d: flows at 0x100 sent %0d to %0d cells against %0d of a clamped flow, expected about 3.9 times",
+                         port, low, high, count[0]));
+    end
+  end
+  if (sb.fair_checks < checks_before + 1000) begin
+    tb_error($sformatf("clamp window ran only %0d fairness checks", sb.fair_checks - checks_before));
+  end
+
+  drain();
+  check_idle();
+  check_grants();
 endtask

@@ -88,11 +88,8 @@ task automatic test_errors();
   expected_errors = '{0, 0, 0, 0, 0, 0};
   check_counters("after clearing");
 
-  // Counters saturate at 16 bits; this takes 16,400 core cycles, so it runs only with +saturate
-  if (!$test$plusargs("saturate")) begin
-    check_grants();
-    return;
-  end
+  // Drive ENQ_PORT_ERR past 16 bits, four wrong-port words per cycle over 16,400 core cycles
+  tb_note("sending 65,540 wrong-port words to saturate ENQ_PORT_ERR");
   for (int k = 0; k < 65540; ) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (enq_queue[lane].size() < 4) begin
@@ -105,5 +102,10 @@ task automatic test_errors();
   while (lanes_busy() != 0) core_wait(16);
   core_wait(400);
   apb_expect(REG_ENQ_PORT_ERR, 32'hFFFF, "ENQ_PORT_ERR after 65540 wrong-port words");
+  apb_expect(REG_ENQ_RSVD_ERR, 32'h0, "ENQ_RSVD_ERR after wrong-port words with clean reserved bits");
+
+  // Clear from saturation
+  apb_write(REG_ENQ_PORT_ERR, 32'h0);
+  apb_expect(REG_ENQ_PORT_ERR, 32'h0, "ENQ_PORT_ERR cleared from saturation");
   check_grants();
 endtask

@@ -88,20 +88,22 @@ task automatic test_resets();
   push_cell(5, 10, 3'b011, 13'h0100);
   core_wait(400);
   apb_expect(REG_ENQ_RSVD_ERR, 1, "ENQ_RSVD_ERR count_before APB reset");
-  // An access started in the reset waits and goes through once it ends
-  begin
+  // An access started in the reset waits and goes through once it ends, at several
+  // phases of the release against core_clk
+  for (int step = 0; step < 6; step++) begin
     logic [31:0] id;
     bit slverr;
     bit done;
     fork
-      apb_reset(50.0);
+      apb_reset(50.0 + 1.7 * step);
       begin
         apb_wait(2);
         apb_access(0, REG_ID, 0, id, slverr, done, 1);
       end
     join
     if (!done || slverr || id != ID_VALUE) begin
-      tb_error($sformatf("APB read started in an APB reset: done %0b pslverr %0b ID %08h", done, slverr, id));
+      tb_error($sformatf("APB read started in an APB reset of %0.1f ns: done %0b pslverr %0b ID %08h",
+                         50.0 + 1.7 * step, done, slverr, id));
     end
   end
   apb_expect(REG_PORT_ENABLE, 32'hFF, "PORT_ENABLE after APB reset");
@@ -114,4 +116,49 @@ task automatic test_resets();
 
   drain(8000);
   check_idle();
+  test_mode_reset();
+endtask
+
+// In test mode the reset synchronizers are bypassed, so the lanes come up at least two
+// core cycles sooner after a core reset. The clock gates are forced open in test mode, so
+// the FIFOs hold no data and only enq_ready is watched until test_mode falls again.
+task automatic test_mode_reset();
+  int functional [LANES];
+  bit up;
+
+  core_reset(CORE_RESET_NS);
+  wait_ready();
+  check_ready_time();
+  functional = ready_delay;
+
+  test_mode = 1;
+  core_reset(CORE_RESET_NS);
+  up = 0;
+  for (int waited = 0; waited < 600 && !up; waited++) begin
+    core_wait(1);
+    up = 1;
+    for (int lane = 0; lane < LANES; lane++) if (ready_delay[lane] < 0) up = 0;
+  end
+  for (int lane = 0; lane < LANES; lane++) begin
+    tb_note($sformatf("lane %0d: enq_ready rose %0d core cycles after core reset in functional mode, %0d in test mode",
+                      lane, functional[lane], ready_delay[lane]));
+    if (ready_delay[lane] < 0 || ready_delay[lane] > functional[lane] - 2) begin
+      tb_error($sformatf("lane %0d: enq_ready rose %0d cycles after core reset in test mode, %0d in functional mode; the synchronizers were not bypassed",
+                         lane, ready_delay[lane], functional[lane]));
+    end
+  end
+  test_mode = 0;
+
+  // Back to functional mode, then traffic must flow
+  core_reset(CORE_RESET_NS);
+  wait_ready();
+  check_ready_time();
+  sb.forget_lossable();
+  for (int port = 0; port < PORTS; port++) grant_base[port] = sb.departed[port];
+  for (int port = 0; port < PORTS; port++) begin
+    repeat (3) push_cell(port * FLOWS + 500 + port, 90);
+  end
+  drain(4000);
+  check_idle();
+  check_grants();
 endtask
