@@ -75,7 +75,8 @@
       "+test=minreset +seed=3",
       "+test=errors",
       "+test=apb",
-      "+test=weights +seed=2"
+      "+test=weights +seed=2",
+      "+test=sweep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,6 +24,7 @@ class BufferManager;
   int          live [ALL_FLOWS];
   int          refills_out [ALL_FLOWS];
   longint unsigned last_request_cycle [ALL_FLOWS];
+  int          requests_of_flow [ALL_FLOWS];
   bit          slot_out [ALL_FLOWS][2];
 
   response_t   pending [LANES][$];
@@ -129,6 +130,7 @@ class BufferManager;
     flow = port * FLOWS + int'(word[10:1]);
     slot = int'(word[11]);
     requests_accepted[lane]++;
+    requests_of_flow[flow]++;
     last_request_cycle[flow] = core_cycle;
 
     if (!buffer_of_address.exists(int'(word[39:12]))) begin

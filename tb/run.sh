@@ -22,6 +22,7 @@ tests=(
   "+test=errors"
   "+test=apb"
   "+test=weights +seed=2"
+  "+test=sweep"
 )
 if [ $# -gt 0 ]; then
   selected=()

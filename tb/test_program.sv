@@ -512,6 +512,7 @@ module test_program (
   `include "tests/errors.svh"
   `include "tests/apb.svh"
   `include "tests/weights.svh"
+  `include "tests/sweep.svh"
 
   //--------------------------------------------------------------------------
   // Run control
@@ -532,7 +533,8 @@ module test_program (
     void'($urandom(seed));
     quiet = $test$plusargs("quiet");
 
-    bm = new(16384);
+    // Every flow of every port holds four cells at once in the sweep
+    bm = new(test_name == "sweep" ? 40000 : 16384);
     sb = new();
     for (int lane = 0; lane < LANES; lane++) begin
       refill_latency[lane] = 160;
@@ -567,6 +569,7 @@ module test_program (
       "errors":   test_errors();
       "apb":      test_apb();
       "weights":  test_weights();
+      "sweep":    test_sweep();
       default:    tb_error($sformatf("unknown test %s", test_name));
     endcase
 

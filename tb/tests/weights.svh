@@ -67,6 +67,31 @@ task automatic test_weights();
   tb_note($sformatf("weights: %0d pair checks, worst spread %0d.%0d%% of bound", sb.fair_checks,
                     sb.worst_ratio_milli[0] / 10, sb.worst_ratio_milli[0] % 10));
 
+  // Reads of FLOW_WINV under traffic, some while the flow is in flight, return the weight
+  // and change nothing, whatever apb_pwdata carries
+  foreach (flows[k]) begin
+    logic [31:0] rdata;
+    logic [31:0] noise;
+    bit slverr;
+    bit done;
+    noise = $urandom;
+    apb_write(REG_FLOW_SEL, 32'(0 * FLOWS + flows[k]));
+    apb_access(0, REG_FLOW_WINV, noise, rdata, slverr, done);
+    if (!done || slverr || rdata != 32'(sb.winv[0 * FLOWS + flows[k]])) begin
+      tb_error($sformatf("read of flow %0d weight with pwdata %08h: done %0b pslverr %0b data %0d, expected %0d",
+                         flows[k], noise, done, slverr, rdata, sb.winv[0 * FLOWS + flows[k]]));
+    end
+  end
+  foreach (flows[k]) begin
+    int winv;
+    if (k % 4 != 0) continue;
+    read_weight(0 * FLOWS + flows[k], winv);
+    if (winv != sb.winv[0 * FLOWS + flows[k]]) begin
+      tb_error($sformatf("flow %0d weight reads %0d after reads under traffic, expected %0d",
+                         flows[k], winv, sb.winv[0 * FLOWS + flows[k]]));
+    end
+  end
+
   // Hold lane 1's requests: no departure of ports 2 and 3 may pass its request
   req_ready_mode[1] = 2;
   core_wait(150);
@@ -83,5 +108,56 @@ task automatic test_weights();
   drain(8000);
   check_idle();
   check_counters("after weight changes");
+  check_grants();
+  test_fine_tags();
+endtask
+
+// Increments far below a bucket width. Eight flows of ports 0 and 1, two in each
+// descriptor bank, at inverse weight 4 with 16-byte cells step 64 units per cell, so
+// their tags must keep every low bit to share the bucket fairly. The bound is then
+// 2,176 units, 34 cells.
+task automatic test_fine_tags();
+  int fine [$];
+  int taken [4];
+  int flow;
+
+  clear_feed();
+  random_on = 0;
+  refill_latency = '{6, 6, 6, 6};
+  refill_jitter = '{0, 0, 0, 0};
+  flow = 600;
+  while (fine.size() < 8) begin
+    if (taken[bank_of(flow)] < 2) begin
+      taken[bank_of(flow)]++;
+      fine.push_back(flow);
+    end
+    flow++;
+  end
+  // The flows are idle when their weights change, so no cell carries the old weight
+  for (int port = 0; port < 2; port++) begin
+    foreach (fine[k]) begin
+      set_weight(port * FLOWS + fine[k], 4);
+      sb.winv_before[port * FLOWS + fine[k]] = 4;
+    end
+    feed_flows(port, fine, 6, 16);
+  end
+  interleave_feed();
+  prefill(8'h03);
+  core_wait(200);
+
+  for (int port = 0; port < 2; port++) begin
+    int group [$];
+    foreach (fine[k]) group.push_back(port * FLOWS + fine[k]);
+    sb.fairness_start(port, group);
+  end
+  core_wait(3000);
+  for (int port = 0; port < 2; port++) begin
+    sb.fairness_stop(port);
+    tb_note($sformatf("port %0d: eight flows at 64 units per cell, worst spread %0d.%0d%% of the bound",
+                      port, sb.window_ratio_milli[port] / 10, sb.window_ratio_milli[port] % 10));
+  end
+
+  drain(4000);
+  check_idle();
   check_grants();
 endtask
