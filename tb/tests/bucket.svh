@@ -40,8 +40,8 @@ task automatic test_bucket();
 endtask
 
 // Increments at the clamp. Flows at inverse weights 1100 and 4000 both step the clamp for a
-// 128-byte cell and share equally, and each of eight flows at 0x100 gets about 3.9 times
-// their grants. With ten flows no flow comes near the per-flow limit of one grant in five
+// 127-byte cell and share equally, and each of eight flows at 0x100 gets about 4.0 times
+// their grants. The length has low bits set, so every bit of the weight enters the product. With ten flows no flow comes near the per-flow limit of one grant in five
 // slots, so none parks and the fairness bound of the scoreboard holds over the window.
 task automatic test_clamp();
   int flows [$];
@@ -55,7 +55,7 @@ task automatic test_clamp();
   for (int port = 0; port < PORTS; port++) begin
     set_weight(port * FLOWS + flows[0], 1100);
     set_weight(port * FLOWS + flows[1], 4000);
-    feed_flows(port, flows, 6, 128);
+    feed_flows(port, flows, 6, 127);
   end
   interleave_feed();
   prefill(8'hFF);
@@ -91,7 +91,7 @@ task automatic test_clamp();
                          port, count[0], count[1]));
     end
     if (low < 3 * int'(count[0]) || high > 5 * int'(count[0]) + 5) begin
-      tb_error($sformatf("port %0d: flows at 0x100 sent %0d to %0d cells against %0d of a clamped flow, expected about 3.9 times",
+      tb_error($sformatf("port %0d: flows at 0x100 sent %0d to %0d cells against %0d of a clamped flow, expected about 4.0 times",
                          port, low, high, count[0]));
     end
   end

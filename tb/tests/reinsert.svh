@@ -33,12 +33,16 @@ task automatic test_reinsert();
   feed_on = 1;
   core_wait(300);
 
-  // Rewrite the crowded flows' weights while they are granted
+  // Rewrite the crowded flows' weights while they are granted, and those of the lone
+  // flows, which are in flight most of the time
   fork
     begin
       for (int round = 0; round < 4; round++) begin
         for (int port = 0; port < 4; port++) begin
           set_weight(port * FLOWS + crowd[round % 4], (round % 2 == 0) ? 64 : 300);
+        end
+        for (int port = 4; port < PORTS; port++) begin
+          set_weight(port * 3 + 700 + port * FLOWS, 100 + 50 * round + port);
         end
       end
     end
@@ -58,6 +62,14 @@ task automatic test_reinsert();
   end
 
   // Read back the last weights written
+  for (int port = 4; port < PORTS; port++) begin
+    int winv;
+    read_weight(port * FLOWS + port * 3 + 700, winv);
+    if (winv != 250 + port) begin
+      tb_error($sformatf("port %0d lone flow %0d: weight written while in flight reads back %0d, expected %0d",
+                         port, port * 3 + 700, winv, 250 + port));
+    end
+  end
   for (int port = 0; port < 4; port++) begin
     int winv;
     read_weight(port * FLOWS + crowd[3], winv);

@@ -82,6 +82,51 @@ task automatic test_resets();
     random_on = 1;
   end
 
+  // Each port reset while it sends a word in every cycle
+  begin
+    int busy [$];
+    longint unsigned lost_before [PORTS];
+    logic [31:0] dropped_before [PORTS];
+    random_on = 0;
+    for (int k = 0; k < 24; k++) busy.push_back(800 + k);
+    for (int port = 0; port < PORTS; port++) feed_flows(port, busy, 4);
+    interleave_feed();
+    feed_on = 1;
+    core_wait(500);
+    for (int port = 0; port < PORTS; port++) begin
+      read_port_stat(port, 1, dropped_before[port]);
+      lost_before[port] = sb.lost[port];
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      int waited;
+      waited = 0;
+      do begin
+        @(posedge port_clk[port]);
+        waited++;
+      end while (!(dep_valid[port] && sb.departed[port] > 0) && waited < 400);
+      if (waited >= 400) tb_error($sformatf("port %0d sent nothing for 400 port cycles before its reset", port));
+      port_reset(port, PORT_RESET_NS);
+      core_wait(60);
+    end
+    feed_on = 0;
+    drain(8000);
+    core_wait(400);
+    for (int port = 0; port < PORTS; port++) begin
+      logic [31:0] dropped;
+      longint unsigned lost;
+      lost = sb.lost[port] - lost_before[port] + sb.lossable_left(port);
+      read_port_stat(port, 1, dropped);
+      dropped -= dropped_before[port];
+      tb_note($sformatf("port %0d reset at full rate: %0d cells lost, %0d counted in PORT_STAT", port, lost, dropped));
+      if (32'(lost) < dropped || 32'(lost) > dropped + 2) begin
+        tb_error($sformatf("port %0d reset at full rate lost %0d cells, but PORT_STAT statistic 1 rose by %0d", port, lost, dropped));
+      end
+    end
+    clear_feed();
+    sb.forget_lossable();
+    random_on = 1;
+  end
+
   // APB reset alone: registers go back, traffic carries on untouched
   apb_write(REG_PORT_ENABLE, 32'h7F);
   apb_write(REG_FLOW_SEL, 32'h1234);
