@@ -37,6 +37,52 @@ task automatic test_bucket();
   check_counters("after bucket traffic");
   check_grants();
   test_clamp();
+  test_short_cells();
+endtask
+
+// Cells of 1 to 4 bytes at the reset weight, four flows per length on every port, step
+// 256 to 1,024 units. The MACs drain at 50%, so even a 1-byte flow is granted far less
+// often than once per reinsertion time, and the fairness bound holds over the window.
+task automatic test_short_cells();
+  int flows [$];
+  longint unsigned checks_before;
+
+  clear_feed();
+  for (int k = 0; k < 16; k++) flows.push_back(900 + 7 * k);
+  for (int port = 0; port < PORTS; port++) begin
+    mac_drain_mode[port] = 1;
+    mac_drain_pct[port] = 50;
+    for (int k = 0; k < 16; k++) begin
+      int one [$];
+      one.push_back(flows[k]);
+      feed_flows(port, one, 6, 1 + k % 4);
+    end
+  end
+  interleave_feed();
+  prefill(8'hFF);
+  core_wait(200);
+
+  checks_before = sb.fair_checks;
+  for (int port = 0; port < PORTS; port++) begin
+    int group [$];
+    foreach (flows[k]) group.push_back(port * FLOWS + flows[k]);
+    sb.fairness_start(port, group);
+  end
+  core_wait(3000);
+  for (int port = 0; port < PORTS; port++) begin
+    sb.fairness_stop(port);
+    tb_note($sformatf("port %0d: cells of 1 to 4 bytes, worst spread %0d.%0d%% of the bound",
+                      port, sb.window_ratio_milli[port] / 10, sb.window_ratio_milli[port] % 10));
+  end
+  if (sb.fair_checks < checks_before + 1000) begin
+    tb_error($sformatf("short-cell window ran only %0d fairness checks", sb.fair_checks - checks_before));
+  end
+
+  drain();
+  for (int port = 0; port < PORTS; port++) mac_drain_mode[port] = 0;
+  core_wait(200);
+  check_idle();
+  check_grants();
 endtask
 
 // Increments at the clamp. Flows at inverse weights 1100 and 4000 both step the clamp for a
