@@ -155,7 +155,8 @@
       "+test=errors",
       "+test=apb",
       "+test=weights +seed=2",
-      "+test=corners +limit_us=80"
+      "+test=corners +limit_us=80",
+      "+test=sweep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -23,6 +23,7 @@ tests=(
   "+test=apb"
   "+test=weights +seed=2"
   "+test=corners +limit_us=80"
+  "+test=sweep"
 )
 if [ $# -gt 0 ]; then
   selected=()

@@ -9,6 +9,7 @@ module test_program (
   output logic        core_rst_n,
   output logic [7:0]  port_rst_n,
   output logic        apb_rst_n,
+  output logic        test_mode,
   input  logic [3:0]  enq_ready,
   input  logic [7:0]  dep_valid,
   output logic        apb_psel,
@@ -521,6 +522,7 @@ module test_program (
   `include "tests/apb.svh"
   `include "tests/weights.svh"
   `include "tests/corners.svh"
+  `include "tests/sweep.svh"
 
   //--------------------------------------------------------------------------
   // Run control
@@ -529,6 +531,7 @@ module test_program (
     core_rst_n  = 0;
     port_rst_n  = '0;
     apb_rst_n   = 0;
+    test_mode   = 0;
     apb_psel    = 0;
     apb_penable = 0;
     apb_pwrite  = 0;
@@ -540,7 +543,8 @@ module test_program (
     void'($urandom(seed));
     quiet = $test$plusargs("quiet");
 
-    bm = new(16384);
+    // Every flow of every port holds four cells at once in the sweep
+    bm = new(test_name == "sweep" ? 40000 : 16384);
     sb = new();
     for (int lane = 0; lane < LANES; lane++) begin
       refill_latency[lane] = 160;
@@ -576,6 +580,7 @@ module test_program (
       "apb":      test_apb();
       "weights":  test_weights();
       "corners":  test_corners();
+      "sweep":    test_sweep();
       default:    tb_error($sformatf("unknown test %s", test_name));
     endcase
 
