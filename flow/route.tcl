@@ -9,15 +9,27 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Repair hold at both corners against placement parasitics, with the scan
-# enable free so that shift paths are repaired too. With global-route
-# parasitics every inserted buffer would be routed again, which made repair
-# at global route many times slower.
+# Repair hold at both corners against placement parasitics: first in the
+# functional mode, then in shift mode, where the scan paths have the 10 ns
+# period for setup. With the scan enable free in the functional mode, the
+# repair left the scan pins alone because their setup at 1.25 ns failed. In
+# shift mode the test pin is lifted from case analysis, since OpenSTA passes
+# no clock through a clock gate whose test enable is held at 1.
+# With global-route parasitics every inserted buffer would be routed again,
+# which made repair at global route many times slower.
 estimate_parasitics -placement
 report_worst_slack -min
-unset_case_analysis [get_ports {scan_en}]
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis [expr {$::env(SIGNOFF_MODE) eq "shift"}] [get_ports scan_en]
+set ::env(SIGNOFF_MODE) shift
+read_constraints
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin
+set ::env(SIGNOFF_MODE) func
+read_constraints
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 
@@ -34,10 +46,10 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Route in detail
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1]
+write_db $build_dir/fill.odb
+
+# Route in detail, within the layers set above
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/antenna.rpt
 
 write_db $build_dir/route.odb
