@@ -13,6 +13,7 @@ set core [$block getCoreArea]
 set root_x [expr {max($root_x, [$core xMin])}]
 set root_y [expr {max($root_y, [$core yMin])}]
 set trunk_count 0
+set trunk_net_count 0
 
 proc um {value} {
   expr {int(round($value * $::dbu))}
@@ -31,7 +32,7 @@ proc trunk_buffer_at {x y} {
 
 # Join a driver pin to a load pin through a new clock net
 proc trunk_net {driver load} {
-  set net [odb::dbNet_create $::block "clock_trunk_net_$::trunk_count"]
+  set net [odb::dbNet_create $::block "clock_trunk_net_[incr ::trunk_net_count]"]
   $net setSigType CLOCK
   $driver connect $net
   $load connect $net
