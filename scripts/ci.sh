@@ -28,7 +28,7 @@ failures=()
 # Run the function checks beside the flow, since the mutants take as long
 # as the flow does; their log is printed when they end
 mkdir -p build/ci
-signoff run signoff/suwannee_tm.toml --only lock,design,bench,mutants -j 8 --out build/ci/function \
+signoff run signoff/suwannee_tm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function \
   > build/ci/function.log 2>&1 &
 function_pid=$!
 
@@ -54,7 +54,7 @@ finish_function_checks() {
   cat build/ci/function.log
   return "${status}"
 }
-step "function checks (lock, design, bench, mutants)" finish_function_checks
+step "function checks (lock, design, bench, coverage, mutants)" finish_function_checks
 
 echo "${passed} passed, ${failed} failed"
 if [ "${failed}" -ne 0 ]; then
