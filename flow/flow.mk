@@ -161,7 +161,8 @@ check-floorplan-fault-port_sched: build/port_sched/global_place.odb $(call stamp
 	  echo "check: the fault case failed as it must"; \
 	fi
 
-# Keep every checkpoint, since make would delete them as intermediates
+# Keep every checkpoint and view, since make would delete them as intermediates
+.SECONDARY:
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/place.odb build/%/place.png \
   build/%/clock_tree.odb build/%/groute.odb build/%/route.odb build/%/final.odb build/%/final.gds
 
