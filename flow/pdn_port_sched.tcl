@@ -10,12 +10,14 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M5 across the core and over every macro
+# Rails on M1 and M2, straps on M5 across the core and over every macro.
+# The straps stop at the core's edge: carried to the die's edge they
+# shorted the M5 pins of the north edge (route of run 9).
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset 1.2 -extend_to_boundary
+  -pitch $strap_pitch -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -38,8 +38,8 @@ lib = { slow = "$partition/port_sched_SS.lib", typical = "$partition/port_sched_
 # Crossings: APB FIFOs and flags between apb_clk and core_clk, and the reset pins
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.g_wr_gray_sync[*].u_sync.d", "*.g_rd_gray_sync[*].u_sync.d", "*.rd_clear_ack", "*.rd_clear_req", "*.rd_clear_want", "*.u_wr_ack_sync.d", "*.u_wr_req_sync.d", "*.u_wr_want_sync.d"]
-reason = "Gray-coded FIFO pointers and the four-phase reset handshake flags each cross in a two-flop sync_bit"
+from = ["*.g_wr_gray_sync[*].u_sync.d", "*.g_rd_gray_sync[*].u_sync.d", "*.rd_clear_ack", "*.rd_clear_req", "*.rd_clear_want", "*.u_wr_ack_sync.d", "*.u_wr_req_sync.d", "*.u_wr_want_sync.d", "*.lost_level"]
+reason = "Gray-coded FIFO pointers, the four-phase reset handshake flags and the departure-loss level (held two port cycles, four core cycles) each cross in a two-flop sync_bit"
 
 [[crossing]]
 scheme = "qualified"
