@@ -3,9 +3,10 @@ Runs
 
 Every run below is synthesis through the stage named, at 800 MHz on
 core_clk, SS corner, 5% derates, 40 ps setup uncertainty, scan flops swapped
-in, ideal clocks and placement parasitics. Hold is read, not repaired, since
-no clock tree is built yet. Nothing is routed, so there is no routing
-overflow or DRC count yet. Area is cells and macros.
+in, ideal clocks and placement parasitics up to placement. Hold is read, not
+repaired, before the clock tree. From the clock tree on, clocks are
+propagated; from global routing on, parasitics come from the routes, and
+after detailed routing from extraction. Area is cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +18,8 @@ overflow or DRC count yet. Area is cells and macros.
      - setup WNS
      - setup TNS
      - hold WNS
+     - overflow
+     - DRC
      - area
      - record
    * - 1
@@ -26,6 +29,8 @@ overflow or DRC count yet. Area is cells and macros.
      - -1,061 ps
      - -3,646 ns
      - not read
+     - not routed
+     - not routed
      - 10,745 um2 (cells)
      - port_sched-placement.rst
    * - 2
@@ -35,6 +40,8 @@ overflow or DRC count yet. Area is cells and macros.
      - -3.31 ps
      - -0.024 ns
      - -8.68 ps
+     - not routed
+     - not routed
      - 12,809 um2
      - port_sched-placement.rst
    * - 5
@@ -44,6 +51,8 @@ overflow or DRC count yet. Area is cells and macros.
      - -4.73 ps
      - -0.017 ns
      - -8.69 ps
+     - not routed
+     - not routed
      - 12,759 um2
      - port_sched-placement.rst
    * - 6
@@ -53,6 +62,8 @@ overflow or DRC count yet. Area is cells and macros.
      - +4.78 ps
      - 0
      - -8.67 ps
+     - not routed
+     - not routed
      - 12,700 um2
      - port_sched-placement.rst
    * - 8
@@ -62,8 +73,21 @@ overflow or DRC count yet. Area is cells and macros.
      - -1.64 ps
      - -0.0055 ns
      - -8.67 ps
+     - not routed
+     - not routed
      - 12,924 um2 (53%)
      - this table
+   * - 9
+     - port_sched
+     - c3a7bd1
+     - GDS, sign-off run
+     - -272 ps (sign-off, SS)
+     - -165 ns
+     - -28.5 ps (sign-off, FF)
+     - 0
+     - 2 shorts
+     - 13,476 um2 (55%)
+     - port_sched-route.rst, port_sched-clock-tree.rst, port_sched-offsets.rst
    * - 1
      - suwannee_tm
      - 18:20 working copy
@@ -71,6 +95,8 @@ overflow or DRC count yet. Area is cells and macros.
      - -118.1 ps
      - -2.34 ns
      - -8.70 ps
+     - not routed
+     - not routed
      - 238,657 um2 (74%)
      - suwannee_tm-placement.rst
    * - 2
@@ -80,6 +106,8 @@ overflow or DRC count yet. Area is cells and macros.
      - -42.9 ps
      - -1.43 ns
      - -8.70 ps
+     - not routed
+     - not routed
      - 241,387 um2 (75%)
      - suwannee_tm-placement.rst
    * - 3
@@ -89,6 +117,8 @@ overflow or DRC count yet. Area is cells and macros.
      - -94.2 ps
      - -4.33 ns
      - -10.9 ps
+     - not routed
+     - not routed
      - 235,452 um2 (75%)
      - suwannee_tm-placement.rst
    * - 4
@@ -98,5 +128,18 @@ overflow or DRC count yet. Area is cells and macros.
      - -2,427 ps before repair
      - -56.8 ns before repair
      - not read
+     - not routed
+     - not routed
      - 241,017 um2 (75%)
      - not diagnosed; run 1 read -1,910 ps at the same point, all on scan-port wires, before repair
+   * - 5
+     - suwannee_tm
+     - 3fdd41d, views of the partition clock tree
+     - clock tree (stopped)
+     - -57.9 ps placed; -456 ps after the tree
+     - -0.229 ns placed; -158 ns after the tree
+     - -764 ps after the tree, not repaired
+     - not routed
+     - not routed
+     - 242,995 um2 (75%)
+     - suwannee_tm-clock-tree.rst
