@@ -11,7 +11,17 @@ set_propagated_clock [all_clocks]
 # Write the views before extraction, which drops the router's patches
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+# Leave taps, decaps and fill out of the logical netlist, since they have no
+# function for simulation or equivalence
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_pg.v
 
 # Extract and time every corner loaded
