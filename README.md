@@ -10,7 +10,7 @@ queuing on a calendar and is placed eight times (`u_port0` to `u_port7`).
 of every flow in eight 2048x39 head-cell banks, refills them from DRAM and
 holds the APB registers.
 
-![Placed top level, run 3](runs/suwannee_tm_place.png)
+![Placed top level, run 5](runs/suwannee_tm_place.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints in `doc/constraints.rst`, the integration
@@ -19,67 +19,81 @@ notes in `doc/integration.rst` and the design review table in
 
 ## Status
 
-This is the trial netlist: both levels are synthesized at full size and placed
-at the real clocks. Nothing is routed yet, and neither level is signed off.
-The bench, model and partition figures below come from commit 73b735c (RTL)
-with the flow of commit d7c2d06 (records in `runs/index.rst`). The top's
-placement figures come from its run 3, on the top RTL of commit 8fb58f2 with
-views of an uncommitted partition working copy of 19:37; the top's rerun at
-73b735c (run 4) reached global placement at -2,427 ps before repair and was
-stopped during detailed placement. Commit f162779 then replaced the top's own
-copy of the single-clock FIFO by the partition's (now rtl/common/sync_fifo.sv);
-the ten bench runs give the same figures on it, and neither level was placed
-again after it.
+This is the first pass to layout. The partition is routed; the top is placed
+and has its clock tree, and stops there. The RTL is not frozen, and neither
+level is signed off. Each figure names the run that made it
+(`runs/index.rst`); the bench, coverage and mutant figures come from commit ca226b5
+(repeated by a CI run at 9cfc874).
 
 | target | required | measured | run |
 |---|---|---|---|
 | departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | bench test=workload |
-| bench runs | all pass | 9 of 10 (test=order exceeds the fairness bound, worst spread 131.4% of it) | tb/run.sh |
-| partition setup WNS after placement, SS, core_clk | no worse than -0.06 ns | -0.0016 ns (TNS -0.0055 ns) | port_sched placement |
-| top setup WNS after placement, SS, core_clk | no worse than -0.06 ns | -0.094 ns (TNS -4.33 ns), missed | suwannee_tm placement run 3 |
-| partition cells | about 22,000 planned | 64,736 after placement (60,793 logic cells after synthesis) | port_sched synthesis |
-| top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 60,178 logic cells after synthesis | suwannee_tm synthesis |
-| partition utilization at floorplan | 53% | 52.6% (core 133.92 x 181.44 um) | port_sched floorplan |
-| SLVT share | under 25% | 19.7% partition, 17.8% top (after synthesis) | synthesis |
-| setup and hold in both modes, SS and FF | met | not run (no clock tree or routing yet) | |
-| insertion delay, skew, hold-buffer area, offset table | as specified | not run on a routed database; the checks are in `scripts/checks` | |
-| static IR drop | 1% partition, 2% top | not run | |
+| bench runs | all pass | 12 of 12 (34 s together) | tb/run.sh |
+| line and branch coverage | 90% each | 100% of lines, 99.8% of branches | signoff coverage (top), run covmut1 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | signoff mutants (top), run covmut1 |
+| partition setup WNS after placement, SS, core_clk | no worse than -0.06 ns | -0.0028 ns | port_sched run 9 |
+| top setup WNS after placement, SS, core_clk | no worse than -0.06 ns | -0.0579 ns (TNS -0.229 ns) | suwannee_tm run 5 |
+| partition setup and hold, SS and FF, both modes | met | setup -272 ps (func, SS, 2,879 endpoints); hold -28.5 ps (FF, 43 endpoints); removal -44.7 ps (shift) | signoff, port_sched run 9 |
+| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 359.6 ps, skew 90.9 ps (missed) | check-clock-port_sched, run 9 |
+| partition hold-buffer area | under 8% of cell area | 1.94% (2,724 buffers) | check-hold-buffers-port_sched, run 9 |
+| partition routing and layout | no violation | 2 M5 shorts (straps against two north pins); DRC and grid pass | signoff routing, lvs, drc, run 9 |
+| partition static IR drop, power | 1% | passes; 35.1 mW on the sustained workload | signoff ir, power, run 9 |
+| partition SRAM clock offsets | about -40 ps each | -33.5, -8.7, -59.1, -46.6, -54.4 ps | offset-table-port_sched, run 9 (`runs/port_sched-offsets.rst`) |
+| top insertion delay | at most 600 ps | top flops 973 ps mean, partition pins 590 ps, after the tree at placement parasitics (missed) | suwannee_tm run 5 |
+| top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,809 logic cells after synthesis | suwannee_tm synthesis at 3fdd41d |
+| partition cells | about 22,000 planned, 44,000 allowed by sign-off | 62,089 logic cells after synthesis; sign-off's size check passes | port_sched run 9 |
+| SLVT share | under 25% | 13.9% partition after routing, 9.6% top after placement | port_sched run 9, suwannee_tm run 5 |
+| top setup, hold, IR drop, GDS | as specified | not run (top not routed) | |
 
 What is closed: the specification, interface, integration and review
 documents; the Murphi cache and pipeline models and the slot-level
 performance model (`make model` passes); full-size RTL of both levels; the
-self-checking testbench with eleven runs; constraints of both levels in both
-modes, passing `signoff run --early`; the flow through detailed placement of
-both levels with scan flops swapped and chains stitched by placement; the
-floorplan and scan check, seen to fail on its fault case.
+self-checking testbench with twelve runs, all passing, with coverage and
+mutants in CI; constraints of both levels in both modes, passing `signoff
+run --early`; the flow from synthesis to GDS of the partition (clock tree,
+SRAM clock pins hung about 40 ps early, hold repair in each mode, fill,
+routing, extraction, KLayout stream-out), and of the top through its clock
+tree with the designed trunk; the floorplan and scan check, the four-state
+reset check (`make xcheck`), the scan flush of both partition chains on
+the routed netlist of run 9 (`make scan-flush-port_sched`) and the clock, hold-buffer, cell, offset-table and
+flat-timing scripts (`scripts/checks/`), each seen to fail on its fault case.
 
 What is open, each also in `signoff/pending` where sign-off judges it:
-- test=order exceeds the fairness bound (first error 105.4%, worst 131.4%).
-  Each pair over it spans a time in which one flow held no cell in the
-  partition: the bench counts a cell until it leaves the MAC, the partition
-  only until its grant, and an idle flow restarts at V by the Activation
-  rule. With a feed of 10 cells no flow goes idle, yet the run still reaches
-  103.0% because a flow of short cells falls behind V while it is out of the
-  calendar. The specification does not yet state the per-cell condition or
-  the lag term that this needs (`runs/bench-integration.rst`).
-- Mutants are not in CI, because the bench does not pass every run.
-- Both levels are about three times their planned cell counts. The partition
-  is within the sign-off size bar; the top is over it. The causes are the
-  per-flow slot state and the forwarding write queues in the partition, and
-  the pending queues and response pools in the top.
-- The top misses its placed setup target (-0.094 ns against -0.06 ns). Its
-  worst path starts at `dram_req0_ready`, which the top uses in the cycle it
-  arrives, 400 um from the pin; `core_rst_n` also crosses the die
-  unregistered. The fix is in the RTL (a registered ready with a skid entry).
-- Scan stitching leaves the last stitched chain's output on the net that the
-  RTL's constant had, which is named after `scan_out[0]`, so the written
-  netlist of the placed partition reads `assign scan_out[1] = scan_out[0]`
-  (seen in `build/port_sched/place.v`; signoff's crossing check failed on it).
-  Every scan output must get a net of its own in `flow/scan_stitch.tcl`.
-- No clock tree, hold repair, routing, GDS or full `signoff run` yet; the top's
-  timing rests on views of the placed partition, so its figures are estimates.
-  The fakeram macros have abstract models only, so every memory timing is an
-  estimate too.
+- The partition's sign-off run (run 9, `runs/port_sched-route.rst`) fails
+  setup by 272 ps, hold by 28.5 ps at FF, removal in shift mode, slew after
+  routing, clock slew, port buffers, two strap-to-pin shorts and the gate
+  simulations from random starts (an assertion in the top's head-slice
+  queue fires before the registered reset acts). Each is a row in
+  `signoff/pending`. The crossing it found unlisted is now listed, and the
+  straps now stop at the core's edge; neither fix has been rerun.
+- Setup closure needs the write-queue forwarding path pipelined, and setup
+  repaired with a margin for the gap between placement and global-route
+  parasitics: repair at global route did not finish in 20 minutes.
+- The partition's clock tree is 296 ps deep on average, against the 200 ps
+  the specification budgets, and its skew of 90.9 ps misses 80 ps.
+- The top stops after its clock tree (run 5, `runs/suwannee_tm-clock-tree.rst`).
+  Its trunk matches the eight partition pins within 13.3 ps, but at 590 ps,
+  and the top's own tree reaches its flops at 973 ps on average, so the
+  600 ps insertion target is missed by far. No top routing, GDS, sign-off
+  run, flat timing, top scan flush or `make signoff` exists yet, and there
+  are no hand-off targets for the views.
+- The top is over its size bar (65,809 logic cells against 42,000): the
+  pending queues and forwarding of the eight head slices and the response
+  pools of the four refill lanes. Both levels are about three times their
+  planned cell counts.
+- The RTL is not frozen, so the die outline is not yet derived in the
+  specification.
+- Each partition figure above comes from run 9, whose RTL is that of commit
+  c3a7bd1 and whose later stages were run by hand with the committed
+  scripts of commits up to a3e40c0; the top's come from run 5 on views of
+  an earlier partition clock-tree database. The fakeram macros have
+  abstract, typical-only models, so every memory timing is an estimate.
+- In shift mode OpenSTA passes no clock through a clock gate whose test
+  enable is held at 1, so the project's clock check leaves 44% of the
+  partition's flops unmeasured there; sign-off times them.
+- The bench's fairness check rebuilds V from the pins as a range; two
+  trial traffic mixes made that model report V below its range on the
+  unchanged RTL, and were left out of the runs undiagnosed.
 
 ## Tools
 
@@ -93,10 +107,12 @@ package rumur). Only SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI sequence: signoff lock, design and bench checks, partition flow through global placement, floorplan and scan check, early constraint checks of both levels |
-| `make bench` | builds the bench once and runs its eleven runs on the RTL |
+| `make test` | the CI sequence: signoff lock, design, bench, coverage and mutant checks, partition flow through global placement, floorplan and scan check, early constraint checks of both levels |
+| `make bench` | builds the bench once and runs its twelve runs on the RTL |
 | `make model` | the two Murphi models and the performance model (outside CI) |
-| `make place-port_sched abstract-port_sched` | partition from synthesis to detailed placement, and its views |
+| `make place-port_sched` | partition from synthesis to detailed placement |
+| `make cts-<level>`, `groute-<level>`, `route-<level>`, `final-<level>`, `gds-<level>` | the later stages: clock tree and setup repair, global route, hold repair with fill and detailed route, extraction and final views, GDS by KLayout |
+| `make abstract-port_sched` | the partition's LEF and its SS, FF and TT Liberty, one corner per session, from the routed database (`ABSTRACT_SOURCE=clock_tree` for early views) |
 | `make place-suwannee_tm` | top from synthesis to detailed placement, with the partition's views |
 | `make check-floorplan-port_sched` | floorplan and scan targets on the placed partition |
 | `make xcheck` | resets at their minimum length on the top RTL in Icarus, then no X on any ready, valid, credit or APB response pin for 2,000 core cycles. `make xcheck-fault` must see it fail on two reset faults |
