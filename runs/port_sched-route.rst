@@ -101,6 +101,14 @@ signoff_ps1) gave these misses:
      - 2
      - the strap and pin shorts above
 
+A second run on the same database (build folder signoff_ps2, commit
+a3e40c0, with the crossing listed and the misses above in
+``signoff/pending``) ended SIGNOFF OPEN: 20 checks pass, among them
+crossings, equivalence, DRC, IR drop, power (35.1 mW on the sustained
+workload), coverage and mutants, and gatesim, routing, lvs, slack, clocks
+and electrical stay open. It recorded its figures in ``runs/signoff.csv``
+with ``--record``.
+
 Project checks on the same database (SS, extracted parasitics):
 
 .. list-table::
