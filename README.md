@@ -61,12 +61,13 @@ flat-timing scripts (`scripts/checks/`), each seen to fail on its fault case.
 What is open, each also in `signoff/pending` where sign-off judges it:
 - The partition's sign-off run (run 9, `runs/port_sched-route.rst`) ends
   SIGNOFF OPEN with 20 checks passing. It misses setup by 272 ps, hold by
-  28.5 ps at FF, removal in shift mode, slew after routing, clock slew, port buffers, two strap-to-pin shorts and the gate
-  simulations from random starts (an assertion in the top's head-slice
-  queue fires before the registered reset acts). Each is a row in
-  `signoff/pending`. The crossing its first run found unlisted is now
-  listed (the second run passes it), and the straps now stop at the core's
-  edge, which has not been rerun.
+  28.5 ps at FF, removal in shift mode, slew after routing, clock slew,
+  port buffers, two strap-to-pin shorts and the gate simulations from
+  random starts (an assertion in the top's head-slice queue fires before
+  the registered reset acts). Each is a row in `signoff/pending`. The
+  crossing its first run found unlisted is now listed (the second run
+  passes it), and the straps now stop at the core's edge, which has not
+  been rerun.
 - Setup closure needs the write-queue forwarding path pipelined, and setup
   repaired with a margin for the gap between placement and global-route
   parasitics: repair at global route did not finish in 20 minutes.
