@@ -187,8 +187,8 @@ report_clock_skew
 report_wns
 report_tns
 
-# Repair setup. Hold is repaired after global routing, where the wire
-# estimates are close enough to be worth the buffers.
+# Repair setup. Hold is repaired in the routing stage, with the fast corner
+# loaded too.
 repair_timing -setup -skip_last_gasp -repair_tns 100
 detailed_placement
 optimize_mirroring
@@ -196,7 +196,7 @@ check_placement -verbose
 
 write_db $build_dir/clock_tree.odb
 
-# Report timing at each corner
+# Report timing at the slow corner
 estimate_parasitics -placement
 set report $build_dir/clock_tree_timing.txt
 report_design_area

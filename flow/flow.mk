@@ -94,7 +94,7 @@ build/%/clock_tree.odb: build/%/place.odb $(call stamp,$(FLOW_DIR)/clock_tree.tc
     $$(call stamp,$$(BLOCK_TIMING_$$*))
 	$(call run_stage,$*,clock_tree,clock_tree.tcl)
 
-# Global route and setup repair at the slow corner
+# Global route and slew repair at the slow corner
 build/%/groute.odb: build/%/clock_tree.odb $(call stamp,$(FLOW_DIR)/global_route.tcl) $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) \
     $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
 	$(call run_stage,$*,groute,global_route.tcl)
