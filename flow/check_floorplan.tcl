@@ -40,15 +40,8 @@ set expected_signal_layers [dict get $target signal_layers]
 set expected_supply_top [dict get $target supply_top]
 set expected_pin_sides [dict get $target pin_sides]
 
-set failures 0
-proc verdict {item passed detail} {
-  if {$passed} {
-    puts "check: PASS $item ($detail)"
-  } else {
-    puts "check: FAIL $item ($detail)"
-    incr ::failures
-  }
-}
+# Count verdicts as the other project checks do
+source scripts/checks/common.tcl
 proc microns {value} {
   expr {$value / double($::dbu)}
 }

@@ -149,12 +149,12 @@ build/port_sched/port_sched_TT.lib: $(ABSTRACT_DB) $(call stamp,$(FLOW_DIR)/abst
 	$(call run_stage,port_sched,abstract_TT,abstract.tcl,CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
 
 # Floorplan and scan check on the placed design (global placement onwards)
-check-floorplan-%: build/%/global_place.odb $(call stamp,$(FLOW_DIR)/check_floorplan.tcl)
+check-floorplan-%: build/%/global_place.odb $(call stamp,$(FLOW_DIR)/check_floorplan.tcl) $(call stamp,scripts/checks/common.tcl)
 	$(call flow_env,$*) PLACED_DB=$(or $(PLACED_DB),build/$*/global_place.odb) CHECK_FAULT=$(CHECK_FAULT) \
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
 # The check must fail on a deliberately broken placement
-check-floorplan-fault-port_sched: build/port_sched/global_place.odb $(call stamp,$(FLOW_DIR)/check_floorplan.tcl)
+check-floorplan-fault-port_sched: build/port_sched/global_place.odb $(call stamp,$(FLOW_DIR)/check_floorplan.tcl) $(call stamp,scripts/checks/common.tcl)
 	@if $(MAKE) --no-print-directory check-floorplan-port_sched CHECK_FAULT=tests/cases/floorplan_fault.tcl; then \
 	  echo "check: the fault case passed, so the check is broken"; exit 1; \
 	else \
