@@ -2,9 +2,10 @@ Partition to GDS, run 9
 =======================
 
 Run 9 took ``port_sched`` from synthesis to GDS: RTL and flow through the
-clock tree at commit c3a7bd1, global route, hold repair, fill and detailed
-route with the scripts of commits a114b01 to 6bf8c17 and the fill list of
-run 9's retry, then extraction and stream-out. It ran on 8 threads. The
+clock tree at commit c3a7bd1, global route with the script of commit
+a114b01, hold repair, fill and detailed route with the scripts of commits
+6789073 and d4123b9, extraction with that of c3a7bd1, and the netlist
+written again without physical cells by the change of a3e40c0. It ran on 8 threads. The
 stages before detailed route were run by hand where a fix to a later stage
 would otherwise have rebuilt the earlier ones; each script is the committed
 one.
