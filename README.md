@@ -90,6 +90,10 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   scripts of commits up to a3e40c0; the top's come from run 5 on views of
   an earlier partition clock-tree database. The fakeram macros have
   abstract, typical-only models, so every memory timing is an estimate.
+- The final stage's own timing report (`build/port_sched/final_timing.txt`)
+  read +116 ps of worst setup slack with SS and FF loaded, where sign-off
+  read -272 ps on the same database. How that session assigns extracted
+  parasitics to each corner is suspect; no figure here comes from it.
 - In shift mode OpenSTA passes no clock through a clock gate whose test
   enable is held at 1, so the project's clock check leaves 44% of the
   partition's flops unmeasured there; sign-off times them.
