@@ -100,6 +100,47 @@ foreach entry $partition_clock_pins {
   puts "clock trunk: [$inst getName] through [llength $buffers] buffers"
 }
 
+# Drive the top's own tree through a chain as well. The tree builder puts its
+# root buffers near the middle of the top's sinks, far from the pin, and an
+# unbuffered wire from the pin to them would cost hundreds of picoseconds. The
+# chain runs along the south channel and up to the middle of those buffers.
+set tree_loads {}
+foreach iterm [$root_net getITerms] {
+  if {![string match clock_trunk_buffer_* [[$iterm getInst] getName]]} {
+    lappend tree_loads $iterm
+  }
+}
+if {[llength $tree_loads]} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $tree_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set tree_x [expr {$sum_x / [llength $tree_loads]}]
+  set tree_y [expr {$sum_y / [llength $tree_loads]}]
+  set corners [list [list $root_x $root_y] [list $root_x $south_channel_y] [list $tree_x $south_channel_y] \
+    [list $tree_x $tree_y]]
+  set buffers [list [trunk_buffer_at $root_x $root_y]]
+  foreach point [path_points $corners [um $trunk_step]] {
+    lappend buffers [trunk_buffer_at {*}$point]
+  }
+  [[lindex $buffers 0] findITerm A] connect $root_net
+  foreach from [lrange $buffers 0 end-1] to [lrange $buffers 1 end] {
+    trunk_net [$from findITerm Y] [$to findITerm A]
+  }
+  set tree_net [odb::dbNet_create $block "clock_trunk_tree_root"]
+  $tree_net setSigType CLOCK
+  [[lindex $buffers end] findITerm Y] connect $tree_net
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  set top_chain $buffers
+  puts "clock trunk: the top's tree through [llength $buffers] buffers to ([expr {$tree_x / $dbu}], [expr {$tree_y / $dbu}])"
+}
+
 # Measure the pins' arrivals
 proc partition_arrivals {} {
   estimate_parasitics -placement
@@ -148,20 +189,17 @@ dict for {name arrival} $arrivals {
 }
 
 # Delay the top's own tree so that its flops meet the partitions' flops,
-# which lie the partition's own insertion behind its pin
+# which lie the partition's own insertion behind its pin: buffers go at the
+# head of the top's chain
 set pin_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 set top_mean [mean_clock_arrival core_clk $corner]
 set delay_needed [expr {$pin_mean + $partition_latency_ps - $top_mean}]
 puts [format "clock trunk: partition flops expected at %.1f ps, top flops at %.1f ps" \
   [expr {$pin_mean + $partition_latency_ps}] $top_mean]
 set extra [expr {int(round($delay_needed / $per_buffer))}]
-if {$extra > 0} {
-  set tree_loads {}
-  foreach iterm [$root_net getITerms] {
-    if {![string match clock_trunk_buffer_* [[$iterm getInst] getName]]} {
-      lappend tree_loads $iterm
-    }
-  }
+if {$extra > 0 && [info exists top_chain]} {
+  set input [[lindex $top_chain 0] findITerm A]
+  $input disconnect
   set added {}
   for {set count 0} {$count < $extra} {incr count} {
     lappend added [trunk_buffer_at $root_x [expr {$root_y + [um 2.16]}]]
@@ -170,13 +208,7 @@ if {$extra > 0} {
   foreach from [lrange $added 0 end-1] to [lrange $added 1 end] {
     trunk_net [$from findITerm Y] [$to findITerm A]
   }
-  set tree_net [odb::dbNet_create $block "clock_trunk_tree_root"]
-  $tree_net setSigType CLOCK
-  [[lindex $added end] findITerm Y] connect $tree_net
-  foreach iterm $tree_loads {
-    $iterm disconnect
-    $iterm connect $tree_net
-  }
+  trunk_net [[lindex $added end] findITerm Y] $input
   estimate_parasitics -placement
   puts [format "clock trunk: %d buffers ahead of the top's tree, top flops now at %.1f ps" \
     $extra [mean_clock_arrival core_clk $corner]]

@@ -55,12 +55,24 @@ module sync_fifo #(
   assign head_data = entry[read_ptr];
   assign not_empty = count != '0;
 
+`ifndef SYNTHESIS
+  // Check only once the unit has been in reset: in simulation its flops, the registered
+  // reset among them, start at random values, and the first edges run before reset acts.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == ($clog2(DEPTH+1))'(DEPTH)));
       assert (!(pop && count == '0));
     end
   end
+`endif
 
 endmodule

@@ -417,14 +417,11 @@ module sched_descriptor #(
   end
 
   // Overlay queued writes on the bank data
-  logic [3:0][7:0]  lookup_row;
+  // Each write queue looks up the row read in the cycle of the read and gives its answer
+  // in the modify cycle, beside the macro's output.
   logic [3:0]       lookup_hit;
   logic [3:0][63:0] lookup_data;
   logic [3:0][63:0] row_data;
-
-  always_ff @(posedge clk) begin
-    lookup_row <= read_row;
-  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -840,8 +837,9 @@ module sched_descriptor #(
     assign push_release = release_fire && release_bank == 2'(k);
 
     sched_write_queue #(
-      .DEPTH (QUEUE_DEPTH),
-      .WIDTH (64)
+      .DEPTH        (QUEUE_DEPTH),
+      .WIDTH        (64),
+      .EARLY_LOOKUP (1'b1)
     ) u_queue (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -852,7 +850,7 @@ module sched_descriptor #(
       .push_b      (push_release),
       .push_b_row  (release_flow[9:2]),
       .push_b_data (release_data),
-      .lookup_row  (lookup_row[k]),
+      .lookup_row  (read_row[k]),
       .lookup_hit  (lookup_hit[k]),
       .lookup_data (lookup_data[k]),
       .drain       (queue_drain[k]),

@@ -2,7 +2,10 @@
 
 module sched_write_queue #(
   parameter int DEPTH = 6,
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  // 0: lookup_row is answered in the same cycle from the queue as it stands.
+  // 1: lookup_row is the row read from the bank in this cycle, answered a cycle later.
+  parameter bit EARLY_LOOKUP = 0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -17,7 +20,7 @@ module sched_write_queue #(
 
   input  logic [7:0]                 lookup_row,
   output logic                       lookup_hit,
-  output logic [WIDTH-1:0]                lookup_data,
+  output logic [WIDTH-1:0]           lookup_data,
 
   input  logic                       drain,
   output logic                       head_valid,
@@ -152,9 +155,44 @@ module sched_write_queue #(
     end
   end
 
-  assign head_hit    = head_valid && head_row == lookup_row;
-  assign lookup_hit  = newer_hit || head_hit;
-  assign lookup_data = newer_hit ? newer_data : head_data;
+  if (EARLY_LOOKUP) begin : g_early
+    // The lookup is made in the cycle of the bank read and registered, so that the modify
+    // cycle finds it beside the macro's output and the forwarding logic stays off the path
+    // from the read data to the next push. It answers for the queue as it stands after
+    // this cycle's edge: a push of the row in this cycle gives the pushed image, and a head
+    // entry that drains in this cycle no longer counts. A newer entry that becomes the head
+    // as the head drains keeps its image.
+    logic push_a_hit;
+    logic push_b_hit;
+
+    assign head_hit   = head_valid && !pop && head_row == lookup_row;
+    assign push_a_hit = push_a && push_a_row == lookup_row;
+    assign push_b_hit = push_b && push_b_row == lookup_row;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lookup_hit <= 1'b0;
+      end else begin
+        lookup_hit <= push_a_hit || push_b_hit || newer_hit || head_hit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push_b_hit) begin
+        lookup_data <= push_b_data;
+      end else if (push_a_hit) begin
+        lookup_data <= push_a_data;
+      end else if (newer_hit) begin
+        lookup_data <= newer_data;
+      end else begin
+        lookup_data <= head_data;
+      end
+    end
+  end else begin : g_same_cycle
+    assign head_hit    = head_valid && head_row == lookup_row;
+    assign lookup_hit  = newer_hit || head_hit;
+    assign lookup_data = newer_hit ? newer_data : head_data;
+  end
 
   // Check bounds and merge rules
   always_ff @(posedge clk) begin

@@ -382,14 +382,26 @@ module head_slice #(
     .count     (request_count)
   );
 
+`ifndef SYNTHESIS
+  // Check only once the unit has been in reset: in simulation its flops, the registered
+  // reset among them, start at random values, and the first edges run before reset acts.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check queue use
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(enq_push && enq_count == ($clog2(PENDING_DEPTH) + 1)'(PENDING_DEPTH)));
       assert (!(enq_dec_valid && decide_pointer == send_pointer));
       assert ($countones({pending_hit, decide_hit, lookup_hit}) <= 1);
       assert (!(refill_c2 && !req_pop && request_count == ($clog2(REQUEST_DEPTH) + 1)'(REQUEST_DEPTH)));
     end
   end
+`endif
 
 endmodule

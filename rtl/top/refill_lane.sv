@@ -433,13 +433,25 @@ module refill_lane (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only once the unit has been in reset: in simulation its flops, the registered
+  // reset among them, start at random values, and the first edges run before reset acts.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the credit rule
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(rsp_valid && !free_found));
       assert (!(dec_valid[0] && order_read[0] == order_write[0]));
       assert (!(dec_valid[1] && order_read[1] == order_write[1]));
     end
   end
+`endif
 
 endmodule
