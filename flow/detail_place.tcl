@@ -12,6 +12,11 @@ foreach tie_port {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
   repair_tie_fanout -separation 1.0 $tie_port
 }
 
+# Give every port that switches a buffer of its own, as sign-off asks. The
+# test pins, held by case analysis in each mode, and the clock ports are left
+# out by buffer_ports.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup. The test pins are lifted

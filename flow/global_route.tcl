@@ -20,8 +20,10 @@ report_tns
 # Repair slew against global-route parasitics. Setup is repaired here only
 # when groute_setup_iterations asks for it: each move updates the timing of
 # the whole block with every touched net routed again, and 2,548 endpoints
-# made no visible progress in 20 minutes.
-repair_design
+# made no visible progress in 20 minutes. Slew and capacitance are repaired
+# with a margin, since detailed routing lengthens some nets: partition run 9
+# left 148 pins over the slew limit after routing with no margin here.
+repair_design -slew_margin 30 -cap_margin 20
 if {$groute_setup_iterations > 0} {
   repair_timing -setup -skip_last_gasp -repair_tns $groute_repair_tns -max_iterations $groute_setup_iterations
 }

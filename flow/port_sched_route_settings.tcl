@@ -11,7 +11,10 @@ set sram_clock_buffer BUFx4_ASAP7_75t_SL
 set sram_buffer_ps 35.0
 set sram_tap_ps_per_um 0.3
 set sram_tap_tries 4
-set hold_margin 10
+# Hold margin in ps. Hold is repaired against placement parasitics, and partition
+# run 9 then missed hold by 28.5 ps at FF after routing with a margin of 10;
+# flat timing reads hold inside a block a few ps worse again.
+set hold_margin 40
 
 # Routing. The placer fills beside each cell with fill of the same
 # threshold voltage, so every flavour is offered.

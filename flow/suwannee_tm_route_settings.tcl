@@ -11,7 +11,8 @@ set sram_clock_buffer BUFx4_ASAP7_75t_SL
 set sram_buffer_ps 35.0
 set sram_tap_ps_per_um 0.3
 set sram_tap_tries 4
-set hold_margin 10
+# Hold margin in ps, against placement parasitics (see the partition's settings)
+set hold_margin 30
 
 # Routing. The placer fills beside each cell with fill of the same
 # threshold voltage, so every flavour is offered.
