@@ -26,3 +26,4 @@ check-bench:
 -include flow/flow.mk
 -include tests/sims.mk
 -include scripts/checks/checks.mk
+-include flow/release.mk

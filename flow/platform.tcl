@@ -49,4 +49,11 @@ proc read_constraints {} {
   puts "flow: reading $::env(SDC_FILE) in mode $::env(SIGNOFF_MODE)"
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
+
+  # The platform estimates clock wires at 51 ohm/um, where the clock layers
+  # have about 19: after the tree, estimate them on the clock layer named in
+  # the route settings, so that arrivals match those that the tree was built to
+  if {[info exists ::clock_estimate_layer]} {
+    set_wire_rc -clock -layer $::clock_estimate_layer
+  }
 }
