@@ -731,6 +731,18 @@ Three paths are fixed by the architecture and cannot be pipelined further:
    its bitmap bit set, within 12 core cycles of the grant. The RTL asserts
    this.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 3eb8c54. Its last changes each
+answered a report: the descriptor write queues look up the row in the cycle
+of the bank read (partition run 9 missed setup by 272 ps through the
+forwarding), and the top's unit assertions start once the unit has been in
+reset (the gate-level runs of partition run 9 fired them from random
+starts). A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The die outline derived from the frozen
+RTL is in Floorplan, below.
+
 Floorplan
 ---------
 
@@ -791,13 +803,52 @@ Partition
    * - core at 53% starting utilization, 5,960 / 0.53
      - 11,245 um2
 
-A core of w x (w + 49.47) = 11,245 um2 gives w = 84.2 um and h = 133.6 um,
-and the die is then 2 x 133.6 + 3 x 10.8 = 299.6 um high and 599.3 um wide
-(estimate). The flow's synthesis of the partition (``make
-synth-port_sched``) gives 85,481 cells for the first RTL and 67,833 cells
-for the RTL that was placed next, about three times the estimate, so the
-outline is derived again once ``CAL_BUCKETS`` and the RTL are settled.
-The same rule then gives the die.
+A core of w x (w + 49.47) = 11,245 um2 would give w = 84.2 um and h = 133.6
+um, and a die of 599.3 x 299.6 um (estimate). The flow's synthesis of the
+partition gives about three times the estimated cell count, so the outline
+is derived from the frozen RTL instead (see RTL freeze below).
+
+Derived outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 3eb8c54. The flow derives both outlines from
+the synthesized partition with the rule above, and the figures below are
+those of its run at that RTL (``make floorplan-port_sched`` and ``make
+floorplan-suwannee_tm``, partition run 10 and top run 6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - item
+     - value
+   * - partition standard cells after synthesis, 62,548 logic cells
+     - 9,164.3 um2
+   * - scan allowance (each flop swapped to its SDFH twin)
+     - 793.2 um2
+   * - four 256x64 macros and one 256x32 macro
+     - 3,160.1 um2
+   * - core at 53% starting utilization, 13,117.6 / 0.53
+     - 24,750.2 um2
+   * - core width w from w x (w + 49.47 - 2 x 2.16 + 2 x 0.864) = 24,750.2 um2
+     - 135.62 um, 135.648 um on the 0.432 um grid
+   * - core height, on the 2.16 um row grid
+     - 183.600 um (starting utilization 52.7%)
+   * - partition outline with its core margins (0.864 um and 2.16 um)
+     - 137.376 x 187.920 um
+   * - center column (four bank pairs, 197.88 um, on the grid)
+     - 202.176 um
+   * - die width, 4 x 137.376 + 6 x 10.8 + 202.176
+     - 816.480 um
+   * - die height, 2 x 187.920 + 3 x 10.8
+     - 408.240 um
+   * - die_area_um2
+     - 333,319.8
+
+The partition outline is 50.544 um taller than wide rather than 49.47 um,
+because its width is rounded to the site grid and its height to whole rows.
+The flow makes the center column 4 x (187.920 - 137.376) = 202.176 um wide,
+which holds the 197.88 um of head-cell banks, so the die is exactly 2:1.
 
 The four descriptor banks stand in two stacks of two against the
 partition's outer edges with their pins facing a central spine. The bucket
