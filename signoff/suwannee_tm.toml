@@ -77,7 +77,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout"
 
-# Power: bumps at a 50 um pitch per rail, staggered 25 um between the rails.
+# Power: bumps at a 50 um pitch per rail, staggered 25 um between the rails,
+# over the 816.48 x 408.24 um die.
 # Each point lies on an M9 strap of its net (VDD at x = 13.264 + 50 i, VSS at
 # x = 10.864 + 50 i) and must move with the mesh if the die or its offset changes.
 [power]
@@ -106,6 +107,7 @@ sources.VDD = [
   ["M9", 113.264, 375.0], ["M9", 163.264, 375.0], ["M9", 213.264, 375.0], ["M9", 263.264, 375.0], ["M9", 313.264, 375.0], ["M9", 363.264, 375.0],
   ["M9", 413.264, 375.0], ["M9", 463.264, 375.0], ["M9", 513.264, 375.0], ["M9", 563.264, 375.0], ["M9", 613.264, 375.0], ["M9", 663.264, 375.0],
   ["M9", 713.264, 375.0], ["M9", 763.264, 375.0],
+  ["M9", 813.264, 25.0], ["M9", 813.264, 75.0], ["M9", 813.264, 125.0], ["M9", 813.264, 175.0], ["M9", 813.264, 225.0], ["M9", 813.264, 275.0], ["M9", 813.264, 325.0], ["M9", 813.264, 375.0]
 ]
 sources.VSS = [
   ["M9", 10.864, 50.0], ["M9", 60.864, 50.0], ["M9", 110.864, 50.0], ["M9", 160.864, 50.0], ["M9", 210.864, 50.0], ["M9", 260.864, 50.0],
@@ -130,4 +132,5 @@ sources.VSS = [
   ["M9", 110.864, 400.0], ["M9", 160.864, 400.0], ["M9", 210.864, 400.0], ["M9", 260.864, 400.0], ["M9", 310.864, 400.0], ["M9", 360.864, 400.0],
   ["M9", 410.864, 400.0], ["M9", 460.864, 400.0], ["M9", 510.864, 400.0], ["M9", 560.864, 400.0], ["M9", 610.864, 400.0], ["M9", 660.864, 400.0],
   ["M9", 710.864, 400.0], ["M9", 760.864, 400.0],
+  ["M9", 810.864, 50.0], ["M9", 810.864, 100.0], ["M9", 810.864, 150.0], ["M9", 810.864, 200.0], ["M9", 810.864, 250.0], ["M9", 810.864, 300.0], ["M9", 810.864, 350.0], ["M9", 810.864, 400.0]
 ]
