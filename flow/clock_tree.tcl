@@ -52,7 +52,11 @@ proc sram_arrival {pin} {
 
 # Build the trees with clock wires estimated on the clock layers
 set_wire_rc -clock -layer $clock_estimate_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+set extra_tree_args {}
+if {[info exists clock_tree_args]} {
+  set extra_tree_args $clock_tree_args
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$extra_tree_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -11,10 +11,12 @@ set sram_clock_buffer BUFx4_ASAP7_75t_SL
 set sram_buffer_ps 35.0
 set sram_tap_ps_per_um 0.3
 set sram_tap_tries 4
-# Hold margin in ps. Hold is repaired against placement parasitics, and partition
-# run 9 then missed hold by 28.5 ps at FF after routing with a margin of 10;
-# flat timing reads hold inside a block a few ps worse again.
-set hold_margin 40
+# Hold margin in ps, against placement parasitics. Partition run 9 missed
+# hold by 28.5 ps at FF after routing with a margin of 10; a margin of 40
+# made 23,400 hold buffers (11,888 endpoints, mostly scan inputs), far over
+# the 8% hold-buffer area, so the margin is 20 and the rest is left to a
+# repair on extracted parasitics.
+set hold_margin 20
 
 # Routing. The placer fills beside each cell with fill of the same
 # threshold voltage, so every flavour is offered.

@@ -12,7 +12,7 @@ set sram_buffer_ps 35.0
 set sram_tap_ps_per_um 0.3
 set sram_tap_tries 4
 # Hold margin in ps, against placement parasitics (see the partition's settings)
-set hold_margin 30
+set hold_margin 15
 
 # Routing. The placer fills beside each cell with fill of the same
 # threshold voltage, so every flavour is offered.
