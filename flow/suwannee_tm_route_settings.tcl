@@ -5,6 +5,11 @@
 set clock_estimate_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# The tree builder left clock nets several hundred um long between the
+# channels; -repair_clock_nets buffers them. On run 5's placement it took
+# setup after the tree from -86 to -68 ps and hold from -419 to -222 ps;
+# adding -distance_between_buffers 60 made setup worse (-102 ps).
+set clock_tree_args {-repair_clock_nets}
 set sram_clock_pin clk
 set sram_clock_offset -40.0
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
