@@ -1,5 +1,8 @@
 include = "signoff/suwannee_tm.limits.toml"
 design = "designs/suwannee_tm.json"
+# The top runs eight partitions and 75,000 cells of its own: every tool gets
+# three times its usual time.
+patience = 3
 
 [vars]
 partition = "build/port_sched"
