@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route globally with some room left on every layer
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations $groute_congestion_iterations {*}$groute_extra_args -verbose \
   -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_wns

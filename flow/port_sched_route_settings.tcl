@@ -21,6 +21,8 @@ set hold_margin 20
 # Routing. The placer fills beside each cell with fill of the same
 # threshold voltage, so every flavour is offered.
 set routing_adjustment 0.25
+set groute_congestion_iterations 50
+set groute_extra_args {}
 set filler_cells {}
 foreach vt {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

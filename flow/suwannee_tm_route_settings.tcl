@@ -21,7 +21,15 @@ set hold_margin 15
 
 # Routing. The placer fills beside each cell with fill of the same
 # threshold voltage, so every flavour is offered.
-set routing_adjustment 0.25
+# The partitions take M1 to M5 over 62% of the die, so the top's own cells
+# and wires crowd the center column and the channels. With 25% of every layer
+# held back, global routing was still removing overflow after 24 extra
+# iterations (top run 6, 40 minutes). Less is held back, the extra iterations
+# are capped, and what overflow is left goes to detailed routing, with the
+# figure in the log.
+set routing_adjustment 0.10
+set groute_congestion_iterations 15
+set groute_extra_args {-allow_congestion}
 set filler_cells {}
 foreach vt {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
