@@ -28,7 +28,7 @@ set hold_margin 15
 # are capped, and what overflow is left goes to detailed routing, with the
 # figure in the log.
 set routing_adjustment 0.10
-set groute_congestion_iterations 15
+set groute_congestion_iterations 5
 set groute_extra_args {-allow_congestion}
 set filler_cells {}
 foreach vt {R L SL} {
