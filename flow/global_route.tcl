@@ -9,11 +9,20 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route globally with some room left on every layer
+# Route globally with some room left on every layer, and repair against the
+# routes' parasitics. Where groute_stage_routes is 0, repair against the
+# placement estimate instead: at the top, repair_design with global-route
+# parasitics made no visible progress on 80,569 nets in 15 minutes (top
+# run 6), since every touched net is routed again. The routing stage routes
+# globally in any case.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_iterations $groute_congestion_iterations {*}$groute_extra_args -verbose \
-  -congestion_report_file $build_dir/congestion.rpt
-estimate_parasitics -global_routing
+if {$groute_stage_routes} {
+  global_route -congestion_iterations $groute_congestion_iterations {*}$groute_extra_args -verbose \
+    -congestion_report_file $build_dir/congestion.rpt
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 report_wns
 report_tns
 

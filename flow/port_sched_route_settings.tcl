@@ -22,6 +22,7 @@ set hold_margin 20
 # threshold voltage, so every flavour is offered.
 set routing_adjustment 0.25
 set groute_congestion_iterations 50
+set groute_stage_routes 1
 set groute_extra_args {}
 set filler_cells {}
 foreach vt {R L SL} {

@@ -29,6 +29,7 @@ set hold_margin 15
 # figure in the log.
 set routing_adjustment 0.10
 set groute_congestion_iterations 5
+set groute_stage_routes 0
 set groute_extra_args {-allow_congestion}
 set filler_cells {}
 foreach vt {R L SL} {
