@@ -88,6 +88,17 @@ after detailed routing from extraction. Area is cells and macros.
      - 2 shorts
      - 13,476 um2 (55%)
      - port_sched-route.rst, port_sched-clock-tree.rst, port_sched-offsets.rst
+   * - 10
+     - port_sched
+     - 3eb8c54 (RTL freeze)
+     - GDS, sign-off run
+     - -164 ps (sign-off, SS)
+     - -88.4 ns
+     - met at FF; removal -16.1 ps in shift mode
+     - 0
+     - 0
+     - 13,858 um2 (55.6%)
+     - port_sched-run10.rst
    * - 1
      - suwannee_tm
      - 18:20 working copy
