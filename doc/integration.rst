@@ -177,8 +177,11 @@ bumps is outside that limit.
 Hand-off views
 --------------
 
-The make flow builds the views of both levels from a clean checkout. The
-partition's views are needed only to read the top's netlist hierarchically.
+The make flow builds the views of both levels from a clean checkout.
+``make handoff-port_sched`` and ``make handoff-suwannee_tm`` (or ``make
+handoff`` for both) gather them under ``build/handoff/<level>`` with a
+SHA256SUMS file. The partition's views are needed only to read the top's
+netlist hierarchically.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +201,10 @@ partition's views are needed only to read the top's netlist hierarchically.
      - extracted parasitics of each level
    * - SDC
      - constraints of each level for the functional and the scan shift mode
+       (``SIGNOFF_MODE`` = func or shift). They source ``/opt/signoff/sdc.tcl``
+       of the sign-off installation for ``at_mean_arrival``, which sets the
+       port delays from the mean clock arrival; a chip flow without it needs
+       that procedure or the delays it computes
 
 The views carry the scheduled clock offsets of the block's own trees. The
 offset table that lists them is delivered with the views.
