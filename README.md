@@ -10,7 +10,7 @@ queuing on a calendar and is placed eight times (`u_port0` to `u_port7`).
 of every flow in eight 2048x39 head-cell banks, refills them from DRAM and
 holds the APB registers.
 
-![Placed top level, run 5](runs/suwannee_tm_place.png)
+![Routed partition, run 10](runs/port_sched_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints in `doc/constraints.rst`, the integration
@@ -19,87 +19,95 @@ notes in `doc/integration.rst` and the design review table in
 
 ## Status
 
-This is the first pass to layout. The partition is routed; the top is placed
-and has its clock tree, and stops there. The RTL is not frozen, and neither
-level is signed off. Each figure names the run that made it
-(`runs/index.rst`); the bench, coverage and mutant figures come from commit ca226b5
-(repeated by CI runs at 9cfc874 and e20aac0).
+This is the first pass to layout. The RTL is frozen at commit 3eb8c54, and
+the specification derives the die outline from it: partition 137.376 x
+187.920 um at 52.7% starting utilization, die 816.480 x 408.240 um
+(die_area_um2 333,319.8). The partition is routed to GDS and its sign-off
+run ends SIGNOFF OPEN (run 10). The top is placed, has its clock tree and
+was being routed when these figures were written (run 6). Neither level is
+signed off. Each figure names the run that made it (`runs/index.rst`); the
+partition's come from run 10 (RTL 3eb8c54, scripts of commits up to 71d3fad,
+record commit d289b2b), the bench figures from commit 966ea48.
 
 | target | required | measured | run |
 |---|---|---|---|
-| departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | bench test=workload |
-| bench runs | all pass | 12 of 12 (34 s together) | tb/run.sh |
-| line and branch coverage | 90% each | 100% of lines, 99.8% of branches | signoff coverage (top), run covmut1 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | signoff mutants (top), run covmut1 |
-| partition setup WNS after placement, SS, core_clk | no worse than -0.06 ns | -0.0028 ns | port_sched run 9 |
-| top setup WNS after placement, SS, core_clk | no worse than -0.06 ns | -0.0579 ns (TNS -0.229 ns) | suwannee_tm run 5 |
-| partition setup and hold, SS and FF, both modes | met | setup -272 ps (func, SS, 2,879 endpoints); hold -28.5 ps (FF, 43 endpoints); removal -44.7 ps (shift) | signoff, port_sched run 9 |
-| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 359.6 ps, skew 90.9 ps (missed) | check-clock-port_sched, run 9 |
-| partition hold-buffer area | under 8% of cell area | 1.94% (2,724 buffers) | check-hold-buffers-port_sched, run 9 |
-| partition routing and layout | no violation | 2 M5 shorts (straps against two north pins); DRC and grid pass | signoff routing, lvs, drc, run 9 |
-| partition static IR drop, power | 1% | passes; 35.1 mW on the sustained workload | signoff ir, power, run 9 |
-| partition SRAM clock offsets | about -40 ps each | -33.5, -8.7, -59.1, -46.6, -54.4 ps | offset-table-port_sched, run 9 (`runs/port_sched-offsets.rst`) |
-| top insertion delay | at most 600 ps | top flops 973 ps mean, partition pins 590 ps, after the tree at placement parasitics (missed) | suwannee_tm run 5 |
-| top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,809 logic cells after synthesis | suwannee_tm synthesis at 3fdd41d |
-| partition cells | about 22,000 planned, 44,000 allowed by sign-off | 62,089 logic cells after synthesis; sign-off's size check passes | port_sched run 9 |
-| SLVT share | under 25% | 13.9% partition after routing, 9.6% top after placement | port_sched run 9, suwannee_tm run 5 |
-| top setup, hold, IR drop, GDS | as specified | not run (top not routed) | |
+| departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | signoff bench, port_sched run 10 |
+| bench runs | all pass | 24 of 24 items (12 runs) | signoff bench at 966ea48 |
+| line and branch coverage, partition RTL | 90% each | 100% of 877 lines, 100% of 309 branches | signoff coverage, port_sched run 10 |
+| mutants caught, partition RTL | 85% of all, 70% in control logic | 26 of 30 (86.7%), 17 of 20 (85%) | signoff mutants, port_sched run 10 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack and electrical open | port_sched run 10 (`runs/port_sched-run10.rst`) |
+| partition setup, SS | met | -164 ps, 2,210 of 22,128 endpoints | signoff slack, run 10 |
+| partition hold, FF | met | met (+2.1 ps at FF); removal -16.1 ps in shift mode | signoff slack, run 10 |
+| partition slew | 320 ps | 14 pins over, worst 341 ps | signoff electrical, run 10 |
+| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 318.0 ps, skew 47.2 ps | check-clock-port_sched, run 10 |
+| partition hold-buffer area | under 8% of cell area | 3.22% (4,721 buffers) | check-hold-buffers-port_sched, run 10 |
+| partition SLVT share, utilization | under 25%; 53% at the start | 12.8%; 55.6% after routing | check-cells-port_sched, run 10 |
+| partition SRAM clock offsets | about -40 ps each | -39.1 to -42.9 ps at the tree; within 25 ps of plan after routing, with negative setup slack on the paths into them (worst -97.8 ps) | offset-table-port_sched, run 10 |
+| partition routing, DRC, LVS, IR drop, power | clean; 1% | clean; IR passes; 35.65 mW on the sustained workload | signoff, run 10 |
+| partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 10's final.v |
+| top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,809 logic cells after synthesis | suwannee_tm synthesis |
+| top setup WNS after placement, SS | no worse than -0.06 ns | -27.1 ps (TNS -29.9 ps) | suwannee_tm run 6 |
+| top insertion delay | at most 600 ps | partition pins 473 to 486 ps, top flops 786 ps mean after the tree (placement parasitics) | suwannee_tm run 6 |
+| top setup and hold after the tree, SS | met | setup -107 ps, hold -218 ps before hold repair | suwannee_tm run 6 |
+| top routing, GDS, sign-off | as specified | in progress in run 6 | |
 
 What is closed: the specification, interface, integration and review
 documents; the Murphi cache and pipeline models and the slot-level
-performance model (`make model` passes); full-size RTL of both levels; the
-self-checking testbench with twelve runs, all passing, with coverage and
-mutants in CI; constraints of both levels in both modes, passing `signoff
-run --early`; the flow from synthesis to GDS of the partition (clock tree,
-SRAM clock pins hung about 40 ps early, hold repair in each mode, fill,
-routing, extraction, KLayout stream-out), and of the top through its clock
-tree with the designed trunk; the floorplan and scan check, the four-state
-reset check (`make xcheck`), the scan flush of both partition chains on
-the routed netlist of run 9 (`make scan-flush-port_sched`) and the clock, hold-buffer, cell, offset-table and
-flat-timing scripts (`scripts/checks/`), each seen to fail on its fault case.
+performance model (`make model` passes); full-size RTL of both levels,
+frozen; the self-checking testbench with twelve runs, all passing, with
+coverage and mutants in CI; constraints of both levels in both modes; the
+flow from synthesis to GDS of both levels (scan swap and stitch, clock tree
+with the SRAM clock pins hung about 40 ps early, the designed trunk at the
+top, hold repair in each mode, fill, routing, extraction, KLayout
+stream-out, timing views one corner per session); `make signoff` and the
+hand-off targets; the partition's routed database with its sign-off run;
+the floorplan and scan check, the four-state reset check (`make xcheck`),
+the scan flush, and the clock, hold-buffer, cell, offset-table and
+flat-timing scripts (`scripts/checks/`), each seen to fail on its fault
+case.
 
 What is open, each also in `signoff/pending` where sign-off judges it:
-- The partition's sign-off run (run 9, `runs/port_sched-route.rst`) ends
-  SIGNOFF OPEN with 20 checks passing. It misses setup by 272 ps, hold by
-  28.5 ps at FF, removal in shift mode, slew after routing, clock slew,
-  port buffers, two strap-to-pin shorts and the gate simulations from
-  random starts (an assertion in the top's head-slice queue fires before
-  the registered reset acts). Each is a row in `signoff/pending`. The
-  crossing its first run found unlisted is now listed (the second run
-  passes it), and the straps now stop at the core's edge, which has not
-  been rerun.
-- Setup closure needs the write-queue forwarding path pipelined, and setup
-  repaired with a margin for the gap between placement and global-route
-  parasitics: repair at global route did not finish in 20 minutes.
-- The partition's clock tree is 296 ps deep on average, against the 200 ps
-  the specification budgets, and its skew of 90.9 ps misses 80 ps.
-- The top stops after its clock tree (run 5, `runs/suwannee_tm-clock-tree.rst`).
-  Its trunk matches the eight partition pins within 13.3 ps, but at 590 ps,
-  and the top's own tree reaches its flops at 973 ps on average, so the
-  600 ps insertion target is missed by far. No top routing, GDS, sign-off
-  run, flat timing, top scan flush or `make signoff` exists yet, and there
-  are no hand-off targets for the views.
+- Partition setup misses by 164 ps at SS over 2,210 endpoints, spread over
+  the descriptor queues' early lookup (its input now starts at the
+  calendar's select), the calendar's occupied bits, slot state, queue data
+  and the bank addresses (-60 to -164 ps each). Closing it needs setup
+  repair on extracted parasitics, which the flow does not do yet, or more
+  pipelining. Removal misses by 16 ps in shift mode at the port reset
+  synchronizer, and 14 pins miss the slew limit after routing.
+- The insertion delay target of 600 ps is missed at the top: the trunk
+  reaches the partition pins at about 480 ps and the partitions' flops lie
+  about 300 ps behind them, and the top's own tree is delayed to meet them
+  (786 ps mean). The specification's budget of 330 ps to a pin and 200 ps
+  inside a partition needs a faster trunk on M6 and M7 and a shallower
+  partition tree.
+- The top's tree is uneven: gated branches and long nets between the
+  channels left flops up to about 1 ns, and hold repair at the top inserted
+  27,626 buffers (18,659 in the functional mode, 8,967 in shift mode)
+  against placement parasitics.
 - The top is over its size bar (65,809 logic cells against 42,000): the
   pending queues and forwarding of the eight head slices and the response
   pools of the four refill lanes. Both levels are about three times their
   planned cell counts.
-- The RTL is not frozen, so the die outline is not yet derived in the
-  specification.
-- Each partition figure above comes from run 9, whose RTL is that of commit
-  c3a7bd1 and whose later stages were run by hand with the committed
-  scripts of commits up to a3e40c0; the top's come from run 5 on views of
-  an earlier partition clock-tree database. The fakeram macros have
-  abstract, typical-only models, so every memory timing is an estimate.
-- The final stage's own timing report (`build/port_sched/final_timing.txt`)
-  read +116 ps of worst setup slack with SS and FF loaded, where sign-off
-  read -272 ps on the same database. How that session assigns extracted
-  parasitics to each corner is suspect; no figure here comes from it.
+- Global routing of the top leaves 154 overflows (143 on M6) with 10% of
+  each layer held back; detailed routing is left to resolve them.
+- Setup repair at global route does not finish at either level, so the flow
+  repairs setup at placement and after the tree only.
+- The fakeram macros have abstract, typical-only models, so every memory
+  timing is an estimate.
+- The final stage's own timing report (`build/<level>/final_timing.txt`)
+  read +116 ps of worst setup slack in run 9 where sign-off read -272 ps;
+  its handling of extracted parasitics per corner is suspect, and no figure
+  here comes from it.
 - In shift mode OpenSTA passes no clock through a clock gate whose test
   enable is held at 1, so the project's clock check leaves 44% of the
   partition's flops unmeasured there; sign-off times them.
 - The bench's fairness check rebuilds V from the pins as a range; two
   trial traffic mixes made that model report V below its range on the
   unchanged RTL, and were left out of the runs undiagnosed.
+- Partition run 10 and top run 6 ran their later stages by hand with the
+  committed scripts where a settings change would have rebuilt earlier
+  stages unchanged (see their records); `make signoff` has not yet been run
+  from a clean checkout.
 
 ## Tools
 
