@@ -138,6 +138,8 @@ package rumur). Only SIGNOFF PASS is signed off.
 | `make offset-table-<level>` | the offset table at SS and FF, with slack on both sides of every scheduled element |
 | `make flat-timing` | setup and hold of the top with every partition copy, and skew across the hierarchy |
 | `make check-faults` | runs each of the five checks above on its fault case, which it must fail |
+| `make signoff` | in a clean checkout: both levels to GDS, `signoff run` on each, the project checks above, the fault cases and the hand-off views (`scripts/signoff.sh`; `KEEP_BUILD=1` reuses build/); outside CI |
+| `make handoff-port_sched`, `make handoff-suwannee_tm`, `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, routed netlist, SPEF and SDC of a level under `build/handoff/<level>` with SHA256SUMS |
 
 Set `NUM_THREADS` (default 4) to pin the thread count. Build output goes to
 `build/`; a stage reruns when the content of a file it reads changes.
