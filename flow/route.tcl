@@ -3,53 +3,67 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/${design}_settings.tcl
 source $::env(FLOW_DIR)/${design}_route_settings.tcl
-read_db $build_dir/groute.odb
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# With ROUTE_FROM_FILL set, start again from the filled database, whose
+# global routes are kept, and route in detail only
+if {[info exists ::env(ROUTE_FROM_FILL)]} {
+  read_db $build_dir/fill.odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+} else {
+  read_db $build_dir/groute.odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Repair hold at both corners against placement parasitics: first in the
-# functional mode, then in shift mode, where the scan paths have the 10 ns
-# period for setup. With the scan enable free in the functional mode, the
-# repair left the scan pins alone because their setup at 1.25 ns failed. In
-# shift mode the test pin is lifted from case analysis, since OpenSTA passes
-# no clock through a clock gate whose test enable is held at 1.
-# With global-route parasitics every inserted buffer would be routed again,
-# which made repair at global route many times slower.
-estimate_parasitics -placement
-report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin
-set ::env(SIGNOFF_MODE) shift
-read_constraints
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports test_mode]
-estimate_parasitics -placement
-report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin
-set ::env(SIGNOFF_MODE) func
-read_constraints
-set_propagated_clock [all_clocks]
-detailed_placement
-check_placement -verbose
+  # Repair hold at both corners against placement parasitics: first in the
+  # functional mode, then in shift mode, where the scan paths have the 10 ns
+  # period for setup. With the scan enable free in the functional mode, the
+  # repair left the scan pins alone because their setup at 1.25 ns failed. In
+  # shift mode the test pin is lifted from case analysis, since OpenSTA passes
+  # no clock through a clock gate whose test enable is held at 1.
+  # With global-route parasitics every inserted buffer would be routed again,
+  # which made repair at global route many times slower.
+  estimate_parasitics -placement
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $hold_margin
+  set ::env(SIGNOFF_MODE) shift
+  read_constraints
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -placement
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $hold_margin
+  set ::env(SIGNOFF_MODE) func
+  read_constraints
+  set_propagated_clock [all_clocks]
+  detailed_placement
+  check_placement -verbose
 
-# Route globally with some room left on every layer
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_iterations $groute_congestion_iterations {*}$groute_extra_args -congestion_report_file $build_dir/congestion.rpt
-estimate_parasitics -global_routing
-report_wns
-report_tns
-report_worst_slack -min
+  # Route globally with some room left on every layer
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  global_route -congestion_iterations $groute_congestion_iterations {*}$groute_extra_args -congestion_report_file $build_dir/congestion.rpt
+  estimate_parasitics -global_routing
+  report_wns
+  report_tns
+  report_worst_slack -min
 
-# Fill every gap in the rows, then connect the new cells' supplies
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+  # Fill every gap in the rows, then connect the new cells' supplies
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
 
-write_db $build_dir/fill.odb
+  write_db $build_dir/fill.odb
+}
 
 # Route in detail, within the layers set above
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+set extra_route_args {}
+if {[info exists detailed_route_args]} {
+  set extra_route_args $detailed_route_args
+}
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 {*}$extra_route_args
 check_antennas -report_file $build_dir/antenna.rpt
 
 write_db $build_dir/route.odb

@@ -51,3 +51,9 @@ set partition_latency_ps 296.0
 # Setup repair at global route, off: endpoints in percent, and a cap on moves
 set groute_repair_tns 100
 set groute_setup_iterations 0
+
+# Detailed routing of top run 6 had 60,355 violations at 90% of its first
+# pass after 49 minutes on 8 threads. The top's first pass stops after that
+# pass, so that it reaches GDS and sign-off however dirty; the count stays in
+# the route log and in sign-off's routing check.
+set detailed_route_args {-droute_end_iter 0}
