@@ -41,8 +41,8 @@ lib = { slow = "$partition/port_sched_SS.lib", typical = "$partition/port_sched_
 # Crossings: APB FIFOs and flags between apb_clk and core_clk, and the reset pins
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.g_wr_gray_sync[*].u_sync.d", "*.g_rd_gray_sync[*].u_sync.d", "*.rd_clear_ack", "*.rd_clear_req", "*.rd_clear_want", "*.u_wr_ack_sync.d", "*.u_wr_req_sync.d", "*.u_wr_want_sync.d", "*.lost_level"]
-reason = "Gray-coded FIFO pointers, the four-phase reset handshake flags and the departure-loss level (held two port cycles, four core cycles) each cross in a two-flop sync_bit"
+from = ["*.g_wr_gray_sync[*].u_sync.d", "*.g_rd_gray_sync[*].u_sync.d", "*.rd_clear_ack", "*.rd_clear_req", "*.rd_clear_want", "*.u_wr_ack_sync.d", "*.u_wr_req_sync.d", "*.u_wr_want_sync.d"]
+reason = "Gray-coded FIFO pointers and the four-phase reset handshake flags each cross in a two-flop sync_bit; the departure-loss level crosses inside the partition, whose own run lists it"
 
 [[crossing]]
 scheme = "qualified"
@@ -73,10 +73,16 @@ from = ["core_rst_n", "port_rst_n*", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset pin asserts asynchronously and reaches only a reset_sync pair, which releases it on its own clock"
 
+# Inputs that the register map ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are decoded by word address (apb_paddr[1:0] ignored, interface: APB), and no register has a field above bit 12, so write data bits 31 to 13 are not stored"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout"
 

@@ -729,9 +729,21 @@ module sched_calendar #(
 
   assign stage_lag = {stage_vtime, 10'd0} - {stage_tag, 9'd0, stage_fraction};
 
+`ifndef SYNTHESIS
+  // Check only once the unit has been in reset: in simulation its flops, the reset
+  // synchronizer among them, start at random values, and the first edges run before
+  // reset acts.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the pipeline rules
   always_ff @(posedge clk) begin
-    if (rst_n && run) begin
+    if (rst_n && reset_seen && run) begin
       assert (!(second && stage_valid && stage_timed && stage_stale)
               || stage_lag >= 25'(CAL_BUCKETS * 1024));
       assert (!(second && stage_valid) || stage_vtime == vtime);
@@ -745,5 +757,6 @@ module sched_calendar #(
       assert (!((!second && fetch_read) || (second && append_read_data)) || !read_word[31]);
     end
   end
+`endif
 
 endmodule

@@ -130,17 +130,38 @@ module sched_departure (
 
   assign drop = 2'(fifo_drop) + 2'(lost_seen && !lost_seen_last);
 
+`ifndef SYNTHESIS
+  // Check only once the unit has been in reset: in simulation its flops, the reset
+  // synchronizer among them, start at random values, and the first edges run before
+  // reset acts.
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  logic port_reset_seen = 1'b0;
+
+  always_ff @(posedge port_clk) begin
+    if (!port_rst_n) begin
+      port_reset_seen <= 1'b1;
+    end
+  end
+
   // Check counters
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && core_reset_seen) begin
       assert (!(req_accept && accepts == 5'd31));
     end
   end
 
   always_ff @(posedge port_clk) begin
-    if (port_rst_n) begin
+    if (port_rst_n && port_reset_seen) begin
       assert (credits + 4'(credit_in) - 4'(take) <= 4'd8);
     end
   end
+`endif
 
 endmodule

@@ -902,9 +902,21 @@ module sched_descriptor #(
     .release_read_pending (release_pending)
   );
 
+`ifndef SYNTHESIS
+  // Check only once the unit has been in reset: in simulation its flops, the reset
+  // synchronizer among them, start at random values, and the first edges run before
+  // reset acts.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check tables and queues
   always_ff @(posedge clk) begin
-    if (rst_n && run) begin
+    if (rst_n && reset_seen && run) begin
       assert (!grant_modify || grant_row.count != 16'd0);
       assert (!(req_accept && refills_open == '0 && !(grant_modify && grant_refill)));
       assert (refills_open <= 5'(REFILL_OPEN));
@@ -920,5 +932,6 @@ module sched_descriptor #(
       end
     end
   end
+`endif
 
 endmodule

@@ -194,13 +194,26 @@ module sched_write_queue #(
     assign lookup_data = newer_hit ? newer_data : head_data;
   end
 
+`ifndef SYNTHESIS
+  // Check only once the unit has been in reset: in simulation its flops, the reset
+  // synchronizer among them, start at random values, and the first edges run before
+  // reset acts.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check bounds and merge rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push_a && push_b && push_a_row == push_b_row));
       assert (count + CW'(append_a) + CW'(append_b) - CW'(pop) <= CW'(DEPTH));
       assert ($countones(merge_a) <= 1 && $countones(merge_b) <= 1);
     end
   end
+`endif
 
 endmodule
