@@ -154,3 +154,14 @@ after detailed routing from extraction. Area is cells and macros.
      - not routed
      - 242,995 um2 (75%)
      - suwannee_tm-clock-tree.rst
+   * - 6
+     - suwannee_tm
+     - 3eb8c54 (RTL freeze), views of port_sched run 10
+     - GDS (router's first pass only), sign-off run
+     - -211 ps (sign-off, SS)
+     - -13.3 ns
+     - -61 ps (sign-off, FF)
+     - 154 (global route)
+     - 79,632 (router), 2,777 shorts
+     - 249,469 um2 (75.8%)
+     - suwannee_tm-run6.rst

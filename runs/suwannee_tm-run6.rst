@@ -61,3 +61,106 @@ The violations sit where the top's cells and wires crowd the center column
 and the channels: the partitions take M1 to M5 over 62% of the die. The
 routed top is therefore not clean, and its sign-off run below judges a
 layout with known shorts and spacing faults.
+
+Sign-off
+--------
+
+``signoff run signoff/suwannee_tm.toml -j 12 --record`` ran on this
+database from the worktree at commit 17a51c8 (build folder signoff_top6),
+with partition run 10's LEF, GDS and Liberty views. Groups as reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - verdict
+     - figure or cause
+   * - bench, design, coverage, grid, macros, mutants, parasitics, corners,
+       constrained, exceptions, sdc, power, placement
+     - pass
+     -
+   * - size
+     - open
+     - 65,245 logic cells against 42,000
+   * - structure
+     - fail
+     - apb_paddr[1:0] and apb_pwdata[31:13] unread; the register map ignores
+       them, now listed under [[allow]] (commit 6a1db35)
+   * - crossings
+     - fail
+     - the departure-loss entry matched nothing at the top, where the
+       partition is a hardened block; removed (6a1db35)
+   * - gatesim
+     - fail
+     - the partition RTL's write-queue assertion fired from random starts
+       before reset; the partition's checks now start after reset
+       (6a1db35)
+   * - equiv, rtl
+     - fail
+     - the 16 partition scan inputs, tied in the RTL and rewired by the
+       stitch
+   * - electrical
+     - fail
+     - 110 pins over 320 ps at SS, worst 564 ps
+   * - slack
+     - fail
+     - setup -211 ps at SS (289 of 34,897 endpoints), output setup -126 ps,
+       hold -61 ps at FF (551 endpoints), removal -34 ps in shift mode
+   * - lvs
+     - fail
+     - 2,777 shorts from the stopped detailed route
+   * - clocks
+     - fail
+     - clock slew 309 ps at 683 pins (TT); core_clk port registers up to
+       132 ps from their mean
+   * - ir
+     - fail
+     - 36.2% VDD, 21.6% VSS
+
+A run of the structure, crossings, equiv and gatesim groups at commit
+6a1db35 on the same database (signoff_top6_fix) passed structure (21 unread
+inputs listed), crossings and all 24 gate-level runs; its equivalence run
+stopped with an ERROR because [[inserted]] names top ports only, and that
+entry was taken back (commit after 6a1db35).
+
+Project checks on the routed database (SS, extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+   * - core_clk insertion delay
+     - 987.9 ps (g_slice[0] head descriptor register)
+     - 600 ps
+   * - core_clk skew at the top
+     - 263.6 ps (724.2 to 987.9 ps)
+     - 100 ps
+   * - trunk arrivals at the eight partition pins
+     - 60.3 ps apart (balanced within 13.4 ps on placement parasitics)
+     - 20 ps
+   * - port clocks
+     - insertion 95 to 310 ps; skew over 100 ps on port_clk1 and 3, and
+       port registers 57 to 98 ps from their mean on ports 1, 3, 5 and 7
+     - 600 ps, 100 ps, 30 ps
+   * - hold buffers
+     - 27,626, 2,013.9 um2, 12.71% of 15,848 um2
+     - 8%
+   * - SLVT, utilization
+     - 9.2% of 107,148 cells; 75.8% of the core with partitions and banks
+     - 25%
+   * - head-bank clock offsets, SS
+     - u_head0 at -10.0 ps, the others within 25 ps of -40 ps; setup into
+       u_head7 -58.8 ps and u_head1 -36.4 ps
+     - about -40 ps
+   * - flat timing, FF func
+     - hold -61.1 ps on core_clk, -10.0 ps on port_clk7, -3.2 ps on port_clk1
+     - met
+   * - flat timing, SS shift
+     - setup met; hold -29.5 ps at port 3's reset synchronizer
+     - met
+   * - flat timing, SS func
+     - not measured: the session was killed for memory while the sign-off
+       run used the machine
+     - met

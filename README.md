@@ -22,12 +22,14 @@ notes in `doc/integration.rst` and the design review table in
 This is the first pass to layout. The RTL is frozen at commit 3eb8c54, and
 the specification derives the die outline from it: partition 137.376 x
 187.920 um at 52.7% starting utilization, die 816.480 x 408.240 um
-(die_area_um2 333,319.8). The partition is routed to GDS and its sign-off
-run ends SIGNOFF OPEN (run 10). The top is placed, has its clock tree and
-was being routed when these figures were written (run 6). Neither level is
-signed off. Each figure names the run that made it (`runs/index.rst`); the
+(die_area_um2 333,319.8). Both levels reach GDS. The partition's sign-off
+run ends SIGNOFF OPEN (run 10); the top's first sign-off run (run 6) fails
+on a layout whose detailed route was stopped after the router's first pass.
+Neither level is signed off. Each figure names the run that made it (`runs/index.rst`); the
 partition's come from run 10 (RTL 3eb8c54, scripts of commits up to 71d3fad,
-record commit d289b2b), the bench figures from commit 966ea48.
+record commit d289b2b), the top's from run 6 (RTL 3eb8c54, scripts up to
+17a51c8, sign-off run at 17a51c8 before the configuration fixes of
+6a1db35), the bench figures from commit 966ea48.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -49,7 +51,11 @@ record commit d289b2b), the bench figures from commit 966ea48.
 | top setup WNS after placement, SS | no worse than -0.06 ns | -27.1 ps (TNS -29.9 ps) | suwannee_tm run 6 |
 | top insertion delay | at most 600 ps | partition pins 473 to 486 ps, top flops 786 ps mean after the tree (placement parasitics) | suwannee_tm run 6 |
 | top setup and hold after the tree, SS | met | setup -107 ps, hold -218 ps before hold repair | suwannee_tm run 6 |
-| top routing, GDS, sign-off | as specified | in progress in run 6 | |
+| top routing | no violation | the router's first pass only: 79,632 violations; 2,777 shorts at LVS | suwannee_tm run 6 |
+| top setup and hold, sign-off | met | setup -211 ps (289 endpoints), output setup -126 ps, hold -61 ps at FF (551), removal -34 ps in shift mode | signoff slack, suwannee_tm run 6 |
+| top skew, trunk match, hold buffers | 100 ps; 20 ps; 8% | 263.6 ps; 60.3 ps; 12.71% (27,626 buffers) | check-clock- and check-hold-buffers-suwannee_tm, run 6 |
+| top static IR drop | 2% | 36.2% VDD, 21.6% VSS (not diagnosed) | signoff ir, run 6 |
+| top scan | every chain flushes | 17 chains traced with 0 problems; flush: see `runs/suwannee_tm-run6.rst` | `make scan-flush-suwannee_tm`, run 6 |
 
 What is closed: the specification, interface, integration and review
 documents; the Murphi cache and pipeline models and the slot-level
@@ -89,7 +95,19 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   pools of the four refill lanes. Both levels are about three times their
   planned cell counts.
 - Global routing of the top leaves 154 overflows (143 on M6) with 10% of
-  each layer held back; detailed routing is left to resolve them.
+  each layer held back, and the top's detailed route was stopped after the
+  router's first pass (79,632 violations, 2,777 shorts at LVS) so that the
+  top reached GDS and sign-off in this pass. The top's cells and wires crowd
+  the center column and channels, since the partitions take M1 to M5 over
+  62% of the die; routing the top clean needs fewer top cells (the size
+  bar), wider channels or a lower utilization of the center column.
+- The top's static IR drop reads 36.2% (VDD) and 21.6% (VSS) against 2%,
+  worst in the channel between the partition rows near (590, 209) um; not
+  diagnosed.
+- The partitions' scan inputs are tied in the top's RTL and rewired by the
+  scan stitch, so sign-off's equivalence and RTL checks find 16 partition
+  inputs that differ. Declaring the chain connections in the RTL would
+  remove it.
 - Setup repair at global route does not finish at either level, so the flow
   repairs setup at placement and after the tree only.
 - The fakeram macros have abstract, typical-only models, so every memory
