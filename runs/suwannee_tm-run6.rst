@@ -116,6 +116,19 @@ with partition run 10's LEF, GDS and Liberty views. Groups as reported:
    * - ir
      - fail
      - 36.2% VDD, 21.6% VSS
+   * - routing, drc
+     - fail
+     - 40 of 44 routing items and 19 of 22 deck items (1,294 M4 bends,
+       corner spacing on M2 to M4), from the stopped detailed route
+   * - levels
+     - open
+     - the partition's run is OPEN
+
+The whole run ended SIGNOFF FAIL with 14 groups passing, in 73 minutes. It
+recorded its figures in ``runs/signoff.csv`` with ``--record``. The scan
+flush of the routed top with the partitions' routed netlists
+(``make scan-flush-suwannee_tm``) traced 17 chains with no problem and
+flushed each with 0 mismatches.
 
 A run of the structure, crossings, equiv and gatesim groups at commit
 6a1db35 on the same database (signoff_top6_fix) passed structure (21 unread
@@ -160,6 +173,9 @@ Project checks on the routed database (SS, extracted parasitics):
    * - flat timing, SS shift
      - setup met; hold -29.5 ps at port 3's reset synchronizer
      - met
+   * - scan flush
+     - 17 chains, 0 mismatches
+     - every chain
    * - flat timing, SS func
      - not measured: the session was killed for memory while the sign-off
        run used the machine

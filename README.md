@@ -24,7 +24,7 @@ the specification derives the die outline from it: partition 137.376 x
 187.920 um at 52.7% starting utilization, die 816.480 x 408.240 um
 (die_area_um2 333,319.8). Both levels reach GDS. The partition's sign-off
 run ends SIGNOFF OPEN (run 10); the top's first sign-off run (run 6) fails
-on a layout whose detailed route was stopped after the router's first pass.
+SIGNOFF FAIL (14 groups pass) on a layout whose detailed route was stopped after the router's first pass.
 Neither level is signed off. Each figure names the run that made it (`runs/index.rst`); the
 partition's come from run 10 (RTL 3eb8c54, scripts of commits up to 71d3fad,
 record commit d289b2b), the top's from run 6 (RTL 3eb8c54, scripts up to
@@ -55,7 +55,7 @@ record commit d289b2b), the top's from run 6 (RTL 3eb8c54, scripts up to
 | top setup and hold, sign-off | met | setup -211 ps (289 endpoints), output setup -126 ps, hold -61 ps at FF (551), removal -34 ps in shift mode | signoff slack, suwannee_tm run 6 |
 | top skew, trunk match, hold buffers | 100 ps; 20 ps; 8% | 263.6 ps; 60.3 ps; 12.71% (27,626 buffers) | check-clock- and check-hold-buffers-suwannee_tm, run 6 |
 | top static IR drop | 2% | 36.2% VDD, 21.6% VSS (not diagnosed) | signoff ir, run 6 |
-| top scan | every chain flushes | 17 chains traced with 0 problems; flush: see `runs/suwannee_tm-run6.rst` | `make scan-flush-suwannee_tm`, run 6 |
+| top scan | every chain flushes | 17 chains, 0 mismatches | `make scan-flush-suwannee_tm`, run 6 |
 
 What is closed: the specification, interface, integration and review
 documents; the Murphi cache and pipeline models and the slot-level
