@@ -740,8 +740,11 @@ of the bank read (partition run 9 missed setup by 272 ps through the
 forwarding), and the top's unit assertions start once the unit has been in
 reset (the gate-level runs of partition run 9 fired them from random
 starts). A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit. The die outline derived from the frozen
-RTL is in Floorplan, below.
+failing test, named in its commit. One such change followed: commit
+6a1db35 starts the partition's assertions once the unit has been in reset,
+because the top's gate-level runs fired one from random starts; it is
+simulation only. The die outline derived from the frozen RTL is in
+Floorplan, below.
 
 Floorplan
 ---------

@@ -19,7 +19,9 @@ notes in `doc/integration.rst` and the design review table in
 
 ## Status
 
-This is the first pass to layout. The RTL is frozen at commit 3eb8c54, and
+This is the first pass to layout. The RTL is frozen at commit 3eb8c54 (one
+later change, 6a1db35, starts the partition's simulation assertions after
+reset, for the top's gate-level runs; it is under `ifndef SYNTHESIS`), and
 the specification derives the die outline from it: partition 137.376 x
 187.920 um at 52.7% starting utilization, die 816.480 x 408.240 um
 (die_area_um2 333,319.8). Both levels reach GDS. The partition's sign-off
