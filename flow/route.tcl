@@ -5,19 +5,14 @@ source $::env(FLOW_DIR)/${design}_settings.tcl
 source $::env(FLOW_DIR)/${design}_route_settings.tcl
 # With ROUTE_FROM_FILL set, start again from the filled database, whose
 # global routes are kept, and route in detail only
-if {[info exists ::env(ROUTE_FROM_FILL)]} {
-  read_db $build_dir/fill.odb
-  set ::clock_tree_built 1
-  read_constraints
-  set_propagated_clock [all_clocks]
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-} else {
-  read_db $build_dir/groute.odb
-  set ::clock_tree_built 1
-  read_constraints
-  set_propagated_clock [all_clocks]
-  set_routing_layers -signal $signal_layers -clock $clock_layers
+set from_fill [info exists ::env(ROUTE_FROM_FILL)]
+read_db $build_dir/[expr {$from_fill ? "fill.odb" : "groute.odb"}]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
+if {!$from_fill} {
   # Repair hold at both corners against placement parasitics: first in the
   # functional mode, then in shift mode, where the scan paths have the 10 ns
   # period for setup. With the scan enable free in the functional mode, the
