@@ -54,6 +54,21 @@ each with the committed script of the commit named.
      - about 10 minutes
      - final.gds with the eight partitions of run 10
 
+Runs that were stopped or tried on the way, each of which decided a
+setting:
+
+- Clock-tree trials on top run 5's placement (scratch builds, 2 threads
+  each): ``-repair_clock_nets`` took setup after the tree from -86 to
+  -68 ps and hold from -419 to -222 ps; adding
+  ``-distance_between_buffers 60`` gave -102 ps. The first became the top's
+  setting (commit c73a494).
+- Global routing with 25% of each layer held back was still removing
+  overflow after 24 extra iterations (about 40 minutes); it was stopped, and
+  the top now holds back 10% and lets overflow through (a757cd8).
+- Slew repair on global-route parasitics showed no progress on 80,569 nets
+  in 15 minutes; it was stopped, and the top now repairs slew on the
+  placement estimate (613d28f).
+
 A first detailed route on 8 threads, with the router's iterations
 unlimited, had 60,355 violations at 90% of its first pass after 49 minutes;
 it was stopped so that the top could reach GDS and sign-off in this pass.

@@ -49,7 +49,7 @@ record commit d289b2b), the top's from run 6 (RTL 3eb8c54, scripts up to
 | partition SRAM clock offsets | about -40 ps each | -39.1 to -42.9 ps at the tree; within 25 ps of plan after routing, with negative setup slack on the paths into them (worst -97.8 ps) | offset-table-port_sched, run 10 |
 | partition routing, DRC, LVS, IR drop, power | clean; 1% | clean; IR passes; 35.65 mW on the sustained workload | signoff, run 10 |
 | partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 10's final.v |
-| top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,809 logic cells after synthesis | suwannee_tm synthesis |
+| top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm run 6 synthesis |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -27.1 ps (TNS -29.9 ps) | suwannee_tm run 6 |
 | top insertion delay | at most 600 ps | partition pins 473 to 486 ps, top flops 786 ps mean after the tree (placement parasitics) | suwannee_tm run 6 |
 | top setup and hold after the tree, SS | met | setup -107 ps, hold -218 ps before hold repair | suwannee_tm run 6 |
