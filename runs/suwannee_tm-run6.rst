@@ -69,6 +69,10 @@ setting:
   in 15 minutes; it was stopped, and the top now repairs slew on the
   placement estimate (613d28f).
 
+Layout picture of the routed top (``flow/picture.py`` on final.def: cell
+outlines blue, partitions grey with their M5 straps, head banks and pins
+green, M5 wiring red): ``runs/suwannee_tm_route.png``.
+
 A first detailed route on 8 threads, with the router's iterations
 unlimited, had 60,355 violations at 90% of its first pass after 49 minutes;
 it was stopped so that the top could reach GDS and sign-off in this pass.

@@ -10,6 +10,8 @@ queuing on a calendar and is placed eight times (`u_port0` to `u_port7`).
 of every flow in eight 2048x39 head-cell banks, refills them from DRAM and
 holds the APB registers.
 
+![Routed top, run 6](runs/suwannee_tm_route.png)
+
 ![Routed partition, run 10](runs/port_sched_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
