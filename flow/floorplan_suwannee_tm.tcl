@@ -175,6 +175,57 @@ dict for {group names} $groups {
   puts "floorplan: [llength $names] pins in group $group"
 }
 
+# The pin placer packs a group where its unplaced cells pull it: in run 6 the
+# 400 refill pins stood in 38 um of the east edge and the 264 enqueue pins in
+# 25 um of the south edge, and their wires filled the channel between the
+# east partitions and the column's south end. The wide groups are spread
+# evenly over their edge instead, each lane's pins together, on the pin
+# layer's tracks.
+proc lane_order {names} {
+  set keyed {}
+  foreach name $names {
+    set lane 9
+    regexp {^[a-z]+_?[a-z]*?(\d)_} $name -> lane
+    lappend keyed [list $lane $name]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -dictionary -index 1 $keyed]] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+proc spread_pins {names side from to} {
+  set names [lane_order $names]
+  set step [expr {($to - $from) / double([llength $names])}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    set along [expr {$::pin_track_offset + $::pin_track_pitch * round(($along - $::pin_track_offset) / $::pin_track_pitch)}]
+    switch $side {
+      right {
+        place_pin -pin_name $name -layer $::pin_layer_horizontal -pin_size $::pin_size_horizontal \
+          -location [list [expr {$::die_width - [lindex $::pin_size_horizontal 0] / 2.0}] $along]
+      }
+      left {
+        place_pin -pin_name $name -layer $::pin_layer_horizontal -pin_size $::pin_size_horizontal \
+          -location [list [expr {[lindex $::pin_size_horizontal 0] / 2.0}] $along]
+      }
+      bottom {
+        place_pin -pin_name $name -layer $::pin_layer_vertical -pin_size $::pin_size_vertical \
+          -location [list $along [expr {[lindex $::pin_size_vertical 1] / 2.0}]]
+      }
+    }
+    incr index
+  }
+  puts [format "floorplan: %d pins spread on the %s edge from %.3f to %.3f um, %.3f um apart" \
+    [llength $names] $side $from $to $step]
+}
+set edge_low [expr {$core_margin_y + $channel}]
+set edge_high [expr {$die_height - $core_margin_y - $channel}]
+spread_pins [dict get $groups east] right $edge_low $edge_high
+spread_pins [dict get $groups west] left $edge_low $edge_high
+spread_pins [dict get $groups south] bottom [expr {$column_x0 + $channel}] [expr {$column_x0 + $column_width - $channel}]
+
 # Swap flops for scan twins
 source $::env(FLOW_DIR)/scan_swap.tcl
 

@@ -18,13 +18,13 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -fo
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset_y
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset_x
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Space the upper vias apart, since the default arrays break the via spacing rules
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -33,9 +33,13 @@ define_pdn_grid -name heads -voltage_domains CORE -macro -cells fakeram7_2048x39
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid heads -layers {M4 M5}
 
-# Partitions: their M5 supply pins to the M6 straps across them
+# Partitions: their M5 supply pins to the M6 straps across them. The halo is
+# the rows' own (macro_halo), so that the channel straps reach the rows next
+# to the partitions: with a wider halo, the outer rows of the channel between
+# the partition rows had no strap above them and fed along their rails
+# (run 6: 254 mV at those rows, 36% of VDD).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells port_sched \
-  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen

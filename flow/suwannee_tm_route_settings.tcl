@@ -52,8 +52,9 @@ set partition_latency_ps 296.0
 set groute_repair_tns 100
 set groute_setup_iterations 0
 
-# Detailed routing of top run 6 had 60,355 violations at 90% of its first
-# pass after 49 minutes on 8 threads. The top's first pass stops after that
-# pass, so that it reaches GDS and sign-off however dirty; the count stays in
-# the route log and in sign-off's routing check.
-set detailed_route_args {-droute_end_iter 0}
+# Detailed routing runs to the end. Run 6 stopped it after the router's
+# first pass (79,632 violations left), with the refill and enqueue pins
+# packed into a few um of their edges and the cells in dense blobs beside
+# the banks; the floorplan now spreads those pins and the placement is less
+# dense.
+set detailed_route_args {}

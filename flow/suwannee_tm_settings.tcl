@@ -5,7 +5,6 @@ set channel 10.8
 set core_margin_x 0.864
 set core_margin_y 2.16
 set macro_halo 0.54
-set partition_halo 1.08
 set tap_distance 25
 set tap_row_min_width 2.0
 
@@ -30,6 +29,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# The platform's tracks for pins: M4 rows and M5 columns start at 0.012 um
+# and repeat every 0.048 um
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+set pin_size_horizontal {0.084 0.024}
+set pin_size_vertical {0.024 0.084}
 
 # Power grid
 set rail_width 0.018
@@ -42,12 +47,29 @@ set m6_pitch 10.8
 set m7_width 0.544
 set m7_spacing 0.096
 set m7_pitch 21.6
+# M6 to M7 vias: a cut pitch of 0.078 um left cuts 34 nm apart across the
+# array, against 45 nm (run 6, V6.S.1-2-3 in the grid's arrays)
+set m6_m7_cut_pitch {0.34 0.08}
+# The M8 and M9 mesh carries no signal, so it is dense: at a 50 um pitch the
+# current of each bump spread through 1.6 um straps 50 um apart, and static
+# drop read 25 to 40 mV far from any fault (run 6). Each strap starts at the
+# core edge plus its offset, VSS first and VDD 2.4 um after it: VDD straps lie
+# at x = 13.264 + 12.5 i on M9 and y = 12.5 j on M8, so that every VDD bump
+# (x = 13.264 + 50 i, y = 25 + 50 j) sits on a crossing; VSS bumps
+# (x = 10.864 + 50 i, y = 50 j) sit on a VSS M9 strap, 2.4 um from a VSS M8
+# strap.
 set mesh_width 1.6
 set mesh_spacing 0.8
-set mesh_pitch 50.0
+set mesh_pitch 12.5
+set mesh_offset_x 10.0
+set mesh_offset_y 7.94
 
 # Placement
-set place_density 0.6
+# Run 6 placed at 0.6: the top's cells stood in dense blobs beside the banks
+# while most of the column's north and south ends stayed empty, and detailed
+# routing left 1,000 to 2,400 violations per 50 um square there. At 0.4 they
+# take about half again as much of the column.
+set place_density 0.4
 set place_overflow 0.1
 
 # Scan chains: index, clock port, block chains joined in
