@@ -81,10 +81,10 @@ reason = "registers are decoded by word address (apb_paddr[1:0] ignored, interfa
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout; the stitch also drives the partitions' scan inputs, which the RTL ties low"
 
 # Power: bumps at a 50 um pitch per rail, staggered 25 um between the rails,
 # over the 816.48 x 408.24 um die.
