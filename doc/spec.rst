@@ -898,7 +898,11 @@ routes signals up to M7 and crosses the partitions on M6 and M7. Its grid
 has M1 and M2 rails in every top row (channels included), M5 straps over
 the head-cell banks, whose supply pins are horizontal M4, and in every
 channel, M6 and M7 straps, and an M8 and M9 mesh fed from a 50 um bump
-array, which signoff takes as the power sources.
+array, which signoff takes as the power sources. The mesh carries no
+signal, so it is dense: 1.6 um straps of each rail every 12.5 um on both
+layers, with every VDD bump on a crossing of VDD straps and every VSS bump
+on a VSS M9 strap, 2.4 um from a VSS M8 strap. The channel straps reach the
+rows next to the partitions and banks.
 
 The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add: 1% inside a partition and 2% at the top. At the

@@ -21,6 +21,9 @@ if {!$from_fill} {
   # no clock through a clock gate whose test enable is held at 1.
   # With global-route parasitics every inserted buffer would be routed again,
   # which made repair at global route many times slower.
+  if {[info exists hold_buffer_cells]} {
+    unset_dont_use $hold_buffer_cells
+  }
   estimate_parasitics -placement
   report_worst_slack -min
   repair_timing -hold -hold_margin $hold_margin

@@ -18,6 +18,11 @@ set sram_tap_ps_per_um 0.3
 set sram_tap_tries 4
 # Hold margin in ps, against placement parasitics (see the partition's settings)
 set hold_margin 15
+# Offer the delay cells to hold repair. Run 6 fixed hold with 27,626 BUFx2
+# (12.7% of the cell area, against 8%); HB4xp67 gives about 38 ps at FF for
+# 0.102 um2 where BUFx2 gives 17 ps for 0.073 um2. The platform bars every
+# *xp* cell, these too.
+set hold_buffer_cells {HB4xp67_ASAP7_75t_R}
 
 # Routing. The placer fills beside each cell with fill of the same
 # threshold voltage, so every flavour is offered.
