@@ -130,16 +130,16 @@ Pins and timing
      - pins
      - budget at the block pin
    * - south
-     - ``enq0`` .. ``enq3``
+     - ``enq0`` .. ``enq3``, evenly spaced under the center column, lane 0 westmost
      - 550 ps in and out
    * - east
-     - ``dram_req0`` .. ``dram_req3``, ``dram_rsp0`` .. ``dram_rsp3``
+     - ``dram_req0`` .. ``dram_req3``, ``dram_rsp0`` .. ``dram_rsp3``, evenly spaced over the edge, lane 0 southmost with each lane's request and response pins together
      - 625 ps in, 500 ps out
    * - north
      - ``dep0`` .. ``dep7`` from west to east, each port's clock beside its port
      - 1.0 ns in and out, on the port's clock
    * - west
-     - APB, ``apb_clk``, every reset, scan and test pins
+     - APB, ``apb_clk``, every reset, scan and test pins, evenly spaced over the edge in name order
      - 5 ns on APB
    * - southwest corner
      - ``core_clk``

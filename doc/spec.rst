@@ -874,13 +874,13 @@ Pin sides
      - departure ports and port clocks, each above its partition's column, in port order from west to east
      - departure port, ``port_clk``, ``port_rst_n``, port scan chain
    * - east
-     - refill request and response lanes
+     - refill request and response lanes, evenly spaced over the edge, lane by lane from the south
      - every other pin, facing the center column (west after the MY mirror)
    * - south
-     - enqueue lanes, below the center column
+     - enqueue lanes, evenly spaced below the center column
      - ``core_clk``
    * - west
-     - APB, every reset, scan and test pins
+     - APB, every reset, scan and test pins, evenly spaced over the edge
      -
    * - southwest corner
      - ``core_clk``
