@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/${design}_settings.tcl
 source $::env(FLOW_DIR)/${design}_route_settings.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -27,6 +27,13 @@ write_verilog -include_pwr_gnd $build_dir/final_pg.v
 # Extract and time every corner loaded
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
+
+# Read the parasitics back at each corner. Extracted into a session with two
+# corners, the slow corner was timed without wire loads (+143 ps of setup
+# slack on partition run 10 where OpenSTA with the SPEF reads -164 ps).
+foreach spef_corner $corners {
+  read_spef -corner $spef_corner $build_dir/final.spef
+}
 set report $build_dir/final_timing.txt
 report_design_area
 report_clock_skew > $report

@@ -104,8 +104,14 @@ build/%/route.odb: build/%/groute.odb $(call stamp,$(FLOW_DIR)/route.tcl) $$(cal
     $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
 	$(call run_stage,$*,route,route.tcl,CORNERS="SS FF")
 
+# Setup repair on the routed database against its extracted parasitics, by
+# threshold-voltage swaps that keep the wires
+build/%/eco.odb: build/%/route.odb $(call stamp,$(FLOW_DIR)/eco.tcl) $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) \
+    $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
+	$(call run_stage,$*,eco,eco.tcl,CORNERS="SS FF")
+
 # Final database, netlist and parasitics
-build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/route.odb $(call stamp,$(FLOW_DIR)/final.tcl)
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/eco.odb $(call stamp,$(FLOW_DIR)/final.tcl)
 	$(call run_stage,$*,final,final.tcl,CORNERS="SS FF")
 
 # GDS by KLayout from the final DEF and the cells' layouts. The technology file
@@ -164,7 +170,7 @@ check-floorplan-fault-port_sched: build/port_sched/global_place.odb $(call stamp
 # Keep every checkpoint and view, since make would delete them as intermediates
 .SECONDARY:
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/place.odb build/%/place.png \
-  build/%/clock_tree.odb build/%/groute.odb build/%/route.odb build/%/final.odb build/%/final.gds
+  build/%/clock_tree.odb build/%/groute.odb build/%/route.odb build/%/eco.odb build/%/final.odb build/%/final.gds
 
 # Stage targets
 .PHONY: check-floorplan-% check-floorplan-fault-port_sched abstract-port_sched
@@ -176,6 +182,7 @@ place-%: build/%/place.odb build/%/place.png ;
 cts-%: build/%/clock_tree.odb ;
 groute-%: build/%/groute.odb ;
 route-%: build/%/route.odb ;
+eco-%: build/%/eco.odb ;
 final-%: build/%/final.odb ;
 gds-%: build/%/final.gds ;
 abstract-port_sched: build/port_sched/port_sched.lef build/port_sched/port_sched_SS.lib \

@@ -34,3 +34,16 @@ foreach vt {R L SL} {
 # Setup repair at global route, off: endpoints in percent, and a cap on moves
 set groute_repair_tns 100
 set groute_setup_iterations 0
+
+# ECO on the routed database. Setup repair swaps threshold voltage only, which
+# keeps every wire. With sizing as well, run 10 reached -72 ps before routing,
+# but the detailed route of its 776 changed nets drew every net again (1.8
+# million violations at 70% of the first pass) and was stopped.
+set eco_setup_sequence vt_swap
+set eco_repair_tns 100
+# Passes per endpoint; without a cap the repair dwelt on one endpoint for
+# hundreds of passes
+set eco_setup_passes 50
+# Hold slack in ps that a mode may lose below zero or below its earlier miss
+set eco_hold_loss 0
+set eco_slvt_percent 25

@@ -63,3 +63,11 @@ set groute_setup_iterations 0
 # the banks; the floorplan now spreads those pins and the placement is less
 # dense.
 set detailed_route_args {}
+
+# ECO on the routed database: setup repair by threshold-voltage swaps only,
+# which keep every wire (see the partition's settings)
+set eco_setup_sequence vt_swap
+set eco_repair_tns 100
+set eco_setup_passes 50
+set eco_hold_loss 0
+set eco_slvt_percent 25

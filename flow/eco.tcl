@@ -1,0 +1,154 @@
+# Setup repair on the routed database
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/${design}_settings.tcl
+source $::env(FLOW_DIR)/${design}_route_settings.tcl
+
+# Copy the routed database where the design has no ECO settings
+if {![info exists eco_setup_sequence]} {
+  puts "flow: no ECO settings for $design, eco.odb is a copy of route.odb"
+  file copy -force $build_dir/route.odb $build_dir/eco.odb
+  exit
+}
+
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Extract the routed layout and read the SPEF back at each corner. Loaded by
+# extract_parasitics into a session with two corners, the slow corner is
+# timed without wire loads (+133 ps of setup slack where OpenSTA reads -164).
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/route.spef
+foreach spef_corner $corners {
+  read_spef -corner $spef_corner $build_dir/route.spef
+}
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# Measure hold in both modes, at both corners
+proc worst_hold {} {
+  set worst [dict create]
+  foreach mode {shift func} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_constraints
+    set_propagated_clock [all_clocks]
+    dict set worst $mode [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts "flow: worst hold slack in mode $mode [format %.2f [dict get $worst $mode]] ps"
+  }
+  return $worst
+}
+set hold_before [worst_hold]
+
+# Record each cell's master
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Clear the fill, whose threshold voltage follows its neighbours'
+remove_fillers
+
+# Start incremental global route before any cell changes: without it, the
+# router's callback crashed on the first swap (GlobalRouter::addDirtyNet)
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -start_incremental
+
+# Repair setup at the slow corner. Pin swaps and the last gasp are off, since
+# they act outside the move sequence.
+repair_timing -setup -sequence $eco_setup_sequence -repair_tns $eco_repair_tns \
+  -max_passes $eco_setup_passes -skip_pin_swap -skip_last_gasp -verbose
+report_wns
+report_tns
+report_worst_slack -max
+
+# Stop where the repair made hold worse in either mode: a new miss, or a
+# deeper one than before
+set hold_after [worst_hold]
+foreach mode {shift func} {
+  set floor [expr {min([dict get $hold_before $mode], 0) - $eco_hold_loss}]
+  if {[dict get $hold_after $mode] < $floor} {
+    error "hold slack in mode $mode fell to [format %.2f [dict get $hold_after $mode]] ps, under [format %.2f $floor]"
+  }
+}
+
+# Stop on any cell whose layout changed, since only threshold-voltage swaps
+# keep every pin shape and wire of the routed database
+set swapped 0
+set slvt_cells 0
+set logic_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|DECAP|FILLER)} $master]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL $master]} {
+    incr slvt_cells
+  }
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "$name ($master) is a new cell"
+  }
+  set was [dict get $before $name]
+  if {[regsub {_(R|L|SL)$} $master {}] ne [regsub {_(R|L|SL)$} $was {}]} {
+    error "$name changed from $was to $master, which is no threshold-voltage swap"
+  }
+  if {$master ne $was} {
+    incr swapped
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+puts "flow: $swapped cells swapped, SLVT [format %.1f $slvt_share]% of $logic_cells cells"
+if {$slvt_share >= $eco_slvt_percent} {
+  error "SLVT share [format %.1f $slvt_share]% reaches the $eco_slvt_percent% limit"
+}
+
+# Fill the rows again, with fill of the threshold voltage of its neighbours
+filler_placement $filler_cells
+set fill_masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DECAP|FILLER)} $master]} {
+    dict set fill_masters [$inst getLocation] $master
+  }
+}
+
+# Apply the swaps to a fresh copy of the routed database. This session's
+# database may not be written: extraction encodes its wires afresh without the
+# router's patches, and global route leaves the swapped cells' nets without
+# wires at the end of an incremental run.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build_dir/route.odb
+set block [[$routed getChip] getBlock]
+set fill_swaps 0
+set fill_kept 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[regexp {^(DECAP|FILLER)} $master]} {
+    # Keep fill whose place or size the new fill does not repeat
+    set location [$inst getLocation]
+    if {![dict exists $fill_masters $location] ||
+        [regsub {_(R|L|SL)$} [dict get $fill_masters $location] {}] ne [regsub {_(R|L|SL)$} $master {}]} {
+      incr fill_kept
+      continue
+    }
+    set new [dict get $fill_masters $location]
+    incr fill_swaps [expr {$new ne $master}]
+  } else {
+    set new [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    if {[regsub {_(R|L|SL)$} $master {}] ne [regsub {_(R|L|SL)$} $new {}]} {
+      error "$name would change from $master to $new"
+    }
+  }
+  if {$new ne $master} {
+    $inst swapMaster [$routed findMaster $new]
+  }
+}
+puts "flow: threshold voltage of $fill_swaps fill cells matched to their neighbours, $fill_kept kept"
+odb::write_db $routed $build_dir/eco.odb

@@ -147,7 +147,7 @@ package rumur). Only SIGNOFF PASS is signed off.
 | `make bench` | builds the bench once and runs its twelve runs on the RTL |
 | `make model` | the two Murphi models and the performance model (outside CI) |
 | `make place-port_sched` | partition from synthesis to detailed placement |
-| `make cts-<level>`, `groute-<level>`, `route-<level>`, `final-<level>`, `gds-<level>` | the later stages: clock tree and setup repair, global route, hold repair with fill and detailed route, extraction and final views, GDS by KLayout |
+| `make cts-<level>`, `groute-<level>`, `route-<level>`, `eco-<level>`, `final-<level>`, `gds-<level>` | the later stages: clock tree and setup repair, global route, hold repair with fill and detailed route, setup repair by threshold-voltage swaps on the routed database (a copy where the level has no ECO settings), extraction and final views, GDS by KLayout |
 | `make abstract-port_sched` | the partition's LEF and its SS, FF and TT Liberty, one corner per session, from the routed database (`ABSTRACT_SOURCE=clock_tree` for early views) |
 | `make place-suwannee_tm` | top from synthesis to detailed placement, with the partition's views |
 | `make check-floorplan-port_sched` | floorplan and scan targets on the placed partition |
