@@ -99,6 +99,17 @@ after detailed routing from extraction. Area is cells and macros.
      - 0
      - 13,858 um2 (55.6%)
      - port_sched-run10.rst
+   * - 10 ECO
+     - port_sched
+     - 3eb8c54 (RTL freeze)
+     - GDS, sign-off run
+     - -55.0 ps (sign-off, SS)
+     - -2.58 ns
+     - met at FF; removal -16.1 ps in shift mode
+     - 0
+     - 0 (wires of run 10)
+     - 13,858 um2 (55.6%)
+     - port_sched-run10-eco.rst
    * - 1
      - suwannee_tm
      - 18:20 working copy

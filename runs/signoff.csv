@@ -12,8 +12,8 @@ port_sched,exceptions,12
 port_sched,hold_slack_ns,-0.01711
 port_sched,max_delays_ns,13.81
 port_sched,period_ns,1.25
-port_sched,power_mw,35.65
-port_sched,setup_slack_ns,-0.164027
+port_sched,power_mw,35.6847
+port_sched,setup_slack_ns,-0.055009
 port_sched,synth_cells,70646
 port_sched,timed_endpoints,44468
 port_sched,wire_length_um,477839
