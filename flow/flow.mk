@@ -141,6 +141,16 @@ build/%/place.png: build/%/place.odb $(call stamp,$(FLOW_DIR)/picture.py)
 	  -rd lefs="$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
 	  asap7sc7p5t_28_SL_1x_220121a $(MACROS_$*),$(PLATFORM_DIR)/lef/$(lef).lef) $(abspath $(BLOCK_LEFS_$*))" -rd png=$@
 
+# Static IR estimate of a database (DB=, default the final one), with the
+# partitions' and banks' power given in mW and bumps on a 50 um grid; a
+# diagnostic of the grid, not sign-off's analysis
+IR_BLOCK_POWER_MW ?= port_sched 35.7 fakeram7_2048x39 3.0
+ir-estimate-%: $(LIB_DIR)/.unzipped
+	@mkdir -p build/$*/ir_estimate
+	$(call flow_env,$*) DB=$(or $(DB),build/$*/final.odb) OUT_DIR=build/$*/ir_estimate \
+	  BLOCK_POWER_MW="$(IR_BLOCK_POWER_MW)" BUMP_PITCH=50 BUMP_SIZE=2 \
+	  $(OPENROAD) $(FLOW_DIR)/ir_estimate.tcl 2>&1 | tee build/$*/ir_estimate/ir.log
+
 # Partition views for the top, one corner per session, from the routed
 # database with its parasitics. ABSTRACT_SOURCE=clock_tree gives early views
 # for a trial of the top before the partition is routed.
@@ -173,7 +183,7 @@ check-floorplan-fault-port_sched: build/port_sched/global_place.odb $(call stamp
   build/%/clock_tree.odb build/%/groute.odb build/%/route.odb build/%/eco.odb build/%/final.odb build/%/final.gds
 
 # Stage targets
-.PHONY: check-floorplan-% check-floorplan-fault-port_sched abstract-port_sched
+.PHONY: ir-estimate-% check-floorplan-% check-floorplan-fault-port_sched abstract-port_sched
 synth-%: build/%/synth.v ;
 floorplan-%: build/%/floorplan.odb ;
 pdn-%: build/%/pdn.odb ;

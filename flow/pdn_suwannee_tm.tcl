@@ -30,16 +30,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Head banks: M4 supply pins to the M5 straps above them
 define_pdn_grid -name heads -voltage_domains CORE -macro -cells fakeram7_2048x39 \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid heads -layers {M4 M5}
 
-# Partitions: their M5 supply pins to the M6 straps across them. The halo is
-# the rows' own (macro_halo), so that the channel straps reach the rows next
-# to the partitions: with a wider halo, the outer rows of the channel between
-# the partition rows had no strap above them and fed along their rails
-# (run 6: 254 mV at those rows, 36% of VDD).
+# Partitions: their M5 supply pins to the M6 straps across them
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells port_sched \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen
