@@ -26,39 +26,49 @@ later change, 6a1db35, starts the partition's simulation assertions after
 reset, for the top's gate-level runs; it is under `ifndef SYNTHESIS`), and
 the specification derives the die outline from it: partition 137.376 x
 187.920 um at 52.7% starting utilization, die 816.480 x 408.240 um
-(die_area_um2 333,319.8). Both levels reach GDS. The partition's sign-off
-run ends SIGNOFF OPEN (run 10); the top's first sign-off run (run 6) fails
-SIGNOFF FAIL (14 groups pass) on a layout whose detailed route was stopped after the router's first pass.
-Neither level is signed off. Each figure names the run that made it (`runs/index.rst`); the
-partition's come from run 10 (RTL 3eb8c54, scripts of commits up to 71d3fad,
-record commit d289b2b), the top's from run 6 (RTL 3eb8c54, scripts up to
-17a51c8, sign-off run at 17a51c8 before the configuration fixes of
-6a1db35), the bench figures from commit 966ea48.
+(die_area_um2 333,319.8). Neither level is signed off.
+
+- The partition's latest result is run 10 with the setup ECO: SIGNOFF OPEN,
+  24 groups passing, slack and electrical open (RTL 3eb8c54, scripts of
+  commits up to 71d3fad for run 10 and 3fe638b for the ECO, record commit
+  d4ae571; `runs/port_sched-run10-eco.rst`).
+- The top's latest sign-off run is run 6: SIGNOFF FAIL, 14 groups passing, on
+  a layout whose detailed route was stopped after the router's first pass
+  (scripts up to 17a51c8; `runs/suwannee_tm-run6.rst`). A run of the equiv
+  and rtl groups on the same layout at commit 4db38db passes both.
+- Top run 7 (scripts of commits 8220364 to 3fe638b) answers run 6's routing,
+  grid and hold reports and was still in detailed routing when these figures
+  were written (`runs/suwannee_tm-run7.rst`); it has no sign-off run.
+
+Each figure names the run that made it (`runs/index.rst`); the bench
+figures come from commit 966ea48.
 
 | target | required | measured | run |
 |---|---|---|---|
-| departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | signoff bench, port_sched run 10 |
+| departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | signoff bench, port_sched run 10 ECO |
 | bench runs | all pass | 24 of 24 items (12 runs) | signoff bench at 966ea48 |
 | line and branch coverage, partition RTL | 90% each | 100% of 877 lines, 100% of 309 branches | signoff coverage, port_sched run 10 |
 | mutants caught, partition RTL | 85% of all, 70% in control logic | 26 of 30 (86.7%), 17 of 20 (85%) | signoff mutants, port_sched run 10 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack and electrical open | port_sched run 10 (`runs/port_sched-run10.rst`) |
-| partition setup, SS | met | -164 ps, 2,210 of 22,128 endpoints | signoff slack, run 10 |
-| partition hold, FF | met | met (+2.1 ps at FF); removal -16.1 ps in shift mode | signoff slack, run 10 |
-| partition slew | 320 ps | 14 pins over, worst 341 ps | signoff electrical, run 10 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 groups pass; slack and electrical open | port_sched run 10 ECO |
+| partition setup, SS | met | -55.0 ps, 81 of 22,128 endpoints (run 10: -164 ps, 2,210) | signoff slack, run 10 ECO |
+| partition hold, FF | met | met (+2.1 ps at FF); removal -16.1 ps in shift mode | signoff slack, run 10 ECO |
+| partition slew | 320 ps | 14 pins over, worst 341 ps | signoff electrical, run 10 ECO |
 | partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 318.0 ps, skew 47.2 ps | check-clock-port_sched, run 10 |
 | partition hold-buffer area | under 8% of cell area | 3.22% (4,721 buffers) | check-hold-buffers-port_sched, run 10 |
-| partition SLVT share, utilization | under 25%; 53% at the start | 12.8%; 55.6% after routing | check-cells-port_sched, run 10 |
-| partition SRAM clock offsets | about -40 ps each | -39.1 to -42.9 ps at the tree; within 25 ps of plan after routing, with negative setup slack on the paths into them (worst -97.8 ps) | offset-table-port_sched, run 10 |
-| partition routing, DRC, LVS, IR drop, power | clean; 1% | clean; IR passes; 35.65 mW on the sustained workload | signoff, run 10 |
+| partition SLVT share, utilization | under 25%; 53% at the start | 14.0%; 55.6% after routing | check-cells-port_sched, run 10 ECO |
+| partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; slack on both sides positive but one at the bucket macro (-53.6 ps, SS) | offset-table-port_sched, run 10 ECO |
+| partition routing, DRC, LVS, IR drop, power | clean; 1% | clean; IR passes; 35.68 mW on the sustained workload | signoff, run 10 ECO |
 | partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 10's final.v |
-| top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm run 6 synthesis |
-| top setup WNS after placement, SS | no worse than -0.06 ns | -27.1 ps (TNS -29.9 ps) | suwannee_tm run 6 |
-| top insertion delay | at most 600 ps | partition pins 473 to 486 ps, top flops 786 ps mean after the tree (placement parasitics) | suwannee_tm run 6 |
-| top setup and hold after the tree, SS | met | setup -107 ps, hold -218 ps before hold repair | suwannee_tm run 6 |
-| top routing | no violation | the router's first pass only: 79,632 violations; 2,777 shorts at LVS | suwannee_tm run 6 |
+| top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
+| top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
+| top insertion delay | at most 600 ps | partition pins 482 to 493 ps, top flops 787 ps mean after the tree (placement parasitics) | suwannee_tm run 7 |
+| top setup and hold after the tree, SS | met | setup -127 ps, hold -248 ps before hold repair | suwannee_tm run 7 |
+| top hold-buffer area | under 8% of cell area | 7.36% (11,134 cells, mostly HB4xp67) on the filled database; run 6: 12.71% | check-hold-buffers-suwannee_tm, run 7 fill.odb |
+| top SLVT share | under 25% | 10.8% on the filled database | check-cells-suwannee_tm, run 7 fill.odb |
+| top routing | no violation | 9,759 router violations after the first iteration (run 6: 67,775 after the first pass, stopped there) | suwannee_tm run 7, still routing |
 | top setup and hold, sign-off | met | setup -211 ps (289 endpoints), output setup -126 ps, hold -61 ps at FF (551), removal -34 ps in shift mode | signoff slack, suwannee_tm run 6 |
-| top skew, trunk match, hold buffers | 100 ps; 20 ps; 8% | 263.6 ps; 60.3 ps; 12.71% (27,626 buffers) | check-clock- and check-hold-buffers-suwannee_tm, run 6 |
-| top static IR drop | 2% | 36.2% VDD, 21.6% VSS (not diagnosed) | signoff ir, run 6 |
+| top skew, trunk match | 100 ps; 20 ps | 263.6 ps; 60.3 ps | check-clock-suwannee_tm, run 6 |
+| top static IR drop | 2% | 36.2% VDD, 21.6% VSS at sign-off (run 6); the flow's estimate on run 7's filled database: 17.8 mV (2.5%) on VDD, 147.8 mV on VSS at one channel row | signoff ir, run 6; `make ir-estimate-suwannee_tm`, run 7 |
 | top scan | every chain flushes | 17 chains, 0 mismatches | `make scan-flush-suwannee_tm`, run 6 |
 
 What is closed: the specification, interface, integration and review
@@ -68,68 +78,67 @@ frozen; the self-checking testbench with twelve runs, all passing, with
 coverage and mutants in CI; constraints of both levels in both modes; the
 flow from synthesis to GDS of both levels (scan swap and stitch, clock tree
 with the SRAM clock pins hung about 40 ps early, the designed trunk at the
-top, hold repair in each mode, fill, routing, extraction, KLayout
-stream-out, timing views one corner per session); `make signoff` and the
-hand-off targets; the partition's routed database with its sign-off run;
-the floorplan and scan check, the four-state reset check (`make xcheck`),
-the scan flush, and the clock, hold-buffer, cell, offset-table and
-flat-timing scripts (`scripts/checks/`), each seen to fail on its fault
-case.
+top, hold repair in each mode, fill, routing, the setup ECO by
+threshold-voltage swaps, extraction, KLayout stream-out, timing views one
+corner per session); `make signoff` and the hand-off targets; the
+partition's routed database with its sign-off run; the floorplan and scan
+check, the four-state reset check (`make xcheck`), the scan flush, and the
+clock, hold-buffer, cell, offset-table and flat-timing scripts
+(`scripts/checks/`), each seen to fail on its fault case. The top's
+equivalence with its partitions' scan inputs held at 0 under `[[inserted]]`
+passes (equiv and rtl on run 6's layout).
 
 What is open, each also in `signoff/pending` where sign-off judges it:
-- Partition setup misses by 164 ps at SS over 2,210 endpoints, spread over
-  the descriptor queues' early lookup (its input now starts at the
-  calendar's select), the calendar's occupied bits, slot state, queue data
-  and the bank addresses (-60 to -164 ps each). Closing it needs setup
-  repair on extracted parasitics, which the flow does not do yet, or more
-  pipelining. Removal misses by 16 ps in shift mode at the port reset
+- Partition setup misses by 55 ps at SS over 81 endpoints after the ECO.
+  The worst path (the parked queue's read pointer to bank 0's lookup data)
+  is all SLVT, with a 130 ps wire stage and 47 ps of clock skew, so it needs
+  buffering or sizing on the routed database, which the ECO does not do yet
+  (a trial with sizing redrew every net in detailed routing), or useful
+  skew. Removal misses by 16 ps in shift mode at the port reset
   synchronizer, and 14 pins miss the slew limit after routing.
+- The top has no clean route yet. Run 7 spreads the pins that run 6 had
+  packed, places at a density of 0.4 and was at 9,759 router violations
+  after the first iteration; a full route takes several hours on this
+  machine, and the router needs about 35 GB, so nothing else of size can
+  run beside it. Its global route still leaves 320 cells one track over
+  capacity above the east partitions.
+- Top timing: run 7's placement is 33 ps worse than run 6's, with the
+  refill request lanes' ready inputs driving 40 data-register enables from
+  pins spread over 40 um; run 6's sign-off read setup -211 ps, output setup
+  -126 ps, hold -61 ps at FF and removal -34 ps in shift mode.
 - The insertion delay target of 600 ps is missed at the top: the trunk
-  reaches the partition pins at about 480 ps and the partitions' flops lie
+  reaches the partition pins at about 490 ps and the partitions' flops lie
   about 300 ps behind them, and the top's own tree is delayed to meet them
-  (786 ps mean). The specification's budget of 330 ps to a pin and 200 ps
+  (787 ps mean). The specification's budget of 330 ps to a pin and 200 ps
   inside a partition needs a faster trunk on M6 and M7 and a shallower
   partition tree.
-- The top's tree is uneven: gated branches and long nets between the
-  channels left flops up to about 1 ns, and hold repair at the top inserted
-  27,626 buffers (18,659 in the functional mode, 8,967 in shift mode)
-  against placement parasitics.
-- The top is over its size bar (65,809 logic cells against 42,000): the
+- The top's tree is uneven: the ungated register branches land 40 to 130 ps
+  behind the clock-gated ones (the tree builder's delay buffers overshoot),
+  and the south-row ports' departure registers stand in a column up to 134
+  um tall, so one port-clock leaf spans it (309 ps of clock slew at sign-off
+  in run 6). The trials are in `runs/suwannee_tm-run7.rst`; none fixed it.
+- Top static IR drop: run 6 read 36.2% at sign-off. The flow's estimate on
+  run 7's grid reads 2.5% on VDD, and 148 mV on VSS along one channel row
+  whose outer rail the straps miss; the grid halo was changed for that
+  (commit 094579c) but no run has used it.
+- The top is over its size bar (65,245 logic cells against 42,000): the
   pending queues and forwarding of the eight head slices and the response
   pools of the four refill lanes. Both levels are about three times their
   planned cell counts.
-- Global routing of the top leaves 154 overflows (143 on M6) with 10% of
-  each layer held back, and the top's detailed route was stopped after the
-  router's first pass (79,632 violations, 2,777 shorts at LVS) so that the
-  top reached GDS and sign-off in this pass. The top's cells and wires crowd
-  the center column and channels, since the partitions take M1 to M5 over
-  62% of the die; routing the top clean needs fewer top cells (the size
-  bar), wider channels or a lower utilization of the center column.
-- The top's static IR drop reads 36.2% (VDD) and 21.6% (VSS) against 2%,
-  worst in the channel between the partition rows near (590, 209) um; not
-  diagnosed.
-- The partitions' scan inputs are tied in the top's RTL and rewired by the
-  scan stitch, so sign-off's equivalence and RTL checks find 16 partition
-  inputs that differ. Declaring the chain connections in the RTL would
-  remove it.
-- Setup repair at global route does not finish at either level, so the flow
-  repairs setup at placement and after the tree only.
 - The fakeram macros have abstract, typical-only models, so every memory
   timing is an estimate.
-- The final stage's own timing report (`build/<level>/final_timing.txt`)
-  read +116 ps of worst setup slack in run 9 where sign-off read -272 ps;
-  its handling of extracted parasitics per corner is suspect, and no figure
-  here comes from it.
 - In shift mode OpenSTA passes no clock through a clock gate whose test
   enable is held at 1, so the project's clock check leaves 44% of the
   partition's flops unmeasured there; sign-off times them.
 - The bench's fairness check rebuilds V from the pins as a range; two
   trial traffic mixes made that model report V below its range on the
   unchanged RTL, and were left out of the runs undiagnosed.
-- Partition run 10 and top run 6 ran their later stages by hand with the
-  committed scripts where a settings change would have rebuilt earlier
-  stages unchanged (see their records); `make signoff` has not yet been run
-  from a clean checkout.
+- Partition run 10, its ECO and top runs 6 and 7 ran their later stages by
+  hand with the committed scripts where a settings change would have
+  rebuilt earlier stages unchanged (see their records); `make signoff` has
+  not yet been run from a clean checkout.
+- The final stage's timing report now reads the SPEF back at each corner;
+  no run has used that yet, and no figure here comes from that report.
 
 ## Tools
 
