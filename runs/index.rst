@@ -176,3 +176,14 @@ after detailed routing from extraction. Area is cells and macros.
      - 79,632 (router), 2,777 shorts
      - 249,469 um2 (75.8%)
      - suwannee_tm-run6.rst
+   * - 7
+     - suwannee_tm
+     - 3eb8c54 (RTL freeze), views of port_sched run 10
+     - detailed route, stopped in its third iteration
+     - -208 ps (global route, SS)
+     - -31.4 ns
+     - -33.4 ps (global route, FF)
+     - 320 cells by one track (global route)
+     - 7,863 (router, second iteration)
+     - 248,226 um2 (75%)
+     - suwannee_tm-run7.rst

@@ -73,11 +73,22 @@ score.
    * - detailed route, first pass
      - 54 minutes on 10 threads
      - 47,255 violations
-     - 67,775 (14 threads)
-   * - detailed route, first iteration
-     - 80 minutes
-     - 9,759 violations
+     - 79,632 (14 threads)
+   * - detailed route, first and second iterations
+     - 80 and 36 minutes
+     - 9,759 and 7,863 violations
      - not run
+
+The router then started its third iteration. At about 20% fewer violations
+per iteration, and 35 to 80 minutes each, it would not have finished within
+the working session, so it was stopped at 10% of the third iteration (7,706
+violations); the run has no routed database, final views, GDS or sign-off
+run. The router writes its violation report only at its end, so where the
+last violations lie is not known; the global route's 320 cells over capacity
+lie above the east partitions (x = 500 to 700 um, y = 100 to 250 um). A next
+route should write the report at every iteration
+(``-drc_report_iter_step``) and have the machine to itself: it needed 35 GB
+at 10 threads.
 
 Setup after placement is worse than in run 6 (-60 against -27 ps), and
 worse again after the tree and slew repair. The worst paths start at the

@@ -37,8 +37,10 @@ the specification derives the die outline from it: partition 137.376 x
   (scripts up to 17a51c8; `runs/suwannee_tm-run6.rst`). A run of the equiv
   and rtl groups on the same layout at commit 4db38db passes both.
 - Top run 7 (scripts of commits 8220364 to 3fe638b) answers run 6's routing,
-  grid and hold reports and was still in detailed routing when these figures
-  were written (`runs/suwannee_tm-run7.rst`); it has no sign-off run.
+  grid and hold reports. Its detailed route was stopped in the router's
+  third iteration at 7,706 violations, since it would not have finished in
+  the working session, so it has no GDS and no sign-off run
+  (`runs/suwannee_tm-run7.rst`).
 
 Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from commit 966ea48.
@@ -65,7 +67,7 @@ figures come from commit 966ea48.
 | top setup and hold after the tree, SS | met | setup -127 ps, hold -248 ps before hold repair | suwannee_tm run 7 |
 | top hold-buffer area | under 8% of cell area | 7.36% (11,134 cells, mostly HB4xp67) on the filled database; run 6: 12.71% | check-hold-buffers-suwannee_tm, run 7 fill.odb |
 | top SLVT share | under 25% | 10.8% on the filled database | check-cells-suwannee_tm, run 7 fill.odb |
-| top routing | no violation | 9,759 router violations after the first iteration (run 6: 67,775 after the first pass, stopped there) | suwannee_tm run 7, still routing |
+| top routing | no violation | 47,255 router violations after the first pass, 7,863 after the second iteration, then stopped (run 6: 79,632 after the first pass, stopped there) | suwannee_tm run 7 |
 | top setup and hold, sign-off | met | setup -211 ps (289 endpoints), output setup -126 ps, hold -61 ps at FF (551), removal -34 ps in shift mode | signoff slack, suwannee_tm run 6 |
 | top skew, trunk match | 100 ps; 20 ps | 263.6 ps; 60.3 ps | check-clock-suwannee_tm, run 6 |
 | top static IR drop | 2% | 36.2% VDD, 21.6% VSS at sign-off (run 6); the flow's estimate on run 7's filled database: 17.8 mV (2.5%) on VDD, 147.8 mV on VSS at one channel row | signoff ir, run 6; `make ir-estimate-suwannee_tm`, run 7 |
@@ -97,11 +99,13 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   skew. Removal misses by 16 ps in shift mode at the port reset
   synchronizer, and 14 pins miss the slew limit after routing.
 - The top has no clean route yet. Run 7 spreads the pins that run 6 had
-  packed, places at a density of 0.4 and was at 9,759 router violations
-  after the first iteration; a full route takes several hours on this
-  machine, and the router needs about 35 GB, so nothing else of size can
-  run beside it. Its global route still leaves 320 cells one track over
-  capacity above the east partitions.
+  packed and places at a density of 0.4; its router came down from 47,255
+  violations after the first pass to 7,863 after the second iteration, about
+  20% an iteration, and was stopped. A full route takes several hours on
+  this machine and needs about 35 GB, so nothing else of size can run beside
+  it. Its global route still leaves 320 cells one track over capacity above
+  the east partitions, and where the router's last violations lie is not
+  known.
 - Top timing: run 7's placement is 33 ps worse than run 6's, with the
   refill request lanes' ready inputs driving 40 data-register enables from
   pins spread over 40 um; run 6's sign-off read setup -211 ps, output setup
