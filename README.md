@@ -70,6 +70,7 @@ figures come from commit 966ea48.
 | top routing | no violation | 47,255 router violations after the first pass, 7,863 after the second iteration, then stopped (run 6: 79,632 after the first pass, stopped there) | suwannee_tm run 7 |
 | top setup and hold, sign-off | met | setup -211 ps (289 endpoints), output setup -126 ps, hold -61 ps at FF (551), removal -34 ps in shift mode | signoff slack, suwannee_tm run 6 |
 | top skew, trunk match | 100 ps; 20 ps | 263.6 ps; 60.3 ps | check-clock-suwannee_tm, run 6 |
+| top flat timing across the hierarchy, SS func | met; skew 100 ps | setup -211.2 ps, hold -34.5 ps at a scan input, core_clk skew 291.6 ps (696.2 to 987.9 ps) | `make flat-timing`, run 6 |
 | top static IR drop | 2% | 36.2% VDD, 21.6% VSS at sign-off (run 6); the flow's estimate on run 7's filled database: 17.8 mV (2.5%) on VDD, 147.8 mV on VSS at one channel row | signoff ir, run 6; `make ir-estimate-suwannee_tm`, run 7 |
 | top scan | every chain flushes | 17 chains, 0 mismatches | `make scan-flush-suwannee_tm`, run 6 |
 
