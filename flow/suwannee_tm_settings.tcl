@@ -56,7 +56,7 @@ set m6_m7_cut_pitch {0.34 0.08}
 # above them and fed along their rails (run 6: 254 mV, 36% of VDD); at 0.54
 # um the straps ended on the centre of that rail and the rail beside the
 # north partitions stayed unconnected (run 7, flow estimate: 148 mV on VSS).
-set grid_halo 0.27
+set grid_halo [expr {$macro_halo - 0.27}]
 # The M8 and M9 mesh carries no signal, so it is dense: at a 50 um pitch the
 # current of each bump spread through 1.6 um straps 50 um apart, and static
 # drop read 25 to 40 mV far from any fault (run 6). Each strap starts at the
