@@ -50,8 +50,8 @@ set m7_pitch 21.6
 # M6 to M7 vias: a cut pitch of 0.078 um left cuts 34 nm apart across the
 # array, against 45 nm (run 6, V6.S.1-2-3 in the grid's arrays)
 set m6_m7_cut_pitch {0.34 0.08}
-# The straps stop this far from a partition or bank, half a row inside the
-# rows' own halo, so that they cover the outer rail of the last row. At 1.08
+# The straps stop this far from a partition or bank, one row height (0.27 um) inside
+# the rows' own halo, so that they cover the outer rail of the last row. At 1.08
 # um the outer rows of the channel between the partition rows had no strap
 # above them and fed along their rails (run 6: 254 mV, 36% of VDD); at 0.54
 # um the straps ended on the centre of that rail and the rail beside the

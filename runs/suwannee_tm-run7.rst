@@ -90,6 +90,11 @@ route should write the report at every iteration
 (``-drc_report_iter_step``) and have the machine to itself: it needed 35 GB
 at 10 threads.
 
+Layout picture of the placed top (``make place-suwannee_tm``, cells blue,
+partitions grey, banks green): ``runs/suwannee_tm_run7_place.png``. The
+cells now reach the north and south ends of the center column, and the
+channel between the east partitions is clear of the refill wiring.
+
 Setup after placement is worse than in run 6 (-60 against -27 ps), and
 worse again after the tree and slew repair. The worst paths start at the
 refill request lanes' ``dram_req*_ready`` inputs and end at the enables of
@@ -123,8 +128,9 @@ The estimate reads run 6's worst VDD drop at 41% where sign-off read 36%,
 in the same rows. In run 7 VDD comes down to 2.5% at worst; VSS still drops
 148 mV along the top row of the channel between the partition rows. The
 channel straps now stop 0.54 um from the partitions, on the centre of that
-row's outer rail, which therefore gets no via. The grid halo is now half a
-row less (commit 094579c); no run has used that yet.
+row's outer rail, which therefore gets no via. The grid halo is now one row
+height (0.27 um) less (commits 094579c and ac9a30b); no run has used that
+yet.
 
 Clock-tree trials
 -----------------
