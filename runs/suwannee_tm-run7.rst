@@ -93,7 +93,7 @@ at 10 threads.
 Layout picture of the placed top (``make place-suwannee_tm``, cells blue,
 partitions grey, banks green): ``runs/suwannee_tm_run7_place.png``. The
 cells now reach the north and south ends of the center column, and the
-channel between the east partitions is clear of the refill wiring.
+channel between the east partitions holds few cells (run 6 had a row of refill buffers there).
 
 Setup after placement is worse than in run 6 (-60 against -27 ps), and
 worse again after the tree and slew repair. The worst paths start at the
