@@ -61,8 +61,10 @@ set groute_setup_iterations 0
 # first pass (79,632 violations left), with the refill and enqueue pins
 # packed into a few um of their edges and the cells in dense blobs beside
 # the banks; the floorplan now spreads those pins and the placement is less
-# dense.
-set detailed_route_args {}
+# dense. Run 7's route came to 7,863 violations after two iterations and was
+# stopped with no report of where they lay, since the router writes it only
+# at its end: the report is now written after every iteration.
+set detailed_route_args {-drc_report_iter_step 1}
 
 # ECO on the routed database: setup repair by threshold-voltage swaps only,
 # which keep every wire (see the partition's settings)
