@@ -47,6 +47,16 @@ proc read_constraints {} {
     set ::env(SIGNOFF_MODE) func
   }
   puts "flow: reading $::env(SDC_FILE) in mode $::env(SIGNOFF_MODE)"
+
+  # Drop the exceptions of an earlier read before the next. read_sdc adds to
+  # what is there, so the functional mode's false paths from the resets hid
+  # their removal checks in shift mode (hold repair never saw the port reset
+  # synchronizers' removal misses). The new read sets each exception again.
+  if {[info exists ::constraints_read]} {
+    unset_path_exceptions -from [all_inputs]
+    unset_path_exceptions -from [all_clocks]
+  }
+  set ::constraints_read 1
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
 
