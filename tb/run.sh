@@ -48,7 +48,7 @@ model_files=$(ls tb/models/*.sv)
 echo "building suwannee_tm_tb"
 start=$(date +%s)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-      --top-module suwannee_tm_tb -Itb -j 4 --Mdir "$build/obj" -o suwannee_tm_tb \
+      --top-module suwannee_tm_tb -Itb -j "${JOBS:-4}" --Mdir "$build/obj" -o suwannee_tm_tb \
       $model_files $design_files $bench_files > "$build/logs/build.log" 2>&1; then
   tail -n 30 "$build/logs/build.log"
   echo "build failed"
