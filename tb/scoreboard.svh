@@ -53,6 +53,7 @@ class Scoreboard;
   longint unsigned enqueued_cells;
   longint unsigned departed [PORTS];
   longint unsigned departed_flow [ALL_FLOWS];
+  longint unsigned departure_rank [ALL_FLOWS];  // port's departure count at the flow's last cell
   longint unsigned lost [PORTS];
   longint unsigned lost_since_mark [PORTS];
   longint unsigned settle_cycle [PORTS];
@@ -153,6 +154,7 @@ class Scoreboard;
     desc = word[47:10];
     departed[port]++;
     departed_flow[flow]++;
+    departure_rank[flow] = departed[port];
     if (flow == trace_flow) begin
       tb_note($sformatf("trace: flow %0d departed desc %010h", flow, desc));
     end

@@ -1,10 +1,95 @@
 // Reinsertion stress and the enqueue sweep over the reinsertion window
 
+// Wait until a local flow has sent a number of cells on every port
+task automatic wait_departed(int flow, int cells, int limit_cycles, string what);
+  longint unsigned start;
+  bit done;
+  start = core_cycle;
+  do begin
+    core_wait(4);
+    done = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (sb.departed_flow[port * FLOWS + flow] < cells) done = 0;
+    end
+  end while (!done && core_cycle < start + limit_cycles);
+  if (!done) begin
+    tb_error($sformatf("%s: flow %0d did not send %0d cells on every port within %0d core cycles",
+                       what, flow, cells, limit_cycles));
+  end
+endtask
+
+// A parked flow that V has passed by less than a calendar turn is woken into the head of
+// V's bucket, ahead of flows activated there while the port was stopped. Every port starts
+// from V = 0 after the init sweep, so the steps are exact: two 32-byte cells leave the
+// parked flow's tag at bucket 16 with no fraction, and five 128-byte cells of a second flow
+// take V to bucket 136, a lag of 120 buckets.
+task automatic woken_behind_v();
+  int parked;
+  int mover;
+  int late [2] = '{92, 93};
+  bit early;
+
+  parked = 90;
+  mover = 91;
+
+  // Park the flow on its first slot, whose refill answers late
+  for (int lane = 0; lane < LANES; lane++) begin
+    refill_latency[lane] = 400;
+    refill_jitter[lane] = 0;
+  end
+  for (int port = 0; port < PORTS; port++) begin
+    repeat (3) push_cell(port * FLOWS + parked, 32, 3'b011);
+  end
+  wait_departed(parked, 2, 300, "parked flow");
+
+  // Move V with a flow whose own refills answer at once
+  for (int lane = 0; lane < LANES; lane++) refill_latency[lane] = 4;
+  for (int port = 0; port < PORTS; port++) begin
+    repeat (5) push_cell(port * FLOWS + mover, 128, 3'b011);
+  end
+  wait_departed(mover, 5, 600, "flow moving V");
+
+  // Stop the ports and activate two flows in V's bucket
+  apb_write(REG_PORT_ENABLE, 32'h0);
+  core_wait(10);
+  for (int port = 0; port < PORTS; port++) begin
+    foreach (late[k]) push_cell(port * FLOWS + late[k], 64, 3'b011);
+  end
+  while (lanes_busy() != 0) core_wait(1);
+  core_wait(40);
+  early = 0;
+  for (int port = 0; port < PORTS; port++) begin
+    if (bm.refills_out[port * FLOWS + parked] == 0) early = 1;
+  end
+  if (early) tb_error("the parked flow's refill answered before the late flows were activated");
+
+  // The late answer wakes the parked flow, then the ports start again
+  while (bm.outstanding() != 0) core_wait(4);
+  core_wait(40);
+  apb_write(REG_PORT_ENABLE, 32'hFF);
+  wait_departed(parked, 3, 300, "woken flow");
+  foreach (late[k]) wait_departed(late[k], 1, 300, "late flow");
+
+  for (int port = 0; port < PORTS; port++) begin
+    int first;
+    first = port * FLOWS + parked;
+    foreach (late[k]) begin
+      if (sb.departure_rank[first] > sb.departure_rank[port * FLOWS + late[k]]) begin
+        tb_error($sformatf("port %0d: flow %0d, woken 120 buckets behind V, left after flow %0d, which was activated in V's bucket before it woke",
+                           port, parked, late[k]));
+      end
+    end
+  end
+  tb_note("parked flows woken behind V left ahead of the flows in V's bucket");
+endtask
+
 task automatic test_reinsert();
   int crowd [$];
   int flow;
   real min_rate;
   int min_port;
+
+  woken_behind_v();
 
   // Ports 0 to 3: four flows in one bank, kept at one to three cells
   flow = 1;
