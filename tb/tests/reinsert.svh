@@ -83,22 +83,34 @@ task automatic woken_behind_v();
   tb_note("parked flows woken behind V left ahead of the flows in V's bucket");
 endtask
 
+// A lone flow parks on slot 0 and its refill arrives while the port grants nothing
+task automatic lone_parked();
+  for (int lane = 0; lane < LANES; lane++) refill_latency[lane] = 40;
+  for (int port = 0; port < PORTS; port++) begin
+    repeat (4) push_cell(port * FLOWS, 50 + port, 3'b011);
+  end
+  wait_departed(0, 4, 600, "lone parked flow");
+  tb_note("lone flows parked on slot 0 sent their refilled cells");
+endtask
+
 task automatic test_reinsert();
-  int crowd [$];
+  int crowd [4][$];
   int flow;
   real min_rate;
   int min_port;
 
   woken_behind_v();
+  lone_parked();
 
-  // Ports 0 to 3: four flows in one bank, kept at one to three cells
-  flow = 1;
-  while (crowd.size() < 4) begin
-    if (bank_of(flow) == 1) crowd.push_back(flow);
-    flow += 5;
-  end
+  // Ports 0 to 3: four flows in one bank, kept at one to three cells, a different bank on
+  // each port
   for (int port = 0; port < 4; port++) begin
-    feed_flows(port, crowd, 3);
+    flow = 1;
+    while (crowd[port].size() < 4) begin
+      if (bank_of(flow) == (5 - port) % 4) crowd[port].push_back(flow);
+      flow += 5;
+    end
+    feed_flows(port, crowd[port], 3);
   end
   for (int lane = 0; lane < 2; lane++) begin
     refill_latency[lane] = 6;
@@ -124,7 +136,7 @@ task automatic test_reinsert();
     begin
       for (int round = 0; round < 4; round++) begin
         for (int port = 0; port < 4; port++) begin
-          set_weight(port * FLOWS + crowd[round % 4], (round % 2 == 0) ? 64 : 300);
+          set_weight(port * FLOWS + crowd[port][round % 4], (round % 2 == 0) ? 64 : 300);
         end
         for (int port = 4; port < PORTS; port++) begin
           set_weight(port * 3 + 700 + port * FLOWS, 100 + 50 * round + port);
@@ -157,10 +169,10 @@ task automatic test_reinsert();
   end
   for (int port = 0; port < 4; port++) begin
     int winv;
-    read_weight(port * FLOWS + crowd[3], winv);
+    read_weight(port * FLOWS + crowd[port][3], winv);
     if (winv != 300) begin
       tb_error($sformatf("port %0d flow %0d: weight written under traffic reads back %0d, expected 300",
-                         port, crowd[3], winv));
+                         port, crowd[port][3], winv));
     end
   end
 
