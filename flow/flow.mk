@@ -110,8 +110,16 @@ build/%/eco.odb: build/%/route.odb $(call stamp,$(FLOW_DIR)/eco.tcl) $$(call sta
     $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
 	$(call run_stage,$*,eco,eco.tcl,CORNERS="SS FF")
 
+# ECO with placement changes against the parasitics of the swapped database,
+# extracted in a session of their own, and routing of the changed nets
+build/%/eco.spef: build/%/eco.odb $(call stamp,$(FLOW_DIR)/extract.tcl)
+	$(call run_stage,$*,extract_eco,extract.tcl,EXTRACT_SOURCE=eco)
+build/%/eco_route.odb: build/%/eco.odb build/%/eco.spef $(call stamp,$(FLOW_DIR)/eco_route.tcl) \
+    $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
+	$(call run_stage,$*,eco_route,eco_route.tcl,CORNERS="SS FF")
+
 # Final database, netlist and parasitics
-build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/eco.odb $(call stamp,$(FLOW_DIR)/final.tcl)
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/eco_route.odb $(call stamp,$(FLOW_DIR)/final.tcl)
 	$(call run_stage,$*,final,final.tcl,CORNERS="SS FF")
 
 # GDS by KLayout from the final DEF and the cells' layouts. The technology file
@@ -180,7 +188,7 @@ check-floorplan-fault-port_sched: build/port_sched/global_place.odb $(call stamp
 # Keep every checkpoint and view, since make would delete them as intermediates
 .SECONDARY:
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/place.odb build/%/place.png \
-  build/%/clock_tree.odb build/%/groute.odb build/%/route.odb build/%/eco.odb build/%/final.odb build/%/final.gds
+  build/%/clock_tree.odb build/%/groute.odb build/%/route.odb build/%/eco.odb build/%/eco.spef build/%/eco_route.odb build/%/final.odb build/%/final.gds
 
 # Stage targets
 .PHONY: ir-estimate-% check-floorplan-% check-floorplan-fault-port_sched abstract-port_sched
@@ -193,6 +201,7 @@ cts-%: build/%/clock_tree.odb ;
 groute-%: build/%/groute.odb ;
 route-%: build/%/route.odb ;
 eco-%: build/%/eco.odb ;
+eco-route-%: build/%/eco_route.odb ;
 final-%: build/%/final.odb ;
 gds-%: build/%/final.gds ;
 abstract-port_sched: build/port_sched/port_sched.lef build/port_sched/port_sched_SS.lib \

@@ -36,9 +36,7 @@ set groute_repair_tns 100
 set groute_setup_iterations 0
 
 # ECO on the routed database. Setup repair swaps threshold voltage only, which
-# keeps every wire. With sizing as well, run 10 reached -72 ps before routing,
-# but the detailed route of its 776 changed nets drew every net again (1.8
-# million violations at 70% of the first pass) and was stopped.
+# keeps every wire.
 set eco_setup_sequence vt_swap
 set eco_repair_tns 100
 # Passes per endpoint; without a cap the repair dwelt on one endpoint for
@@ -47,3 +45,14 @@ set eco_setup_passes 50
 # Hold slack in ps that a mode may lose below zero or below its earlier miss
 set eco_hold_loss 0
 set eco_slvt_percent 25
+
+# ECO with placement changes on the routed database, after the swaps above:
+# slew repair with a margin in percent, setup repair with every move, and
+# hold and removal repair in both modes with a margin in ps, against
+# extracted parasitics. The swaps left setup at -55 ps (81 endpoints, a
+# 130 ps wire stage on the worst), 14 pins over the slew limit and removal at
+# -16 ps in shift mode at the port reset synchronizer (partition run 10).
+set eco_route_setup 1
+set eco_route_slew_margin 10
+set eco_route_cap_margin 10
+set eco_route_hold_margin 5

@@ -1,0 +1,223 @@
+# ECO with placement changes on the routed database: slew, setup and hold
+# repair against extracted parasitics, then global and detailed routing of the
+# nets whose pins changed or moved, while every other wire stays.
+#
+# The parasitics come from eco.spef, written by extract.tcl in a session of
+# its own: a session that extracts encodes the wires afresh without the
+# router's patches, and a database written from it had every net drawn again
+# by the router (partition run 10, 1.8 million violations at 70% of the first
+# pass).
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/${design}_settings.tcl
+source $::env(FLOW_DIR)/${design}_route_settings.tcl
+
+# Copy the database where the design has no settings for this stage
+if {![info exists eco_route_setup]} {
+  puts "flow: no routed-ECO settings for $design, eco_route.odb is a copy of eco.odb"
+  file copy -force $build_dir/eco.odb $build_dir/eco_route.odb
+  exit
+}
+
+read_db $build_dir/eco.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach spef_corner $corners {
+  read_spef -corner $spef_corner $build_dir/eco.spef
+}
+puts "flow: before the ECO"
+report_wns
+report_tns
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance -violators
+
+# Worst hold slack in both modes. In shift mode the test pin is lifted from
+# case analysis, as in route.tcl, so that the gated registers are timed.
+proc worst_hold {} {
+  set worst [dict create]
+  foreach mode {shift func} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_constraints
+    set_propagated_clock [all_clocks]
+    if {$mode eq "shift"} {
+      unset_case_analysis [get_ports test_mode]
+    }
+    dict set worst $mode [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts "flow: worst hold slack in mode $mode [format %.2f [dict get $worst $mode]] ps"
+  }
+  return $worst
+}
+set hold_before [worst_hold]
+
+# Record each cell's master and place, and each signal net's pins
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Clear the fill, whose place the repair may need
+remove_fillers
+
+# Start incremental global route before any cell changes (the router's
+# callback crashed on the first change otherwise)
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -start_incremental
+
+# Slew and capacitance, then setup at the slow corner, in the functional mode
+set ::env(SIGNOFF_MODE) func
+read_constraints
+set_propagated_clock [all_clocks]
+repair_design -slew_margin $eco_route_slew_margin -cap_margin $eco_route_cap_margin
+repair_timing -setup -repair_tns $eco_repair_tns -max_passes $eco_setup_passes -skip_last_gasp
+puts "flow: after slew and setup repair"
+report_wns
+report_tns
+report_worst_slack -max
+
+# Hold and removal in both modes, with the delay cells offered
+if {[info exists hold_buffer_cells]} {
+  unset_dont_use $hold_buffer_cells
+}
+foreach mode {func shift} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_constraints
+  set_propagated_clock [all_clocks]
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+  }
+  repair_timing -hold -hold_margin $eco_route_hold_margin
+}
+set hold_after [worst_hold]
+# Stop before routing where the repair made hold worse in either mode
+foreach mode {shift func} {
+  set floor [expr {min([dict get $hold_before $mode], 0)}]
+  if {[dict get $hold_after $mode] < $floor} {
+    error "hold slack in mode $mode fell to [format %.2f [dict get $hold_after $mode]] ps, under [format %.2f $floor]"
+  }
+}
+
+set ::env(SIGNOFF_MODE) func
+read_constraints
+set_propagated_clock [all_clocks]
+puts "flow: after hold repair"
+report_wns
+report_tns
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance -violators
+
+# Legalise the new and changed cells only: every other cell is locked while
+# the placer runs
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  if {[[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the changes, and stop on an SLVT share at the limit
+set added 0
+set resized 0
+set moved 0
+set slvt_cells 0
+set logic_cells 0
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|DECAP|FILLER)} $master]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL $master]} {
+    incr slvt_cells
+  }
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    dict set changed_insts $name 1
+    continue
+  }
+  lassign [dict get $before $name] was location orient
+  if {$master ne $was} {
+    incr resized
+    dict set changed_insts $name 1
+  } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved
+    dict set changed_insts $name 1
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+puts "flow: $added cells added, $removed removed, $resized resized or swapped, $moved moved; SLVT [format %.1f $slvt_share]% of $logic_cells cells"
+if {$slvt_share >= $eco_slvt_percent} {
+  error "SLVT share [format %.1f $slvt_share]% reaches the $eco_slvt_percent% limit"
+}
+
+# Destroy the wires of every net whose pins changed, or whose cells changed
+# or moved, so that the routers draw those nets again and keep the rest
+set dirty 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  set redo [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$redo} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        set redo 1
+        break
+      }
+    }
+  }
+  if {$redo} {
+    incr dirty
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "flow: wires of $dirty nets destroyed"
+
+global_route -end_incremental -congestion_report_file $build_dir/eco_route_congestion.rpt
+
+# Fill every gap again, connect the new cells' supplies, and route in detail
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/eco_route_antenna.rpt
+
+write_db $build_dir/eco_route.odb
