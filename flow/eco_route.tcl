@@ -173,8 +173,8 @@ foreach inst [$block getInsts] {
   }
 }
 set removed 0
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
+dict for {name place} $before {
+  if {![regexp {^(TAPCELL|DECAP|FILLER)} [lindex $place 0]] && [$block findInst $name] eq "NULL"} {
     incr removed
   }
 }
