@@ -44,6 +44,13 @@ set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.8
+# The pair lies mid-channel between the partition rows (y = 204.0 and 204.3
+# um), where the channel's M5 straps can take vias to both. At an offset of
+# 2.0 the VDD strap grazed the south partitions' edge and overlapped the
+# channel straps by 26 nm, so pdngen placed no via (PDN-0110) and no channel
+# strap of its own, and VDD fed the channel along its rails (top run 8, flow
+# estimate 111 mV).
+set m6_offset 7.4
 set m7_width 0.544
 set m7_spacing 0.096
 set m7_pitch 21.6
