@@ -1,9 +1,74 @@
 // One flow per calendar bucket
 
+// A bucket that lies behind V's bucket number is found by the select's search past the
+// wrap. Every port starts from V = 0 after the init sweep, and at an inverse weight of
+// 0x400 a cell of L bytes steps exactly L buckets. From bucket 0, three idle flows keep
+// their tags at buckets 112, 114 and 116, and a fourth walks V to bucket 110 and leaves
+// its tag at 232, which is bucket 104 after the wrap, 122 buckets ahead of V.
+// Reactivated with the ports stopped, the first three fill both prefetch registers and
+// the select result, so the fourth is left to the search, which starts at bucket 116 and
+// must find bucket 104 among the buckets below V's.
+task automatic wrapped_search();
+  int walker;
+  int idle [3] = '{501, 502, 503};
+  int idle_step [3] = '{112, 114, 116};
+
+  walker = 500;
+  for (int port = 0; port < PORTS; port++) begin
+    set_weight(port * FLOWS + walker, 1024);
+    foreach (idle[k]) set_weight(port * FLOWS + idle[k], 1024);
+  end
+
+  // Activate all four in bucket 0 before V moves, then leave the tags in place and V at
+  // bucket 110
+  apb_write(REG_PORT_ENABLE, 32'h0);
+  for (int port = 0; port < PORTS; port++) begin
+    push_cell(port * FLOWS + walker, 110, 3'b011);
+    push_cell(port * FLOWS + walker, 122, 3'b011);
+    foreach (idle[k]) push_cell(port * FLOWS + idle[k], idle_step[k], 3'b011);
+  end
+  while (lanes_busy() != 0) core_wait(1);
+  core_wait(20);
+  apb_write(REG_PORT_ENABLE, 32'hFF);
+  wait_departed(walker, 2, 600, "flow walking V");
+  foreach (idle[k]) wait_departed(idle[k], 1, 600, "flow leaving its tag");
+  tb_note("tags left at buckets 112, 114, 116 and 232 (104 after the wrap), V at bucket 110");
+
+  // Reactivate the flows with the ports stopped, the wrapped one last
+  apb_write(REG_PORT_ENABLE, 32'h0);
+  core_wait(10);
+  for (int port = 0; port < PORTS; port++) begin
+    foreach (idle[k]) push_cell(port * FLOWS + idle[k], 64, 3'b011);
+  end
+  while (lanes_busy() != 0) core_wait(1);
+  core_wait(20);
+  for (int port = 0; port < PORTS; port++) begin
+    push_cell(port * FLOWS + walker, 64, 3'b011);
+  end
+  while (lanes_busy() != 0) core_wait(1);
+  core_wait(20);
+  apb_write(REG_PORT_ENABLE, 32'hFF);
+  wait_departed(walker, 3, 400, "flow behind V's bucket number");
+  foreach (idle[k]) wait_departed(idle[k], 2, 400, "reactivated flow");
+
+  // Buckets 112, 114 and 116 come first, then bucket 104 after the wrap
+  for (int port = 0; port < PORTS; port++) begin
+    foreach (idle[k]) begin
+      if (sb.departure_rank[port * FLOWS + idle[k]] > sb.departure_rank[port * FLOWS + walker]) begin
+        tb_error($sformatf("port %0d: flow %0d at bucket 104, behind V's bucket 110, left before flow %0d at bucket %0d",
+                           port, walker, idle[k], idle_step[k]));
+      end
+    end
+  end
+  tb_note("a flow 122 buckets ahead of V, at a bucket below V's, was found past the wrap");
+endtask
+
 task automatic test_bucket();
   int flows [$];
   real min_rate;
   int min_port;
+
+  wrapped_search();
 
   // With the reset weight a 128-byte cell steps 32 buckets. The first cell of flow k
   // steps k + 1 buckets, so 32 flows end up one per bucket.
