@@ -191,6 +191,11 @@ task automatic test_corners();
     interleave_feed();
     foreach (more[k]) long_flows.push_back(more[k]);
   end
+
+  // Rewrite the weight of port 1's flow 0 with its reset value. The extra row write moves
+  // descriptor bank 0's write queue on by one entry, so that in the stalls below a release
+  // meets its own row in head entry 0 as that entry drains, and must take an entry of its own.
+  set_weight(1 * FLOWS + 0, 32'h100);
   fork
     long_port_run(long_flows);
     begin
@@ -200,6 +205,10 @@ task automatic test_corners();
     begin
       window_sweep(1, 600, 2, 24);
       window_sweep(1, 600, 4, 24);
+
+      // Stall port 1's flow 0, in descriptor bank 0, as port 2's above
+      stalled_refills(1 * FLOWS + 0, 60, 0);
+      stalled_refills(1 * FLOWS + 0, 60, 1);
     end
     begin
       int busy [$] = '{21};
