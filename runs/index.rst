@@ -187,3 +187,14 @@ after detailed routing from extraction. Area is cells and macros.
      - 7,863 (router, second iteration)
      - 248,226 um2 (75%)
      - suwannee_tm-run7.rst
+   * - 8
+     - suwannee_tm
+     - 3eb8c54 (RTL freeze), views of port_sched run 10 ECO
+     - fill (no detailed route)
+     - -181.7 ps (global route, SS)
+     - -23.5 ns
+     - -43.0 ps (global route, FF); functional hold repair stopped at -90.1 ps
+     - 324 cells by one track (global route)
+     - not routed
+     - 15,283 um2 cells (75.6%)
+     - suwannee_tm-run8.rst
