@@ -13,7 +13,7 @@ source $::env(FLOW_DIR)/${design}_settings.tcl
 source $::env(FLOW_DIR)/${design}_route_settings.tcl
 
 # Copy the database where the design has no settings for this stage
-if {![info exists eco_route_setup]} {
+if {![info exists eco_route] || !$eco_route} {
   puts "flow: no routed-ECO settings for $design, eco_route.odb is a copy of eco.odb"
   file copy -force $build_dir/eco.odb $build_dir/eco_route.odb
   exit
@@ -24,9 +24,15 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Read the extracted parasitics, and have the repair estimate the nets that
+# it changes from their placement. With the SPEF alone it took them as wire
+# loads of zero, and a clone 60 um from its driver cost 63 ps once routed
+# (partition run 10).
 foreach spef_corner $corners {
   read_spef -corner $spef_corner $build_dir/eco.spef
 }
+est::set_parasitics_src placement
 puts "flow: before the ECO"
 report_wns
 report_tns
@@ -79,12 +85,16 @@ remove_fillers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 
-# Slew and capacitance, then setup at the slow corner, in the functional mode
+# Slew and capacitance, then setup at the slow corner where the settings ask
+# for it, in the functional mode
 set ::env(SIGNOFF_MODE) func
 read_constraints
 set_propagated_clock [all_clocks]
 repair_design -slew_margin $eco_route_slew_margin -cap_margin $eco_route_cap_margin
-repair_timing -setup -repair_tns $eco_repair_tns -max_passes $eco_setup_passes -skip_last_gasp
+if {$eco_route_setup_repair} {
+  repair_timing -setup -setup_margin $eco_route_setup_margin -repair_tns $eco_repair_tns \
+    -max_passes $eco_setup_passes -skip_last_gasp
+}
 puts "flow: after slew and setup repair"
 report_wns
 report_tns

@@ -47,12 +47,18 @@ set eco_hold_loss 0
 set eco_slvt_percent 25
 
 # ECO with placement changes on the routed database, after the swaps above:
-# slew repair with a margin in percent, setup repair with every move, and
-# hold and removal repair in both modes with a margin in ps, against
-# extracted parasitics. The swaps left setup at -55 ps (81 endpoints, a
-# 130 ps wire stage on the worst), 14 pins over the slew limit and removal at
-# -16 ps in shift mode at the port reset synchronizer (partition run 10).
-set eco_route_setup 1
+# slew repair with a margin in percent, and hold and removal repair in both
+# modes with a margin in ps, against extracted parasitics. The swaps left 14
+# pins over the slew limit and removal at -16 ps in shift mode at the port
+# reset synchronizer (partition run 10).
+set eco_route 1
 set eco_route_slew_margin 10
 set eco_route_cap_margin 10
 set eco_route_hold_margin 5
+# Setup repair stays off. The repair times the nets that it changes from
+# their placement, and those it leaves from the SPEF: with a 10 ps margin it
+# read +10.2 ps, and the routed result was -58.8 ps over about 200 endpoints
+# (partition run 10, from -55.0 ps over 81). Without placement estimates it
+# took the changed nets as zero wire and read +0.5 ps for -62.4 ps.
+set eco_route_setup_repair 0
+set eco_route_setup_margin 10
