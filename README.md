@@ -104,13 +104,20 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   violations after the first pass to 7,863 after the second iteration, about
   20% an iteration, and was stopped. A full route takes several hours on
   this machine and needs about 35 GB, so nothing else of size can run beside
-  it. Its global route still leaves 320 cells one track over capacity above
-  the east partitions, and where the router's last violations lie is not
-  known.
-- Top timing: run 7's placement is 33 ps worse than run 6's, with the
-  refill request lanes' ready inputs driving 40 data-register enables from
-  pins spread over 40 um; run 6's sign-off read setup -211 ps, output setup
-  -126 ps, hold -61 ps at FF and removal -34 ps in shift mode.
+  it. Run 8 stopped after fill, since the partition's routed ECO and
+  sign-off needed the memory. The global routes of runs 7 and 8 leave about
+  320 cells one track over capacity above the first column of east
+  partitions, where the top has only M6 for horizontal wires and the refill
+  lanes' wires from the east pins converge on the column; where the
+  router's last violations lie is not known.
+- Top timing: the placements of runs 7 and 8 are 33 and 73 ps worse than
+  run 6's, with the refill request lanes' ready inputs driving 40
+  data-register enables from pins spread over 40 um; run 8 reads -181.7 ps
+  at global route, and its functional hold repair stopped at -90.1 ps on the
+  refill lanes' response data registers (not diagnosed). Run 6's sign-off
+  read setup -211 ps, output setup -126 ps, hold -61 ps at FF and removal
+  -34 ps in shift mode; the removal miss has the same cause as the
+  partition's (below), which run 8's hold repair no longer shares.
 - The insertion delay target of 600 ps is missed at the top: the trunk
   reaches the partition pins at about 490 ps and the partitions' flops lie
   about 300 ps behind them, and the top's own tree is delayed to meet them
@@ -122,10 +129,15 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   and the south-row ports' departure registers stand in a column up to 134
   um tall, so one port-clock leaf spans it (309 ps of clock slew at sign-off
   in run 6). The trials are in `runs/suwannee_tm-run7.rst`; none fixed it.
-- Top static IR drop: run 6 read 36.2% at sign-off. The flow's estimate on
-  run 7's grid reads 2.5% on VDD, and 148 mV on VSS along one channel row
-  whose outer rail the straps miss; the grid halo was changed for that
-  (commit 094579c) but no run has used it.
+- Top static IR drop: run 6 read 36.2% at sign-off, and no later run has
+  a sign-off analysis. The flow's estimate (cells only, partition power
+  lumped) read 148 mV on VSS in run 7 at the channel between the partition
+  rows; the grid halo of run 8 fixed that but cost VDD its M5 to M6 vias
+  there (111 mV, 102 PDN-0110 warnings). With the M6 pair moved
+  mid-channel (commit ff38f48), run 8's cells on a rebuilt grid read 19.5 mV
+  (2.8%) on VDD and 17.4 mV on VSS, still over 2%, worst in the core's
+  bottom rows (`runs/suwannee_tm-run8.rst`). No layout run has used that
+  grid.
 - The top is over its size bar (65,245 logic cells against 42,000): the
   pending queues and forwarding of the eight head slices and the response
   pools of the four refill lanes. Both levels are about three times their
@@ -161,7 +173,7 @@ package rumur). Only SIGNOFF PASS is signed off.
 | `make bench` | builds the bench once and runs its twelve runs on the RTL |
 | `make model` | the two Murphi models and the performance model (outside CI) |
 | `make place-port_sched` | partition from synthesis to detailed placement |
-| `make cts-<level>`, `groute-<level>`, `route-<level>`, `eco-<level>`, `final-<level>`, `gds-<level>` | the later stages: clock tree and setup repair, global route, hold repair with fill and detailed route, setup repair by threshold-voltage swaps on the routed database (a copy where the level has no ECO settings), extraction and final views, GDS by KLayout |
+| `make cts-<level>`, `groute-<level>`, `route-<level>`, `eco-<level>`, `eco-route-<level>`, `final-<level>`, `gds-<level>` | the later stages: clock tree and setup repair, global route, hold repair with fill and detailed route, setup repair by threshold-voltage swaps on the routed database, slew, setup and hold repair with every move on the routed database and routing of the changed nets (each ECO a copy where the level has no settings for it), extraction and final views, GDS by KLayout |
 | `make abstract-port_sched` | the partition's LEF and its SS, FF and TT Liberty, one corner per session, from the routed database (`ABSTRACT_SOURCE=clock_tree` for early views) |
 | `make place-suwannee_tm` | top from synthesis to detailed placement, with the partition's views |
 | `make check-floorplan-port_sched` | floorplan and scan targets on the placed partition |
