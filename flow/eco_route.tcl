@@ -27,8 +27,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Read the extracted parasitics, and have the repair estimate the nets that
 # it changes from their placement. With the SPEF alone it took them as wire
-# loads of zero, and a clone 60 um from its driver cost 63 ps once routed
-# (partition run 10).
+# loads of zero (partition run 10: +0.5 ps read, -62.4 ps once routed).
 foreach spef_corner $corners {
   read_spef -corner $spef_corner $build_dir/eco.spef
 }
