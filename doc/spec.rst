@@ -289,7 +289,7 @@ port needs at least 44 backlogged flows to stay full.
 Independently of R, a flow is out of the calendar from its grant to its
 reinsertion, 10 to 12 cycles. One flow therefore gets at most one grant
 every five to six slots, 67 to 80 M cells/s, whatever its weight. The
-testbench run ``reinsert`` measured 49.6 M cells/s for a lone flow with a
+testbench run ``reinsert`` measured 49.5 M cells/s for a lone flow with a
 refill latency of 6 cycles.
 
 Sustained workload
