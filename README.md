@@ -147,6 +147,22 @@ What is open, each also in `signoff/pending` where sign-off judges it:
 - In shift mode OpenSTA passes no clock through a clock gate whose test
   enable is held at 1, so the project's clock check leaves 44% of the
   partition's flops unmeasured there; sign-off times them.
+- Mutants that survive the bench (CI's run of the top at commit 8eae570:
+  7, 15, 23 and 95; the bench's `reinsert`, `bucket` and `corners` runs now
+  catch the former survivors 29, 100 and 108 there, and a scratch copy of
+  the partition's 26). Survivor 15 inverts one SRAM address bit on reads
+  and writes alike, which only permutes the rows. Survivor 23 changes a
+  segment's search result only when `low_any` hides that result, so no
+  output can change. Survivor 95 needs a prefetch register loaded but not
+  valid, a state the RTL never makes. Survivor 7 needs 13 busy response
+  entries of one refill lane with port 3's answer fourteenth, and the
+  buffer-manager model cannot hold answers back to make such a burst; it
+  needs a pause setting, which the bench does not have. Weaknesses seen
+  while killing the others: the RTL assertions catch some mutants in the
+  bench, but the mutant check reads the RTL without them; the catch of 100
+  depends on where bank 0's write-queue pointer stands after the earlier
+  traffic of `corners`; the refill lanes' lookup outputs are never checked
+  in cycles without a grant; and `bucket` must start at V = 0.
 - The bench's fairness check rebuilds V from the pins as a range; two
   trial traffic mixes made that model report V below its range on the
   unchanged RTL, and were left out of the runs undiagnosed.
