@@ -153,7 +153,7 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   the partition's 26). Survivor 15 inverts one SRAM address bit on reads
   and writes alike, which only permutes the rows. Survivor 23 changes a
   segment's search result only when `low_any` hides that result, so no
-  output can change. Survivor 95 needs a prefetch register loaded but not
+  output can change (read from the mutated netlist, not proved). Survivor 95 needs a prefetch register loaded but not
   valid, a state the RTL never makes. Survivor 7 needs 13 busy response
   entries of one refill lane with port 3's answer fourteenth, and the
   buffer-manager model cannot hold answers back to make such a burst; it
