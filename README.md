@@ -41,6 +41,14 @@ the specification derives the die outline from it: partition 137.376 x
   third iteration at 7,706 violations, since it would not have finished in
   the working session, so it has no GDS and no sign-off run
   (`runs/suwannee_tm-run7.rst`).
+- Top run 8 (scripts of 3bba9b2, hold repair to fill of 5dcbdce) reached
+  fill with the new grid halo; its detailed route did not run
+  (`runs/suwannee_tm-run8.rst`).
+- The partition's routed ECO (`make eco-route-port_sched`, commit ec58397)
+  repairs slew, hold and the port reset synchronizer's removal on run 10
+  after the swaps, and routes only the changed nets
+  (`runs/port_sched-run10-eco-route.rst`); its sign-off run is not yet part
+  of this README.
 
 Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from commit 966ea48.
@@ -94,11 +102,14 @@ passes (equiv and rtl on run 6's layout).
 What is open, each also in `signoff/pending` where sign-off judges it:
 - Partition setup misses by 55 ps at SS over 81 endpoints after the ECO.
   The worst path (the parked queue's read pointer to bank 0's lookup data)
-  is all SLVT, with a 130 ps wire stage and 47 ps of clock skew, so it needs
-  buffering or sizing on the routed database, which the ECO does not do yet
-  (a trial with sizing redrew every net in detailed routing), or useful
-  skew. Removal misses by 16 ps in shift mode at the port reset
-  synchronizer, and 14 pins miss the slew limit after routing.
+  is all SLVT, with a 115 to 130 ps wire stage and 47 ps of clock skew.
+  Setup repair with buffering and sizing on the routed database came out 60
+  to 70 ps worse once routed than it read (two trials of the routed ECO),
+  so it is off; useful skew on the bank lookup registers' clock leaves is
+  the next candidate. Removal missed by 16 ps in shift mode at the port
+  reset synchronizer, because a flow session that read the functional mode
+  first kept its false paths from the resets in shift mode; the flow now
+  drops them (commit 5dcbdce) and the routed ECO repairs it.
 - The top has no clean route yet. Run 7 spreads the pins that run 6 had
   packed and places at a density of 0.4; its router came down from 47,255
   violations after the first pass to 7,863 after the second iteration, about
