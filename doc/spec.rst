@@ -902,7 +902,9 @@ array, which signoff takes as the power sources. The mesh carries no
 signal, so it is dense: 1.6 um straps of each rail every 12.5 um on both
 layers, with every VDD bump on a crossing of VDD straps and every VSS bump
 on a VSS M9 strap, 2.4 um from a VSS M8 strap. The channel straps reach the
-rows next to the partitions and banks.
+rows next to the partitions and banks. The M6 pairs repeat every 10.8 um,
+the height of the channel between the partition rows, and one pair lies in
+the middle of that channel, so that its M5 straps take vias to both rails.
 
 The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add: 1% inside a partition and 2% at the top. At the
