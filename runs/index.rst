@@ -110,6 +110,17 @@ after detailed routing from extraction. Area is cells and macros.
      - 0 (wires of run 10)
      - 13,858 um2 (55.6%)
      - port_sched-run10-eco.rst
+   * - 10 ECO route
+     - port_sched
+     - 3eb8c54 (RTL freeze)
+     - GDS, sign-off run
+     - -54.8 ps (sign-off, SS)
+     - -2.58 ns
+     - met (+5.0 ps), removal met
+     - 0
+     - 0 (32 nets rerouted)
+     - 13,860 um2 (55.7%)
+     - port_sched-run10-eco-route.rst
    * - 1
      - suwannee_tm
      - 18:20 working copy

@@ -64,3 +64,45 @@ The detailed route of changed nets alone works: 32 to 234 nets rerouted
 clean in 35 to 50 minutes on 6 threads (387 to 1,821 violations after the
 first pass, none after at most six iterations), at 28 GB. Each iteration takes about ten
 minutes however few nets changed.
+
+Sign-off
+--------
+
+Trial 3 is the stage as committed (commit ec58397; its two later commits
+change comments and a log count). Final views, GDS and abstracts were made
+by ``make`` with the earlier stages held (``-o``), and ``signoff run
+signoff/port_sched.toml --record -j 8`` ran in a worktree at commit
+bf86dea, so its bench includes the new mutant cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - after the swaps (run 10 ECO)
+     - after the routed ECO
+   * - setup, SS
+     - -55.0 ps, 81 endpoints
+     - -54.8 ps, 87 endpoints
+   * - removal, shift mode, FF
+     - -16.1 ps at the port reset synchronizer
+     - met (hold +5.0 ps)
+   * - slew, SS
+     - 14 pins over 320 ps (341 ps)
+     - met
+   * - mutants, all and control
+     - 27 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - hold buffers, SLVT, utilization
+     - 3.22%, 14.0%, 55.6%
+     - 3.22%, 14.0%, 55.7%
+   * - offset table, SS
+     - -53.6 ps at u_bucket
+     - -53.1 ps at u_bucket
+   * - verdict
+     - SIGNOFF OPEN, 24 groups passing
+     - SIGNOFF FAIL, 24 groups passing: electrical passed, and its pending
+       row (14 slew pins) had to go; slack open (setup only)
+
+With the electrical row removed from ``signoff/pending``, the only miss is
+setup at SS, which stands open with its figure. The sign-off run was not
+repeated after the row was removed.

@@ -28,10 +28,13 @@ the specification derives the die outline from it: partition 137.376 x
 187.920 um at 52.7% starting utilization, die 816.480 x 408.240 um
 (die_area_um2 333,319.8). Neither level is signed off.
 
-- The partition's latest result is run 10 with the setup ECO: SIGNOFF OPEN,
-  24 groups passing, slack and electrical open (RTL 3eb8c54, scripts of
-  commits up to 71d3fad for run 10 and 3fe638b for the ECO, record commit
-  d4ae571; `runs/port_sched-run10-eco.rst`).
+- The partition's latest result is run 10 with both ECOs (threshold-voltage
+  swaps, then the routed ECO): 24 groups pass and only setup at SS misses
+  (-54.8 ps); the run ended SIGNOFF FAIL because the electrical group
+  passed while its pending row still stood, and that row is now removed
+  (RTL 3eb8c54, scripts up to 71d3fad for run 10, 3fe638b for the swaps,
+  ec58397 for the routed ECO, sign-off at bf86dea;
+  `runs/port_sched-run10-eco-route.rst`).
 - The top's latest sign-off run is run 6: SIGNOFF FAIL, 14 groups passing, on
   a layout whose detailed route was stopped after the router's first pass
   (scripts up to 17a51c8; `runs/suwannee_tm-run6.rst`). A run of the equiv
@@ -44,30 +47,25 @@ the specification derives the die outline from it: partition 137.376 x
 - Top run 8 (scripts of 3bba9b2, hold repair to fill of 5dcbdce) reached
   fill with the new grid halo; its detailed route did not run
   (`runs/suwannee_tm-run8.rst`).
-- The partition's routed ECO (`make eco-route-port_sched`, commit ec58397)
-  repairs slew, hold and the port reset synchronizer's removal on run 10
-  after the swaps, and routes only the changed nets
-  (`runs/port_sched-run10-eco-route.rst`); its sign-off run is not yet part
-  of this README.
 
 Each figure names the run that made it (`runs/index.rst`); the bench
-figures come from commit 966ea48.
+figures come from the partition's sign-off run at commit bf86dea.
 
 | target | required | measured | run |
 |---|---|---|---|
-| departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | signoff bench, port_sched run 10 ECO |
-| bench runs | all pass | 24 of 24 items (12 runs) | signoff bench at 966ea48 |
-| line and branch coverage, partition RTL | 90% each | 100% of 877 lines, 100% of 309 branches | signoff coverage, port_sched run 10 |
-| mutants caught, partition RTL | 85% of all, 70% in control logic | 26 of 30 (86.7%), 17 of 20 (85%) | signoff mutants, port_sched run 10 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 groups pass; slack and electrical open | port_sched run 10 ECO |
-| partition setup, SS | met | -55.0 ps, 81 of 22,128 endpoints (run 10: -164 ps, 2,210) | signoff slack, run 10 ECO |
-| partition hold, FF | met | met (+2.1 ps at FF); removal -16.1 ps in shift mode | signoff slack, run 10 ECO |
-| partition slew | 320 ps | 14 pins over, worst 341 ps | signoff electrical, run 10 ECO |
-| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 318.0 ps, skew 47.2 ps | check-clock-port_sched, run 10 |
-| partition hold-buffer area | under 8% of cell area | 3.22% (4,721 buffers) | check-hold-buffers-port_sched, run 10 |
-| partition SLVT share, utilization | under 25%; 53% at the start | 14.0%; 55.6% after routing | check-cells-port_sched, run 10 ECO |
-| partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; slack on both sides positive but one at the bucket macro (-53.6 ps, SS) | offset-table-port_sched, run 10 ECO |
-| partition routing, DRC, LVS, IR drop, power | clean; 1% | clean; IR passes; 35.68 mW on the sustained workload | signoff, run 10 ECO |
+| departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | signoff bench at bf86dea |
+| bench runs | all pass | 24 of 24 items (12 runs) | signoff bench at bf86dea |
+| line and branch coverage, partition RTL | 90% each | 100% of 897 lines, 100% of 319 branches | signoff coverage at bf86dea |
+| mutants caught, partition RTL | 85% of all, 70% in control logic | 28 of 30 (93.3%), 17 of 20 (85%) | signoff mutants, port_sched run 10 routed ECO |
+| partition sign-off | SIGNOFF PASS | 24 groups pass; setup open; verdict FAIL only for a stale pending row, since removed | port_sched run 10 routed ECO |
+| partition setup, SS | met | -54.8 ps, 87 of 22,128 endpoints (run 10: -164 ps, 2,210) | signoff slack, run 10 routed ECO |
+| partition hold, FF | met | met (+5.0 ps); removal met | signoff slack, run 10 routed ECO |
+| partition slew | 320 ps | met | signoff electrical, run 10 routed ECO |
+| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 318.6 ps, skew 47.4 ps | check-clock-port_sched, run 10 routed ECO |
+| partition hold-buffer area | under 8% of cell area | 3.22% (4,733 buffers) | check-hold-buffers-port_sched, run 10 routed ECO |
+| partition SLVT share, utilization | under 25%; 53% at the start | 14.0%; 55.7% after routing | check-cells-port_sched, run 10 routed ECO |
+| partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; slack on both sides positive but one at the bucket macro (-53.1 ps, SS) | offset-table-port_sched, run 10 routed ECO |
+| partition routing, DRC, LVS, IR drop, power | clean; 1% | clean; IR passes; 35.69 mW on the sustained workload | signoff, run 10 routed ECO |
 | partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 10's final.v |
 | top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
