@@ -175,12 +175,13 @@ What is open, each also in `signoff/pending` where sign-off judges it:
 - The bench's fairness check rebuilds V from the pins as a range; two
   trial traffic mixes made that model report V below its range on the
   unchanged RTL, and were left out of the runs undiagnosed.
-- Partition run 10, its ECO and top runs 6 and 7 ran their later stages by
-  hand with the committed scripts where a settings change would have
-  rebuilt earlier stages unchanged (see their records); `make signoff` has
-  not yet been run from a clean checkout.
-- The final stage's timing report now reads the SPEF back at each corner;
-  no run has used that yet, and no figure here comes from that report.
+- Partition run 10, its two ECOs and top runs 6 to 8 ran their later
+  stages by hand or with `make -o` on the committed scripts, where a
+  settings change would have rebuilt earlier stages unchanged (see their
+  records); `make signoff` has not yet been run from a clean checkout.
+- The final stage's timing report reads the SPEF back at each corner; on
+  the partition's routed ECO it read -54.80 ps at SS, as sign-off did
+  (-54.798 ps).
 
 ## Tools
 
