@@ -103,6 +103,9 @@ bf86dea, so its bench includes the new mutant cases.
      - SIGNOFF FAIL, 24 groups passing: electrical passed, and its pending
        row (14 slew pins) had to go; slack open (setup only)
 
+Layout picture of the routed partition after both ECOs (``flow/picture.py``
+on final.def): ``runs/port_sched_route.png``, which replaces run 10's.
+
 With the electrical row removed from ``signoff/pending``, the only miss is
 setup at SS, which stands open with its figure. The sign-off run was not
 repeated after the row was removed.

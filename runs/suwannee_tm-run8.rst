@@ -53,6 +53,10 @@ registers (``g_refill[*].u_lane.rsp_data``), whose inputs come from the DRAM
 response pins with no delay outside the die. Why the repair gave up at
 -90 ps there was not diagnosed.
 
+Layout picture of the placed top (``make place-suwannee_tm``, cells blue,
+partitions grey, banks green): ``runs/suwannee_tm_run8_place.png``. It
+looks like run 7's, with the cells beside the banks in the center column.
+
 Global routing overflows in the same place as in run 7, over the first
 column of east partitions. There the top has only M6 for horizontal wires,
 and the refill lanes' wires from the east pins converge on the column.

@@ -12,7 +12,7 @@ holds the APB registers.
 
 ![Routed top, run 6](runs/suwannee_tm_route.png)
 
-![Routed partition, run 10](runs/port_sched_route.png)
+![Routed partition, run 10 with both ECOs](runs/port_sched_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints in `doc/constraints.rst`, the integration
