@@ -31,17 +31,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Measure hold in both modes, at both corners
-proc worst_hold {} {
-  set worst [dict create]
-  foreach mode {shift func} {
-    set ::env(SIGNOFF_MODE) $mode
-    read_constraints
-    set_propagated_clock [all_clocks]
-    dict set worst $mode [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts "flow: worst hold slack in mode $mode [format %.2f [dict get $worst $mode]] ps"
-  }
-  return $worst
-}
 set hold_before [worst_hold]
 
 # Record each cell's master
@@ -69,12 +58,7 @@ report_worst_slack -max
 # Stop where the repair made hold worse in either mode: a new miss, or a
 # deeper one than before
 set hold_after [worst_hold]
-foreach mode {shift func} {
-  set floor [expr {min([dict get $hold_before $mode], 0) - $eco_hold_loss}]
-  if {[dict get $hold_after $mode] < $floor} {
-    error "hold slack in mode $mode fell to [format %.2f [dict get $hold_after $mode]] ps, under [format %.2f $floor]"
-  }
-}
+check_hold_kept $hold_before $hold_after $eco_hold_loss
 
 # Stop on any cell whose layout changed, since only threshold-voltage swaps
 # keep every pin shape and wire of the routed database

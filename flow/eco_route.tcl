@@ -38,22 +38,7 @@ report_tns
 report_worst_slack -max
 report_check_types -max_slew -max_capacitance -violators
 
-# Worst hold slack in both modes. In shift mode the test pin is lifted from
-# case analysis, as in route.tcl, so that the gated registers are timed.
-proc worst_hold {} {
-  set worst [dict create]
-  foreach mode {shift func} {
-    set ::env(SIGNOFF_MODE) $mode
-    read_constraints
-    set_propagated_clock [all_clocks]
-    if {$mode eq "shift"} {
-      unset_case_analysis [get_ports test_mode]
-    }
-    dict set worst $mode [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts "flow: worst hold slack in mode $mode [format %.2f [dict get $worst $mode]] ps"
-  }
-  return $worst
-}
+# Measure hold in both modes
 set hold_before [worst_hold]
 
 # Record each cell's master and place, and each signal net's pins
@@ -114,12 +99,7 @@ foreach mode {func shift} {
 }
 set hold_after [worst_hold]
 # Stop before routing where the repair made hold worse in either mode
-foreach mode {shift func} {
-  set floor [expr {min([dict get $hold_before $mode], 0)}]
-  if {[dict get $hold_after $mode] < $floor} {
-    error "hold slack in mode $mode fell to [format %.2f [dict get $hold_after $mode]] ps, under [format %.2f $floor]"
-  }
-}
+check_hold_kept $hold_before $hold_after 0
 
 set ::env(SIGNOFF_MODE) func
 read_constraints

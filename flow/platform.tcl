@@ -67,3 +67,33 @@ proc read_constraints {} {
     set_wire_rc -clock -layer $::clock_estimate_layer
   }
 }
+
+# Worst hold slack of each mode in ps, ending in the functional mode. In
+# shift mode the test pin is lifted from case analysis, as for hold repair,
+# since OpenSTA passes no clock through a clock gate whose test enable is
+# held at 1.
+proc worst_hold {} {
+  set worst [dict create]
+  foreach mode {shift func} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_constraints
+    set_propagated_clock [all_clocks]
+    if {$mode eq "shift"} {
+      unset_case_analysis [get_ports test_mode]
+    }
+    dict set worst $mode [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts "flow: worst hold slack in mode $mode [format %.2f [dict get $worst $mode]] ps"
+  }
+  return $worst
+}
+
+# Stop where a repair left hold in a mode more than loss ps under zero or
+# under its earlier miss
+proc check_hold_kept {before after loss} {
+  foreach mode {shift func} {
+    set floor [expr {min([dict get $before $mode], 0) - $loss}]
+    if {[dict get $after $mode] < $floor} {
+      error "hold slack in mode $mode fell to [format %.2f [dict get $after $mode]] ps, under [format %.2f $floor]"
+    }
+  }
+}
