@@ -11,6 +11,9 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/${design}_settings.tcl
 source $::env(FLOW_DIR)/${design}_route_settings.tcl
+if {[file exists $::env(FLOW_DIR)/${design}_eco_settings.tcl]} {
+  source $::env(FLOW_DIR)/${design}_eco_settings.tcl
+}
 
 # Copy the database where the design has no settings for this stage
 if {![info exists eco_route] || !$eco_route} {
@@ -69,11 +72,16 @@ remove_fillers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 
-# Slew and capacitance, then setup at the slow corner where the settings ask
-# for it, in the functional mode
+# Useful skew where the settings ask for it, then slew and capacitance, then
+# setup at the slow corner where the settings ask for it, in the functional
+# mode
 set ::env(SIGNOFF_MODE) func
 read_constraints
 set_propagated_clock [all_clocks]
+if {[info exists eco_route_useful_skew] && $eco_route_useful_skew} {
+  source $::env(FLOW_DIR)/useful_skew.tcl
+  useful_skew
+}
 repair_design -slew_margin $eco_route_slew_margin -cap_margin $eco_route_cap_margin
 if {$eco_route_setup_repair} {
   repair_timing -setup -setup_margin $eco_route_setup_margin -repair_tns $eco_repair_tns \

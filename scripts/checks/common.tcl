@@ -93,8 +93,8 @@ proc time_database {check} {
   set_propagated_clock [all_clocks]
 }
 
-# Kind of a clock sink: memory or loop register with a scheduled offset,
-# block, or flop
+# Kind of a clock sink: memory, loop register or useful-skew register with a
+# scheduled offset, block, or flop
 proc sink_kind {pin levels} {
   set instance [$pin instance]
   set master [[$instance cell] name]
@@ -111,6 +111,13 @@ proc sink_kind {pin levels} {
   }
   if {![string match *_ASAP7_75t_* $master]} {
     return block
+  }
+  # A register behind a useful-skew buffer of the routed ECO has a scheduled
+  # offset of its own
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+    if {[string match useful_skew_* [lindex [split [get_full_name [$driver instance]] /] end]]} {
+      return skew
+    }
   }
   return flop
 }

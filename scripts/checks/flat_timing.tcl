@@ -124,7 +124,7 @@ foreach clock [all_clocks] {
   puts "flat_timing: measuring $clock_name across the hierarchy"
   set sinks [sink_arrivals $clock_name {port_sched suwannee_tm}]
   verdict_reached $clock_name $sinks
-  set all_sinks [arrival_stats $sinks {flop memory loop}]
+  set all_sinks [arrival_stats $sinks {flop memory loop skew}]
   set flops [arrival_stats $sinks flop]
   if {$all_sinks eq "" || $flops eq ""} {
     verdict "$clock_name sinks found" 0 "no register clock pin has an arrival"

@@ -18,6 +18,7 @@ set table_file [env_or OFFSET_TABLE $build_dir/offset_table_$corner.rst]
 set rows {}
 set memories 0
 set loops 0
+set skews 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set sinks [sink_arrivals $clock_name $design mid]
@@ -25,7 +26,7 @@ foreach clock [all_clocks] {
   set flops [arrival_stats $sinks flop]
   foreach sink $sinks {
     lassign $sink pin kind arrival
-    if {$kind ni {memory loop}} {
+    if {$kind ni {memory loop skew}} {
       continue
     }
     if {$flops eq ""} {
@@ -47,12 +48,14 @@ foreach clock [all_clocks] {
     lappend rows [list [get_full_name $pin] $kind $clock_name $arrival [expr {$arrival - $mean}] $mean [dict get $flops count] $slacks]
     if {$kind eq "memory"} {
       incr memories
-    } else {
+    } elseif {$kind eq "loop"} {
       incr loops
+    } else {
+      incr skews
     }
   }
 }
-puts "offset_table: $memories SRAM clock pins, $loops select loop registers"
+puts "offset_table: $memories SRAM clock pins, $loops select loop registers, $skews useful-skew registers"
 if {$memories == 0} {
   stop offset_table "no SRAM clock pin found"
 }
@@ -82,7 +85,7 @@ foreach row $rows {
   lassign $row name kind clock_name arrival offset mean count slacks
   dict set means $clock_name [format "%.1f ps over %d flops" $mean $count]
   set row_plan [expr {$kind ne "memory" ? "as needed" : $corner eq $plan_corner ? $plan : "none at $corner"}]
-  set cells [list "``$name``" [expr {$kind eq "memory" ? "SRAM" : "select loop"}] [picoseconds $arrival] [picoseconds $offset] $row_plan]
+  set cells [list "``$name``" [dict get {memory SRAM loop "select loop" skew "useful skew"} $kind] [picoseconds $arrival] [picoseconds $offset] $row_plan]
   foreach slack $slacks {
     lappend cells [picoseconds $slack]
     if {$slack ne "" && $slack < 0} {
