@@ -689,7 +689,7 @@ offsets are exceptions to both and are listed in the offset table.
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~
 
-Two kinds of offset are planned:
+Three kinds of offset are planned:
 
 * Every SRAM clock pin is about 40 ps early against the mean of its
   partition's flops. The SRAM inputs need 50 ps of hold at every corner,
@@ -698,12 +698,18 @@ Two kinds of offset are planned:
   0.22 ns clock-to-output needs.
 * The select-loop registers get the offset that the loop's slack needs,
   within the 70 ps above.
+* Useful skew, set in the routed ECO (``flow/useful_skew.tcl``): a register
+  whose data input still misses setup at SS after routing gets a late
+  offset by a buffer on its clock pin, where the paths that it launches
+  and the hold check at its data input can give up the buffer's delay. The
+  buffers are named ``useful_skew_*``, and the checks take each register
+  behind one as a scheduled offset.
 
 The SRAM clock pins are taken off the net before the tree is built and hung
 on the register tree after it, so that the tool does not balance them with
 the flops. The offset table lists every scheduled offset at each SRAM clock
-pin and loop register, with setup and hold slack on both sides, read from
-the routed database.
+pin, loop register and useful-skew register, with setup and hold slack on
+both sides, read from the routed database.
 
 Port and APB clocks
 ~~~~~~~~~~~~~~~~~~~

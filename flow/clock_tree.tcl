@@ -100,6 +100,209 @@ proc tree_taps {root_port} {
   return $taps
 }
 
+# Rebalance the branches that the long-net repair made late. The tree
+# builder balances its tree and -repair_clock_nets then buffers the long
+# nets left in it, so a leaf far from its branch point, such as the refill
+# lanes' input registers at the east pins, came up to 225 ps behind the
+# flops' mean (top, trial of the early partition views: 1,033 ps against
+# 808 ps, hold -249 ps at SS from the response pins). Each chain of repair
+# buffers (wire*, max_length*) whose registers arrive more than
+# rebalance_ps after the mean is moved to an earlier tap of the ungated
+# tree, picked by estimate and corrected by measurement.
+proc clock_subtree_sinks {inst} {
+  set sinks {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        set master [[$load_inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+          lappend pending $load_inst
+        } elseif {![[$load_inst getMaster] isBlock] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+          lappend sinks "[$load_inst getName]/[[$load getMTerm] getName]"
+        }
+      }
+    }
+  }
+  return $sinks
+}
+proc clock_subtree_nets {inst} {
+  set nets {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set output [$current findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$current findITerm GCLK]
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    lappend nets [[$output getNet] getName]
+    foreach load [[$output getNet] getITerms] {
+      set master [[[$load getInst] getMaster] getName]
+      if {![$load isOutputSignal] && ([string match BUF* $master] || [string match ICG* $master])} {
+        lappend pending [$load getInst]
+      }
+    }
+  }
+  return $nets
+}
+# Mean of the register sinks' arrivals midway between early and late, as
+# mean_clock_arrival and mid_arrival measure
+proc mean_sink_arrival {sinks} {
+  set sum 0.0
+  set count 0
+  foreach name $sinks {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
+      continue
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+if {[info exists rebalance_ps] && $rebalance_ps > 0} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk $corner]
+  # Chain heads: repair buffers on a net of the ungated tree whose driver is
+  # no repair buffer. A chain behind a clock gate stays, since an ungated
+  # tap would bypass the gate.
+  set rebalance_taps [tree_taps core_clk]
+  set ungated [dict create [[[$block findBTerm core_clk] getNet] getName] 1]
+  foreach tap $rebalance_taps {
+    dict set ungated [[lindex $tap 0] getName] 1
+  }
+  set heads {}
+  set gated_late 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(wire|max_length)[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net eq "NULL" || [$input_net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$input_net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(wire|max_length)[0-9]+$} [[$driver getInst] getName]]} {
+      continue
+    }
+    set sinks [clock_subtree_sinks $inst]
+    set late [mean_sink_arrival $sinks]
+    if {$late eq "" || $late - $mean <= $rebalance_ps} {
+      continue
+    }
+    if {![dict exists $ungated [$input_net getName]]} {
+      incr gated_late
+      continue
+    }
+    lappend heads [list $inst $input_net $sinks [expr {$late - $mean}]]
+  }
+  puts [format "clock tree: %d repair chains of the ungated tree arrive over %.0f ps after the flop mean of %.1f ps; %d off the ungated taps (behind clock gates or on the trunk) stay" \
+    [llength $heads] $rebalance_ps $mean $gated_late]
+  set moves {}
+  foreach head $heads {
+    lassign $head inst input_net sinks lateness
+    set own [clock_subtree_nets $inst]
+    set head_arrival [mid_arrival [$inst getName]/A]
+    set goal [expr {$head_arrival - $lateness}]
+    lassign [$inst getLocation] hx hy
+    set estimates {}
+    foreach tap $rebalance_taps {
+      lassign $tap net arrival location
+      if {[lsearch -exact $own [$net getName]] >= 0} {
+        continue
+      }
+      lassign $location x y
+      set distance [expr {(abs($x - $hx) + abs($y - $hy)) / double($dbu)}]
+      lappend estimates [list $net [expr {$arrival + $sram_tap_ps_per_um * $distance}]]
+    }
+    lappend moves [dict create inst $inst original $input_net sinks $sinks goal $goal \
+      estimates $estimates correction 0.0 tried {} best $input_net best_error $lateness current $input_net estimate 0.0]
+  }
+  for {set attempt 0} {$attempt < $sram_tap_tries} {incr attempt} {
+    # Move each chain to its next best tap by estimate
+    set changed 0
+    for {set i 0} {$i < [llength $moves]} {incr i} {
+      set move [lindex $moves $i]
+      if {[dict get $move best_error] <= $rebalance_ps / 2.0} {
+        continue
+      }
+      set pick ""
+      foreach candidate [dict get $move estimates] {
+        lassign $candidate net estimate
+        if {[lsearch -exact [dict get $move tried] $net] >= 0} {
+          continue
+        }
+        set miss [expr {abs($estimate + [dict get $move correction] - [dict get $move goal])}]
+        if {$pick eq "" || $miss < $pick_miss} {
+          set pick $net
+          set pick_estimate $estimate
+          set pick_miss $miss
+        }
+      }
+      if {$pick eq ""} {
+        continue
+      }
+      set input [[dict get $move inst] findITerm A]
+      $input disconnect
+      $input connect $pick
+      dict set move current $pick
+      dict set move estimate $pick_estimate
+      dict lappend move tried $pick
+      lset moves $i $move
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+    # Measure every moved chain, keep the best tap so far
+    estimate_parasitics -placement
+    for {set i 0} {$i < [llength $moves]} {incr i} {
+      set move [lindex $moves $i]
+      if {[dict get $move current] eq [dict get $move best]} {
+        continue
+      }
+      set measured [mid_arrival [[dict get $move inst] getName]/A]
+      set late [mean_sink_arrival [dict get $move sinks]]
+      set error [expr {abs($late - $mean)}]
+      dict set move correction [expr {$measured - [dict get $move estimate]}]
+      if {$error < [dict get $move best_error]} {
+        dict set move best [dict get $move current]
+        dict set move best_error $error
+      }
+      lset moves $i $move
+    }
+  }
+  foreach move $moves {
+    set input [[dict get $move inst] findITerm A]
+    $input disconnect
+    $input connect [dict get $move best]
+    puts [format "clock tree: repair chain %s moved from %s to %s, %.1f ps from the flop mean" [[dict get $move inst] getName] \
+      [[dict get $move original] getName] [[dict get $move best] getName] [dict get $move best_error]]
+  }
+  estimate_parasitics -placement
+}
+
 # Drive each SRAM clock pin from a buffer of its own beside the pin, and
 # join that buffer to the tap that brings the pin nearest its scheduled
 # offset against the mean flop arrival. Candidates are ranked by a simple

@@ -10,6 +10,9 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # setup after the tree from -86 to -68 ps and hold from -419 to -222 ps;
 # adding -distance_between_buffers 60 made setup worse (-102 ps).
 set clock_tree_args {-repair_clock_nets}
+# Repair chains whose registers arrive more than this many ps after the flop
+# mean are moved to an earlier tap (clock_tree.tcl)
+set rebalance_ps 40.0
 set sram_clock_pin clk
 set sram_clock_offset -40.0
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
