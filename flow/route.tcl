@@ -42,7 +42,8 @@ if {!$from_fill} {
 
   # Route globally with some room left on every layer
   set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-  global_route -congestion_iterations $groute_congestion_iterations {*}$groute_extra_args -congestion_report_file $build_dir/congestion.rpt
+  global_route -congestion_iterations $groute_congestion_iterations {*}$groute_extra_args -verbose \
+    -congestion_report_file $build_dir/congestion.rpt
   estimate_parasitics -global_routing
   report_wns
   report_tns

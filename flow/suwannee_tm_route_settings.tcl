@@ -32,11 +32,14 @@ set hold_buffer_cells {HB4xp67_ASAP7_75t_R}
 # The partitions take M1 to M5 over 62% of the die, so the top's own cells
 # and wires crowd the center column and the channels. With 25% of every layer
 # held back, global routing was still removing overflow after 24 extra
-# iterations (top run 6, 40 minutes). Less is held back, the extra iterations
-# are capped, and what overflow is left goes to detailed routing, with the
-# figure in the log.
+# iterations (top run 6, 40 minutes). Less is held back, and what overflow
+# is left goes to detailed routing, with the figure in the log. With 5 extra
+# iterations, 322 cells were left one track over a capacity of 3 (the top's
+# M6 over the east partitions), mostly rows where buffers in the channels on
+# both sides of a partition lined up their wires across it (y = 107.7 um
+# over u_port5); 30 iterations give the router room to move them a row.
 set routing_adjustment 0.10
-set groute_congestion_iterations 5
+set groute_congestion_iterations 30
 set groute_stage_routes 0
 set groute_extra_args {-allow_congestion}
 set filler_cells {}
