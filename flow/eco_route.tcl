@@ -214,7 +214,55 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_route_conge
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin that it finds no access point
+# for, on a net that the ECO did not touch (partition run 11: the scan enable
+# pin of a flop beside the new cells, in the second iteration). Destroy the
+# wires of every net on that pin's cell and route again. The pin is read from
+# the stage's log, which make writes through tee. This retry has not yet run.
+proc destroy_cell_wires {block inst_name} {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set stuck {}
+  set handle [open $build_dir/eco_route.log]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $line -> name]} {
+      lappend stuck $name
+    }
+  }
+  close $handle
+  if {[llength $stuck] == 0} {
+    error "DRT-1231 without a pin named in the log: $message"
+  }
+  foreach name [lsort -unique $stuck] {
+    puts "flow: no access point on $name: wires of [destroy_cell_wires $block $name] nets destroyed, routing again"
+  }
+}
 check_antennas -report_file $build_dir/eco_route_antenna.rpt
 
 write_db $build_dir/eco_route.odb

@@ -37,9 +37,11 @@ set hold_buffer_cells {HB4xp67_ASAP7_75t_R}
 # iterations, 322 cells were left one track over a capacity of 3 (the top's
 # M6 over the east partitions), mostly rows where buffers in the channels on
 # both sides of a partition lined up their wires across it (y = 107.7 um
-# over u_port5); 30 iterations give the router room to move them a row.
+# over u_port5). Trial 9b gave the router 30 iterations: it was still
+# iterating after about an hour (two series of extra iterations in the log)
+# and was stopped, so the cap stays at 5 until the cause is taken away.
 set routing_adjustment 0.10
-set groute_congestion_iterations 30
+set groute_congestion_iterations 5
 set groute_stage_routes 0
 set groute_extra_args {-allow_congestion}
 set filler_cells {}
