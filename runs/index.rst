@@ -121,6 +121,17 @@ after detailed routing from extraction. Area is cells and macros.
      - 0 (32 nets rerouted)
      - 13,860 um2 (55.7%)
      - port_sched-run10-eco-route.rst
+   * - 11
+     - port_sched
+     - 3eb8c54 (RTL freeze)
+     - GDS, sign-off run (threshold-voltage ECO; the routed ECO stopped)
+     - -0.31 ps (sign-off, SS), 1 endpoint
+     - -0.0003 ns
+     - met
+     - 0
+     - 0
+     - 10,761 um2 cells (55.7%)
+     - port_sched-run11.rst
    * - 1
      - suwannee_tm
      - 18:20 working copy
@@ -209,3 +220,25 @@ after detailed routing from extraction. Area is cells and macros.
      - not routed
      - 15,283 um2 cells (75.6%)
      - suwannee_tm-run8.rst
+   * - 9
+     - suwannee_tm
+     - 3eb8c54 (RTL freeze), early views of port_sched run 11
+     - fill (no detailed route)
+     - -255.3 ps (global route, SS)
+     - -36.4 ns
+     - -43.5 ps (global route); functional hold repair stopped short (RSZ-0064)
+     - 322 cells by one track (global route)
+     - not routed
+     - not measured
+     - suwannee_tm-run9.rst
+   * - 9b
+     - suwannee_tm
+     - as run 9, repair chains moved and 30 global-route iterations
+     - hold repair (global route not finished)
+     - -102.2 ps (after the tree, placement parasitics)
+     - -7.65 ns
+     - -158.7 ps after the tree; -160.5 ps before hold repair
+     - not finished
+     - not routed
+     - not measured
+     - suwannee_tm-run9.rst

@@ -12,7 +12,7 @@ holds the APB registers.
 
 ![Routed top, run 6](runs/suwannee_tm_route.png)
 
-![Routed partition, run 10 with both ECOs](runs/port_sched_route.png)
+![Routed partition, run 11](runs/port_sched_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints in `doc/constraints.rst`, the integration
@@ -28,13 +28,17 @@ the specification derives the die outline from it: partition 137.376 x
 187.920 um at 52.7% starting utilization, die 816.480 x 408.240 um
 (die_area_um2 333,319.8). Neither level is signed off.
 
-- The partition's latest result is run 10 with both ECOs (threshold-voltage
-  swaps, then the routed ECO): 24 groups pass and only setup at SS misses
-  (-54.8 ps); the run ended SIGNOFF FAIL because the electrical group
-  passed while its pending row still stood, and that row is now removed
-  (RTL 3eb8c54, scripts up to 71d3fad for run 10, 3fe638b for the swaps,
-  ec58397 for the routed ECO, sign-off at bf86dea;
-  `runs/port_sched-run10-eco-route.rst`).
+- The partition's latest result is run 11, rebuilt from an empty build
+  folder on a new machine by `make` (the later stages held by `make -o`,
+  see its record), routed clean and finished from the threshold-voltage
+  ECO, since the routed ECO with the new useful skew stopped in the
+  router (DRT-1231) and there was no time to repeat it: SIGNOFF FAIL with 25 groups passing,
+  electrical failing (2 pins over the slew limit, which had no pending row
+  when the run started and now has one) and setup open (-0.31 ps at SS on
+  one endpoint); the run was not repeated
+  (RTL 3eb8c54, scripts of 070f25f; `runs/port_sched-run11.rst`). Run 10
+  with both ECOs (`runs/port_sched-run10-eco-route.rst`) had 24 groups
+  passing and setup at SS -54.8 ps.
 - The top's latest sign-off run is run 6: SIGNOFF FAIL, 14 groups passing, on
   a layout whose detailed route was stopped after the router's first pass
   (scripts up to 17a51c8; `runs/suwannee_tm-run6.rst`). A run of the equiv
@@ -44,29 +48,34 @@ the specification derives the die outline from it: partition 137.376 x
   third iteration at 7,706 violations, since it would not have finished in
   the working session, so it has no GDS and no sign-off run
   (`runs/suwannee_tm-run7.rst`).
-- Top run 8 (scripts of 3bba9b2, hold repair to fill of 5dcbdce) reached
-  fill with the new grid halo; its detailed route did not run
-  (`runs/suwannee_tm-run8.rst`).
+- Top runs 8 and 9 stopped after fill, before detailed routing
+  (`runs/suwannee_tm-run8.rst`, `runs/suwannee_tm-run9.rst`). Run 9 and
+  its trial 9b read early partition views, written from run 11's clock-tree
+  database. Trial 9b moves the late repair chains of the top's clock tree
+  to earlier taps (commit c3f9f9c): hold after the tree from -245.6 to
+  -158.7 ps, setup from -124.8 to -102.2 ps (placement parasitics).
 
 Each figure names the run that made it (`runs/index.rst`); the bench
-figures come from the partition's sign-off run at commit bf86dea.
+figures come from the partition's sign-off run at commit bf86dea, and run
+11's sign-off run started at commit b77bda5, with uncommitted edits to
+`flow/eco_route.tcl` only (`runs/port_sched-run11.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
 | departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | signoff bench at bf86dea |
 | bench runs | all pass | 24 of 24 items (12 runs) | signoff bench at bf86dea |
 | line and branch coverage, partition RTL | 90% each | 100% of 897 lines, 100% of 319 branches | signoff coverage at bf86dea |
-| mutants caught, partition RTL | 85% of all, 70% in control logic | 28 of 30 (93.3%), 17 of 20 (85%) | signoff mutants, port_sched run 10 routed ECO |
-| partition sign-off | SIGNOFF PASS | 24 groups pass; setup open; verdict FAIL only for a stale pending row, since removed | port_sched run 10 routed ECO |
-| partition setup, SS | met | -54.8 ps, 87 of 22,128 endpoints (run 10: -164 ps, 2,210) | signoff slack, run 10 routed ECO |
-| partition hold, FF | met | met (+5.0 ps); removal met | signoff slack, run 10 routed ECO |
-| partition slew | 320 ps | met | signoff electrical, run 10 routed ECO |
-| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 318.6 ps, skew 47.4 ps | check-clock-port_sched, run 10 routed ECO |
-| partition hold-buffer area | under 8% of cell area | 3.22% (4,733 buffers) | check-hold-buffers-port_sched, run 10 routed ECO |
-| partition SLVT share, utilization | under 25%; 53% at the start | 14.0%; 55.7% after routing | check-cells-port_sched, run 10 routed ECO |
-| partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; slack on both sides positive but one at the bucket macro (-53.1 ps, SS) | offset-table-port_sched, run 10 routed ECO |
-| partition routing, DRC, LVS, IR drop, power | clean; 1% | clean; IR passes; 35.69 mW on the sustained workload | signoff, run 10 routed ECO |
-| partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 10's final.v |
+| mutants caught, partition RTL | 85% of all, 70% in control logic | passes; survivors 9 and 22 (all), 104, 105 and 107 (control), not yet answered by the bench | signoff mutants, port_sched run 11 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 groups pass; electrical fails (2 slew pins, now a pending row); setup open | port_sched run 11 |
+| partition setup, SS | met | -0.31 ps, 1 of 22,128 endpoints (run 10 with both ECOs: -54.8 ps, 87) | signoff slack, run 11 |
+| partition hold, FF | met | met (+0.12 ps); removal met | signoff slack, run 11 |
+| partition slew | 320 ps | 2 pins over (worst 340.4 ps) | signoff electrical, run 11 |
+| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 328.8 ps, skew 53.7 ps | check-clock-port_sched, run 11 |
+| partition hold-buffer area | under 8% of cell area | 3.43% (5,060 buffers) | check-hold-buffers-port_sched, run 11 |
+| partition SLVT share, utilization | under 25%; 53% at the start | 11.6%; 55.7% after routing | check-cells-port_sched, run 11 |
+| partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; slack on both sides positive at SS and FF | offset-table-port_sched, run 11 |
+| partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC, LVS clean; power passes; IR passes; 35.67 mW on the sustained workload | signoff, run 11 |
+| partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 11's final.v |
 | top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
 | top insertion delay | at most 600 ps | partition pins 482 to 493 ps, top flops 787 ps mean after the tree (placement parasitics) | suwannee_tm run 7 |
@@ -99,16 +108,20 @@ equivalence with its partitions' scan inputs held at 0 under `[[inserted]]`
 passes (equiv and rtl on run 6's layout).
 
 What is open, each also in `signoff/pending` where sign-off judges it:
-- Partition setup misses by 55 ps at SS over 81 endpoints after the ECO.
-  The worst path (the parked queue's read pointer to bank 0's lookup data)
-  is all SLVT, with a 115 to 130 ps wire stage and 47 ps of clock skew.
-  Setup repair with buffering and sizing on the routed database came out 60
-  to 70 ps worse once routed than it read (two trials of the routed ECO),
-  so it is off; useful skew on the bank lookup registers' clock leaves is
-  the next candidate. Removal missed by 16 ps in shift mode at the port
-  reset synchronizer, because a flow session that read the functional mode
-  first kept its false paths from the resets in shift mode; the flow now
-  drops them (commit 5dcbdce) and the routed ECO repairs it.
+- Partition run 11: setup misses by 0.31 ps at SS on one endpoint, hold
+  passes by only 0.12 ps, and two pins are 11 and 20 ps over the 320 ps
+  slew limit; all three come from finishing on the swapped database. The routed ECO
+  now sets useful skew before slew and hold repair (`flow/useful_skew.tcl`;
+  on run 11 it delayed 77 registers' clocks and read +0.02 ps), but its
+  detailed route stopped with DRT-1231 on a flop's scan enable pin beside
+  the new cells. The stage now destroys the wires of such a cell's nets and
+  routes again; that retry has not run. Run 10's miss (-54.8 ps) was not
+  repeated in run 11, whose threshold-voltage ECO alone came to -0.31 ps;
+  why run 11's routed result is so much better is not known.
+- Partition synthesis on this machine gave 63,664 logic cells, against
+  62,548 for run 10 with the same RTL and scripts, and the floorplan sized
+  the partition 0.432 um wider (137.808 um) than the outline that the
+  specification derives; the cause was not found.
 - The top has no clean route yet. Run 7 spreads the pins that run 6 had
   packed and places at a density of 0.4; its router came down from 47,255
   violations after the first pass to 7,863 after the second iteration, about
@@ -176,10 +189,12 @@ What is open, each also in `signoff/pending` where sign-off judges it:
 - The bench's fairness check rebuilds V from the pins as a range; two
   trial traffic mixes made that model report V below its range on the
   unchanged RTL, and were left out of the runs undiagnosed.
-- Partition run 10, its two ECOs and top runs 6 to 8 ran their later
-  stages by hand or with `make -o` on the committed scripts, where a
-  settings change would have rebuilt earlier stages unchanged (see their
-  records); `make signoff` has not yet been run from a clean checkout.
+- Partition runs 10 and 11 and top runs 6 to 9 ran their later stages by
+  hand or with `make -o` on the committed scripts, where a settings change
+  would have rebuilt earlier stages unchanged (see their records). Run 11
+  started from an empty build folder, but `make signoff` itself has not yet
+  been run from a clean checkout: a top route alone outlasts a working
+  session here.
 - The final stage's timing report reads the SPEF back at each corner; on
   the partition's routed ECO it read -54.80 ps at SS, as sign-off did
   (-54.798 ps).
