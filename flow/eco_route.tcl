@@ -217,8 +217,10 @@ check_placement -verbose
 # The router can stop with DRT-1231 on a pin that it finds no access point
 # for, on a net that the ECO did not touch (partition run 11: the scan enable
 # pin of a flop beside the new cells, in the second iteration). Destroy the
-# wires of every net on that pin's cell and route again. The pin is read from
-# the stage's log, which make writes through tee. This retry has not yet run.
+# wires of every net on that pin's cell and route again. The router's
+# messages are captured as they are printed (utl::teeStringBegin), since the
+# Tcl error names only the message number. This retry has not yet run on a
+# database.
 proc destroy_cell_wires {block inst_name} {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -242,24 +244,23 @@ proc destroy_cell_wires {block inst_name} {
   return $count
 }
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
   if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
     error $message
   }
-  set stuck {}
-  set handle [open $build_dir/eco_route.log]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $line -> name]} {
-      lappend stuck $name
-    }
+  set names {}
+  foreach {match name} [regexp -all -inline -line {DRT-1231\] Pin (\S+)/\S+ does not have access point} $messages] {
+    lappend names $name
   }
-  close $handle
-  if {[llength $stuck] == 0} {
-    error "DRT-1231 without a pin named in the log: $message"
+  if {[llength $names] == 0} {
+    error "DRT-1231 without a pin named in the router's messages"
   }
-  foreach name [lsort -unique $stuck] {
+  foreach name [lsort -unique $names] {
     puts "flow: no access point on $name: wires of [destroy_cell_wires $block $name] nets destroyed, routing again"
   }
 }
