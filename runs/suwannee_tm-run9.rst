@@ -107,6 +107,10 @@ the stage was stopped unfinished. Taking the cause away (repair buffers of
 channel-crossing nets placed at the same height in both channels, and the
 configuration nets to two partitions) is left open.
 
+Layout picture of run 9 placed (``flow/picture.py`` on ``place.def``,
+cells blue, partitions grey, banks green):
+``runs/suwannee_tm_run9_place.png``. It looks like run 8's.
+
 What these runs do not show
 ---------------------------
 
