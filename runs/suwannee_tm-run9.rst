@@ -64,7 +64,7 @@ was stopped and its results are not used here.
      - same
    * - head-bank clock offsets (planned -40 ps)
      - -25.7 to -56.8 ps
-     - -25.3 to -76.5 ps (u_head7)
+     - -25.8 to -74.3 ps (u_head6 at -74.3, u_head3 at -25.8)
    * - late arrival at SS over the top's flops
      - 750 to 1,078 ps, 191 flops at 975 ps or later
      - 750 to 975 ps, none at 975 ps or later
