@@ -100,6 +100,41 @@ proc tree_taps {root_port} {
   return $taps
 }
 
+# Estimate the arrival that each tap would give a buffer at (x, y) in
+# database units: the tap's arrival, a fixed delay and a delay per um of
+# distance. Taps whose net is in exclude are left out.
+proc tap_estimates {taps x y fixed_ps {exclude {}}} {
+  set estimates {}
+  foreach tap $taps {
+    lassign $tap net arrival location
+    if {[lsearch -exact $exclude [$net getName]] >= 0} {
+      continue
+    }
+    lassign $location tx ty
+    set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($::dbu)}]
+    lappend estimates [list $net [expr {$arrival + $fixed_ps + $::sram_tap_ps_per_um * $distance}]]
+  }
+  return $estimates
+}
+
+# The untried tap whose corrected estimate comes nearest the goal, as
+# {net estimate}, or an empty list
+proc pick_tap {estimates tried correction goal} {
+  set pick {}
+  foreach candidate $estimates {
+    lassign $candidate net estimate
+    if {[lsearch -exact $tried $net] >= 0} {
+      continue
+    }
+    set miss [expr {abs($estimate + $correction - $goal)}]
+    if {![llength $pick] || $miss < $pick_miss} {
+      set pick $candidate
+      set pick_miss $miss
+    }
+  }
+  return $pick
+}
+
 # Rebalance the branches that the long-net repair made late. The tree
 # builder balances its tree and -repair_clock_nets then buffers the long
 # nets left in it, so a leaf far from its branch point, such as the refill
@@ -109,8 +144,11 @@ proc tree_taps {root_port} {
 # buffers (wire*, max_length*) whose registers arrive more than
 # rebalance_ps after the mean is moved to an earlier tap of the ungated
 # tree, picked by estimate and corrected by measurement.
-proc clock_subtree_sinks {inst} {
+# The register clock pins and the nets below a clock buffer or gate, as
+# {sinks nets}
+proc clock_subtree {inst} {
   set sinks {}
+  set nets {}
   set pending [list $inst]
   while {[llength $pending]} {
     set current [lindex $pending 0]
@@ -119,6 +157,7 @@ proc clock_subtree_sinks {inst} {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
+      lappend nets [[$iterm getNet] getName]
       foreach load [[$iterm getNet] getITerms] {
         if {[$load isOutputSignal]} {
           continue
@@ -133,30 +172,7 @@ proc clock_subtree_sinks {inst} {
       }
     }
   }
-  return $sinks
-}
-proc clock_subtree_nets {inst} {
-  set nets {}
-  set pending [list $inst]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set output [$current findITerm Y]
-    if {$output eq "NULL"} {
-      set output [$current findITerm GCLK]
-    }
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    lappend nets [[$output getNet] getName]
-    foreach load [[$output getNet] getITerms] {
-      set master [[[$load getInst] getMaster] getName]
-      if {![$load isOutputSignal] && ([string match BUF* $master] || [string match ICG* $master])} {
-        lappend pending [$load getInst]
-      }
-    }
-  }
-  return $nets
+  return [list $sinks $nets]
 }
 # Mean of the register sinks' arrivals midway between early and late, as
 # mean_clock_arrival and mid_arrival measure
@@ -206,7 +222,7 @@ if {[info exists rebalance_ps] && $rebalance_ps > 0} {
     if {$driver ne "NULL" && [regexp {^(wire|max_length)[0-9]+$} [[$driver getInst] getName]]} {
       continue
     }
-    set sinks [clock_subtree_sinks $inst]
+    set sinks [lindex [clock_subtree $inst] 0]
     set late [mean_sink_arrival $sinks]
     if {$late eq "" || $late - $mean <= $rebalance_ps} {
       continue
@@ -222,20 +238,11 @@ if {[info exists rebalance_ps] && $rebalance_ps > 0} {
   set moves {}
   foreach head $heads {
     lassign $head inst input_net sinks lateness
-    set own [clock_subtree_nets $inst]
+    set own [lindex [clock_subtree $inst] 1]
     set head_arrival [mid_arrival [$inst getName]/A]
     set goal [expr {$head_arrival - $lateness}]
     lassign [$inst getLocation] hx hy
-    set estimates {}
-    foreach tap $rebalance_taps {
-      lassign $tap net arrival location
-      if {[lsearch -exact $own [$net getName]] >= 0} {
-        continue
-      }
-      lassign $location x y
-      set distance [expr {(abs($x - $hx) + abs($y - $hy)) / double($dbu)}]
-      lappend estimates [list $net [expr {$arrival + $sram_tap_ps_per_um * $distance}]]
-    }
+    set estimates [tap_estimates $rebalance_taps $hx $hy 0.0 $own]
     lappend moves [dict create inst $inst original $input_net sinks $sinks goal $goal \
       estimates $estimates correction 0.0 tried {} best $input_net best_error $lateness current $input_net estimate 0.0]
   }
@@ -247,22 +254,11 @@ if {[info exists rebalance_ps] && $rebalance_ps > 0} {
       if {[dict get $move best_error] <= $rebalance_ps / 2.0} {
         continue
       }
-      set pick ""
-      foreach candidate [dict get $move estimates] {
-        lassign $candidate net estimate
-        if {[lsearch -exact [dict get $move tried] $net] >= 0} {
-          continue
-        }
-        set miss [expr {abs($estimate + [dict get $move correction] - [dict get $move goal])}]
-        if {$pick eq "" || $miss < $pick_miss} {
-          set pick $net
-          set pick_estimate $estimate
-          set pick_miss $miss
-        }
-      }
-      if {$pick eq ""} {
+      set choice [pick_tap [dict get $move estimates] [dict get $move tried] [dict get $move correction] [dict get $move goal]]
+      if {![llength $choice]} {
         continue
       }
+      lassign $choice pick pick_estimate
       set input [[dict get $move inst] findITerm A]
       $input disconnect
       $input connect $pick
@@ -335,34 +331,17 @@ foreach entry $sram_clock_pins {
 
   # Try the tap with the best estimate, then correct the estimate by what
   # was measured and try again
-  set estimates {}
-  foreach tap $taps {
-    lassign $tap net arrival location
-    lassign $location x y
-    set distance [expr {(abs($x - $bx) + abs($y - $py)) / double($dbu)}]
-    lappend estimates [list $net [expr {$arrival + $sram_buffer_ps + $sram_tap_ps_per_um * $distance}]]
-  }
+  set estimates [tap_estimates $taps $bx $py $sram_buffer_ps]
   set correction 0.0
   set tried {}
   set best ""
   set best_error 0
   for {set attempt 0} {$attempt < $sram_tap_tries} {incr attempt} {
-    set pick ""
-    foreach candidate $estimates {
-      lassign $candidate net estimate
-      if {[lsearch -exact $tried $net] >= 0} {
-        continue
-      }
-      set miss [expr {abs($estimate + $correction - $target)}]
-      if {$pick eq "" || $miss < $pick_miss} {
-        set pick $net
-        set pick_estimate $estimate
-        set pick_miss $miss
-      }
-    }
-    if {$pick eq ""} {
+    set choice [pick_tap $estimates $tried $correction $target]
+    if {![llength $choice]} {
       break
     }
+    lassign $choice pick pick_estimate
     lappend tried $pick
     [$buffer findITerm A] connect $pick
     set measured [sram_arrival $pin]
