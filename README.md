@@ -98,7 +98,7 @@ flow from synthesis to GDS of both levels (scan swap and stitch, clock tree
 with the SRAM clock pins hung about 40 ps early, the designed trunk at the
 top, hold repair in each mode with each mode's own exceptions, fill,
 routing, the setup ECO by threshold-voltage swaps, the routed ECO for slew,
-hold and removal with routing of the changed nets only, extraction, KLayout stream-out, timing views one
+hold and removal with routing of the changed nets only (routed in run 10; run 11's stopped, see below), extraction, KLayout stream-out, timing views one
 corner per session); `make signoff` and the hand-off targets; the
 partition's routed database with its sign-off run; the floorplan and scan
 check, the four-state reset check (`make xcheck`), the scan flush, and the
