@@ -3,8 +3,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${NUM_THREADS:-4}
+threads=${NUM_THREADS:-6}
 failed=0
+passed=0
+failures=()
+declare -A background_pids
 
 # Run one named step and remember its verdict
 step() {
@@ -22,39 +25,50 @@ step() {
   fi
 }
 
-passed=0
-failures=()
+# Start a command beside the others, with its output kept for later
+start_beside() {
+  local key=$1
+  shift
+  "$@" > "build/ci/${key}.log" 2>&1 &
+  background_pids[${key}]=$!
+}
 
-# Run the function checks beside the flow, since the mutants take as long
-# as the flow does; their log is printed when they end
+# Wait for a command started beside the others and print its output
+collect() {
+  local key=$1 status=0
+  wait "${background_pids[${key}]}" || status=$?
+  cat "build/ci/${key}.log"
+  return "${status}"
+}
+
 mkdir -p build/ci
-signoff run signoff/suwannee_tm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function \
-  > build/ci/function.log 2>&1 &
-function_pid=$!
+
+# Start the function checks first, since the mutants take as long as the
+# partition's flow does
+start_beside function \
+  signoff run signoff/suwannee_tm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
+
+# Synthesize both levels in one make, so that the files they share are
+# prepared once
+step "synthesis of both levels" \
+  make -j 2 synth-port_sched synth-suwannee_tm NUM_THREADS="${threads}"
+
+# The top's early sign-off needs only its own netlist
+start_beside early_suwannee_tm \
+  signoff run signoff/suwannee_tm.toml --early build/suwannee_tm/synth.v --out build/ci/early_suwannee_tm
 
 step "partition flow through global placement" \
   make gpl-port_sched NUM_THREADS="${threads}"
 
+start_beside early_port_sched \
+  signoff run signoff/port_sched.toml --early build/port_sched/global_place.odb --out build/ci/early_port_sched
+
 step "floorplan and scan targets" \
   make check-floorplan-port_sched
 
-step "early signoff, partition" \
-  signoff run signoff/port_sched.toml --early build/port_sched/global_place.odb --out build/ci/early_port_sched
-
-step "top synthesis" \
-  make synth-suwannee_tm NUM_THREADS="${threads}"
-
-step "early signoff, top" \
-  signoff run signoff/suwannee_tm.toml --early build/suwannee_tm/synth.v --out build/ci/early_suwannee_tm
-
-# Collect the function checks started above
-finish_function_checks() {
-  local status=0
-  wait "${function_pid}" || status=$?
-  cat build/ci/function.log
-  return "${status}"
-}
-step "function checks (lock, design, bench, coverage, mutants)" finish_function_checks
+step "early signoff, partition" collect early_port_sched
+step "early signoff, top" collect early_suwannee_tm
+step "function checks (lock, design, bench, coverage, mutants)" collect function
 
 echo "${passed} passed, ${failed} failed"
 if [ "${failed}" -ne 0 ]; then
