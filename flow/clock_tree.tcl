@@ -197,6 +197,79 @@ proc mean_sink_arrival {sinks} {
   }
   return [expr {$sum / $count}]
 }
+# Move each head buffer {inst input_net sinks offset}, whose registers arrive
+# offset ps from the flop mean, to the tap that brings them nearest the
+# mean, picked by estimate and corrected by measurement
+proc move_heads {heads taps mean kind} {
+  set moves {}
+  foreach head $heads {
+    lassign $head inst input_net sinks offset
+    set own [lindex [clock_subtree $inst] 1]
+    set head_arrival [mid_arrival [$inst getName]/A]
+    set goal [expr {$head_arrival - $offset}]
+    lassign [$inst getLocation] hx hy
+    set estimates [tap_estimates $taps $hx $hy 0.0 $own]
+    lappend moves [dict create inst $inst original $input_net sinks $sinks goal $goal \
+      estimates $estimates correction 0.0 tried {} best $input_net best_error [expr {abs($offset)}] current $input_net estimate 0.0]
+  }
+  for {set attempt 0} {$attempt < $::sram_tap_tries} {incr attempt} {
+    # Move each head to its next best tap by estimate
+    set changed 0
+    for {set i 0} {$i < [llength $moves]} {incr i} {
+      set move [lindex $moves $i]
+      if {[dict get $move best_error] <= $::rebalance_ps / 2.0} {
+        continue
+      }
+      set choice [pick_tap [dict get $move estimates] [dict get $move tried] [dict get $move correction] [dict get $move goal]]
+      if {![llength $choice]} {
+        continue
+      }
+      lassign $choice pick pick_estimate
+      set input [[dict get $move inst] findITerm A]
+      $input disconnect
+      $input connect $pick
+      dict set move current $pick
+      dict set move estimate $pick_estimate
+      dict lappend move tried $pick
+      lset moves $i $move
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+    # Measure every moved head, keep the best tap so far
+    estimate_parasitics -placement
+    for {set i 0} {$i < [llength $moves]} {incr i} {
+      set move [lindex $moves $i]
+      if {[dict get $move current] eq [dict get $move best]} {
+        continue
+      }
+      set measured [mid_arrival [[dict get $move inst] getName]/A]
+      set late [mean_sink_arrival [dict get $move sinks]]
+      set error [expr {abs($late - $mean)}]
+      dict set move correction [expr {$measured - [dict get $move estimate]}]
+      if {$error < [dict get $move best_error]} {
+        dict set move best [dict get $move current]
+        dict set move best_error $error
+      }
+      lset moves $i $move
+    }
+  }
+  foreach move $moves {
+    set input [[dict get $move inst] findITerm A]
+    $input disconnect
+    $input connect [dict get $move best]
+    if {[dict get $move best] ne [dict get $move original]} {
+      puts [format "clock tree: %s %s moved from %s to %s, %.1f ps from the flop mean" $kind [[dict get $move inst] getName] \
+        [[dict get $move original] getName] [[dict get $move best] getName] [dict get $move best_error]]
+    } else {
+      puts [format "clock tree: %s %s kept on %s, %.1f ps from the flop mean" $kind [[dict get $move inst] getName] \
+        [[dict get $move original] getName] [dict get $move best_error]]
+    }
+  }
+  estimate_parasitics -placement
+}
+
 if {[info exists rebalance_ps] && $rebalance_ps > 0} {
   estimate_parasitics -placement
   set mean [mean_clock_arrival core_clk $corner]
@@ -235,68 +308,33 @@ if {[info exists rebalance_ps] && $rebalance_ps > 0} {
   }
   puts [format "clock tree: %d repair chains of the ungated tree arrive over %.0f ps after the flop mean of %.1f ps; %d off the ungated taps (behind clock gates or on the trunk) stay" \
     [llength $heads] $rebalance_ps $mean $gated_late]
-  set moves {}
-  foreach head $heads {
-    lassign $head inst input_net sinks lateness
-    set own [lindex [clock_subtree $inst] 1]
-    set head_arrival [mid_arrival [$inst getName]/A]
-    set goal [expr {$head_arrival - $lateness}]
-    lassign [$inst getLocation] hx hy
-    set estimates [tap_estimates $rebalance_taps $hx $hy 0.0 $own]
-    lappend moves [dict create inst $inst original $input_net sinks $sinks goal $goal \
-      estimates $estimates correction 0.0 tried {} best $input_net best_error $lateness current $input_net estimate 0.0]
-  }
-  for {set attempt 0} {$attempt < $sram_tap_tries} {incr attempt} {
-    # Move each chain to its next best tap by estimate
-    set changed 0
-    for {set i 0} {$i < [llength $moves]} {incr i} {
-      set move [lindex $moves $i]
-      if {[dict get $move best_error] <= $rebalance_ps / 2.0} {
-        continue
-      }
-      set choice [pick_tap [dict get $move estimates] [dict get $move tried] [dict get $move correction] [dict get $move goal]]
-      if {![llength $choice]} {
-        continue
-      }
-      lassign $choice pick pick_estimate
-      set input [[dict get $move inst] findITerm A]
-      $input disconnect
-      $input connect $pick
-      dict set move current $pick
-      dict set move estimate $pick_estimate
-      dict lappend move tried $pick
-      lset moves $i $move
-      incr changed
+  move_heads $heads $rebalance_taps $mean "repair chain"
+
+  # Move the leaf buffers of the ungated tree whose registers still arrive
+  # more than rebalance_ps from the mean, either way. A moved chain's mean
+  # can be near the flop mean while some of its leaves are not (21 leaves on
+  # top run 9's placement after the chain moves).
+  set mean [mean_clock_arrival core_clk $corner]
+  set rebalance_taps [tree_taps core_clk]
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
     }
-    if {$changed == 0} {
-      break
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net eq "NULL" || ![dict exists $ungated [$input_net getName]]} {
+      continue
     }
-    # Measure every moved chain, keep the best tap so far
-    estimate_parasitics -placement
-    for {set i 0} {$i < [llength $moves]} {incr i} {
-      set move [lindex $moves $i]
-      if {[dict get $move current] eq [dict get $move best]} {
-        continue
-      }
-      set measured [mid_arrival [[dict get $move inst] getName]/A]
-      set late [mean_sink_arrival [dict get $move sinks]]
-      set error [expr {abs($late - $mean)}]
-      dict set move correction [expr {$measured - [dict get $move estimate]}]
-      if {$error < [dict get $move best_error]} {
-        dict set move best [dict get $move current]
-        dict set move best_error $error
-      }
-      lset moves $i $move
+    set sinks [lindex [clock_subtree $inst] 0]
+    set arrival [mean_sink_arrival $sinks]
+    if {$arrival eq "" || abs($arrival - $mean) <= $rebalance_ps} {
+      continue
     }
+    lappend heads [list $inst $input_net $sinks [expr {$arrival - $mean}]]
   }
-  foreach move $moves {
-    set input [[dict get $move inst] findITerm A]
-    $input disconnect
-    $input connect [dict get $move best]
-    puts [format "clock tree: repair chain %s moved from %s to %s, %.1f ps from the flop mean" [[dict get $move inst] getName] \
-      [[dict get $move original] getName] [[dict get $move best] getName] [dict get $move best_error]]
-  }
-  estimate_parasitics -placement
+  puts [format "clock tree: %d leaves of the ungated tree arrive over %.0f ps from the flop mean of %.1f ps" \
+    [llength $heads] $rebalance_ps $mean]
+  move_heads $heads $rebalance_taps $mean leaf
 }
 
 # Drive each SRAM clock pin from a buffer of its own beside the pin, and

@@ -34,6 +34,12 @@ report_tns
 # left 148 pins over the slew limit after routing with no margin here.
 repair_design -slew_margin 30 -cap_margin 20
 if {$groute_setup_iterations > 0} {
+  # Legalise the slew repair's buffers and estimate again first: at the top
+  # it puts some over a partition, and the legaliser then moves them up to
+  # 70 um into a channel (top run 9's placement with the leaf moves: -39.2
+  # ps after setup repair, -178.7 ps once legalised)
+  detailed_placement
+  estimate_parasitics -placement
   repair_timing -setup -skip_last_gasp -repair_tns $groute_repair_tns -max_iterations $groute_setup_iterations
 }
 detailed_placement

@@ -40,8 +40,14 @@ if {!$from_fill} {
   detailed_placement
   check_placement -verbose
 
-  # Route globally with some room left on every layer
+  # Route globally with some room left on every layer, and on the layers
+  # that the settings name, the share that they give
   set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  if {[info exists routing_layer_adjustments]} {
+    dict for {layer adjustment} $routing_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
   global_route -congestion_iterations $groute_congestion_iterations {*}$groute_extra_args -verbose \
     -congestion_report_file $build_dir/congestion.rpt
   estimate_parasitics -global_routing

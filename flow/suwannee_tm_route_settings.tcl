@@ -41,6 +41,9 @@ set hold_buffer_cells {HB4xp67_ASAP7_75t_R}
 # iterating after about an hour (two series of extra iterations in the log)
 # and was stopped, so the cap stays at 5 until the cause is taken away.
 set routing_adjustment 0.10
+# Over a partition the top has M6 alone for horizontal wires, with no pins
+# to reach there, so no room is held back on it
+set routing_layer_adjustments {M6 0.0}
 set groute_congestion_iterations 5
 set groute_stage_routes 0
 set groute_extra_args {-allow_congestion}
@@ -61,9 +64,12 @@ set trunk_step 80.0
 set trunk_match_ps 15.0
 set partition_latency_ps 296.0
 
-# Setup repair at global route, off: endpoints in percent, and a cap on moves
+# Setup repair after the slew repair of the global-route stage, which the
+# top runs on placement parasitics: endpoints in percent, and a cap on
+# moves. On top run 9's tree with the leaf moves, the slew repair alone took
+# setup from -84.1 to -178.7 ps.
 set groute_repair_tns 100
-set groute_setup_iterations 0
+set groute_setup_iterations 1000
 
 # Detailed routing runs to the end. Run 6 stopped it after the router's
 # first pass (79,632 violations left), with the refill and enqueue pins
