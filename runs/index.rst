@@ -242,3 +242,14 @@ after detailed routing from extraction. Area is cells and macros.
      - not routed
      - not measured
      - suwannee_tm-run9.rst
+   * - 10
+     - suwannee_tm
+     - 3eb8c54 (RTL freeze), run 9's placement, final views of port_sched run 11
+     - fill (no detailed route)
+     - -175.4 ps (global route, SS)
+     - -15.1 ns
+     - -54.6 ps (global route); functional hold repair stopped at -67.0 ps (RSZ-0064)
+     - 0
+     - not routed
+     - not measured
+     - suwannee_tm-run10.rst
