@@ -60,9 +60,14 @@ Route stage
 -----------
 
 Hold repair in the functional mode found 8,683 endpoints from -172.9 ps
-(TNS -259.0 ns, both corners loaded) and stopped at -67.0 ps with 581
-buffers (RSZ-0064); shift mode found 269 endpoints from -83.5 ps and met
-the margin with 1,099 buffers. Global routing then ended with no overflow
+(TNS -259.0 ns, both corners loaded) and stopped at -67.0 ps (RSZ-0064);
+shift mode found 269 endpoints from -83.5 ps and met the margin. The
+repair's tables count 581 and 1,099 buffers, but the filled database holds
+14,565 hold cells (13,441 HB4xp67 and 1,124 BUFx2), 1,453.7 um2 or 9.33% of
+the top's cell area against 8% (``make check-hold-buffers-suwannee_tm``
+with ``DB`` set to the filled database; run 7 read 7.36%). SLVT is 10.7% of
+cells and utilization 75.9% (``make check-cells-suwannee_tm``, same
+database). Global routing then ended with no overflow
 after two series of extra iterations, in 9 minutes: the top now holds no
 M6 back (``routing_layer_adjustments``), where run 9 left 322 cells of
 capacity 3 one wire over on M6 above the east partitions.
