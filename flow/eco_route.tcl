@@ -217,10 +217,12 @@ check_placement -verbose
 # The router can stop with DRT-1231 on a pin that it finds no access point
 # for, on a net that the ECO did not touch (partition run 11: the scan enable
 # pin of a flop beside the new cells, in the second iteration). Destroy the
-# wires of every net on that pin's cell and route again. The router's
+# wires of every signal net on that pin's cell and route again. The router's
 # messages are captured as they are printed (utl::teeStringBegin), since the
-# Tcl error names only the message number. This retry has not yet run on a
-# database.
+# Tcl error names only the message number. Clock nets keep their wires,
+# since the two that partition run 12's retry destroyed were among the gated
+# clock nets that its last attempt left in violation (496 after 64
+# iterations).
 proc destroy_cell_wires {block inst_name} {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -232,7 +234,7 @@ proc destroy_cell_wires {block inst_name} {
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
     set wire [$net getWire]

@@ -8,7 +8,11 @@
 # ECOs, -54.8 ps over 87 endpoints). Each missing register's clock is delayed
 # by a buffer while the paths it launches and its data input's hold allow
 # (flow/useful_skew.tcl).
-set eco_route_useful_skew 1
+# Off: in runs 11 and 12 the router stopped with DRT-1231 on a scan pin of
+# a flop beside the new clock buffers, and in run 12 the third attempt
+# ended after 64 iterations at 496 violations, 448 of them metal spacing,
+# nearly all on gated clock nets.
+set eco_route_useful_skew 0
 set useful_skew_target 5.0
 set useful_skew_step 25.0
 set useful_skew_hold_margin 15.0
