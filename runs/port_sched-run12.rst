@@ -1,0 +1,48 @@
+Partition run 12
+================
+
+Run 12 repeats run 11's routed ECO on run 11's swapped database
+(``eco.odb``, setup -0.31 ps at SS on one endpoint, two pins over the slew
+limit), by ``make`` with the clock tree, global route, route, ECO and its
+extraction held (``make -o``), since the clock-tree and route scripts had
+changed since run 11 in ways that do not touch the partition (the top's
+chain and leaf moves, the per-layer routing adjustment, the global-route
+stage's setup repair, which the partition does not run). Frozen RTL,
+commit 3eb8c54.
+
+First attempt: useful skew and the DRT-1231 retry
+-------------------------------------------------
+
+With the scripts of commit 7cd9f5b on 8 threads, useful skew did as in
+run 11 (106 data inputs under its 5 ps target, 46 buffers in two rounds,
+77 register stages delayed, 42 left for their data inputs' hold), and hold
+repair ended at +5.22 ps in both modes. The detailed route of the changed
+nets then stopped in its second iteration with ``DRT-1231`` on the scan
+enable pin of ``u_descriptor.u_activate_queue.entry[5]``, as in run 11.
+The retry destroyed the wires of the five nets on that flop and routed
+again; the second attempt stopped the same way on the scan input of
+``u_descriptor.g_bank[1].u_queue.row[1]``. The third attempt finished, but
+after 64 iterations (51 minutes) it still had 496 violations: 448 metal
+spacing, 30 shorts, 12 end-of-line keep-outs, 4 end-of-line spacing and 2
+cut shorts, nearly all on gated clock nets (the port FIFO's entry clocks,
+the descriptor queues' store clocks), 382 of them against the supply
+rails. Two of those clock nets were among the ones the retry had
+destroyed. The database was set aside and the final views were not made
+from it.
+
+Two changes followed (commit 1c2f48e): the routed ECO runs without useful
+skew, and the retry destroys the wires of signal nets only.
+
+Second attempt: without useful skew
+-----------------------------------
+
+On 12 threads the ECO added 9 cells and resized one (slew repair of the
+two pins, hold repair to +6.51 ps in both modes), destroyed the wires of
+22 nets, and the router came to 282 violations after its first pass and
+230 after the first iteration. In the second iteration it stopped again
+with ``DRT-1231`` on the scan enable pin of the same flop,
+``u_descriptor.u_activate_queue.entry[5]``, so the error does not come
+from the useful-skew buffers. The cells around that flop are the same in
+``eco.odb`` and in the first attempt's result (the same neighbours and the
+same fill cells at the same places), so neither the ECO's placement nor
+the new fill moved anything beside it.

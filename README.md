@@ -54,6 +54,14 @@ the specification derives the die outline from it: partition 137.376 x
   database. Trial 9b moves the late repair chains of the top's clock tree
   to earlier taps (commit c3f9f9c): hold after the tree from -245.6 to
   -158.7 ps, setup from -124.8 to -102.2 ps (placement parasitics).
+- Top run 10 (`runs/suwannee_tm-run10.rst`, scripts of f437a5a, run 9's
+  placement, partition run 11's final views) also moves late and early
+  leaves of the ungated tree, repairs setup in the global-route stage after
+  legalising the slew repair's buffers, and holds no M6 back in global
+  routing. It stopped after fill: global routing with no overflow (run 9:
+  322 cells over), setup at global route -175.4 ps (run 9: -255.3 ps), hold
+  -54.6 ps after a functional hold repair that stopped at -67.0 ps, hold
+  cells 9.33% of the cell area against 8%.
 
 Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and run
