@@ -190,6 +190,7 @@ module suwannee_tm_tb;
     mac_model #(.PORT(p)) u_mac (
       .port_clk   (port_clk[p]),
       .port_rst_n (port_rst_n[p]),
+      .test_mode  (test_mode),
       .dep_valid  (dep_valid[p]),
       .dep_data   (dep_data[p]),
       .dep_credit (dep_credit[p])
