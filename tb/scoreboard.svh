@@ -352,11 +352,11 @@ class Scoreboard;
     tags_wanted[port] = 1;
   endfunction
 
-  // Start the model with the ports stopped since the init sweep, which leaves V and every
-  // tag at 0. Every flow holding cells now was activated at 0 and waits in bucket 0.
-  function void start_tags();
+  // Start the model of the given ports, stopped since the init sweep, which leaves V and
+  // every tag at 0. Every flow holding cells now was activated at 0 and waits in bucket 0.
+  function void start_tags(logic [PORTS-1:0] ports);
     for (int port = 0; port < PORTS; port++) begin
-      if (!tags_wanted[port] || tags_on[port]) continue;
+      if (!ports[port] || !tags_wanted[port] || tags_on[port]) continue;
       if (departed[port] != 0) begin
         tb_error($sformatf("tag model of port %0d must start before the port has sent a cell", port));
         continue;

@@ -354,8 +354,9 @@ module test_program (
     end
   end
 
-  // Fill every fed flow to its target with the ports stopped, then start them.
-  // A port takes enqueues only a little faster than it departs, so backlog cannot build while it runs.
+  // Fill every fed flow of the given ports to its target with those ports stopped, then start
+  // them. A port takes enqueues only a little faster than it departs, so backlog cannot build
+  // while it runs. Other ports run on, and their flows are not waited for.
   task automatic prefill(logic [7:0] ports);
     bit full;
     longint unsigned start;
@@ -366,6 +367,7 @@ module test_program (
       full = 1;
       for (int lane = 0; lane < LANES && full; lane++) begin
         foreach (feed_list[lane][k]) begin
+          if (!ports[feed_list[lane][k] / FLOWS]) continue;
           if (sb.backlog(feed_list[lane][k]) < feed_target[feed_list[lane][k]]) begin
             full = 0;
             break;
@@ -380,7 +382,7 @@ module test_program (
       end
     end
     tb_note($sformatf("prefilled %0d cells in %0d core cycles", sb.enqueued_cells, core_cycle - start));
-    sb.start_tags();
+    sb.start_tags(ports);
     apb_write(REG_PORT_ENABLE, 32'hFF);
   endtask
 
@@ -420,7 +422,14 @@ module test_program (
 
   // Idle state after a drain: credits home, nothing outstanding
   task automatic check_idle();
+    check_idle_ports(8'hFF);
+  endtask
+
+  // The same for some ports, while the others may still be busy: a lane is checked when
+  // both of its ports are
+  task automatic check_idle_ports(logic [7:0] ports);
     for (int lane = 0; lane < LANES; lane++) begin
+      if (!ports[2 * lane] || !ports[2 * lane + 1]) continue;
       if (bm.pending[lane].size() != 0) begin
         tb_error($sformatf("lane %0d: %0d refill responses never sent (no credits)", lane, bm.pending[lane].size()));
       end
@@ -429,7 +438,7 @@ module test_program (
       end
     end
     for (int port = 0; port < PORTS; port++) begin
-      if (mac_fill[port] != 0) begin
+      if (ports[port] && mac_fill[port] != 0) begin
         tb_error($sformatf("port %0d: MAC buffer not empty when idle", port));
       end
     end
@@ -448,8 +457,13 @@ module test_program (
 
   // Grant statistic against departures seen since the last clear
   task automatic check_grants();
+    check_grants_ports(8'hFF);
+  endtask
+
+  task automatic check_grants_ports(logic [7:0] ports);
     logic [31:0] value;
     for (int port = 0; port < PORTS; port++) begin
+      if (!ports[port]) continue;
       read_port_stat(port, 0, value);
       if (value != 32'(sb.departed[port] - grant_base[port])) begin
         tb_error($sformatf("port %0d: PORT_STAT grants reads %0d, %0d cells departed", port, value,
