@@ -1,10 +1,15 @@
-// Directed corners of flow state, refills, counters and register resets
+// Directed corners of flow state, refills, counters and register resets. The long port run
+// leaves the other ports and lanes free, so the fine-tag fairness case and the saturation
+// of ENQ_PORT_ERR run beside it.
 
 // Grants of port 3 before its statistic is read, so that bit 14 of the count is set
 localparam int LONG_GRANTS = 16600;
 
 // Cells of the deep flow, so that its count keeps bit 11 set over the first eight grants
 localparam int DEEP_CELLS = 2060;
+
+// Wrong-port words that drive ENQ_PORT_ERR past 16 bits
+localparam int WRONG_PORT_WORDS = 65540;
 
 // Port 3 runs until its grant statistic passes LONG_GRANTS
 task automatic long_port_run(int flows [$]);
@@ -128,6 +133,78 @@ task automatic deep_flow(int flow);
   end
 endtask
 
+// Increments far below a bucket width. Eight flows of each port of one lane, two in each
+// descriptor bank, at inverse weight 4 with 16-byte cells step 64 units per cell, so
+// their tags must keep every low bit to share the bucket fairly. The bound is then
+// 2,176 units, 34 cells. Only the lane's two ports are set and checked, so the case runs
+// while other ports are busy. The ports must not have sent a cell yet, so that their tag
+// models can start from V = 0.
+task automatic test_fine_tags(int lane);
+  int fine [$];
+  int taken [4];
+  int flow;
+  logic [7:0] pair;
+  longint unsigned start;
+
+  pair = 8'b11 << (2 * lane);
+  refill_latency[lane] = 6;
+  refill_jitter[lane] = 0;
+  flow = 600;
+  while (fine.size() < 8) begin
+    if (taken[bank_of(flow)] < 2) begin
+      taken[bank_of(flow)]++;
+      fine.push_back(flow);
+    end
+    flow++;
+  end
+  // The flows are idle when their weights change, so no cell carries the old weight. The
+  // ports stop before the flows are fed, since the run's feeder is on.
+  for (int port = 2 * lane; port < 2 * lane + 2; port++) begin
+    foreach (fine[k]) begin
+      set_weight(port * FLOWS + fine[k], 4);
+      sb.winv_before[port * FLOWS + fine[k]] = 4;
+    end
+  end
+  apb_write(REG_PORT_ENABLE, 32'(~pair));
+  for (int port = 2 * lane; port < 2 * lane + 2; port++) begin
+    sb.track_tags(port);
+    feed_flows(port, fine, 6, 16);
+  end
+  interleave_feed();
+  prefill(pair);
+  core_wait(200);
+
+  for (int port = 2 * lane; port < 2 * lane + 2; port++) begin
+    int group [$];
+    foreach (fine[k]) group.push_back(port * FLOWS + fine[k]);
+    sb.fairness_start(port, group);
+  end
+  core_wait(3000);
+  for (int port = 2 * lane; port < 2 * lane + 2; port++) begin
+    sb.fairness_stop(port);
+    sb.tags_on[port] = 0;
+    tb_note($sformatf("port %0d: eight flows at 64 units per cell, worst spread %0d.%0d%% of the bound",
+                      port, sb.window_ratio_milli[port] / 10, sb.window_ratio_milli[port] % 10));
+  end
+
+  // The two ports run dry
+  for (int port = 2 * lane; port < 2 * lane + 2; port++) begin
+    foreach (fine[k]) feed_target[port * FLOWS + fine[k]] = 0;
+  end
+  start = core_cycle;
+  while (enq_queue[lane].size() != 0 || sb.owed(2 * lane) != 0 || sb.owed(2 * lane + 1) != 0) begin
+    core_wait(64);
+    if (core_cycle > start + 4000) begin
+      tb_error($sformatf("ports %0d and %0d did not drain within 4000 core cycles after the fine-tag window",
+                         2 * lane, 2 * lane + 1));
+      break;
+    end
+  end
+  core_wait(300);
+  check_idle_ports(pair);
+  check_grants_ports(pair);
+endtask
+
 task automatic test_corners();
   int short_flows [$] = '{3, 70, 301, 555, 812, 1000};
   int even_flows [$] = '{9, 140, 262, 433, 690, 901};
@@ -196,6 +273,7 @@ task automatic test_corners();
   // descriptor bank 0's write queue on by one entry, so that in the stalls below a release
   // meets its own row in head entry 0 as that entry drains, and must take an entry of its own.
   set_weight(1 * FLOWS + 0, 32'h100);
+  wrong_port_lanes = 4'b1000;
   fork
     long_port_run(long_flows);
     begin
@@ -203,22 +281,39 @@ task automatic test_corners();
       stalled_refills(2 * FLOWS + 0, 60, 1);
     end
     begin
-      window_sweep(1, 600, 2, 24);
-      window_sweep(1, 600, 4, 24);
+      fork
+        begin
+          window_sweep(1, 600, 2, 24);
+          window_sweep(1, 600, 4, 24);
 
-      // Stall port 1's flow 0, in descriptor bank 0, as port 2's above
-      stalled_refills(1 * FLOWS + 0, 60, 0);
-      stalled_refills(1 * FLOWS + 0, 60, 1);
+          // Stall port 1's flow 0, in descriptor bank 0, as port 2's above
+          stalled_refills(1 * FLOWS + 0, 60, 0);
+          stalled_refills(1 * FLOWS + 0, 60, 1);
+        end
+        begin
+          int busy [$] = '{21};
+          feed_flows(4, busy, 3);
+          interleave_feed();
+          busy_weights(4 * FLOWS + 21, 24);
+          feed_target[4 * FLOWS + 21] = 0;
+          deep_flow(0 * FLOWS + 17);
+        end
+      join
+
+      // Lanes 0 and 2 are free from here to the end of the long port run. Lane 3 takes
+      // the fine-tag case of ports 6 and 7, which have sent nothing yet, and then wrong-port
+      // words again.
+      wrong_port_lanes = 4'b0101;
+      test_fine_tags(3);
+      wrong_port_lanes = 4'b1101;
     end
-    begin
-      int busy [$] = '{21};
-      feed_flows(4, busy, 3);
-      interleave_feed();
-      busy_weights(4 * FLOWS + 21, 24);
-      feed_target[4 * FLOWS + 21] = 0;
-      deep_flow(0 * FLOWS + 17);
-    end
+
+    // Wrong-port words never reach a partition, so they take the lanes that port 3 does not
+    // use while no other case needs them
+    send_wrong_port_words(WRONG_PORT_WORDS);
   join
+  wrong_port_lanes = '0;
+  check_port_error_saturation(WRONG_PORT_WORDS);
   long_port_check();
 
   // The register block must not be left waiting for a partition that a reset cleared

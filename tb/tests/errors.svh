@@ -1,5 +1,37 @@
 // Protocol errors and their counters
 
+// Lanes that carry wrong-port words to saturate ENQ_PORT_ERR, read at every cycle
+bit [LANES-1:0] wrong_port_lanes;
+
+// Drive ENQ_PORT_ERR past 16 bits with wrong-port words, as many as the lanes in
+// wrong_port_lanes take, and wait until the lanes have taken them all. The corners run
+// sends them while its ports serve other cases, since they never reach a partition.
+task automatic send_wrong_port_words(int words);
+  tb_note($sformatf("sending %0d wrong-port words to saturate ENQ_PORT_ERR", words));
+  for (int k = 0; k < words; ) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (wrong_port_lanes[lane] && enq_queue[lane].size() < 4 && k < words) begin
+        push_cell(((2 * lane + 3) % PORTS) * FLOWS + 960, 1, 3'b000, 13'h0, lane);
+        k++;
+      end
+    end
+    core_wait(1);
+  end
+  for (int lane = 0; lane < LANES; lane++) begin
+    while (queued[((2 * lane + 3) % PORTS) * FLOWS + 960] != 0) core_wait(16);
+  end
+  tb_note($sformatf("lanes took %0d wrong-port words by core cycle %0d", words, core_cycle));
+endtask
+
+// ENQ_PORT_ERR holds at 0xFFFF once saturated, and a write clears it
+task automatic check_port_error_saturation(int words);
+  core_wait(64);
+  apb_expect(REG_ENQ_PORT_ERR, 32'hFFFF, $sformatf("ENQ_PORT_ERR after %0d wrong-port words", words));
+  apb_expect(REG_ENQ_RSVD_ERR, 32'h0, "ENQ_RSVD_ERR after wrong-port words with clean reserved bits");
+  apb_write(REG_ENQ_PORT_ERR, 32'h0);
+  apb_expect(REG_ENQ_PORT_ERR, 32'h0, "ENQ_PORT_ERR cleared from saturation");
+endtask
+
 task automatic test_errors();
   int flows [$];
   int rsvd_count;
@@ -88,24 +120,6 @@ task automatic test_errors();
   expected_errors = '{0, 0, 0, 0, 0, 0};
   check_counters("after clearing");
 
-  // Drive ENQ_PORT_ERR past 16 bits, four wrong-port words per cycle over 16,400 core cycles
-  tb_note("sending 65,540 wrong-port words to saturate ENQ_PORT_ERR");
-  for (int k = 0; k < 65540; ) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (enq_queue[lane].size() < 4) begin
-        push_cell(((2 * lane + 3) % PORTS) * FLOWS + 960, 1, 3'b000, 13'h0, lane);
-        k++;
-      end
-    end
-    core_wait(1);
-  end
-  while (lanes_busy() != 0) core_wait(16);
-  core_wait(400);
-  apb_expect(REG_ENQ_PORT_ERR, 32'hFFFF, "ENQ_PORT_ERR after 65540 wrong-port words");
-  apb_expect(REG_ENQ_RSVD_ERR, 32'h0, "ENQ_RSVD_ERR after wrong-port words with clean reserved bits");
-
-  // Clear from saturation
-  apb_write(REG_ENQ_PORT_ERR, 32'h0);
-  apb_expect(REG_ENQ_PORT_ERR, 32'h0, "ENQ_PORT_ERR cleared from saturation");
+  // ENQ_PORT_ERR saturation is driven in the corners run, beside its long port run
   check_grants();
 endtask

@@ -1,4 +1,5 @@
-// Weight change under traffic, and a refill request held back
+// Weight change under traffic, and a refill request held back. The fine-tag fairness case
+// runs in the corners run, beside its long port run.
 
 task automatic test_weights();
   int flows [$];
@@ -112,56 +113,5 @@ task automatic test_weights();
   drain(12000);
   check_idle();
   check_counters("after weight changes");
-  check_grants();
-  test_fine_tags();
-endtask
-
-// Increments far below a bucket width. Eight flows of ports 0 and 1, two in each
-// descriptor bank, at inverse weight 4 with 16-byte cells step 64 units per cell, so
-// their tags must keep every low bit to share the bucket fairly. The bound is then
-// 2,176 units, 34 cells.
-task automatic test_fine_tags();
-  int fine [$];
-  int taken [4];
-  int flow;
-
-  clear_feed();
-  random_on = 0;
-  refill_latency = '{6, 6, 6, 6};
-  refill_jitter = '{0, 0, 0, 0};
-  flow = 600;
-  while (fine.size() < 8) begin
-    if (taken[bank_of(flow)] < 2) begin
-      taken[bank_of(flow)]++;
-      fine.push_back(flow);
-    end
-    flow++;
-  end
-  // The flows are idle when their weights change, so no cell carries the old weight
-  for (int port = 0; port < 2; port++) begin
-    foreach (fine[k]) begin
-      set_weight(port * FLOWS + fine[k], 4);
-      sb.winv_before[port * FLOWS + fine[k]] = 4;
-    end
-    feed_flows(port, fine, 6, 16);
-  end
-  interleave_feed();
-  prefill(8'h03);
-  core_wait(200);
-
-  for (int port = 0; port < 2; port++) begin
-    int group [$];
-    foreach (fine[k]) group.push_back(port * FLOWS + fine[k]);
-    sb.fairness_start(port, group);
-  end
-  core_wait(3000);
-  for (int port = 0; port < 2; port++) begin
-    sb.fairness_stop(port);
-    tb_note($sformatf("port %0d: eight flows at 64 units per cell, worst spread %0d.%0d%% of the bound",
-                      port, sb.window_ratio_milli[port] / 10, sb.window_ratio_milli[port] % 10));
-  end
-
-  drain(4000);
-  check_idle();
   check_grants();
 endtask
