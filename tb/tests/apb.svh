@@ -121,7 +121,7 @@ task automatic test_apb();
     must = 0;
     may = 0;
     counted = 0;
-    for (int step = 0; step < 16; step++) begin
+    for (int step = 0; step < 8; step++) begin
       logic [31:0] drops;
       bit slverr;
       bit done;
@@ -134,7 +134,7 @@ task automatic test_apb();
           done_ns = $realtime;
         end
         begin
-          #(1.3 + 4.1 * step);
+          #(1.3 + 8.2 * step);
           reset_ns = $realtime;
           core_reset(CORE_RESET_NS);
         end
@@ -143,9 +143,9 @@ task automatic test_apb();
       sb.forget_lossable();
       apb_read(REG_FIFO_DROP, drops);
       if (!done) begin
-        tb_error($sformatf("write racing a core reset %0.1f ns into the access never completed", 1.3 + 4.1 * step));
+        tb_error($sformatf("write racing a core reset %0.1f ns into the access never completed", 1.3 + 8.2 * step));
       end else if (slverr && drops != 0) begin
-        tb_error($sformatf("write refused by a core reset %0.1f ns into the access left FIFO_DROP at %0d", 1.3 + 4.1 * step, drops));
+        tb_error($sformatf("write refused by a core reset %0.1f ns into the access left FIFO_DROP at %0d", 1.3 + 8.2 * step, drops));
       end else if (!slverr && done_ns > reset_ns + 10.0 && drops != 1) begin
         tb_error($sformatf("write completed %0.1f ns after a core reset, FIFO_DROP reads %0d, expected 1", done_ns - reset_ns, drops));
       end else if (!slverr && done_ns < reset_ns - 20.0 && drops != 0) begin

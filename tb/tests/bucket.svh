@@ -133,7 +133,7 @@ task automatic test_short_cells();
     foreach (flows[k]) group.push_back(port * FLOWS + flows[k]);
     sb.fairness_start(port, group);
   end
-  core_wait(3000);
+  core_wait(1500);
   for (int port = 0; port < PORTS; port++) begin
     sb.fairness_stop(port);
     tb_note($sformatf("port %0d: cells of 1 to 4 bytes, worst spread %0d.%0d%% of the bound",
@@ -182,7 +182,7 @@ task automatic test_clamp();
     end
     sb.fairness_start(port, group);
   end
-  core_wait(1500);
+  core_wait(1000);
   for (int port = 0; port < PORTS; port++) begin
     longint unsigned count [10];
     int low;

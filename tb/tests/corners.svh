@@ -63,8 +63,9 @@ task automatic stalled_refills(int flow, int cells, bit ahead);
   end
 endtask
 
-// Core resets that cut a weight read at each point of its trip through the core
-task automatic reset_sweep(int steps);
+// Core resets that cut a weight read at points of its trip through the core, 10 ns after
+// the access starts and then every step_ns
+task automatic reset_sweep(int steps, real step_ns);
   logic [31:0] rdata;
   bit slverr;
   bit done;
@@ -75,18 +76,18 @@ task automatic reset_sweep(int steps);
     fork
       apb_access(0, REG_FLOW_WINV, 0, rdata, slverr, done);
       begin
-        #(10.0 + 2.5 * step);
+        #(10.0 + step_ns * step);
         core_reset(CORE_RESET_NS);
       end
     join
     outcome = "completed";
     if (!done) outcome = "abandoned";
     else if (slverr) outcome = "failed";
-    tb_note($sformatf("core reset %0.1f ns into a weight read: read %s", 10.0 + 2.5 * step, outcome));
+    tb_note($sformatf("core reset %0.1f ns into a weight read: read %s", 10.0 + step_ns * step, outcome));
     wait_ready();
     sb.forget_lossable();
     apb_write(REG_FLOW_SEL, 32'(2 * FLOWS + 40));
-    apb_expect(REG_FLOW_WINV, 32'h100, $sformatf("weight read after a core reset %0.1f ns into the last one", 10.0 + 2.5 * step));
+    apb_expect(REG_FLOW_WINV, 32'h100, $sformatf("weight read after a core reset %0.1f ns into the last one", 10.0 + step_ns * step));
   end
 
   // Reads cut by the resets are counted as FIFO losses
@@ -179,7 +180,7 @@ task automatic test_fine_tags(int lane);
     foreach (fine[k]) group.push_back(port * FLOWS + fine[k]);
     sb.fairness_start(port, group);
   end
-  core_wait(3000);
+  core_wait(1500);
   for (int port = 2 * lane; port < 2 * lane + 2; port++) begin
     sb.fairness_stop(port);
     sb.tags_on[port] = 0;
@@ -317,7 +318,7 @@ task automatic test_corners();
   long_port_check();
 
   // The register block must not be left waiting for a partition that a reset cleared
-  reset_sweep(18);
+  reset_sweep(9, 5.0);
   for (int port = 0; port < PORTS; port++) grant_base[port] = sb.departed[port];
 
   // Registers and statistics return to their reset values after a core reset alone

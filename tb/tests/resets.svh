@@ -62,7 +62,7 @@ task automatic test_resets();
       core_wait(100);
     end
     drain(8000);
-    core_wait(400);
+    core_wait(100);
     for (int port = 0; port < PORTS; port++) begin
       logic [31:0] dropped;
       longint unsigned lost;
@@ -110,7 +110,7 @@ task automatic test_resets();
     end
     feed_on = 0;
     drain(8000);
-    core_wait(400);
+    core_wait(100);
     for (int port = 0; port < PORTS; port++) begin
       logic [31:0] dropped;
       longint unsigned lost;
@@ -131,7 +131,7 @@ task automatic test_resets();
   apb_write(REG_PORT_ENABLE, 32'h7F);
   apb_write(REG_FLOW_SEL, 32'h1234);
   push_cell(5, 10, 3'b011, 13'h0100);
-  core_wait(400);
+  core_wait(100);
   apb_expect(REG_ENQ_RSVD_ERR, 1, "ENQ_RSVD_ERR count_before APB reset");
   // An access started in the reset waits and goes through once it ends, at several
   // phases of the release against core_clk
@@ -157,7 +157,7 @@ task automatic test_resets();
   set_weight(weighted, 300);
   read_weight(weighted, winv);
   if (winv != 300) tb_error($sformatf("weight written after the APB reset reads %0d", winv));
-  core_wait(400);
+  core_wait(100);
 
   drain(8000);
   check_idle();

@@ -72,6 +72,13 @@ task automatic test_weights();
     tb_error($sformatf("fairness check ran only %0d times", sb.fair_checks));
   end
 
+  // The backlogs now run down while the reads and the held requests below go on: port 0
+  // at full rate to a few cells per flow, and ports 4 to 7 with no new bursts, whose refills
+  // at the default latency let them depart more slowly than the bursts arrived
+  foreach (flows[k]) feed_target[0 * FLOWS + flows[k]] = 4;
+  mac_drain_mode[0] = 0;
+  random_on = 0;
+
   // Reads of FLOW_WINV under traffic, some while the flow is in flight, return the weight
   // and change nothing, whatever apb_pwdata carries
   foreach (flows[k]) begin
