@@ -31,6 +31,7 @@ class BufferManager;
   int          sb_trace_flow = -1;
   int          trace_address = -1;
   bit          reorder;
+  bit          hold [LANES];              // answers wait, due or not, until released
   longint unsigned requests_accepted [LANES];
   longint unsigned responses_sent [LANES];
 
@@ -194,6 +195,9 @@ class BufferManager;
     int due_count;
     chosen = -1;
     due_count = 0;
+    if (hold[lane]) begin
+      return 0;
+    end
     for (int k = 0; k < pending[lane].size(); k++) begin
       if (pending[lane][k].due <= core_cycle) begin
         due_count++;
@@ -211,6 +215,22 @@ class BufferManager;
     pending[lane].delete(chosen);
     responses_sent[lane]++;
     return 1;
+  endfunction
+
+  // Move the answer to a flow's slot to a place in its lane's list. Due answers that are
+  // not reordered leave in list order, so this sets when it is sent in a burst.
+  function bit place_answer(int lane, int flow, int slot, int index);
+    response_t answer;
+    foreach (pending[lane][k]) begin
+      if (pending[lane][k].flow == flow && pending[lane][k].slot == slot) begin
+        answer = pending[lane][k];
+        pending[lane].delete(k);
+        if (index > pending[lane].size()) index = pending[lane].size();
+        pending[lane].insert(index, answer);
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   function bit answer_due(int lane);
