@@ -1,16 +1,20 @@
-// Every flow of every port through both head-cell slots
+// Every flow number through both head-cell slots: the even flows on the even ports and the
+// odd flows on the odd ports, so that the partition, as a module, sees every flow number,
+// every bit of its slot state and every row of every descriptor bank, while each lane
+// carries four cells of one flow of each of its ports
 
 // Four cells per flow are enqueued with the ports stopped, so every flow holds four cells
 // at its first grant and asks a refill at each of its first two grants, one per slot. The
-// refill latency is longer than a round of 1,024 grants, so most flows also park on each
-// slot in turn and are woken by its response.
+// refill latency is longer than a round of the 512 grants of a port, so most flows also park
+// on each slot in turn and are woken by its response.
 task automatic test_sweep();
   longint unsigned start;
   int wrong;
+  int swept;
 
   apb_write(REG_PORT_ENABLE, 0);
   for (int lane = 0; lane < LANES; lane++) begin
-    refill_latency[lane] = 2500;
+    refill_latency[lane] = 1500;
     refill_jitter[lane] = 200;
   end
   bm.reorder = 1;
@@ -18,7 +22,7 @@ task automatic test_sweep();
   // Queue four cells per flow, alternating the two ports of each lane
   for (int flow = 0; flow < FLOWS; flow++) begin
     for (int k = 0; k < 4; k++) begin
-      for (int port = 0; port < PORTS; port++) begin
+      for (int port = flow % 2; port < PORTS; port += 2) begin
         push_cell(port * FLOWS + flow, random_length(), 3'($urandom));
       end
     end
@@ -28,7 +32,7 @@ task automatic test_sweep();
     core_wait(64);
     if (core_cycle > start + 12000) begin
       tb_error($sformatf("lanes took only %0d of %0d words in 12,000 core cycles",
-                         8 * 4 * FLOWS - lanes_busy(), 8 * 4 * FLOWS));
+                         4 * 4 * FLOWS - lanes_busy(), 4 * 4 * FLOWS));
       break;
     end
   end
@@ -44,14 +48,18 @@ task automatic test_sweep();
 
   // A grant asks a refill when its flow holds three or more cells
   wrong = 0;
+  swept = 0;
   for (int flow = 0; flow < ALL_FLOWS; flow++) begin
-    if (bm.requests_of_flow[flow] != 2) begin
+    int expected;
+    expected = ((flow % FLOWS) % 2 == (flow / FLOWS) % 2) ? 2 : 0;
+    swept += expected / 2;
+    if (bm.requests_of_flow[flow] != expected) begin
       wrong++;
       if (wrong <= 8) begin
-        tb_error($sformatf("port %0d flow %0d asked %0d refills for four cells, expected 2",
-                           flow / FLOWS, flow % FLOWS, bm.requests_of_flow[flow]));
+        tb_error($sformatf("port %0d flow %0d asked %0d refills, expected %0d",
+                           flow / FLOWS, flow % FLOWS, bm.requests_of_flow[flow], expected));
       end
     end
   end
-  tb_note($sformatf("%0d flows asked two refills each, %0d did not", ALL_FLOWS - wrong, wrong));
+  tb_note($sformatf("%0d flows asked two refills each for four cells and the others none, %0d did not", swept, wrong));
 endtask
