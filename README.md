@@ -65,7 +65,7 @@ figures come from the partition's sign-off run at commit bf86dea, and run
 | departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | signoff bench at bf86dea |
 | bench runs | all pass | 24 of 24 items (12 runs) | signoff bench at bf86dea |
 | line and branch coverage, partition RTL | 90% each | 100% of 897 lines, 100% of 319 branches | signoff coverage at bf86dea |
-| mutants caught, partition RTL | 85% of all, 70% in control logic | passes; survivors 9 and 22 (all), 104, 105 and 107 (control), not yet answered by the bench | signoff mutants, port_sched run 11 |
+| mutants caught, partition RTL | 85% of all, 70% in control logic | passes: 29 of 30 (survivor 9), 17 of 20 in control logic (survivors 104, 105 and 107); none of the four can change a pin of the top (see below) | signoff mutants, bench at 7bfc56f |
 | partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 groups pass; electrical fails (2 slew pins, now a pending row); setup open | port_sched run 11 |
 | partition setup, SS | met | -0.31 ps, 1 of 22,128 endpoints (run 10 with both ECOs: -54.8 ps, 87) | signoff slack, run 11 |
 | partition hold, FF | met | met (+0.12 ps); removal met | signoff slack, run 11 |
@@ -170,25 +170,60 @@ What is open, each also in `signoff/pending` where sign-off judges it:
 - In shift mode OpenSTA passes no clock through a clock gate whose test
   enable is held at 1, so the project's clock check leaves 44% of the
   partition's flops unmeasured there; sign-off times them.
-- Mutants that survive the bench (CI's run of the top at commit 8eae570:
-  7, 15, 23 and 95; the bench's `reinsert`, `bucket` and `corners` runs now
-  catch the former survivors 29, 100 and 108 there, and a scratch copy of
-  the partition's 26). Survivor 15 inverts one SRAM address bit on reads
-  and writes alike, which only permutes the rows. Survivor 23 changes a
-  segment's search result only when `low_any` hides that result, so no
-  output can change (read from the mutated netlist, not proved). Survivor 95 needs a prefetch register loaded but not
-  valid, a state the RTL never makes. Survivor 7 needs 13 busy response
-  entries of one refill lane with port 3's answer fourteenth, and the
-  buffer-manager model cannot hold answers back to make such a burst; it
-  needs a pause setting, which the bench does not have. Weaknesses seen
-  while killing the others: the RTL assertions catch some mutants in the
-  bench, but the mutant check reads the RTL without them; the catch of 100
-  depends on where bank 0's write-queue pointer stands after the earlier
-  traffic of `corners`; the refill lanes' lookup outputs are never checked
-  in cycles without a grant; and `bucket` must start at V = 0.
-- The bench's fairness check rebuilds V from the pins as a range; two
+- Mutants that survive the bench at commit 7bfc56f. Top draw: 28 of 30
+  (survivors 15 and 23) and 19 of 20 in control logic (survivor 95); the
+  former survivor 7 is caught by `weights`. Partition draw: 29 of 30
+  (survivor 9) and 17 of 20 (survivors 104, 105 and 107); the former
+  survivor 22 is caught by the MAC model's check that a port sends nothing
+  before the tenth port edge after `port_rst_n` rises, which that mutant's
+  early end of the reset handshake breaks by one edge. None of the seven
+  can change a pin of the top under legal stimulus:
+  - 15 inverts one SRAM address bit on reads, writes and the init sweep
+    alike, which only permutes the rows.
+  - 23 changes a segment's search result only when `low_any` hides that
+    result (read from the mutated netlist, not proved).
+  - 95 needs a prefetch register loaded but not valid; `loaded` is set only
+    on a valid entry and every clear clears both.
+  - 9 opens the enqueue queue's clock gate, so the entry after the tail is
+    written every cycle; that entry is read only with all eight entries
+    full, and the queue holds seven at most, since the partition lowers
+    `enq_ready` at three and the top's send path adds four more.
+  - 104 also marks a reinserted flow parked on its new head slot. The mark
+    counts only if a refill for that slot is decided before the flow's next
+    release rewrites it, that is within 9 cycles of the grant that frees the
+    slot; with the top's head latency of 3 the fastest answer (sent the
+    cycle after its request is taken) is decided 11 cycles after the grant.
+    A top with a head latency of 5 or more, which the interface allows, or a
+    partition bench would reach it.
+  - 105 lets a weight command issue during the init sweep, and none reaches
+    a partition then: the APB bridge sees `core_ready` fall within the
+    40 ns minimum core reset and refuses accesses, the reset flushes the
+    command FIFO, and `core_ready` rises only after every `init_done`.
+  - 107 drops the reset of `cmd_modify`, which follows `cmd_issue` and so
+    is 0 from the second edge of a core reset; it differs only in the first
+    reset cycle, on the partition's `cfg_rdata`, which the top's register
+    block, in reset too, never passes on.
+  Weaknesses: the catch of 7 rests on timing that the pins do not show:
+  port 3's answer lands in refill entry 13 in one of the fourteen held
+  bursts of `weights`, where port 2's head-cell bank writes slowly enough;
+  the catch of 22 rests on the exact hold-off of ten port edges; the
+  catches of 100 depend on where bank 0's write-queue pointer stands after
+  the earlier traffic; the RTL assertions catch some mutants in the bench, but
+  the mutant check reads the RTL without them; `bucket` must start at
+  V = 0; and the sweep now takes each flow number through four ports, not
+  eight, so an instance sees half of its flows there.
+- The bench runs' lengths: `corners` cannot fall below about 33,000 core
+  cycles while mutant 16 of the top draw (bit 14 of port 3's statistic in
+  the register block's read mux) must stay caught, so ENQ_PORT_ERR's
+  saturation and the fine-tag case run beside its long port run. All runs
+  together take 160,094 core cycles, 23% fewer than the 207,732 at commit
+  7cd9f5b. Signoff's bench sum read 35.3 s against 43.0 s for that commit
+  when run back to back; on the busier machine of the same day it read 39
+  to 50 s, and 60.5 s for that commit.
+- The bench's fairness check rebuilds V from the pins as a range; three
   trial traffic mixes made that model report V below its range on the
-  unchanged RTL, and were left out of the runs undiagnosed.
+  unchanged RTL (the third: `order` draining with every MAC at full rate),
+  and were left out of the runs undiagnosed.
 - Partition runs 10 and 11 and top runs 6 to 9 ran their later stages by
   hand or with `make -o` on the committed scripts, where a settings change
   would have rebuilt earlier stages unchanged (see their records). Run 11
