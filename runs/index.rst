@@ -132,6 +132,17 @@ after detailed routing from extraction. Area is cells and macros.
      - 0
      - 10,761 um2 cells (55.7%)
      - port_sched-run11.rst
+   * - 12
+     - port_sched
+     - 3eb8c54 (RTL freeze), run 11's swapped database
+     - routed ECO, stopped (DRT-1231 on two flops, with and without useful skew); final views are run 11's
+     - -0.31 ps (run 11)
+     - -0.0003 ns (run 11)
+     - +6.51 ps before routing (no useful skew)
+     - 0
+     - 496 router violations (useful skew, 64 iterations); no result without it
+     - not measured
+     - port_sched-run12.rst
    * - 1
      - suwannee_tm
      - 18:20 working copy

@@ -46,3 +46,53 @@ from the useful-skew buffers. The cells around that flop are the same in
 ``eco.odb`` and in the first attempt's result (the same neighbours and the
 same fill cells at the same places), so neither the ECO's placement nor
 the new fill moved anything beside it.
+The retry destroyed the wires of that flop's four signal nets and routed
+again (528 violations after the first pass, 460 after the first
+iteration), and the second attempt stopped in its second iteration with
+``DRT-1231`` on the scan input of ``u_descriptor.g_bank[1].u_queue.row[1]``,
+the other flop of the first attempt. The third attempt was stopped by hand
+in track assignment, since it could not have finished in the working
+session, and the stage has no result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - after the first pass
+     - then
+   * - useful skew, 1st
+     - 752
+     - 255 after iteration 1; DRT-1231 (entry[5], scan enable) in iteration 2
+   * - useful skew, 2nd
+     - 1,045
+     - 504 after iteration 1; DRT-1231 (row[1], scan input) in iteration 2
+   * - useful skew, 3rd
+     - 1,332
+     - 752, 736, 500 after iterations 1 to 3; 496 after iteration 64, stage ended
+   * - no useful skew, 1st
+     - 282
+     - 230 after iteration 1; DRT-1231 (entry[5], scan enable) in iteration 2
+   * - no useful skew, 2nd
+     - 528
+     - 460 after iteration 1; DRT-1231 (row[1], scan input) in iteration 2
+   * - no useful skew, 3rd
+     - stopped by hand
+     -
+
+The two flops fail in every run that reroutes nets near them in a second
+iteration, while the route stage's full route reached both pins. What the
+router lacks there was not found: the error names the pin only, and the
+cells and fill around both flops are unchanged.
+
+Final views
+-----------
+
+The final stage of the first attempt had already written ``final.odb``,
+``final.def``, ``final.v`` and ``final.spef`` from the set-aside database
+before it was stopped. They were made again from run 11's swapped
+database, as in run 11 (``eco.odb`` copied to ``eco_route.odb``, then
+``make`` with the earlier stages held), with the GDS, so that every final
+view in the build folder is run 11's; each remade file has the size in
+bytes of run 11's (``final.odb`` 149,644,048, ``final.gds`` 115,619,416). The timing views were not rewritten
+(run 11's). No sign-off run was made of run 12, and run 11's figures and
+pending rows stand.

@@ -38,7 +38,10 @@ the specification derives the die outline from it: partition 137.376 x
   one endpoint); the run was not repeated
   (RTL 3eb8c54, scripts of 070f25f; `runs/port_sched-run11.rst`). Run 10
   with both ECOs (`runs/port_sched-run10-eco-route.rst`) had 24 groups
-  passing and setup at SS -54.8 ps.
+  passing and setup at SS -54.8 ps. Run 12 repeated the routed ECO on run
+  11's swapped database, with useful skew and then without it; the router
+  stopped with DRT-1231 on the scan pins of the same two flops each time,
+  so run 11's final views stand (`runs/port_sched-run12.rst`).
 - The top's latest sign-off run is run 6: SIGNOFF FAIL, 14 groups passing, on
   a layout whose detailed route was stopped after the router's first pass
   (scripts up to 17a51c8; `runs/suwannee_tm-run6.rst`). A run of the equiv
@@ -106,7 +109,7 @@ flow from synthesis to GDS of both levels (scan swap and stitch, clock tree
 with the SRAM clock pins hung about 40 ps early, the designed trunk at the
 top, hold repair in each mode with each mode's own exceptions, fill,
 routing, the setup ECO by threshold-voltage swaps, the routed ECO for slew,
-hold and removal with routing of the changed nets only (routed in run 10; run 11's stopped, see below), extraction, KLayout stream-out, timing views one
+hold and removal with routing of the changed nets only (routed in run 10; runs 11 and 12 stopped, see below), extraction, KLayout stream-out, timing views one
 corner per session); `make signoff` and the hand-off targets; the
 partition's routed database with its sign-off run; the floorplan and scan
 check, the four-state reset check (`make xcheck`), the scan flush, and the
@@ -118,14 +121,19 @@ passes (equiv and rtl on run 6's layout).
 What is open, each also in `signoff/pending` where sign-off judges it:
 - Partition run 11: setup misses by 0.31 ps at SS on one endpoint, hold
   passes by only 0.12 ps, and two pins are 11 and 20 ps over the 320 ps
-  slew limit; all three come from finishing on the swapped database. The routed ECO
-  now sets useful skew before slew and hold repair (`flow/useful_skew.tcl`;
-  on run 11 it delayed 77 registers' clocks and read +0.02 ps), but its
-  detailed route stopped with DRT-1231 on a flop's scan enable pin beside
-  the new cells. The stage now destroys the wires of such a cell's nets and
-  routes again; that retry has not run. Run 10's miss (-54.8 ps) was not
-  repeated in run 11, whose threshold-voltage ECO alone came to -0.31 ps;
-  why run 11's routed result is so much better is not known.
+  slew limit; all three come from finishing on the swapped database. The
+  routed ECO, which repairs the two pins and hold (+6.51 ps) before routing,
+  cannot route its changes: in runs 11 and 12 the router stopped in its
+  second iteration with DRT-1231 (no access point) on the scan enable pin
+  of `u_descriptor.u_activate_queue.entry[5]` or the scan input of
+  `u_descriptor.g_bank[1].u_queue.row[1]`, with useful skew and without
+  it, and its retry (the wires of the flop's signal nets destroyed, then
+  routed again) met the other flop. With useful skew the retry's last
+  attempt ended at 496 violations after 64 iterations. The cause is not
+  found, and useful skew is off (`flow/port_sched_eco_settings.tcl`). Run
+  10's miss (-54.8 ps) was not repeated in run 11, whose threshold-voltage
+  ECO alone came to -0.31 ps; why run 11's routed result is so much better
+  is not known.
 - Partition synthesis on this machine gave 63,664 logic cells, against
   62,548 for run 10 with the same RTL and scripts, and the floorplan sized
   the partition 0.432 um wider (137.808 um) than the outline that the
@@ -139,8 +147,9 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   sign-off needed the memory. The global routes of runs 7 and 8 leave about
   320 cells one track over capacity above the first column of east
   partitions, where the top has only M6 for horizontal wires and the refill
-  lanes' wires from the east pins converge on the column; where the
-  router's last violations lie is not known.
+  lanes' wires from the east pins converge on the column; run 10 holds no
+  M6 back there and routes globally with no overflow. Where the router's
+  last violations lie is not known.
 - Top timing: the placements of runs 7 and 8 are 33 and 73 ps worse than
   run 6's, with the refill request lanes' ready inputs driving 40
   data-register enables from pins spread over 40 um; run 8 reads -181.7 ps
@@ -274,7 +283,7 @@ package rumur). Only SIGNOFF PASS is signed off.
 | `make signoff` | in a clean checkout: both levels to GDS, `signoff run` on each, the project checks above, the fault cases and the hand-off views (`scripts/signoff.sh`; `KEEP_BUILD=1` reuses build/); outside CI |
 | `make handoff-port_sched`, `make handoff-suwannee_tm`, `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, routed netlist, SPEF and SDC of a level under `build/handoff/<level>` with SHA256SUMS |
 
-Set `NUM_THREADS` (default 4) to pin the thread count. Build output goes to
+Set `NUM_THREADS` (default 4; `make test` runs the partition's flow on 6) to pin the thread count. Build output goes to
 `build/`; a stage reruns when the content of a file it reads changes.
 
 The physical checks read the routed database `build/<level>/final.odb` with
