@@ -55,6 +55,42 @@ report_wns
 report_tns
 report_worst_slack -max
 
+# Repair slew by threshold-voltage swaps of each violating net's driver,
+# which keep its footprint and every wire (partition run 11: one AO21 left
+# two pins of its net 11 and 20 ps over the limit)
+set slew_report $build_dir/eco_slew.rpt
+for {set pass 1} {$pass <= 3} {incr pass} {
+  report_check_types -max_slew -violators > $slew_report
+  set handle [open $slew_report]
+  set drivers {}
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  close $handle
+  set swaps 0
+  foreach name [lsort -unique $drivers] {
+    set cell [get_cells $name]
+    if {[regexp {^(.*)_(R|L)$} [get_property $cell ref_name] -> base vt]} {
+      replace_cell $cell [expr {$vt eq "R" ? "${base}_L" : "${base}_SL"}]
+      incr swaps
+    }
+  }
+  puts "flow: slew pass $pass, [llength [lsort -unique $drivers]] drivers of violating pins, $swaps swapped"
+  if {$swaps == 0} {
+    break
+  }
+}
+report_check_types -max_slew -max_capacitance -violators
+
 # Stop where the repair made hold worse in either mode: a new miss, or a
 # deeper one than before
 set hold_after [worst_hold]

@@ -20,3 +20,8 @@ set useful_skew_rounds 3
 set useful_skew_buffer BUFx2_ASAP7_75t_R
 # The select loop registers keep their planned offsets
 set useful_skew_exclude {u_calendar.found_valid* u_calendar.found_index* u_calendar.seg_*}
+
+# The routed ECO is off: its router stopped with DRT-1231 on the scan pins of
+# two flops in every attempt of runs 11 and 12, with useful skew and without
+# it. Slew is repaired by threshold-voltage swaps in the ECO before it.
+set eco_route 0

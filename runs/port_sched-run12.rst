@@ -96,3 +96,19 @@ view in the build folder is run 11's; each remade file has the size in
 bytes of run 11's (``final.odb`` 149,644,048, ``final.gds`` 115,619,416). The timing views were not rewritten
 (run 11's). No sign-off run was made of run 12, and run 11's figures and
 pending rows stand.
+
+Slew by threshold-voltage swap
+------------------------------
+
+The threshold-voltage ECO now also swaps the driver of each net with a pin
+over the slew limit to a faster threshold voltage (R to L, then L to SL),
+which keeps the footprint and every wire, and the routed ECO is off for the
+partition (``eco_route 0`` in ``flow/port_sched_eco_settings.tcl``). A
+trial on run 11's swapped database had shown that one driver,
+``_086814_`` (AO21x1), takes both pins of its net under the limit. ``make``
+then ran the ECO stage again on run 11's routed database (clock tree,
+global route and route held, 8 threads): 321 cells swapped (run 11: 320),
+one of them for slew in the first pass, none left over the slew limit in
+the second; setup -0.31 ps and hold +0.12 ps at the stage's own report, as
+before. The final views, GDS, timing views and a sign-off run of this
+database were not made in this session.
