@@ -130,7 +130,12 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   it, and its retry (the wires of the flop's signal nets destroyed, then
   routed again) met the other flop. With useful skew the retry's last
   attempt ended at 496 violations after 64 iterations. The cause is not
-  found, and useful skew is off (`flow/port_sched_eco_settings.tcl`). Run
+  found, and the partition's routed ECO is off
+  (`flow/port_sched_eco_settings.tcl`). The threshold-voltage ECO now
+  swaps the drivers of slew-violating nets to a faster threshold voltage:
+  rerun on run 11's routed database it left no pin over the slew limit
+  (one driver swapped), with setup and hold as before; its final views and
+  a sign-off run have not been made. Run
   10's miss (-54.8 ps) was not repeated in run 11, whose threshold-voltage
   ECO alone came to -0.31 ps; why run 11's routed result is so much better
   is not known.
