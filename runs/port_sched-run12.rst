@@ -110,5 +110,6 @@ then ran the ECO stage again on run 11's routed database (clock tree,
 global route and route held, 8 threads): 321 cells swapped (run 11: 320),
 one of them for slew in the first pass, none left over the slew limit in
 the second; setup -0.31 ps and hold +0.12 ps at the stage's own report, as
-before. The final views, GDS, timing views and a sign-off run of this
-database were not made in this session.
+before. ``make`` then made the final views and the GDS from it (the final
+stage's report: setup -0.31 ps, hold +0.12 ps at SS); the timing views and
+a sign-off run of this database were not made in this session.

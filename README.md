@@ -135,7 +135,7 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   swaps the drivers of slew-violating nets to a faster threshold voltage:
   rerun on run 11's routed database it left no pin over the slew limit
   (one driver swapped), with setup and hold as before; its final views and
-  a sign-off run have not been made. Run
+  GDS were made, but its timing views and a sign-off run were not. Run
   10's miss (-54.8 ps) was not repeated in run 11, whose threshold-voltage
   ECO alone came to -0.31 ps; why run 11's routed result is so much better
   is not known.
