@@ -214,58 +214,12 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_route_conge
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-# The router can stop with DRT-1231 on a pin that it finds no access point
-# for, on a net that the ECO did not touch (partition run 11: the scan enable
-# pin of a flop beside the new cells, in the second iteration). Destroy the
-# wires of every signal net on that pin's cell and route again. The router's
-# messages are captured as they are printed (utl::teeStringBegin), since the
-# Tcl error names only the message number. Clock nets keep their wires,
-# since the two that partition run 12's retry destroyed were among the gated
-# clock nets that its last attempt left in violation (496 after 64
-# iterations).
-proc destroy_cell_wires {block inst_name} {
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    return 0
-  }
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1} message]
-  set messages [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  set names {}
-  foreach {match name} [regexp -all -inline -line {DRT-1231\] Pin (\S+)/\S+ does not have access point} $messages] {
-    lappend names $name
-  }
-  if {[llength $names] == 0} {
-    error "DRT-1231 without a pin named in the router's messages"
-  }
-  foreach name [lsort -unique $names] {
-    puts "flow: no access point on $name: wires of [destroy_cell_wires $block $name] nets destroyed, routing again"
-  }
-}
+
+# The router can stop with DRT-1231 (no access point) on a scan pin of a
+# flop that the ECO did not touch, in its second iteration (partition runs
+# 11 and 12, with and without useful skew). Destroying that flop's wires and
+# routing again only moved the error to another flop, so the stage stops.
+detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/eco_route_antenna.rpt
 
 write_db $build_dir/eco_route.odb

@@ -31,7 +31,9 @@ destroyed. The database was set aside and the final views were not made
 from it.
 
 Two changes followed (commit 1c2f48e): the routed ECO runs without useful
-skew, and the retry destroys the wires of signal nets only.
+skew, and the retry destroys the wires of signal nets only. After the
+second attempt below the retry was removed, since it only moved the error
+from one flop to the other.
 
 Second attempt: without useful skew
 -----------------------------------

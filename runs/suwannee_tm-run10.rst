@@ -108,6 +108,10 @@ trunk's wire buffers from the southwest pin take about 300 ps on the M5
 estimate, and the balancing delay chains about 100 ps more) is the next
 step for the top's hold.
 
+The placement is run 9's, whose layout picture is
+``runs/suwannee_tm_run9_place.png``; no picture was made of the filled
+database.
+
 What this run does not show
 ---------------------------
 

@@ -129,7 +129,8 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   `u_descriptor.g_bank[1].u_queue.row[1]`, with useful skew and without
   it, and its retry (the wires of the flop's signal nets destroyed, then
   routed again) met the other flop. With useful skew the retry's last
-  attempt ended at 496 violations after 64 iterations. The cause is not
+  attempt ended at 496 violations after 64 iterations. The retry is
+  removed, and the stage stops on the error. The cause is not
   found, and the partition's routed ECO is off
   (`flow/port_sched_eco_settings.tcl`). The threshold-voltage ECO now
   swaps the drivers of slew-violating nets to a faster threshold voltage:
