@@ -19,6 +19,10 @@ if {[file exists $::env(FLOW_DIR)/${design}_eco_settings.tcl]} {
 if {![info exists eco_route] || !$eco_route} {
   puts "flow: no routed-ECO settings for $design, eco_route.odb is a copy of eco.odb"
   file copy -force $build_dir/eco.odb $build_dir/eco_route.odb
+  # file copy keeps the source's time, which would leave the copy older
+  # than the stamps it was made for, and make would take the final stage
+  # and the views made from it in the wrong order
+  file mtime $build_dir/eco_route.odb [clock seconds]
   exit
 }
 
