@@ -49,8 +49,24 @@ global_route -start_incremental
 
 # Repair setup at the slow corner. Pin swaps and the last gasp are off, since
 # they act outside the move sequence.
-repair_timing -setup -sequence $eco_setup_sequence -repair_tns $eco_repair_tns \
-  -max_passes $eco_setup_passes -skip_pin_swap -skip_last_gasp -verbose
+# The repair can spend its passes on one endpoint and end with others left
+# (on partition run 11's routed database: 1,400 passes on one data input,
+# then one endpoint left at -0.31 ps), so it runs again, in rounds, while the
+# worst setup slack is negative and the last round raised it.
+set eco_setup_rounds 4
+set setup_round 1
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+while 1 {
+  repair_timing -setup -sequence $eco_setup_sequence -repair_tns $eco_repair_tns \
+    -max_passes $eco_setup_passes -skip_pin_swap -skip_last_gasp -verbose
+  set last_worst $setup_worst
+  set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts "flow: setup repair round $setup_round, worst setup slack [format %.2f $setup_worst] ps"
+  if {$setup_worst >= 0.0 || $setup_worst <= $last_worst || $setup_round >= $eco_setup_rounds} {
+    break
+  }
+  incr setup_round
+}
 report_wns
 report_tns
 report_worst_slack -max

@@ -256,11 +256,11 @@ after detailed routing from extraction. Area is cells and macros.
    * - 10
      - suwannee_tm
      - 3eb8c54 (RTL freeze), run 9's placement, final views of port_sched run 11
-     - fill (no detailed route)
+     - detailed route stopped after the router's first pass
      - -175.4 ps (global route, SS)
      - -15.1 ns
      - -54.6 ps (global route); functional hold repair stopped at -67.0 ps (RSZ-0064)
      - 0
-     - not routed
+     - 47,683 router violations after the first pass
      - not measured
      - suwannee_tm-run10.rst

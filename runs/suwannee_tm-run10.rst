@@ -112,10 +112,94 @@ The placement is run 9's, whose layout picture is
 ``runs/suwannee_tm_run9_place.png``; no picture was made of the filled
 database.
 
+Detailed route attempt
+----------------------
+
+The detailed route was started again from run 10's ``fill.odb`` with
+``ROUTE_FROM_FILL=1`` (``flow/route.tcl`` of commit 9171b48, the same
+routing settings) on 10 threads, in the same folder, with the partition's
+ECO and final stages running beside it. The router's first pass ended
+after 88.5 minutes (13 h 25 min of CPU) with 47,683 violations, at a peak
+of 36.0 GB; run 7 had 47,255 after its first pass, with 320 global-route
+cells over capacity where this run had none. By kind and layer, from the
+router's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - vias (V2 to V6)
+   * - end-of-line keep-out
+     - 13,337
+     - 2,415
+     - 1,468
+     - 339
+     - 276
+     - 63
+     - 0
+   * - short
+     - 4,732
+     - 2,000
+     - 685
+     - 877
+     - 372
+     - 146
+     - 386
+   * - recheck
+     - 4,028
+     - 2,666
+     - 1,083
+     - 377
+     - 56
+     - 13
+     - 0
+   * - metal spacing (M1: 298)
+     - 1,146
+     - 3,727
+     - 804
+     - 657
+     - 186
+     - 169
+     - 0
+   * - end of line
+     - 2,552
+     - 740
+     - 327
+     - 53
+     - 61
+     - 17
+     - 0
+   * - cut spacing
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1,608
+
+Half of the violations are on M2, most of them end-of-line keep-outs,
+which is where the cells' pins are reached. The route was stopped at the
+start of the router's first iteration: run 7's first two iterations took
+80 and 36 minutes and left 7,863 violations, so this route could not have
+ended, and been finished and signed off, within the working session, and
+its 36 GB kept the partition's sign-off run from the machine (a partition
+sign-off run beside it was killed for memory). The router writes its
+violation report only after an iteration, so where the first pass's
+violations lie is not known. Since the router's time, not its overflow,
+now bars the top, a detailed route of the top needs the machine to
+itself from the start of a session, or a cap on the router's iterations.
+
 What this run does not show
 ---------------------------
 
-No detailed route, no final views and no sign-off run. The views are run
+No finished detailed route, no final views and no sign-off run. The views are run
 11's, not those of the partition's later routed ECO. The before-and-after
 figures of the clock tree compare with trial 9b, which read the early
 views, so the gain is not the leaf moves' alone.
