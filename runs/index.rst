@@ -143,6 +143,17 @@ after detailed routing from extraction. Area is cells and macros.
      - 496 router violations (useful skew, 64 iterations); no result without it
      - not measured
      - port_sched-run12.rst
+   * - 13
+     - port_sched
+     - 3eb8c54 (RTL freeze), run 11's routed database
+     - GDS, sign-off run: SIGNOFF PASS (threshold-voltage ECO in two rounds; routed ECO off)
+     - +0.025 ps (sign-off, SS)
+     - 0
+     - +0.124 ps (sign-off)
+     - 0
+     - 0
+     - 10,761 um2 cells (55.7%)
+     - port_sched-run13.rst
    * - 1
      - suwannee_tm
      - 18:20 working copy

@@ -1,15 +1,13 @@
-Offset table, partition run 10
+Offset table, partition run 13
 ==============================
 
-Written by ``make offset-table-port_sched`` (``scripts/checks/offset_table.tcl``)
-from the routed database of run 10 and its extracted parasitics, SS corner,
-functional mode. This excerpt keeps the SRAM rows; the 81 select-loop
-registers, which carry no planned offset, are summed up below. Setup and
-hold "in" are the worst slacks of paths ending at the element, "out" of
-paths starting from it.
+Made by ``scripts/offset_excerpt.py`` from the table that ``make offset-table-port_sched`` (``scripts/checks/offset_table.tcl``) writes. Run 13's routed database and its extracted parasitics, SS corner, functional mode.
+This excerpt keeps the SRAM rows and sums up the others. Setup and hold
+"in" are the worst slacks of paths ending at the element, "out" of paths
+starting from it.
 
 Each arrival is the mean of the early and late arrival of the rising clock edge.
-Offsets are taken against the mean arrival of the flops of the same clock (``core_clk`` 272.2 ps over 10715 flops).
+Offsets are taken against the mean arrival of the flops of the same clock (``core_clk`` 272.4 ps over 10715 flops).
 
 .. list-table::
    :header-rows: 1
@@ -25,55 +23,54 @@ Offsets are taken against the mean arrival of the flops of the same clock (``cor
      - hold out (ps)
    * - ``u_bucket.u_macro/clk``
      - SRAM
-     - 230.1
-     - -42.1
+     - 229.8
+     - -42.6
      - -40
-     - 105.1
-     - 115.7
-     - -77.2
-     - 198.0
+     - 24.5
+     - 137.7
+     - 0.0
+     - 180.2
    * - ``u_desc0.u_macro/clk``
      - SRAM
-     - 213.2
-     - -58.9
+     - 219.5
+     - -52.9
      - -40
-     - -97.8
-     - 175.8
-     - -26.8
-     - 309.6
+     - 18.5
+     - 127.1
+     - 3.9
+     - 327.6
    * - ``u_desc1.u_macro/clk``
      - SRAM
-     - 231.3
-     - -40.8
+     - 230.9
+     - -41.5
      - -40
-     - -65.0
-     - 142.7
-     - -55.6
-     - 341.6
+     - 31.5
+     - 102.3
+     - 2.7
+     - 324.6
    * - ``u_desc2.u_macro/clk``
      - SRAM
-     - 225.0
-     - -47.2
+     - 235.1
+     - -37.3
      - -40
-     - -58.1
-     - 166.1
-     - -33.1
-     - 291.3
+     - 0.8
+     - 146.0
+     - 13.8
+     - 300.4
    * - ``u_desc3.u_macro/clk``
      - SRAM
-     - 223.1
-     - -49.1
+     - 216.8
+     - -55.6
      - -40
-     - -60.9
-     - 156.6
-     - -8.0
-     - 279.6
+     - 3.1
+     - 154.5
+     - 16.7
+     - 271.0
 
-Select-loop registers: offsets -8.6 to 5.4 ps; worst slack setup in 79.0,
-hold in 62.6, setup out 129.0, hold out 59.1 ps.
+select loop rows (81): offsets -5.5 to 4.4 ps; worst slack setup in 32.8, hold in 65.2, setup out 192.7, hold out 65.2 ps.
 
-All five SRAM clock pins lie within 25 ps of the planned -40 ps (run 9 had
-two outside). The check still fails at SS on the negative setup slacks:
-into the descriptor banks (-58 to -98 ps, the bank address and control
-paths) and out of the macros (-8 to -77 ps). At FF every slack in the table
-is positive.
+Slacks below zero in the table: 0.
+
+The same script on the FF table of the same run: select loop rows (81),
+offsets -1.4 to 7.7 ps, worst slack setup in 620.5, hold in 16.8, setup out
+698.1, hold out 16.8 ps; no slack below zero.

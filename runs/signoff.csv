@@ -12,8 +12,8 @@ port_sched,exceptions,12
 port_sched,hold_slack_ns,0.000124
 port_sched,max_delays_ns,13.81
 port_sched,period_ns,1.25
-port_sched,power_mw,35.6734
-port_sched,setup_slack_ns,-0.000307
+port_sched,power_mw,35.6735
+port_sched,setup_slack_ns,2.5e-05
 port_sched,synth_cells,71754
 port_sched,timed_endpoints,44468
 port_sched,wire_length_um,466691

@@ -26,22 +26,18 @@ later change, 6a1db35, starts the partition's simulation assertions after
 reset, for the top's gate-level runs; it is under `ifndef SYNTHESIS`), and
 the specification derives the die outline from it: partition 137.376 x
 187.920 um at 52.7% starting utilization, die 816.480 x 408.240 um
-(die_area_um2 333,319.8). Neither level is signed off.
+(die_area_um2 333,319.8). The partition is signed off (SIGNOFF PASS, run
+13); the top is not.
 
-- The partition's latest result is run 11, rebuilt from an empty build
-  folder on a new machine by `make` (the later stages held by `make -o`,
-  see its record), routed clean and finished from the threshold-voltage
-  ECO, since the routed ECO with the new useful skew stopped in the
-  router (DRT-1231) and there was no time to repeat it: SIGNOFF FAIL with 25 groups passing,
-  electrical failing (2 pins over the slew limit, which had no pending row
-  when the run started and now has one) and setup open (-0.31 ps at SS on
-  one endpoint); the run was not repeated
-  (RTL 3eb8c54, scripts of 070f25f; `runs/port_sched-run11.rst`). Run 10
-  with both ECOs (`runs/port_sched-run10-eco-route.rst`) had 24 groups
-  passing and setup at SS -54.8 ps. Run 12 repeated the routed ECO on run
-  11's swapped database, with useful skew and then without it; the router
-  stopped with DRT-1231 on the scan pins of the same two flops each time,
-  so run 11's final views stand (`runs/port_sched-run12.rst`).
+- The partition's latest result is run 13: **SIGNOFF PASS**, 27 groups
+  passing, setup +0.025 ps at SS, hold +0.124 ps, power 35.67 mW
+  (`runs/port_sched-run13.rst`, sign-off run at commit 3341090, RTL
+  3eb8c54). It finishes run 11's routed database (rebuilt by `make` from
+  an empty build folder, see `runs/port_sched-run11.rst`) with the
+  threshold-voltage ECO alone, now in two rounds of setup repair and with
+  a slew pass; the routed ECO is off for the partition, since in runs 11
+  and 12 its router stopped with DRT-1231 (`runs/port_sched-run12.rst`).
+  The margins are thin: 0.025 ps of setup and 0.124 ps of hold.
 - The top's latest sign-off run is run 6: SIGNOFF FAIL, 14 groups passing, on
   a layout whose detailed route was stopped after the router's first pass
   (scripts up to 17a51c8; `runs/suwannee_tm-run6.rst`). A run of the equiv
@@ -67,9 +63,9 @@ the specification derives the die outline from it: partition 137.376 x
   cells 9.33% of the cell area against 8%.
 
 Each figure names the run that made it (`runs/index.rst`); the bench
-figures come from the partition's sign-off run at commit bf86dea, and run
-11's sign-off run started at commit b77bda5, with uncommitted edits to
-`flow/eco_route.tcl` only (`runs/port_sched-run11.rst`).
+figures come from the partition's sign-off run at commit bf86dea, and
+partition run 13's sign-off run ran at commit 3341090 with a clean working
+tree (`runs/port_sched-run13.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -77,16 +73,16 @@ figures come from the partition's sign-off run at commit bf86dea, and run
 | bench runs | all pass | 24 of 24 items (12 runs) | signoff bench at bf86dea |
 | line and branch coverage, partition RTL | 90% each | 100% of 897 lines, 100% of 319 branches | signoff coverage at bf86dea |
 | mutants caught, partition RTL | 85% of all, 70% in control logic | passes: 29 of 30 (survivor 9), 17 of 20 in control logic (survivors 104, 105 and 107); none of the four can change a pin of the top (see below) | signoff mutants, bench at 7bfc56f |
-| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 groups pass; electrical fails (2 slew pins, now a pending row); setup open | port_sched run 11 |
-| partition setup, SS | met | -0.31 ps, 1 of 22,128 endpoints (run 10 with both ECOs: -54.8 ps, 87) | signoff slack, run 11 |
-| partition hold, FF | met | met (+0.12 ps); removal met | signoff slack, run 11 |
-| partition slew | 320 ps | 2 pins over (worst 340.4 ps) | signoff electrical, run 11 |
-| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 328.8 ps, skew 53.7 ps | check-clock-port_sched, run 11 |
-| partition hold-buffer area | under 8% of cell area | 3.43% (5,060 buffers) | check-hold-buffers-port_sched, run 11 |
-| partition SLVT share, utilization | under 25%; 53% at the start | 11.6%; 55.7% after routing | check-cells-port_sched, run 11 |
-| partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; slack on both sides positive at SS and FF | offset-table-port_sched, run 11 |
-| partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC, LVS clean; power passes; IR passes; 35.67 mW on the sustained workload | signoff, run 11 |
-| partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 11's final.v |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 groups pass, 7 not applicable | port_sched run 13 |
+| partition setup, SS | met | +0.025 ps (run 11: -0.31 ps on one endpoint; run 10 with both ECOs: -54.8 ps) | signoff slack, run 13 |
+| partition hold, FF | met | met (+0.124 ps); removal met | signoff slack, run 13 |
+| partition slew | 320 ps | no pin over (run 11: 2 pins, worst 340.4 ps) | signoff electrical, run 13 |
+| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 328.8 ps, skew 53.7 ps | check-clock-port_sched, run 13 |
+| partition hold-buffer area | under 8% of cell area | 3.43% (5,060 buffers) | check-hold-buffers-port_sched, run 13 |
+| partition SLVT share, utilization | under 25%; 53% at the start | 11.6%; 55.7% after routing | check-cells-port_sched, run 13 |
+| partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; no slack below zero at SS and FF | offset-table-port_sched, run 13 (`runs/port_sched-offsets.rst`) |
+| partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC (54 of 266 windows), LVS (traced, no devices) clean; power passes; IR passes; 35.67 mW on the sustained workload | signoff, run 13 |
+| partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 13's final.v |
 | top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
 | top insertion delay | at most 600 ps | partition pins 482 to 493 ps, top flops 787 ps mean after the tree (placement parasitics) | suwannee_tm run 7 |
@@ -108,10 +104,12 @@ coverage and mutants in CI; constraints of both levels in both modes; the
 flow from synthesis to GDS of both levels (scan swap and stitch, clock tree
 with the SRAM clock pins hung about 40 ps early, the designed trunk at the
 top, hold repair in each mode with each mode's own exceptions, fill,
-routing, the setup ECO by threshold-voltage swaps, the routed ECO for slew,
+routing, the setup ECO by threshold-voltage swaps (in rounds, with a slew
+pass), the routed ECO for slew,
 hold and removal with routing of the changed nets only (routed in run 10; runs 11 and 12 stopped, see below), extraction, KLayout stream-out, timing views one
 corner per session); `make signoff` and the hand-off targets; the
-partition's routed database with its sign-off run; the floorplan and scan
+partition, signed off at SIGNOFF PASS (run 13) with its GDS, abstract LEF
+and timing views; the floorplan and scan
 check, the four-state reset check (`make xcheck`), the scan flush, and the
 clock, hold-buffer, cell, offset-table and flat-timing scripts
 (`scripts/checks/`), each seen to fail on its fault case. The top's
@@ -119,31 +117,26 @@ equivalence with its partitions' scan inputs held at 0 under `[[inserted]]`
 passes (equiv and rtl on run 6's layout).
 
 What is open, each also in `signoff/pending` where sign-off judges it:
-- Partition run 11: setup misses by 0.31 ps at SS on one endpoint, hold
-  passes by only 0.12 ps, and two pins are 11 and 20 ps over the 320 ps
-  slew limit; all three come from finishing on the swapped database. The
-  routed ECO, which repairs the two pins and hold (+6.51 ps) before routing,
-  cannot route its changes: in runs 11 and 12 the router stopped in its
-  second iteration with DRT-1231 (no access point) on the scan enable pin
-  of `u_descriptor.u_activate_queue.entry[5]` or the scan input of
-  `u_descriptor.g_bank[1].u_queue.row[1]`, with useful skew and without
-  it, and its retry (the wires of the flop's signal nets destroyed, then
-  routed again) met the other flop. With useful skew the retry's last
-  attempt ended at 496 violations after 64 iterations. The retry is
-  removed, and the stage stops on the error. The cause is not
-  found, and the partition's routed ECO is off
-  (`flow/port_sched_eco_settings.tcl`). The threshold-voltage ECO now
-  swaps the drivers of slew-violating nets to a faster threshold voltage:
-  rerun on run 11's routed database it left no pin over the slew limit
-  (one driver swapped), with setup and hold as before; its final views and
-  GDS were made, but its timing views and a sign-off run were not. Run
-  10's miss (-54.8 ps) was not repeated in run 11, whose threshold-voltage
-  ECO alone came to -0.31 ps; why run 11's routed result is so much better
-  is not known.
+- Partition: signed off with thin margins (setup +0.025 ps, hold +0.124
+  ps), from the threshold-voltage ECO alone. The routed ECO, which gave
+  hold +6.51 ps before routing, cannot route its changes: in runs 11 and 12
+  the router stopped in its second iteration with DRT-1231 (no access
+  point) on the scan enable pin of
+  `u_descriptor.u_activate_queue.entry[5]` or the scan input of
+  `u_descriptor.g_bank[1].u_queue.row[1]`, with useful skew and without it.
+  The cause is not found, and the partition's routed ECO is off
+  (`flow/port_sched_eco_settings.tcl`). Flat timing across the hierarchy
+  may read hold inside a partition a few ps worse than the partition alone;
+  no flat run has used run 13's views. Run 10's miss (-54.8 ps) was not
+  repeated in run 11, whose threshold-voltage ECO alone came to -0.31 ps;
+  why run 11's routed result is so much better is not known.
 - Partition synthesis on this machine gave 63,664 logic cells, against
-  62,548 for run 10 with the same RTL and scripts, and the floorplan sized
-  the partition 0.432 um wider (137.808 um) than the outline that the
-  specification derives; the cause was not found.
+  62,548 for run 10 (on an earlier machine) with the same RTL and scripts,
+  and the floorplan sized the partition 0.432 um wider (137.808 um) than
+  the outline that the specification derives. On this machine synthesis
+  repeats exactly (a clean-clone CI run at commit 3341090 gave the same
+  63,664 cells and 12,327.4 um2); the earlier machine's tools were not
+  compared, so the cause is not found.
 - The top has no clean route yet. Run 7 spreads the pins that run 6 had
   packed and places at a density of 0.4; its router came down from 47,255
   violations after the first pass to 7,863 after the second iteration, about
@@ -154,8 +147,13 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   320 cells one track over capacity above the first column of east
   partitions, where the top has only M6 for horizontal wires and the refill
   lanes' wires from the east pins converge on the column; run 10 holds no
-  M6 back there and routes globally with no overflow. Where the router's
-  last violations lie is not known.
+  M6 back there and routes globally with no overflow. Its detailed route
+  from fill still came to 47,683 violations after the router's first pass
+  (88.5 minutes on 10 threads, 36.0 GB at peak; half on M2, mostly
+  end-of-line keep-outs at the pins) and was stopped there
+  (`runs/suwannee_tm-run10.rst`). Where the router's last violations lie
+  is not known. A top route needs the machine to itself from the start of
+  a working session, or a cap on the router's iterations.
 - Top timing: the placements of runs 7 and 8 are 33 and 73 ps worse than
   run 6's, with the refill request lanes' ready inputs driving 40
   data-register enables from pins spread over 40 um; run 8 reads -181.7 ps
