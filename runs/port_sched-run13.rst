@@ -110,3 +110,13 @@ few picoseconds worse than the partition alone (``signoff help closing``
 gives 4 to 6 ps on this kit), so the top's flat run may show hold misses
 inside the partitions that this run does not; no flat run has used run
 13's views yet.
+
+Hand-off
+--------
+
+``make handoff-port_sched`` gathered the GDS, abstract LEF, the three
+Liberty views, routed netlist, SPEF and SDC of this run under
+``build/handoff/port_sched``; their SHA-256 sums are in
+``runs/port_sched-run13-handoff.sha256``. The layout is run 11's with 322
+cells swapped to another threshold voltage, so ``runs/port_sched_route.png``
+(run 11) shows it.
