@@ -42,8 +42,13 @@ set hold_buffer_cells {HB4xp67_ASAP7_75t_R}
 # and was stopped, so the cap stays at 5 until the cause is taken away.
 set routing_adjustment 0.10
 # Over a partition the top has M6 alone for horizontal wires, with no pins
-# to reach there, so no room is held back on it
-set routing_layer_adjustments {M6 0.0}
+# to reach there, so no room is held back on it. Half of M2 and 30% of M3
+# are held back for the pins: on top run 10's global-route database, the
+# router's first pass left 47,683 violations with 10% held back on every
+# layer (half of them on M2, mostly end-of-line keep-outs), and 35,186 with
+# these (trial 10b, 27 global-route cells one track over; setup -185.6 ps
+# at global route against -175.4 ps).
+set routing_layer_adjustments {M2 0.5 M3 0.3 M6 0.0}
 set groute_congestion_iterations 5
 set groute_stage_routes 0
 set groute_extra_args {-allow_congestion}

@@ -196,6 +196,49 @@ violations lie is not known. Since the router's time, not its overflow,
 now bars the top, a detailed route of the top needs the machine to
 itself from the start of a session, or a cap on the router's iterations.
 
+Trial 10b: M2 and M3 held back for the pins
+-------------------------------------------
+
+Since half of the first pass's violations were on M2, at the pins, trial
+10b reran the route stage from run 10's ``groute.odb`` with half of M2
+and 30% of M3 held back in global routing (``routing_layer_adjustments
+{M2 0.5 M3 0.3 M6 0.0}``, the other layers at 10% as before), by hand with
+the commands that ``make`` gives, on 14 threads, in a folder of its own
+with a copy of ``flow/`` that differs in that line only (scripts of commit 3341090),
+and partition run 13's views. Hold repair gave the same figures as run 10
+(functional mode from -172.9 ps, stopped at -67.0 ps, RSZ-0064, 581
+buffers; shift mode 1,099 buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - run 10 (10% on every layer)
+     - trial 10b
+   * - global route
+     - 9 min, no overflow
+     - 15 min, 27 cells one track over (a row of the channel between the
+       east partition rows, y = 217 um, x = 584 to 613 um)
+   * - global-route demand M2 to M7
+     - 566,542; 1,016,556; 264,658; 424,719; 362,623; 123,284
+     - 393,366; 896,677; 401,583; 543,621; 400,994; 154,174
+   * - setup WNS, TNS (SS); hold WNS, at global route
+     - -175.4 ps, -15.1 ns; -54.6 ps
+     - -185.6 ps, -13.9 ns; -61.0 ps
+   * - router's first pass
+     - 88.5 min on 10 threads, peak 36.0 GB
+     - 58.4 min on 14 threads, peak 41.5 GB
+   * - violations after the first pass
+     - 47,683 (M2: 13,337 end-of-line keep-outs, 4,732 shorts)
+     - 35,186 (M2: 9,339 end-of-line keep-outs, 1,972 shorts)
+
+The first pass left 26% fewer violations, and fewer on every layer up to
+M3; M4 and M5 carry more wire and about as many violations as before. The
+setting is now the top's (``flow/suwannee_tm_route_settings.tcl``).
+The trial's detailed route was stopped in the router's first iteration,
+since the route could not have ended, and been finished and signed off,
+within the working session.
+
 What this run does not show
 ---------------------------
 

@@ -151,9 +151,14 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   from fill still came to 47,683 violations after the router's first pass
   (88.5 minutes on 10 threads, 36.0 GB at peak; half on M2, mostly
   end-of-line keep-outs at the pins) and was stopped there
-  (`runs/suwannee_tm-run10.rst`). Where the router's last violations lie
-  is not known. A top route needs the machine to itself from the start of
-  a working session, or a cap on the router's iterations.
+  (`runs/suwannee_tm-run10.rst`). Trial 10b held back half of M2 and 30%
+  of M3 in global routing (27 cells one track over, setup -185.6 ps at
+  global route): the first pass then took 58.4 minutes on 14 threads (41.5
+  GB at peak) and left 35,186 violations, and the setting is now the
+  top's; the trial was stopped in the router's first iteration. Where the
+  router's last violations lie is not known. A top route needs the machine
+  to itself from the start of a working session, or a cap on the router's
+  iterations.
 - Top timing: the placements of runs 7 and 8 are 33 and 73 ps worse than
   run 6's, with the refill request lanes' ready inputs driving 40
   data-register enables from pins spread over 40 um; run 8 reads -181.7 ps
