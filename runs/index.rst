@@ -278,7 +278,7 @@ after detailed routing from extraction. Area is cells and macros.
    * - 10b
      - suwannee_tm
      - as run 10 from its global-route database, half of M2 and 30% of M3 held back, views of port_sched run 13
-     - detailed route stopped in the router's first iteration
+     - detailed route stopped at 90% of the router's first iteration (6,407 violations)
      - -185.6 ps (global route, SS)
      - -13.9 ns
      - -61.0 ps (global route); functional hold repair stopped at -67.0 ps (RSZ-0064)

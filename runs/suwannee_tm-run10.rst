@@ -235,9 +235,10 @@ buffers; shift mode 1,099 buffers).
 The first pass left 26% fewer violations, and fewer on every layer up to
 M3; M4 and M5 carry more wire and about as many violations as before. The
 setting is now the top's (``flow/suwannee_tm_route_settings.tcl``).
-The trial's detailed route was stopped in the router's first iteration,
-since the route could not have ended, and been finished and signed off,
-within the working session.
+In the router's first iteration the count stood at 6,407 violations at
+90% of the iteration, 66 minutes in (peak 42.9 GB); run 7 had 9,759 after
+its whole first iteration. The route was stopped there, at the end of the
+working session, so the trial has no routed database.
 
 What this run does not show
 ---------------------------

@@ -155,7 +155,8 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   of M3 in global routing (27 cells one track over, setup -185.6 ps at
   global route): the first pass then took 58.4 minutes on 14 threads (41.5
   GB at peak) and left 35,186 violations, and the setting is now the
-  top's; the trial was stopped in the router's first iteration. Where the
+  top's; the trial was stopped at 90% of the router's first iteration, at
+  6,407 violations (run 7: 9,759 after its whole first iteration). Where the
   router's last violations lie is not known. A top route needs the machine
   to itself from the start of a working session, or a cap on the router's
   iterations.
