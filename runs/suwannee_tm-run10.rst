@@ -238,7 +238,11 @@ setting is now the top's (``flow/suwannee_tm_route_settings.tcl``).
 In the router's first iteration the count stood at 6,407 violations at
 90% of the iteration, 66 minutes in (peak 42.9 GB); run 7 had 9,759 after
 its whole first iteration. The route was stopped there, at the end of the
-working session, so the trial has no routed database.
+working session, so the trial has no routed database. A picture of the
+trial's filled database was drawn (``flow/picture.py``) and shows only the
+fill cells over the whole core, so it was not kept; the placement is
+still run 9's (``runs/suwannee_tm_run9_place.png``) with the tree's,
+repair's and hold cells added.
 
 What this run does not show
 ---------------------------

@@ -57,10 +57,13 @@ the specification derives the die outline from it: partition 137.376 x
   placement, partition run 11's final views) also moves late and early
   leaves of the ungated tree, repairs setup in the global-route stage after
   legalising the slew repair's buffers, and holds no M6 back in global
-  routing. It stopped after fill: global routing with no overflow (run 9:
-  322 cells over), setup at global route -175.4 ps (run 9: -255.3 ps), hold
-  -54.6 ps after a functional hold repair that stopped at -67.0 ps, hold
-  cells 9.33% of the cell area against 8%.
+  routing: global routing with no overflow (run 9: 322 cells over), setup
+  at global route -175.4 ps (run 9: -255.3 ps), hold -54.6 ps after a
+  functional hold repair that stopped at -67.0 ps, hold cells 9.33% of the
+  cell area against 8%. Its detailed route was stopped after the router's
+  first pass (47,683 violations), and trial 10b's, with M2 and M3 held
+  back, at 90% of the first iteration (6,407); neither has a routed
+  database.
 
 Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and
