@@ -42,6 +42,10 @@ def main():
     notes = [l for l in lines if l.startswith("Each arrival") or l.startswith("Offsets are taken")]
     if len(notes) != 2:
         sys.exit(f"offset_excerpt: {table}: the arrival and reference notes are missing")
+    captions = [l for l in lines if l.startswith(".. list-table:: Scheduled clock offsets of ")]
+    if len(captions) != 1:
+        sys.exit(f"offset_excerpt: {table}: the table's caption is missing")
+    level = captions[0].split(" of ", 1)[1].split(",", 1)[0]
     sram = [r for r in body if r[1] == "SRAM"]
     others = [r for r in body if r[1] != "SRAM"]
     if not sram:
@@ -50,7 +54,7 @@ def main():
     print("=" * len(title))
     print()
     print(f"Made by ``scripts/offset_excerpt.py`` from the table that "
-          f"``make offset-table-port_sched`` (``scripts/checks/offset_table.tcl``) writes. {source}")
+          f"``make offset-table-{level}`` (``scripts/checks/offset_table.tcl``) writes. {source}")
     print("This excerpt keeps the SRAM rows and sums up the others. Setup and hold")
     print('"in" are the worst slacks of paths ending at the element, "out" of paths')
     print("starting from it.")
