@@ -83,11 +83,11 @@ set groute_setup_iterations 1000
 # dense. Run 7's route came to 7,863 violations after two iterations and was
 # stopped with no report of where they lay, since the router writes it only
 # at its end: the report is now written after every iteration.
-# The router stops after its first two iterations (about two hours on 14
-# threads in trial 10b): at about 20% fewer violations per later iteration
-# (run 7) it does not reach zero within a working session, and a routed
-# database with its violations left lets the final views, GDS and sign-off
-# run, which then report those violations.
+# The router stops after iteration 2, its third (about two and a half hours
+# on 14 threads in run 11): at about 20% fewer violations per later
+# iteration (run 7) it does not reach zero within a working session, and a
+# routed database with its violations left lets the final views, GDS and
+# sign-off run, which then report those violations.
 set detailed_route_args {-drc_report_iter_step 1 -droute_end_iter 2}
 
 # ECO on the routed database: setup repair by threshold-voltage swaps only,
