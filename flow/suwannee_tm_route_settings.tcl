@@ -95,5 +95,10 @@ set detailed_route_args {-drc_report_iter_step 1 -droute_end_iter 2}
 set eco_setup_sequence vt_swap
 set eco_repair_tns 100
 set eco_setup_passes 50
-set eco_hold_loss 0
+
+# Allow the swaps 10 ps of hold in either mode. The top repairs no hold after
+# routing, and a swap that speeds a functional setup path also speeds the
+# shift-mode hold paths through the same cells: in run 11 the swaps took
+# setup from -259.1 to +0.4 ps and shift-mode hold from -54.1 to -59.7 ps.
+set eco_hold_loss 10
 set eco_slvt_percent 25
