@@ -47,6 +47,15 @@ remove_fillers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 
+# Keep the hold cells out of the swaps. The swap sequence also trades a delay
+# cell for a plain buffer of the same footprint (HB4xp67 to BUFx4 on top run
+# 11's routed database), which takes away the delay that hold repair placed.
+set hold_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+if {[llength $hold_cells]} {
+  set_dont_touch $hold_cells
+}
+puts "flow: [llength $hold_cells] hold cells kept out of the swaps"
+
 # Repair setup at the slow corner. Pin swaps and the last gasp are off, since
 # they act outside the move sequence.
 # The repair can spend its passes on one endpoint and end with others left
@@ -66,6 +75,9 @@ while 1 {
     break
   }
   incr setup_round
+}
+if {[llength $hold_cells]} {
+  unset_dont_touch $hold_cells
 }
 report_wns
 report_tns
