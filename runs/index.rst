@@ -286,3 +286,14 @@ after detailed routing from extraction. Area is cells and macros.
      - 35,186 router violations after the first pass
      - not measured
      - suwannee_tm-run10.rst
+   * - 11
+     - suwannee_tm
+     - as trial 10b from its filled database, views of port_sched run 13
+     - GDS (route stopped after iteration 2), sign-off run: SIGNOFF OPEN, 21 groups pass
+     - -36.55 ps (final views, SS; -259.07 ps before the ECO)
+     - -0.17 ns
+     - -93.10 ps (final views, SS and FF)
+     - 27 cells by one track (trial 10b's global route)
+     - 2,557 router violations after iteration 2
+     - 15,579.2 um2 cells, 75.9% of the core
+     - suwannee_tm-run11.rst

@@ -20,18 +20,18 @@ port_sched,wire_length_um,466691
 suwannee_tm,bench_bucket_rate_min_mcps,390.625
 suwannee_tm,bench_cycles,4916
 suwannee_tm,bench_dep_rate_min_mcps,390.625
-suwannee_tm,bench_lone_flow_rate_mcps,49.629
+suwannee_tm,bench_lone_flow_rate_mcps,49.527
 suwannee_tm,bench_onebank_rate_min_mcps,218.494
-suwannee_tm,cell_area_um2,15848.1
+suwannee_tm,cell_area_um2,15579.2
 suwannee_tm,core_area_um2,329095
 suwannee_tm,die_area_um2,333320
 suwannee_tm,excepted_endpoints,930
 suwannee_tm,exceptions,14
-suwannee_tm,hold_slack_ns,-0.061128
+suwannee_tm,hold_slack_ns,-0.064528
 suwannee_tm,max_delays_ns,16.31
 suwannee_tm,period_ns,1.25
-suwannee_tm,power_mw,354.907
-suwannee_tm,setup_slack_ns,-0.21118
+suwannee_tm,power_mw,356.649
+suwannee_tm,setup_slack_ns,-0.046628
 suwannee_tm,synth_cells,71280
 suwannee_tm,timed_endpoints,71053
-suwannee_tm,wire_length_um,1.44361e+06
+suwannee_tm,wire_length_um,1.59196e+06

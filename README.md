@@ -10,7 +10,7 @@ queuing on a calendar and is placed eight times (`u_port0` to `u_port7`).
 of every flow in eight 2048x39 head-cell banks, refills them from DRAM and
 holds the APB registers.
 
-![Routed top, run 6](runs/suwannee_tm_route.png)
+![Routed top, run 11](runs/suwannee_tm_run11_route.png)
 
 ![Routed partition, run 11](runs/port_sched_route.png)
 
@@ -27,7 +27,7 @@ reset, for the top's gate-level runs; it is under `ifndef SYNTHESIS`), and
 the specification derives the die outline from it: partition 137.376 x
 187.920 um at 52.7% starting utilization, die 816.480 x 408.240 um
 (die_area_um2 333,319.8). The partition is signed off (SIGNOFF PASS, run
-13); the top is not.
+13); the top is not (SIGNOFF OPEN, run 11).
 
 - The partition's latest result is run 13: **SIGNOFF PASS**, 27 groups
   passing, setup +0.025 ps at SS, hold +0.124 ps, power 35.67 mW
@@ -38,7 +38,7 @@ the specification derives the die outline from it: partition 137.376 x
   a slew pass; the routed ECO is off for the partition, since in runs 11
   and 12 its router stopped with DRT-1231 (`runs/port_sched-run12.rst`).
   The margins are thin: 0.025 ps of setup and 0.124 ps of hold.
-- The top's latest sign-off run is run 6: SIGNOFF FAIL, 14 groups passing, on
+- The top's sign-off run before run 11 was run 6: SIGNOFF FAIL, 14 groups passing, on
   a layout whose detailed route was stopped after the router's first pass
   (scripts up to 17a51c8; `runs/suwannee_tm-run6.rst`). A run of the equiv
   and rtl groups on the same layout at commit 4db38db passes both.
@@ -64,6 +64,17 @@ the specification derives the die outline from it: partition 137.376 x
   first pass (47,683 violations), and trial 10b's, with M2 and M3 held
   back, at 90% of the first iteration (6,407); neither has a routed
   database.
+- Top run 11 (`runs/suwannee_tm-run11.rst`, scripts of commit 54987ed)
+  routes trial 10b's filled database in detail, with the router stopped
+  after iteration 2: 26,458, 4,768 and 2,557 violations after iterations
+  0, 1 and 2, in 2 h 46 min on 14 threads. It is the first top with GDS
+  since run 6. The threshold-voltage ECO, which now keeps the hold cells,
+  took setup from -259.1 to -46.3 ps, and the final views read setup
+  -36.55 ps and hold -93.10 ps. Insertion delay 908.4 ps, skew 203.7 ps,
+  hold cells 9.33% of the cell area. Its sign-off run (6,392 s at -j 12)
+  ends SIGNOFF OPEN with 21 groups passing; open are size, routing, IR
+  drop, DRC, LVS (132 shorts), slack (setup -46.6 ps at SS, hold -64.5 ps
+  at FF), clocks and electrical (`runs/suwannee_tm-run11-signoff.txt`).
 
 Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and
@@ -88,16 +99,16 @@ tree (`runs/port_sched-run13.rst`).
 | partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 13's final.v |
 | top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
-| top insertion delay | at most 600 ps | partition pins 482 to 493 ps, top flops 787 ps mean after the tree (placement parasitics) | suwannee_tm run 7 |
-| top setup and hold after the tree, SS | met | setup -127 ps, hold -248 ps before hold repair | suwannee_tm run 7 |
-| top hold-buffer area | under 8% of cell area | 7.36% (11,134 cells, mostly HB4xp67) on the filled database; run 6: 12.71% | check-hold-buffers-suwannee_tm, run 7 fill.odb |
-| top SLVT share | under 25% | 10.8% on the filled database | check-cells-suwannee_tm, run 7 fill.odb |
-| top routing | no violation | 47,255 router violations after the first pass, 7,863 after the second iteration, then stopped (run 6: 79,632 after the first pass, stopped there) | suwannee_tm run 7 |
-| top setup and hold, sign-off | met | setup -211 ps (289 endpoints), output setup -126 ps, hold -61 ps at FF (551), removal -34 ps in shift mode | signoff slack, suwannee_tm run 6 |
-| top skew, trunk match | 100 ps; 20 ps | 263.6 ps; 60.3 ps | check-clock-suwannee_tm, run 6 |
-| top flat timing across the hierarchy, SS func | met; skew 100 ps | setup -211.2 ps, hold -34.5 ps at a scan input, core_clk skew 291.6 ps (696.2 to 987.9 ps) | `make flat-timing`, run 6 |
-| top static IR drop | 2% | 36.2% VDD, 21.6% VSS at sign-off (run 6); the flow's estimate on run 7's filled database: 17.8 mV (2.5%) on VDD, 147.8 mV on VSS at one channel row | signoff ir, run 6; `make ir-estimate-suwannee_tm`, run 7 |
-| top scan | every chain flushes | 17 chains, 0 mismatches | `make scan-flush-suwannee_tm`, run 6 |
+| top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS) | check-clock-suwannee_tm, run 11 |
+| top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
+| top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 6: 12.71% | check-hold-buffers-suwannee_tm, run 11 |
+| top SLVT share | under 25% | 11.7% after the ECO | check-cells-suwannee_tm, run 11 |
+| top routing | no violation | 2,557 router violations after iteration 2, where the route stops (run 7: 7,863 after iteration 2) | suwannee_tm run 11 |
+| top setup and hold, sign-off | met | setup -46.6 ps at SS (69 endpoints), hold -64.5 ps at FF (456 endpoints) | signoff slack, suwannee_tm run 11 |
+| top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps | check-clock-suwannee_tm, run 11 |
+| top flat timing across the hierarchy | met; skew 100 ps | setup -36.5 ps at SS; hold -94.7 ps at FF at a DRAM request register; core_clk skew 203.7 ps (704.7 to 908.4 ps) | `make flat-timing`, run 11 with partition run 13 |
+| top static IR drop | 2% | 6.27% VDD, 7.43% VSS, at u_port1 (run 6: 36.2% and 21.6%) | signoff ir, suwannee_tm run 11 |
+| top scan | every chain flushes | 17 chains, 0 mismatches | `make scan-flush-suwannee_tm` on run 11's final.v with partition run 13's |
 
 What is closed: the specification, interface, integration and review
 documents; the Murphi cache and pipeline models and the slot-level
@@ -129,8 +140,10 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   `u_descriptor.g_bank[1].u_queue.row[1]`, with useful skew and without it.
   The cause is not found, and the partition's routed ECO is off
   (`flow/port_sched_eco_settings.tcl`). Flat timing across the hierarchy
-  may read hold inside a partition a few ps worse than the partition alone;
-  no flat run has used run 13's views. Run 10's miss (-54.8 ps) was not
+  may read hold inside a partition a few ps worse than the partition alone.
+  The flat run with run 13's views (top run 11) lists the worst hold of
+  each clock, and those lie at the top's registers, so whether an endpoint
+  inside a partition misses is not shown. Run 10's miss (-54.8 ps) was not
   repeated in run 11, whose threshold-voltage ECO alone came to -0.31 ps;
   why run 11's routed result is so much better is not known.
 - Partition synthesis on this machine gave 63,664 logic cells, against
@@ -140,29 +153,14 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   repeats exactly (a clean-clone CI run at commit 3341090 gave the same
   63,664 cells and 12,327.4 um2); the earlier machine's tools were not
   compared, so the cause is not found.
-- The top has no clean route yet. Run 7 spreads the pins that run 6 had
-  packed and places at a density of 0.4; its router came down from 47,255
-  violations after the first pass to 7,863 after the second iteration, about
-  20% an iteration, and was stopped. A full route takes several hours on
-  this machine and needs about 35 GB, so nothing else of size can run beside
-  it. Run 8 stopped after fill, since the partition's routed ECO and
-  sign-off needed the memory. The global routes of runs 7 and 8 leave about
-  320 cells one track over capacity above the first column of east
-  partitions, where the top has only M6 for horizontal wires and the refill
-  lanes' wires from the east pins converge on the column; run 10 holds no
-  M6 back there and routes globally with no overflow. Its detailed route
-  from fill still came to 47,683 violations after the router's first pass
-  (88.5 minutes on 10 threads, 36.0 GB at peak; half on M2, mostly
-  end-of-line keep-outs at the pins) and was stopped there
-  (`runs/suwannee_tm-run10.rst`). Trial 10b held back half of M2 and 30%
-  of M3 in global routing (27 cells one track over, setup -185.6 ps at
-  global route): the first pass then took 58.4 minutes on 14 threads (41.5
-  GB at peak) and left 35,186 violations, and the setting is now the
-  top's; the trial was stopped at 90% of the router's first iteration, at
-  6,407 violations (run 7: 9,759 after its whole first iteration). Where the
-  router's last violations lie is not known. A top route needs the machine
-  to itself from the start of a working session, or a cap on the router's
-  iterations.
+- The top has no clean route. Run 11's router, stopped after iteration 2
+  so that the final views, GDS and a sign-off run fit in one working
+  session, left 2,557 violations (M2 end-of-line keep-outs 597, M3 metal
+  spacing 411), after 26,458 and 4,768 after iterations 0 and 1. A full
+  route needs more iterations, each of 30 to 75 minutes at 35 to 41
+  GB on 14 threads, so nothing else of size runs beside it. The settings
+  that brought it here: no M6 held back over the east partitions (run 10),
+  and half of M2 and 30% of M3 held back for the pins (trial 10b).
 - Top timing: the placements of runs 7 and 8 are 33 and 73 ps worse than
   run 6's, with the refill request lanes' ready inputs driving 40
   data-register enables from pins spread over 40 um; run 8 reads -181.7 ps
@@ -171,26 +169,25 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   read setup -211 ps, output setup -126 ps, hold -61 ps at FF and removal
   -34 ps in shift mode; the removal miss has the same cause as the
   partition's (below), which run 8's hold repair no longer shares.
-- The insertion delay target of 600 ps is missed at the top: the trunk
-  reaches the partition pins at about 490 ps and the partitions' flops lie
-  about 300 ps behind them, and the top's own tree is delayed to meet them
-  (787 ps mean). The specification's budget of 330 ps to a pin and 200 ps
-  inside a partition needs a faster trunk on M6 and M7 and a shallower
-  partition tree.
+- The insertion delay target of 600 ps is missed at the top: 908.4 ps in
+  run 11. On run 10's tree, which run 11 routes, the latest top flop's
+  clock passes the trunk's chain at the southwest pin (66 ps), the tree
+  builder's own wire buffers to the center column (228 ps), eight delay
+  buffers that balance the register tree against the gated branches (163
+  ps) and 13 tree levels (463 ps) (`runs/suwannee_tm-run11.rst`). The
+  partitions' flops lie about 300 ps behind their pins, so the trunk may
+  take about 270 ps to the farthest pin, about 0.31 ps/um over 880 um: that
+  needs the trunk on M6 and M7 at double width, as planned (0.48 ps/um on
+  M5 now), and a top tree that starts from a trunk tap in the center
+  column.
 - The top's tree is uneven: the ungated register branches land 40 to 130 ps
   behind the clock-gated ones (the tree builder's delay buffers overshoot),
   and the south-row ports' departure registers stand in a column up to 134
   um tall, so one port-clock leaf spans it (309 ps of clock slew at sign-off
   in run 6). The trials are in `runs/suwannee_tm-run7.rst`; none fixed it.
-- Top static IR drop: run 6 read 36.2% at sign-off, and no later run has
-  a sign-off analysis. The flow's estimate (cells only, partition power
-  lumped) read 148 mV on VSS in run 7 at the channel between the partition
-  rows; the grid halo of run 8 fixed that but cost VDD its M5 to M6 vias
-  there (111 mV, 102 PDN-0110 warnings). With the M6 pair moved
-  mid-channel (commit ff38f48), run 8's cells on a rebuilt grid read 19.5 mV
-  (2.8%) on VDD and 17.4 mV on VSS, still over 2%, worst in the core's
-  bottom rows (`runs/suwannee_tm-run8.rst`). No layout run has used that
-  grid.
+- Top static IR drop: run 11 reads 6.27% on VDD and 7.43% on VSS at
+  sign-off, both inside u_port1's footprint, against 2% at the top (run 6:
+  36.2% and 21.6%). Where in the grid the drop builds up was not read.
 - The top is over its size bar (65,245 logic cells against 42,000): the
   pending queues and forwarding of the eight head slices and the response
   pools of the four refill lanes. Both levels are about three times their
