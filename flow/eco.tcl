@@ -47,10 +47,16 @@ remove_fillers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 
-# Keep the hold cells out of the swaps. The swap sequence also trades a delay
-# cell for a plain buffer of the same footprint (HB4xp67 to BUFx4 on top run
-# 11's routed database), which takes away the delay that hold repair placed.
-set hold_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+# Keep the hold repair's delay cells out of the swaps. The swap sequence also
+# trades a delay cell for a plain buffer of the same footprint (HB4xp67 to
+# BUFx4 on top run 11's routed database), which takes away the delay that
+# hold repair placed.
+set hold_cells {}
+if {[info exists hold_buffer_cells]} {
+  foreach master $hold_buffer_cells {
+    set hold_cells [concat $hold_cells [get_cells -quiet -filter "ref_name == $master"]]
+  }
+}
 if {[llength $hold_cells]} {
   set_dont_touch $hold_cells
 }
