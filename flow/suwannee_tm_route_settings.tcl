@@ -96,9 +96,10 @@ set eco_setup_sequence vt_swap
 set eco_repair_tns 100
 set eco_setup_passes 50
 
-# Allow the swaps 10 ps of hold in either mode. The top repairs no hold after
+# Allow the swaps 1 ps of hold in either mode. The top repairs no hold after
 # routing, and a swap that speeds a functional setup path also speeds the
-# shift-mode hold paths through the same cells: in run 11 the swaps took
-# setup from -259.1 to +0.4 ps and shift-mode hold from -54.1 to -59.7 ps.
-set eco_hold_loss 10
+# shift-mode hold paths through the same cells: in run 11, with the hold
+# cells kept out of the swaps, they took setup from -259.07 to -46.28 ps and
+# shift-mode hold from -54.05 to -54.09 ps.
+set eco_hold_loss 1
 set eco_slvt_percent 25
