@@ -116,17 +116,24 @@ The extracted routed database read setup -259.07 ps (TNS -14.90 ns) at SS
 and hold -93.13 ps (``report_worst_slack -min``, SS and FF). The stage's own
 check, which reads the constraints again for each mode, read hold -63.92 ps
 in the functional mode and -54.05 ps in shift mode.
-The first ECO run stopped on its hold check: its swaps reached +0.40 ps of
-setup but took shift-mode hold to -59.65 ps, and they had also traded an
-HB4xp67 delay cell for a BUFx4 of the same footprint, which the stage's
-check of the swaps then stopped (``hold29099``). Two changes followed:
 
-- The ECO keeps the hold cells (HB*) out of the swaps (commit 54987ed).
-  The partition's database holds no HB cell, so its ECO is unchanged; its
-  stages after the route were marked current with ``make -t`` rather than
-  run again.
-- The top allows the swaps 10 ps of hold loss in either mode (commit
-  726815d), since it repairs no hold after routing.
+The ECO stage stopped twice before it ran through:
+
+1. Its swaps reached +0.40 ps of setup but took shift-mode hold from
+   -54.05 to -59.65 ps, under the stage's hold check (no loss allowed).
+   The top then allowed 10 ps (commit 726815d), since it repairs no hold
+   after routing.
+2. The same swaps then stopped on the stage's check that every change is a
+   threshold-voltage swap: the sequence had traded an HB4xp67 delay cell
+   for a BUFx4 of the same footprint (``hold29099``). With those cells
+   kept (below), the shift-mode loss was 0.04 ps, so the swapped delay
+   cells account for the rest of the first run's loss.
+
+The ECO now keeps the hold repair's delay cells out of the swaps (commit
+54987ed; from commit b4b6c8a it takes them from the level's
+``hold_buffer_cells``, the same 13,441 cells here). The partition's
+database holds no such cell, so its ECO is unchanged; its stages after the
+route were marked current with ``make -t`` rather than run again.
 
 With the hold cells kept, the swaps took setup from -259.07 to -46.28 ps in
 one round (961 cells); the second round gained nothing. 70 endpoints stayed
@@ -136,8 +143,9 @@ that their late capture clock needs. The slew pass swapped 25 drivers in
 two passes and left 13 whose pins stay over the limit. 1,011 cells were
 swapped in all, SLVT 11.7% of 95,281 cells; the stage's check read hold
 -54.09 ps in shift mode and -63.89 ps in the functional mode after the
-swaps. The stage took 1,119 s, the final
-views 271 s.
+swaps. The shift-mode loss of 0.04 ps is within the 1 ps that the top
+now allows (commit d726381), down from the 10 ps that this run used.
+The stage took 1,119 s, the final views 271 s.
 
 .. list-table::
    :header-rows: 1
