@@ -126,9 +126,11 @@ partition, signed off at SIGNOFF PASS (run 13) with its GDS, abstract LEF
 and timing views; the floorplan and scan
 check, the four-state reset check (`make xcheck`), the scan flush, and the
 clock, hold-buffer, cell, offset-table and flat-timing scripts
-(`scripts/checks/`), each seen to fail on its fault case. The top's
-equivalence with its partitions' scan inputs held at 0 under `[[inserted]]`
-passes (equiv and rtl on run 6's layout).
+(`scripts/checks/`), each seen to fail on its fault case. The top reaches
+GDS with a whole sign-off run (run 11, SIGNOFF OPEN): its equivalence with
+the partitions' scan inputs held at 0 under `[[inserted]]`, the bench,
+gate-level, crossing, structure, grid, power and constraint groups pass
+there, and its 17 scan chains flush.
 
 What is open, each also in `signoff/pending` where sign-off judges it:
 - Partition: signed off with thin margins (setup +0.025 ps, hold +0.124
