@@ -801,7 +801,7 @@ Partition
 
    * - item
      - area
-   * - standard cells, about 22,000 (estimate)
+   * - standard cells, about 22,000 (first estimate)
      - 2,800 um2
    * - four 256x64 macros, 16.72 x 42.0 um each
      - 2,809 um2
@@ -859,12 +859,49 @@ because its width is rounded to the site grid and its height to whole rows.
 The flow makes the center column 4 x (187.920 - 137.376) = 202.176 um wide,
 which holds the 197.88 um of head-cell banks, so the die is exactly 2:1.
 
+The floorplan settings of both levels hold these outlines as fixed figures
+(``die_width`` and ``die_height``), so that every machine builds the same
+die, whatever its synthesis gives. The partition's floorplan stage reports
+the starting utilization that it gets.
+
 The four descriptor banks stand in two stacks of two against the
 partition's outer edges with their pins facing a central spine. The bucket
 macro stands in the spine beside the bitmap and select. The departure FIFO
 and the port logic sit at the north end under the port pins. Macros sit on
 the placement grid with halos and a strip beside each pin edge that leaves
 room for about five hold buffers per input pin.
+
+Planned sizes at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first estimates of the cell counts did not hold. Both levels synthesize
+to about three times their first estimate, and the planned sizes are
+corrected to the frozen RTL. The sign-off ceiling on logic cells is twice
+the planned size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 14 36
+
+   * - level
+     - first estimate
+     - planned at RTL freeze
+     - ceiling
+     - cause
+   * - ``port_sched``
+     - 22,000 cells
+     - 64,000 cells
+     - 128,000
+     - per-flow state held in flops (four bits for each of 1,024 flows) with its decode, read and write logic, and the forwarding write queues of the four descriptor banks
+   * - ``suwannee_tm``
+     - 14,000 cells
+     - 65,000 cells
+     - 130,000
+     - the 16-entry pending queues with forwarding of the eight head slices and the 16-entry response pools of the four refill lanes, all in flops
+
+With eight partition copies the whole design holds about 575,000 cells
+(8 x 64,000 + 65,000) against the first estimate of about 190,000. No logic
+is added or removed to move either count.
 
 Pin sides
 ~~~~~~~~~

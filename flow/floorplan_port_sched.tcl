@@ -38,38 +38,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core, width on the 0.432 um grid shared by sites and M5 tracks,
-# height on the 2.16 um grid shared by rows and M4 tracks
-set core_target [expr {($cell_area + $scan_area + $macro_area) / $core_utilization}]
-set core_excess [expr {$die_height_excess - 2 * $core_margin_y + 2 * $core_margin_x}]
-set core_width [expr {(sqrt($core_excess * $core_excess + 4 * $core_target) - $core_excess) / 2}]
-set core_width [expr {0.432 * round($core_width / 0.432)}]
-set core_height [expr {max($core_target / $core_width, $core_width + $core_excess)}]
-set core_height [expr {2.16 * ceil($core_height / 2.16 - 0.01)}]
+# Take the outline from the settings; the specification derives it
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 
-# Keep room for the two stacks and the spine macro
+# Check room for the two stacks and the spine macro
 set bank_master [$db findMaster fakeram_256x64]
 set bucket_master [$db findMaster fakeram7_256x32]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set bucket_width [expr {[$bucket_master getWidth] / double($dbu)}]
 set bucket_height [expr {[$bucket_master getHeight] / double($dbu)}]
-set min_width [expr {2 * $bank_width + $bucket_width + 20.0}]
-set min_height [expr {2 * $bank_height + $stack_gap + 20.0}]
-if {$core_width < $min_width} {
-  set core_width [expr {0.432 * ceil($min_width / 0.432)}]
+if {$core_width < 2 * $bank_width + $bucket_width + 20.0 || $core_height < 2 * $bank_height + $stack_gap + 20.0} {
+  error "floorplan: the core is too small for the macros"
 }
-if {$core_height < $min_height} {
-  set core_height [expr {2.16 * ceil($min_height / 2.16)}]
-}
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 puts [format "floorplan: cells %.1f um2, scan allowance %.1f um2, macros %.1f um2" $cell_area $scan_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
   $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 

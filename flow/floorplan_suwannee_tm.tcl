@@ -28,16 +28,17 @@ proc snap {value grid} {
   expr {$grid * round($value / $grid)}
 }
 
-# Derive a 2:1 die from the partition: two rows of partitions and three
-# channels give the height, and the centre column takes what the width leaves
+# Fit two partition rows and three channels in the height, and the centre
+# column in what the width leaves
 set partition_master [$db findMaster port_sched]
 set head_master [$db findMaster fakeram7_2048x39]
 set partition_width [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
 set head_width [microns [$head_master getWidth]]
 set head_height [microns [$head_master getHeight]]
-set die_height [expr {2 * $partition_height + 3 * $channel}]
-set die_width [expr {2 * $die_height}]
+if {abs(2 * $partition_height + 3 * $channel - $die_height) > 0.001} {
+  error "floorplan: a partition $partition_height um high does not fit the die height of $die_height um"
+}
 set column_width [expr {$die_width - 4 * $partition_width - 6 * $channel}]
 set heads_width [expr {4 * (2 * $head_width + $head_pin_channel) + 3 * $head_pair_gap}]
 puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um, centre column %.3f um for %.3f um of head banks" \

@@ -1,11 +1,10 @@
 # Partition settings
 
 # Floorplan
-set core_utilization 0.53
-# Die height minus die width. The top is 2:1 when its centre column is four
-# times this: four head bank pairs (two 20.33 um banks around an 8 um pin
-# channel) with 1.08 um between pairs make 197.88 um.
-set die_height_excess 49.47
+# Outline derived from the frozen RTL at 53% starting utilization, 50.544 um
+# taller than wide, so that the top is 2:1 with four head bank pairs
+set die_width 137.376
+set die_height 187.920
 set core_margin_x 0.864
 set core_margin_y 2.16
 set macro_halo 0.54

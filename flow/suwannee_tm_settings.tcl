@@ -1,6 +1,9 @@
 # Top settings
 
-# Floorplan
+# Floorplan. The outline is derived from the partition's at RTL freeze: two
+# partition rows and three channels high, twice that wide.
+set die_width 816.480
+set die_height 408.240
 set channel 10.8
 set core_margin_x 0.864
 set core_margin_y 2.16

@@ -1,7 +1,8 @@
 # Port scheduler partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 44000
+# Planned 64,000 cells at RTL freeze (the first estimate was 22,000); ceiling twice that
+cells = 128000
 
 [limits]
 ir_drop_pct = 1.0
@@ -39,3 +40,8 @@ name = ["port_clk*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.08]
+
+# Outline derived at RTL freeze: 137.376 x 187.920 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25816

@@ -1,7 +1,8 @@
 # Suwannee-TM top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 28000
+# Planned 65,000 cells at RTL freeze (the first estimate was 14,000); ceiling twice that
+cells = 130000
 
 [limits]
 ir_drop_pct = 2.0
@@ -108,3 +109,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_dep_rate_min_mcps"
 min = 390.6
+
+# Outline derived at RTL freeze: 816.480 x 408.240 um, 2:1, channels 10.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 333320

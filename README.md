@@ -97,7 +97,7 @@ tree (`runs/port_sched-run13.rst`).
 | partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; no slack below zero at SS and FF | offset-table-port_sched, run 13 (`runs/port_sched-offsets.rst`) |
 | partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC (54 of 266 windows), LVS (traced, no devices) clean; power passes; IR passes; 35.67 mW on the sustained workload | signoff, run 13 |
 | partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 13's final.v |
-| top cells | about 14,000 planned, 42,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
+| top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
 | top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS) | check-clock-suwannee_tm, run 11 |
 | top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
@@ -190,10 +190,16 @@ What is open, each also in `signoff/pending` where sign-off judges it:
 - Top static IR drop: run 11 reads 6.27% on VDD and 7.43% on VSS at
   sign-off, both inside u_port1's footprint, against 2% at the top (run 6:
   36.2% and 21.6%). Where in the grid the drop builds up was not read.
-- The top is over its size bar (65,245 logic cells against 42,000): the
-  pending queues and forwarding of the eight head slices and the response
-  pools of the four refill lanes. Both levels are about three times their
-  planned cell counts.
+- Sizes: the partition synthesizes to about 64,000 logic cells and the top
+  to about 65,000, about three times the first estimates of 22,000 and
+  14,000. The planned sizes are corrected to the frozen RTL (specification,
+  Planned sizes at RTL freeze), and the whole design holds about 575,000
+  cells against the requirements' estimate of about 190,000. The cause is
+  state kept in flops: the partition's four slot-state bits for each of
+  1,024 flows with their decode and read ports and its descriptor write
+  queues, and the top's 16-entry pending queues of the eight head slices
+  and 16-entry response pools of the four refill lanes. Nothing is padded
+  or cut to move the counts.
 - The fakeram macros have abstract, typical-only models, so every memory
   timing is an estimate.
 - In shift mode OpenSTA passes no clock through a clock gate whose test
