@@ -69,15 +69,18 @@ puts "flow: [llength $hold_cells] hold cells kept out of the swaps"
 # then one endpoint left at -0.31 ps), so it runs again, in rounds, while the
 # worst setup slack is negative and the last round raised it.
 set eco_setup_rounds 4
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0.0
+}
 set setup_round 1
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 while 1 {
   repair_timing -setup -sequence $eco_setup_sequence -repair_tns $eco_repair_tns \
-    -max_passes $eco_setup_passes -skip_pin_swap -skip_last_gasp -verbose
+    -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -skip_pin_swap -skip_last_gasp -verbose
   set last_worst $setup_worst
   set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   puts "flow: setup repair round $setup_round, worst setup slack [format %.2f $setup_worst] ps"
-  if {$setup_worst >= 0.0 || $setup_worst <= $last_worst || $setup_round >= $eco_setup_rounds} {
+  if {$setup_worst >= $eco_setup_margin || $setup_worst <= $last_worst || $setup_round >= $eco_setup_rounds} {
     break
   }
   incr setup_round

@@ -42,6 +42,9 @@ set eco_repair_tns 100
 # Passes per endpoint; without a cap the repair dwelt on one endpoint for
 # hundreds of passes
 set eco_setup_passes 50
+# Repair setup to this many ps above zero. Run 13 signed off at +0.025 ps,
+# one rebuild away from a miss.
+set eco_setup_margin 5.0
 # Hold slack in ps that a mode may lose below zero or below its earlier miss
 set eco_hold_loss 0
 set eco_slvt_percent 25
