@@ -32,7 +32,7 @@ foreach clock $clocks {
   verdict_reached $clock $sinks
 
   # Insertion delay to every flop and macro clock pin
-  set all_sinks [arrival_stats $sinks {flop memory loop skew}]
+  set all_sinks [arrival_stats $sinks [list flop {*}$::scheduled_kinds]]
   if {$all_sinks eq ""} {
     verdict "$clock sinks found" 0 "no register or macro clock pin has an arrival"
     continue

@@ -1,7 +1,9 @@
 # Shared check procedures
 
 # Scheduled clock offsets: SRAM clock pins by macro, select loop registers by
-# instance name inside the partition
+# instance name inside the partition. The offset table lists exactly these,
+# with the useful-skew registers, and the skew checks leave out exactly these.
+set scheduled_kinds {memory loop skew}
 set scheduled_offsets {
   port_sched {
     memories {fakeram_256x64 fakeram7_256x32}
@@ -191,4 +193,126 @@ proc worst_slack {pins side} {
     }
   }
   return $worst
+}
+
+# Partition copy that holds a pin in a flat netlist, or "" at the top
+proc partition_of {pin partitions} {
+  set first [lindex [split [get_full_name $pin] /] 0]
+  if {$first in $partitions} {
+    return $first
+  }
+  return ""
+}
+
+# Scheduled elements among the sinks of one clock, as rows {pin kind clock
+# arrival offset mean count slacks group}. Each offset is taken against the mean
+# flop arrival of its own partition copy, or of the top. The slacks are
+# setup and hold in (paths ending at the element), then setup and hold out
+# (paths starting from it).
+proc scheduled_rows {clock sinks {partitions {}}} {
+  set groups [dict create]
+  foreach sink $sinks {
+    dict lappend groups [partition_of [lindex $sink 0] $partitions] $sink
+  }
+  set rows {}
+  dict for {group members} $groups {
+    set flops [arrival_stats $members flop]
+    foreach sink $members {
+      lassign $sink pin kind arrival
+      if {$kind ni $::scheduled_kinds} {
+        continue
+      }
+      if {$flops eq ""} {
+        stop offsets "no flops on $clock in '$group' to take the mean from"
+      }
+      set mean [dict get $flops mean]
+      set inputs {}
+      set outputs {}
+      foreach other [get_pins -of_objects [$pin instance]] {
+        set direction [get_property $other direction]
+        if {$direction eq "input" && ![get_property $other is_register_clock]} {
+          lappend inputs $other
+        } elseif {$direction eq "output"} {
+          lappend outputs $other
+        }
+      }
+      set slacks [list [worst_slack $inputs max] [worst_slack $inputs min] [worst_slack $outputs max] [worst_slack $outputs min]]
+      lappend rows [list [get_full_name $pin] $kind $clock $arrival [expr {$arrival - $mean}] $mean [dict get $flops count] $slacks $group]
+    }
+  }
+  return $rows
+}
+
+proc picoseconds {value} {
+  if {$value eq ""} {
+    return none
+  }
+  return [format %.1f $value]
+}
+
+# Write the rows as an RST table under the caption "Scheduled clock offsets
+# of <context>, <corner> corner, <mode> mode, <parasitics>", which
+# scripts/offset_excerpt.py reads back
+proc write_offset_table {file context corner mode parasitics rows plan plan_corner} {
+  set means {}
+  foreach row $rows {
+    lassign $row name kind clock arrival offset mean count slacks group
+    set key [string trim "$group $clock"]
+    dict set means $key [format "``%s`` %.1f ps over %d flops" $key $mean $count]
+  }
+  set lines {}
+  lappend lines "Each arrival is the mean of the early and late arrival of the rising clock edge."
+  lappend lines "Offsets are taken against the mean arrival of the flops of the same clock[expr {[string match *flat* $context] ? " in the same partition copy or at the top" : ""}] ([join [dict values $means] {, }])."
+  lappend lines ""
+  lappend lines ".. list-table:: Scheduled clock offsets of $context, $corner corner, $mode mode, $parasitics"
+  lappend lines "   :header-rows: 1" ""
+  set header {"clock pin" kind "arrival (ps)" "offset (ps)" "plan (ps)" "setup in (ps)" "hold in (ps)" "setup out (ps)" "hold out (ps)"}
+  set cells [list $header]
+  foreach row $rows {
+    lassign $row name kind clock arrival offset mean count slacks
+    set row_plan [expr {$kind ne "memory" ? "as needed" : $corner eq $plan_corner ? $plan : "none at $corner"}]
+    lappend cells [list "``$name``" [dict get {memory SRAM loop "select loop" skew "useful skew"} $kind] \
+      [picoseconds $arrival] [picoseconds $offset] $row_plan {*}[lmap slack $slacks {picoseconds $slack}]]
+  }
+  foreach row $cells {
+    lappend lines "   * - [lindex $row 0]"
+    foreach cell [lrange $row 1 end] {
+      lappend lines "     - $cell"
+    }
+  }
+  file mkdir [file dirname $file]
+  set handle [open $file w]
+  puts $handle [join $lines "\n"]
+  close $handle
+}
+
+# Judge the slack at the scheduled elements and the SRAM offsets against the
+# plan, at the plan's own corner only, because every offset shrinks with the
+# cell delays at a faster corner
+proc judge_offsets {rows corner plan tolerance plan_corner} {
+  set negative {}
+  set off_plan {}
+  set memories 0
+  foreach row $rows {
+    lassign $row name kind clock arrival offset
+    foreach slack [lindex $row 7] {
+      if {$slack ne "" && $slack < 0} {
+        lappend negative "$name [picoseconds $slack]"
+      }
+    }
+    if {$kind eq "memory"} {
+      incr memories
+      if {$corner eq $plan_corner && abs($offset - $plan) > $tolerance} {
+        lappend off_plan "$name [picoseconds $offset]"
+      }
+    }
+  }
+  verdict "slack at the scheduled elements" [expr {[llength $negative] == 0}] \
+    "[llength $negative] slacks below zero[expr {[llength $negative] ? ", worst listed: [lrange [lsort -real -index end $negative] 0 5]" : ""}]"
+  if {$corner eq $plan_corner} {
+    verdict "SRAM offsets within $tolerance ps of $plan ps" [expr {[llength $off_plan] == 0}] \
+      "$memories pins, [llength $off_plan] off the plan[expr {[llength $off_plan] ? ": [lrange $off_plan 0 5]" : ""}]"
+  } else {
+    puts "offsets: SRAM offsets are judged against the plan at $plan_corner only"
+  }
 }

@@ -88,7 +88,44 @@ for {set port 0} {$port < 8} {incr port} {
 }
 puts "flat_timing: suwannee_tm flat, corner $corner, mode $mode, propagated clocks, CRPR [expr {$crpr ? "on" : "off"}], $parasitics"
 
-# Report the worst slack per capture clock
+# Group the timing endpoints of the registers and macros by partition copy
+set endpoints [dict create]
+foreach partition $partitions {
+  dict set endpoints $partition {}
+}
+foreach pin [all_registers -data_pins] {
+  set partition [partition_of $pin $partitions]
+  if {$partition ne ""} {
+    dict lappend endpoints $partition $pin
+  }
+}
+
+# Worst slack over a list of endpoints, as {slack pin misses constrained}
+proc worst_endpoint {pins side} {
+  set worst ""
+  set worst_pin ""
+  set misses 0
+  set constrained 0
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      continue
+    }
+    incr constrained
+    if {$slack < 0} {
+      incr misses
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_pin $pin
+    }
+  }
+  return [list $worst $worst_pin $misses $constrained]
+}
+
+# Report the worst slack per capture clock, then the worst endpoint inside
+# each partition copy, since a miss there can sit behind a worse endpoint of
+# the same clock at the top
 set analyses [dict get {SS {max setup min hold} FF {min hold}} $corner]
 foreach {side check} $analyses {
   puts "flat_timing: timing $check at $corner"
@@ -108,6 +145,42 @@ foreach {side check} $analyses {
     lassign [dict get $worst $clock_name] slack endpoint
     verdict "$check WNS $clock_name $corner $mode" [expr {$slack >= 0}] [format "%.1f ps at %s" $slack $endpoint]
   }
+
+  foreach partition $partitions {
+    lassign [worst_endpoint [dict get $endpoints $partition] $side] slack pin misses constrained
+    if {$constrained == 0} {
+      verdict "$check $partition $corner $mode" 0 "no constrained endpoint"
+      continue
+    }
+    set clock_name unclocked
+    foreach path_end [find_timing_paths -path_delay $side -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      if {abs([get_property $path_end slack] - $slack) < 1e-3} {
+        set clock [get_property $path_end endpoint_clock]
+        set clock_name [expr {$clock eq "NULL" || $clock eq "" ? "unclocked" : [get_name $clock]}]
+      }
+    }
+    verdict "$check $partition $corner $mode" [expr {$slack >= 0}] \
+      [format "worst %.1f ps at %s on %s, %d of %d endpoints below zero" $slack [get_full_name $pin] $clock_name $misses $constrained]
+  }
+}
+
+# Write the scheduled offsets of every partition copy and of the top, each
+# against its own flops
+set offset_table [env_or FLAT_OFFSET_TABLE ""]
+if {$offset_table ne ""} {
+  set rows {}
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    lappend rows {*}[scheduled_rows $clock_name [sink_arrivals $clock_name {port_sched suwannee_tm} mid] $partitions]
+  }
+  set memories [llength [lsearch -all -index 1 $rows memory]]
+  puts "flat_timing: [llength $rows] scheduled offsets, $memories at SRAM clock pins"
+  if {$memories == 0} {
+    stop flat_timing "no SRAM clock pin found for the offset table"
+  }
+  write_offset_table $offset_table "suwannee_tm flat" $corner $mode $parasitics $rows \
+    [env_or OFFSET_PLAN_PS -40] [env_or OFFSET_PLAN_CORNER SS]
+  puts "flat_timing: wrote $offset_table"
 }
 
 # Measure insertion delay and skew over the whole die, at SS only since the
