@@ -87,6 +87,7 @@ class Scoreboard;
   bit              maybe_idle [ALL_FLOWS];
   longint          bucket_low_max [PORTS];
   longint          bucket_high_max [PORTS];
+  longint          tag_bucket_max [PORTS];
   longint          v_low [PORTS];
   longint          v_high [PORTS];
   int              ring_flow [PORTS][GRANT_RING];
@@ -368,6 +369,7 @@ class Scoreboard;
       v_high[port] = 0;
       bucket_low_max[port] = 0;
       bucket_high_max[port] = 0;
+      tag_bucket_max[port] = 0;
       for (int g = port * FLOWS; g < (port + 1) * FLOWS; g++) begin
         if (expected[g].size() > 0) begin
           known[g] = 1;
@@ -427,11 +429,14 @@ class Scoreboard;
       if (ring_least_tag[port][e % GRANT_RING] > bound) bound = ring_least_tag[port][e % GRANT_RING];
     end
 
-    // Runs longer than the scan are not looked at, so V is then bounded by the lag window only
+    // Bound a move before the scan by V at the scan's first grant
     if (!finished) begin
       scan_fallbacks[port]++;
-      bound = NEVER;
+      if (ring_v_high[port][(grant - 1 - RUN_SCAN) % GRANT_RING] > bound) bound = ring_v_high[port][(grant - 1 - RUN_SCAN) % GRANT_RING];
     end
+
+    // V only moves to the bucket of a tag inserted ahead of it
+    if (tag_bucket_max[port] < bound) bound = tag_bucket_max[port];
     return bound;
   endfunction
 
@@ -464,8 +469,16 @@ class Scoreboard;
       if (v_bound > start_high) start_high = v_bound;
     end else begin
 
-      // The lag window keeps a tag less than one turn behind V
-      if (tag_high[flow] + CALENDAR_UNITS < v_bound) v_bound = tag_high[flow] + CALENDAR_UNITS;
+      // Restart at V a tag that V has passed by a calendar turn or more
+      // The lag window keeps a tag only while V has passed it by less than a turn. A flow
+      // whose increments stay short of V's advance over its reinsertions loses more each
+      // round until its tag goes stale, so the tag does not bound V from below.
+      if (tag_high[flow] + CALENDAR_UNITS <= bucket_low_max[port]) begin
+        start_low = bucket_low_max[port];
+        start_high = v_bound;
+      end else if (tag_low[flow] + CALENDAR_UNITS <= v_bound && v_bound > start_high) begin
+        start_high = v_bound;
+      end
 
       // V moved on while the flow was back in the calendar, so it went back ahead of V
       after_reinsert = last_grant[flow] + IN_FLIGHT_GRANTS;
@@ -489,6 +502,7 @@ class Scoreboard;
     tag_high[flow] = start_high + clamp_increment(length, weight_open[flow] ? weight_high[flow] : winv[flow]);
     if (bucket_start(start_low) > bucket_low_max[port]) bucket_low_max[port] = bucket_start(start_low);
     if (bucket_start(start_high) > bucket_high_max[port]) bucket_high_max[port] = bucket_start(start_high);
+    if (bucket_start(tag_high[flow]) > tag_bucket_max[port]) tag_bucket_max[port] = bucket_start(tag_high[flow]);
     v_low[port] = bucket_low_max[port];
     v_high[port] = v_bound;
     if (v_bound < v_low[port]) begin
@@ -704,7 +718,7 @@ class Scoreboard;
 
   // One line on the check for a test's log
   function string fairness_summary(int port);
-    return $sformatf("%0d pair checks, worst spread %0d.%0d%% of the bound, %0d intervals ended where a flow may have run empty, largest lag term %0d units, upper bound of V at most %0d units above its lower bound (%0d on average), %0d grants with V bounded by the lag window only",
+    return $sformatf("%0d pair checks, worst spread %0d.%0d%% of the bound, %0d intervals ended where a flow may have run empty, largest lag term %0d units, upper bound of V at most %0d units above its lower bound (%0d on average), %0d grants bounded from before the scan",
                      fair_checks, worst_ratio_milli[port] / 10, worst_ratio_milli[port] % 10, intervals_ended[port],
                      lag_term_max[port], v_gap_max[port], v_gap_sum[port] / (v_gap_count[port] + 1), scan_fallbacks[port]);
   endfunction

@@ -93,6 +93,10 @@ task automatic test_order();
     tb_error($sformatf("fairness check ran only %0d times", sb.fair_checks));
   end
 
+  // Drain with every MAC at full rate
+  // Few flows are left then, so V runs far ahead of a light flow between its grants and
+  // its tag goes stale, which the tag model must follow.
+  mac_drain_mode = '{default: 0};
   drain(8000);
   check_idle();
   check_counters("after random traffic");
