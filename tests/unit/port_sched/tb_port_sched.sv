@@ -53,48 +53,19 @@ module tb_port_sched #(
   logic        dep_credit = 1'b0;
   logic [1:0]  scan_out;
 
-  port_sched #(
-    .CAL_BUCKETS (CAL_BUCKETS)
-  ) u_dut (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .port_clk       (port_clk),
-    .port_rst_n     (port_rst_n),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
-    .scan_in        (2'b00),
-    .scan_out       (scan_out),
-    .enq_valid      (enq_valid),
-    .enq_flow       (enq_flow),
-    .enq_ready      (enq_ready),
-    .enq_dec_valid  (enq_dec_valid),
-    .enq_dec_cache  (enq_dec_cache),
-    .enq_dec_slot   (enq_dec_slot),
-    .grant_valid    (grant_valid),
-    .grant_flow     (grant_flow),
-    .grant_slot     (grant_slot),
-    .grant_refill   (grant_refill),
-    .head_valid     (head_valid),
-    .head_desc      (head_desc),
-    .req_accept     (req_accept),
-    .rsp_valid      (rsp_valid),
-    .rsp_flow       (rsp_flow),
-    .rsp_slot       (rsp_slot),
-    .rsp_dec_valid  (rsp_dec_valid),
-    .rsp_dec_accept (rsp_dec_accept),
-    .cfg_valid      (cfg_valid),
-    .cfg_op         (cfg_op),
-    .cfg_flow       (cfg_flow),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rvalid     (cfg_rvalid),
-    .cfg_rdata      (cfg_rdata),
-    .sched_enable   (sched_enable),
-    .stat_clear     (stat_clear),
-    .init_done      (init_done),
-    .dep_valid      (dep_valid),
-    .dep_data       (dep_data),
-    .dep_credit     (dep_credit)
-  );
+  // Partition, with the calendar size overridden only when it is not the default
+  // The sign-off flow builds benches whose design keeps its own parameters.
+  logic       scan_en = 1'b0;
+  logic       test_mode = 1'b0;
+  logic [1:0] scan_in = '0;
+
+  if (CAL_BUCKETS == 128) begin : g_default
+    port_sched dut (.*);
+  end else begin : g_sized
+    port_sched #(
+      .CAL_BUCKETS (CAL_BUCKETS)
+    ) dut (.*);
+  end
 
   // Test settings
   string test_name;
@@ -624,6 +595,8 @@ module tb_port_sched #(
     end
     refill_min     = 20;
     refill_max     = 60;
+    void'($value$plusargs("refill_min=%d", refill_min));
+    void'($value$plusargs("refill_max=%d", refill_max));
     drain_percent  = 100;
     last_drain     = 0;
     backlog_target = 6;
@@ -638,7 +611,7 @@ module tb_port_sched #(
     core_rst_n = 1'b1;
     port_rst_n = 1'b1;
     wait (init_done);
-    $display("init done at cycle %0d, %0d calendar buckets", cycle, $bits(u_dut.u_calendar.occupied));
+    $display("init done at cycle %0d, %0d calendar buckets", cycle, CAL_BUCKETS);
 
     case (test_name)
       "mixed": begin
@@ -679,6 +652,27 @@ module tb_port_sched #(
         if (result != 32'(grants)) begin
           fail("grant statistic differs from the grants seen");
         end
+      end
+
+      "fastrefill": begin
+        // Refills answered as soon as the interface allows, behind the longest head latency
+        // A head latency of 6 at the ports (5 here, plus the bench's register) lets an
+        // answer for a freed slot arrive before the flow's next release. The request is taken
+        // the cycle after the head read and answered 1 to 3 cycles later.
+        head_delay   = 5;
+        accept_delay = 6;
+        refill_min   = 1;
+        refill_max   = 3;
+        for (int i = 0; i < 48; i++) begin
+          active_flows.push_back(($urandom % 1024));
+        end
+        for (int i = 0; i < 8; i++) begin
+          configure(2'd0, active_flows[i], 64 + ($urandom % 1024), result);
+        end
+        sched_enable <= 1'b1;
+        feeding      <= 1'b1;
+        wait_cycles(2000);
+        drain(20000);
       end
 
       "churn": begin
@@ -929,8 +923,10 @@ module tb_port_sched #(
 
     if (errors == 0) begin
       $display("PASS %s", test_name);
+      $display("BENCH PASS");
     end else begin
       $display("FAIL %s with %0d errors", test_name, errors);
+      $display("BENCH FAIL");
     end
     $finish;
   end
@@ -939,6 +935,7 @@ module tb_port_sched #(
   initial begin
     #(2 * CORE_HALF * 200000);
     $display("FAIL %s: watchdog", test_name);
+    $display("BENCH FAIL");
     $finish;
   end
 
