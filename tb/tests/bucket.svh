@@ -1,31 +1,44 @@
 // One flow per calendar bucket
 
 // A bucket that lies behind V's bucket number is found by the select's search past the
-// wrap. Every port starts from V = 0 after the init sweep, and at an inverse weight of
-// 0x400 a cell of L bytes steps exactly L buckets. From bucket 0, three idle flows keep
-// their tags at buckets 112, 114 and 116, and a fourth walks V to bucket 110 and leaves
-// its tag at 232, which is bucket 104 after the wrap, 122 buckets ahead of V.
+// wrap. At an inverse weight of 0x400 a cell of L bytes steps exactly L buckets. A first
+// flow moves V from bucket 0 to bucket START_BUCKET with two cells, and the flows activated
+// there start at V, since their tags from the init sweep lie behind it. Three idle flows
+// keep their tags at buckets 112, 114 and 116, and a fourth walks V to bucket 110 and
+// leaves its tag at 232, which is bucket 104 after the wrap, 122 buckets ahead of V.
 // Reactivated with the ports stopped, the first three fill both prefetch registers and
 // the select result, so the fourth is left to the search, which starts at bucket 116 and
 // must find bucket 104 among the buckets below V's.
+localparam int START_BUCKET = 37;
+
 task automatic wrapped_search();
   int walker;
+  int mover;
   int idle [3] = '{501, 502, 503};
   int idle_step [3] = '{112, 114, 116};
 
   walker = 500;
+  mover = 499;
   for (int port = 0; port < PORTS; port++) begin
+    set_weight(port * FLOWS + mover, 1024);
     set_weight(port * FLOWS + walker, 1024);
     foreach (idle[k]) set_weight(port * FLOWS + idle[k], 1024);
   end
 
-  // Activate all four in bucket 0 before V moves, then leave the tags in place and V at
-  // bucket 110
+  // Move V away from bucket 0
+  for (int port = 0; port < PORTS; port++) begin
+    push_cell(port * FLOWS + mover, START_BUCKET, 3'b011);
+    push_cell(port * FLOWS + mover, START_BUCKET, 3'b011);
+  end
+  wait_departed(mover, 2, 600, "flow moving V");
+
+  // Activate all four in V's bucket before V moves again, then leave the tags in place and
+  // V at bucket 110
   apb_write(REG_PORT_ENABLE, 32'h0);
   for (int port = 0; port < PORTS; port++) begin
-    push_cell(port * FLOWS + walker, 110, 3'b011);
+    push_cell(port * FLOWS + walker, 110 - START_BUCKET, 3'b011);
     push_cell(port * FLOWS + walker, 122, 3'b011);
-    foreach (idle[k]) push_cell(port * FLOWS + idle[k], idle_step[k], 3'b011);
+    foreach (idle[k]) push_cell(port * FLOWS + idle[k], idle_step[k] - START_BUCKET, 3'b011);
   end
   while (lanes_busy() != 0) core_wait(1);
   core_wait(20);

@@ -1,11 +1,9 @@
-// Every flow number through both head-cell slots: the even flows on the even ports and the
-// odd flows on the odd ports, so that the partition, as a module, sees every flow number,
-// every bit of its slot state and every row of every descriptor bank, while each lane
-// carries four cells of one flow of each of its ports
+// Every flow number of every port through both head-cell slots, so that each partition sees
+// every flow number, every bit of its slot state and every row of every descriptor bank
 
 // Four cells per flow are enqueued with the ports stopped, so every flow holds four cells
 // at its first grant and asks a refill at each of its first two grants, one per slot. The
-// refill latency is longer than a round of the 512 grants of a port, so most flows also park
+// refill latency is longer than a round of the 1,024 grants of a port, so most flows also park
 // on each slot in turn and are woken by its response.
 task automatic test_sweep();
   longint unsigned start;
@@ -14,7 +12,7 @@ task automatic test_sweep();
 
   apb_write(REG_PORT_ENABLE, 0);
   for (int lane = 0; lane < LANES; lane++) begin
-    refill_latency[lane] = 1500;
+    refill_latency[lane] = 2500;
     refill_jitter[lane] = 200;
   end
   bm.reorder = 1;
@@ -22,7 +20,7 @@ task automatic test_sweep();
   // Queue four cells per flow, alternating the two ports of each lane
   for (int flow = 0; flow < FLOWS; flow++) begin
     for (int k = 0; k < 4; k++) begin
-      for (int port = flow % 2; port < PORTS; port += 2) begin
+      for (int port = 0; port < PORTS; port++) begin
         push_cell(port * FLOWS + flow, random_length(), 3'($urandom));
       end
     end
@@ -30,9 +28,9 @@ task automatic test_sweep();
   start = core_cycle;
   while (lanes_busy() != 0) begin
     core_wait(64);
-    if (core_cycle > start + 12000) begin
-      tb_error($sformatf("lanes took only %0d of %0d words in 12,000 core cycles",
-                         4 * 4 * FLOWS - lanes_busy(), 4 * 4 * FLOWS));
+    if (core_cycle > start + 20000) begin
+      tb_error($sformatf("lanes took only %0d of %0d words in 20,000 core cycles",
+                         4 * PORTS * FLOWS - lanes_busy(), 4 * PORTS * FLOWS));
       break;
     end
   end
@@ -41,7 +39,7 @@ task automatic test_sweep();
   // Start every port and let each flow run dry
   core_wait(100);
   apb_write(REG_PORT_ENABLE, 32'hFF);
-  drain(12000);
+  drain(20000);
   check_idle();
   check_counters("after the flow sweep");
   check_grants();
@@ -51,8 +49,8 @@ task automatic test_sweep();
   swept = 0;
   for (int flow = 0; flow < ALL_FLOWS; flow++) begin
     int expected;
-    expected = ((flow % FLOWS) % 2 == (flow / FLOWS) % 2) ? 2 : 0;
-    swept += expected / 2;
+    expected = 2;
+    swept++;
     if (bm.requests_of_flow[flow] != expected) begin
       wrong++;
       if (wrong <= 8) begin
@@ -61,5 +59,5 @@ task automatic test_sweep();
       end
     end
   end
-  tb_note($sformatf("%0d flows asked two refills each for four cells and the others none, %0d did not", swept, wrong));
+  tb_note($sformatf("%0d flows asked two refills each for four cells, %0d did not", swept, wrong));
 endtask
