@@ -1,6 +1,6 @@
-# Simulation checks: reset X check and scan flush
+# Simulation checks: reset X check, scan flush and the low_first proof
 
-.PHONY: xcheck xcheck-fault scan-flush-port_sched scan-flush-suwannee_tm scan-flush-fault-port_sched
+.PHONY: xcheck xcheck-fault scan-flush-port_sched scan-flush-suwannee_tm scan-flush-fault-port_sched low-first-proof
 
 XCHECK_FAULTS := tests/cases/xcheck_core_reset_fault.sv tests/cases/xcheck_port_reset_fault.sv
 SCAN_FAULTS := swap cut alias
@@ -37,3 +37,8 @@ scan-flush-fault-port_sched: $(LIB_DIR)/.unzipped
 	  fi; \
 	  echo "check: the $$mode case failed as it must"; \
 	done
+
+# Proof that a calendar segment's low_first is unused while its low_any is clear, with its
+# fault case
+low-first-proof:
+	sh tests/unit/port_sched/proof/run.sh
