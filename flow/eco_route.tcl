@@ -212,6 +212,120 @@ foreach net [$block getNets] {
 }
 puts "flow: wires of $dirty nets destroyed"
 
+# Find the nets whose wire runs over one of their own pin shapes above M1
+# across a gcell line. The detailed router cuts its workers on gcell lines,
+# and a worker that holds the cut end of such a wire takes the pin as a
+# terminal of the net there. Where the pin has no access point inside that
+# worker, the router stops with DRT-1231 (partition runs 11 and 12: the
+# scan enable of u_descriptor.u_activate_queue.entry[5], cut at x 72.960
+# with its first access point at 72.981, and the scan input of
+# u_descriptor.g_bank[1].u_queue.row[1], cut at 49.020 with its last at
+# 49.005).
+proc pin_line_crossings {block} {
+  set grid [$block getGCellGrid]
+  set lines(x) [lsort -integer -unique [$grid getGridX]]
+  set lines(y) [lsort -integer -unique [$grid getGridY]]
+  set tech [ord::get_db_tech]
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+
+    # Collect the pin shapes of the net above M1, by layer
+    set shapes [dict create]
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getRoutingLevel] >= 2} {
+          dict lappend shapes [$layer getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getRoutingLevel] >= 2} {
+            dict lappend shapes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    if {[dict size $shapes] == 0} {
+      continue
+    }
+
+    # Walk the wire's segments. The router finds a pin from a wire end
+    # within half the layer's minimum width, so the shapes are widened by it.
+    $decoder begin [$net getWire]
+    set layer ""
+    set last ""
+    set crossing 0
+    while {!$crossing} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+        continue
+      }
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set layer [[[$decoder getTechVia] getTopLayer] getName]
+        continue
+      }
+      if {$opcode == $odb::dbWireDecoder_VIA} {
+        set layer [[[$decoder getVia] getTopLayer] getName]
+        continue
+      }
+      if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $point ne $last && [dict exists $shapes $layer]} {
+        lassign $last x1 y1
+        lassign $point x2 y2
+        set half [expr {[[$tech findLayer $layer] getMinWidth] / 2}]
+        foreach shape [dict get $shapes $layer] {
+          lassign $shape left bottom right top
+          if {$y1 == $y2} {
+            set axis x
+            set on [expr {$y1 >= $bottom - $half && $y1 <= $top + $half}]
+            set low [expr {max(min($x1, $x2), $left - $half)}]
+            set high [expr {min(max($x1, $x2), $right + $half)}]
+          } else {
+            set axis y
+            set on [expr {$x1 >= $left - $half && $x1 <= $right + $half}]
+            set low [expr {max(min($y1, $y2), $bottom - $half)}]
+            set high [expr {min(max($y1, $y2), $top + $half)}]
+          }
+          set index [lsearch -bisect -integer $lines($axis) $high]
+          if {$on && $low <= $high && $index >= 0 && [lindex $lines($axis) $index] >= $low} {
+            set crossing 1
+            break
+          }
+        }
+      }
+      set last $point
+    }
+    if {$crossing} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Destroy the wires of those nets too, so that the router draws them within
+# its own workers
+set crossing_nets [pin_line_crossings $block]
+foreach net $crossing_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "flow: wires of [llength $crossing_nets] nets over their own pins across a gcell line destroyed"
+
 global_route -end_incremental -congestion_report_file $build_dir/eco_route_congestion.rpt
 
 # Fill every gap again, connect the new cells' supplies, and route in detail
@@ -219,11 +333,8 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# The router can stop with DRT-1231 (no access point) on a scan pin of a
-# flop that the ECO did not touch, in its second iteration (partition runs
-# 11 and 12, with and without useful skew). Destroying that flop's wires and
-# routing again only moved the error to another flop, so the stage stops.
 detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
+puts "flow: [llength [pin_line_crossings $block]] routed nets run over their own pins across a gcell line"
 check_antennas -report_file $build_dir/eco_route_antenna.rpt
 
 write_db $build_dir/eco_route.odb
