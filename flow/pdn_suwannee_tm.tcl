@@ -20,6 +20,39 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset_y
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset_x
+
+# Add two M6 pairs and an M8 pair along the middle of each partition row's
+# supply pins. IR analysis draws a partition's whole current at the middle
+# of each M5 supply pin, where the nearest regular M6 straps lie 2.4 and
+# 8.4 um away, and in run 11 the 0.12 um pins carried most of the drop.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set pin_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "port_sched"} {
+    set pins [[$inst findITerm VDD] getBBox]
+    lappend pin_rows [expr {([$pins yMin] + [$pins yMax]) / 2.0 / $dbu}]
+  }
+}
+set m6_pair [expr {$centre_m6_width + $centre_m6_spacing}]
+set m8_pair [expr {$centre_m8_width + $centre_m8_spacing}]
+set m8_centres [dict create]
+foreach middle [lsort -unique -real $pin_rows] {
+  add_pdn_stripe -grid core -layer M6 -width $centre_m6_width -spacing $centre_m6_spacing \
+    -pitch [expr {2 * $m6_pair}] -offset [expr {$middle - $core_y - 1.5 * $m6_pair}] -number_of_straps 2
+
+  # Centre the M8 pair in the gap of the mesh that holds the pin middle. In
+  # the north row a pair centred on the middle lay 1.1 to 1.5 um from a mesh
+  # strap, and pdngen dropped its lower strap without a message.
+  set gap [expr {$core_y + $mesh_offset_y + ($mesh_pitch + $mesh_width + $mesh_spacing) / 2.0}]
+  set gap [expr {$gap + $mesh_pitch * round(($middle - $gap) / $mesh_pitch)}]
+  puts [format "pdn: partition pin row at y = %.3f um, M8 pair at %.3f um" $middle $gap]
+  dict set m8_centres [format %.3f $middle] $gap
+  add_pdn_stripe -grid core -layer M8 -width $centre_m8_width -spacing $centre_m8_spacing \
+    -pitch [expr {2 * $m8_pair}] -offset [expr {$gap - $core_y - 0.5 * $m8_pair}] -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -43,7 +76,6 @@ pdngen
 # Check every supply net and block pin
 check_power_grid -net VDD
 check_power_grid -net VSS
-set block [ord::get_db_block]
 set unconnected 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -57,5 +89,49 @@ if {$unconnected > 0} {
   error "pdn: $unconnected supply pins unconnected"
 }
 puts "pdn: every supply pin is on VDD or VSS"
+
+# Check the centre straps over every partition, since pdngen drops a strap
+# that it finds too close to another without a message
+set missing 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "port_sched"} {
+    continue
+  }
+  set pins [[$inst findITerm VDD] getBBox]
+  set middle [expr {([$pins yMin] + [$pins yMax]) / 2.0}]
+  set m8_middle [expr {[dict get $m8_centres [format %.3f [expr {$middle / $dbu}]]] * $dbu}]
+  set x [expr {([$pins xMin] + [$pins xMax]) / 2}]
+  foreach net {VDD VSS} {
+    set found [dict create M6 0 M8 0]
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box xMin] > $x || [$box xMax] < $x} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M6"} {
+          set centre $middle
+          set reach [expr {1.5 * $m6_pair}]
+        } elseif {$layer eq "M8"} {
+          set centre $m8_middle
+          set reach [expr {0.5 * $m8_pair}]
+        } else {
+          continue
+        }
+        if {abs(([$box yMin] + [$box yMax]) / 2.0 - $centre) <= $reach * $dbu + 1} {
+          dict incr found $layer
+        }
+      }
+    }
+    if {[dict get $found M6] != 2 || [dict get $found M8] != 1} {
+      puts "pdn: [$inst getName] $net has [dict get $found M6] of 2 centre M6 straps and [dict get $found M8] of 1 centre M8 strap"
+      incr missing
+    }
+  }
+}
+if {$missing > 0} {
+  error "pdn: $missing partition rails lack centre straps"
+}
+puts "pdn: every partition has its centre straps on both rails"
 
 write_db $build_dir/pdn.odb

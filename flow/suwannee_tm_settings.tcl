@@ -54,12 +54,23 @@ set m6_pitch 10.8
 # strap of its own, and VDD fed the channel along its rails (top run 8, flow
 # estimate 111 mV).
 set m6_offset 7.4
+# M7 pairs every 10.8 um, so that each feeds the partitions' centre pairs
+# (below) over at most 5.4 um of M6. On run 11's grid, with M7 every 21.6
+# um, ideal M6 or M7 took 9.9 or 5.6 mV off the 34.9 mV that the flow's
+# estimate read at the partition pins.
 set m7_width 0.544
 set m7_spacing 0.096
-set m7_pitch 21.6
+set m7_pitch 10.8
 # M6 to M7 vias: a cut pitch of 0.078 um left cuts 34 nm apart across the
 # array, against 45 nm (run 6, V6.S.1-2-3 in the grid's arrays)
 set m6_m7_cut_pitch {0.34 0.08}
+# Centre pairs along the middle of each partition row's supply pins. The M8
+# pair keeps 2.85 um from the mesh straps on either side: pdngen dropped
+# centre straps 1.08 and 1.48 um from a mesh strap and kept them at 2.36 um.
+set centre_m6_width 0.544
+set centre_m6_spacing 0.096
+set centre_m8_width 1.0
+set centre_m8_spacing 0.8
 # The straps stop this far from a partition or bank, one row height (0.27 um) inside
 # the rows' own halo, so that they cover the outer rail of the last row. At 1.08
 # um the outer rows of the channel between the partition rows had no strap
