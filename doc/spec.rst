@@ -948,11 +948,64 @@ on a VSS M9 strap, 2.4 um from a VSS M8 strap. The channel straps reach the
 rows next to the partitions and banks. The M6 pairs repeat every 10.8 um,
 the height of the channel between the partition rows, and one pair lies in
 the middle of that channel, so that its M5 straps take vias to both rails.
+The M7 pairs (0.544 um) also repeat every 10.8 um. Along the middle of
+each partition row's supply pins the top adds two M6 pairs (0.544 um), and
+an M8 pair (1.0 um) in the middle of the mesh gap that holds that line,
+for the reason given below.
 
-The static IR drop limit of 3% per rail is shared between the levels,
-because their drops add: 1% inside a partition and 2% at the top. At the
-0.63 V SS supply that is 6.3 mV and 12.6 mV. IR analysis takes the macro
-powers below (estimates).
+SLVT cells stay under 25% of the cells at each level, and hold buffers
+under 8% of the cell area.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The requirements allow a static drop of 3% of the supply on each rail, from
+the bumps to any cell. The drops of the two levels add, so the budget is
+shared: 1% for a partition and 2% for the top. Sign-off takes the drop at
+the power of the sustained workload in the typical corner, so at 0.7 V the
+shares are 7 mV and 14 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - share
+     - fed at
+     - drop read at
+     - run
+   * - partition, 1%
+     - its M5 supply pins, held at the supply
+     - its own cells and macros
+     - partition sign-off, ``ir`` group (run 13: 3.27 mV, 0.47%)
+   * - top, 2%
+     - the bump points on M9 listed in ``signoff/suwannee_tm.toml``
+     - the partition pins, and the top's own cells and head-cell banks
+     - top sign-off, ``ir`` group (run 11: 43.9 mV on VDD, 52.0 mV on VSS)
+
+The partition's share therefore ends at its pins, and the top's share
+starts at the bumps and ends at those same pins. The top takes each
+partition as its abstract (``port_sched.lef``) with the power of the
+partition's own sign-off run, 35.67 mW in run 13, and each head-cell bank
+with 3.0 mW. The analysis draws a partition's whole current at one node,
+which is joined to the middle of each of its 25 M5 supply pins per rail,
+and the drop that it reports for a partition is the drop at that node (top
+run 11: u_port1 at x = 77.856, y = 104.76 um, the middle of a VDD pin).
+The top's grid must therefore bring about 51 mA per rail and partition to
+the middle line of the pins, not only spread it over their length. That is
+what the centre pairs and the M7 pairs every 10.8 um do. Without them, in
+run 11, the current ran along the 0.12 um pins from M6 straps 2.4 and 8.4
+um away, and along the M6 and M7 straps to that line. With the M5 pins
+taken as ideal conductors, the flow's estimate at the partitions fell from
+34.9 to 2.4 mV on that grid.
+
+You can estimate the drop before a sign-off run with ``make
+ir-estimate-suwannee_tm`` (``DB=`` for another database). The estimate is
+OpenROAD's static analysis, with bumps on a 50 um grid, 35.7 mW for each
+partition, 3.0 mW for each bank and the cells at the timer's default
+activity. It joins each partition to its pins in the same way, but reads
+less than sign-off: 34.9 mV on VDD for run 11, where sign-off read 43.9
+mV. Keep the estimate about a quarter below the share. IR analysis takes
+the macro powers below (estimates).
 
 .. list-table::
    :header-rows: 1
@@ -970,9 +1023,6 @@ powers below (estimates).
    * - 2048x39 head-cell bank
      - 3.0 mW
      - 24 mW at the top
-
-SLVT cells stay under 25% of the cells at each level, and hold buffers
-under 8% of the cell area.
 
 Scan
 ----
