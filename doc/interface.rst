@@ -285,6 +285,9 @@ for one cycle returns one credit, and it may stay 1 for several cycles in a
 row to return several. The block returns one credit for every response it
 has finished with, whatever the outcome of that response.
 
+A response taken on ``dram_rsp{i}`` is reported to its partition on
+``rsp_*`` 2 core cycles later and decided 2 cycles after that.
+
 After a core reset the buffer manager holds no credits. When every partition
 has finished its init sweep, the block pulses ``dram_rsp{i}_credit`` for
 sixteen cycles on every lane, which hands over all the credits. The buffer
@@ -565,6 +568,10 @@ on the port's path has finished its reset handshake. That takes about 9
 cycles of the reset's own clock and 8 of the far side's clock (estimate). A
 transfer offered in the first cycle after a reset ends is therefore held
 off, and goes through once the port is ready again.
+
+For a departure port the hold-off is exact. After ``port_rst_n{p}`` rises,
+``dep{p}_valid`` stays 0 through the ninth rising edge of ``port_clk{p}``,
+and the first word can appear at the tenth.
 
 A core reset ends all traffic. Every flow is empty afterwards, and every
 cell that was enqueued before it, cached or in the buffer manager, and every

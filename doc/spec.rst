@@ -243,7 +243,13 @@ where inc_max is the largest clamped increment of the flow in the interval
 and lag is the larger of the flow's lag at the start and at the end of the
 interval. A flow's lag is how far V has passed its tag (0 when the tag is at
 or ahead of V), and the lag window keeps it below ``CAL_BUCKETS`` x 1024.
-The testbench checks this bound. Cells that have been granted and wait in
+The bound holds over an interval in which neither flow's tag goes stale. A
+flow whose lag would pass one calendar turn has a stale tag at its next
+grant and restarts at V (see Grant), which forfeits that lag, so an interval
+that spans such a restart can exceed the bound by up to ``CAL_BUCKETS`` x
+1024 units for that flow. The testbench's ``order`` run, draining with every
+MAC at full rate, shows one (flow 454 of port 6 came back 146 buckets
+behind V before it restarted). The testbench checks this bound. Cells that have been granted and wait in
 the departure path or in the MAC do not count as held, so a test of the
 bound must keep more cells queued per flow than the departure path holds.
 
