@@ -659,34 +659,99 @@ Setup uncertainty is 40 ps on ``core_clk``, 80 ps on the port clocks and
 Core clock
 ~~~~~~~~~~
 
-``core_clk`` enters at the southwest corner, 650 to 880 um of wire from the
-farthest partition pin. The top builds one balanced trunk on M7 and M6 with
-a double-width, double-space rule to the eight partition ``core_clk`` pins
-and to the leaves of the center column, and matches the arrival at the
-partition pins within 20 ps.
+``core_clk`` enters at the southwest corner. A trunk of BUFx16f repeaters
+carries it along the south edge channel and up the center column to a tap
+south of the head banks, 503 um from the pin. From the tap, branches run
+through the channels to the eight partition ``core_clk`` pins (234 to 387
+um) and to the zones of the top's own registers, and every repeater stands
+in a channel or in the column while the wires cross the partitions on M6
+and M7. Early branches take delay repeaters at the tap, so that the
+partition pins arrive within 20 ps of each other.
 
-The insertion delay is at most 600 ps to any flop or macro at SS. It is
-shared out as follows (estimates):
+The trunk's long nets use a non-default rule on M6 and M7, 0.16 um wide at
+0.072 um spacing. The layers' width tables allow 0.032 um and then 0.16 um,
+and any wire wider than 0.032 um needs 0.072 um of spacing, so a
+double-width rule is not legal in this kit. The repeated wire delay at SS
+(``scripts/trunk_wire.tcl``, a chain of BUFx16f at even steps) sets the
+repeater step:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 34 14 16 16 20
 
-   * - part
+   * - wire
+     - step
+     - per stage
+     - per um
+     - slew
+   * - M5, 0.024 um
+     - 120 um
+     - 50.8 ps
+     - 0.423 ps
+     - 73.1 ps
+   * - M7, 0.032 um
+     - 160 um
+     - 51.0 ps
+     - 0.319 ps
+     - 72.3 ps
+   * - M6, 0.16 um
+     - 200 um
+     - 48.3 ps
+     - 0.242 ps
+     - 57.7 ps
+   * - M7, 0.16 um
+     - 200 um
+     - 45.4 ps
+     - 0.227 ps
+     - 52.7 ps
+
+The 0.16 um figures scale the platform's resistance per um by the width and
+take an estimated capacitance (0.25 fF/um on M6, 0.22 fF/um on M7), so they
+are estimates until an extracted route confirms them. The trunk uses a
+200 um step.
+
+The top's own registers are grouped in zones: the two halves of the column,
+the two halves of the channel between the partition rows, and the north and
+south half of each vertical channel. A trunk branch drives each zone at its
+middle, and the zone's tree is built from there, with a tree of its own
+below each clock gate. Each clock gate of the top is first moved to the
+middle of the registers that it drives. The ungated register tree of each
+zone is then delayed to meet the registers behind its gates, and each zone
+is delayed at the tap to meet the partitions' registers, whose mean lies
+296 ps behind their pin.
+
+The insertion delay is at most 600 ps to any flop or macro at SS. It is
+shared out by segment as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - segment
      - budget
      - basis
-   * - trunk, pin to partition pin
+   * - pin to tap, 503 um
+     - 130 ps
+     - three 200 um steps and the tap repeater at 0.23 ps/um
+   * - tap to the farthest partition pin, 387 um
+     - 130 ps
+     - two steps at 0.23 ps/um and the tap's fanout; the nearer pins are delayed to it
+   * - partition pin to its latest flop
      - 330 ps
-     - about 8 buffered segments of 110 um over 880 um, about 40 ps each
-   * - partition tree
-     - 200 ps
-     - four to five buffer levels over an 84 x 134 um partition
-   * - scheduled offsets and margin
-     - 70 ps
-     - 5% OCV on 530 ps (27 ps) and up to 40 ps of late offset
+     - the partition's own tree (328.8 ps in partition run 13; 200 ps was planned)
+   * - top's zone trees from the tap
+     - to the partitions' window
+     - delayed at the tap to the partitions' mean flop arrival
    * - total
-     - 600 ps
+     - 590 ps
      -
+
+On run 10's placement (trial of the clock-tree stage, see
+``runs/suwannee_tm-clock-trunk.rst``) the partition pins arrive at 279 to 290
+ps and the zones' mean flop arrivals at 576 to 590 ps against their goal of
+581 ps. The partitions' latest flops then lie near 619 ps, over the 600 ps
+limit by the excess of the partition's own tree over its plan, so the
+partition's tree must come down at its next build.
 
 Skew stays within 80 ps inside a partition. With the 20 ps match at the
 partition pins, skew across the hierarchy stays within 100 ps. Scheduled

@@ -1,42 +1,26 @@
-# Clock tree and post-tree repair
+# Clock tree balance and post-tree repair
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/${design}_settings.tcl
 source $::env(FLOW_DIR)/${design}_route_settings.tcl
-read_db $build_dir/place.odb
+read_db $build_dir/clock_build.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_estimate_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the SRAM clock pins off the net, so that the tree builder does not
-# balance them with the flops; they are hung on the built tree below
+# Find the SRAM clock pins that the build stage took off the net
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm $sram_clock_pin]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-    continue
+  if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
+    lappend sram_clock_pins [list $pin ""]
   }
-  lappend sram_clock_pins [list $pin [[$pin getNet] getName]]
-  $pin disconnect
-}
-puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
-
-# Take the partitions' clock pins off too; the trunk drives them
-set partition_clock_pins {}
-if {[info exists partition_master]} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $partition_master} {
-      continue
-    }
-    set pin [$inst findITerm core_clk]
-    lappend partition_clock_pins [list $pin [[$pin getNet] getName]]
-    $pin disconnect
-  }
-  puts "clock tree: [llength $partition_clock_pins] partition clock pins taken off the tree"
 }
 
 # Measure a pin's arrival midway between early and late, as the port
@@ -46,24 +30,69 @@ proc mid_arrival {name} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 proc sram_arrival {pin} {
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   mid_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]
 }
-
-# Build the trees with clock wires estimated on the clock layers
-set_wire_rc -clock -layer $clock_estimate_layer
-set extra_tree_args {}
-if {[info exists clock_tree_args]} {
-  set extra_tree_args $clock_tree_args
+proc estimate_clock_parasitics {} {
+  estimate_parasitics -placement
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$extra_tree_args
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
-# Drive the partitions through the trunk
-if {[llength $partition_clock_pins]} {
-  source $::env(FLOW_DIR)/clock_trunk.tcl
+# Find the trunk that the build stage left: its nets, the tap, and each
+# zone's branch from its head on the tap net
+if {[info exists partition_master]} {
+  source $::env(FLOW_DIR)/clock_procs.tcl
+  set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+  set core [$block getCoreArea]
+  set tap_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set tap_y [um $trunk_tap_y]
+  set tap_net [$block findNet clock_trunk_tap]
+  set trunk_nets [list $tap_net]
+  set trunk_net_count 0
+  foreach net [$block getNets] {
+    if {[regexp {^clock_trunk_net_(\d+)$} [$net getName] -> index]} {
+      lappend trunk_nets $net
+      set trunk_net_count [expr {max($trunk_net_count, $index)}]
+    }
+  }
+  set trunk_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_trunk_buffer_(\d+)$} [$inst getName] -> index]} {
+      set trunk_count [expr {max($trunk_count, $index)}]
+    }
+  }
+  set zone_buffers [dict create]
+  foreach net [$block getNets] {
+    if {![regexp {^clock_trunk_zone_(.+)$} [$net getName] -> zone] || [string match *_regs $zone]} {
+      continue
+    }
+    set chain {}
+    set inst [[$net getFirstOutput] getInst]
+    while 1 {
+      set chain [linsert $chain 0 $inst]
+      set input [[$inst findITerm A] getNet]
+      if {$input eq $tap_net} {
+        break
+      }
+      set inst [[$input getFirstOutput] getInst]
+    }
+    dict set zone_buffers $zone $chain
+  }
+  set per_buffer 15.0
+
+  # Delay the zones to the partitions' flops
+  estimate_clock_parasitics
+  set pin_arrivals {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      lappend pin_arrivals [mid_arrival [$inst getName]/core_clk]
+    }
+  }
+  set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
+  puts [format "clock tree: partition pins %.1f to %.1f ps, mean %.1f ps" \
+    [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $pin_mean]
+  delay_top_tree
 }
+estimate_clock_parasitics
 
 # Find the tree's buffer outputs on the ungated branch of a clock, with
 # their arrival, so that an SRAM can join the net that reaches its offset
@@ -238,7 +267,7 @@ proc move_heads {heads taps mean kind} {
       break
     }
     # Measure every moved head, keep the best tap so far
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     for {set i 0} {$i < [llength $moves]} {incr i} {
       set move [lindex $moves $i]
       if {[dict get $move current] eq [dict get $move best]} {
@@ -267,11 +296,11 @@ proc move_heads {heads taps mean kind} {
         [[dict get $move original] getName] [dict get $move best_error]]
     }
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
 }
 
 if {[info exists rebalance_ps] && $rebalance_ps > 0} {
-  estimate_parasitics -placement
+  estimate_clock_parasitics
   set mean [mean_clock_arrival core_clk $corner]
   # Chain heads: repair buffers on a net of the ungated tree whose driver is
   # no repair buffer. A chain behind a clock gate stays, since an ungated
@@ -394,7 +423,7 @@ foreach entry $sram_clock_pins {
   [$buffer findITerm A] connect $best
   puts "clock tree: [[$pin getInst] getName] buffered from [$best getName]"
 }
-estimate_parasitics -placement
+estimate_clock_parasitics
 foreach entry $sram_clock_pins {
   set name [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]
   set arrival [mid_arrival $name]
@@ -406,7 +435,7 @@ foreach entry $sram_clock_pins {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_parasitics
 report_clock_skew
 report_wns
 report_tns
@@ -421,7 +450,7 @@ check_placement -verbose
 write_db $build_dir/clock_tree.odb
 
 # Report timing at the slow corner
-estimate_parasitics -placement
+estimate_clock_parasitics
 set report $build_dir/clock_tree_timing.txt
 report_design_area
 report_clock_skew > $report

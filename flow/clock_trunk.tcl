@@ -1,161 +1,201 @@
-# Core clock trunk to the partition pins
+# Core clock trunk to the partition pins and the top's zones
 
-# Expects from clock_tree.tcl: partition_clock_pins (iterms taken off before
-# the tree), block, dbu, corner; from the settings: trunk_buffer, trunk_step,
-# trunk_match_ps, partition_latency_ps.
+# Expects from clock_build.tcl: partition_clock_pins (iterms taken off
+# before the tree), block and dbu.
+source $::env(FLOW_DIR)/clock_procs.tcl
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set root_port [$block findBTerm core_clk]
 set root_net [$root_port getNet]
 set root_box [$root_port getBBox]
-set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
-set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
 set core [$block getCoreArea]
-set root_x [expr {max($root_x, [$core xMin])}]
-set root_y [expr {max($root_y, [$core yMin])}]
+set root_x [expr {max(([$root_box xMin] + [$root_box xMax]) / 2, [$core xMin])}]
+set root_y [expr {max(([$root_box yMin] + [$root_box yMax]) / 2, [$core yMin])}]
 set trunk_count 0
 set trunk_net_count 0
+set tap_slots 0
+set tap_net ""
+set trunk_nets {}
 
-proc um {value} {
-  expr {int(round($value * $::dbu))}
-}
-
-# Place a trunk buffer at a point, clamped to the core
-proc trunk_buffer_at {x y} {
-  set core [$::block getCoreArea]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$::trunk_master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$::trunk_master getHeight])}]
-  set buffer [odb::dbInst_create $::block $::trunk_master "clock_trunk_buffer_[incr ::trunk_count]"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# Join a driver pin to a load pin through a new clock net
-proc trunk_net {driver load} {
-  set net [odb::dbNet_create $::block "clock_trunk_net_[incr ::trunk_net_count]"]
-  $net setSigType CLOCK
-  $driver connect $net
-  $load connect $net
-  return $net
-}
-
-# Points every trunk_step along a path of corners, the end excluded
-proc path_points {corners step} {
-  set points {}
-  set carry 0.0
-  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set position [expr {$step - $carry}]
-    while {$position < $length} {
-      set fraction [expr {$position / double($length)}]
-      lappend points [list [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]]
-      set position [expr {$position + $step}]
-    }
-    set carry [expr {$length - ($position - $step)}]
+# Find the tap in the centre column, south of the head banks, and the
+# vertical channels on both sides of the column
+set tap_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set tap_y [um $trunk_tap_y]
+set west_channel_x [$core xMin]
+set east_channel_x [$core xMax]
+set south_row [$core yMax]
+foreach entry $partition_clock_pins {
+  set box [[[lindex $entry 0] getInst] getBBox]
+  if {[$box xMax] < $tap_x} {
+    set west_channel_x [expr {max($west_channel_x, [$box xMax] + [um [expr {$partition_channel / 2.0}]])}]
+  } else {
+    set east_channel_x [expr {min($east_channel_x, [$box xMin] - [um [expr {$partition_channel / 2.0}]])}]
   }
-  return $points
+  set south_row [expr {min($south_row, [$box yMin])}]
 }
-
-# Route each partition pin's path through the channels: along the south
-# channel, up the channel beside the partition, then along the channel
-# under it. Partitions in the south row take their pin straight from the
-# south channel.
-set south_row [lindex [lsort -integer [lmap entry $partition_clock_pins {[[[lindex $entry 0] getInst] getBBox] yMin}]] 0]
 set south_channel_y [expr {([$core yMin] + $south_row) / 2}]
+
+# Run the root chain along the south channel to the tap
+set root_chain [buffer_path $root_net [list [list $root_x $root_y] [list $root_x $south_channel_y] \
+  [list $tap_x $south_channel_y] [list $tap_x $tap_y]]]
+# End the chain with a buffer at the tap, which drives every branch head
+set tap_buffer [trunk_buffer_at $tap_x $tap_y]
+trunk_net [[lindex $root_chain end] findITerm Y] [$tap_buffer findITerm A]
+lappend root_chain $tap_buffer
+set tap_net [odb::dbNet_create $block clock_trunk_tap]
+$tap_net setSigType CLOCK
+[$tap_buffer findITerm Y] connect $tap_net
+lappend trunk_nets $tap_net
+puts "clock trunk: root chain of [llength $root_chain] buffers to the tap at ([expr {$tap_x / double($dbu)}], $trunk_tap_y)"
+
+# Branch from the tap to each partition pin: across the column to the
+# channel beside it, along that channel to the channel under the
+# partition's row, then along that to the pin. Every buffer stands in a
+# channel or in the column; the wires cross partitions on M6 and M7.
 set chains {}
 foreach entry $partition_clock_pins {
   set pin [lindex $entry 0]
   set inst [$pin getInst]
   set box [$inst getBBox]
-  set pin_box [$pin getBBox]
-  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set corners [list [list $root_x $root_y] [list $root_x $south_channel_y]]
-  if {[$box yMin] <= $south_row} {
-    lappend corners [list $px $south_channel_y] [list $px $py]
-  } else {
-    set half_channel [um [expr {$partition_channel / 2.0}]]
-    if {$px - [$box xMin] < [$box xMax] - $px} {
-      set channel_x [expr {[$box xMin] - $half_channel}]
-    } else {
-      set channel_x [expr {[$box xMax] + $half_channel}]
-    }
-    set under_y [expr {[$box yMin] - $half_channel}]
-    lappend corners [list $channel_x $south_channel_y] [list $channel_x $under_y] [list $px $under_y] [list $px $py]
-  }
-
-  # Buffer the path, the first buffer at the root
-  set buffers [list [trunk_buffer_at $root_x $root_y]]
-  foreach point [path_points $corners [um $trunk_step]] {
-    lappend buffers [trunk_buffer_at {*}$point]
-  }
-  [[lindex $buffers 0] findITerm A] connect $root_net
-  foreach from [lrange $buffers 0 end-1] to [lrange $buffers 1 end] {
-    trunk_net [$from findITerm Y] [$to findITerm A]
-  }
+  lassign [pin_xy $pin] px py
+  set side_x [expr {$px < $tap_x ? $west_channel_x : $east_channel_x}]
+  set row_y [expr {[$box yMin] - [um [expr {$partition_channel / 2.0}]]}]
+  set buffers [buffer_path $tap_net [list [list $tap_x $tap_y] [list $side_x $tap_y] [list $side_x $row_y] \
+    [list $px $row_y] [list $px $py]]]
   trunk_net [[lindex $buffers end] findITerm Y] $pin
   dict set chains [$inst getName] $buffers
   puts "clock trunk: [$inst getName] through [llength $buffers] buffers"
 }
 
-# Drive the top's own tree through a chain as well. The tree builder puts its
-# root buffers near the middle of the top's sinks, far from the pin, and an
-# unbuffered wire from the pin to them would cost hundreds of picoseconds. The
-# chain runs along the south channel and up to the middle of those buffers.
-set tree_loads {}
+# Move each clock gate of the top to the middle of the registers that it
+# drives, unless that falls on a partition or macro. The placer puts a gate
+# by its enable logic, and on top run 10's placement a gate stood up to 290
+# um from its farthest register.
+set gates_moved 0
 foreach iterm [$root_net getITerms] {
-  if {![string match clock_trunk_buffer_* [[$iterm getInst] getName]]} {
-    lappend tree_loads $iterm
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
-}
-if {[llength $tree_loads]} {
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
   set sum_x 0
   set sum_y 0
-  foreach iterm $tree_loads {
-    lassign [[$iterm getInst] getLocation] x y
+  set count 0
+  foreach load [$gated getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    lassign [[$load getInst] getLocation] x y
     incr sum_x $x
     incr sum_y $y
+    incr count
   }
-  set tree_x [expr {$sum_x / [llength $tree_loads]}]
-  set tree_y [expr {$sum_y / [llength $tree_loads]}]
-  set corners [list [list $root_x $root_y] [list $root_x $south_channel_y] [list $tree_x $south_channel_y] \
-    [list $tree_x $tree_y]]
-  set buffers [list [trunk_buffer_at $root_x $root_y]]
-  foreach point [path_points $corners [um $trunk_step]] {
-    lappend buffers [trunk_buffer_at {*}$point]
+  if {$count == 0} {
+    continue
   }
-  [[lindex $buffers 0] findITerm A] connect $root_net
-  foreach from [lrange $buffers 0 end-1] to [lrange $buffers 1 end] {
-    trunk_net [$from findITerm Y] [$to findITerm A]
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set covered 0
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      set box [$other getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set covered 1
+        break
+      }
+    }
   }
-  set tree_net [odb::dbNet_create $block "clock_trunk_tree_root"]
-  $tree_net setSigType CLOCK
-  [[lindex $buffers end] findITerm Y] connect $tree_net
-  foreach iterm $tree_loads {
+  if {$covered} {
+    continue
+  }
+  $inst setLocation $x [expr {$y - $y % [um 0.27]}]
+  $inst setPlacementStatus PLACED
+  incr gates_moved
+}
+puts "clock trunk: $gates_moved clock gates moved to the middle of their registers"
+
+# Group the top's own clock pins into zones: the two halves of the column,
+# the two halves of the channel between the partition rows, and the north
+# and south half of each vertical channel, numbered from the west. A zone of fewer than
+# trunk_zone_min pins joins the nearest larger one.
+set middle_channel_y [$core yMax]
+foreach entry $partition_clock_pins {
+  set box [[[lindex $entry 0] getInst] getBBox]
+  if {[$box yMin] > $south_row} {
+    set middle_channel_y [expr {min($middle_channel_y, [$box yMin] - [um [expr {$partition_channel / 2.0}]])}]
+  }
+}
+set half_channel [um [expr {$partition_channel / 2.0}]]
+set channel_xs {}
+foreach entry $partition_clock_pins {
+  set box [[[lindex $entry 0] getInst] getBBox]
+  lappend channel_xs [expr {[$box xMin] - $half_channel}] [expr {[$box xMax] + $half_channel}]
+}
+set channel_xs [lsort -integer -unique $channel_xs]
+set zone_pins [dict create]
+foreach iterm [$root_net getITerms] {
+  if {[string match clock_trunk_buffer_* [[$iterm getInst] getName]]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set half [expr {$y < $middle_channel_y ? "south" : "north"}]
+  if {$x > $west_channel_x + $half_channel && $x < $east_channel_x - $half_channel} {
+    set zone column_$half
+  } elseif {abs($y - $middle_channel_y) <= $half_channel} {
+    set zone middle_[expr {$x < $tap_x ? "west" : "east"}]
+  } else {
+    set zone channel_[nearest_channel $x]_$half
+  }
+  dict lappend zone_pins $zone $iterm
+}
+foreach zone [dict keys $zone_pins] {
+  set pins [dict get $zone_pins $zone]
+  if {[llength $pins] >= $trunk_zone_min || [dict size $zone_pins] == 1} {
+    continue
+  }
+  lassign [zone_centre $pins] zx zy
+  set nearest ""
+  dict for {other other_pins} $zone_pins {
+    if {$other eq $zone || [llength $other_pins] < $trunk_zone_min} {
+      continue
+    }
+    lassign [zone_centre $other_pins] ox oy
+    set distance [expr {abs($ox - $zx) + abs($oy - $zy)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  dict set zone_pins $nearest [concat [dict get $zone_pins $nearest] $pins]
+  dict unset zone_pins $zone
+}
+
+# Drive each zone from the tap through a trunk branch to its centre, where a
+# net of its own takes the zone's pins; the tree builder starts there
+set zone_buffers {}
+set tree_nets {}
+dict for {zone pins} $zone_pins {
+  lassign [zone_centre $pins] zx zy
+  set buffers [buffer_path $tap_net [zone_corners $zx $zy]]
+  set net [odb::dbNet_create $block clock_trunk_zone_$zone]
+  $net setSigType CLOCK
+  [[lindex $buffers end] findITerm Y] connect $net
+  foreach iterm $pins {
     $iterm disconnect
-    $iterm connect $tree_net
+    $iterm connect $net
   }
-  set top_chain $buffers
-  puts "clock trunk: the top's tree through [llength $buffers] buffers to ([expr {$tree_x / $dbu}], [expr {$tree_y / $dbu}])"
+  dict set zone_buffers $zone $buffers
+  lappend tree_nets [$net getName]
+  puts [format "clock trunk: zone %s, %d clock pins around (%.1f, %.1f) through %d buffers" \
+    $zone [llength $pins] [expr {$zx / double($dbu)}] [expr {$zy / double($dbu)}] [llength $buffers]]
 }
 
-# Measure the pins' arrivals
-proc partition_arrivals {} {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach entry $::partition_clock_pins {
-    set pin [lindex $entry 0]
-    dict set arrivals [[$pin getInst] getName] [mid_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]
-  }
-  return $arrivals
-}
-
-# Balance the chains by adding buffers at the root of the early ones, with
-# the delay of one buffer measured on the first round
+# Balance the branches by delay buffers at the head of the early ones, with
+# the delay of one buffer taken as per_buffer and corrected each round
 set per_buffer 15.0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set arrivals [partition_arrivals]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
@@ -169,47 +209,12 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set first [lindex [dict get $chains $name] 0]
-    set input [$first findITerm A]
-    $input disconnect
-    set added {}
-    for {set count 0} {$count < $extra} {incr count} {
-      lappend added [trunk_buffer_at $root_x $root_y]
-    }
-    [[lindex $added 0] findITerm A] connect $root_net
-    foreach from [lrange $added 0 end-1] to [lrange $added 1 end] {
-      trunk_net [$from findITerm Y] [$to findITerm A]
-    }
-    trunk_net [[lindex $added end] findITerm Y] $input
-    dict set chains $name [concat $added [dict get $chains $name]]
+    dict set chains $name [concat [delay_ahead $first $extra $tap_x $tap_y] [dict get $chains $name]]
   }
 }
 set arrivals [partition_arrivals]
 dict for {name arrival} $arrivals {
   puts [format "clock trunk: %s core_clk pin at %.1f ps" $name $arrival]
 }
-
-# Delay the top's own tree so that its flops meet the partitions' flops,
-# which lie the partition's own insertion behind its pin: buffers go at the
-# head of the top's chain
 set pin_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-set top_mean [mean_clock_arrival core_clk $corner]
-set delay_needed [expr {$pin_mean + $partition_latency_ps - $top_mean}]
-puts [format "clock trunk: partition flops expected at %.1f ps, top flops at %.1f ps" \
-  [expr {$pin_mean + $partition_latency_ps}] $top_mean]
-set extra [expr {int(round($delay_needed / $per_buffer))}]
-if {$extra > 0 && [info exists top_chain]} {
-  set input [[lindex $top_chain 0] findITerm A]
-  $input disconnect
-  set added {}
-  for {set count 0} {$count < $extra} {incr count} {
-    lappend added [trunk_buffer_at $root_x [expr {$root_y + [um 2.16]}]]
-  }
-  [[lindex $added 0] findITerm A] connect $root_net
-  foreach from [lrange $added 0 end-1] to [lrange $added 1 end] {
-    trunk_net [$from findITerm Y] [$to findITerm A]
-  }
-  trunk_net [[lindex $added end] findITerm Y] $input
-  estimate_parasitics -placement
-  puts [format "clock trunk: %d buffers ahead of the top's tree, top flops now at %.1f ps" \
-    $extra [mean_clock_arrival core_clk $corner]]
-}
+freeze_trunk 1

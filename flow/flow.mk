@@ -87,10 +87,15 @@ build/%/global_place.odb: build/%/pdn.odb $(call stamp,$(FLOW_DIR)/global_place.
 build/%/place.odb: build/%/global_place.odb $(call stamp,$(FLOW_DIR)/detail_place.tcl) $$(call stamp,$(FLOW_DIR)/$$*_settings.tcl) $$(call stamp,$$(SDC_$$*))
 	$(call run_stage,$*,place,detail_place.tcl)
 
-# Clock tree and setup repair, at the slow corner alone so that arrivals are
-# measured at one corner
-build/%/clock_tree.odb: build/%/place.odb $(call stamp,$(FLOW_DIR)/clock_tree.tcl) $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) \
-    $(call stamp,$(FLOW_DIR)/clock_trunk.tcl) $(call stamp,$(FLOW_DIR)/platform.tcl) $$(call stamp,$$(SDC_$$*)) \
+# Clock trunk and trees, then their balance and setup repair in a session of
+# their own, at the slow corner alone so that arrivals are measured at one
+# corner
+build/%/clock_build.odb: build/%/place.odb $(call stamp,$(FLOW_DIR)/clock_build.tcl) $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) \
+    $(call stamp,$(FLOW_DIR)/clock_trunk.tcl) $(call stamp,$(FLOW_DIR)/clock_procs.tcl) $(call stamp,$(FLOW_DIR)/platform.tcl) \
+    $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
+	$(call run_stage,$*,clock_build,clock_build.tcl)
+build/%/clock_tree.odb: build/%/clock_build.odb $(call stamp,$(FLOW_DIR)/clock_tree.tcl) $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) \
+    $(call stamp,$(FLOW_DIR)/clock_procs.tcl) $(call stamp,$(FLOW_DIR)/platform.tcl) $$(call stamp,$$(SDC_$$*)) \
     $$(call stamp,$$(BLOCK_TIMING_$$*))
 	$(call run_stage,$*,clock_tree,clock_tree.tcl)
 
@@ -189,7 +194,7 @@ check-floorplan-fault-port_sched: build/port_sched/global_place.odb $(call stamp
 # Keep every checkpoint and view, since make would delete them as intermediates
 .SECONDARY:
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/place.odb build/%/place.png \
-  build/%/clock_tree.odb build/%/groute.odb build/%/route.odb build/%/eco.odb build/%/eco.spef build/%/eco_route.odb build/%/final.odb build/%/final.gds
+  build/%/clock_build.odb build/%/clock_tree.odb build/%/groute.odb build/%/route.odb build/%/eco.odb build/%/eco.spef build/%/eco_route.odb build/%/final.odb build/%/final.gds
 
 # Stage targets
 .PHONY: ir-estimate-% check-floorplan-% check-floorplan-fault-port_sched abstract-port_sched

@@ -21,7 +21,7 @@ if {$groute_stage_routes} {
     -congestion_report_file $build_dir/congestion.rpt
   estimate_parasitics -global_routing
 } else {
-  estimate_parasitics -placement
+  estimate_placement
 }
 report_wns
 report_tns
@@ -39,13 +39,13 @@ if {$groute_setup_iterations > 0} {
   # 70 um into a channel (top run 9's placement with the leaf moves: -39.2
   # ps after setup repair, -178.7 ps once legalised)
   detailed_placement
-  estimate_parasitics -placement
+  estimate_placement
   repair_timing -setup -skip_last_gasp -repair_tns $groute_repair_tns -max_iterations $groute_setup_iterations
 }
 detailed_placement
 check_placement -verbose
 
 write_db $build_dir/groute.odb
-estimate_parasitics -placement
+estimate_placement
 report_wns
 report_tns

@@ -97,3 +97,23 @@ proc check_hold_kept {before after loss} {
     }
   }
 }
+
+# Estimate parasitics from the placement. Where the level has a clock trunk,
+# its nets take the estimate of their wide rule (clock_procs.tcl), which the
+# platform's layer figures do not cover.
+proc estimate_placement {} {
+  estimate_parasitics -placement
+  if {![info exists ::trunk_wire_resistance]} {
+    return
+  }
+  source $::env(FLOW_DIR)/clock_procs.tcl
+  set ::block [ord::get_db_block]
+  set ::dbu [$::block getDbUnitsPerMicron]
+  set ::trunk_nets {}
+  foreach net [$::block getNets] {
+    if {[string match clock_trunk_net_* [$net getName]] || [$net getName] eq "clock_trunk_tap"} {
+      lappend ::trunk_nets $net
+    }
+  }
+  trunk_parasitics
+}

@@ -24,14 +24,14 @@ if {!$from_fill} {
   if {[info exists hold_buffer_cells]} {
     unset_dont_use $hold_buffer_cells
   }
-  estimate_parasitics -placement
+  estimate_placement
   report_worst_slack -min
   repair_timing -hold -hold_margin $hold_margin
   set ::env(SIGNOFF_MODE) shift
   read_constraints
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports test_mode]
-  estimate_parasitics -placement
+  estimate_placement
   report_worst_slack -min
   repair_timing -hold -hold_margin $hold_margin
   set ::env(SIGNOFF_MODE) func
@@ -61,6 +61,22 @@ if {!$from_fill} {
   check_placement -verbose
 
   write_db $build_dir/fill.odb
+}
+
+# Put the trunk's long nets on their wide rule
+if {[info exists trunk_ndr_width]} {
+  source $::env(FLOW_DIR)/clock_procs.tcl
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    if {[string match clock_trunk_net_* [$net getName]]} {
+      lappend trunk_nets $net
+    }
+  }
+  freeze_trunk 0
+  widen_trunk
+  freeze_trunk 1
 }
 
 # Route in detail, within the layers set above

@@ -5,11 +5,12 @@
 set clock_estimate_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-# The tree builder left clock nets several hundred um long between the
-# channels; -repair_clock_nets buffers them. On run 5's placement it took
-# setup after the tree from -86 to -68 ps and hold from -419 to -222 ps;
-# adding -distance_between_buffers 60 made setup worse (-102 ps).
-set clock_tree_args {-repair_clock_nets}
+# The trees start at zone taps of the trunk, so that no tree net runs
+# between the channels, and the long-net repair stays off: it would buffer
+# the trunk's own nets, which it reads on the clock layer's estimate, and it
+# stops on them while they are kept out of repair (RSZ-3006). Run 5's single
+# tree from the pin needed it (setup after the tree from -86 to -68 ps).
+set clock_tree_args {}
 # Repair chains whose registers arrive more than this many ps after the flop
 # mean are moved to an earlier tap (clock_tree.tcl)
 set rebalance_ps 40.0
@@ -59,14 +60,27 @@ foreach vt {R L SL} {
   }
 }
 
-# Core clock trunk to the partition pins. The partition's flops lie its own
-# mean insertion behind its pin (296 ps at SS, clock_tree run of port_sched),
-# and the top's tree is delayed to meet them.
+# Core clock trunk to the partition pins and the top's tree root. A chain
+# of BUFx16f every 200 um on M6 and M7 at 0.16 um width gives about 0.23
+# ps/um at SS (single chain, platform layer figures scaled to the width),
+# against 0.43 ps/um at the 80 um step on M5 estimates of run 11. The
+# layers' width tables allow 0.032 um and then 0.16 um, and wires wider than
+# 0.032 um need 0.072 um of spacing, so a double-width rule is not legal
+# here. The partition's flops lie its own mean insertion behind its pin
+# (296 ps at SS, clock_tree run of port_sched), and the top's tree is
+# delayed to meet them.
 set partition_master port_sched
 set partition_channel $channel
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_step 80.0
+set trunk_step 200.0
+set trunk_tap_y 100.0
 set trunk_match_ps 15.0
+set trunk_zone_min 40
+set trunk_ndr_width 0.16
+set trunk_ndr_spacing 0.072
+set trunk_ndr_min_length 20.0
+set trunk_wire_resistance 0.0025
+set trunk_wire_capacitance 0.25
 set partition_latency_ps 296.0
 
 # Setup repair after the slew repair of the global-route stage, which the

@@ -86,10 +86,11 @@ proc time_database {check} {
     # Estimate clock wires on the layer the clock tree stage assumes
     set settings $::env(FLOW_DIR)/${::design}_route_settings.tcl
     if {[file exists $settings]} {
+      uplevel #0 [list source $::env(FLOW_DIR)/${::design}_settings.tcl]
       uplevel #0 [list source $settings]
       set_wire_rc -clock -layer $::clock_estimate_layer
     }
-    estimate_parasitics -placement
+    estimate_placement
     set ::parasitics "placement estimate"
   }
   set_propagated_clock [all_clocks]

@@ -1,0 +1,375 @@
+# Clock trunk and zone procedures
+
+# Shared by the build stage (clock_trunk.tcl) and the balancing stage
+# (clock_tree.tcl). Expects block, dbu, trunk_master, trunk_nets, tap_net,
+# tap_x, tap_y and the trunk settings.
+proc um {value} {
+  expr {int(round($value * $::dbu))}
+}
+
+# Centre of a pin
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Place a trunk buffer at a point, clamped to the core
+proc trunk_buffer_at {x y} {
+  set core [$::block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$::trunk_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$::trunk_master getHeight])}]
+  set buffer [odb::dbInst_create $::block $::trunk_master "clock_trunk_buffer_[incr ::trunk_count]"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Join a driver pin to a load pin through a new trunk net
+proc trunk_net {driver load} {
+  set net [odb::dbNet_create $::block "clock_trunk_net_[incr ::trunk_net_count]"]
+  $net setSigType CLOCK
+  $driver connect $net
+  $load connect $net
+  lappend ::trunk_nets $net
+  return $net
+}
+
+# Points every trunk_step along a path of corners, the end excluded
+proc path_points {corners step} {
+  set points {}
+  set carry 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set position [expr {$step - $carry}]
+    while {$position < $length} {
+      set fraction [expr {$position / double($length)}]
+      lappend points [list [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]]
+      set position [expr {$position + $step}]
+    }
+    set carry [expr {$length - ($position - $step)}]
+  }
+  return $points
+}
+
+# Buffer a path of corners from a driver pin, the first buffer at the first
+# corner, and return the buffers
+proc buffer_path {driver_net corners} {
+  lassign [lindex $corners 0] x y
+  if {$driver_net eq $::tap_net} {
+    # Spread the branch heads over rows beside the tap: their wide nets
+    # starting in one global-route cell overran its edges (GRT-0228)
+    set slot [incr ::tap_slots]
+    set x [expr {$x + ($slot / 12) * [um 4.32]}]
+    set y [expr {$y + ($slot % 12 - 6) * [um 2.16]}]
+  }
+  set buffers [list [trunk_buffer_at $x $y]]
+  foreach point [path_points $corners [um $::trunk_step]] {
+    lappend buffers [trunk_buffer_at {*}$point]
+  }
+  [[lindex $buffers 0] findITerm A] connect $driver_net
+  foreach from [lrange $buffers 0 end-1] to [lrange $buffers 1 end] {
+    trunk_net [$from findITerm Y] [$to findITerm A]
+  }
+  return $buffers
+}
+
+# Put a chain of delay buffers at a point ahead of a buffer's input
+proc delay_ahead {buffer count x y} {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  set added {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend added [trunk_buffer_at $x $y]
+  }
+  [[lindex $added 0] findITerm A] connect $net
+  foreach from [lrange $added 0 end-1] to [lrange $added 1 end] {
+    trunk_net [$from findITerm Y] [$to findITerm A]
+  }
+  trunk_net [[lindex $added end] findITerm Y] $input
+  return $added
+}
+
+# Estimate the trunk's wires at the width of its rule, which the platform's
+# layer figures do not cover: a pi model and an Elmore delay for each
+# two-pin trunk net, from the Manhattan distance of its pins
+proc trunk_parasitics {} {
+  foreach net $::trunk_nets {
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    lassign [pin_xy $driver] dx dy
+    lassign [pin_xy $load] lx ly
+    set length [expr {max(1.0, (abs($dx - $lx) + abs($dy - $ly)) / double($::dbu))}]
+    set resistance [expr {$length * $::trunk_wire_resistance}]
+    set capacitance [expr {$length * $::trunk_wire_capacitance}]
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    set pin_cap [get_property [get_lib_pins "[[[$load getInst] getMaster] getName]/[[$load getMTerm] getName]"] capacitance]
+    sta::set_pi_model $driver_name [expr {$capacitance / 2.0}] $resistance [expr {$capacitance / 2.0}]
+    sta::set_elmore $driver_name $load_name [expr {$resistance * ($capacitance / 2.0 + $pin_cap)}]
+  }
+}
+
+proc estimate_clock_parasitics {} {
+  estimate_parasitics -placement
+  trunk_parasitics
+}
+
+proc nearest_channel {x} {
+  set best 0
+  for {set index 1} {$index < [llength $::channel_xs]} {incr index} {
+    if {abs([lindex $::channel_xs $index] - $x) < abs([lindex $::channel_xs $best] - $x)} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+proc zone_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# Corners of a path from the tap to a point: straight within the column,
+# else across the column to the channel beside it, and on to a farther
+# channel along the middle or the south channel, whichever is shorter
+proc zone_corners {x y} {
+  set tap [list $::tap_x $::tap_y]
+  if {$x > $::west_channel_x && $x < $::east_channel_x} {
+    return [list $tap [list $x $::tap_y] [list $x $y]]
+  }
+  set side_x [expr {$x < $::tap_x ? $::west_channel_x : $::east_channel_x}]
+  if {abs($x - $side_x) <= 2 * $::half_channel} {
+    return [list $tap [list $side_x $::tap_y] [list $side_x $y] [list $x $y]]
+  }
+  set best ""
+  foreach channel_y [list $::middle_channel_y $::south_channel_y] {
+    set length [expr {abs($::tap_y - $channel_y) + abs($channel_y - $y)}]
+    if {$best eq "" || $length < $best_length} {
+      set best $channel_y
+      set best_length $length
+    }
+  }
+  list $tap [list $side_x $::tap_y] [list $side_x $best] [list $x $best] [list $x $y]
+}
+
+# Keep the trunk as built: the tree builder's long-net repair and the later
+# repairs would buffer its long nets again on their own estimates
+proc freeze_trunk {flag} {
+  foreach net $::trunk_nets {
+    $net setDoNotTouch $flag
+  }
+  foreach inst [$::block getInsts] {
+    if {[string match clock_trunk_buffer_* [$inst getName]]} {
+      $inst setDoNotTouch $flag
+    }
+  }
+}
+
+# Give the trunk's long nets wide wires on M6 and M7, for the detailed
+# router alone: with any net on the rule, the global router stopped at once
+# (GRT-0228, an edge usage of 65,446 against 3,300) whether the rule set
+# width, spacing or both and on M7 alone. The delay chains at the tap stay
+# at the default width.
+proc widen_trunk {} {
+  create_ndr -name clock_trunk \
+    -width [list M6 $::trunk_ndr_width M7 $::trunk_ndr_width] \
+    -spacing [list M6 $::trunk_ndr_spacing M7 $::trunk_ndr_spacing]
+  set widened 0
+  foreach net $::trunk_nets {
+    set driver [$net getFirstOutput]
+    set longest 0
+    foreach iterm [$net getITerms] {
+      if {$driver eq "NULL" || $iterm eq $driver} {
+        continue
+      }
+      lassign [pin_xy $driver] dx dy
+      lassign [pin_xy $iterm] lx ly
+      set longest [expr {max($longest, abs($dx - $lx) + abs($dy - $ly))}]
+    }
+    if {$longest >= [um $::trunk_ndr_min_length]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr widened
+    }
+  }
+  puts "clock trunk: $widened of [llength $::trunk_nets] trunk nets on the wide rule"
+}
+
+# Measure the pins' arrivals
+proc partition_arrivals {} {
+  estimate_clock_parasitics
+  set arrivals {}
+  foreach entry $::partition_clock_pins {
+    set pin [lindex $entry 0]
+    dict set arrivals [[$pin getInst] getName] [mid_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  }
+  return $arrivals
+}
+
+# Register clock pins below a net, through clock buffers and gates
+proc zone_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc zone_arrival {zone} {
+  set sum 0.0
+  set count 0
+  foreach name [zone_sinks [$::block findNet clock_trunk_zone_$zone]] {
+    set pin [get_pins $name]
+    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    incr count
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+
+# Take the first count buffers off a chain that starts on the tap net
+proc trim_chain {buffers count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set first [lindex $buffers 0]
+    set next [lindex $buffers 1]
+    set inner [[$first findITerm Y] getNet]
+    set input [$next findITerm A]
+    $input disconnect
+    $input connect $::tap_net
+    set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $inner]
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $inner
+    set buffers [lrange $buffers 1 end]
+  }
+  return $buffers
+}
+
+# Mean of the pins' arrivals midway between early and late
+proc mean_arrival {names} {
+  set sum 0.0
+  foreach name $names {
+    set pin [get_pins $name]
+    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  expr {[llength $names] ? $sum / [llength $names] : 0.0}
+}
+
+# Delay the ungated register tree of each zone to meet the registers behind
+# its clock gates. Given its roots, the tree builder balances neither
+# against the other.
+proc balance_gated {} {
+  dict for {zone buffers} $::zone_buffers {
+    set regs_net [$::block findNet clock_trunk_zone_${zone}_regs]
+    if {$regs_net eq "NULL"} {
+      continue
+    }
+    set regs_root [[$regs_net getFirstOutput] getInst]
+    set step $::per_buffer
+    set count 0
+    for {set round 0} {$round < 3} {incr round} {
+      estimate_clock_parasitics
+      set regs [lsort [zone_sinks $regs_net]]
+      set all [zone_sinks [$::block findNet clock_trunk_zone_$zone]]
+      set gated [lmap name $all {expr {[lsearch -exact -sorted $regs $name] >= 0 ? [continue] : $name}}]
+      if {![llength $gated]} {
+        break
+      }
+      set regs_mean [mean_arrival $regs]
+      set gated_mean [mean_arrival $gated]
+      if {$round > 0 && $count > 0} {
+        set step [expr {max(5.0, ($regs_mean - $first_mean) / $count)}]
+      } else {
+        set first_mean $regs_mean
+      }
+      set extra [expr {int(round(($gated_mean - $regs_mean) / $step))}]
+      puts [format "clock trunk: zone %s, %d ungated registers at %.1f ps, %d gated at %.1f ps, %d more buffers" \
+        $zone [llength $regs] $regs_mean [llength $gated] $gated_mean $extra]
+      if {$extra <= 0} {
+        break
+      }
+      lassign [$regs_root getLocation] x y
+      delay_ahead $regs_root $extra $x $y
+      incr count $extra
+    }
+  }
+}
+
+# Delay each zone so that its flops meet the partitions' flops, which lie
+# the partition's own insertion behind its pin, by buffers at the head of
+# its branch. Each zone's delay per buffer is measured on the round before.
+# Called after the trees are built.
+proc delay_top_tree {} {
+  freeze_trunk 0
+  balance_gated
+  set goal [expr {$::pin_mean + $::partition_latency_ps}]
+  set delays [dict create]
+  set steps [dict create]
+  dict for {zone buffers} $::zone_buffers {
+    dict set delays $zone 0
+    dict set steps $zone $::per_buffer
+  }
+  set last [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_clock_parasitics
+    set changed 0
+    dict for {zone buffers} $::zone_buffers {
+      set arrival [zone_arrival $zone]
+      set count [dict get $delays $zone]
+      if {[dict exists $last $zone] && [dict get $last $zone count] != $count} {
+        set step [expr {($arrival - [dict get $last $zone arrival]) / ($count - [dict get $last $zone count])}]
+        dict set steps $zone [expr {max(5.0, $step)}]
+      }
+      dict set last $zone [dict create arrival $arrival count $count]
+      set wanted [expr {max(0, $count + int(round(0.8 * ($goal - $arrival) / [dict get $steps $zone])))}]
+      puts [format "clock trunk: round %d, zone %s flops at %.1f ps against %.1f ps, %d delay buffers, %d wanted" \
+        $round $zone $arrival $goal $count $wanted]
+      if {$wanted > $count} {
+        dict set ::zone_buffers $zone [concat [delay_ahead [lindex $buffers 0] [expr {$wanted - $count}] $::tap_x $::tap_y] $buffers]
+      } elseif {$wanted < $count} {
+        dict set ::zone_buffers $zone [trim_chain $buffers [expr {$count - $wanted}]]
+      } else {
+        continue
+      }
+      dict set delays $zone $wanted
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  freeze_trunk 1
+}
