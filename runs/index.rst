@@ -297,3 +297,25 @@ after detailed routing from extraction. Area is cells and macros.
      - 2,557 router violations after iteration 2
      - 15,579.2 um2 cells, 75.9% of the core
      - suwannee_tm-run11.rst
+   * - clock trial 8
+     - suwannee_tm
+     - as run 10's placement, views of port_sched run 13
+     - clock build and balance, stopped before setup repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - suwannee_tm-clock-trunk.rst
+   * - IR grid trial
+     - suwannee_tm
+     - as run 11's floorplan
+     - power grid (flow estimate on a fresh pdn stage: 6.98 mV VDD, 6.42 mV VSS at the partitions)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - suwannee_tm-ir-drop.rst

@@ -76,6 +76,18 @@ the specification derives the die outline from it: partition 137.376 x
   drop, DRC, LVS (132 shorts), slack (setup -46.6 ps at SS, hold -64.5 ps
   at FF), clocks and electrical (`runs/suwannee_tm-run11-signoff.txt`).
 
+- Since run 11: the limits locked at RTL freeze (cells 128,000 and 130,000,
+  die-area goals) and both outlines fixed in the floorplan settings; the
+  top's clock stage redesigned as a trunk and zone trees and tried at the
+  clock-tree stage on run 10's placement (`runs/suwannee_tm-clock-trunk.rst`);
+  the top's grid given centre pairs along the partitions' supply pins
+  (flow estimate only, `runs/suwannee_tm-ir-drop.rst`); flat timing that
+  lists the endpoints inside each partition copy, and the whole design's
+  offset table in the integration notes; the cause of the partition's
+  DRT-1231 found in the route stage's wires (the routed ECO stays off);
+  the fairness model and the bench's survivors (above and below). No top
+  run has been routed with these changes.
+
 Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and
 partition run 13's sign-off run ran at commit 3341090 with a clean working
@@ -99,15 +111,15 @@ tree (`runs/port_sched-run13.rst`).
 | partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 13's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
-| top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS) | check-clock-suwannee_tm, run 11 |
+| top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 774.9 ps with the new clock stage on run 10's placement, before setup repair | check-clock-suwannee_tm, run 11; clock trial 8 (`runs/suwannee_tm-clock-trunk.rst`) |
 | top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
 | top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 6: 12.71% | check-hold-buffers-suwannee_tm, run 11 |
 | top SLVT share | under 25% | 11.7% after the ECO | check-cells-suwannee_tm, run 11 |
 | top routing | no violation | 2,557 router violations after iteration 2, where the route stops (run 7: 7,863 after iteration 2) | suwannee_tm run 11 |
 | top setup and hold, sign-off | met | setup -46.6 ps at SS (69 endpoints), hold -64.5 ps at FF (456 endpoints) | signoff slack, suwannee_tm run 11 |
-| top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps | check-clock-suwannee_tm, run 11 |
-| top flat timing across the hierarchy | met; skew 100 ps | setup -36.5 ps at SS; hold -94.7 ps at FF at a DRAM request register; core_clk skew 203.7 ps (704.7 to 908.4 ps) | `make flat-timing`, run 11 with partition run 13 |
-| top static IR drop | 2% | 6.27% VDD, 7.43% VSS, at u_port1 (run 6: 36.2% and 21.6%) | signoff ir, suwannee_tm run 11 |
+| top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps (run 11); 254.2 ps; 13.7 ps with the new clock stage, placement estimate | check-clock-suwannee_tm, run 11 and clock trial 8 |
+| top flat timing across the hierarchy | met; skew 100 ps | setup -36.5 ps at SS at the top, and -2.2 ps inside u_port0 (u_port1 -0.4, u_port5 -0.5 ps); hold -94.7 ps at FF at a DRAM request register; core_clk skew 203.7 ps (704.7 to 908.4 ps) | `make flat-timing`, run 11 with partition run 13 (partition endpoints: functional mode at SS only) |
+| top static IR drop | 2% | 6.27% VDD, 7.43% VSS, at u_port1 (run 6: 36.2% and 21.6%); grid of commit ac82f1a: flow estimate 6.98 mV VDD, 6.42 mV VSS at the partitions, sign-off not run | signoff ir, suwannee_tm run 11; `runs/suwannee_tm-ir-drop.rst` |
 | top scan | every chain flushes | 17 chains, 0 mismatches | `make scan-flush-suwannee_tm` on run 11's final.v with partition run 13's |
 
 What is closed: the specification, interface, integration and review
@@ -134,24 +146,30 @@ there, and its 17 scan chains flush.
 
 What is open, each also in `signoff/pending` where sign-off judges it:
 - Partition: signed off with thin margins (setup +0.025 ps, hold +0.124
-  ps), from the threshold-voltage ECO alone. The routed ECO, which gave
-  hold +6.51 ps before routing, cannot route its changes: in runs 11 and 12
-  the router stopped in its second iteration with DRT-1231 (no access
-  point) on the scan enable pin of
-  `u_descriptor.u_activate_queue.entry[5]` or the scan input of
-  `u_descriptor.g_bank[1].u_queue.row[1]`, with useful skew and without it.
-  The cause is not found, and the partition's routed ECO is off
-  (`flow/port_sched_eco_settings.tcl`). Flat timing across the hierarchy
-  may read hold inside a partition a few ps worse than the partition alone.
-  The flat run with run 13's views (top run 11) lists the worst hold of
-  each clock, and those lie at the top's registers, so whether an endpoint
-  inside a partition misses is not shown. Run 10's miss (-54.8 ps) was not
-  repeated in run 11, whose threshold-voltage ECO alone came to -0.31 ps;
-  why run 11's routed result is so much better is not known.
+  ps), from the threshold-voltage ECO alone. The rebuild at the fixed
+  outline repairs setup to a 5 ps margin (`eco_setup_margin`). The routed
+  ECO, which gave hold +6.51 ps before routing, stopped in runs 11 and 12
+  with DRT-1231 (no access point) on the scan pins of two flops. The route
+  stage's wires run over the M2 pin strips of 293 nets' SDFH pins across
+  global-route cell lines, and a router worker that holds such a cut end
+  finds the pin without an access point; the routed ECO now reroutes those
+  nets (commit b15b2c1, `runs/port_sched-eco-route-drt1231.rst`), but no
+  run has finished its detailed route with the change (two attempts ended
+  for memory), so it stays off.
+- Flat timing now lists the worst endpoints inside each partition copy. On
+  run 11 with partition run 13 (functional mode, SS) it finds setup misses
+  that the top's worst hid: -2.2 ps in u_port0 (23 endpoints), -0.4 ps in
+  u_port1 and -0.5 ps in u_port5, all at
+  `u_descriptor.g_bank[1].u_queue.data[294]`; hold inside every copy is
+  +28.2 ps. The FF and shift-mode sessions were killed for memory and have
+  not been read, and the committed offset table's flat FF columns read
+  "not run", so `make offset-check` fails until it is regenerated.
 - Partition synthesis on this machine gave 63,664 logic cells, against
   62,548 for run 10 (on an earlier machine) with the same RTL and scripts,
   and the floorplan sized the partition 0.432 um wider (137.808 um) than
-  the outline that the specification derives. On this machine synthesis
+  the outline that the specification derives; both outlines are now fixed
+  in the floorplan settings, so the count no longer moves the die. On this
+  machine synthesis
   repeats exactly (a clean-clone CI run at commit 3341090 gave the same
   63,664 cells and 12,327.4 um2); the earlier machine's tools were not
   compared, so the cause is not found.
@@ -172,24 +190,34 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   -34 ps in shift mode; the removal miss has the same cause as the
   partition's (below), which run 8's hold repair no longer shares.
 - The insertion delay target of 600 ps is missed at the top: 908.4 ps in
-  run 11. On run 10's tree, which run 11 routes, the latest top flop's
-  clock passes the trunk's chain at the southwest pin (66 ps), the tree
-  builder's own wire buffers to the center column (228 ps), eight delay
-  buffers that balance the register tree against the gated branches (163
-  ps) and 13 tree levels (463 ps) (`runs/suwannee_tm-run11.rst`). The
-  partitions' flops lie about 300 ps behind their pins, so the trunk may
-  take about 270 ps to the farthest pin, about 0.31 ps/um over 880 um: that
-  needs the trunk on M6 and M7 at double width, as planned (0.48 ps/um on
-  M5 now), and a top tree that starts from a trunk tap in the center
-  column.
-- The top's tree is uneven: the ungated register branches land 40 to 130 ps
-  behind the clock-gated ones (the tree builder's delay buffers overshoot),
-  and the south-row ports' departure registers stand in a column up to 134
-  um tall, so one port-clock leaf spans it (309 ps of clock slew at sign-off
-  in run 6). The trials are in `runs/suwannee_tm-run7.rst`; none fixed it.
+  run 11, whose tree started at the pin and spread over the whole die. The
+  clock stage is now redesigned (`runs/suwannee_tm-clock-trunk.rst`): a
+  BUFx16f trunk every 200 um to a tap in the column and on to each
+  partition pin, and 14 zones of the top's registers, each driven from the
+  tap and built as trees of their own, delayed to the partitions' mean
+  flop. On run 10's placement, before setup repair and not yet routed, the
+  partition pins arrive within 13.7 ps (run 11: 48.3 ps) and the top's
+  registers at 487.6 to 640.1 ps from the 1st to the 99th percentile, but
+  check-clock still reads insertion 774.9 ps and skew 254.2 ps, from
+  gated registers of refill lane 3 and head slices 6 and 7 that stand
+  scattered in the channel between the east partition rows. The
+  partitions' latest flops come near 619 ps, since the partition's own
+  tree takes 328.8 ps against the 200 ps planned. The trunk's 0.16 um rule
+  on M6 and M7 stops the global router (GRT-0228), so it is put on the long
+  trunk nets just before detailed routing; that has not been routed. No
+  top run has been made with the new stage.
+- The odd ports' departure registers stand in a column beside their
+  south-row partition, so one port-clock leaf spans it: on the trial above
+  port_clk1, 3, 5 and 7 registers lie 57 to 161 ps from their mean against
+  30 ps, where the even ports' lie within 4 ps.
 - Top static IR drop: run 11 reads 6.27% on VDD and 7.43% on VSS at
   sign-off, both inside u_port1's footprint, against 2% at the top (run 6:
-  36.2% and 21.6%). Where in the grid the drop builds up was not read.
+  36.2% and 21.6%). The drop built up along the partitions' 0.12 um M5
+  supply pins, since the analysis draws each partition's current at the
+  middle of its pins. The grid now has centre pairs there (commit
+  ac82f1a): the flow's estimate on a fresh pdn stage reads 6.98 mV on VDD
+  and 6.42 mV on VSS at the partitions, against 34.9 mV on run 11's grid
+  (`runs/suwannee_tm-ir-drop.rst`). Sign-off has not run on it.
 - Sizes: the partition synthesizes to about 64,000 logic cells and the top
   to about 65,000, about three times the first estimates of 22,000 and
   14,000. The planned sizes are corrected to the frozen RTL (specification,
@@ -216,7 +244,11 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   - 15 inverts one SRAM address bit on reads, writes and the init sweep
     alike, which only permutes the rows.
   - 23 changes a segment's search result only when `low_any` hides that
-    result (read from the mutated netlist, not proved).
+    result. `make low-first-proof` (k-induction) proves the search result
+    unchanged whatever `low_first` holds while `low_any` is clear; that
+    this mutant is that spot was read from sign-off's mutated netlist.
+    Sign-off's own equivalence step did not finish on that run (killed for
+    memory), so it still counts 23.
   - 95 needs a prefetch register loaded but not valid; `loaded` is set only
     on a valid entry and every clear clears both.
   - 9 opens the enqueue queue's clock gate, so the entry after the tail is
@@ -228,8 +260,12 @@ What is open, each also in `signoff/pending` where sign-off judges it:
     release rewrites it, that is within 9 cycles of the grant that frees the
     slot; with the top's head latency of 3 the fastest answer (sent the
     cycle after its request is taken) is decided 11 cycles after the grant.
-    A top with a head latency of 5 or more, which the interface allows, or a
-    partition bench would reach it.
+    The unit bench run `fastrefill` (head latency 6, the longest the
+    interface allows, with answers 1 to 3 cycles after the request is
+    taken) fails on a scratch copy of the RTL with this mutant, and the
+    partition's sign-off configuration now lists it as an extra bench;
+    sign-off's mutant check has not yet run with it, and a release run
+    leaves extra benches out.
   - 105 lets a weight command issue during the init sweep, and none reaches
     a partition then: the APB bridge sees `core_ready` fall within the
     40 ns minimum core reset and refuses accesses, the reset flushes the
@@ -241,24 +277,37 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   Weaknesses: the catch of 7 rests on timing that the pins do not show:
   port 3's answer lands in refill entry 13 in one of the fourteen held
   bursts of `weights`, where port 2's head-cell bank writes slowly enough;
-  the catch of 22 rests on the exact hold-off of ten port edges; the
-  catches of 100 depend on where bank 0's write-queue pointer stands after
-  the earlier traffic; the RTL assertions catch some mutants in the bench, but
-  the mutant check reads the RTL without them; `bucket` must start at
-  V = 0; and the sweep now takes each flow number through four ports, not
-  eight, so an instance sees half of its flows there.
+  the catch of 22 rests on the hold-off of ten port edges, which the
+  interface now states as exact; the catches of 100 depend on where bank
+  0's write-queue pointer stands after the earlier traffic; the RTL
+  assertions catch some mutants in the bench, but the mutant check reads
+  the RTL without them. `bucket` now starts its wrapped search from V at
+  bucket 37, and `sweep` takes every flow of every port.
 - The bench runs' lengths: `corners` cannot fall below about 33,000 core
   cycles while mutant 16 of the top draw (bit 14 of port 3's statistic in
   the register block's read mux) must stay caught, so ENQ_PORT_ERR's
   saturation and the fine-tag case run beside its long port run. All runs
-  together take 160,094 core cycles, 23% fewer than the 207,732 at commit
-  7cd9f5b. Signoff's bench sum read 35.3 s against 43.0 s for that commit
-  when run back to back; on the busier machine of the same day it read 39
-  to 50 s, and 60.5 s for that commit.
-- The bench's fairness check rebuilds V from the pins as a range; three
-  trial traffic mixes made that model report V below its range on the
-  unchanged RTL (the third: `order` draining with every MAC at full rate),
-  and were left out of the runs undiagnosed.
+  together take 167,110 core cycles (160,094 before `sweep` took every
+  flow of every port). Signoff's bench run read 41 s on a machine at load
+  20, and the partition's bench with `fastrefill` 43 s, over the 40 s at
+  which sign-off notes that gate-level and mutant runs slow down.
+- The bench's fairness check rebuilds V from the pins as a range. The model
+  bounded V by each backlogged flow's tag plus one calendar turn, but a
+  light flow whose increments stay short of V's advance across its
+  reinsertions falls further behind each round until its tag goes stale
+  and restarts at V (specification, Grant). When `order` drained with
+  every MAC at full rate, flow 454 of port 6 came back 146 buckets behind
+  V. The model now follows that restart and bounds V by the highest tag
+  bucket inserted (commit f65ef7e), `order` drains at full rate, and the
+  specification's fairness bound now holds over intervals in which no tag
+  goes stale. A mix in which refill answers park flows still fails
+  (`+test=order +seed=1 +fair_latency=30`), because the model takes a flow
+  granted seven grants ago as back in the calendar while the pins do not
+  show when a parked flow wakes. It stays out of the runs as a listed miss.
+  A scratch model that takes an answer as decided 4 cycles after the pins
+  (read from the RTL, not documented) passed that run with all 1,048 parks
+  and failed with seed 2 and random request readiness (grant 25), which
+  was not diagnosed, so it was not committed.
 - Partition runs 10 and 11 and top runs 6 to 9 ran their later stages by
   hand or with `make -o` on the committed scripts, where a settings change
   would have rebuilt earlier stages unchanged (see their records). Run 11
@@ -285,7 +334,7 @@ package rumur). Only SIGNOFF PASS is signed off.
 | `make bench` | builds the bench once and runs its twelve runs on the RTL |
 | `make model` | the two Murphi models and the performance model (outside CI) |
 | `make place-port_sched` | partition from synthesis to detailed placement |
-| `make cts-<level>`, `groute-<level>`, `route-<level>`, `eco-<level>`, `eco-route-<level>`, `final-<level>`, `gds-<level>` | the later stages: clock tree and setup repair, global route, hold repair with fill and detailed route, setup repair by threshold-voltage swaps on the routed database, slew, setup and hold repair with every move on the routed database and routing of the changed nets (each ECO a copy where the level has no settings for it), extraction and final views, GDS by KLayout |
+| `make cts-<level>`, `groute-<level>`, `route-<level>`, `eco-<level>`, `eco-route-<level>`, `final-<level>`, `gds-<level>` | the later stages: clock trunk and trees (`clock_build.odb`), then their balance and setup repair in a session of their own, global route, hold repair with fill and detailed route, setup repair by threshold-voltage swaps on the routed database, slew, setup and hold repair with every move on the routed database and routing of the changed nets (each ECO a copy where the level has no settings for it), extraction and final views, GDS by KLayout |
 | `make abstract-port_sched` | the partition's LEF and its SS, FF and TT Liberty, one corner per session, from the routed database (`ABSTRACT_SOURCE=clock_tree` for early views) |
 | `make place-suwannee_tm` | top from synthesis to detailed placement, with the partition's views |
 | `make check-floorplan-port_sched` | floorplan and scan targets on the placed partition |
@@ -296,8 +345,11 @@ package rumur). Only SIGNOFF PASS is signed off.
 | `make check-hold-buffers-<level>` | hold buffer area against the standard-cell area |
 | `make check-cells-<level>` | SLVT share, utilization and cells by kind |
 | `make offset-table-<level>` | the offset table at SS and FF, with slack on both sides of every scheduled element |
-| `make flat-timing` | setup and hold of the top with every partition copy, and skew across the hierarchy |
-| `make check-faults` | runs each of the five checks above on its fault case, which it must fail |
+| `make offset-table` | the offset table of the whole design (both levels' own runs and the flat run, at SS and FF) into `OFFSET_DIR` (default `build/offset_table`) |
+| `make offset-check` | regenerates it and compares it with the copy in `doc/integration.rst`, within 0.1 ps |
+| `make flat-timing` | setup and hold of the top with every partition copy, the worst setup and hold endpoint inside each partition copy, and skew across the hierarchy; each session writes its offset table to `FLAT_DIR` |
+| `make check-faults` | runs each of the checks above on its fault cases (seven), which it must fail |
+| `make low-first-proof` | the calendar's `low_first` property proof (k-induction) and its fault case |
 | `make signoff` | in a clean checkout: both levels to GDS, `signoff run` on each, the project checks above, the fault cases and the hand-off views (`scripts/signoff.sh`; `KEEP_BUILD=1` reuses build/); outside CI |
 | `make handoff-port_sched`, `make handoff-suwannee_tm`, `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, routed netlist, SPEF and SDC of a level under `build/handoff/<level>` with SHA256SUMS |
 
