@@ -179,3 +179,93 @@ that covers it.
      - Weight writes pass the descriptor arbiter like enqueues and merge
        into the flow's in-flight entry.
      - ``test=weights``, ``make model`` (pipeline)
+
+The implementation was read again after top run 11, from its records,
+pictures, floorplan, clock trunk and constraint scripts. Rows I1 to I10
+come from that reading; nothing was run for it. Each row names the run or
+check that covers the fix, or says that it is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - covered by
+   * - I1
+     - The top's register tree starts at the southwest pin and spans the
+       whole die: 908.4 ps of insertion, 203.7 ps of skew and the partition
+       pins 48.3 ps apart.
+     - high
+     - A BUFx16f trunk every 200 um to a tap in the column and on to each
+       partition pin, and 14 zones of the top's registers, each driven from
+       the tap and built as trees of their own.
+     - clock trial 8 (``runs/suwannee_tm-clock-trunk.rst``), pins 13.7 ps
+       apart; insertion and skew still open
+   * - I2
+     - The plan's double-width trunk rule is not legal on M6 and M7, whose
+       width tables allow 0.032 um and then 0.16 um.
+     - medium
+     - A 0.16 um rule at 0.072 um spacing. The global router stops on any
+       rule (GRT-0228), so the rule goes on the trunk's long nets before
+       detailed routing.
+     - not yet routed
+   * - I3
+     - The partition's own tree takes 328.8 ps against the 200 ps planned,
+       so the partitions' latest flops lie near 619 ps with the new trunk.
+     - high
+     - The partition's tree is to be designed at its next build.
+     - open
+   * - I4
+     - The top's cells pack around the head banks, and refill lane 3 and
+       head slices 6 and 7 stand scattered in the channel between the east
+       partition rows, where the route fails most and the gated trees are
+       long.
+     - high
+     - Placement by the data flow that the specification gives.
+     - open
+   * - I5
+     - Static IR drop at the top reads 6.27% on VDD, built up along the
+       partitions' 0.12 um M5 supply pins.
+     - high
+     - Centre pairs of M6 and M8 straps along each partition row's pins,
+       and M7 pairs every 10.8 um.
+     - flow estimate 6.98 mV (``runs/suwannee_tm-ir-drop.rst``); sign-off
+       not run
+   * - I6
+     - The top repairs no hold after routing, and the threshold-voltage ECO
+       may swap the BUFx2 cells that hold repair placed.
+     - medium
+     - Not yet done.
+     - open
+   * - I7
+     - Flat timing listed only each clock's worst endpoint, so a miss inside
+       a partition behind the top's worst was not shown.
+     - medium
+     - Flat timing reports the worst endpoints of each partition copy and
+       counts a miss there.
+     - ``make flat-timing``: -2.2 ps inside u_port0 at SS (run 11 with
+       partition run 13)
+   * - I8
+     - The partition signs off with 0.025 ps of setup and 0.124 ps of hold,
+       and its routed ECO stops with DRT-1231.
+     - medium
+     - The ECO repairs setup to 5 ps. The DRT-1231 cause is the route
+       stage's wires over M2 pin strips across global-route cell lines, and
+       the routed ECO reroutes those nets.
+     - ``runs/port_sched-eco-route-drt1231.rst``; the routed ECO stays off
+       until a route finishes with it
+   * - I9
+     - The fairness bound claimed that the lag window keeps every lag, but
+       a flow whose lag passes one turn restarts at V and loses it.
+     - low
+     - The bound is stated for intervals in which no tag goes stale.
+     - ``test=order`` (full-rate drain)
+   * - I10
+     - Both levels synthesize to about three times their planned cell
+       counts.
+     - low
+     - The planned sizes are corrected to the frozen RTL, with their cause.
+     - synthesis of both levels
