@@ -171,11 +171,11 @@ ir-estimate-%: $(LIB_DIR)/.unzipped
 ABSTRACT_SOURCE ?= final
 ABSTRACT_DB := build/port_sched/$(ABSTRACT_SOURCE).odb
 build/port_sched/port_sched.lef build/port_sched/port_sched_SS.lib &: $(ABSTRACT_DB) \
-    $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched))
+    $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched)) | $(LIB_DIR)/.unzipped
 	$(call run_stage,port_sched,abstract_SS,abstract.tcl,CORNER=SS ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
-build/port_sched/port_sched_FF.lib: $(ABSTRACT_DB) $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched))
+build/port_sched/port_sched_FF.lib: $(ABSTRACT_DB) $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched)) | $(LIB_DIR)/.unzipped
 	$(call run_stage,port_sched,abstract_FF,abstract.tcl,CORNER=FF ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
-build/port_sched/port_sched_TT.lib: $(ABSTRACT_DB) $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched))
+build/port_sched/port_sched_TT.lib: $(ABSTRACT_DB) $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_port_sched)) | $(LIB_DIR)/.unzipped
 	$(call run_stage,port_sched,abstract_TT,abstract.tcl,CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
 
 # Floorplan and scan check on the placed design (global placement onwards)
