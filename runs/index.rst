@@ -319,3 +319,14 @@ after detailed routing from extraction. Area is cells and macros.
      - not routed
      - not read
      - suwannee_tm-ir-drop.rst
+   * - placement trials 1 and 2
+     - suwannee_tm
+     - as run 9's netlist, views of port_sched run 13
+     - global placement fenced by the specification's regions, then a global route probe (not committed)
+     - not comparable (no buffers)
+     - not read
+     - not read
+     - 1,218 and 908 tracks (run 9: 2)
+     - not routed
+     - not read
+     - suwannee_tm-placement-dataflow.rst

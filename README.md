@@ -206,6 +206,14 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   on M6 and M7 stops the global router (GRT-0228), so it is put on the long
   trunk nets just before detailed routing; that has not been routed. No
   top run has been made with the new stage.
+- The top's route fails most in the channel between the east partition
+  rows (x 575 to 605 um), where refill lane 3's logic stands: 1,386 of the
+  1,606 nets routed there have a cell inside it and 108 pass through
+  (`runs/suwannee_tm-placement-dataflow.rst`). Fencing the top's units in
+  the specification's regions put every unit in place but ended global
+  routing with 908 to 1,218 tracks of overflow against run 9's 2, with 49%
+  more wire, since refill-to-slice nets then cross the banks; it was not
+  adopted, and the top's placement stays as it was.
 - The odd ports' departure registers stand in a column beside their
   south-row partition, so one port-clock leaf spans it: on the trial above
   port_clk1, 3, 5 and 7 registers lie 57 to 161 ps from their mean against
