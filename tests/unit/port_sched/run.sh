@@ -12,8 +12,13 @@ seeds=${SEEDS:-"1 2 3"}
 buckets=${CAL_BUCKETS:-128}
 mkdir -p "$build"
 
+sized=""
+if [ "$buckets" != 128 ]; then
+  sized="+define+PORT_SCHED_SIZED"
+fi
+
 echo "building bench in $build with $buckets calendar buckets"
-verilator --binary -GCAL_BUCKETS="$buckets" --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary -GCAL_BUCKETS="$buckets" $sized --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_port_sched --Mdir "$build/obj" -o tb_port_sched \
   -I"$root/rtl/common" \
   "$root"/tb/models/*.sv "$root"/rtl/common/*.sv "$root"/rtl/port_sched/*.sv \

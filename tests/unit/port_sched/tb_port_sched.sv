@@ -53,19 +53,21 @@ module tb_port_sched #(
   logic        dep_credit = 1'b0;
   logic [1:0]  scan_out;
 
-  // Partition, with the calendar size overridden only when it is not the default
-  // The sign-off flow builds benches whose design keeps its own parameters.
+  // Partition, with the calendar size overridden only under PORT_SCHED_SIZED.
+  // Sign-off's mutant runs build the bench on a netlist without parameters,
+  // where any override fails to elaborate, even in a branch not taken.
   logic       scan_en = 1'b0;
   logic       test_mode = 1'b0;
   logic [1:0] scan_in = '0;
 
-  if (CAL_BUCKETS == 128) begin : g_default
-    port_sched dut (.*);
-  end else begin : g_sized
-    port_sched #(
-      .CAL_BUCKETS (CAL_BUCKETS)
-    ) dut (.*);
-  end
+`ifdef PORT_SCHED_SIZED
+  port_sched #(
+    .CAL_BUCKETS (CAL_BUCKETS)
+  ) dut (.*);
+`else
+  port_sched dut (.*);
+  initial if (CAL_BUCKETS != 128) $fatal(1, "CAL_BUCKETS %0d needs +define+PORT_SCHED_SIZED", CAL_BUCKETS);
+`endif
 
   // Test settings
   string test_name;
