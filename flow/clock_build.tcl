@@ -95,6 +95,209 @@ if {[llength $partition_clock_pins]} {
   lappend extra_tree_args -clk_nets [join $tree_nets " "]
 }
 
+# Drive the partition's core clock from a strong buffer at its pin through
+# a buffered branch to each group of clock gates and to each region of the
+# ungated registers, each by the shortest path. The tree builder then builds
+# only below the gates and in each region, and the balancing stage delays
+# the early branches. Given the pin alone, it ran every gate through an
+# H-tree from the middle of the partition, and the pin's driver carried a
+# 163 um net (partition run 13's placement: flops up to 348 ps).
+if {![info exists partition_master] && [info exists clock_pin_buffer]} {
+  set core [$block getCoreArea]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+
+  # Place a clock buffer at a point, inside the core and beside any macro.
+  # The pin lies under an SRAM, so the buffer goes to the macro's nearer
+  # side.
+  proc clock_buffer_at {name master x y} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set halo [expr {int($::macro_halo * $::dbu)}]
+    set x [expr {min(max($x, [$::core xMin]), [$::core xMax] - $width)}]
+    set y [expr {min(max($y, [$::core yMin]), [$::core yMax] - $height)}]
+    foreach box $::macro_boxes {
+      if {$x + $width > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y + $height > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+        set west [expr {[$box xMin] - $halo - $width}]
+        set east [expr {[$box xMax] + $halo}]
+        set x [expr {abs($x - $west) <= abs($x - $east) ? $west : $east}]
+      }
+    }
+    set x [expr {min(max($x, [$::core xMin]), [$::core xMax] - $width)}]
+    set y [expr {min(max($y, [$::core yMin]), [$::core yMax] - $height)}]
+    set y [expr {$y - $y % $height}]
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+  }
+
+  # Buffer a branch from the pin net to a point: a head buffer beside the
+  # pin buffer, so that the pin net stays short, then a buffer every
+  # clock_branch_step um north or south first, the last at the point.
+  # Return the net that the last buffer drives.
+  proc clock_branch {index x y} {
+    set master [[ord::get_db] findMaster $::clock_branch_buffer]
+    set px [[$::pin_buffer getBBox] xMin]
+    set py [[$::pin_buffer getBBox] yMin]
+    set length [expr {abs($y - $py) + abs($x - $px)}]
+    set count [expr {int(ceil($length / double($::clock_branch_step * $::dbu)))}]
+    set net $::pin_net
+    for {set i 0} {$i <= $count} {incr i} {
+      set along [expr {$count ? $length * $i / $count : 0}]
+      if {$along <= abs($y - $py)} {
+        set bx $px
+        set by [expr {$py + ($y > $py ? $along : -$along)}]
+      } else {
+        set bx [expr {$px + ($x > $px ? 1 : -1) * ($along - abs($y - $py))}]
+        set by $y
+      }
+      set buffer [clock_buffer_at clkbuf_branch_${index}_$i $master $bx $by]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $::block clknet_branch_${index}_$i]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+    }
+    return $net
+  }
+
+  # Put the pin buffer at the pin
+  set root_port [$block findBTerm core_clk]
+  set root_net [$root_port getNet]
+  set port_box [$root_port getBBox]
+  set pin_master [[ord::get_db] findMaster $clock_pin_buffer]
+  set pin_buffer [clock_buffer_at clkbuf_pin $pin_master \
+    [expr {([$port_box xMin] + [$port_box xMax] - [$pin_master getWidth]) / 2}] [$port_box yMin]]
+  set pin_net [odb::dbNet_create $block clknet_pin]
+  $pin_net setSigType CLOCK
+  set gate_pins {}
+  set register_pins {}
+  foreach iterm [$root_net getITerms] {
+    $iterm disconnect
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_pins $iterm
+    } else {
+      lappend register_pins $iterm
+    }
+  }
+  [$pin_buffer findITerm A] connect $root_net
+  [$pin_buffer findITerm Y] connect $pin_net
+
+  # Size the gates up. ICGx1 drove its tree's root 50 to 65 ps after its
+  # clock pin, ICGx5 about 22 ps.
+  set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+  foreach iterm $gate_pins {
+    [$iterm getInst] swapMaster $gate_master
+  }
+
+  # Group the gates that stand within clock_gate_group um of a group's
+  # first gate
+  set groups {}
+  foreach iterm $gate_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set found 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] gx gy members
+      if {abs($x - $gx) + abs($y - $gy) <= $clock_gate_group * $dbu} {
+        lset groups $i [list $gx $gy [concat $members [list $iterm]]]
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+
+  # Branch to the middle of each group
+  set tree_nets {}
+  set index 0
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set net [clock_branch [incr index] [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    foreach iterm $members {
+      $iterm connect $net
+      lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+    puts [format "clock tree: branch %d to %d clock gates around (%.1f, %.1f)" $index [llength $members] \
+      [expr {$sum_x / [llength $members] / double($dbu)}] [expr {$sum_y / [llength $members] / double($dbu)}]]
+  }
+
+  # Split the ungated registers into clock_register_regions regions, each
+  # halved across its longer side, and branch to the middle of each, where
+  # the tree builder roots its tree. One tree over the whole partition
+  # reached its far corner 170 ps after its root.
+  proc pin_box {iterms} {
+    set x_min [$::core xMax]
+    set y_min [$::core yMax]
+    set x_max [$::core xMin]
+    set y_max [$::core yMin]
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set x_min [expr {min($x_min, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+    list $x_min $y_min $x_max $y_max
+  }
+  set regions [list $register_pins]
+  while {[llength $regions] < $clock_register_regions} {
+    set region [lindex $regions 0]
+    set regions [lrange $regions 1 end]
+    lassign [pin_box $region] x_min y_min x_max y_max
+    set axis [expr {$x_max - $x_min > $y_max - $y_min ? 0 : 1}]
+    set keyed {}
+    foreach iterm $region {
+      lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    lappend regions [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}] \
+      [lmap item [lrange $keyed $half end] {lindex $item 1}]
+  }
+  set index 0
+  foreach region $regions {
+    lassign [pin_box $region] x_min y_min x_max y_max
+    set net [clock_branch regs[incr index] [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+    foreach iterm $region {
+      $iterm connect $net
+    }
+    lappend tree_nets $net
+    puts [format "clock tree: branch regs%d to %d ungated registers around (%.1f, %.1f)" $index [llength $region] \
+      [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {($y_min + $y_max) / 2.0 / $dbu}]]
+  }
+
+  # Name the nets below the branches and the other clocks' roots
+  set tree_net_names {}
+  foreach net $tree_nets {
+    lappend tree_net_names [$net getName]
+  }
+  foreach clock [all_clocks] {
+    if {[get_name $clock] eq "core_clk"} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      set port [$block findBTerm [get_name $source]]
+      if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+        lappend tree_net_names [[$port getNet] getName]
+      }
+    }
+  }
+  lappend extra_tree_args -clk_nets [join $tree_net_names " "]
+}
+
 # Build the trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$extra_tree_args
 set_propagated_clock [all_clocks]

@@ -366,6 +366,90 @@ if {[info exists rebalance_ps] && $rebalance_ps > 0} {
   move_heads $heads $rebalance_taps $mean leaf
 }
 
+# Delay the early branches of the partition's core clock by buffers ahead
+# of each branch head, to within clock_branch_margin ps of the flop mean of
+# the latest branch without delay. The delay per buffer is measured on the
+# round before.
+if {![info exists partition_master] && [info exists clock_pin_buffer]} {
+  set pin_net [$block findNet clknet_pin]
+  set pin_buffer [[$pin_net getFirstOutput] getInst]
+  set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+  set branches {}
+  foreach iterm [$pin_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set head [$iterm getInst]
+      lappend branches [dict create head $head delays {} step 20.0 \
+        sinks [lindex [clock_subtree $head] 0]]
+    }
+  }
+  lassign [$pin_buffer getLocation] pin_x pin_y
+  set pin_y [expr {$pin_y + [[$pin_buffer getMaster] getHeight]}]
+  set delay_count 0
+  for {set round 0} {$round < 5} {incr round} {
+    # Aim below the latest branch without delay, since an early branch
+    # delayed past it would set the insertion
+    estimate_clock_parasitics
+    set means {}
+    set goal 0.0
+    foreach branch $branches {
+      set mean [mean_sink_arrival [dict get $branch sinks]]
+      lappend means $mean
+      if {![llength [dict get $branch delays]]} {
+        set goal [expr {max($goal, $mean - $clock_branch_margin)}]
+      }
+    }
+    set changed 0
+    for {set i 0} {$i < [llength $branches]} {incr i} {
+      set branch [lindex $branches $i]
+      set mean [lindex $means $i]
+      set count [llength [dict get $branch delays]]
+      if {$round > 0 && $count != [dict get $branch last_count]} {
+        dict set branch step [expr {max(5.0, ($mean - [dict get $branch last_mean]) / ($count - [dict get $branch last_count]))}]
+      }
+      dict set branch last_mean $mean
+      dict set branch last_count $count
+      set wanted $count
+      if {abs($goal - $mean) > $clock_branch_tolerance} {
+        set wanted [expr {max(0, $count + int(round(0.8 * ($goal - $mean) / [dict get $branch step])))}]
+      }
+      puts [format "clock tree: round %d, branch %s, %d registers at %.1f ps against %.1f ps, %d delay buffers, %d wanted" \
+        $round [[dict get $branch head] getName] [llength [dict get $branch sinks]] $mean $goal $count $wanted]
+
+      # Add buffers on the pin side of the chain, or take them off there
+      for {} {$count < $wanted} {incr count} {
+        set buffer [odb::dbInst_create $block $delay_master delaybuf_branch_[incr delay_count]]
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block delaynet_branch_$delay_count]
+        $net setSigType CLOCK
+        set input [[lindex [concat [dict get $branch delays] [list [dict get $branch head]]] 0] findITerm A]
+        $input disconnect
+        $input connect $net
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect $pin_net
+        dict set branch delays [linsert [dict get $branch delays] 0 $buffer]
+      }
+      for {} {$count > $wanted} {incr count -1} {
+        set buffer [lindex [dict get $branch delays] 0]
+        set net [[$buffer findITerm Y] getNet]
+        dict set branch delays [lrange [dict get $branch delays] 1 end]
+        set input [[lindex [concat [dict get $branch delays] [list [dict get $branch head]]] 0] findITerm A]
+        $input disconnect
+        $input connect $pin_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      if {$wanted != [dict get $branch last_count]} {
+        incr changed
+      }
+      lset branches $i $branch
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+
 # Drive each SRAM clock pin from a buffer of its own beside the pin, and
 # join that buffer to the tap that brings the pin nearest its scheduled
 # offset against the mean flop arrival. Candidates are ranked by a simple

@@ -1,10 +1,22 @@
 # Partition settings after placement
 
-# Clock tree. SRAM clock pins join the built tree at the tap whose arrival
-# is nearest the scheduled offset; a tap's distance counts against it.
+# Clock tree. A buffer at the core_clk pin drives a branch to each group of
+# clock gates and to each region of ungated registers; the early branches
+# are delayed at the pin. SRAM clock pins join the built tree at the tap
+# whose arrival is nearest the scheduled offset; a tap's distance counts
+# against it.
 set clock_estimate_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_pin_buffer BUFx24_ASAP7_75t_SL
+set clock_branch_buffer BUFx24_ASAP7_75t_SL
+set clock_branch_step 80
+set clock_gate_cell ICGx5_ASAP7_75t_SL
+set clock_gate_group 20
+set clock_register_regions 4
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_branch_tolerance 5.0
+set clock_branch_margin 10.0
 set sram_clock_pin clk
 set sram_clock_offset -40.0
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
