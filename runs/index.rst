@@ -330,3 +330,14 @@ after detailed routing from extraction. Area is cells and macros.
      - not routed
      - not read
      - suwannee_tm-placement-dataflow.rst
+   * - 14
+     - port_sched
+     - 3eb8c54, outline fixed at 137.376 x 187.920 um
+     - GDS, views, sign-off run: SIGNOFF PASS, 28 groups pass
+     - +5.11 ps (final views, SS; sign-off +5.112 ps)
+     - 0
+     - +1.24 ps (final views; sign-off +1.498 ps)
+     - none
+     - 0 router violations after iteration 5
+     - 10,778.8 um2 cells and 3,160.1 um2 macros, 56.0% of the core
+     - port_sched-run14.rst

@@ -12,7 +12,7 @@ holds the APB registers.
 
 ![Routed top, run 11](runs/suwannee_tm_run11_route.png)
 
-![Routed partition, run 11](runs/port_sched_route.png)
+![Routed partition, run 14](runs/port_sched_run14_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints in `doc/constraints.rst`, the integration
@@ -26,18 +26,20 @@ later change, 6a1db35, starts the partition's simulation assertions after
 reset, for the top's gate-level runs; it is under `ifndef SYNTHESIS`), and
 the specification derives the die outline from it: partition 137.376 x
 187.920 um at 52.7% starting utilization, die 816.480 x 408.240 um
-(die_area_um2 333,319.8). The partition is signed off (SIGNOFF PASS, run
-13); the top is not (SIGNOFF OPEN, run 11).
+(die_area_um2 333,319.8), now fixed in the floorplan settings. The
+partition is signed off (SIGNOFF PASS, run 14); the top is not (SIGNOFF
+OPEN, run 11).
 
-- The partition's latest result is run 13: **SIGNOFF PASS**, 27 groups
-  passing, setup +0.025 ps at SS, hold +0.124 ps, power 35.67 mW
-  (`runs/port_sched-run13.rst`, sign-off run at commit 3341090, RTL
-  3eb8c54). It finishes run 11's routed database (rebuilt by `make` from
-  an empty build folder, see `runs/port_sched-run11.rst`) with the
-  threshold-voltage ECO alone, now in two rounds of setup repair and with
-  a slew pass; the routed ECO is off for the partition, since in runs 11
-  and 12 its router stopped with DRT-1231 (`runs/port_sched-run12.rst`).
-  The margins are thin: 0.025 ps of setup and 0.124 ps of hold.
+- The partition's latest result is run 14: **SIGNOFF PASS**, 28 groups
+  passing, setup +5.112 ps at SS, hold +1.498 ps, power 35.70 mW, die
+  25,815.7 um2 at the fixed outline (`runs/port_sched-run14.rst`, built by
+  `make` from an empty build folder with the scripts of commit b869514,
+  sign-off run at commit cf1a0fb, RTL 3eb8c54). The threshold-voltage ECO
+  now repairs setup to a 5 ps margin; the routed ECO stays off. Run 13
+  (137.808 um wide) is over the die-area goal locked at RTL freeze. The
+  partition's clock tree changed after run 14 (commit 2450c80: 299.9 ps to
+  the latest flop at the clock-tree stage against 348.2 ps for run 14's
+  tree), and no routed partition has that tree yet.
 - The top's sign-off run before run 11 was run 6: SIGNOFF FAIL, 14 groups passing, on
   a layout whose detailed route was stopped after the router's first pass
   (scripts up to 17a51c8; `runs/suwannee_tm-run6.rst`). A run of the equiv
@@ -98,17 +100,17 @@ tree (`runs/port_sched-run13.rst`).
 | departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | signoff bench at bf86dea |
 | bench runs | all pass | 24 of 24 items (12 runs) | signoff bench at bf86dea |
 | line and branch coverage, partition RTL | 90% each | 100% of 897 lines, 100% of 319 branches | signoff coverage at bf86dea |
-| mutants caught, partition RTL | 85% of all, 70% in control logic | passes: 29 of 30 (survivor 9), 17 of 20 in control logic (survivors 104, 105 and 107); none of the four can change a pin of the top (see below) | signoff mutants, bench at 7bfc56f |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 groups pass, 7 not applicable | port_sched run 13 |
-| partition setup, SS | met | +0.025 ps (run 11: -0.31 ps on one endpoint; run 10 with both ECOs: -54.8 ps) | signoff slack, run 13 |
-| partition hold, FF | met | met (+0.124 ps); removal met | signoff slack, run 13 |
-| partition slew | 320 ps | no pin over (run 11: 2 pins, worst 340.4 ps) | signoff electrical, run 13 |
-| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 328.8 ps, skew 53.7 ps | check-clock-port_sched, run 13 |
-| partition hold-buffer area | under 8% of cell area | 3.43% (5,060 buffers) | check-hold-buffers-port_sched, run 13 |
-| partition SLVT share, utilization | under 25%; 53% at the start | 11.6%; 55.7% after routing | check-cells-port_sched, run 13 |
-| partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; no slack below zero at SS and FF | offset-table-port_sched, run 13 (`runs/port_sched-offsets.rst`) |
-| partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC (54 of 266 windows), LVS (traced, no devices) clean; power passes; IR passes; 35.67 mW on the sustained workload | signoff, run 13 |
-| partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 13's final.v |
+| mutants caught, partition RTL | 85% of all, 70% in control logic | passes: 29 of 30 (survivor 9), 18 of 20 in control logic (survivors 105 and 107) with the unit bench run `fastrefill`; 17 of 20 by the design's own bench, which binds at a release; none of the survivors can change a pin of the top (see below) | signoff mutants, port_sched run 14 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 groups pass, 6 not applicable | port_sched run 14 |
+| partition setup, SS | met | +5.112 ps (run 13: +0.025 ps) | signoff slack, run 14 |
+| partition hold, FF | met | met (+1.498 ps; run 13: +0.124 ps); removal met | signoff slack, run 14 |
+| partition slew | 320 ps | no pin over | signoff electrical, run 14 |
+| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 318.6 ps, skew 53.2 ps (run 13: 328.8 ps); 299.9 ps at the clock-tree stage with the tree of commit 2450c80, not routed | check-clock-port_sched, run 14; `runs/port_sched-clock-insertion.rst` |
+| partition hold-buffer area | under 8% of cell area | 3.40% (5,026 buffers) | check-hold-buffers-port_sched, run 14 |
+| partition SLVT share, utilization | under 25%; 53% at the start | 11.7%; 52.9% at the start, 56.0% after routing | check-cells-port_sched, run 14 |
+| partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; no slack below zero at SS and FF | offset-table-port_sched, run 14 (the integration notes' table is still run 13's) |
+| partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC (54 of 266 windows), LVS (traced, no devices) clean; power passes; IR passes; 35.70 mW on the sustained workload | signoff, run 14 |
+| partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 14's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
 | top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 774.9 ps with the new clock stage on run 10's placement, before setup repair | check-clock-suwannee_tm, run 11; clock trial 8 (`runs/suwannee_tm-clock-trunk.rst`) |
@@ -270,10 +272,9 @@ What is open, each also in `signoff/pending` where sign-off judges it:
     cycle after its request is taken) is decided 11 cycles after the grant.
     The unit bench run `fastrefill` (head latency 6, the longest the
     interface allows, with answers 1 to 3 cycles after the request is
-    taken) fails on a scratch copy of the RTL with this mutant, and the
-    partition's sign-off configuration now lists it as an extra bench;
-    sign-off's mutant check has not yet run with it, and a release run
-    leaves extra benches out.
+    taken) catches it: the partition's sign-off lists it as an extra
+    bench, and run 14's mutant check no longer counts 104 as a survivor.
+    A release run leaves extra benches out.
   - 105 lets a weight command issue during the init sweep, and none reaches
     a partition then: the APB bridge sees `core_ready` fall within the
     40 ns minimum core reset and refuses accesses, the reset flushes the
