@@ -738,7 +738,7 @@ shared out by segment as follows:
      - two steps at 0.23 ps/um and the tap's fanout; the nearer pins are delayed to it
    * - partition pin to its latest flop
      - 330 ps
-     - the partition's own tree (328.8 ps in partition run 13; 200 ps was planned)
+     - the partition's own tree (318.6 ps routed in partition run 14; 299.9 ps at the clock-tree stage with the branch tree of its next build; 200 ps was planned)
    * - top's zone trees from the tap
      - to the partitions' window
      - delayed at the tap to the partitions' mean flop arrival
