@@ -341,3 +341,14 @@ after detailed routing from extraction. Area is cells and macros.
      - 0 router violations after iteration 5
      - 10,778.8 um2 cells and 3,160.1 um2 macros, 56.0% of the core
      - port_sched-run14.rst
+   * - 12
+     - suwannee_tm
+     - 3eb8c54, fixed outline, early views of port_sched run 14
+     - global-route stage (no detailed route)
+     - -90.86 ps (global-route stage, placement estimate; -32.64 ps after placement)
+     - -4.41 ns
+     - -173.85 ps before hold repair (clock-tree stage)
+     - see the record
+     - not routed
+     - not read
+     - suwannee_tm-run12.rst

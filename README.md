@@ -87,8 +87,14 @@ OPEN, run 11).
   lists the endpoints inside each partition copy, and the whole design's
   offset table in the integration notes; the cause of the partition's
   DRT-1231 found in the route stage's wires (the routed ECO stays off);
-  the fairness model and the bench's survivors (above and below). No top
-  run has been routed with these changes.
+  the fairness model and the bench's survivors (above and below). Top run
+  12 takes all of this from synthesis to the global-route stage at the
+  fixed outline, with partition run 14's early views: setup -32.6 ps after
+  placement and -90.9 ps after the global-route stage's repair, and at the
+  clock-tree stage insertion 701.0 ps, skew 147.3 ps, partition pins 14.7
+  ps apart and every head bank clock within its planned offset
+  (`runs/suwannee_tm-run12.rst`). No top run has been routed in detail
+  with these changes.
 
 Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and
@@ -113,13 +119,13 @@ tree (`runs/port_sched-run13.rst`).
 | partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 14's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
-| top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 774.9 ps with the new clock stage on run 10's placement, before setup repair | check-clock-suwannee_tm, run 11; clock trial 8 (`runs/suwannee_tm-clock-trunk.rst`) |
+| top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 701.0 ps at run 12's clock-tree stage (placement estimate, not routed) | check-clock-suwannee_tm, runs 11 and 12 (`runs/suwannee_tm-run12.rst`) |
 | top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
 | top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 6: 12.71% | check-hold-buffers-suwannee_tm, run 11 |
 | top SLVT share | under 25% | 11.7% after the ECO | check-cells-suwannee_tm, run 11 |
 | top routing | no violation | 2,557 router violations after iteration 2, where the route stops (run 7: 7,863 after iteration 2) | suwannee_tm run 11 |
 | top setup and hold, sign-off | met | setup -46.6 ps at SS (69 endpoints), hold -64.5 ps at FF (456 endpoints) | signoff slack, suwannee_tm run 11 |
-| top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps (run 11); 254.2 ps; 13.7 ps with the new clock stage, placement estimate | check-clock-suwannee_tm, run 11 and clock trial 8 |
+| top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps (run 11); 147.3 ps; 14.7 ps at run 12's clock-tree stage, placement estimate | check-clock-suwannee_tm, runs 11 and 12 |
 | top flat timing across the hierarchy | met; skew 100 ps | setup -36.5 ps at SS at the top, and -2.2 ps inside u_port0 (u_port1 -0.4, u_port5 -0.5 ps); hold -94.7 ps at FF at a DRAM request register; core_clk skew 203.7 ps (704.7 to 908.4 ps) | `make flat-timing`, run 11 with partition run 13 (partition endpoints: functional mode at SS only) |
 | top static IR drop | 2% | 6.27% VDD, 7.43% VSS, at u_port1 (run 6: 36.2% and 21.6%); grid of commit ac82f1a: flow estimate 6.98 mV VDD, 6.42 mV VSS at the partitions, sign-off not run | signoff ir, suwannee_tm run 11; `runs/suwannee_tm-ir-drop.rst` |
 | top scan | every chain flushes | 17 chains, 0 mismatches | `make scan-flush-suwannee_tm` on run 11's final.v with partition run 13's |
