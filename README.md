@@ -98,8 +98,9 @@ OPEN, run 11).
 
 Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and
-partition run 13's sign-off run ran at commit 3341090 with a clean working
-tree (`runs/port_sched-run13.rst`).
+partition run 14's sign-off run ran at commit cf1a0fb with a clean working
+tree in a separate checkout (`runs/port_sched-run14.rst`). The figures of
+this README come from commits up to 37c7b3a.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -142,7 +143,7 @@ routing, the setup ECO by threshold-voltage swaps (in rounds, with a slew
 pass), the routed ECO for slew,
 hold and removal with routing of the changed nets only (routed in run 10; runs 11 and 12 stopped, see below), extraction, KLayout stream-out, timing views one
 corner per session); `make signoff` and the hand-off targets; the
-partition, signed off at SIGNOFF PASS (run 13) with its GDS, abstract LEF
+partition, signed off at SIGNOFF PASS (run 14) with its GDS, abstract LEF
 and timing views; the floorplan and scan
 check, the four-state reset check (`make xcheck`), the scan flush, and the
 clock, hold-buffer, cell, offset-table and flat-timing scripts
