@@ -68,3 +68,16 @@ the latest registers are the refill lanes' response registers and the
 earliest refill lane 3's pool, both behind clock gates whose registers
 stand scattered, and the partition's own tree of this run's views is the
 one that run 14 routed (about 296 ps from pin to mean flop).
+
+Global route
+------------
+
+The route stage's global route was run alone on the global-route stage's
+database (route settings of the run, 6 threads, 13 min 19 s): overflow 5
+(M4 1, M6 4), 1,763,916 um of wire, with the router turning off the tree
+builder's own rule on 10 root nets of the head slices' pending-queue gates
+to reduce congestion, as in run 11. Setup read with global-route
+parasitics is -884.58 ps (TNS -121.8 ns), against -90.86 ps on the
+placement estimate that takes the trunk's rule. That difference was not
+diagnosed; the global-route estimate has no trunk rule, since the rule goes
+on only before detailed routing, so the trunk's paths are a first suspect.

@@ -93,8 +93,9 @@ OPEN, run 11).
   placement and -90.9 ps after the global-route stage's repair, and at the
   clock-tree stage insertion 701.0 ps, skew 147.3 ps, partition pins 14.7
   ps apart and every head bank clock within its planned offset
-  (`runs/suwannee_tm-run12.rst`). No top run has been routed in detail
-  with these changes.
+  (`runs/suwannee_tm-run12.rst`). Its global route alone leaves 5 tracks
+  of overflow, but setup read with global-route parasitics is -884.6 ps,
+  not diagnosed. No top run has been routed in detail with these changes.
 
 Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and
