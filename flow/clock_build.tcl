@@ -46,6 +46,24 @@ proc mid_arrival {name} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 
+# The nets of the clocks other than core_clk at their ports, where their
+# trees start
+proc other_clock_nets {} {
+  set names {}
+  foreach clock [all_clocks] {
+    if {[get_name $clock] eq "core_clk"} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      set port [$::block findBTerm [get_name $source]]
+      if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+        lappend names [[$port getNet] getName]
+      }
+    }
+  }
+  return $names
+}
+
 # Estimate clock wires on the clock layers. The trunk's own estimate
 # replaces this one on its nets.
 proc estimate_clock_parasitics {} {
@@ -80,17 +98,7 @@ if {[llength $partition_clock_pins]} {
       }
     }
   }
-  foreach clock [all_clocks] {
-    if {[get_name $clock] eq "core_clk"} {
-      continue
-    }
-    foreach source [get_property $clock sources] {
-      set port [$block findBTerm [get_name $source]]
-      if {$port ne "NULL" && [$port getNet] ne "NULL"} {
-        lappend tree_nets [[$port getNet] getName]
-      }
-    }
-  }
+  set tree_nets [concat $tree_nets [other_clock_nets]]
   puts "clock tree: trees from [llength $tree_nets] nets"
   lappend extra_tree_args -clk_nets [join $tree_nets " "]
 }
@@ -284,17 +292,7 @@ if {![info exists partition_master] && [info exists clock_pin_buffer]} {
   foreach net $tree_nets {
     lappend tree_net_names [$net getName]
   }
-  foreach clock [all_clocks] {
-    if {[get_name $clock] eq "core_clk"} {
-      continue
-    }
-    foreach source [get_property $clock sources] {
-      set port [$block findBTerm [get_name $source]]
-      if {$port ne "NULL" && [$port getNet] ne "NULL"} {
-        lappend tree_net_names [[$port getNet] getName]
-      }
-    }
-  }
+  set tree_net_names [concat $tree_net_names [other_clock_nets]]
   lappend extra_tree_args -clk_nets [join $tree_net_names " "]
 }
 

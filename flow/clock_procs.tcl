@@ -2,7 +2,8 @@
 
 # Shared by the build stage (clock_trunk.tcl) and the balancing stage
 # (clock_tree.tcl). Expects block, dbu, trunk_master, trunk_nets, tap_net,
-# tap_x, tap_y and the trunk settings.
+# tap_x, tap_y and the trunk settings, and for the balancing procedures
+# clock_subtree and mean_sink_arrival from clock_tree.tcl.
 proc um {value} {
   expr {int(round($value * $::dbu))}
 }
@@ -170,6 +171,18 @@ proc zone_corners {x y} {
   list $tap [list $side_x $::tap_y] [list $side_x $best] [list $x $best] [list $x $y]
 }
 
+# The trunk's nets in a database that the build stage wrote: the tap net
+# and the nets between trunk buffers
+proc find_trunk_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[string match clock_trunk_net_* [$net getName]] || [$net getName] eq "clock_trunk_tap"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Keep the trunk as built: the tree builder's long-net repair and the later
 # repairs would buffer its long nets again on their own estimates
 proc freeze_trunk {flag} {
@@ -225,40 +238,11 @@ proc partition_arrivals {} {
 
 # Register clock pins below a net, through clock buffers and gates
 proc zone_sinks {net} {
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match ICG* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
+  lindex [clock_subtree [[$net getFirstOutput] getInst]] 0
 }
 
 proc zone_arrival {zone} {
-  set sum 0.0
-  set count 0
-  foreach name [zone_sinks [$::block findNet clock_trunk_zone_$zone]] {
-    set pin [get_pins $name]
-    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-    incr count
-  }
-  expr {$count ? $sum / $count : 0.0}
+  mean_sink_arrival [zone_sinks [$::block findNet clock_trunk_zone_$zone]]
 }
 
 # Take the first count buffers off a chain that starts on the tap net
@@ -276,16 +260,6 @@ proc trim_chain {buffers count} {
     set buffers [lrange $buffers 1 end]
   }
   return $buffers
-}
-
-# Mean of the pins' arrivals midway between early and late
-proc mean_arrival {names} {
-  set sum 0.0
-  foreach name $names {
-    set pin [get_pins $name]
-    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-  }
-  expr {[llength $names] ? $sum / [llength $names] : 0.0}
 }
 
 # Delay the ungated register tree of each zone to meet the registers behind
@@ -308,8 +282,8 @@ proc balance_gated {} {
       if {![llength $gated]} {
         break
       }
-      set regs_mean [mean_arrival $regs]
-      set gated_mean [mean_arrival $gated]
+      set regs_mean [mean_sink_arrival $regs]
+      set gated_mean [mean_sink_arrival $gated]
       if {$round > 0 && $count > 0} {
         set step [expr {max(5.0, ($regs_mean - $first_mean) / $count)}]
       } else {

@@ -37,6 +37,60 @@ proc estimate_clock_parasitics {} {
   estimate_parasitics -placement
 }
 
+# The register clock pins and the nets below a clock buffer or gate, as
+# {sinks nets}
+proc clock_subtree {inst} {
+  set sinks {}
+  set nets {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend nets [[$iterm getNet] getName]
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        set master [[$load_inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+          lappend pending $load_inst
+        } elseif {![[$load_inst getMaster] isBlock] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+          lappend sinks "[$load_inst getName]/[[$load getMTerm] getName]"
+        }
+      }
+    }
+  }
+  return [list $sinks $nets]
+}
+# Mean of the register sinks' arrivals midway between early and late, as
+# mean_clock_arrival and mid_arrival measure
+proc mean_sink_arrival {sinks} {
+  set sum 0.0
+  set count 0
+  foreach name $sinks {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
+      continue
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
 # Find the trunk that the build stage left: its nets, the tap, and each
 # zone's branch from its head on the tap net
 if {[info exists partition_master]} {
@@ -46,11 +100,10 @@ if {[info exists partition_master]} {
   set tap_x [expr {([$core xMin] + [$core xMax]) / 2}]
   set tap_y [um $trunk_tap_y]
   set tap_net [$block findNet clock_trunk_tap]
-  set trunk_nets [list $tap_net]
+  set trunk_nets [find_trunk_nets]
   set trunk_net_count 0
-  foreach net [$block getNets] {
+  foreach net $trunk_nets {
     if {[regexp {^clock_trunk_net_(\d+)$} [$net getName] -> index]} {
-      lappend trunk_nets $net
       set trunk_net_count [expr {max($trunk_net_count, $index)}]
     }
   }
@@ -173,59 +226,6 @@ proc pick_tap {estimates tried correction goal} {
 # buffers (wire*, max_length*) whose registers arrive more than
 # rebalance_ps after the mean is moved to an earlier tap of the ungated
 # tree, picked by estimate and corrected by measurement.
-# The register clock pins and the nets below a clock buffer or gate, as
-# {sinks nets}
-proc clock_subtree {inst} {
-  set sinks {}
-  set nets {}
-  set pending [list $inst]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      lappend nets [[$iterm getNet] getName]
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isOutputSignal]} {
-          continue
-        }
-        set load_inst [$load getInst]
-        set master [[$load_inst getMaster] getName]
-        if {[string match BUF* $master] || [string match ICG* $master]} {
-          lappend pending $load_inst
-        } elseif {![[$load_inst getMaster] isBlock] && [[$load getMTerm] getSigType] eq "CLOCK"} {
-          lappend sinks "[$load_inst getName]/[[$load getMTerm] getName]"
-        }
-      }
-    }
-  }
-  return [list $sinks $nets]
-}
-# Mean of the register sinks' arrivals midway between early and late, as
-# mean_clock_arrival and mid_arrival measure
-proc mean_sink_arrival {sinks} {
-  set sum 0.0
-  set count 0
-  foreach name $sinks {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
-      continue
-    }
-    set sum [expr {$sum + ($early + $late) / 2.0}]
-    incr count
-  }
-  if {$count == 0} {
-    return ""
-  }
-  return [expr {$sum / $count}]
-}
 # Move each head buffer {inst input_net sinks offset}, whose registers arrive
 # offset ps from the flop mean, to the tap that brings them nearest the
 # mean, picked by estimate and corrected by measurement

@@ -106,14 +106,11 @@ proc estimate_placement {} {
   if {![info exists ::trunk_wire_resistance]} {
     return
   }
-  source $::env(FLOW_DIR)/clock_procs.tcl
+  if {[info commands trunk_parasitics] eq ""} {
+    source $::env(FLOW_DIR)/clock_procs.tcl
+  }
   set ::block [ord::get_db_block]
   set ::dbu [$::block getDbUnitsPerMicron]
-  set ::trunk_nets {}
-  foreach net [$::block getNets] {
-    if {[string match clock_trunk_net_* [$net getName]] || [$net getName] eq "clock_trunk_tap"} {
-      lappend ::trunk_nets $net
-    }
-  }
+  set ::trunk_nets [find_trunk_nets]
   trunk_parasitics
 }

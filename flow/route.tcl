@@ -68,12 +68,7 @@ if {[info exists trunk_ndr_width]} {
   source $::env(FLOW_DIR)/clock_procs.tcl
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set trunk_nets {}
-  foreach net [$block getNets] {
-    if {[string match clock_trunk_net_* [$net getName]]} {
-      lappend trunk_nets $net
-    }
-  }
+  set trunk_nets [find_trunk_nets]
   freeze_trunk 0
   widen_trunk
   freeze_trunk 1
