@@ -352,3 +352,14 @@ after detailed routing from extraction. Area is cells and macros.
      - not routed
      - not read
      - suwannee_tm-run12.rst
+   * - partition clock trials t0 to t6
+     - port_sched
+     - as run 14's placement
+     - clock tree (branch tree of commit 2450c80)
+     - -0.08 ps after the stage's repair (t6; t0 -0.83 ps)
+     - -0.08 ps
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - port_sched-clock-insertion.rst

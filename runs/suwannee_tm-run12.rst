@@ -81,3 +81,8 @@ parasitics is -884.58 ps (TNS -121.8 ns), against -90.86 ps on the
 placement estimate that takes the trunk's rule. That difference was not
 diagnosed; the global-route estimate has no trunk rule, since the rule goes
 on only before detailed routing, so the trunk's paths are a first suspect.
+
+The placed layout is ``runs/suwannee_tm_run12_place.png``: the top's cells
+still pack around the head banks and into the channels beside the east
+partitions, as in run 9's placement, since the placement settings did not
+change.

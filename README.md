@@ -101,7 +101,7 @@ Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and
 partition run 14's sign-off run ran at commit cf1a0fb with a clean working
 tree in a separate checkout (`runs/port_sched-run14.rst`). The figures of
-this README come from commits up to 37c7b3a.
+this README come from commits up to 39f6fe1.
 
 | target | required | measured | run |
 |---|---|---|---|
