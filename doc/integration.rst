@@ -1,213 +1,746 @@
 Suwannee-TM integration
 =======================
 
-``suwannee_tm`` is one hard block of about 600 x 300 um (estimate, derived
-in the Suwannee-TM specification, section Floorplan) that contains eight
-placed copies of the ``port_sched`` partition. You connect it to the chip's
-core clock spine, to the buffer manager on its east side, to eight MACs on
-its north side, to the enqueue source on its south side and to an APB
-master on its west side. The pins and their behaviour are given in the
-Suwannee-TM interface document. This document lists what the chip must
-provide around the block.
+``suwannee_tm`` is the per-flow fair-queuing scheduler and head-cell cache of
+one traffic-manager slice, built in ASAP7 for 800 MHz at the SS corner
+(0.63 V, 100 C). You receive it as one hard block in two levels. The
+partition ``port_sched`` schedules the 1,024 flows of one port and is placed
+eight times, as ``u_port0`` to ``u_port7``, in two rows of four. The top
+``suwannee_tm`` places them around a center column that holds the eight
+head-cell banks, the enqueue and refill logic and the APB registers.
+Partitions 4 to 7 are mirrored about the vertical axis, so that every
+partition's interface edge faces the column. The pins and their behaviour
+are given in the Suwannee-TM interface document, and the algorithm, the
+resets and the floorplan in the Suwannee-TM specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 28 18
+
+   * - level
+     - placed as
+     - outline
+     - macros
+     - latest result
+   * - ``port_sched``
+     - ``u_port0`` .. ``u_port7``
+     - 137.376 x 187.920 um (25,815.7 um2)
+     - four 256x64 descriptor banks (``fakeram_256x64``) and one 256x32
+       bucket macro (``fakeram7_256x32``)
+     - partition run 14, SIGNOFF PASS
+   * - ``suwannee_tm``
+     - the block
+     - 816.480 x 408.240 um (333,319.8 um2), 10.8 um channels, 202.176 um
+       center column
+     - eight 2048x39 head-cell banks (``fakeram7_2048x39``) and the eight
+       partitions
+     - top run 11, SIGNOFF OPEN
+
+Both outlines are derived from the frozen RTL (specification, section
+Derived outline at RTL freeze) and fixed in the floorplan settings. The
+partition is signed off and the top is not. Every figure of the top in this
+document comes from top run 11, whose sign-off run ended SIGNOFF OPEN with
+21 groups passing, or from top run 12, which stopped after the global-route
+stage and had no sign-off run.
+
+The top routes signals on M1 to M7 and carries its supply mesh on M8 and
+M9. Its abstract blocks M1 to M9 over the whole outline, so the chip must
+not route over the block. The partition uses M1 to M5.
+
+Pins and timing
+---------------
+
+Each budget below is the delay that the chip may take outside the block,
+counted from the mean clock arrival at the block's registers that face the
+pins (``at_mean_arrival`` in the SDC). Every input is characterized with a
+``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load. In scan
+shift every pin has 4,000 ps, which is 40% of the tester's 10 ns period. No
+combinational path joins two pins. Every output is driven by a flop and every
+input is registered before it is used, except ``dram_req{i}_ready``, which
+loads the request register and its skid register in the cycle it arrives.
+
+.. list-table:: Top pins, functional mode (i = 0 to 3, p = 0 to 7)
+   :header-rows: 1
+   :widths: 11 31 8 11 9 9 12 9
+
+   * - side
+     - port group
+     - dir
+     - clock
+     - input budget
+     - output budget
+     - driver
+     - load
+   * - south, under the center column, lane 0 westmost
+     - ``enq{i}_valid``, ``enq{i}_data[63:0]``, ``enq{i}_ready``
+     - in, out
+     - ``core_clk``
+     - 550 ps
+     - 550 ps
+     - BUFx4_ASAP7_75t_R
+     - 10 fF
+   * - east, evenly spaced, lane 0 southmost
+     - ``dram_req{i}_ready``, ``dram_rsp{i}_valid``, ``dram_rsp{i}_data[55:0]``
+     - in
+     - ``core_clk``
+     - 625 ps
+     -
+     - BUFx4_ASAP7_75t_R
+     -
+   * - east
+     - ``dram_req{i}_valid``, ``dram_req{i}_data[39:0]``, ``dram_rsp{i}_credit``
+     - out
+     - ``core_clk``
+     -
+     - 500 ps
+     -
+     - 10 fF
+   * - north, above its partition's column, port 0 westmost
+     - ``dep{p}_credit``, ``dep{p}_valid``, ``dep{p}_data[47:0]``
+     - in, out
+     - ``port_clk{p}``
+     - 1,000 ps
+     - 1,000 ps
+     - BUFx4_ASAP7_75t_R
+     - 10 fF
+   * - north, beside its port
+     - ``port_clk{p}``
+     - in
+     - clock
+     -
+     -
+     - BUFx4_ASAP7_75t_R
+     -
+   * - west, evenly spaced
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``
+     - in, out
+     - ``apb_clk``
+     - 5,000 ps
+     - 5,000 ps
+     - BUFx4_ASAP7_75t_R
+     - 10 fF
+   * - west
+     - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - in, out
+     - ``core_clk``
+     - 625 ps
+     - 625 ps
+     - BUFx4_ASAP7_75t_R
+     - 10 fF
+   * - west
+     - ``port_rst_n{p}``, ``scan_in[8+p]``, ``scan_out[8+p]``
+     - in, out
+     - ``port_clk{p}``
+     - 1,280 ps
+     - 1,280 ps
+     - BUFx4_ASAP7_75t_R
+     - 10 fF
+   * - west
+     - ``apb_rst_n``, ``scan_in[16]``, ``scan_out[16]``
+     - in, out
+     - ``apb_clk``
+     - 5,000 ps
+     - 5,000 ps
+     - BUFx4_ASAP7_75t_R
+     - 10 fF
+   * - west
+     - ``apb_clk``
+     - in
+     - clock
+     -
+     -
+     - BUFx4_ASAP7_75t_R
+     -
+   * - south, 1 to 4 um from the southwest corner
+     - ``core_clk``
+     - in
+     - clock
+     -
+     -
+     - BUFx4_ASAP7_75t_R
+     -
+
+The reset, scan and test pins take 50% of their clock's period in the
+functional mode. The budgets are those of ``flow/sdc/suwannee_tm.sdc``, and
+``signoff/suwannee_tm.limits.toml`` holds the SDC to them. Top run 11's
+abstract has 1,201 signal pins, on M4 on the east and west edges and on M5
+on the north and south edges, and the two supply pins.
+
+The partition's pins matter only if you read the top's netlist
+hierarchically. The top registers each of them in the channel beside the
+partition, except the departure port, which it registers at the die's
+north pins.
+
+.. list-table:: Partition pins, functional mode (``flow/sdc/port_sched.sdc``, ``signoff/port_sched.toml``)
+   :header-rows: 1
+   :widths: 16 48 12 12 12
+
+   * - side
+     - port group
+     - clock
+     - input budget
+     - output budget
+   * - north
+     - ``dep_valid``, ``dep_data[47:0]``, ``dep_credit``
+     - ``port_clk``
+     - 1,536 ps
+     - 1,536 ps
+   * - north
+     - ``port_rst_n``, ``scan_in[1]``, ``scan_out[1]``
+     - ``port_clk``
+     - 1,024 ps
+     - 1,024 ps
+   * - north
+     - ``port_clk``
+     - clock
+     -
+     -
+   * - east, facing the column (west after the mirror)
+     - ``enq*``, ``grant*``, ``head*``, ``req_accept``, ``rsp*``, ``cfg*``,
+       ``sched_enable``, ``stat_clear``, ``init_done``, ``core_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in[0]``, ``scan_out[0]``
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+   * - south
+     - ``core_clk``
+     - clock
+     -
+     -
+
+The partition's inputs also take the ``BUFx4_ASAP7_75t_R`` driver and its
+outputs the 10 fF load, and in scan shift every partition pin has 4,000 ps.
+
+The neighbours of the block must keep these rules, which its correctness
+and its rate depend on:
+
+* The enqueue source stores and links every cell in the buffer manager
+  before it sends the cell's enqueue word, and it alternates between the
+  two ports of a lane to keep both full.
+* The buffer manager keeps the rules of the interface document, section
+  Refill requests. It resolves the two-link walk when it accepts a request,
+  answers every accepted request exactly once, frees no cell that an
+  unanswered request still needs, sends a response only while it holds one
+  of its sixteen credits per lane, and never lets one flow hold more than
+  65,535 cells.
+* Each MAC has an eight-entry buffer, drains at most one word per
+  ``port_clk{p}`` cycle and returns one ``dep{p}_credit`` pulse for every
+  word it drains.
+* In functional mode ``scan_en`` and ``test_mode`` are held at 0. To shift,
+  hold both at 1 and drive every clock at 10 ns. The 17 scan chains are
+  listed in the specification, section Scan.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 64
+   :widths: 17 17 11 11 14 30
 
-   * - pin
-     - frequency
-     - source
+   * - clock
+     - pin
+     - period
+     - period in shift
+     - setup / hold uncertainty
+     - tree inside the block
    * - ``core_clk``
-     - 800 MHz
-     - chip clock spine, entering at the southwest corner
+     - south edge, southwest corner
+     - 1.25 ns
+     - 10 ns
+     - 40 / 10 ps
+     - a BUFx16f trunk to a tap in the center column, branches to the eight
+       partition pins and 14 zone trees of the top's registers
    * - ``port_clk0`` .. ``port_clk7``
-     - 390.625 MHz
-     - the MAC of each port, at the north pin beside that port
+     - north, beside each port
+     - 2.56 ns
+     - 10 ns
+     - 80 / 10 ps
+     - one small tree per port
    * - ``apb_clk``
-     - 100 MHz
-     - the APB master's clock
+     - west
+     - 10 ns
+     - 10 ns
+     - 300 / 10 ps
+     - a small tree in the APB block
 
-The clocks are asynchronous to each other, and the block needs no phase
-relation between them. The block builds its own trees from these pins, so
-you deliver each clock to its pin and nothing more. The insertion delay
-inside the block is at most 600 ps on ``core_clk``, which you need when you
-balance the chip's tree against the buffer manager and the enqueue source.
-In scan shift every clock pin is driven at 10 ns by the tester.
+The clocks are asynchronous to each other and meet only in two-clock FIFOs
+and synchronizers, so the block needs no phase relation between them. Every
+clock must run during each reset and afterwards, because a two-clock FIFO
+that is reset from one side finishes its reset handshake only when the other
+side's clock also runs. The trunk and zone trees of ``core_clk`` were first
+built in top run 12. Top run 11, the latest top routed in detail, has the earlier tree,
+which starts at the pin and spreads over the die.
 
-Every clock must run during each reset and afterwards. A two-clock FIFO
-that is reset from one side finishes its reset handshake only when the
-other side's clock also runs, and a port whose clock is stopped stays
-closed.
+The figures below are read at SS by ``make check-clock-<level>``, with the
+scheduled offsets left out. At the top each port clock is measured at the
+top's own 52 registers of that port, not inside the partitions. The limits
+are those of insertion delay, skew, and the match of the partition pins or
+the distance of the port registers from their mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 27 22 24 12
+
+   * - clock
+     - run
+     - insertion delay from the pin
+     - skew
+     - limit
+   * - ``core_clk``
+     - top run 11, routed, SPEF
+     - 908.4 ps (``g_slice[6].u_slice.part_head_desc[15]``)
+     - 203.7 ps (704.7 to 908.4 ps); partition pins 48.3 ps apart
+     - 600 ps; 100 ps; 20 ps
+   * - ``core_clk``
+     - top run 12, clock-tree stage, placement estimate
+     - 701.0 ps (``g_refill[1].u_lane.rsp_data[53]``)
+     - 147.3 ps (553.6 to 701.0 ps); partition pins 14.7 ps apart
+     - 600 ps; 100 ps; 20 ps
+   * - ``core_clk``
+     - partition run 14, routed, SPEF
+     - 318.6 ps
+     - 53.2 ps
+     - 600 ps in all, 330 ps share; 80 ps
+   * - ``port_clk0`` .. ``port_clk7``
+     - top run 11, routed, SPEF
+     - 94.8 to 317.1 ps (``port_clk3``)
+     - up to 156.6 ps (``port_clk3``); ``port_clk1`` and ``port_clk3``
+       registers up to 62.4 and 132.2 ps from their mean
+     - 600 ps; 100 ps; 30 ps
+   * - ``port_clk0`` .. ``port_clk7``
+     - top run 12, clock-tree stage, placement estimate
+     - 95.5 to 390.4 ps (``port_clk3``)
+     - up to 207.6 ps (``port_clk3``); the odd ports' registers 66.7 to
+       156.1 ps from their mean
+     - 600 ps; 100 ps; 30 ps
+   * - ``port_clk``
+     - partition run 14, routed, SPEF
+     - 66.6 ps
+     - 3.2 ps
+     - 600 ps; 80 ps
+   * - ``apb_clk``
+     - top run 11, routed, SPEF
+     - 325.8 ps
+     - 87.1 ps
+     - 600 ps; 100 ps
+   * - ``apb_clk``
+     - top run 12, clock-tree stage, placement estimate
+     - 571.9 ps
+     - 131.3 ps
+     - 600 ps; 100 ps
+
+You balance the chip's trees against the arrival at the block's port
+registers, from which the budgets count. In top run 11 the ``core_clk``
+port registers arrive at 753.7 ps on average at SS, 603.2 ps at TT and
+527.7 ps at FF (sign-off run, ``clocks`` group), and the port clocks' top
+registers at 94.0 to 279.5 ps at SS (``check-clock-suwannee_tm``). The
+insertion delay is planned at 600 ps at most, shared out in the
+specification, section Core clock, and top run 11 misses it.
+
+Some clock pins arrive away from the mean on purpose (every SRAM clock pin
+about 40 ps early, and the select-loop registers), and the figures above
+leave them out. Section Scheduled clock offsets, at the end of this
+document, explains them and lists each with its slack, from partition run
+13 and top run 11. Partition run 14 keeps every SRAM clock within 25 ps of
+the plan with no slack below zero at SS and FF (``offset-table-port_sched``),
+but the table has not been regenerated from it. In top run 11 the head banks
+``u_head1`` (+5.4 ps) and ``u_head4`` (+1.4 ps) miss the plan. Top run 12
+puts every head bank at -46.1 to -36.7 ps at the clock-tree stage
+(placement estimate).
 
 Resets
 ------
 
-The three kinds of reset are active low and may be asserted
-asynchronously. Each is synchronized inside the block, so you can release
-it at any time against its clock. The minimum length of each is given in
-the specification, section Resets.
-
-The buffer manager's refill responder must share ``core_rst_n``. A core
-reset clears every flow in the block, so the responder must drop its
-accepted requests and its response credits at the same time. After the
-release it holds no credits until the block hands over its credits at the
-end of its init sweep.
-
-Each MAC must share its port's ``port_rst_n{p}``. A port reset sets the
-block's credit count for that port to eight, so the MAC's buffer must be
-empty at the same time.
-
-The APB master should share ``apb_rst_n``. An APB reset alone returns the
-block's registers to their reset values and enables every port again, so
-software that had disabled a port must write ``PORT_ENABLE`` again after
-it. Flow weights are kept.
-
-At power-up, assert every reset together, with every clock running, for at
-least the longest minimum length in the specification, section Resets. The
-two-clock FIFOs need both of their sides in reset at the same time once,
-and later resets of one domain alone are then handled inside the block. No
-order of release is required between the resets. After a core reset, wait
-until ``STATUS[0]`` reads 1 before you program weights. Every APB access
-before that ends with ``pslverr``.
-
-Enqueue source
---------------
-
-Each enqueue lane carries the cells of two ports, and each port takes at
-most one enqueue per slot. To keep both ports full, the source must
-alternate between the two ports of a lane. A random choice between them
-cannot reach full rate with any finite queue in the block. The source must
-also have stored and linked every cell in the buffer manager before it
-sends the cell's enqueue word.
-
-Buffer manager
---------------
-
-The block takes refill requests and gives response credits on four lanes,
-lane i for ports 2i and 2i+1. The responder must keep these rules, which
-the block's correctness depends on:
-
-* It answers every accepted request exactly once, with the cell two links
-  after the named cell in that flow's list.
-* It resolves that walk when it accepts the request, so that later changes
-  to the links do not change the answer.
-* It frees no cell that an accepted, unanswered request still needs.
-* It sends a response only while it holds a credit. It can hold up to
-  sixteen per lane.
-* It never lets one flow hold more than 65,535 cells.
-
-The block releases a departure that asked for a refill only after the
-request has been accepted, so a cell is never sent and freed while a
-request that names it is still waiting. If you hold ``dram_req{i}_ready``
-low, the departures of that lane's ports stop soon after.
-
-Full rate assumes the refill latency R of the specification, section
-Throughput, from acceptance to response. A longer latency lowers the share
-that one flow can take of its port, and more flows must then be backlogged
-to keep the port full.
-
-MACs
-----
-
-Each departure port is credited. The MAC must have an eight-entry buffer
-for departure words, drain at most one word per ``port_clk{p}`` cycle, and
-return one ``dep{p}_credit`` pulse for every word it drains. The block
-starts with eight credits after a port reset, so a smaller buffer can
-overflow. A MAC that drains one word in every cycle sees a word in every
-cycle, 390.625 M cells/s, under the sustained workload.
-
-Pins and timing
----------------
+Every reset is active low, asserts asynchronously and is released inside
+each level through a two-flop synchronizer on its own clock, so you can
+release it at any time. The minimum lengths come from the specification,
+section Resets. A reset must last four cycles of the slowest clock that it
+reaches.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 16 14 16 34 20
 
-   * - side
-     - pins
-     - budget at the block pin
-   * - south
-     - ``enq0`` .. ``enq3``, evenly spaced under the center column, lane 0 westmost
-     - 550 ps in and out
-   * - east
-     - ``dram_req0`` .. ``dram_req3``, ``dram_rsp0`` .. ``dram_rsp3``, evenly spaced over the edge, lane 0 southmost with each lane's request and response pins together
-     - 625 ps in, 500 ps out
-   * - north
-     - ``dep0`` .. ``dep7`` from west to east, each port's clock beside its port
-     - 1.0 ns in and out, on the port's clock
-   * - west
-     - APB, ``apb_clk``, every reset, scan and test pins, evenly spaced over the edge in name order
-     - 5 ns on APB
-   * - southwest corner
+   * - reset
+     - clock
+     - minimum length
+     - what it does alone
+     - share it with
+   * - ``core_rst_n``
      - ``core_clk``
-     -
+     - 40 ns (four ``apb_clk`` cycles)
+     - stops grants, clears every flow, flushes the departure and APB FIFOs,
+       then runs the init sweep
+     - the buffer manager's refill responder
+   * - ``port_rst_n{p}``
+     - ``port_clk{p}``
+     - 10.24 ns (four ``port_clk`` cycles)
+     - flushes port p's departure FIFO and sets its credit count to eight
+     - the MAC of port p
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 40 ns (four ``apb_clk`` cycles)
+     - returns every register to its reset value and enables every port,
+       keeping weights and traffic
+     - the APB master
 
-The budgets count from the mean clock arrival at the block's registers.
-Pins without a budget get 50% of their clock's period in functional mode
-and 40% in scan shift. Every input is characterized with a
-``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load. Every
-output is driven by a flop and every input is registered first, so no path
-through the block joins two of its ports.
+At power-up, assert every reset together, with every clock running, for at
+least 40 ns. Both sides of every two-clock FIFO must be in reset at the same
+time once, and later resets of one domain alone are handled inside the
+block. No order of release is required. After ``core_rst_n`` is released
+the block is ready within 300 core cycles (375 ns), and then ``STATUS[0]``
+reads 1. Every APB access before that ends with ``pslverr``. Because a core
+reset ends all traffic, the buffer manager must drop its accepted requests and its
+response credits with it. After an APB reset alone, software that had
+disabled a port must write ``PORT_ENABLE`` again.
 
-Scan
-----
-
-The block has 17 scan chains, one per clock domain of each port and one for
-APB, listed in the specification, section Scan. To shift, hold
-``test_mode`` and ``scan_en`` at 1 and drive every clock at 10 ns.
-``test_mode`` bypasses the reset synchronizers and enables the clock gates.
-In functional mode hold ``scan_en`` and ``test_mode`` at 0.
+In the functional SDC each reset pin is bounded to its synchronizers by two
+core cycles for ``core_rst_n`` and one period of its own clock for the
+others, and it has no removal check. In scan shift ``test_mode`` bypasses
+the synchronizers, so the tester must hold the resets steady while the
+chains shift.
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V
-nominal. Its own grid runs up to an M8 and M9 mesh, which is fed from a
-bump array at a 50 um pitch over the whole block. You connect the chip's
-supply to that mesh. The block uses M1 to M7 for signals and M8 and M9 for
-its mesh, so the chip must not route signals over it.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
 
-Static IR drop inside the block stays within 3% per rail, 1% in the
-partitions and 2% at the top. The drop in the chip's own grid up to the
-bumps is outside that limit.
+   * - pin
+     - use
+     - layer
+     - where
+   * - ``VDD``
+     - power
+     - M9
+     - straps of the M8 and M9 mesh, 1.6 um wide every 12.5 um, with bump
+       points at x = 13.264 + 50 i um, y = 25 + 50 j um
+   * - ``VSS``
+     - ground
+     - M9
+     - the same mesh, with bump points at x = 10.864 + 50 i um,
+       y = 50 + 50 j um
+
+The supply is 0.7 V nominal, and the timing corners run at 0.63 V (SS) and
+0.77 V (FF). You connect the chip's supply to the mesh through a bump array
+at a 50 um pitch over the whole block. The bump points that sign-off uses
+are listed in ``signoff/suwannee_tm.toml``. Inside, each partition takes its
+supply on 25 M5 pins per rail.
+
+The requirements allow 3% static drop per rail from the bumps to any cell.
+The drops of the two levels add, so the budget is shared as the
+specification, section Static IR drop, sets it. Sign-off takes the drop at
+the power of the sustained workload at TT, where the shares are 7 mV and
+14 mV. The drop in the chip's grid up to the bumps is outside this budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 24 26 28
+
+   * - level
+     - share
+     - fed at
+     - drop read at
+     - latest figure
+   * - ``port_sched``
+     - 1%
+     - its M5 supply pins, held at the supply
+     - its own cells and macros
+     - 2.87 mV on VDD, 2.85 mV on VSS (0.41% each), partition run 14
+       sign-off
+   * - ``suwannee_tm``
+     - 2%
+     - the M9 bump points
+     - each partition's current node, joined to the middle of each of its
+       M5 pins, and the top's own cells and head banks
+     - 43.9 mV on VDD (6.27%) and 52.0 mV on VSS (7.43%), both at
+       ``u_port1``, top run 11 sign-off
+
+The top's share therefore starts at the bumps and ends at the partitions'
+pins, where the partition's share starts. The top's analysis takes each
+partition at the power of its own sign-off run (35.67 mW in partition run
+13, 35.70 mW in run 14) and each memory at the powers below, which are
+estimates. Top run 11's sign-off run read 356.6 mW in its ``power`` group.
+The grid has been changed since run 11 (commit ac82f1a). The flow's
+estimate of it (``make ir-estimate-suwannee_tm``) reads 6.98 mV on VDD and
+6.42 mV on VSS at the partitions, and sign-off has not been run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 14 34
+
+   * - memory
+     - cell
+     - power
+     - per level
+   * - 256x64 descriptor bank
+     - ``fakeram_256x64``
+     - 1.5 mW
+     - 6.0 mW per partition
+   * - 256x32 bucket macro
+     - ``fakeram7_256x32``
+     - 1.0 mW
+     - 1.0 mW per partition
+   * - 2048x39 head-cell bank
+     - ``fakeram7_2048x39``
+     - 3.0 mW
+     - 24 mW at the top
 
 Hand-off views
 --------------
 
-The make flow builds the views of both levels from a clean checkout.
-``make handoff-port_sched`` and ``make handoff-suwannee_tm`` (or ``make
-handoff`` for both) gather them under ``build/handoff/<level>`` with a
-SHA256SUMS file. The partition's views are needed only to read the top's
-netlist hierarchically.
+``make handoff-port_sched`` and ``make handoff-suwannee_tm`` (``make
+handoff`` for both, ``flow/release.mk``) gather the views of a level under
+``build/handoff/<level>`` with a SHA256SUMS file. You need the partition's
+views only to read the top's netlist hierarchically.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 14 24 62
 
    * - view
+     - file
      - content
    * - GDS
-     - layout of ``suwannee_tm`` with the eight partitions, and of ``port_sched``
+     - ``final.gds``
+     - layout from KLayout, the top with the partition's GDS placed eight
+       times. The memories are empty cells, because the kit has no layout
+       for them.
    * - LEF
-     - abstract of each level, pins and obstructions up to M9 at the top
+     - ``<level>.lef``
+     - abstract with every occupied layer blocked, written once in the SS
+       session
    * - Liberty
-     - timing model of each level, one file per corner
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - timing model, one corner per session, from the routed database and
+       its SPEF
    * - netlist
-     - Verilog netlist of each level after routing, with scan
+     - ``final.v``
+     - Verilog netlist after routing, with scan
    * - SPEF
-     - extracted parasitics of each level
+     - ``final.spef``
+     - extracted parasitics
    * - SDC
-     - constraints of each level for the functional and the scan shift mode
-       (``SIGNOFF_MODE`` = func or shift). They source ``/opt/signoff/sdc.tcl``
-       of the sign-off installation for ``at_mean_arrival``, which sets the
-       port delays from the mean clock arrival; a chip flow without it needs
-       that procedure or the delays it computes
+     - ``<level>.sdc``
+     - one file for both modes, selected by ``SIGNOFF_MODE`` (``func`` or
+       ``shift``)
 
-The views carry the scheduled clock offsets of the block's own trees, which
-are listed in the next section.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 40 34
+
+   * - corner
+     - conditions
+     - use it for
+     - memory timing
+   * - SS
+     - 0.63 V, 100 C
+     - setup and slew, the corner the block is built for
+     - typical model, 10% derate
+   * - TT
+     - 0.70 V, 25 C
+     - power and IR drop on the sustained workload
+     - typical model, 10% derate
+   * - FF
+     - 0.77 V, 0 C
+     - hold (sign-off checks hold at all three corners)
+     - typical model, 10% derate
+
+Every Liberty view of both levels rests on typical-only SRAM models, so its
+memory timings are estimates. The kit has one Liberty file for each macro
+that the block uses (``fakeram_256x64``, ``fakeram7_256x32`` and
+``fakeram7_2048x39`` under ``$FLOW_HOME/platforms/asap7/lib``), each at
+``tt_1.0_25.0`` (0.7 V, 25 C), and one LEF. The flow reads that same file
+in the SS, TT and FF sessions. The SDC therefore derates the memories'
+cell delays by 10% (0.90 early, 1.10 late), where every other cell and net
+takes 5% (0.95 and 1.05). The session that writes each Liberty view reads
+the level's SDC with these derates, and the top's views contain the
+partition's, which rest on the same models.
+
+The SDC sources ``/opt/signoff/sdc.tcl`` of the sign-off installation for
+``at_mean_arrival``, which sets the port delays from the mean clock arrival.
+A chip flow without it needs that procedure or the delays that it computes.
+Set ``::clock_tree_built`` to 1 only on a database with a clock tree, and
+``SDC_WITHOUT_DRIVERS`` to 1 when you write timing models, as the Suwannee-TM
+constraints document explains.
+
+What exists of these views:
+
+* Partition run 13's hand-off set, gathered by ``make handoff-port_sched``,
+  with its SHA-256 sums in ``runs/port_sched-run13-handoff.sha256``.
+* Partition run 14's GDS, LEF and three Liberty views, written by ``make
+  gds-port_sched abstract-port_sched`` in its own checkout. No hand-off set
+  of them is recorded.
+* Top run 11's GDS, LEF and three Liberty views, in its build folder, from a
+  top that did not sign off. ``make handoff-suwannee_tm`` has not been run,
+  so no top hand-off set exists.
+
+Known limits and open items
+---------------------------
+
+The table summarises the open items of the project's pending list and of
+the README, each with the run that made its figure. The top's figures come from
+runs that did not sign off (top run 11, SIGNOFF OPEN, and top run 12, which
+stopped after the global-route stage).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 31 17 35
+
+   * - item
+     - figure
+     - run
+     - cause
+   * - top insertion delay
+     - 908.4 ps against 600 ps; 701.0 ps at the clock-tree stage
+     - top runs 11 and 12
+     - Run 11's tree starts at the pin and spreads over the die. In run 12
+       the latest registers sit behind scattered clock gates, and the
+       partition's own tree takes 318.6 ps (partition run 14) against
+       200 ps planned.
+   * - top ``core_clk`` skew and trunk match
+     - 203.7 ps against 100 ps, partition pins 48.3 ps apart against 20 ps;
+       147.3 ps and 14.7 ps in run 12
+     - top runs 11 and 12
+     - Gated registers of refill lane 3 and the head slices stand scattered
+       in the channel between the east partition rows.
+   * - port clock balance at the top
+     - ``port_clk3`` skew 156.6 ps; ``port_clk1`` and ``port_clk3``
+       registers 62.4 and 132.2 ps from their mean against 30 ps
+     - top run 11 (run 12: 66.7 to 156.1 ps)
+     - The odd ports' departure registers stand in a column beside their
+       south-row partition, so one leaf spans it.
+   * - top setup and hold at sign-off
+     - setup -46.6 ps at SS (69 endpoints); hold -64.5 ps at FF (456
+       endpoints), -26.0 ps at SS
+     - top run 11
+     - Setup misses at the refill lanes' response registers behind their
+       hold cells, and hold from ``dram_req3_ready``. The route stopped
+       early, and the top has no routed hold repair.
+   * - top setup with global-route parasitics
+     - -884.58 ps, against -90.86 ps on the placement estimate
+     - top run 12
+     - Not diagnosed. The global-route estimate lacks the trunk's wide
+       rule, which is a first suspect.
+   * - flat timing across the hierarchy
+     - setup -36.5 ps at the top and -2.2 ps inside ``u_port0`` at SS; hold
+       -94.7 ps at FF at ``dram_req3_data[2]``
+     - top run 11 with partition run 13
+     - Partition endpoints were read in the functional mode at SS only,
+       because the FF and shift sessions were killed for memory.
+   * - routing
+     - 2,557 router violations, 30 of 34 routing items fail
+     - top run 11
+     - The router was stopped after iteration 2 so that the run fits a
+       working session (each iteration takes 30 to 75 minutes at 35 to
+       41 GB). Most violations lie in the channel between the east
+       partition rows.
+   * - DRC
+     - 8 of 11 deck items fail, 7 to 94 shapes each
+     - top run 11
+     - The unfinished route, mostly in the same channel.
+   * - LVS
+     - 132 shorts, VDD to VSS among them
+     - top run 11
+     - The unfinished route.
+   * - top static IR drop
+     - 6.27% on VDD and 7.43% on VSS against 2%; 6.98 and 6.42 mV on the
+       grid of commit ac82f1a
+     - top run 11 sign-off; flow estimate on a fresh pdn stage
+     - The current ran along the partitions' 0.12 um M5 supply pins. The
+       centre pairs added since have no sign-off run.
+   * - signal slew
+     - 13 pins over 320 ps at SS (worst 422 ps)
+     - top run 11
+     - The ECO's slew pass left 13 drivers over the limit.
+   * - clock slew and ``core_clk`` port registers
+     - clock slew 227.7 ps against 60 ps at 1,506 of 16,766 pins (TT);
+       11 DRAM request registers up to 90.5 ps from their mean against
+       62.5 ps
+     - top run 11
+     - Not diagnosed.
+   * - hold buffers
+     - 9.33% of the cell area (14,565 cells) against 8%
+     - top run 11
+     - The functional hold repair stopped at -67.0 ps.
+   * - head-bank clock offsets
+     - ``u_head1`` +5.4 ps and ``u_head4`` +1.4 ps against -40 ps, 25 ps
+       allowed; -46.1 to -36.7 ps in run 12
+     - top runs 11 and 12
+     - Run 11 has the earlier tree. Run 12 is not routed.
+   * - offset table check
+     - ``make offset-check`` fails, the flat FF columns read "not run"
+     - partition run 13 and top run 11
+     - The flat FF session was killed for memory twice.
+   * - size
+     - 65,245 logic cells at the top, against 130,000 allowed; about
+       575,000 cells in the whole design against a first estimate of
+       190,000
+     - top runs 6, 7 and 11
+     - State is kept in flops (slot state, pending queues, response
+       pools). Run 11's size group failed against the earlier ceiling of
+       42,000, and no sign-off run has read the ceiling of 130,000.
+   * - partition routed ECO
+     - off, so setup +5.112 ps and hold +1.498 ps come from the
+       threshold-voltage ECO alone
+     - partition run 14
+     - DRT-1231 on scan pins under the route stage's wires (293 nets). The
+       reroute of commit b15b2c1 has not finished a detailed route, and two
+       attempts ended for memory.
+   * - partition clock tree after sign-off
+     - 299.9 ps at the clock-tree stage against 348.2 ps for run 14's tree
+     - clock trials on partition run 14's placement (tree of commit
+       2450c80), not routed
+     - The next build has a different tree, so its views will differ from
+       run 14's.
+   * - partition synthesis count
+     - 63,664 logic cells against 62,548 with the same RTL and scripts
+     - partition runs 14 and 10
+     - Not found. The fixed outlines keep the die from moving.
+   * - memory models
+     - typical corner only, every memory timing an estimate
+     - every run
+     - The kit has one typical Liberty file for each memory.
+   * - shift-mode clock check
+     - 44% of the partition's flops unmeasured; 49,088 ``core_clk`` and 72
+       ``apb_clk`` pins without an arrival in the top's flat shift session
+     - partition clock check, run not named in the README; top run 11
+       flat timing
+     - OpenSTA passes no clock through a gate whose test enable is held at
+       1. Sign-off times these flops.
+   * - mutant survivors
+     - caught: top 28 of 30 (survivors 15 and 23), 19 of 20 in control
+       logic (95); partition 29 of 30 (9), 18 of 20 in control logic (105
+       and 107)
+     - top bench at commit 7bfc56f; partition run 14
+     - The README gives for each the reason why it cannot change a pin of
+       the top under legal stimulus.
+   * - fairness check
+     - ``+test=order +seed=1 +fair_latency=30`` fails and stays out of the
+       runs as a listed miss
+     - bench, no run number
+     - The bench's model cannot see from the pins when a parked flow
+       wakes.
+   * - bench length
+     - 41 s and 43 s (with ``fastrefill``), over the 40 s at which
+       sign-off notes that gate-level and mutant runs slow down
+     - sign-off bench runs, not named in the README
+     - ``corners`` needs about 33,000 core cycles to keep mutant 16
+       caught, and all runs take 167,110 core cycles.
+   * - clean-checkout build
+     - ``make signoff`` has not run from a clean checkout, and some runs
+       ran their later stages by hand or with ``make -o``
+     - partition runs 10 and 11, top runs 6 to 9
+     - A top route alone outlasts a working session.
+
+What was not run: no top has been routed in detail with the trunk clock
+stage, the fixed outline and the grid of commit ac82f1a. Sign-off has not
+read that grid's IR drop. The offset table and flat timing have not been
+run with partition run 14's views, and no top hand-off set has been built.
 
 Scheduled clock offsets
 -----------------------
