@@ -80,6 +80,69 @@ if {[info exists clock_tree_args]} {
 if {[llength $partition_clock_pins]} {
   source $::env(FLOW_DIR)/clock_trunk.tcl
 
+  # Drive each other clock's registers through a chain to their middle, and
+  # each partition pin on that clock through a chain of its own. Given the
+  # port alone, the tree builder rooted the registers' tree halfway to the
+  # partition pin in the other row (top run 12: port_clk5's registers, 6 um
+  # from their port, 254 to 362 ps behind it from a tree 75 um away).
+  foreach net_name [other_clock_nets] {
+    set net [$block findNet $net_name]
+    lassign [pin_xy [lindex [$net getBTerms] 0]] port_x port_y
+    set registers {}
+    set block_pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      $iterm disconnect
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend block_pins $iterm
+      } else {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers]} {
+      # Bring a departure port's stray registers to the rest of its group
+      # under the pins. The placer put its reset synchronizer and credit
+      # registers beside the partition 200 um away, about 100 ps behind the
+      # rest of the group on one tree (top trial 9).
+      if {[string match port_clk* $net_name]} {
+        set xs [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]]
+        set ys [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]]
+        set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+        set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+        set moved 0
+        foreach iterm $registers {
+          set inst [$iterm getInst]
+          lassign [$inst getLocation] x y
+          if {abs($x - $middle_x) + abs($y - $middle_y) > [um $port_register_radius]} {
+            $inst setLocation $middle_x $middle_y
+            incr moved
+          }
+        }
+        puts "clock tree: $net_name, $moved registers moved to their group at ([expr {$middle_x / double($dbu)}], [expr {$middle_y / double($dbu)}])"
+      }
+      lassign [zone_centre $registers] x y
+      set buffers [buffer_path $net [list [list $port_x $port_y] [list $port_x $y] [list $x $y]]]
+      set registers_net [odb::dbNet_create $block ${net_name}_registers]
+      $registers_net setSigType CLOCK
+      [[lindex $buffers end] findITerm Y] connect $registers_net
+      foreach iterm $registers {
+        $iterm connect $registers_net
+      }
+      lappend tree_nets [$registers_net getName]
+      puts [format "clock tree: %s, %d registers around (%.1f, %.1f) through %d buffers" $net_name \
+        [llength $registers] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $buffers]]
+    }
+    foreach pin $block_pins {
+      lassign [pin_xy $pin] x y
+      set buffers [buffer_path $net [list [list $port_x $port_y] [list $port_x $y] [list $x $y]]]
+      trunk_net [[lindex $buffers end] findITerm Y] $pin
+      puts [format "clock tree: %s, pin of %s through %d buffers" $net_name [[$pin getInst] getName] [llength $buffers]]
+    }
+  }
+  freeze_trunk 1
+
   # Name the gated nets below the zones as well: given its roots, the tree
   # builder no longer finds them by itself
   set pending $tree_nets
@@ -98,7 +161,6 @@ if {[llength $partition_clock_pins]} {
       }
     }
   }
-  set tree_nets [concat $tree_nets [other_clock_nets]]
   puts "clock tree: trees from [llength $tree_nets] nets"
   lappend extra_tree_args -clk_nets [join $tree_nets " "]
 }

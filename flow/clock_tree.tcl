@@ -229,12 +229,20 @@ proc pick_tap {estimates tried correction goal} {
 # Move each head buffer {inst input_net sinks offset}, whose registers arrive
 # offset ps from the flop mean, to the tap that brings them nearest the
 # mean, picked by estimate and corrected by measurement
+# The clock input of a buffer or clock gate
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
 proc move_heads {heads taps mean kind} {
   set moves {}
   foreach head $heads {
     lassign $head inst input_net sinks offset
     set own [lindex [clock_subtree $inst] 1]
-    set head_arrival [mid_arrival [$inst getName]/A]
+    set head_arrival [mid_arrival "[$inst getName]/[[[clock_input $inst] getMTerm] getName]"]
     set goal [expr {$head_arrival - $offset}]
     lassign [$inst getLocation] hx hy
     set estimates [tap_estimates $taps $hx $hy 0.0 $own]
@@ -254,7 +262,7 @@ proc move_heads {heads taps mean kind} {
         continue
       }
       lassign $choice pick pick_estimate
-      set input [[dict get $move inst] findITerm A]
+      set input [clock_input [dict get $move inst]]
       $input disconnect
       $input connect $pick
       dict set move current $pick
@@ -273,7 +281,8 @@ proc move_heads {heads taps mean kind} {
       if {[dict get $move current] eq [dict get $move best]} {
         continue
       }
-      set measured [mid_arrival [[dict get $move inst] getName]/A]
+      set input [clock_input [dict get $move inst]]
+      set measured [mid_arrival "[[dict get $move inst] getName]/[[$input getMTerm] getName]"]
       set late [mean_sink_arrival [dict get $move sinks]]
       set error [expr {abs($late - $mean)}]
       dict set move correction [expr {$measured - [dict get $move estimate]}]
@@ -285,7 +294,7 @@ proc move_heads {heads taps mean kind} {
     }
   }
   foreach move $moves {
-    set input [[dict get $move inst] findITerm A]
+    set input [clock_input [dict get $move inst]]
     $input disconnect
     $input connect [dict get $move best]
     if {[dict get $move best] ne [dict get $move original]} {
@@ -364,6 +373,32 @@ if {[info exists rebalance_ps] && $rebalance_ps > 0} {
   puts [format "clock tree: %d leaves of the ungated tree arrive over %.0f ps from the flop mean of %.1f ps" \
     [llength $heads] $rebalance_ps $mean]
   move_heads $heads $rebalance_taps $mean leaf
+
+  # Move the clock gates on the ungated tree whose registers arrive more
+  # than rebalance_ps from the mean. The tree builder balances no gated
+  # branch against another, and on top run 12's tree the registers behind
+  # gates spread from 532 to 701 ps (1st percentile to latest).
+  set mean [mean_clock_arrival core_clk $corner]
+  set rebalance_taps [tree_taps core_clk]
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm CLK] getNet]
+    if {$input_net eq "NULL" || !([dict exists $ungated [$input_net getName]] || [string match clock_trunk_zone_* [$input_net getName]])} {
+      continue
+    }
+    set sinks [lindex [clock_subtree $inst] 0]
+    set arrival [mean_sink_arrival $sinks]
+    if {$arrival eq "" || abs($arrival - $mean) <= $rebalance_ps} {
+      continue
+    }
+    lappend heads [list $inst $input_net $sinks [expr {$arrival - $mean}]]
+  }
+  puts [format "clock tree: %d clock gates arrive over %.0f ps from the flop mean of %.1f ps" \
+    [llength $heads] $rebalance_ps $mean]
+  move_heads $heads $rebalance_taps $mean "clock gate"
 }
 
 # Delay the early branches of the partition's core clock by buffers ahead

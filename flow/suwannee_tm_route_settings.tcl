@@ -13,7 +13,10 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_tree_args {}
 # Repair chains whose registers arrive more than this many ps after the flop
 # mean are moved to an earlier tap (clock_tree.tcl)
-set rebalance_ps 40.0
+set rebalance_ps 30.0
+# Departure port registers farther than this many um from their group's
+# middle are moved to it ahead of the tree
+set port_register_radius 30.0
 set sram_clock_pin clk
 set sram_clock_offset -40.0
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
@@ -67,7 +70,7 @@ foreach vt {R L SL} {
 # layers' width tables allow 0.032 um and then 0.16 um, and wires wider than
 # 0.032 um need 0.072 um of spacing, so a double-width rule is not legal
 # here. The partition's flops lie its own mean insertion behind its pin
-# (296 ps at SS, clock_tree run of port_sched), and the top's tree is
+# (256 ps at SS, clock-tree stage of partition run 15), and the top's tree is
 # delayed to meet them.
 set partition_master port_sched
 set partition_channel $channel
@@ -81,7 +84,7 @@ set trunk_ndr_spacing 0.072
 set trunk_ndr_min_length 20.0
 set trunk_wire_resistance 0.0025
 set trunk_wire_capacitance 0.25
-set partition_latency_ps 296.0
+set partition_latency_ps 256.0
 
 # Setup repair after the slew repair of the global-route stage, which the
 # top runs on placement parasitics: endpoints in percent, and a cap on
