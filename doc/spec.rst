@@ -107,6 +107,16 @@ slot is accepted in the cycle of the departure's release or the cycle
 before, the release takes the cell as arrived and reinserts the flow
 instead of parking it. Enqueues do not write the slot state.
 
+A response is accepted in the cycle after it arrives on ``rsp_*``, which is
+3 cycles after the top takes it on ``dram_rsp{i}`` and one cycle before the
+decision leaves on ``rsp_dec_valid``. A departure is released when its
+in-flight entry ends, 9 to 13 cycles after its grant (see Sizes), and the
+partition raises ``grant_valid`` 2 cycles after the grant. A flow therefore
+never parks at a grant if the response for its new head slot was taken on
+``dram_rsp{i}`` no later than 6 cycles after that grant. How long a parked
+flow then waits in the parked-ready and wake queues depends on the other
+traffic, so the pins do not show when it is back in the calendar.
+
 Each bucket of the calendar has one 32-bit word in the bucket macro: [9:0]
 head flow, [19:10] tail flow, [30:20] number of flows, and [31] written as 0.
 
@@ -234,8 +244,8 @@ Fairness
 
 Take two flows i and j that are both backlogged in the partition over an
 interval, that is, both hold cells that have been enqueued and not yet
-granted throughout, and neither is parked. Over the cells granted in the
-interval, the sums of their clamped increments differ by at most
+granted throughout. Over the cells granted in the interval, the sums of
+their clamped increments differ by at most
 
    inc_max_i + inc_max_j + 2 x 1024 + lag_i + lag_j units,
 
@@ -249,9 +259,12 @@ grant and restarts at V (see Grant), which forfeits that lag, so an interval
 that spans such a restart can exceed the bound by up to ``CAL_BUCKETS`` x
 1024 units for that flow. The testbench's ``order`` run, draining with every
 MAC at full rate, shows one (flow 454 of port 6 came back 146 buckets
-behind V before it restarted). The testbench checks this bound. Cells that have been granted and wait in
-the departure path or in the MAC do not count as held, so a test of the
-bound must keep more cells queued per flow than the departure path holds.
+behind V before it restarted). A parked flow keeps its tag, so the bound
+also holds over an interval in which a flow parks, and the wait shows in its
+lag term. The testbench checks this bound, over parks too. Cells that have
+been granted and wait in the departure path or in the MAC do not count as
+held, so a test of the bound must keep more cells queued per flow than the
+departure path holds.
 
 The first three terms follow from the calendar. A backlogged flow's tag
 never runs more than its increment and one bucket width ahead of V, and its

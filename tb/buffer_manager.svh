@@ -7,6 +7,7 @@ class BufferManager;
     logic [55:0]     word;
     int              flow;
     int              slot;
+    int              buffer;
   } response_t;
 
   int unsigned pool_size;
@@ -18,6 +19,11 @@ class BufferManager;
   int          buffer_of_address [int];
 
   longint unsigned cell_number [];
+
+  // Cells brought in by a refill, and the core cycle at which their answer is taken at the pins
+  localparam longint NOT_SENT = 64'sh1000_0000_0000_0000;
+  bit          refilled [];
+  longint      answer_taken [];
   longint unsigned appended [ALL_FLOWS];
   longint unsigned last_named [ALL_FLOWS];
   int          tail [ALL_FLOWS];
@@ -44,6 +50,8 @@ class BufferManager;
     serial    = new[size];
     cell_desc = new[size];
     cell_number = new[size];
+    refilled  = new[size];
+    answer_taken = new[size];
     for (int b = 0; b < size; b++) begin
       owner[b]  = -1;
       link[b]   = -1;
@@ -72,6 +80,8 @@ class BufferManager;
     b = free_list.pop_front();
     serial[b]++;
     link[b] = -1;
+    refilled[b] = 0;
+    answer_taken[b] = NOT_SENT;
     return b;
   endfunction
 
@@ -182,6 +192,9 @@ class BufferManager;
     response.word = {check_field(body), body};
     response.flow = flow;
     response.slot = slot;
+    response.buffer = c;
+    refilled[c] = 1;
+    answer_taken[c] = NOT_SENT;
     response.due  = core_cycle + refill_latency[lane];
     if (refill_jitter[lane] > 0) begin
       response.due += $urandom % (refill_jitter[lane] + 1);
@@ -210,6 +223,9 @@ class BufferManager;
       return 0;
     end
     word = pending[lane][chosen].word;
+
+    // Mark the answer taken at the next edge, when the lane drives it
+    answer_taken[pending[lane][chosen].buffer] = longint'(core_cycle) + 1;
     refills_out[pending[lane][chosen].flow]--;
     slot_out[pending[lane][chosen].flow][pending[lane][chosen].slot] = 0;
     pending[lane].delete(chosen);

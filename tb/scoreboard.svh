@@ -13,6 +13,15 @@ localparam int ENQUEUE_PATH_CELLS = 19;
 // apart, so a flow granted 7 or more grants ago is in the calendar unless it is parked
 localparam int IN_FLIGHT_GRANTS = 6;
 
+// A partition accepts an answer 3 cycles after it is taken at the pins, and releases a
+// departure at least 9 cycles after its grant, taking the new head cell as arrived if it
+// was accepted by then. An answer taken up to 6 cycles after the grant never parks the flow.
+localparam int PARK_AFTER_GRANT = 6;
+
+// The partition raises grant_valid 2 cycles after its grant, and never before the head
+// cell's answer is decided on rsp_dec_valid, 4 cycles after the pins
+localparam int HEAD_DECIDED = 2;
+
 localparam longint CALENDAR_UNITS = longint'(CAL_BUCKETS) * BUCKET_UNITS;
 localparam longint NEVER = 64'sh1000_0000_0000_0000;
 localparam int     GRANT_RING = 1024;
@@ -85,6 +94,9 @@ class Scoreboard;
   longint          tag_high [ALL_FLOWS];
   longint          last_grant [ALL_FLOWS];
   bit              maybe_idle [ALL_FLOWS];
+  bit              maybe_parked [ALL_FLOWS];
+  longint          grant_floor [PORTS];
+  longint          parks_possible [PORTS];
   longint          bucket_low_max [PORTS];
   longint          bucket_high_max [PORTS];
   longint          tag_bucket_max [PORTS];
@@ -149,6 +161,9 @@ class Scoreboard;
   function void departure(int port, logic [47:0] word);
     int flow;
     int match;
+    int departing_buffer;
+    int next_buffer;
+    longint head_answer;
     logic [37:0] desc;
 
     flow = port * FLOWS + int'(word[9:0]);
@@ -196,8 +211,11 @@ class Scoreboard;
       lost[port]++;
       lost_since_mark[port]++;
     end
+    departing_buffer = expected[flow][0].buffer;
+    head_answer = bm.refilled[departing_buffer] ? bm.answer_taken[departing_buffer] : -NEVER;
     bm.free_cell(expected[flow][0].buffer, expected[flow][0].serial);
     void'(expected[flow].pop_front());
+    next_buffer = (expected[flow].size() > 0) ? expected[flow][0].buffer : -1;
 
     // Cells behind a departure after the reset has settled can no longer be lost
     if (core_cycle >= settle_cycle[port]) begin
@@ -207,7 +225,7 @@ class Scoreboard;
     end
 
     if (tags_on[port]) begin
-      tag_step(port, flow, desc);
+      tag_step(port, flow, desc, head_answer, next_buffer);
     end
     if (fair_on[port]) begin
       fairness_step(port, flow, desc);
@@ -365,6 +383,7 @@ class Scoreboard;
       tags_on[port] = 1;
       tags_start_cycle[port] = core_cycle;
       grants_seen[port] = 0;
+      grant_floor[port] = 0;
       v_low[port] = 0;
       v_high[port] = 0;
       bucket_low_max[port] = 0;
@@ -374,6 +393,7 @@ class Scoreboard;
         if (expected[g].size() > 0) begin
           known[g] = 1;
           maybe_idle[g] = 0;
+          maybe_parked[g] = 0;
           last_grant[g] = -NEVER;
           tag_low[g] = 0;
           tag_high[g] = 0;
@@ -440,7 +460,7 @@ class Scoreboard;
     return bound;
   endfunction
 
-  function void tag_step(int port, int flow, logic [37:0] desc);
+  function void tag_step(int port, int flow, logic [37:0] desc, longint head_answer, int next_buffer);
     longint grant;
     int     slot;
     longint v_bound;
@@ -481,8 +501,9 @@ class Scoreboard;
       end
 
       // V moved on while the flow was back in the calendar, so it went back ahead of V
+      // A flow that may have parked can have been passed while it waited.
       after_reinsert = last_grant[flow] + IN_FLIGHT_GRANTS;
-      if (last_grant[flow] != -NEVER && after_reinsert <= grant - 1 && grant - after_reinsert < GRANT_RING
+      if (!maybe_parked[flow] && last_grant[flow] != -NEVER && after_reinsert <= grant - 1 && grant - after_reinsert < GRANT_RING
           && bucket_low_max[port] > ring_v_high[port][after_reinsert % GRANT_RING]) begin
         if (bucket_low_max[port] > start_low) start_low = bucket_low_max[port];
       end
@@ -515,7 +536,7 @@ class Scoreboard;
     end
 
     ring_flow[port][slot] = flow;
-    ring_previous[port][slot] = maybe_idle[flow] ? NEVER : last_grant[flow];
+    ring_previous[port][slot] = (maybe_idle[flow] || maybe_parked[flow]) ? NEVER : last_grant[flow];
     ring_v_high[port][slot] = v_bound;
     ring_cycle[port][slot] = core_cycle;
     last_grant[flow] = grant;
@@ -530,12 +551,31 @@ class Scoreboard;
     held = longint'(expected[flow].size()) - accept_cycles[flow].size() - ENQUEUE_PATH_CELLS;
     if (held < 1) maybe_idle[flow] = 1;
 
+    // Bound the grant's cycle from below: grants are a slot apart, come after the departure
+    // that the departure path's capacity puts before them, and never before the head cell's
+    // answer is decided. Then take the flow as parked unless the answer for its new head
+    // cell was taken early enough. It stays out of the calendar for the model until its next
+    // grant, because the pins do not show when a parked flow is inserted.
+    grant_floor[port] = grant_floor[port] + 2;
+    if (oldest > grant_floor[port]) grant_floor[port] = oldest;
+    if (head_answer + HEAD_DECIDED > grant_floor[port]) grant_floor[port] = head_answer + HEAD_DECIDED;
+    maybe_parked[flow] = 0;
+    if (next_buffer >= 0 && bm.refilled[next_buffer]
+        && bm.answer_taken[next_buffer] > grant_floor[port] + PARK_AFTER_GRANT) begin
+      maybe_parked[flow] = 1;
+      parks_possible[port]++;
+    end
+    if ($test$plusargs("trace_parks") && tags_wanted[port]) begin
+      tb_note($sformatf("trace: port %0d grant %0d flow %0d floor %0d parked %0d", port, grant, flow % FLOWS,
+                        grant_floor[port], maybe_parked[flow]));
+    end
+
     // Lowest bucket among the flows surely in the calendar
     least = NEVER;
     foreach (port_flows[port][k]) begin
       int other;
       other = port_flows[port][k];
-      if (!maybe_idle[other] && last_grant[other] <= grant - IN_FLIGHT_GRANTS - 1 && bucket_start(tag_high[other]) < least) begin
+      if (!maybe_idle[other] && !maybe_parked[other] && last_grant[other] <= grant - IN_FLIGHT_GRANTS - 1 && bucket_start(tag_high[other]) < least) begin
         least = bucket_start(tag_high[other]);
       end
     end
@@ -718,8 +758,8 @@ class Scoreboard;
 
   // One line on the check for a test's log
   function string fairness_summary(int port);
-    return $sformatf("%0d pair checks, worst spread %0d.%0d%% of the bound, %0d intervals ended where a flow may have run empty, largest lag term %0d units, upper bound of V at most %0d units above its lower bound (%0d on average), %0d grants bounded from before the scan",
-                     fair_checks, worst_ratio_milli[port] / 10, worst_ratio_milli[port] % 10, intervals_ended[port],
+    return $sformatf("%0d pair checks, worst spread %0d.%0d%% of the bound, %0d intervals ended where a flow may have run empty, %0d grants may have parked, largest lag term %0d units, upper bound of V at most %0d units above its lower bound (%0d on average), %0d grants bounded from before the scan",
+                     fair_checks, worst_ratio_milli[port] / 10, worst_ratio_milli[port] % 10, intervals_ended[port], parks_possible[port],
                      lag_term_max[port], v_gap_max[port], v_gap_sum[port] / (v_gap_count[port] + 1), scan_fallbacks[port]);
   endfunction
 

@@ -8,6 +8,11 @@ task automatic test_order();
   int probe;
   int probe_gaps [3] = '{300, 2200, 4600};
   int turns_worst;
+  int park_latency;
+  int park_ready_pct;
+  int fair_latency;
+  longint unsigned checks_start;
+  longint parks_start;
 
   // Random bursts on ports 0 to 4, late and reordered refill answers
   for (int port = 0; port < 5; port++) begin
@@ -27,8 +32,18 @@ task automatic test_order();
   mac_drain_mode[4] = 1;
 
   // Port 6 alone on lane 3: weighted flows plus one at the increment clamp. The MAC drains
-  // at half rate so that refill answers never wait for credits and no flow parks.
-  refill_latency[3] = 4;
+  // at half rate so that refill answers never wait for credits. Answers come 30 cycles after
+  // the request for the first two idle probes, so that flows park, and 4 cycles after it for
+  // the third, so that none does.
+  park_latency = 30;
+  park_ready_pct = 100;
+  fair_latency = 4;
+  void'($value$plusargs("park_latency=%d", park_latency));
+  void'($value$plusargs("park_ready_pct=%d", park_ready_pct));
+  void'($value$plusargs("fair_latency=%d", fair_latency));
+  refill_latency[3] = park_latency;
+  req_ready_mode[3] = (park_ready_pct < 100) ? 1 : 0;
+  req_ready_pct[3] = park_ready_pct;
   for (int k = 0; k < 16; k++) begin
     fair.push_back((k * 41 + 3) % FLOWS);
   end
@@ -39,7 +54,6 @@ task automatic test_order();
   feed_backlogged(6, fair, 6);
   mac_drain_mode[6] = 1;
   mac_drain_pct[6] = 50;
-  void'($value$plusargs("fair_latency=%d", refill_latency[3]));
   void'($value$plusargs("fair_drain_pct=%d", mac_drain_pct[6]));
 
   // Port 7: eight flows at the clamp move V a calendar turn every eight grants, so an idle
@@ -56,15 +70,32 @@ task automatic test_order();
   random_on = 1;
   core_wait(300);
 
-  // Fairness window on port 6 while the idle probe runs on port 7
+  // Fairness windows on port 6 while the idle probe runs on port 7
   foreach (fair[k]) group.push_back(6 * FLOWS + fair[k]);
   sb.fairness_start(6, group);
+  checks_start = sb.fair_checks;
+  parks_start = sb.parks_possible[6];
   turns_worst = 0;
   foreach (probe_gaps[k]) begin
     longint unsigned start_count;
     longint unsigned start_cycle;
     longint unsigned gap_start;
     int waited;
+
+    // End the window with parked flows, and start one without
+    if (k == 2) begin
+      sb.fairness_stop(6);
+      check_fairness_window(checks_start, $sformatf("answers %0d cycles after the request", park_latency));
+      tb_note($sformatf("%0d grants of port 6 may have parked in the window", sb.parks_possible[6] - parks_start));
+      if (park_latency >= 30 && sb.parks_possible[6] - parks_start < 100) begin
+        tb_error($sformatf("only %0d grants of port 6 may have parked, so the window did not test parked flows",
+                           sb.parks_possible[6] - parks_start));
+      end
+      refill_latency[3] = fair_latency;
+      req_ready_mode[3] = 0;
+      sb.fairness_start(6, group);
+      checks_start = sb.fair_checks;
+    end
     gap_start = sb.departed[7];
     core_wait(probe_gaps[k]);
     push_cell(probe, 64, 3'b011);
@@ -87,11 +118,7 @@ task automatic test_order();
   end
   sb.fairness_stop(6);
   tb_note($sformatf("idle probe waited %0d departures at most", turns_worst));
-  tb_note($sformatf("fairness: %s", sb.fairness_summary(6)));
-  tb_note($sformatf("worst pair: %s", sb.worst_pair[6]));
-  if (sb.fair_checks < 1000) begin
-    tb_error($sformatf("fairness check ran only %0d times", sb.fair_checks));
-  end
+  check_fairness_window(checks_start, $sformatf("answers %0d cycles after the request", fair_latency));
 
   // Drain with every MAC at full rate
   // Few flows are left then, so V runs far ahead of a light flow between its grants and
@@ -103,4 +130,14 @@ task automatic test_order();
   check_grants();
   tb_note($sformatf("%0d cells, %0d refill requests", sb.enqueued_cells,
                     bm.requests_accepted[0] + bm.requests_accepted[1] + bm.requests_accepted[2] + bm.requests_accepted[3]));
+endtask
+
+// Report one fairness window of port 6 and check that it ran
+task automatic check_fairness_window(longint unsigned checks_start, string what);
+  tb_note($sformatf("fairness with %s: %0d pair checks; so far %s", what, sb.fair_checks - checks_start,
+                    sb.fairness_summary(6)));
+  tb_note($sformatf("worst pair: %s", sb.worst_pair[6]));
+  if (sb.fair_checks - checks_start < 1000) begin
+    tb_error($sformatf("fairness check ran only %0d times with %s", sb.fair_checks - checks_start, what));
+  end
 endtask
