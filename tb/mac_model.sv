@@ -61,6 +61,7 @@ module mac_model #(
           tb_error($sformatf("dep%0d_valid is high at port edge %0d after a port reset, before the departure FIFO can have finished its reset handshake",
                              PORT, since_release));
         end else if (since_release < 40) begin
+          if (since_release == RESET_QUIET_EDGES + 1) holdoff_limit_hits[PORT]++;
           tb_note($sformatf("port %0d: first departure at port edge %0d after its reset", PORT, since_release));
         end
       end

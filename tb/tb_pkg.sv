@@ -54,6 +54,7 @@ package tb_pkg;
   int          mac_drain_mode [PORTS];     // 0 one per cycle, 1 random pauses, 2 stopped
   int          mac_drain_pct [PORTS];      // drain chance per cycle in mode 1
   int          mac_fill [PORTS];
+  int          holdoff_limit_hits [PORTS]; // port resets whose first word came at the tenth edge
   longint unsigned dep_valid_cycles [PORTS];
   longint unsigned dep_window_cycles [PORTS];
   bit          dep_window_open;

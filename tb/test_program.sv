@@ -522,6 +522,17 @@ module test_program (
     end
   endtask
 
+  // The hold-off check catches a handshake that ends an edge early only if some reset of
+  // every port is followed by a word at the tenth edge, the first one it allows
+  task automatic check_holdoff_limit();
+    for (int port = 0; port < PORTS; port++) begin
+      if (holdoff_limit_hits[port] == 0) begin
+        tb_error($sformatf("no reset of port %0d was followed by a departure at the tenth port edge, so the hold-off check never ran at its limit there", port));
+      end
+    end
+    tb_note($sformatf("port resets followed by a departure at the tenth port edge: %p", holdoff_limit_hits));
+  endtask
+
   //--------------------------------------------------------------------------
   // Tests
 

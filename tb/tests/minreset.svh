@@ -170,4 +170,5 @@ task automatic test_minreset();
   core_wait(400);
   drain(8000);
   check_idle();
+  check_holdoff_limit();
 endtask

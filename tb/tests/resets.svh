@@ -161,6 +161,7 @@ task automatic test_resets();
 
   drain(8000);
   check_idle();
+  check_holdoff_limit();
   test_mode_reset();
 endtask
 
