@@ -93,19 +93,12 @@ set partition_latency_ps 256.0
 set groute_repair_tns 100
 set groute_setup_iterations 1000
 
-# Detailed routing runs to the end. Run 6 stopped it after the router's
-# first pass (79,632 violations left), with the refill and enqueue pins
-# packed into a few um of their edges and the cells in dense blobs beside
-# the banks; the floorplan now spreads those pins and the placement is less
-# dense. Run 7's route came to 7,863 violations after two iterations and was
-# stopped with no report of where they lay, since the router writes it only
-# at its end: the report is now written after every iteration.
-# The router stops after iteration 2, its third (about two and a half hours
-# on 14 threads in run 11): at about 20% fewer violations per later
-# iteration (run 7) it does not reach zero within a working session, and a
-# routed database with its violations left lets the final views, GDS and
-# sign-off run, which then report those violations.
-set detailed_route_args {-drc_report_iter_step 1 -droute_end_iter 2}
+# Detailed routing runs to the router's own end, with its violation report
+# written after every iteration. Run 11 stopped it after iteration 2 (26,458,
+# 4,768 and 2,557 violations, 2 h 41 min on 14 threads), where the
+# partition's route fell from 4,735 to 126 violations in the iteration after
+# (partition run 14), so that stop is taken away.
+set detailed_route_args {-drc_report_iter_step 1}
 
 # ECO on the routed database: setup repair by threshold-voltage swaps only,
 # which keep every wire (see the partition's settings)
