@@ -47,14 +47,16 @@ remove_fillers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 
-# Keep the hold repair's delay cells out of the swaps. The swap sequence also
-# trades a delay cell for a plain buffer of the same footprint (HB4xp67 to
-# BUFx4 on top run 11's routed database), which takes away the delay that
-# hold repair placed.
+# Keep every cell of the hold repair out of the swaps, the delay cells and
+# the plain buffers alike, found by the hold<n> names that repair_timing
+# gives them. The swap sequence traded a delay cell for a plain buffer of the
+# same footprint (HB4xp67 to BUFx4 on top run 11's routed database), and a
+# faster BUFx2 takes away delay just the same; run 11 kept the delay cells
+# out by master and left its 1,124 BUFx2 hold cells in.
 set hold_cells {}
-if {[info exists hold_buffer_cells]} {
-  foreach master $hold_buffer_cells {
-    set hold_cells [concat $hold_cells [get_cells -quiet -filter "ref_name == $master"]]
+foreach cell [get_cells -quiet hold*] {
+  if {[regexp {^hold[0-9]+$} [get_name $cell]]} {
+    lappend hold_cells $cell
   }
 }
 if {[llength $hold_cells]} {
