@@ -143,3 +143,69 @@ early and late. The even ports' clocks pass every item; the odd ports'
 departure registers stand in a column beside their south-row partition, so
 one leaf spans it. The skew and insertion misses at the top come from the
 scattered gated registers named above.
+
+Trial 9: port clocks and clock gates
+------------------------------------
+
+Trial 9 reran the clock build and balance stages on top run 12's placement
+with run 12's early partition views, stopped before setup repair, with the
+scripts of commit 5d8d9b4 (placement estimate with the trunk's rule, 4
+threads). It changes three things.
+
+* Each port clock and ``apb_clk`` drives its registers through a chain to
+  their middle and each partition pin through a chain of its own. Given the
+  port alone, the tree builder had split the port net into a register tree
+  and a partition tree and rooted the register tree halfway to the
+  partition pin in the other row: on run 12 the tree of ``port_clk5``'s
+  registers stood at (518, 304) to (518, 361) um while the registers lay
+  within 6 um of their port at (593, 408), so they arrived 254 to 362 ps
+  behind the port.
+* Clock gates whose registers arrive more than 30 ps from the flop mean
+  move to a nearer tap of the ungated tree, as leaves already did (47
+  gates moved, 27 leaves considered). The tree builder balances no gated
+  branch against another.
+* The zones aim at the partition's new mean insertion of 256 ps
+  (partition run 15's clock-tree stage) in place of 296 ps; this took
+  effect only from run 13, since trial 9 read run 12's views.
+
+``make check-clock-suwannee_tm DB=<trial 9's tree>`` against run 12's tree
+(late arrivals, placement estimate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - trial 9
+     - run 12
+   * - core_clk insertion
+     - 698.1 ps
+     - 701.0 ps
+   * - core_clk skew
+     - 94.0 ps, PASS
+     - 147.3 ps
+   * - top registers, 1st to 99th percentile
+     - 557.6 to 676.0 ps
+     - 532.2 to 679.1 ps
+   * - even port clocks, registers from their mean
+     - 0.3 to 2.6 ps
+     - 0.3 to 2.8 ps
+   * - odd port clocks, registers from their mean
+     - 70.3 to 97.3 ps
+     - 66.7 to 156.1 ps
+   * - apb_clk skew
+     - 137.0 ps
+     - 131.3 ps
+
+The odd ports' registers still spread, because their reset synchronizer
+and credit registers stood beside the partition in the south row, 200 um
+from the rest of the group under the pins; commit 5d8d9b4 moves every
+register of a port clock farther than 30 um from its group's middle to it
+before the tree is built (run 13). ``apb_clk``'s registers lie in two
+groups, at the west edge and beside the column, and the middle of the two
+falls on a partition; that clock is left as it is.
+
+The insertion figure is read on the late arrival, which carries the 5%
+derate of the constraints: on run 12 the balancing stage's mean of early
+and late put the top's flops at 586 ps, while the late arrivals that the
+check reads put their mean at 626 ps.
