@@ -116,7 +116,10 @@ if {[llength $partition_clock_pins]} {
           set inst [$iterm getInst]
           lassign [$inst getLocation] x y
           if {abs($x - $middle_x) + abs($y - $middle_y) > [um $port_register_radius]} {
-            $inst setLocation $middle_x $middle_y
+            # Give each its own spot: the tree builder left some of the
+            # registers moved onto one point without a clock (top run 13's
+            # first clock stage, 25 of them)
+            $inst setLocation [expr {$middle_x + ($moved % 8) * [um 1.512]}] [expr {$middle_y - ($moved / 8) * [um 0.54]}]
             incr moved
           }
         }
@@ -361,6 +364,18 @@ if {![info exists partition_master] && [info exists clock_pin_buffer]} {
 # Build the trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$extra_tree_args
 set_propagated_clock [all_clocks]
+
+# Stop on any register that the tree left without a clock
+set unclocked {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL"} {
+    lappend unclocked [$inst getName]
+  }
+}
+if {[llength $unclocked]} {
+  error "clock tree: [llength $unclocked] registers without a clock, such as [lrange $unclocked 0 4]"
+}
 
 # Hand over to the balancing stage in a session of its own. After the tree
 # builder has run, arrivals read in the same session came up to 160 ps off
