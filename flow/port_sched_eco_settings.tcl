@@ -21,9 +21,10 @@ set useful_skew_buffer BUFx2_ASAP7_75t_R
 # The select loop registers keep their planned offsets
 set useful_skew_exclude {u_calendar.found_valid* u_calendar.found_index* u_calendar.seg_*}
 
-# The routed ECO stays off until a whole run of the stage routes clean. In
-# runs 11 and 12 its router stopped with DRT-1231 on route-stage wires that
-# run over two scan pins across a gcell line. The stage now reroutes every
-# such net, but no run has yet finished its detailed route with that change.
-# Slew is repaired by threshold-voltage swaps in the ECO before it.
-set eco_route 0
+# Repair hold on the routed database and route the changed nets. Partition
+# run 15's route left hold at -10.0 ps in both modes (run 14: +0.3 ps), and
+# the threshold-voltage swaps before this stage only keep hold where it is.
+# In runs 11 and 12 this stage's router stopped with DRT-1231 on
+# route-stage wires that ran over two scan pins across a gcell line; the
+# stage now reroutes every such net first.
+set eco_route 1
