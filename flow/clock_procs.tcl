@@ -116,7 +116,9 @@ proc trunk_parasitics {} {
     set capacitance [expr {$length * $::trunk_wire_capacitance}]
     set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
     set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
-    set pin_cap [get_property [get_lib_pins "[[[$load getInst] getMaster] getName]/[[$load getMTerm] getName]"] capacitance]
+    # With two corners loaded a block's pin has a Liberty pin in each view
+    set lib_pin [lindex [get_lib_pins "[[[$load getInst] getMaster] getName]/[[$load getMTerm] getName]"] 0]
+    set pin_cap [get_property $lib_pin capacitance]
     sta::set_pi_model $driver_name [expr {$capacitance / 2.0}] $resistance [expr {$capacitance / 2.0}]
     sta::set_elmore $driver_name $load_name [expr {$resistance * ($capacitance / 2.0 + $pin_cap)}]
   }
