@@ -57,8 +57,10 @@ set eco_setup_passes 50
 # Repair setup to this many ps above zero. Run 13 signed off at +0.025 ps,
 # one rebuild away from a miss.
 set eco_setup_margin 5.0
-# Hold slack in ps that a mode may lose below zero or below its earlier miss
-set eco_hold_loss 0
+# Hold slack in ps that a mode may lose below zero or below its earlier miss.
+# The routed ECO after the swaps repairs hold; with none allowed the swaps
+# stopped at -12.6 ps against -10.0 ps after routing (partition run 15).
+set eco_hold_loss 10
 set eco_slvt_percent 25
 
 # ECO with placement changes on the routed database, after the swaps above:
