@@ -251,14 +251,14 @@ What is open, each also in `signoff/pending` where sign-off judges it:
 - In shift mode OpenSTA passes no clock through a clock gate whose test
   enable is held at 1, so the project's clock check leaves 44% of the
   partition's flops unmeasured there; sign-off times them.
-- Mutants that survive the bench at commit 7bfc56f. Top draw: 28 of 30
-  (survivors 15 and 23) and 19 of 20 in control logic (survivor 95); the
-  former survivor 7 is caught by `weights`. Partition draw: 29 of 30
-  (survivor 9) and 17 of 20 (survivors 104, 105 and 107); the former
-  survivor 22 is caught by the MAC model's check that a port sends nothing
-  before the tenth port edge after `port_rst_n` rises, which that mutant's
-  early end of the reset handshake breaks by one edge. None of the seven
-  can change a pin of the top under legal stimulus:
+- Mutant draws at commit 66e78cb (`signoff run --only
+  lock,design,bench,mutants`): top 28 of 30 (survivors 15 and 23) and 19 of
+  20 in control logic (survivor 95), with mutant 7 caught by `weights`;
+  partition 29 of 30 (survivor 9) and 18 of 20 (survivors 105 and 107),
+  with mutant 22 caught by `minreset` and 104 by `fastrefill`. Mutant 22
+  ends the reset handshake one port edge early, which breaks the stated
+  hold-off of ten port edges after `port_rst_n` rises. None of the six
+  survivors can change a pin of the top under legal stimulus:
   - 15 inverts one SRAM address bit on reads, writes and the init sweep
     alike, which only permutes the rows.
   - 23 changes a segment's search result only when `low_any` hides that
@@ -291,12 +291,13 @@ What is open, each also in `signoff/pending` where sign-off judges it:
     is 0 from the second edge of a core reset; it differs only in the first
     reset cycle, on the partition's `cfg_rdata`, which the top's register
     block, in reset too, never passes on.
-  Weaknesses: the catch of 7 rests on timing that the pins do not show:
-  port 3's answer lands in refill entry 13 in one of the fourteen held
-  bursts of `weights`, where port 2's head-cell bank writes slowly enough;
-  the catch of 22 rests on the hold-off of ten port edges, which the
-  interface now states as exact; the catches of 100 depend on where bank
-  0's write-queue pointer stands after the earlier traffic; the RTL
+  Weaknesses: the catch of 7 needs port 3's answer to take lane 1's entry
+  13, the lowest free entry, which the pins do not show; it does so in 9
+  of the 14 held bursts of `weights` (scratch trace), and the rules it then
+  breaks are stated and checked; the catch of 22 rests on the stated exact
+  hold-off, and `minreset` and `resets` fail unless every port sends a word
+  at the tenth edge after some reset; the catches of 100 depend on where
+  bank 0's write-queue pointer stands after the earlier traffic; the RTL
   assertions catch some mutants in the bench, but the mutant check reads
   the RTL without them. `bucket` now starts its wrapped search from V at
   bucket 37, and `sweep` takes every flow of every port.
@@ -304,10 +305,10 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   cycles while mutant 16 of the top draw (bit 14 of port 3's statistic in
   the register block's read mux) must stay caught, so ENQ_PORT_ERR's
   saturation and the fine-tag case run beside its long port run. All runs
-  together take 167,110 core cycles (160,094 before `sweep` took every
-  flow of every port). Signoff's bench run read 41 s on a machine at load
-  20, and the partition's bench with `fastrefill` 43 s, over the 40 s at
-  which sign-off notes that gate-level and mutant runs slow down.
+  together take 167,102 core cycles; sign-off's bench runs at 66e78cb
+  took 36.5 s at load 17, with no note. Earlier sign-off runs read 41 s at
+  load 20, and the partition's bench with `fastrefill` 43 s, over the 40 s
+  at which sign-off notes that gate-level and mutant runs slow down.
 - The bench's fairness check rebuilds V from the pins as a range. The model
   bounded V by each backlogged flow's tag plus one calendar turn, but a
   light flow whose increments stay short of V's advance across its
@@ -317,14 +318,17 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   V. The model now follows that restart and bounds V by the highest tag
   bucket inserted (commit f65ef7e), `order` drains at full rate, and the
   specification's fairness bound now holds over intervals in which no tag
-  goes stale. A mix in which refill answers park flows still fails
-  (`+test=order +seed=1 +fair_latency=30`), because the model takes a flow
-  granted seven grants ago as back in the calendar while the pins do not
-  show when a parked flow wakes. It stays out of the runs as a listed miss.
-  A scratch model that takes an answer as decided 4 cycles after the pins
-  (read from the RTL, not documented) passed that run with all 1,048 parks
-  and failed with seed 2 and random request readiness (grant 25), which
-  was not diagnosed, so it was not committed.
+  goes stale. The model now also follows parked flows (commit a668629). A
+  grant may have parked its flow unless the answer for its new head cell
+  was taken no later than 6 cycles after a lower bound of the grant's cycle
+  (specification, Flow state), and such a flow bounds V only from its next
+  grant on. `order` answers port 6's requests 30 cycles late for its first
+  two idle probes, the stimulus of the mix `+fair_latency=30` that failed
+  at grant 24. It passes with 9,540 pair checks there (worst 97.6% of the
+  bound), and the mix and seed 2 with random request readiness pass too.
+  The park test is loose (1,153 grants flagged for 237 parks), and with
+  answers 50 or more cycles late the check passes at about 5% of the bound
+  (`runs/bench-parking.rst`).
 - Partition runs 10 and 11 and top runs 6 to 9 ran their later stages by
   hand or with `make -o` on the committed scripts, where a settings change
   would have rebuilt earlier stages unchanged (see their records). Run 11
