@@ -172,6 +172,33 @@ foreach zone [dict keys $zone_pins] {
   dict unset zone_pins $zone
 }
 
+# Split each zone longer than trunk_zone_span um into pieces along its long
+# side. One tree along the whole channel between the east partition rows
+# reached refill lane 1's response registers at the east edge through a
+# leaf with 257 ps of clock slew at FF (top run 13's first clock stage).
+set split_pins [dict create]
+dict for {zone pins} $zone_pins {
+  set xs [lsort -integer [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 0}]]
+  set ys [lsort -integer [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 1}]]
+  set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set pieces [expr {int(ceil(max($dx, $dy) / double([um $trunk_zone_span])))}]
+  if {$pieces <= 1} {
+    dict set split_pins $zone $pins
+    continue
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed [lsort -integer -index 0 [lmap iterm $pins {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set per [expr {int(ceil([llength $keyed] / double($pieces)))}]
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    set part [lrange $keyed [expr {$piece * $per}] [expr {($piece + 1) * $per - 1}]]
+    if {[llength $part]} {
+      dict set split_pins ${zone}_$piece [lmap item $part {lindex $item 1}]
+    }
+  }
+}
+set zone_pins $split_pins
+
 # Drive each zone from the tap through a trunk branch to its centre, where a
 # net of its own takes the zone's pins; the tree builder starts there
 set zone_buffers {}
@@ -179,6 +206,17 @@ set tree_nets {}
 dict for {zone pins} $zone_pins {
   lassign [zone_centre $pins] zx zy
   set buffers [buffer_path $tap_net [zone_corners $zx $zy]]
+
+  # End the branch with a buffer at the centre. The path's last buffer
+  # stands up to trunk_step short of it, and the zone net from there, on no
+  # trunk rule, took 234 ps at FF on the placement estimate (top run 13's
+  # first clock stage).
+  lassign [[lindex $buffers end] getLocation] last_x last_y
+  if {abs($last_x - $zx) + abs($last_y - $zy) > [um 10.0]} {
+    set centre_buffer [trunk_buffer_at $zx $zy]
+    trunk_net [[lindex $buffers end] findITerm Y] [$centre_buffer findITerm A]
+    lappend buffers $centre_buffer
+  }
   set net [odb::dbNet_create $block clock_trunk_zone_$zone]
   $net setSigType CLOCK
   [[lindex $buffers end] findITerm Y] connect $net

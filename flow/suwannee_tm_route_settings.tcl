@@ -79,6 +79,7 @@ set trunk_step 200.0
 set trunk_tap_y 100.0
 set trunk_match_ps 15.0
 set trunk_zone_min 40
+set trunk_zone_span 120.0
 set trunk_ndr_width 0.16
 set trunk_ndr_spacing 0.072
 set trunk_ndr_min_length 20.0
