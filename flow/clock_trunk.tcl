@@ -188,13 +188,15 @@ dict for {zone pins} $zone_pins {
     continue
   }
   set axis [expr {$dx >= $dy ? 0 : 1}]
-  set keyed [lsort -integer -index 0 [lmap iterm $pins {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
-  set per [expr {int(ceil([llength $keyed] / double($pieces)))}]
-  for {set piece 0} {$piece < $pieces} {incr piece} {
-    set part [lrange $keyed [expr {$piece * $per}] [expr {($piece + 1) * $per - 1}]]
-    if {[llength $part]} {
-      dict set split_pins ${zone}_$piece [lmap item $part {lindex $item 1}]
-    }
+  set low [lindex [expr {$axis ? $ys : $xs}] 0]
+  set length [expr {double(max($dx, $dy)) / $pieces}]
+  set parts [dict create]
+  foreach iterm $pins {
+    set along [lindex [[$iterm getInst] getLocation] $axis]
+    dict lappend parts [expr {min($pieces - 1, int(($along - $low) / $length))}] $iterm
+  }
+  dict for {piece part} $parts {
+    dict set split_pins ${zone}_$piece $part
   }
 }
 set zone_pins $split_pins
