@@ -269,3 +269,77 @@ check that covers the fix, or says that it is open.
      - low
      - The planned sizes are corrected to the frozen RTL, with their cause.
      - synthesis of both levels
+
+Rows I11 to I17 come from the clock, route and ECO stages of top run 13 and
+partition run 15, and from the probes read beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - covered by
+   * - I11
+     - The odd ports' departure registers arrive 70 to 156 ps apart. The
+       tree builder rooted each port clock's register tree halfway to the
+       partition pin in the other row, and the placer put each port's
+       reset synchronizer and credit registers beside that partition.
+     - medium
+     - Each port clock drives its registers and its partition pin through
+       chains of their own, and a port's registers farther than 30 um from
+       their group are brought to it before the tree is built.
+     - top run 13, check-clock at the clock-tree stage: every port clock's
+       registers within 1.5 ps of their mean
+   * - I12
+     - A zone branch's last buffer stood up to 200 um short of the zone's
+       centre, and the zone net from there (no trunk rule) took 234 ps at FF
+       on the placement estimate; a zone along a whole channel reached the
+       refill lanes' response registers with 257 ps of clock slew.
+     - high
+     - Each zone branch ends with a buffer at the zone's centre, and zones
+       longer than 120 um are split into pieces of equal length.
+     - top run 13 (second clock stage)
+   * - I13
+     - Registers moved onto one point before the tree came out of the tree
+       builder without a clock (25 on run 13's first clock stage).
+     - high
+     - Each moved register gets its own spot, and the clock build stage
+       stops on any register without a clock.
+     - the stop condition, run on the first clock stage's database (fails,
+       25 registers) and on run 12's (passes)
+   * - I14
+     - The trunk's parasitic estimate stopped every session with both
+       corners loaded, since a partition pin has a Liberty pin in each
+       view (STA-2201 in the top's route stage).
+     - high
+     - The estimate takes the first Liberty pin.
+     - top run 13's route stage
+   * - I15
+     - Partition run 15's route left hold at -10.0 ps in both modes, which
+       the threshold-voltage swaps can only keep.
+     - high
+     - The routed ECO, off since run 12, repairs hold and slew on the
+       routed database; the swaps before it may lose up to 10 ps of hold.
+     - partition run 15's routed ECO stage
+   * - I16
+     - The scan chains are stitched by placement before the clock tree, so
+       neighbouring flops on a chain sit on leaves up to 160 ps apart. On
+       the global-route database of run 13's first clock stage, 3,378 of
+       the 4,602 hold violators at SS and FF are scan inputs (down to
+       -241.5 ps), which hold repair fills with delay cells.
+     - medium
+     - Open: a reorder of the chains after the tree is being prototyped.
+     - open
+   * - I17
+     - Run 12's global-route reading of -884.6 ps came from a probe session
+       that read the constraints before the clocks were propagated, so the
+       port budgets had no reference pin. Read after the tree, the same
+       global route gives -181.0 ps against -93.5 ps on the placement
+       estimate, still a gap of 88 ps that setup repair on the placement
+       estimate does not see.
+     - medium
+     - The probe is corrected; the gap is open.
+     - probe on run 12's global-route database
