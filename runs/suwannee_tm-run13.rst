@@ -1,0 +1,121 @@
+Top run 13
+==========
+
+Run 13 takes top run 12's placement (same synthesis, floorplan, grid and
+placement, reused by ``make -o``) through a new clock stage, the
+global-route stage and the route stage, with early views of partition run
+15 (written from its clock-tree database, ``ABSTRACT_SOURCE=clock_tree``;
+the LEF is byte for byte run 12's). It ran by ``make`` in a separate
+checkout under ``/var/cache/suwannee`` on 10 threads from the clock build
+on, with the scripts of commit 5fc723c from the clock build on.
+
+Clock stage
+-----------
+
+The first clock stage of this run (commit 2005d73) was thrown away for two
+faults that it showed:
+
+* The tree builder left 25 registers without a clock: the port clocks'
+  stray registers, moved onto one point ahead of the tree. Each now gets
+  a spot of its own, and the build stage stops on any register without a
+  clock (commit d77db6a). That stop was run on the faulty database, where
+  it fails with 25 registers, and on run 12's, where it passes.
+* Each zone branch ended at its path's last buffer, up to 200 um short of
+  the zone's centre, so the zone net ran the rest of the way on no trunk
+  rule: 233.7 ps at FF through one such net on the placement estimate. A
+  zone along the whole channel between the east rows reached refill lane
+  1's response registers through a leaf with 257 ps of clock slew at FF,
+  and those registers came 90 ps after the flop mean. Each branch now ends
+  with a buffer at the zone's centre, and zones longer than 120 um are
+  split into pieces of equal length (25 zones in place of 14; commits
+  238779c and 5fc723c).
+
+``make check-clock-suwannee_tm DB=<clock-tree database>`` (late arrivals,
+placement estimate with the trunk's rule) against the first clock stage
+and run 12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - run 13
+     - run 13, first clock stage
+     - run 12
+   * - core_clk insertion
+     - 620.2 ps
+     - 651.6 ps
+     - 701.0 ps
+   * - core_clk skew
+     - 132.2 ps (488.0 to 620.2 ps)
+     - 160.5 ps
+     - 147.3 ps
+   * - top registers, 1st and 99th percentile
+     - 482.4 and 614.5 ps
+     - 492.2 and 631.6 ps
+     - 532.2 and 679.1 ps
+   * - top registers over 600 ps
+     - 1,471 of 16,367
+     - 2,783
+     - not counted
+   * - partition pins apart
+     - 13.2 ps, PASS
+     - 18.6 ps, PASS
+     - 14.7 ps, PASS
+   * - port clocks, registers from their mean
+     - 0.3 to 1.5 ps, PASS
+     - 0.3 to 1.5 ps (25 registers unclocked)
+     - up to 156.1 ps
+   * - apb_clk skew
+     - 146.3 ps
+     - 146.6 ps
+     - 131.3 ps
+
+The head bank clocks arrive 34.9 to 40.8 ps before the flop mean (planned
+-40 ps). The balancing stage moved 4 leaves and 6 clock gates whose
+registers arrived over 30 ps from the mean (first clock stage: 24 and 15).
+Insertion still misses 600 ps: the partition pins arrive at 267 to 281 ps
+(mean of early and late) and the zones aim at the partitions' mean flop
+arrival 256 ps behind them, so the top's registers sit around 573 ps late
+with a spread of about 65 ps from the 5th to the 99th percentile. The
+trunk's repeaters are already the fastest that keep the clock slew limit
+(``runs/suwannee_tm-trunk-repeaters.rst``). ``apb_clk``'s registers lie in
+two groups, at the west edge and beside the column, and its skew is open.
+
+Timing and hold
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - setup at SS
+     - hold
+   * - clock build
+     - 186 s
+     - 
+     - 
+   * - clock balance and setup repair
+     - 1,448 s
+     - -72.36 ps (TNS -4.21 ns)
+     - -159.00 ps before hold repair
+   * - global-route stage (placement estimate)
+     - 308 s
+     - -101.66 ps (TNS -3.94 ns)
+     - 
+   * - route stage: hold repair (SS and FF, placement estimate)
+     - 
+     - 
+     - functional mode -161.55 to -37.23 ps (7,905 buffers, 6,637
+       endpoints), then shift mode -45.71 to +15.00 ps (623 buffers)
+   * - route stage: global route
+     - 
+     - -116.76 ps (global-route parasitics, TNS -9.00 ns)
+     - -88.86 ps
+
+The route stage's global route leaves 44 tracks of overflow (M4 and M6,
+run 12's probe: 5) over 1,788,871 um of wire. The worst hold endpoints
+after repair are refill lane 3's response registers, whose inputs come
+from the DRAM pins with no minimum input delay while their clock arrives
+late.
