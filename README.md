@@ -94,8 +94,22 @@ OPEN, run 11).
   clock-tree stage insertion 701.0 ps, skew 147.3 ps, partition pins 14.7
   ps apart and every head bank clock within its planned offset
   (`runs/suwannee_tm-run12.rst`). Its global route alone leaves 5 tracks
-  of overflow, but setup read with global-route parasitics is -884.6 ps,
-  not diagnosed. No top run has been routed in detail with these changes.
+  of overflow. The -884.6 ps first read there with global-route
+  parasitics came from a probe that read the constraints before the
+  clocks were propagated; read after the tree, the same route gives
+  -181.0 ps against -93.5 ps on the placement estimate.
+- Top run 13 (`runs/suwannee_tm-run13.rst`, run 12's placement, early
+  views of partition run 15, scripts of commit 5fc723c) has the port
+  clocks on chains of their own (every port clock's registers within 1.5
+  ps of their mean), clock gates moved to nearer taps, zone branches that
+  end at the zone's centre and zones split to 120 um: insertion 620.2 ps
+  and skew 132.2 ps at the clock-tree stage. Setup reads -101.7 ps after
+  the global-route stage; the route stage's hold repair takes the
+  functional mode from -161.6 to -37.2 ps with 7,905 buffers and shift
+  mode to +15.0 ps with 623, and its global route leaves 44 tracks of
+  overflow with setup at -116.8 ps on global-route parasitics. Its detailed
+  route, now run to the router's own end, had not finished when these
+  figures were written.
 
 Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and
@@ -121,13 +135,14 @@ this README come from commits up to 39f6fe1.
 | partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 14's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
-| top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 701.0 ps at run 12's clock-tree stage (placement estimate, not routed) | check-clock-suwannee_tm, runs 11 and 12 (`runs/suwannee_tm-run12.rst`) |
+| top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 620.2 ps at run 13's clock-tree stage (placement estimate, not routed; run 12: 701.0 ps) | check-clock-suwannee_tm, runs 11 and 13 (`runs/suwannee_tm-run13.rst`) |
 | top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
 | top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 6: 12.71% | check-hold-buffers-suwannee_tm, run 11 |
 | top SLVT share | under 25% | 11.7% after the ECO | check-cells-suwannee_tm, run 11 |
 | top routing | no violation | 2,557 router violations after iteration 2, where the route stops (run 7: 7,863 after iteration 2) | suwannee_tm run 11 |
 | top setup and hold, sign-off | met | setup -46.6 ps at SS (69 endpoints), hold -64.5 ps at FF (456 endpoints) | signoff slack, suwannee_tm run 11 |
-| top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps (run 11); 147.3 ps; 14.7 ps at run 12's clock-tree stage, placement estimate | check-clock-suwannee_tm, runs 11 and 12 |
+| top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps (run 11); 132.2 ps; 13.2 ps at run 13's clock-tree stage, placement estimate | check-clock-suwannee_tm, runs 11 and 13 |
+| top port clocks, registers near their mean | within 30 ps | 0.3 to 1.5 ps at run 13's clock-tree stage (run 11: up to 132.2 ps) | check-clock-suwannee_tm, run 13 |
 | top flat timing across the hierarchy | met; skew 100 ps | setup -36.5 ps at SS at the top, and -2.2 ps inside u_port0 (u_port1 -0.4, u_port5 -0.5 ps); hold -94.7 ps at FF at a DRAM request register; core_clk skew 203.7 ps (704.7 to 908.4 ps) | `make flat-timing`, run 11 with partition run 13 (partition endpoints: functional mode at SS only) |
 | top static IR drop | 2% | 6.27% VDD, 7.43% VSS, at u_port1 (run 6: 36.2% and 21.6%); grid of commit ac82f1a: flow estimate 6.98 mV VDD, 6.42 mV VSS at the partitions, sign-off not run | signoff ir, suwannee_tm run 11; `runs/suwannee_tm-ir-drop.rst` |
 | top scan | every chain flushes | 17 chains, 0 mismatches | `make scan-flush-suwannee_tm` on run 11's final.v with partition run 13's |
@@ -201,21 +216,24 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   partition's (below), which run 8's hold repair no longer shares.
 - The insertion delay target of 600 ps is missed at the top: 908.4 ps in
   run 11, whose tree started at the pin and spread over the whole die. The
-  clock stage is now redesigned (`runs/suwannee_tm-clock-trunk.rst`): a
-  BUFx16f trunk every 200 um to a tap in the column and on to each
-  partition pin, and 14 zones of the top's registers, each driven from the
-  tap and built as trees of their own, delayed to the partitions' mean
-  flop. On run 10's placement, before setup repair and not yet routed, the
-  partition pins arrive within 13.7 ps (run 11: 48.3 ps) and the top's
-  registers at 487.6 to 640.1 ps from the 1st to the 99th percentile, but
-  check-clock still reads insertion 774.9 ps and skew 254.2 ps, from
-  gated registers of refill lane 3 and head slices 6 and 7 that stand
-  scattered in the channel between the east partition rows. The
-  partitions' latest flops come near 619 ps, since the partition's own
-  tree takes 328.8 ps against the 200 ps planned. The trunk's 0.16 um rule
-  on M6 and M7 stops the global router (GRT-0228), so it is put on the long
-  trunk nets just before detailed routing; that has not been routed. No
-  top run has been made with the new stage.
+  clock stage is now a BUFx16f trunk every 200 um to a tap in the column
+  and on to each partition pin, and 25 zones of the top's registers, each
+  driven from the tap through a branch that ends at the zone's centre,
+  built as trees of their own and delayed to the partitions' mean flop;
+  clock gates and leaves whose registers arrive over 30 ps from the mean
+  move to nearer taps. At run 13's clock-tree stage (placement estimate,
+  late arrivals) check-clock reads insertion 620.2 ps and skew 132.2 ps,
+  with the top's registers at 482.4 to 614.5 ps from the 1st to the 99th
+  percentile and the partition pins 13.2 ps apart
+  (`runs/suwannee_tm-run13.rst`). The partition pins arrive at 267 to 281
+  ps and the partitions' flops 256 ps (mean) to about 300 ps (latest)
+  behind them, so the whole window sits near 600 ps; the trunk's repeaters
+  are already the fastest that keep the clock slew limit
+  (`runs/suwannee_tm-trunk-repeaters.rst`). `apb_clk`'s registers lie in
+  two groups, at the west edge and beside the column, and its skew (146.3
+  ps) is open. The trunk's 0.16 um rule on M6 and M7 stops the global
+  router (GRT-0228), so it is put on the long trunk nets just before
+  detailed routing.
 - The top's route fails most in the channel between the east partition
   rows (x 575 to 605 um), where refill lane 3's logic stands: 1,386 of the
   1,606 nets routed there have a cell inside it and 108 pass through
@@ -224,10 +242,13 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   routing with 908 to 1,218 tracks of overflow against run 9's 2, with 49%
   more wire, since refill-to-slice nets then cross the banks; it was not
   adopted, and the top's placement stays as it was.
-- The odd ports' departure registers stand in a column beside their
-  south-row partition, so one port-clock leaf spans it: on the trial above
-  port_clk1, 3, 5 and 7 registers lie 57 to 161 ps from their mean against
-  30 ps, where the even ports' lie within 4 ps.
+- The top's scan chains are stitched by placement before the clock tree,
+  so most of the top's hold violators are scan inputs between flops on
+  leaves far apart in arrival. A reorder of the chains by clock arrival
+  (`flow/scan_reorder.tcl`, not yet called by the flow) takes the scan-input
+  hold misses on run 13's first global-route database from 714 to 45 at SS
+  and from 3,154 to 829 at FF, for 1.4% more scan wire
+  (`runs/suwannee_tm-scan-reorder.rst`).
 - Top static IR drop: run 11 reads 6.27% on VDD and 7.43% on VSS at
   sign-off, both inside u_port1's footprint, against 2% at the top (run 6:
   36.2% and 21.6%). The drop built up along the partitions' 0.12 um M5
