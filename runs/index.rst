@@ -363,3 +363,58 @@ after detailed routing from extraction. Area is cells and macros.
      - not routed
      - not read
      - port_sched-clock-insertion.rst
+   * - clock trial 9
+     - suwannee_tm
+     - as run 12's placement and views
+     - clock build and balance, stopped before setup repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - suwannee_tm-clock-trunk.rst
+   * - 13
+     - suwannee_tm
+     - 3eb8c54, run 12's placement, early views of port_sched run 15
+     - route stage (detailed route running when recorded)
+     - -101.66 ps (global-route stage, placement estimate); -116.76 ps on the route stage's global route
+     - -3.94 ns
+     - -37.23 ps (functional mode) and +15.00 ps (shift mode) after the route stage's hold repair, placement estimate
+     - 44 tracks
+     - see the record
+     - not read
+     - suwannee_tm-run13.rst
+   * - trunk repeater study
+     - suwannee_tm
+     - chains on M7 and M6, copies of run 13's clock databases
+     - measurement (scripts/trunk_wire.tcl)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not routed
+     - not routed
+     - not read
+     - suwannee_tm-trunk-repeaters.rst
+   * - scan reorder prototype
+     - suwannee_tm
+     - copy of run 13's first global-route database
+     - scan chains reordered by clock arrival (not in the flow)
+     - -87.12 ps (placement estimate; -99.45 ps before)
+     - not read
+     - scan-input hold misses 714 to 45 at SS, 3,154 to 829 at FF
+     - not routed
+     - not routed
+     - not read
+     - suwannee_tm-scan-reorder.rst
+   * - bench parking mix
+     - testbench
+     - RTL 3eb8c54
+     - bench runs (model of parked flows)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - bench-parking.rst
