@@ -35,11 +35,13 @@ OPEN, run 11).
   25,815.7 um2 at the fixed outline (`runs/port_sched-run14.rst`, built by
   `make` from an empty build folder with the scripts of commit b869514,
   sign-off run at commit cf1a0fb, RTL 3eb8c54). The threshold-voltage ECO
-  now repairs setup to a 5 ps margin; the routed ECO stays off. Run 13
+  now repairs setup to a 5 ps margin. Run 13
   (137.808 um wide) is over the die-area goal locked at RTL freeze. The
   partition's clock tree changed after run 14 (commit 2450c80: 299.9 ps to
   the latest flop at the clock-tree stage against 348.2 ps for run 14's
-  tree), and no routed partition has that tree yet.
+  tree). Run 15 routes that tree: insertion 306.6 ps and skew 40.2 ps on
+  the routed database, setup and hold met at sign-off, but 43 pins over
+  the slew limit (`runs/port_sched-run15.rst`).
 - The top's sign-off run before run 11 was run 6: SIGNOFF FAIL, 14 groups passing, on
   a layout whose detailed route was stopped after the router's first pass
   (scripts up to 17a51c8; `runs/suwannee_tm-run6.rst`). A run of the equiv
@@ -127,7 +129,7 @@ this README come from commits up to 39f6fe1.
 | partition setup, SS | met | +5.112 ps (run 13: +0.025 ps) | signoff slack, run 14 |
 | partition hold, FF | met | met (+1.498 ps; run 13: +0.124 ps); removal met | signoff slack, run 14 |
 | partition slew | 320 ps | no pin over | signoff electrical, run 14 |
-| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 318.6 ps, skew 53.2 ps (run 13: 328.8 ps); 299.9 ps at the clock-tree stage with the tree of commit 2450c80, not routed | check-clock-port_sched, run 14; `runs/port_sched-clock-insertion.rst` |
+| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 318.6 ps, skew 53.2 ps (run 13: 328.8 ps); run 15 with the designed tree: 306.6 ps, skew 40.2 ps | check-clock-port_sched, runs 14 and 15 |
 | partition hold-buffer area | under 8% of cell area | 3.40% (5,026 buffers) | check-hold-buffers-port_sched, run 14 |
 | partition SLVT share, utilization | under 25%; 53% at the start | 11.7%; 52.9% at the start, 56.0% after routing | check-cells-port_sched, run 14 |
 | partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; no slack below zero at SS and FF | offset-table-port_sched, run 14 (the integration notes' table is still run 13's) |
@@ -157,7 +159,8 @@ with the SRAM clock pins hung about 40 ps early, the designed trunk at the
 top, hold repair in each mode with each mode's own exceptions, fill,
 routing, the setup ECO by threshold-voltage swaps (in rounds, with a slew
 pass), the routed ECO for slew,
-hold and removal with routing of the changed nets only (routed in run 10; runs 11 and 12 stopped, see below), extraction, KLayout stream-out, timing views one
+hold and removal with routing of the changed nets only (routed clean in
+partition run 15 after runs 11 and 12 stopped with DRT-1231), extraction, KLayout stream-out, timing views one
 corner per session); `make signoff` and the hand-off targets; the
 partition, signed off at SIGNOFF PASS (run 14) with its GDS, abstract LEF
 and timing views; the floorplan and scan
@@ -170,17 +173,15 @@ gate-level, crossing, structure, grid, power and constraint groups pass
 there, and its 17 scan chains flush.
 
 What is open, each also in `signoff/pending` where sign-off judges it:
-- Partition: signed off with thin margins (setup +0.025 ps, hold +0.124
-  ps), from the threshold-voltage ECO alone. The rebuild at the fixed
-  outline repairs setup to a 5 ps margin (`eco_setup_margin`). The routed
-  ECO, which gave hold +6.51 ps before routing, stopped in runs 11 and 12
-  with DRT-1231 (no access point) on the scan pins of two flops. The route
-  stage's wires run over the M2 pin strips of 293 nets' SDFH pins across
-  global-route cell lines, and a router worker that holds such a cut end
-  finds the pin without an access point; the routed ECO now reroutes those
-  nets (commit b15b2c1, `runs/port_sched-eco-route-drt1231.rst`), but no
-  run has finished its detailed route with the change (two attempts ended
-  for memory), so it stays off.
+- Partition: run 14 is the signed-off partition (setup +5.112 ps, hold
+  +1.498 ps). Run 15 routes the designed clock tree (insertion 306.6 ps,
+  skew 40.2 ps, hold cells 2.79%) with the routed ECO on again. Its route
+  left hold at -10.0 ps, which the routed ECO repaired to +5.06 ps and
+  routed to zero violations: with the nets over their own pin strips
+  rerouted first, DRT-1231 did not recur. Its sign-off run fails
+  electrical, 43 pins over the slew limit (362.2 ps at SS), all loads of
+  one BUFx24 net with 104 AND3 gates that neither ECO split
+  (`runs/port_sched-run15.rst`).
 - Flat timing now lists the worst endpoints inside each partition copy. On
   run 11 with partition run 13 (functional mode, SS) it finds setup misses
   that the top's worst hid: -2.2 ps in u_port0 (23 endpoints), -0.4 ps in
