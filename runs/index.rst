@@ -418,3 +418,14 @@ after detailed routing from extraction. Area is cells and macros.
      - not applicable
      - not applicable
      - bench-parking.rst
+   * - 15
+     - port_sched
+     - 3eb8c54, designed clock tree of commit 2450c80, routed ECO on
+     - GDS, views, sign-off run: electrical fails (43 pins over the slew limit), routing passes on a second run
+     - +5.21 ps (final views, SS)
+     - 0
+     - +4.49 ps (final views)
+     - none
+     - 0 router violations after iteration 4; routed ECO 0 after iteration 4
+     - 10,723.3 um2 cells, 55.7% of the core
+     - port_sched-run15.rst
