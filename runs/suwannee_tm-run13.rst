@@ -119,3 +119,15 @@ run 12's probe: 5) over 1,788,871 um of wire. The worst hold endpoints
 after repair are refill lane 3's response registers, whose inputs come
 from the DRAM pins with no minimum input delay while their clock arrives
 late.
+
+Detailed route
+--------------
+
+The route stage reached the detailed route at 16:22 and was held there
+while partition run 15's routed ECO used 30 GB, then ran on 10 threads
+to 10% of the router's first pass (1,248 violations, 31.7 GB). With the
+partition's sign-off run beside it the machine ran out of memory, so that
+route was stopped, and it was started again at 18:00 from the stage's
+filled database (``ROUTE_FROM_FILL=1``) on 14 threads, to run to the
+router's own end. It had not finished when this record was written, so
+run 13 has no routed database, final views or sign-off run yet.
