@@ -117,7 +117,7 @@ Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and
 partition run 14's sign-off run ran at commit cf1a0fb with a clean working
 tree in a separate checkout (`runs/port_sched-run14.rst`). The figures of
-this README come from commits up to 39f6fe1.
+this README come from commits up to d5e7406.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -206,7 +206,12 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   route needs more iterations, each of 30 to 75 minutes at 35 to 41
   GB on 14 threads, so nothing else of size runs beside it. The settings
   that brought it here: no M6 held back over the east partitions (run 10),
-  and half of M2 and 30% of M3 held back for the pins (trial 10b).
+  and half of M2 and 30% of M3 held back for the pins (trial 10b). The
+  forced stop is now taken away, since the partition's route fell from
+  4,735 to 126 violations in its fourth iteration; run 13's detailed route
+  was started again from its filled database on 14 threads at the end of
+  this working session and had not finished when these figures were
+  written.
 - Top timing: the placements of runs 7 and 8 are 33 and 73 ps worse than
   run 6's, with the refill request lanes' ready inputs driving 40
   data-register enables from pins spread over 40 um; run 8 reads -181.7 ps
