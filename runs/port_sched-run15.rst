@@ -109,4 +109,25 @@ are loads of one net, a BUFx24 that drives 104 AND3 gates
 found its driver at the largest size and flavour, and the routed ECO's
 ``repair_design`` counted only 5 slew violations, so neither split the
 net. Setup and hold pass at every corner and mode, and so do the clock,
-constraint, equivalence, LVS, macro, bench and coverage groups.
+constraint, equivalence, LVS, DRC, IR drop, power, macro, gate-level,
+bench, coverage and RTL groups (passing at 4,682 s on 4 jobs beside the
+top's route). The mutant group was still running when this record was
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - run 15
+   * - slack, corners, parasitics
+     - pass (45, 11 and 3 items)
+   * - electrical
+     - FAIL, 43 pins over the slew limit at SS, 47 at TT, 51 at FF
+   * - routing
+     - error (router killed for memory); 6 of 6 on a second run
+   * - clocks, sdc, constrained, exceptions
+     - pass
+   * - equiv, rtl, lvs, drc, ir, power
+     - pass
+   * - bench, coverage, gatesim
+     - pass
