@@ -111,8 +111,10 @@ found its driver at the largest size and flavour, and the routed ECO's
 net. Setup and hold pass at every corner and mode, and so do the clock,
 constraint, equivalence, LVS, DRC, IR drop, power, macro, gate-level,
 bench, coverage and RTL groups (passing at 4,682 s on 4 jobs beside the
-top's route). The mutant group was still running when this record was
-written.
+top's route), and so does the mutant group (5,009 s). The run ends
+SIGNOFF FAIL, 27 groups passing, with routing (the killed session) and
+electrical failed; the pending list now names run 15's electrical miss,
+and the routing group passes on its own run.
 
 .. list-table::
    :header-rows: 1
