@@ -80,6 +80,7 @@ build/%/pdn.odb: build/%/floorplan.odb $$(call stamp,$(FLOW_DIR)/pdn_$$*.tcl) $$
 
 # Global placement and scan stitching
 build/%/global_place.odb: build/%/pdn.odb $(call stamp,$(FLOW_DIR)/global_place.tcl) $(call stamp,$(FLOW_DIR)/scan_stitch.tcl) \
+    $(call stamp,$(FLOW_DIR)/scan_procs.tcl) \
     $$(call stamp,$(FLOW_DIR)/$$*_settings.tcl) $$(call stamp,$$(SDC_$$*))
 	$(call run_stage,$*,global_place,global_place.tcl)
 

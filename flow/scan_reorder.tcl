@@ -6,20 +6,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the procedures of the stitch stage without running its body
-set handle [open $::env(FLOW_DIR)/scan_stitch.tcl]
-set command ""
-foreach line [split [read $handle] "\n"] {
-  append command $line "\n"
-  if {![info complete $command]} {
-    continue
-  }
-  if {[regexp {^proc (location|first_stage|keep_ends_clear) } $command]} {
-    eval $command
-  }
-  set command ""
-}
-close $handle
+source $::env(FLOW_DIR)/scan_procs.tcl
 
 # Scan inputs reached from a net, directly or through repair buffers, as
 # {kind name pin}

@@ -5,20 +5,7 @@ source $::env(FLOW_DIR)/${design}_settings.tcl
 source [file dirname [info script]]/../../scripts/checks/common.tcl
 set check scan-chains
 
-# Take the clock_root procedure of the stitch stage without running its body
-set handle [open $::env(FLOW_DIR)/scan_stitch.tcl]
-set command ""
-foreach line [split [read $handle] "\n"] {
-  append command $line "\n"
-  if {![info complete $command]} {
-    continue
-  }
-  if {[regexp {^proc (clock_root|location) } $command]} {
-    eval $command
-  }
-  set command ""
-}
-close $handle
+source $::env(FLOW_DIR)/scan_procs.tcl
 
 # Every scan input on a net, directly or through buffers, as {kind name pin}
 proc scan_inputs {net} {
