@@ -28,7 +28,10 @@ faults that it showed:
   and those registers came 90 ps after the flop mean. Each branch now ends
   with a buffer at the zone's centre, and zones longer than 120 um are
   split into pieces of equal length (25 zones in place of 14; commits
-  238779c and 5fc723c).
+  238779c and 5fc723c). Equal lengths can leave a piece nearly empty: the
+  east end of the channel between the east rows became a zone of 2 clock
+  pins on a branch of 4 buffers, since the split comes after small zones
+  are merged.
 
 ``make check-clock-suwannee_tm DB=<clock-tree database>`` (late arrivals,
 placement estimate with the trunk's rule) against the first clock stage

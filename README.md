@@ -117,7 +117,7 @@ Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and
 partition run 14's sign-off run ran at commit cf1a0fb with a clean working
 tree in a separate checkout (`runs/port_sched-run14.rst`). The figures of
-this README come from commits up to d5e7406.
+this README come from commits up to f970a49 (records); the scripts stand at b1a9361.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -178,9 +178,11 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   skew 40.2 ps, hold cells 2.79%) with the routed ECO on again. Its route
   left hold at -10.0 ps, which the routed ECO repaired to +5.06 ps and
   routed to zero violations: with the nets over their own pin strips
-  rerouted first, DRT-1231 did not recur. Its sign-off run fails
-  electrical, 43 pins over the slew limit (362.2 ps at SS), all loads of
-  one BUFx24 net with 104 AND3 gates that neither ECO split
+  rerouted first, DRT-1231 did not recur. Its sign-off run ends SIGNOFF
+  FAIL with 27 groups passing: electrical fails, 43 pins over the slew
+  limit (362.2 ps at SS), all loads of one BUFx24 net with 104 AND3 gates
+  that neither ECO split, and routing failed only where its router was
+  killed for memory and passes on a run of its own
   (`runs/port_sched-run15.rst`).
 - Flat timing now lists the worst endpoints inside each partition copy. On
   run 11 with partition run 13 (functional mode, SS) it finds setup misses
