@@ -37,8 +37,11 @@ The new first flop takes the old first flop's net (the port keeps its input
 buffer), the port's ``scan_out_buffer_<i>`` takes the new last element, and
 repair buffers left without loads are removed. The chain count, ports,
 clocks, partition chains and flop sets stay as they were. The procedures
-``location``, ``first_stage`` and ``keep_ends_clear`` are read from
-``scan_stitch.tcl`` without running the stitch itself.
+``location``, ``first_stage`` and ``keep_ends_clear`` come from
+``flow/scan_procs.tcl``, which the stitch stage sources too. After they
+moved there (commit b1a9361) the chain check was run again on the
+reordered database, where it passes, and with the fault case, where it
+fails 5 items as before.
 
 The ordering key is the late clock arrival over the corners loaded. A first
 trial ordered by the midway arrival at SS alone and put the partition chains
