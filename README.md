@@ -110,8 +110,7 @@ OPEN, run 11).
   functional mode from -161.6 to -37.2 ps with 7,905 buffers and shift
   mode to +15.0 ps with 623, and its global route leaves 44 tracks of
   overflow with setup at -116.8 ps on global-route parasitics. Its detailed
-  route, now run to the router's own end, had not finished when these
-  figures were written.
+  route, now run to the router's own end, has not finished (see below).
 
 Each figure names the run that made it (`runs/index.rst`); the bench
 figures come from the partition's sign-off run at commit bf86dea, and
@@ -210,10 +209,10 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   that brought it here: no M6 held back over the east partitions (run 10),
   and half of M2 and 30% of M3 held back for the pins (trial 10b). The
   forced stop is now taken away, since the partition's route fell from
-  4,735 to 126 violations in its fourth iteration; run 13's detailed route
-  was started again from its filled database on 14 threads at the end of
-  this working session and had not finished when these figures were
-  written.
+  4,735 to 126 violations in its fourth iteration. Run 13's detailed
+  route was stopped twice for memory, the second time at 60% of its first
+  pass (17,248 violations) by a CI dry run beside it, and its third start
+  from the filled database cannot finish in this working session.
 - Top timing: the placements of runs 7 and 8 are 33 and 73 ps worse than
   run 6's, with the refill request lanes' ready inputs driving 40
   data-register enables from pins spread over 40 um; run 8 reads -181.7 ps
