@@ -377,7 +377,7 @@ after detailed routing from extraction. Area is cells and macros.
    * - 13
      - suwannee_tm
      - 3eb8c54, run 12's placement, early views of port_sched run 15
-     - route stage (detailed route running when recorded)
+     - route stage (detailed route stopped twice for memory, not finished)
      - -101.66 ps (global-route stage, placement estimate); -116.76 ps on the route stage's global route
      - -3.94 ns
      - -37.23 ps (functional mode) and +15.00 ps (shift mode) after the route stage's hold repair, placement estimate
