@@ -135,6 +135,6 @@ filled database (``ROUTE_FROM_FILL=1``) on 14 threads, to run to the
 router's own end. That second route reached 60% of its first pass with
 17,248 violations after 29 minutes at 30.5 GB, and was then killed for
 memory (35.1 GB) by a clean-clone CI dry run started beside it. It was
-started a third time from the filled database at 18:59, too late to finish
+started a third time from the filled database at 18:58, too late to finish
 in this working session, so run 13 has no routed database, final views or
 sign-off run.
