@@ -86,6 +86,13 @@ if {[info exists eco_route_useful_skew] && $eco_route_useful_skew} {
   source $::env(FLOW_DIR)/useful_skew.tcl
   useful_skew
 }
+# High-fanout nets over the slew limit on the extracted wires are split by
+# place first: repair_design judges the nets it rebuffers from their
+# placement and left one such net as it was (flow/slew_split.tcl)
+if {[info exists eco_route_split_slew]} {
+  source $::env(FLOW_DIR)/slew_split.tcl
+  split_slow_nets $eco_route_split_slew $eco_route_split_loads $eco_route_split_group $eco_route_split_buffer
+}
 repair_design -slew_margin $eco_route_slew_margin -cap_margin $eco_route_cap_margin
 if {$eco_route_setup_repair} {
   repair_timing -setup -setup_margin $eco_route_setup_margin -repair_tns $eco_repair_tns \

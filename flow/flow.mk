@@ -121,6 +121,7 @@ build/%/eco.odb: build/%/route.odb $(call stamp,$(FLOW_DIR)/eco.tcl) $$(call sta
 build/%/eco.spef: build/%/eco.odb $(call stamp,$(FLOW_DIR)/extract.tcl)
 	$(call run_stage,$*,extract_eco,extract.tcl,EXTRACT_SOURCE=eco)
 build/%/eco_route.odb: build/%/eco.odb build/%/eco.spef $(call stamp,$(FLOW_DIR)/eco_route.tcl) $(call stamp,$(FLOW_DIR)/useful_skew.tcl) \
+    $(call stamp,$(FLOW_DIR)/slew_split.tcl) \
     $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) $$(call stamp,$$(wildcard $(FLOW_DIR)/$$*_eco_settings.tcl)) \
     $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
 	$(call run_stage,$*,eco_route,eco_route.tcl,CORNERS="SS FF")

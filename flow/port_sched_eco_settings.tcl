@@ -28,3 +28,14 @@ set useful_skew_exclude {u_calendar.found_valid* u_calendar.found_index* u_calen
 # route-stage wires that ran over two scan pins across a gcell line; the
 # stage now reroutes every such net first.
 set eco_route 1
+
+# Split nets of 16 loads or more whose load pins read over 288 ps (the 320 ps
+# limit less the stage's 10% slew margin) on the extracted wires into groups
+# of about 24 loads, each driven by a buffer at its centre. Partition run
+# 15's net13215 (104 AND3 loads) read 362 ps at sign-off; on run 15's eco.odb
+# and eco.spef the split gives it five buffers with 48 ps at the worst load,
+# and the worst path through it gains 95 ps.
+set eco_route_split_slew 288
+set eco_route_split_loads 16
+set eco_route_split_group 24
+set eco_route_split_buffer BUFx6f_ASAP7_75t_R
