@@ -1,26 +1,4 @@
-# Split high-fanout nets whose load pins are over a slew limit on the
-# extracted wires, by clustering the loads by place and driving each cluster
-# from a buffer of its own at the cluster's centre.
-#
-# repair_design judges a net that it rebuffers from a Steiner estimate of
-# its placement. For partition run 15's net13215 (a BUFx24 driving 104 AND3
-# gates over 14 x 27 um) the estimate gave 138 ps at the loads against 362
-# ps on the extracted wires, so the routed ECO's repair_design left the net
-# as it was and sign-off read 43 pins over the 320 ps limit. This pass reads
-# the slews that the session's parasitics give (the routed ECO reads the
-# extracted SPEF) and splits the nets itself.
-#
-# split_slow_nets limit_ps min_loads group_size buffer_cell
-#   limit_ps     load slew (ps) above which a net is split
-#   min_loads    nets with fewer loads are left to repair_design
-#   group_size   most loads a new buffer is planned to drive
-#   buffer_cell  the new buffers' master
-# Returns the number of buffers inserted.
-
-# The database's names carry the escapes that get_pins and get_nets take
-proc slew_split_pin_name {iterm} {
-  return [$iterm getName]
-}
+# Slew split of high-fanout nets
 
 # Cluster points {x y} into k groups by Lloyd's iterations on Manhattan
 # distance, seeded by k equal runs along the longer axis. Returns a list of
@@ -91,6 +69,12 @@ proc slew_split_clusters {points k} {
   return $kept
 }
 
+# Split each net of min_loads loads or more whose loads read over limit_ps
+# into groups of about group_size loads, each driven by a buffer at its
+# centre. repair_design judges the nets that it rebuffers from a Steiner
+# estimate of their placement, which gave partition run 15's net13215 138 ps
+# at its loads against 362 ps on the extracted wires, so the slews are read
+# here from the session's parasitics instead.
 proc split_slow_nets {limit_ps min_loads group_size buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -115,7 +99,7 @@ proc split_slow_nets {limit_ps min_loads group_size buffer_cell} {
     }
     set worst 0.0
     foreach iterm $loads {
-      set slew [get_property [get_pins [slew_split_pin_name $iterm]] slew_max]
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
       if {$slew > $worst} {
         set worst $slew
       }
@@ -149,7 +133,7 @@ proc split_slow_nets {limit_ps min_loads group_size buffer_cell} {
       set sx 0.0
       set sy 0.0
       foreach i $group {
-        lappend pins [get_pins [slew_split_pin_name [lindex $loads $i]]]
+        lappend pins [get_pins [[lindex $loads $i] getName]]
         set sx [expr {$sx + [lindex $points $i 0]}]
         set sy [expr {$sy + [lindex $points $i 1]}]
       }
