@@ -107,6 +107,7 @@ build/%/groute.odb: build/%/clock_tree.odb $(call stamp,$(FLOW_DIR)/global_route
 
 # Hold repair at both corners, fill and detailed route
 build/%/route.odb: build/%/groute.odb $(call stamp,$(FLOW_DIR)/route.tcl) $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) \
+    $(call stamp,$(FLOW_DIR)/scan_reorder.tcl) $(call stamp,$(FLOW_DIR)/scan_procs.tcl) \
     $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
 	$(call run_stage,$*,route,route.tcl,CORNERS="SS FF")
 

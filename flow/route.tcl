@@ -25,6 +25,16 @@ if {!$from_fill} {
     unset_dont_use $hold_buffer_cells
   }
   estimate_placement
+
+  # Reorder the scan chains by clock arrival where the settings ask, and
+  # buffer the new links. This stage is the first with both corners' late
+  # arrivals.
+  if {[info exists scan_reorder] && $scan_reorder} {
+    source $::env(FLOW_DIR)/scan_reorder.tcl
+    estimate_placement
+    repair_design -slew_margin 30 -cap_margin 20
+    estimate_placement
+  }
   report_worst_slack -min
   repair_timing -hold -hold_margin $hold_margin
   set ::env(SIGNOFF_MODE) shift

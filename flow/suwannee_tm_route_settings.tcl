@@ -23,6 +23,10 @@ set sram_clock_buffer BUFx4_ASAP7_75t_SL
 set sram_buffer_ps 35.0
 set sram_tap_ps_per_um 0.3
 set sram_tap_tries 4
+# Reorder the scan chains by clock arrival before hold repair. On top run
+# 13's global-route database the scan-input hold misses fell from 714 to 45
+# at SS and from 3,154 to 829 at FF (flow/scan_reorder.tcl).
+set scan_reorder 1
 # Hold margin in ps, against placement parasitics (see the partition's settings)
 set hold_margin 15
 # Offer the delay cells to hold repair. Run 6 fixed hold with 27,626 BUFx2
