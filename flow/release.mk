@@ -9,11 +9,18 @@ build/suwannee_tm/suwannee_tm_FF.lib: build/suwannee_tm/final.odb $(call stamp,$
 build/suwannee_tm/suwannee_tm_TT.lib: build/suwannee_tm/final.odb $(call stamp,$(FLOW_DIR)/abstract.tcl) $(call stamp,$(SDC_suwannee_tm))
 	$(call run_stage,suwannee_tm,abstract_TT,abstract.tcl,CORNER=TT)
 
+# Flat constraints of each mode, one session a mode
+define sdc_rule
+build/$(1)/$(1)_$(2).sdc: build/$(1)/final.odb build/$(1)/final.spef $(call stamp,$(FLOW_DIR)/write_sdc.tcl) $(call stamp,$(SDC_$(1)))
+	$$(call run_stage,$(1),write_sdc_$(2),write_sdc.tcl,SIGNOFF_MODE=$(2))
+endef
+$(foreach level,port_sched suwannee_tm,$(foreach mode,func shift,$(eval $(call sdc_rule,$(level),$(mode)))))
+
 # Hand-off set of a level: GDS, abstract LEF, Liberty at each corner, routed
 # netlist, SPEF and the constraints, gathered under build/handoff/LEVEL
 HANDOFF_DIR ?= build/handoff
 handoff_files = build/$(1)/final.gds build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib build/$(1)/$(1)_TT.lib \
-  build/$(1)/$(1)_FF.lib build/$(1)/final.v build/$(1)/final.spef $(SDC_$(1))
+  build/$(1)/$(1)_FF.lib build/$(1)/final.v build/$(1)/final.spef build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc
 handoff-port_sched handoff-suwannee_tm: handoff-%: $$(call handoff_files,$$*)
 	@mkdir -p $(HANDOFF_DIR)/$*
 	cp $^ $(HANDOFF_DIR)/$*/
