@@ -331,8 +331,13 @@ partition run 15, and from the probes read beside them.
        the 4,602 hold violators at SS and FF are scan inputs (down to
        -241.5 ps), which hold repair fills with delay cells.
      - medium
-     - Open: a reorder of the chains after the tree is being prototyped.
-     - open
+     - The route stage reorders the top's chains by clock arrival before
+       hold repair (``flow/scan_reorder.tcl``, ``scan_reorder`` in the
+       top's route settings): scan-input hold misses on that database fell
+       from 714 to 45 at SS and from 3,154 to 829 at FF. No top route stage
+       has run with it yet, so the hold cells that it saves are not known.
+     - prototype run on top run 13's global-route database; chain check
+       and its fault case
    * - I17
      - Run 12's global-route reading of -884.6 ps came from a probe session
        that read the constraints before the clocks were propagated, so the
@@ -343,3 +348,23 @@ partition run 15, and from the probes read beside them.
      - medium
      - The probe is corrected; the gap is open.
      - probe on run 12's global-route database
+   * - I18
+     - Partition run 15's sign-off read 43 pins over the 320 ps slew limit,
+       all loads of one BUFx24 net with 104 AND3 gates (net13215). The
+       routed ECO's repair_design found it on the extracted wires (362 ps)
+       but rebuffered it by its placement estimate (138 ps) and left it.
+     - high
+     - The routed ECO splits each net of 16 loads or more over 288 ps on
+       the extracted wires into groups of about 24 loads by place, each
+       driven by a buffer at its centre (``flow/slew_split.tcl``). On run
+       15's ECO database the net gets five buffers and 48 ps at its worst
+       load.
+     - partition run 16
+   * - I19
+     - The hand-off's constraints were the project's SDC script, which
+       sources a sign-off helper to count port delays from the mean clock
+       arrival and reads the mode from the environment.
+     - medium
+     - ``make handoff`` writes each level's constraints flat for each mode
+       from the final database (``flow/write_sdc.tcl``).
+     - tried on partition run 15's final database
