@@ -1,6 +1,7 @@
 # Simulation checks: reset X check, scan flush and the low_first proof
 
-.PHONY: xcheck xcheck-fault scan-flush-port_sched scan-flush-suwannee_tm scan-flush-fault-port_sched low-first-proof
+.PHONY: xcheck xcheck-fault scan-flush-port_sched scan-flush-suwannee_tm scan-flush-fault-port_sched low-first-proof \
+        low-first-mutant-proof
 
 XCHECK_FAULTS := tests/cases/xcheck_core_reset_fault.sv tests/cases/xcheck_port_reset_fault.sv
 SCAN_FAULTS := swap cut alias
@@ -42,3 +43,8 @@ scan-flush-fault-port_sched: $(LIB_DIR)/.unzipped
 # fault case
 low-first-proof:
 	sh tests/unit/port_sched/proof/run.sh
+
+# Equivalence of the calendar and its copy with top mutant 23 (segment 5's stage-13 else
+# value forced to 12), with its fault case, each by PDR within PROOF_TIMEOUT seconds
+low-first-mutant-proof:
+	sh tests/unit/port_sched/proof/mutant.sh
