@@ -418,6 +418,17 @@ after detailed routing from extraction. Area is cells and macros.
      - not applicable
      - not applicable
      - bench-parking.rst
+   * - bench survivors
+     - testbench
+     - RTL 3eb8c54
+     - proof of top mutant 23 (make low-first-mutant-proof), mutant 7 analysis
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - bench-survivors.rst
    * - 15
      - port_sched
      - 3eb8c54, designed clock tree of commit 2450c80, routed ECO on

@@ -291,10 +291,14 @@ What is open, each also in `signoff/pending` where sign-off judges it:
     alike, which only permutes the rows.
   - 23 changes a segment's search result only when `low_any` hides that
     result. `make low-first-proof` (k-induction) proves the search result
-    unchanged whatever `low_first` holds while `low_any` is clear; that
-    this mutant is that spot was read from sign-off's mutated netlist.
-    Sign-off's own equivalence step did not finish on that run (killed for
-    memory), so it still counts 23.
+    unchanged whatever `low_first` holds while `low_any` is clear. `make
+    low-first-mutant-proof` proves, by PDR on a miter of the calendar and
+    a copy with the mutant as the mutated netlist has it (segment 5's
+    stage-13 low value with bits 3 and 2 set), that every output of the
+    calendar is unchanged from a zero start with free inputs (941 s at
+    8d2753c; its fault case fails, `runs/bench-survivors.rst`). Sign-off's
+    own equivalence step did not finish on that run (killed for memory),
+    so it still counts 23.
   - 95 needs a prefetch register loaded but not valid; `loaded` is set only
     on a valid entry and every clear clears both.
   - 9 opens the enqueue queue's clock gate, so the entry after the tail is
@@ -320,8 +324,11 @@ What is open, each also in `signoff/pending` where sign-off judges it:
     reset cycle, on the partition's `cfg_rdata`, which the top's register
     block, in reset too, never passes on.
   Weaknesses: the catch of 7 needs port 3's answer to take lane 1's entry
-  13, the lowest free entry, which the pins do not show; it does so in 9
-  of the 14 held bursts of `weights` (scratch trace), and the rules it then
+  13 while the idle lookup lines match it. Neither the entry order (lowest
+  free) nor the partition's `grant_flow` and `grant_slot` between grants
+  is stated, so no stimulus can catch it whatever entry the answer takes
+  (`runs/bench-survivors.rst`); it does so in 9 of the 14 held bursts of
+  `weights` (scratch trace, not measured again), and the rules it then
   breaks are stated and checked; the catch of 22 rests on the stated exact
   hold-off, and `minreset` and `resets` fail unless every port sends a word
   at the tenth edge after some reset; the catches of 100 depend on where
