@@ -523,11 +523,13 @@ views only to read the top's netlist hierarchically.
      - Verilog netlist after routing, with scan
    * - SPEF
      - ``final.spef``
-     - extracted parasitics
+     - extracted parasitics, one file for every corner, since the kit has
+       one set of extraction rules (sign-off's own SS, TT and FF files are
+       the same extraction)
    * - SDC
-     - ``<level>.sdc``
-     - one file for both modes, selected by ``SIGNOFF_MODE`` (``func`` or
-       ``shift``)
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - the constraints of each mode, written flat by OpenSTA from the final
+       database with the port delays already computed
 
 .. list-table::
    :header-rows: 1
@@ -561,9 +563,11 @@ takes 5% (0.95 and 1.05). The session that writes each Liberty view reads
 the level's SDC with these derates, and the top's views contain the
 partition's, which rest on the same models.
 
-The SDC sources ``/opt/signoff/sdc.tcl`` of the sign-off installation for
-``at_mean_arrival``, which sets the port delays from the mean clock arrival.
-A chip flow without it needs that procedure or the delays that it computes.
+The project's SDC scripts (``flow/sdc``) source ``/opt/signoff/sdc.tcl`` of
+the sign-off installation for ``at_mean_arrival``, which sets the port
+delays from the mean clock arrival. The hand-off's flat files hold the
+delays that it computed on the final database, so a chip flow needs
+neither that procedure nor ``SIGNOFF_MODE``.
 Set ``::clock_tree_built`` to 1 only on a database with a clock tree, and
 ``SDC_WITHOUT_DRIVERS`` to 1 when you write timing models, as the Suwannee-TM
 constraints document explains.
