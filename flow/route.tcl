@@ -71,6 +71,12 @@ if {!$from_fill} {
   check_placement -verbose
 
   write_db $build_dir/fill.odb
+
+  # Stop here to judge the global route before a detailed route is started
+  if {[info exists ::env(ROUTE_STOP_AT_FILL)]} {
+    puts "flow: stopped after fill (ROUTE_STOP_AT_FILL)"
+    exit
+  }
 }
 
 # Put the trunk's long nets on their wide rule
