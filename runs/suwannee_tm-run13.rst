@@ -136,5 +136,37 @@ router's own end. That second route reached 60% of its first pass with
 17,248 violations after 29 minutes at 30.5 GB, and was then killed for
 memory (35.1 GB) by a clean-clone CI dry run started beside it. It was
 started a third time from the filled database at 18:58, too late to finish
-in this working session, so run 13 has no routed database, final views or
-sign-off run.
+in that working session.
+
+A fourth start from the filled database ran alone on the machine on 14
+threads (``ROUTE_FROM_FILL=1``, scripts of commit 5fc723c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - router pass
+     - time
+     - violations
+     - memory
+   * - iteration 0
+     - 64 min
+     - 35,858 (M2 end-of-line keep-outs 9,283, M2 rechecks 3,971, M3
+       metal spacing 1,962, M2 shorts 1,901)
+     - 37.8 GB peak
+   * - iteration 1, to 60%
+     - 45 min
+     - 18,103
+     - 38.0 GB
+
+Run 11's first two passes left 26,458 and 4,768 violations, and the
+partition's route fell to 5,571 after its second pass; this route left
+twice as many after its first pass as run 11's and was still at half of its
+start midway through the second. At that rate it would not have finished in
+the working session, and a route left unfinished gives nothing to the next
+stage, so it was stopped at 21:18. The route stage had also started it
+against the rule of judging the global route first: 44 tracks of overflow,
+all in the channel between the east partition rows, and setup at -116.8 ps
+on global-route parasitics. Run 13 has no routed database, final views or
+sign-off run. Top run 14 takes the same placement with the scan chains
+reordered before hold repair, and stops after fill to be judged at global
+route.
