@@ -99,6 +99,8 @@ set mesh_offset_y 7.94
 # take about half again as much of the column.
 set place_density 0.4
 set place_overflow 0.1
+# Keep the top's cells out of the channel between the east partition rows
+set row_channel_blocked {east}
 
 # Scan chains: index, clock port, block chains joined in
 set scan_chains {}
