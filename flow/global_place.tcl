@@ -38,7 +38,7 @@ if {[info exists row_channel_blocked]} {
     }
     set dbu [$block getDbUnitsPerMicron]
     set region [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]
-    create_blockage -region $region
+    lappend channel_blockages [create_blockage -region $region]
     puts "global place: $side row channel blocked, [format {%.3f %.3f %.3f %.3f} {*}$region]"
   }
 }
@@ -47,6 +47,15 @@ if {[info exists row_channel_blocked]} {
 # timing driven
 remove_buffers
 global_placement -timing_driven -density $place_density -overflow $place_overflow
+
+# Open the blocked channels again for the legaliser and the repair buffers
+# of later stages. Kept, they left 30 cells that the detailed placer could
+# not place within its reach (DPL-0036, top run 15).
+if {[info exists channel_blockages]} {
+  foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Stitch chains by placement
 source $::env(FLOW_DIR)/scan_stitch.tcl
