@@ -368,3 +368,29 @@ partition run 15, and from the probes read beside them.
      - ``make handoff`` writes each level's constraints flat for each mode
        from the final database (``flow/write_sdc.tcl``).
      - tried on partition run 15's final database
+   * - I20
+     - Every global route of the top overflows in the channel between the
+       east partition rows (run 13: 44 tracks, run 14: 71), where about
+       4,200 of the top's cells stand with only M1 to M5 below the
+       partitions' M6 and M7. Run 13's detailed route from such a global
+       route left 35,858 violations after its first pass.
+     - high
+     - Global placement blocks that channel and opens it again once the
+       cells are placed (``row_channel_blocked``): 49 cells there after
+       global placement against 4,216.
+     - top run 15 (global placement; not routed)
+   * - I21
+     - The route stage went on to a detailed route whatever its global
+       route left (run 13: 44 tracks of overflow, setup -116.8 ps).
+     - medium
+     - ``ROUTE_STOP_AT_FILL=1`` ends the stage after fill, so that the
+       global route is judged before a detailed route is started.
+     - top runs 14 and 15
+   * - I22
+     - The partition's designed clock tree puts ``u_desc2``'s SRAM clock
+       1.9 ps ahead of the flop mean at SS, against the planned 40 ps
+       with 25 ps allowed; every slack at the scheduled elements is
+       positive.
+     - medium
+     - Open: the partition's clock tree must be built and routed again.
+     - partition run 16, ``make offset-table-port_sched``

@@ -377,7 +377,7 @@ after detailed routing from extraction. Area is cells and macros.
    * - 13
      - suwannee_tm
      - 3eb8c54, run 12's placement, early views of port_sched run 15
-     - route stage (detailed route stopped twice for memory, not finished)
+     - route stage (detailed route stopped four times, last after 35,858 violations in its first pass, not finished)
      - -101.66 ps (global-route stage, placement estimate); -116.76 ps on the route stage's global route
      - -3.94 ns
      - -37.23 ps (functional mode) and +15.00 ps (shift mode) after the route stage's hold repair, placement estimate
@@ -440,3 +440,25 @@ after detailed routing from extraction. Area is cells and macros.
      - 0 router violations after iteration 4; routed ECO 0 after iteration 4
      - 10,723.3 um2 cells, 55.7% of the core
      - port_sched-run15.rst
+   * - 16
+     - port_sched
+     - 3eb8c54, run 15's ECO database, routed ECO with the slew split of commit c58dd0f
+     - GDS, views, sign-off run: SIGNOFF PASS
+     - +5.226 ps (sign-off, SS)
+     - 0
+     - +4.485 ps (sign-off)
+     - none
+     - routed ECO 0 router violations after iteration 4
+     - 10,724.0 um2 cells, 55.7% of the core
+     - port_sched-run16.rst
+   * - 14
+     - suwannee_tm
+     - 3eb8c54, run 12's placement, final views of port_sched run 15, scan chains reordered before hold repair
+     - route stage to fill (stopped there to judge the global route)
+     - -101.66 ps (global-route stage, placement estimate); -140.12 ps on the route stage's global route
+     - -11.19 ns (route stage's global route)
+     - -37.23 ps (functional mode) and +15.00 ps (shift mode) after hold repair with 976 and 621 buffers, placement estimate; -100.16 ps on the global route
+     - 71 tracks
+     - not routed
+     - not read
+     - suwannee_tm-run14.rst
