@@ -574,6 +574,9 @@ constraints document explains.
 
 What exists of these views:
 
+* Partition run 16's hand-off set (SIGNOFF PASS), gathered by ``make
+  handoff-port_sched`` with the flat constraints of each mode, with its
+  SHA-256 sums in ``runs/port_sched-run16-handoff.sha256``. Use this one.
 * Partition run 13's hand-off set, gathered by ``make handoff-port_sched``,
   with its SHA-256 sums in ``runs/port_sched-run13-handoff.sha256``.
 * Partition run 14's GDS, LEF and three Liberty views, written by ``make
