@@ -27,7 +27,7 @@ resets and the floorplan in the Suwannee-TM specification.
      - 137.376 x 187.920 um (25,815.7 um2)
      - four 256x64 descriptor banks (``fakeram_256x64``) and one 256x32
        bucket macro (``fakeram7_256x32``)
-     - partition run 14, SIGNOFF PASS
+     - partition run 16, SIGNOFF PASS
    * - ``suwannee_tm``
      - the block
      - 816.480 x 408.240 um (333,319.8 um2), 10.8 um channels, 202.176 um
@@ -300,6 +300,11 @@ the distance of the port registers from their mean.
      - 147.3 ps (553.6 to 701.0 ps); partition pins 14.7 ps apart
      - 600 ps; 100 ps; 20 ps
    * - ``core_clk``
+     - partition run 16, routed, SPEF
+     - 306.6 ps
+     - 40.2 ps
+     - 600 ps in all, 330 ps share; 80 ps
+   * - ``core_clk``
      - partition run 14, routed, SPEF
      - 318.6 ps
      - 53.2 ps
@@ -317,9 +322,9 @@ the distance of the port registers from their mean.
        156.1 ps from their mean
      - 600 ps; 100 ps; 30 ps
    * - ``port_clk``
-     - partition run 14, routed, SPEF
-     - 66.6 ps
-     - 3.2 ps
+     - partition run 16, routed, SPEF
+     - 66.2 ps
+     - 2.5 ps
      - 600 ps; 80 ps
    * - ``apb_clk``
      - top run 11, routed, SPEF
@@ -345,8 +350,11 @@ about 40 ps early, and the select-loop registers), and the figures above
 leave them out. Section Scheduled clock offsets, at the end of this
 document, explains them and lists each with its slack, from partition run
 13 and top run 11. Partition run 14 keeps every SRAM clock within 25 ps of
-the plan with no slack below zero at SS and FF (``offset-table-port_sched``),
-but the table has not been regenerated from it. In top run 11 the head banks
+the plan with no slack below zero at SS and FF (``offset-table-port_sched``).
+Partition run 16, whose clock tree is designed, puts ``u_desc2``'s SRAM
+clock only 1.9 ps ahead of the flop mean at SS, outside the plan, with
+every slack at the scheduled elements positive at SS and FF. The table has
+not been regenerated from either run. In top run 11 the head banks
 ``u_head1`` (+5.4 ps) and ``u_head4`` (+1.4 ps) miss the plan. Top run 12
 puts every head bank at -46.1 to -36.7 ps at the clock-tree stage
 (placement estimate).
@@ -450,8 +458,8 @@ the power of the sustained workload at TT, where the shares are 7 mV and
      - 1%
      - its M5 supply pins, held at the supply
      - its own cells and macros
-     - 2.87 mV on VDD, 2.85 mV on VSS (0.41% each), partition run 14
-       sign-off
+     - 5.72 mV on VDD (0.82%), 6.43 mV on VSS (0.92%), partition run 16
+       sign-off (run 14: 2.87 and 2.85 mV)
    * - ``suwannee_tm``
      - 2%
      - the M9 bump points
@@ -463,7 +471,7 @@ the power of the sustained workload at TT, where the shares are 7 mV and
 The top's share therefore starts at the bumps and ends at the partitions'
 pins, where the partition's share starts. The top's analysis takes each
 partition at the power of its own sign-off run (35.67 mW in partition run
-13, 35.70 mW in run 14) and each memory at the powers below, which are
+13, 35.70 mW in run 14, 36.2 mW in run 16) and each memory at the powers below, which are
 estimates. Top run 11's sign-off run read 356.6 mW in its ``power`` group.
 The grid has been changed since run 11 (commit ac82f1a). The flow's
 estimate of it (``make ir-estimate-suwannee_tm``) reads 6.98 mV on VDD and
@@ -691,19 +699,12 @@ stopped after the global-route stage).
      - State is kept in flops (slot state, pending queues, response
        pools). Run 11's size group failed against the earlier ceiling of
        42,000, and no sign-off run has read the ceiling of 130,000.
-   * - partition routed ECO
-     - off, so setup +5.112 ps and hold +1.498 ps come from the
-       threshold-voltage ECO alone
-     - partition run 14
-     - DRT-1231 on scan pins under the route stage's wires (293 nets). The
-       reroute of commit b15b2c1 has not finished a detailed route, and two
-       attempts ended for memory.
-   * - partition clock tree after sign-off
-     - 299.9 ps at the clock-tree stage against 348.2 ps for run 14's tree
-     - clock trials on partition run 14's placement (tree of commit
-       2450c80), not routed
-     - The next build has a different tree, so its views will differ from
-       run 14's.
+   * - partition SRAM clock offset
+     - ``u_desc2`` 1.9 ps ahead of the flop mean at SS against 40 ps
+       planned (25 ps allowed); every slack positive
+     - partition run 16
+     - The designed clock tree (commit 2450c80) reaches that bank late.
+       The tree must be built and routed again to move it.
    * - partition synthesis count
      - 63,664 logic cells against 62,548 with the same RTL and scripts
      - partition runs 14 and 10
@@ -747,7 +748,7 @@ stopped after the global-route stage).
 What was not run: no top has been routed in detail with the trunk clock
 stage, the fixed outline and the grid of commit ac82f1a. Sign-off has not
 read that grid's IR drop. The offset table and flat timing have not been
-run with partition run 14's views, and no top hand-off set has been built.
+run with partition run 16's views, and no top hand-off set has been built.
 
 Scheduled clock offsets
 -----------------------
