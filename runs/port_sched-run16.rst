@@ -116,12 +116,20 @@ and 5 not applicable (``runs/port_sched-run16-signoff.txt``):
    * - power, sustained workload
      - 35.70 mW
      - 36.2 mW
+   * - static IR drop, VDD and VSS
+     - 2.87 mV, 2.85 mV
+     - 5.72 mV (0.82%), 6.43 mV (0.92%), against 7 mV
    * - wire length
      - not recorded here
      - 467,710 um
    * - cells after synthesis, die
      - 71,754, 25,816 um2
      - 71,754, 25,816 um2
+
+The static drop doubled against run 14 and now leaves 0.6 mV of the
+partition's 1% share. Run 15's sign-off, with the same tree, read the same
+figures, so the rise came with the designed tree; the cause (the designed tree's strong buffers at the pin, or
+the power of 36.2 mW against 35.70 mW) was not traced.
 
 The mutant survivors are those of the earlier draws (9, 105 and 107),
 each argued in the README. Run 16 replaces run 14 as the signed-off

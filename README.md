@@ -12,7 +12,7 @@ holds the APB registers.
 
 ![Routed top, run 11](runs/suwannee_tm_run11_route.png)
 
-![Routed partition, run 14](runs/port_sched_run14_route.png)
+![Routed partition, run 16](runs/port_sched_run16_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints in `doc/constraints.rst`, the integration
@@ -21,126 +21,60 @@ notes in `doc/integration.rst` and the design review table in
 
 ## Status
 
-This is the first pass to layout. The RTL is frozen at commit 3eb8c54 (one
-later change, 6a1db35, starts the partition's simulation assertions after
-reset, for the top's gate-level runs; it is under `ifndef SYNTHESIS`), and
-the specification derives the die outline from it: partition 137.376 x
-187.920 um at 52.7% starting utilization, die 816.480 x 408.240 um
-(die_area_um2 333,319.8), now fixed in the floorplan settings. The
-partition is signed off (SIGNOFF PASS, run 14); the top is not (SIGNOFF
-OPEN, run 11).
+The RTL is frozen at commit 3eb8c54 (one later change, 6a1db35, starts the
+partition's simulation assertions after reset, for the top's gate-level
+runs; it is under `ifndef SYNTHESIS`), and the specification derives the
+die outline from it: partition 137.376 x 187.920 um at 52.7% starting
+utilization, die 816.480 x 408.240 um (die_area_um2 333,319.8), fixed in
+the floorplan settings. The partition is signed off; the top is not.
 
-- The partition's latest result is run 14: **SIGNOFF PASS**, 28 groups
-  passing, setup +5.112 ps at SS, hold +1.498 ps, power 35.70 mW, die
-  25,815.7 um2 at the fixed outline (`runs/port_sched-run14.rst`, built by
-  `make` from an empty build folder with the scripts of commit b869514,
-  sign-off run at commit cf1a0fb, RTL 3eb8c54). The threshold-voltage ECO
-  now repairs setup to a 5 ps margin. Run 13
-  (137.808 um wide) is over the die-area goal locked at RTL freeze. The
-  partition's clock tree changed after run 14 (commit 2450c80: 299.9 ps to
-  the latest flop at the clock-tree stage against 348.2 ps for run 14's
-  tree). Run 15 routes that tree: insertion 306.6 ps and skew 40.2 ps on
-  the routed database, setup and hold met at sign-off, but 43 pins over
-  the slew limit (`runs/port_sched-run15.rst`).
-- The top's sign-off run before run 11 was run 6: SIGNOFF FAIL, 14 groups passing, on
-  a layout whose detailed route was stopped after the router's first pass
-  (scripts up to 17a51c8; `runs/suwannee_tm-run6.rst`). A run of the equiv
-  and rtl groups on the same layout at commit 4db38db passes both.
-- Top run 7 (scripts of commits 8220364 to 3fe638b) answers run 6's routing,
-  grid and hold reports. Its detailed route was stopped in the router's
-  third iteration at 7,706 violations, since it would not have finished in
-  the working session, so it has no GDS and no sign-off run
-  (`runs/suwannee_tm-run7.rst`).
-- Top runs 8 and 9 stopped after fill, before detailed routing
-  (`runs/suwannee_tm-run8.rst`, `runs/suwannee_tm-run9.rst`). Run 9 and
-  its trial 9b read early partition views, written from run 11's clock-tree
-  database. Trial 9b moves the late repair chains of the top's clock tree
-  to earlier taps (commit c3f9f9c): hold after the tree from -245.6 to
-  -158.7 ps, setup from -124.8 to -102.2 ps (placement parasitics).
-- Top run 10 (`runs/suwannee_tm-run10.rst`, scripts of f437a5a, run 9's
-  placement, partition run 11's final views) also moves late and early
-  leaves of the ungated tree, repairs setup in the global-route stage after
-  legalising the slew repair's buffers, and holds no M6 back in global
-  routing: global routing with no overflow (run 9: 322 cells over), setup
-  at global route -175.4 ps (run 9: -255.3 ps), hold -54.6 ps after a
-  functional hold repair that stopped at -67.0 ps, hold cells 9.33% of the
-  cell area against 8%. Its detailed route was stopped after the router's
-  first pass (47,683 violations), and trial 10b's, with M2 and M3 held
-  back, at 90% of the first iteration (6,407); neither has a routed
-  database.
-- Top run 11 (`runs/suwannee_tm-run11.rst`, scripts of commit 54987ed)
-  routes trial 10b's filled database in detail, with the router stopped
-  after iteration 2: 26,458, 4,768 and 2,557 violations after iterations
-  0, 1 and 2, in 2 h 46 min on 14 threads. It is the first top with GDS
-  since run 6. The threshold-voltage ECO, which now keeps the hold cells,
-  took setup from -259.1 to -46.3 ps, and the final views read setup
-  -36.55 ps and hold -93.10 ps. Insertion delay 908.4 ps, skew 203.7 ps,
-  hold cells 9.33% of the cell area. Its sign-off run (6,392 s at -j 12)
-  ends SIGNOFF OPEN with 21 groups passing; open are size, routing, IR
-  drop, DRC, LVS (132 shorts), slack (setup -46.6 ps at SS, hold -64.5 ps
-  at FF), clocks and electrical (`runs/suwannee_tm-run11-signoff.txt`).
+- Partition: run 16 (`runs/port_sched-run16.rst`) is the latest, with the
+  designed clock tree of run 15 and the routed ECO that now splits
+  high-fanout nets over the slew limit: **SIGNOFF PASS**, 29 groups
+  passing, setup +5.226 ps at SS, hold +4.485 ps, power 36.2 mW, die
+  25,816 um2 (sign-off at commit 0e2a827, 3,274 s on 6 jobs). Run 14
+  (`runs/port_sched-run14.rst`) was the first partition at SIGNOFF PASS
+  on the fixed outline (setup +5.112 ps, hold +1.498 ps).
+- Top: the last sign-off run is run 11's (`runs/suwannee_tm-run11.rst`,
+  SIGNOFF OPEN, 21 groups passing), on a layout whose detailed route was
+  stopped after the router's iteration 2. Since then the clock stage is a
+  designed trunk with zone trees (runs 12 and 13), the scan chains are
+  reordered by clock arrival before hold repair (run 14), and the channel
+  between the east partition rows is kept free of the top's cells (run
+  15). No top run since run 11 has a detailed route that finished: run
+  13's was stopped in its second pass, and runs 14 and 15 were judged at
+  global route. Each top run's record is in `runs/`, and
+  `runs/index.rst` lists every run.
 
-- Since run 11: the limits locked at RTL freeze (cells 128,000 and 130,000,
-  die-area goals) and both outlines fixed in the floorplan settings; the
-  top's clock stage redesigned as a trunk and zone trees and tried at the
-  clock-tree stage on run 10's placement (`runs/suwannee_tm-clock-trunk.rst`);
-  the top's grid given centre pairs along the partitions' supply pins
-  (flow estimate only, `runs/suwannee_tm-ir-drop.rst`); flat timing that
-  lists the endpoints inside each partition copy, and the whole design's
-  offset table in the integration notes; the cause of the partition's
-  DRT-1231 found in the route stage's wires (the routed ECO stays off);
-  the fairness model and the bench's survivors (above and below). Top run
-  12 takes all of this from synthesis to the global-route stage at the
-  fixed outline, with partition run 14's early views: setup -32.6 ps after
-  placement and -90.9 ps after the global-route stage's repair, and at the
-  clock-tree stage insertion 701.0 ps, skew 147.3 ps, partition pins 14.7
-  ps apart and every head bank clock within its planned offset
-  (`runs/suwannee_tm-run12.rst`). Its global route alone leaves 5 tracks
-  of overflow. The -884.6 ps first read there with global-route
-  parasitics came from a probe that read the constraints before the
-  clocks were propagated; read after the tree, the same route gives
-  -181.0 ps against -93.5 ps on the placement estimate.
-- Top run 13 (`runs/suwannee_tm-run13.rst`, run 12's placement, early
-  views of partition run 15, scripts of commit 5fc723c) has the port
-  clocks on chains of their own (every port clock's registers within 1.5
-  ps of their mean), clock gates moved to nearer taps, zone branches that
-  end at the zone's centre and zones split to 120 um: insertion 620.2 ps
-  and skew 132.2 ps at the clock-tree stage. Setup reads -101.7 ps after
-  the global-route stage; the route stage's hold repair takes the
-  functional mode from -161.6 to -37.2 ps with 7,905 buffers and shift
-  mode to +15.0 ps with 623, and its global route leaves 44 tracks of
-  overflow with setup at -116.8 ps on global-route parasitics. Its detailed
-  route, now run to the router's own end, has not finished (see below).
-
-Each figure names the run that made it (`runs/index.rst`); the bench
-figures come from the partition's sign-off run at commit bf86dea, and
-partition run 14's sign-off run ran at commit cf1a0fb with a clean working
-tree in a separate checkout (`runs/port_sched-run14.rst`). The figures of
-this README come from commits up to f970a49 (records); the scripts stand at b1a9361.
+Each figure below names the run that made it. The bench figures come from
+the partition's sign-off run at commit bf86dea; partition run 16's
+sign-off ran at commit 0e2a827 in a separate checkout, and the mutant
+draws at 66e78cb. The figures of this README come from records up to
+commit RECORD_COMMIT; the scripts stand at SCRIPT_COMMIT.
 
 | target | required | measured | run |
 |---|---|---|---|
 | departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | signoff bench at bf86dea |
 | bench runs | all pass | 24 of 24 items (12 runs) | signoff bench at bf86dea |
 | line and branch coverage, partition RTL | 90% each | 100% of 897 lines, 100% of 319 branches | signoff coverage at bf86dea |
-| mutants caught, partition RTL | 85% of all, 70% in control logic | passes: 29 of 30 (survivor 9), 18 of 20 in control logic (survivors 105 and 107) with the unit bench run `fastrefill`; 17 of 20 by the design's own bench, which binds at a release; none of the survivors can change a pin of the top (see below) | signoff mutants, port_sched run 14 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 groups pass, 6 not applicable | port_sched run 14 |
-| partition setup, SS | met | +5.112 ps (run 13: +0.025 ps) | signoff slack, run 14 |
-| partition hold, FF | met | met (+1.498 ps; run 13: +0.124 ps); removal met | signoff slack, run 14 |
-| partition slew | 320 ps | no pin over | signoff electrical, run 14 |
-| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 318.6 ps, skew 53.2 ps (run 13: 328.8 ps); run 15 with the designed tree: 306.6 ps, skew 40.2 ps | check-clock-port_sched, runs 14 and 15 |
-| partition hold-buffer area | under 8% of cell area | 3.40% (5,026 buffers) | check-hold-buffers-port_sched, run 14 |
-| partition SLVT share, utilization | under 25%; 53% at the start | 11.7%; 52.9% at the start, 56.0% after routing | check-cells-port_sched, run 14 |
-| partition SRAM clock offsets | about -40 ps each | within 25 ps of plan; no slack below zero at SS and FF | offset-table-port_sched, run 14 (the integration notes' table is still run 13's) |
-| partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC (54 of 266 windows), LVS (traced, no devices) clean; power passes; IR passes; 35.70 mW on the sustained workload | signoff, run 14 |
-| partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 14's final.v |
+| mutants caught, partition RTL | 85% of all, 70% in control logic | passes: 29 of 30 (survivor 9), 18 of 20 in control logic (survivors 105 and 107) with the unit bench run `fastrefill`; 17 of 20 by the design's own bench, which binds at a release; none of the survivors can change a pin of the top (see below) | signoff mutants, port_sched runs 14 and 16 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass, 5 not applicable (run 14: 28 pass) | port_sched run 16 |
+| partition setup, SS | met | +5.226 ps (run 14: +5.112 ps) | signoff slack, run 16 |
+| partition hold, FF | met | met (+4.485 ps; run 14: +1.498 ps); removal met | signoff slack, run 16 |
+| partition slew | 320 ps | no pin over (run 15: 43 pins, the loads of one net) | signoff electrical, run 16 |
+| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 306.6 ps, skew 40.2 ps with the designed tree (run 14: 318.6 ps, 53.2 ps) | check-clock-port_sched, run 16 |
+| partition hold-buffer area | under 8% of cell area | 2.79% (4,098 buffers; run 14: 3.40%) | check-hold-buffers-port_sched, run 16 |
+| partition SLVT share, utilization | under 25%; 53% at the start | 12.2%; 52.9% at the start, 55.7% after routing | check-cells-port_sched, run 16 |
+| partition SRAM clock offsets | about -40 ps each | four of five within 25 ps of plan (-46.3 to -63.9 ps); u_desc2 at -1.9 ps at SS, so the check FAILS; no slack below zero at SS and FF (run 14: all five within plan) | offset-table-port_sched, run 16 (the integration notes' table is still run 13's) |
+| partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC, LVS clean; power passes, 36.2 mW on the sustained workload; IR 5.72 mV on VDD (0.82%), 6.43 mV on VSS (0.92%) (run 14: 2.87 and 2.85 mV) | signoff, run 16 |
+| partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 16's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
 | top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 620.2 ps at run 13's clock-tree stage (placement estimate, not routed; run 12: 701.0 ps) | check-clock-suwannee_tm, runs 11 and 13 (`runs/suwannee_tm-run13.rst`) |
 | top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
-| top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 6: 12.71% | check-hold-buffers-suwannee_tm, run 11 |
+| top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 14's route stage with the scan chains reordered: 1,597 hold buffers against run 13's 8,528 (area not measured, not routed) | check-hold-buffers-suwannee_tm, run 11; route stage logs, runs 13 and 14 |
 | top SLVT share | under 25% | 11.7% after the ECO | check-cells-suwannee_tm, run 11 |
-| top routing | no violation | 2,557 router violations after iteration 2, where the route stops (run 7: 7,863 after iteration 2) | suwannee_tm run 11 |
+| top routing | no violation | 2,557 router violations after iteration 2, where the route stops; run 13: 35,858 after the first pass, stopped in the second | suwannee_tm runs 11 and 13 |
 | top setup and hold, sign-off | met | setup -46.6 ps at SS (69 endpoints), hold -64.5 ps at FF (456 endpoints) | signoff slack, suwannee_tm run 11 |
 | top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps (run 11); 132.2 ps; 13.2 ps at run 13's clock-tree stage, placement estimate | check-clock-suwannee_tm, runs 11 and 13 |
 | top port clocks, registers near their mean | within 30 ps | 0.3 to 1.5 ps at run 13's clock-tree stage (run 11: up to 132.2 ps) | check-clock-suwannee_tm, run 13 |
@@ -161,8 +95,8 @@ pass), the routed ECO for slew,
 hold and removal with routing of the changed nets only (routed clean in
 partition run 15 after runs 11 and 12 stopped with DRT-1231), extraction, KLayout stream-out, timing views one
 corner per session); `make signoff` and the hand-off targets; the
-partition, signed off at SIGNOFF PASS (run 14) with its GDS, abstract LEF
-and timing views; the floorplan and scan
+partition, signed off at SIGNOFF PASS (runs 14 and 16) with its GDS,
+abstract LEF and timing views; the floorplan and scan
 check, the four-state reset check (`make xcheck`), the scan flush, and the
 clock, hold-buffer, cell, offset-table and flat-timing scripts
 (`scripts/checks/`), each seen to fail on its fault case. The top reaches
@@ -172,98 +106,87 @@ gate-level, crossing, structure, grid, power and constraint groups pass
 there, and its 17 scan chains flush.
 
 What is open, each also in `signoff/pending` where sign-off judges it:
-- Partition: run 14 is the signed-off partition (setup +5.112 ps, hold
-  +1.498 ps). Run 15 routes the designed clock tree (insertion 306.6 ps,
-  skew 40.2 ps, hold cells 2.79%) with the routed ECO on again. Its route
-  left hold at -10.0 ps, which the routed ECO repaired to +5.06 ps and
-  routed to zero violations: with the nets over their own pin strips
-  rerouted first, DRT-1231 did not recur. Its sign-off run ends SIGNOFF
-  FAIL with 27 groups passing: electrical fails, 43 pins over the slew
-  limit (362.2 ps at SS), all loads of one BUFx24 net with 104 AND3 gates
-  that neither ECO split, and routing failed only where its router was
-  killed for memory and passes on a run of its own
-  (`runs/port_sched-run15.rst`).
-- Flat timing now lists the worst endpoints inside each partition copy. On
+- Partition run 16 signs off, but the project's offset check fails on it:
+  the designed clock tree of run 15 puts `u_desc2`'s SRAM clock only 1.9
+  ps ahead of the flop mean at SS, against the planned 40 ps with 25 ps
+  allowed (run 14: 26.6 ps ahead). Every setup and hold slack at the
+  scheduled elements is positive at SS and FF. The partition's clock tree
+  must be built again to move it, which needs a new partition route.
+- The top has no clean route. Run 11's router was stopped after iteration
+  2 with 2,557 violations. Run 13's detailed route, alone on 14 threads,
+  left 35,858 violations after its first pass (64 minutes, 37.8 GB) and
+  18,103 at 60% of its second, and was stopped, since it could not finish
+  in the working session; its global route had left 44 tracks of
+  overflow, which the route stage should not have taken to a detailed
+  route. The route stage now can stop after fill (`ROUTE_STOP_AT_FILL=1`)
+  so that a global route is judged first. Every global route of the top
+  overflows in the channel between the east partition rows (x 520 to 806
+  um, y 198.7 to 209.5 um), where about 5,000 of the top's cells (refill
+  lane 3's logic) stood at 40 to 48% of the row area with only M1 to M5
+  below the partitions' M6 and M7 (`runs/suwannee_tm-run14.rst`). Fencing
+  the top's units in the specification's regions was tried earlier and
+  not adopted (908 to 1,218 tracks of overflow). Global placement now
+  blocks that channel (`row_channel_blocked`); top run 15 tries it
+  (TOP15_RESULT).
+- Top hold cells: run 11 has 14,565 hold cells, 9.33% of the cell area
+  against 8%. With the scan chains reordered by clock arrival before hold
+  repair (`flow/scan_reorder.tcl`), top run 14's functional hold repair
+  took 976 buffers where run 13's took 7,905 for the same result (-161.0
+  to -37.2 ps), and shift mode 621 (623). The repair stops at -37.2 ps at
+  refill lane 3's response data registers (RSZ-0064), which is not a scan
+  link and is not diagnosed. Run 14's global route has 71 tracks of
+  overflow (run 13: 44) and setup -140.1 ps on global-route parasitics
+  (run 13: -116.8 ps); the slew repair after the reorder, which runs over
+  every net, added 1,156 buffers, and the change was not traced to its
+  nets.
+- Top timing and the routed ECO: run 11's sign-off read setup -46.6 ps at
+  SS and hold -64.5 ps at FF. The routed ECO stage for slew, hold and
+  high-fanout nets is set up for the top but has not run, since no top
+  route has finished.
+- The insertion delay target of 600 ps is missed at the top: 908.4 ps in
+  run 11. The clock stage is now a BUFx16f trunk every 200 um to a tap in
+  the column and on to each partition pin, and 25 zones of the top's
+  registers, each driven from the tap through a branch that ends at the
+  zone's centre and delayed to the partitions' mean flop. At run 13's
+  clock-tree stage (placement estimate, late arrivals) check-clock reads
+  insertion 620.2 ps and skew 132.2 ps, with the partition pins 13.2 ps
+  apart and every port clock's registers within 1.5 ps of their mean
+  (`runs/suwannee_tm-run13.rst`). The partition pins arrive at 267 to 281
+  ps and the partitions' flops 256 ps (mean) to about 307 ps (latest)
+  behind them, so the whole window sits near 600 ps, and the trunk's
+  repeaters are already the fastest that keep the clock slew limit
+  (`runs/suwannee_tm-trunk-repeaters.rst`). `apb_clk`'s registers lie in
+  two groups, at the west edge and beside the column, on one tree, and its
+  skew (146.3 ps) is open.
+- Top static IR drop: run 11 reads 6.27% on VDD and 7.43% on VSS at
+  sign-off, both inside u_port1's footprint, against 2% at the top. The
+  grid now has centre pairs along the partitions' M5 supply pins (commit
+  ac82f1a): the flow's estimate on a fresh pdn stage reads 6.98 mV on VDD
+  and 6.42 mV on VSS at the partitions, against 34.9 mV on run 11's grid
+  (`runs/suwannee_tm-ir-drop.rst`). Sign-off has not run on it.
+- Flat timing lists the worst endpoints inside each partition copy. On
   run 11 with partition run 13 (functional mode, SS) it finds setup misses
   that the top's worst hid: -2.2 ps in u_port0 (23 endpoints), -0.4 ps in
   u_port1 and -0.5 ps in u_port5, all at
   `u_descriptor.g_bank[1].u_queue.data[294]`; hold inside every copy is
   +28.2 ps. The FF and shift-mode sessions were killed for memory and have
   not been read, and the committed offset table's flat FF columns read
-  "not run", so `make offset-check` fails until it is regenerated.
+  "not run", so `make offset-check` fails until it is regenerated from a
+  routed top.
+- `make signoff` has not run from a clean checkout. The top's flow does
+  not fit a working session: global placement and placement took 2,000 s
+  and about 2,700 s, the clock tree 948 s and the route stage to fill
+  1,826 s on 6 to 7 threads (runs 14 and 15), and a detailed route of the
+  top needs more than two hours on 14 threads.
+- No release: the hand-off set of a signed-off top, release notes and the
+  `v1.0` tag wait for a top that signs off.
 - Partition synthesis on this machine gave 63,664 logic cells, against
-  62,548 for run 10 (on an earlier machine) with the same RTL and scripts,
-  and the floorplan sized the partition 0.432 um wider (137.808 um) than
-  the outline that the specification derives; both outlines are now fixed
-  in the floorplan settings, so the count no longer moves the die. On this
-  machine synthesis
-  repeats exactly (a clean-clone CI run at commit 3341090 gave the same
-  63,664 cells and 12,327.4 um2); the earlier machine's tools were not
-  compared, so the cause is not found.
-- The top has no clean route. Run 11's router, stopped after iteration 2
-  so that the final views, GDS and a sign-off run fit in one working
-  session, left 2,557 violations (M2 end-of-line keep-outs 597, M3 metal
-  spacing 411), after 26,458 and 4,768 after iterations 0 and 1. A full
-  route needs more iterations, each of 30 to 75 minutes at 35 to 41
-  GB on 14 threads, so nothing else of size runs beside it. The settings
-  that brought it here: no M6 held back over the east partitions (run 10),
-  and half of M2 and 30% of M3 held back for the pins (trial 10b). The
-  forced stop is now taken away, since the partition's route fell from
-  4,735 to 126 violations in its fourth iteration. Run 13's detailed
-  route was stopped twice for memory, the second time at 60% of its first
-  pass (17,248 violations) by a CI dry run beside it, and its third start
-  from the filled database cannot finish in this working session.
-- Top timing: the placements of runs 7 and 8 are 33 and 73 ps worse than
-  run 6's, with the refill request lanes' ready inputs driving 40
-  data-register enables from pins spread over 40 um; run 8 reads -181.7 ps
-  at global route, and its functional hold repair stopped at -90.1 ps on the
-  refill lanes' response data registers (not diagnosed). Run 6's sign-off
-  read setup -211 ps, output setup -126 ps, hold -61 ps at FF and removal
-  -34 ps in shift mode; the removal miss has the same cause as the
-  partition's (below), which run 8's hold repair no longer shares.
-- The insertion delay target of 600 ps is missed at the top: 908.4 ps in
-  run 11, whose tree started at the pin and spread over the whole die. The
-  clock stage is now a BUFx16f trunk every 200 um to a tap in the column
-  and on to each partition pin, and 25 zones of the top's registers, each
-  driven from the tap through a branch that ends at the zone's centre,
-  built as trees of their own and delayed to the partitions' mean flop;
-  clock gates and leaves whose registers arrive over 30 ps from the mean
-  move to nearer taps. At run 13's clock-tree stage (placement estimate,
-  late arrivals) check-clock reads insertion 620.2 ps and skew 132.2 ps,
-  with the top's registers at 482.4 to 614.5 ps from the 1st to the 99th
-  percentile and the partition pins 13.2 ps apart
-  (`runs/suwannee_tm-run13.rst`). The partition pins arrive at 267 to 281
-  ps and the partitions' flops 256 ps (mean) to about 300 ps (latest)
-  behind them, so the whole window sits near 600 ps; the trunk's repeaters
-  are already the fastest that keep the clock slew limit
-  (`runs/suwannee_tm-trunk-repeaters.rst`). `apb_clk`'s registers lie in
-  two groups, at the west edge and beside the column, and its skew (146.3
-  ps) is open. The trunk's 0.16 um rule on M6 and M7 stops the global
-  router (GRT-0228), so it is put on the long trunk nets just before
-  detailed routing.
-- The top's route fails most in the channel between the east partition
-  rows (x 575 to 605 um), where refill lane 3's logic stands: 1,386 of the
-  1,606 nets routed there have a cell inside it and 108 pass through
-  (`runs/suwannee_tm-placement-dataflow.rst`). Fencing the top's units in
-  the specification's regions put every unit in place but ended global
-  routing with 908 to 1,218 tracks of overflow against run 9's 2, with 49%
-  more wire, since refill-to-slice nets then cross the banks; it was not
-  adopted, and the top's placement stays as it was.
-- The top's scan chains are stitched by placement before the clock tree,
-  so most of the top's hold violators are scan inputs between flops on
-  leaves far apart in arrival. A reorder of the chains by clock arrival
-  (`flow/scan_reorder.tcl`, not yet called by the flow) takes the scan-input
-  hold misses on run 13's first global-route database from 714 to 45 at SS
-  and from 3,154 to 829 at FF, for 1.4% more scan wire
-  (`runs/suwannee_tm-scan-reorder.rst`).
-- Top static IR drop: run 11 reads 6.27% on VDD and 7.43% on VSS at
-  sign-off, both inside u_port1's footprint, against 2% at the top (run 6:
-  36.2% and 21.6%). The drop built up along the partitions' 0.12 um M5
-  supply pins, since the analysis draws each partition's current at the
-  middle of its pins. The grid now has centre pairs there (commit
-  ac82f1a): the flow's estimate on a fresh pdn stage reads 6.98 mV on VDD
-  and 6.42 mV on VSS at the partitions, against 34.9 mV on run 11's grid
-  (`runs/suwannee_tm-ir-drop.rst`). Sign-off has not run on it.
+  62,548 for run 10 (on an earlier machine) with the same RTL and scripts;
+  both outlines are fixed in the floorplan settings, so the count no longer
+  moves the die. On this machine synthesis repeats exactly (a clean-clone
+  CI run at commit 3341090 gave the same 63,664 cells and 12,327.4 um2);
+  the earlier machine's tools were not compared, so the cause is not
+  found.
 - Sizes: the partition synthesizes to about 64,000 logic cells and the top
   to about 65,000, about three times the first estimates of 22,000 and
   14,000. The planned sizes are corrected to the frozen RTL (specification,
