@@ -333,7 +333,11 @@ package rumur). Only SIGNOFF PASS is signed off.
 | `make signoff` | in a clean checkout: both levels to GDS, `signoff run` on each, the project checks above, the fault cases and the hand-off views (`scripts/signoff.sh`; `KEEP_BUILD=1` reuses build/); outside CI |
 | `make handoff-port_sched`, `make handoff-suwannee_tm`, `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, routed netlist, SPEF and the constraints of each mode written flat from the final database, of a level under `build/handoff/<level>` with SHA256SUMS |
 
-Set `NUM_THREADS` (default 4; `make test` runs the partition's flow on 6) to pin the thread count. Build output goes to
+Set `NUM_THREADS` (default 4; `make test` runs the partition's flow on 6) to pin the thread count.
+With `ROUTE_STOP_AT_FILL=1` the route stage ends after hold repair, global
+route and fill, so that the global route can be judged first, and with
+`ROUTE_FROM_FILL=1` it starts again from that filled database and routes
+in detail only. Build output goes to
 `build/`; a stage reruns when the content of a file it reads changes.
 
 The physical checks read the routed database `build/<level>/final.odb` with
