@@ -462,3 +462,14 @@ after detailed routing from extraction. Area is cells and macros.
      - not routed
      - not read
      - suwannee_tm-run14.rst
+   * - 15
+     - suwannee_tm
+     - 3eb8c54, run 12's synthesis, floorplan and grid, final views of port_sched run 15, channel between the east rows blocked in global placement
+     - placement (clock build started at the stop)
+     - -47.57 ps (placement estimate)
+     - -0.07 ns
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - suwannee_tm-run15.rst

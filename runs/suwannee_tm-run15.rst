@@ -48,4 +48,27 @@ blockage destroyed by a one-off script in the same way, which is what that
 commit's stage writes, and the placement stage was started again from it
 at 23:50 on 8 threads, with the route stage to stop after fill.
 
-STATUS_AT_STOP
+The placement stage took 3,219 s on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12 (runs 13 and 14 reuse it)
+     - run 15
+   * - slew repair
+     - 2,535 buffers in 954 nets
+     - 2,606 buffers in 974 nets
+   * - setup after placement, SS
+     - -32.64 ps, TNS -95.21 ps
+     - -47.57 ps, TNS -68.25 ps
+   * - cells in the channel between the east rows (10 um bins)
+     - 4,358
+     - 212
+
+The channel keeps 212 cells after legalisation and repair, against 4,358.
+The worst setup path is 15 ps worse and the total 27 ps better; the paths
+were not read. The clock build had just started when the working session
+ended, so run 15 has no clock tree, global route or route stage, and the
+overflow in the channel is not yet measured. Its placement database
+``place.odb`` is kept in the run's build folder.

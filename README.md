@@ -42,15 +42,15 @@ the floorplan settings. The partition is signed off; the top is not.
   reordered by clock arrival before hold repair (run 14), and the channel
   between the east partition rows is kept free of the top's cells (run
   15). No top run since run 11 has a detailed route that finished: run
-  13's was stopped in its second pass, and runs 14 and 15 were judged at
-  global route. Each top run's record is in `runs/`, and
+  13's was stopped in its second pass, run 14 was judged at global route,
+  and run 15 has reached placement. Each top run's record is in `runs/`, and
   `runs/index.rst` lists every run.
 
 Each figure below names the run that made it. The bench figures come from
 the partition's sign-off run at commit bf86dea; partition run 16's
 sign-off ran at commit 0e2a827 in a separate checkout, and the mutant
-draws at 66e78cb. The figures of this README come from records up to
-commit RECORD_COMMIT; the scripts stand at SCRIPT_COMMIT.
+draws at 66e78cb. The figures of this README come from the records committed with it;
+the scripts stand at commit 4e802c6.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -126,8 +126,11 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   below the partitions' M6 and M7 (`runs/suwannee_tm-run14.rst`). Fencing
   the top's units in the specification's regions was tried earlier and
   not adopted (908 to 1,218 tracks of overflow). Global placement now
-  blocks that channel (`row_channel_blocked`); top run 15 tries it
-  (TOP15_RESULT).
+  blocks that channel and opens it again once the cells are placed
+  (`row_channel_blocked`). Top run 15 has 212 cells there after placement
+  against 4,358, setup -47.57 ps after placement against -32.64 ps (TNS
+  -68.25 against -95.21 ps), and has not yet reached global route
+  (`runs/suwannee_tm-run15.rst`).
 - Top hold cells: run 11 has 14,565 hold cells, 9.33% of the cell area
   against 8%. With the scan chains reordered by clock arrival before hold
   repair (`flow/scan_reorder.tcl`), top run 14's functional hold repair
@@ -175,9 +178,9 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   routed top.
 - `make signoff` has not run from a clean checkout. The top's flow does
   not fit a working session: global placement and placement took 2,000 s
-  and about 2,700 s, the clock tree 948 s and the route stage to fill
-  1,826 s on 6 to 7 threads (runs 14 and 15), and a detailed route of the
-  top needs more than two hours on 14 threads.
+  and 3,219 s, the clock tree 948 s and the route stage to fill 1,826 s on
+  6 to 8 threads (runs 14 and 15), and a detailed route of the top needs
+  more than two hours on 14 threads and about 38 GB.
 - No release: the hand-off set of a signed-off top, release notes and the
   `v1.0` tag wait for a top that signs off.
 - Partition synthesis on this machine gave 63,664 logic cells, against
