@@ -68,7 +68,8 @@ The placement stage took 3,219 s on 8 threads:
 
 The channel keeps 212 cells after legalisation and repair, against 4,358.
 The worst setup path is 15 ps worse and the total 27 ps better; the paths
-were not read. The clock build had just started when the working session
-ended, so run 15 has no clock tree, global route or route stage, and the
-overflow in the channel is not yet measured. Its placement database
-``place.odb`` is kept in the run's build folder.
+were not read. The clock build followed (236 s) and the clock-tree stage was
+running when the working session ended, so run 15 has no clock tree,
+global route or route stage, and the overflow in the channel is not yet
+measured. Its placement and clock-build databases
+are kept in the run's build folder.
