@@ -66,7 +66,12 @@ The placement stage took 3,219 s on 8 threads:
      - 4,358
      - 212
 
-The channel keeps 212 cells after legalisation and repair, against 4,358.
+.. image:: suwannee_tm_run15_place.png
+
+The placed top (``place.def``, ``flow/picture.py``): the channel between
+the east rows, right of the centre column at mid-height, stays clear, and
+the refill logic stands in the column's east half. The channel keeps 212
+cells after legalisation and repair, against 4,358.
 The worst setup path is 15 ps worse and the total 27 ps better; the paths
 were not read. The clock build followed (236 s) and the clock-tree stage was
 running when the working session ended, so run 15 has no clock tree,

@@ -69,7 +69,7 @@ the scripts stand at commit 4e802c6.
 | partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC, LVS clean; power passes, 36.2 mW on the sustained workload; IR 5.72 mV on VDD (0.82%), 6.43 mV on VSS (0.92%) (run 14: 2.87 and 2.85 mV) | signoff, run 16 |
 | partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 16's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
-| top setup WNS after placement, SS | no worse than -0.06 ns | -60.3 ps (run 6: -27.1 ps) | suwannee_tm run 7 |
+| top setup WNS after placement, SS | no worse than -0.06 ns | -47.57 ps with the east row channel blocked (run 12: -32.64 ps; run 6: -27.1 ps) | suwannee_tm runs 15 and 12 |
 | top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 620.2 ps at run 13's clock-tree stage (placement estimate, not routed; run 12: 701.0 ps) | check-clock-suwannee_tm, runs 11 and 13 (`runs/suwannee_tm-run13.rst`) |
 | top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
 | top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 14's route stage with the scan chains reordered: 1,597 hold buffers against run 13's 8,528 (area not measured, not routed) | check-hold-buffers-suwannee_tm, run 11; route stage logs, runs 13 and 14 |
