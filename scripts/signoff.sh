@@ -51,6 +51,9 @@ for level in port_sched suwannee_tm; do
   step "offset_table_${level}" make "offset-table-${level}"
 done
 step flat_timing make flat-timing NUM_THREADS="$threads"
+
+# Offset table of the routed databases against the integration notes' copy
+step offset_check make offset-check NUM_THREADS="$threads"
 step xcheck make xcheck
 step scan_flush_port_sched make scan-flush-port_sched NETLIST=build/port_sched/final.v NUM_THREADS="$threads"
 step scan_flush_suwannee_tm make scan-flush-suwannee_tm NETLIST=build/suwannee_tm/final.v \
