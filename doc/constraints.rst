@@ -186,8 +186,9 @@ that clock, so the release reaches every synchronizer of a domain in the same or
 the next cycle. The top's ``core_rst_n`` runs across the whole die to nine
 synchronizers and is bounded by two core cycles (2500 ps). A two-flop release
 already varies by one cycle, and the top returns the first refill credits only
-after all eight partitions report ``init_done``, so the wider bound changes no
-behaviour. Removal has no meaning for such a pin and is not checked. In
+after all eight partitions report ``init_done``, so the wider bound changes
+nothing on release. On assertion it can delay the held-off pins by one cycle.
+Removal has no meaning for such a pin and is not checked. In
 ``shift`` the synchronizers are bypassed and the tester drives the resets as
 ordinary inputs, so no exception applies there.
 

@@ -551,9 +551,10 @@ While any logic behind a port is in reset, that port accepts no transfer.
      - core reset, init sweep
      - every access ends with ``apb_pslverr`` = 1
 
-A pin on ``core_clk`` reaches its held value by the third ``core_clk`` edge
-after ``core_rst_n`` is asserted, because the synchronized core reset passes
-one more register in front of each unit of the top. A pin on a port clock or
+A pin on ``core_clk`` reaches its held value by the fourth ``core_clk`` edge
+after ``core_rst_n`` is asserted, because the pin can reach its synchronizers
+up to two core cycles late and the synchronized core reset passes one more
+register in front of each unit of the top. A pin on a port clock or
 on ``apb_clk`` reaches its held value by the second edge of that clock after
 its reset pin is asserted. A pin on the far side of a
 two-clock FIFO learns of the reset through a synchronizer. After a core
@@ -569,9 +570,10 @@ cycles of the reset's own clock and 8 of the far side's clock (estimate). A
 transfer offered in the first cycle after a reset ends is therefore held
 off, and goes through once the port is ready again.
 
-For a departure port the hold-off is exact. After ``port_rst_n{p}`` rises,
-``dep{p}_valid`` stays 0 through the ninth rising edge of ``port_clk{p}``,
-and the first word can appear at the tenth.
+For a departure port the hold-off is exact. As the MAC samples it,
+``dep{p}_valid`` is 0 at the first nine rising edges of ``port_clk{p}`` after
+``port_rst_n{p}`` rises, and the first word can be sampled at the tenth. The
+count holds at the rated clock periods.
 
 A core reset ends all traffic. Every flow is empty afterwards, and every
 cell that was enqueued before it, cached or in the buffer manager, and every
@@ -850,9 +852,11 @@ Configuration
         - 0
 
 Departure
-   ``dep_valid``, ``dep_data`` and ``dep_credit`` behave exactly as the
-   top's departure port. The credit counter and the read side of the
-   departure FIFO are on ``port_clk``.
+   ``dep_valid``, ``dep_data`` and ``dep_credit`` behave as the top's
+   departure port, one ``port_clk`` register earlier in each direction, so
+   that the first word after ``port_rst_n`` rises can be sampled at the ninth
+   edge. The credit counter and the read side of the departure FIFO are on
+   ``port_clk``.
 
 The latencies below are counted in ``core_clk`` cycles at the partition's
 ports. The head latency k is a requirement on the top, because the 12-cycle
