@@ -399,13 +399,14 @@ Registers are decoded by word address, and ``apb_paddr[1:0]`` are ignored.
      - the access failed, valid in the cycle ``apb_pready`` is 1
 
 The block registers the APB inputs, so every access has wait states and
-you must wait for ``apb_pready``. The earliest completion is in the third
-cycle of the access phase, which is the case for an access that ends in an
-error. Every register except ``FIFO_DROP`` is held on the core side. A write
-is passed to the core through a command FIFO and completes as soon as it is
-queued, so it is posted. A read is passed the same way and completes when
-its data has crossed back, and a read of ``FLOW_WINV`` or ``PORT_STAT`` also
-waits for the partition's answer. Commands are carried out in the order in
+you must wait for ``apb_pready``. An access refused when it starts ends in
+the third cycle of its access phase. An access already waiting when a core
+reset asserts ends with ``apb_pslverr`` = 1 once the APB side has learnt of
+the reset, unless its answer has already crossed. Every register except
+``FIFO_DROP`` is held on the core side. A write is passed to the core through
+a command FIFO and completes as soon as it is queued, so it is posted. A read
+is passed the same way and completes when its data has crossed back, and a
+read of ``FLOW_WINV`` or ``PORT_STAT`` also waits for the partition's answer. Commands are carried out in the order in
 which they were issued, so a read that follows a write returns the written
 value, and a read of a counter that follows a clear returns the count since
 the clear.
@@ -486,7 +487,7 @@ Register map
      - ``FIFO_DROP``
      - RO, write clears
      - 0
-     - [15:0] words lost from the APB crossing FIFOs by a reset flush
+     - [15:0] commands, writes and reads, that a core reset flushed from the APB command FIFO
 
 Bits that the table does not name read 0, and writing them has no effect.
 Every other address in 0x000 to 0xFFF is unmapped. A write to ``ID``,
@@ -596,8 +597,9 @@ ones included, and clears both ports' statistics. Flow weights, flow state
 and traffic are not affected. An access that was in progress is abandoned,
 and a posted write that had not yet reached the core may be lost.
 
-A core reset flushes the APB crossing FIFOs. Posted writes still in the
-command FIFO are lost and counted in ``FIFO_DROP``.
+A core reset flushes the APB crossing FIFOs. ``FIFO_DROP`` counts the
+commands, writes and reads, that a core reset flushes from the APB command
+FIFO.
 
 Requests that meet
 ------------------

@@ -606,7 +606,7 @@ assertion, so those lengths still hold.
      - minimum
      - why
    * - ``core_rst_n``
-     - stops grants, lowers every lane's ready, clears the core state, flushes the departure FIFOs and the APB FIFOs, then runs the init sweep. The buffer manager's responder is reset with it.
+     - stops grants, lowers every lane's ready, clears the core state, returns every register except ``FIFO_DROP`` to its reset value, flushes the departure FIFOs and the APB FIFOs, then runs the init sweep. The buffer manager's responder is reset with it.
      - 40 ns
      - four ``apb_clk`` cycles, the slowest clock whose FIFOs it flushes
    * - ``port_rst_n{p}``
