@@ -509,9 +509,12 @@ Every other address in 0x000 to 0xFFF is unmapped. A write to ``ID``,
 
 ``PORT_STAT``
    Statistic 0 is the number of grants of the port since the last clear.
-   It is 32 bits wide and wraps, and so is statistic 1. Statistic 1 is the number of departure words that a port reset has
-   flushed from the port's departure FIFO. Statistics 2 and 3 read 0. The
-   statistics are cleared by a core reset and by an APB reset.
+   It is 32 bits wide and wraps, and so is statistic 1. Statistic 1 counts
+   the words that a port reset removed from the departure FIFO and from the
+   partition's output register. The word in the top's output register, if
+   valid, is lost uncounted. Statistics 2 and 3 read 0. The statistics are
+   cleared by a core reset and by an APB reset. A grant in the cycle in which
+   a clear takes effect may be counted before or after it.
 
 Error counters
    Each counter is 16 bits wide and saturates at 0xFFFF. Any write to a
@@ -582,15 +585,16 @@ departure still inside the block is gone. Words in a MAC's buffer are not
 affected by a core reset, and their credits still return.
 
 A reset of port p alone clears the port's credit count to eight and flushes
-its departure FIFO. The flushed words are counted in ``PORT_STAT``
-statistic 1 of that port. The words lost are the departures of port p that
-had entered the FIFO and not yet left the block, a run of consecutive
-departures in the port's grant order, and the MAC loses the words in its own
-buffer. Besides the counted words, up to two words are lost uncounted per
-port reset, one in the partition's output register and one in the top's,
-if they were valid when the reset was asserted. Every other cell of the port leaves as usual, in order. Departures
-granted during the reset wait in front of the FIFO, and the port stops
-granting while that queue is full.
+its departure FIFO. The words lost are the departures of port p that had
+entered the FIFO and not yet left the block, a run of consecutive departures
+in the port's grant order, and the MAC loses the words in its own buffer.
+Statistic 1 of the port's ``PORT_STAT`` counts the words that a port reset
+removed from the departure FIFO and from the partition's output register.
+The word in the top's output register, if valid, is lost uncounted. Every
+other cell of the port leaves as usual, in order. Departures granted during
+the reset wait in front of the FIFO, and the port stops granting while that
+queue is full. The block does not report which cells a port reset removed,
+so the buffer manager must recover their buffers by its own means.
 
 An APB reset alone returns every register to its reset value, the core-side
 ones included, and clears both ports' statistics. Flow weights, flow state
@@ -848,10 +852,13 @@ Configuration
         - [11:0] inverse weight
       * - 2
         - read statistic ``cfg_flow[1:0]``
-        - 0: grant count, 1: departure FIFO words flushed by port resets, 2 and 3: 0
+        - 0: grant count, 1: words removed by port resets from the departure FIFO and the output register, 2 and 3: 0
       * - 3
         - no operation
         - 0
+
+   A statistics read in the cycle of ``stat_clear`` may return the count
+   before the clear.
 
 Departure
    ``dep_valid``, ``dep_data`` and ``dep_credit`` behave as the top's
