@@ -505,7 +505,8 @@ Every other address in 0x000 to 0xFFF is unmapped. A write to ``ID``,
    and nothing else resets them. The value scales the flow's tag increment
    (see the specification, section Fair queuing). An inverse weight of 0
    gives the flow a zero increment, so it is served whenever its bucket is
-   and stands outside the fairness bound.
+   and stands outside the fairness bound. Backlogged flows of inverse weight
+   0 can take every grant of their port.
 
 ``PORT_STAT``
    Statistic 0 is the number of grants of the port since the last clear.
