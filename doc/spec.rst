@@ -253,13 +253,32 @@ where inc_max is the largest clamped increment of the flow in the interval
 and lag is the larger of the flow's lag at the start and at the end of the
 interval. A flow's lag is how far V has passed its tag (0 when the tag is at
 or ahead of V), and the lag window keeps it below ``CAL_BUCKETS`` x 1024.
-The bound holds over an interval in which neither flow's tag goes stale. A
-flow whose lag would pass one calendar turn has a stale tag at its next
-grant and restarts at V (see Grant), which forfeits that lag, so an interval
-that spans such a restart can exceed the bound by up to ``CAL_BUCKETS`` x
-1024 units for that flow. The testbench's ``order`` run, draining with every
-MAC at full rate, shows one (flow 454 of port 6 came back 146 buckets
-behind V before it restarted). A parked flow keeps its tag, so the bound
+The bound holds over an interval in which neither flow's tag goes stale.
+The tag of a backlogged flow i cannot go stale while
+
+   min(1, inc_i / inc_1) + min(1, inc_i / inc_2) + ... + min(1, inc_i / inc_n) >= g,
+
+summed over the n backlogged flows of the port, flow i included. Here inc_i
+is the flow's smallest increment (its shortest cell times its inverse
+weight), each other inc_j is that flow's largest clamped increment, and g is
+6, or (R + 14) / 4 (about 44 at R = 160) while the port's departures park.
+With equal increments the condition asks for g backlogged flows, as many as
+keep the port full. A flow of 1-byte cells at inverse weight 0x80 (128
+units) among flows of 128-byte cells at 0x100 (32,768 units) would need
+1,281 backlogged flows at g = 6, more than a port has.
+
+A flow whose lag would pass one calendar turn has a stale tag at its next
+grant and restarts at V (see Grant). The restart forfeits the flow's lag,
+which is less than one calendar turn plus V's advance in one round (see
+below), and each restart inside an interval can add that much to the bound
+for that flow. A flow granted N times in the interval restarts at most
+
+   1 + N x (inc_max + 1023 - inc_i) / (``CAL_BUCKETS`` x 1024)
+
+times in it, where inc_max is the largest increment among the port's
+backlogged flows. The testbench's ``order`` run, draining with every MAC at
+full rate, shows a restart (flow 454 of port 6 came back 146 buckets behind
+V before it restarted). A parked flow keeps its tag, so the bound
 also holds over an interval in which a flow parks, and the wait shows in its
 lag term. The testbench checks this bound, over parks too. Cells that have
 been granted and wait in the departure path or in the MAC do not count as
@@ -279,6 +298,25 @@ reinsertion never lags, and the bound then has only the first three terms.
 A parked flow keeps its credit while its tag stays in the lag window. A flow
 that runs out of cells gives up its lag, because an activation uses only the
 forward window.
+
+The condition and the restart count follow from the flow's rounds, each from
+one grant to its next. A lagging flow goes to the head of V's bucket, which V
+leaves only once it is empty, so a lag grows only while the flow is out of
+the calendar, by V's advance in the round less the flow's increment. A
+lagging flow is back within 12 cycles and is granted in the next slot, so its
+round lasts at most 6 slots, or (R + 14) / 4 slots on average when it parks
+behind two refills. While V advances v units per slot, every backlogged flow
+j keeps pace with V or lags, so it takes on average at least
+min(v / inc_j, 1 / g) grants per slot. The port grants at most once per slot,
+so under the condition v cannot exceed inc_i / g, and V advances at most
+inc_i per round of flow i. Where the condition fails, V can still move in one
+round only to buckets of tags that were at most inc_max + 1023 units ahead
+of it when the round began (apart from the wrapped tag of a long-idle flow).
+The lag then grows by at most inc_max + 1023 - inc_i per round, and a
+restart takes at least ``CAL_BUCKETS`` x 1024 / (inc_max + 1023 - inc_i)
+rounds after the one before. With mean increments in place of the extremes
+the condition gives the long-run rule, which the sustained workload meets
+(64 flows against g = 44).
 
 The lag window exists because of this bound. A flow is out of the calendar
 for 10 to 12 cycles between its grant and its reinsertion, and V can pass
