@@ -219,7 +219,9 @@ and its rate depend on:
 
 * The enqueue source stores and links every cell in the buffer manager
   before it sends the cell's enqueue word, and it alternates between the
-  two ports of a lane to keep both full.
+  two ports of a lane to keep both full. While one port of a lane takes
+  enqueues more slowly, for example with all its flows in one descriptor
+  bank, strict alternation holds the other port to the same rate.
 * The buffer manager keeps the rules of the interface document, section
   Refill requests. It resolves the two-link walk when it accepts a request,
   answers every accepted request exactly once, frees no cell that an

@@ -370,9 +370,17 @@ random walk against each partition's fixed rate of one enqueue per slot,
 and no finite pending queue lets it reach full rate.
 
 Each port must then depart 390.6 M cells/s or more over the measurement
-window, so that its MAC never waits. The lanes must take the enqueues at
-the same rate, so that the backlog lasts. A port that departs at full rate
-only while its backlog runs down does not meet the target. With 64 flows each flow needs 1/64 of
+window, so that its MAC never waits. The testbench fills every flow to its
+backlog with the ports stopped, starts them, and opens the window 400 core
+cycles after the write that starts them completes. The window lasts 1,500
+core cycles (1.875 us, about 732 port cycles). A port's rate is 390.625 M
+cells/s times the share of the window's ``port_clk{p}`` cycles in which the
+MAC samples ``dep{p}_valid`` = 1. The lanes must take the enqueues at the
+same rate, so that the backlog lasts. Over the window a port's enqueues may
+fall behind its departures by at most 32 cells, so its cells taken on the
+lane and not yet departed may drop by no more than 32 from the window's
+start to its end. A port that departs at full rate only while its backlog
+runs down does not meet the target. With 64 flows each flow needs 1/64 of
 the port, below its limit of 1/43.5. Two ports share one enqueue lane, which
 needs 2 x 390.625 = 781.25 M words/s of its 800 M. Under this workload a
 flow is granted about every 131 cycles, while its next head arrives R + 8
