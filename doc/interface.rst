@@ -399,13 +399,14 @@ Registers are decoded by word address, and ``apb_paddr[1:0]`` are ignored.
      - the access failed, valid in the cycle ``apb_pready`` is 1
 
 The block registers the APB inputs, so every access has wait states and
-you must wait for ``apb_pready``. The earliest completion is in the third
-cycle of the access phase, which is the case for an access that ends in an
-error. Every register except ``FIFO_DROP`` is held on the core side. A write
-is passed to the core through a command FIFO and completes as soon as it is
-queued, so it is posted. A read is passed the same way and completes when
-its data has crossed back, and a read of ``FLOW_WINV`` or ``PORT_STAT`` also
-waits for the partition's answer. Commands are carried out in the order in
+you must wait for ``apb_pready``. An access refused when it starts ends in
+the third cycle of its access phase. An access already waiting when a core
+reset asserts ends with ``apb_pslverr`` = 1 once the APB side has learnt of
+the reset, unless its answer has already crossed. Every register except
+``FIFO_DROP`` is held on the core side. A write is passed to the core through
+a command FIFO and completes as soon as it is queued, so it is posted. A read
+is passed the same way and completes when its data has crossed back, and a
+read of ``FLOW_WINV`` or ``PORT_STAT`` also waits for the partition's answer. Commands are carried out in the order in
 which they were issued, so a read that follows a write returns the written
 value, and a read of a counter that follows a clear returns the count since
 the clear.
@@ -486,7 +487,7 @@ Register map
      - ``FIFO_DROP``
      - RO, write clears
      - 0
-     - [15:0] words lost from the APB crossing FIFOs by a reset flush
+     - [15:0] commands, writes and reads, that a core reset flushed from the APB command FIFO
 
 Bits that the table does not name read 0, and writing them has no effect.
 Every other address in 0x000 to 0xFFF is unmapped. A write to ``ID``,
@@ -504,13 +505,17 @@ Every other address in 0x000 to 0xFFF is unmapped. A write to ``ID``,
    and nothing else resets them. The value scales the flow's tag increment
    (see the specification, section Fair queuing). An inverse weight of 0
    gives the flow a zero increment, so it is served whenever its bucket is
-   and stands outside the fairness bound.
+   and stands outside the fairness bound. Backlogged flows of inverse weight
+   0 can take every grant of their port.
 
 ``PORT_STAT``
    Statistic 0 is the number of grants of the port since the last clear.
-   It is 32 bits wide and wraps, and so is statistic 1. Statistic 1 is the number of departure words that a port reset has
-   flushed from the port's departure FIFO. Statistics 2 and 3 read 0. The
-   statistics are cleared by a core reset and by an APB reset.
+   It is 32 bits wide and wraps, and so is statistic 1. Statistic 1 counts
+   the words that a port reset removed from the departure FIFO and from the
+   partition's output register. The word in the top's output register, if
+   valid, is lost uncounted. Statistics 2 and 3 read 0. The statistics are
+   cleared by a core reset and by an APB reset. A grant in the cycle in which
+   a clear takes effect may be counted before or after it.
 
 Error counters
    Each counter is 16 bits wide and saturates at 0xFFFF. Any write to a
@@ -551,9 +556,10 @@ While any logic behind a port is in reset, that port accepts no transfer.
      - core reset, init sweep
      - every access ends with ``apb_pslverr`` = 1
 
-A pin on ``core_clk`` reaches its held value by the third ``core_clk`` edge
-after ``core_rst_n`` is asserted, because the synchronized core reset passes
-one more register in front of each unit of the top. A pin on a port clock or
+A pin on ``core_clk`` reaches its held value by the fourth ``core_clk`` edge
+after ``core_rst_n`` is asserted, because the pin can reach its synchronizers
+up to two core cycles late and the synchronized core reset passes one more
+register in front of each unit of the top. A pin on a port clock or
 on ``apb_clk`` reaches its held value by the second edge of that clock after
 its reset pin is asserted. A pin on the far side of a
 two-clock FIFO learns of the reset through a synchronizer. After a core
@@ -569,9 +575,10 @@ cycles of the reset's own clock and 8 of the far side's clock (estimate). A
 transfer offered in the first cycle after a reset ends is therefore held
 off, and goes through once the port is ready again.
 
-For a departure port the hold-off is exact. After ``port_rst_n{p}`` rises,
-``dep{p}_valid`` stays 0 through the ninth rising edge of ``port_clk{p}``,
-and the first word can appear at the tenth.
+For a departure port the hold-off is exact. As the MAC samples it,
+``dep{p}_valid`` is 0 at the first nine rising edges of ``port_clk{p}`` after
+``port_rst_n{p}`` rises, and the first word can be sampled at the tenth. The
+count holds at the rated clock periods.
 
 A core reset ends all traffic. Every flow is empty afterwards, and every
 cell that was enqueued before it, cached or in the buffer manager, and every
@@ -579,23 +586,25 @@ departure still inside the block is gone. Words in a MAC's buffer are not
 affected by a core reset, and their credits still return.
 
 A reset of port p alone clears the port's credit count to eight and flushes
-its departure FIFO. The flushed words are counted in ``PORT_STAT``
-statistic 1 of that port. The words lost are the departures of port p that
-had entered the FIFO and not yet left the block, a run of consecutive
-departures in the port's grant order, and the MAC loses the words in its own
-buffer. Besides the counted words, up to two words are lost uncounted per
-port reset, one in the partition's output register and one in the top's,
-if they were valid when the reset was asserted. Every other cell of the port leaves as usual, in order. Departures
-granted during the reset wait in front of the FIFO, and the port stops
-granting while that queue is full.
+its departure FIFO. The words lost are the departures of port p that had
+entered the FIFO and not yet left the block, a run of consecutive departures
+in the port's grant order, and the MAC loses the words in its own buffer.
+Statistic 1 of the port's ``PORT_STAT`` counts the words that a port reset
+removed from the departure FIFO and from the partition's output register.
+The word in the top's output register, if valid, is lost uncounted. Every
+other cell of the port leaves as usual, in order. Departures granted during
+the reset wait in front of the FIFO, and the port stops granting while that
+queue is full. The block does not report which cells a port reset removed,
+so the buffer manager must recover their buffers by its own means.
 
 An APB reset alone returns every register to its reset value, the core-side
 ones included, and clears both ports' statistics. Flow weights, flow state
 and traffic are not affected. An access that was in progress is abandoned,
 and a posted write that had not yet reached the core may be lost.
 
-A core reset flushes the APB crossing FIFOs. Posted writes still in the
-command FIFO are lost and counted in ``FIFO_DROP``.
+A core reset flushes the APB crossing FIFOs. ``FIFO_DROP`` counts the
+commands, writes and reads, that a core reset flushes from the APB command
+FIFO.
 
 Requests that meet
 ------------------
@@ -844,15 +853,20 @@ Configuration
         - [11:0] inverse weight
       * - 2
         - read statistic ``cfg_flow[1:0]``
-        - 0: grant count, 1: departure FIFO words flushed by port resets, 2 and 3: 0
+        - 0: grant count, 1: words removed by port resets from the departure FIFO and the output register, 2 and 3: 0
       * - 3
         - no operation
         - 0
 
+   A statistics read in the cycle of ``stat_clear`` may return the count
+   before the clear.
+
 Departure
-   ``dep_valid``, ``dep_data`` and ``dep_credit`` behave exactly as the
-   top's departure port. The credit counter and the read side of the
-   departure FIFO are on ``port_clk``.
+   ``dep_valid``, ``dep_data`` and ``dep_credit`` behave as the top's
+   departure port, one ``port_clk`` register earlier in each direction, so
+   that the first word after ``port_rst_n`` rises can be sampled at the ninth
+   edge. The credit counter and the read side of the departure FIFO are on
+   ``port_clk``.
 
 The latencies below are counted in ``core_clk`` cycles at the partition's
 ports. The head latency k is a requirement on the top, because the 12-cycle
