@@ -173,6 +173,9 @@ module cdc_fifo #(
   end
 
   // Write pointer
+  // wr_rst_n must change only at a wr_clk edge, and rd_rst_n only at an rd_clk edge. The reset
+  // level reaches the pointer enables and the entry clock gates through different logic, so a
+  // reset that changed between edges could advance a pointer past an entry it did not write.
   assign wr_active = wr_rst_n && !wr_clear_want && !wr_clear_req && !wr_clear_ack
                      && !rd_clear_want_seen && !rd_clear_req_seen && !rd_clear_ack_seen;
   assign wr_full   = wr_gray == {~rd_gray_seen[AW:AW-1], rd_gray_seen[AW-2:0]};

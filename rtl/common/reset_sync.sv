@@ -4,11 +4,13 @@ module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_clocked_n
 );
 
   logic meta;
   logic sync;
+  logic clocked;
 
   // Assert at once, release on the second clock edge
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -21,7 +23,16 @@ module reset_sync (
     end
   end
 
+  // Copy the second stage without the asynchronous clear
+  // Logic that hands state to another clock takes this copy. It changes only at a clock
+  // edge, so every flop behind it sees a reset assertion at the same edge. It asserts at the
+  // first edge after rst_in_n falls and releases at the same edge as sync.
+  always_ff @(posedge clk) begin
+    clocked <= meta;
+  end
+
   // In shift mode the tester drives the reset directly
-  assign rst_out_n = test_mode ? rst_in_n : sync;
+  assign rst_out_n     = test_mode ? rst_in_n : sync;
+  assign rst_clocked_n = test_mode ? rst_in_n : clocked;
 
 endmodule

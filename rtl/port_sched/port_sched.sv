@@ -54,22 +54,30 @@ module port_sched #(
   assign scan_out = 2'b00;
 
   // Reset synchronizers
+  // The departure unit takes both resets in their clocked form, because its two-clock FIFO
+  // must see a reset assertion at one edge of each side's own clock. Everything else on
+  // core_clk takes the reset at once.
   logic core_reset_n;
-  logic port_reset_n;
+  logic core_clocked_reset_n;
+  logic port_clocked_reset_n;
 
   reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_reset_n)
+    .clk           (core_clk),
+    .rst_in_n      (core_rst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (core_reset_n),
+    .rst_clocked_n (core_clocked_reset_n)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_port_reset (
-    .clk       (port_clk),
-    .rst_in_n  (port_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (port_reset_n)
+    .clk           (port_clk),
+    .rst_in_n      (port_rst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (),
+    .rst_clocked_n (port_clocked_reset_n)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Register inputs
   logic        enq_valid_q;
@@ -332,9 +340,9 @@ module port_sched #(
 
   sched_departure u_departure (
     .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (core_clocked_reset_n),
     .port_clk    (port_clk),
-    .port_rst_n  (port_reset_n),
+    .port_rst_n  (port_clocked_reset_n),
     .test_en     (test_mode),
     .push        (dep_push),
     .push_word   (dep_word),

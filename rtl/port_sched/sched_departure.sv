@@ -97,38 +97,47 @@ module sched_departure (
     end
   end
 
-  // Count the word lost from the output register to a port reset
-  // The register clears at the first port edge in reset, and the MAC, in reset too, never
-  // takes the word. The loss is held for two port cycles in a flop, so that the core side
-  // synchronizer sees it once. These flops only delay dep_valid and need no reset.
-  logic lost_now;
-  logic lost_late;
-  logic lost_level;
-  logic lost_seen;
-  logic lost_seen_last;
+  // Count the words lost from the output register to a port reset
+  // The MAC shares the port reset pin and takes no word from the first port edge after it
+  // falls, while this unit's registered reset clears the register one edge later. The words
+  // held in the register at those two edges are both lost. Each is held for two port cycles
+  // in a flop of its own, so that its core side synchronizer sees it once. These flops only
+  // delay dep_valid and the reset and need no reset themselves.
+  logic       valid_last;
+  logic       reset_last;
+  logic [1:0] lost_now;
+  logic [1:0] lost_late;
+  logic [1:0] lost_level;
+  logic [1:0] lost_seen;
+  logic [1:0] lost_seen_last;
 
   always_ff @(posedge port_clk) begin
-    lost_now   <= dep_valid && !port_rst_n;
+    valid_last <= dep_valid;
+    reset_last <= port_rst_n;
+    lost_now   <= {valid_last && reset_last, dep_valid} & {2{!port_rst_n}};
     lost_late  <= lost_now;
-    lost_level <= lost_now || lost_late;
+    lost_level <= lost_now | lost_late;
   end
 
-  sync_bit u_lost_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (lost_level),
-    .q     (lost_seen)
-  );
+  for (genvar i = 0; i < 2; i++) begin : g_lost_sync
+    sync_bit u_sync (
+      .clk   (core_clk),
+      .rst_n (core_rst_n),
+      .d     (lost_level[i]),
+      .q     (lost_seen[i])
+    );
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      lost_seen_last <= 1'b0;
+      lost_seen_last <= '0;
     end else begin
       lost_seen_last <= lost_seen;
     end
   end
 
-  assign drop = 2'(fifo_drop) + 2'(lost_seen && !lost_seen_last);
+  assign drop = 2'(fifo_drop) + 2'(lost_seen[0] && !lost_seen_last[0])
+                + 2'(lost_seen[1] && !lost_seen_last[1]);
 
 `ifndef SYNTHESIS
   // Check only once the unit has been in reset: in simulation its flops, the reset

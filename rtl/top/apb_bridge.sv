@@ -3,6 +3,7 @@
 module apb_bridge (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
+  input  logic        apb_fifo_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_en,
@@ -188,12 +189,14 @@ module apb_bridge (
   );
 
   // Crossings
+  // The APB side of each FIFO takes the clocked APB reset, which changes only at an apb_clk
+  // edge. The access logic above takes the reset at once and leaves it at the same edge.
   cdc_fifo #(
     .WIDTH (18),
     .DEPTH (4)
   ) u_command_fifo (
     .wr_clk   (apb_clk),
-    .wr_rst_n (apb_rst_n),
+    .wr_rst_n (apb_fifo_rst_n),
     .wr_valid (push_valid),
     .wr_ready (push_ready),
     .wr_data  ({pwrite, index, pwdata}),
@@ -218,7 +221,7 @@ module apb_bridge (
     .wr_data  (rdata),
     .wr_drop  (),
     .rd_clk   (apb_clk),
-    .rd_rst_n (apb_rst_n),
+    .rd_rst_n (apb_fifo_rst_n),
     .rd_valid (answer_valid),
     .rd_ready (answer_ready),
     .rd_data  (answer),

@@ -18,12 +18,15 @@ module departure_port (
 
   logic port_rst_sync_n;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_reset_sync (
-    .clk       (port_clk),
-    .rst_in_n  (port_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (port_rst_sync_n)
+    .clk           (port_clk),
+    .rst_in_n      (port_rst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (port_rst_sync_n),
+    .rst_clocked_n ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Register both directions at the pins
   always_ff @(posedge port_clk) begin

@@ -183,19 +183,24 @@ module suwannee_tm (
   // Resets
   logic core_rst_sync_n;
   logic apb_rst_sync_n;
+  logic apb_rst_clocked_n;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_sync_n)
+    .clk           (core_clk),
+    .rst_in_n      (core_rst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (core_rst_sync_n),
+    .rst_clocked_n ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   reset_sync u_apb_reset (
-    .clk       (apb_clk),
-    .rst_in_n  (apb_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (apb_rst_sync_n)
+    .clk           (apb_clk),
+    .rst_in_n      (apb_rst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (apb_rst_sync_n),
+    .rst_clocked_n (apb_rst_clocked_n)
   );
 
   // Register the core reset once per unit
@@ -523,27 +528,28 @@ module suwannee_tm (
   );
 
   apb_bridge u_apb (
-    .apb_clk     (apb_clk),
-    .apb_rst_n   (apb_rst_sync_n),
-    .core_clk    (core_clk),
-    .core_rst_n  (bridge_rst_n),
-    .test_en     (test_mode),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr[11:2]),
-    .apb_pwdata  (apb_pwdata[12:0]),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .core_ready  (core_ready),
-    .apb_reset   (apb_reset),
-    .cmd_valid   (cmd_valid),
-    .cmd_data    (cmd_data),
-    .cmd_ready   (cmd_ready),
-    .rdata_valid (rdata_valid),
-    .rdata       (rdata),
-    .rdata_ready (rdata_ready)
+    .apb_clk        (apb_clk),
+    .apb_rst_n      (apb_rst_sync_n),
+    .apb_fifo_rst_n (apb_rst_clocked_n),
+    .core_clk       (core_clk),
+    .core_rst_n     (bridge_rst_n),
+    .test_en        (test_mode),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr[11:2]),
+    .apb_pwdata     (apb_pwdata[12:0]),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .core_ready     (core_ready),
+    .apb_reset      (apb_reset),
+    .cmd_valid      (cmd_valid),
+    .cmd_data       (cmd_data),
+    .cmd_ready      (cmd_ready),
+    .rdata_valid    (rdata_valid),
+    .rdata          (rdata),
+    .rdata_ready    (rdata_ready)
   );
 
   // Departure port registers
