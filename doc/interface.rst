@@ -557,8 +557,8 @@ one more register in front of each unit of the top. A pin on a port clock or
 on ``apb_clk`` reaches its held value by the second edge of that clock after
 its reset pin is asserted. A pin on the far side of a
 two-clock FIFO learns of the reset through a synchronizer. After a core
-reset is asserted, a departure port can still send words that were written
-before it for up to 1 ``core_clk`` cycle and 5 ``port_clk{p}`` cycles, and
+reset is asserted, a departure port can still send words that were granted
+before it for up to 2 ``core_clk`` cycles and 5 ``port_clk{p}`` cycles, and
 these are ordinary departures. The APB side learns of a core reset within
 4 ``apb_clk`` cycles.
 

@@ -587,6 +587,22 @@ both sides of every two-clock FIFO it touches through a synchronized reset
 handshake, and each side's valid and ready stay low until both sides are
 out of reset.
 
+Each side of a two-clock FIFO must see its reset change only at an edge of
+its own clock. The pointers and the entry clock gates have no reset and the
+other side reads them, so a reset that asserted between edges could advance
+a pointer at one edge while the entry it names kept its old word, and the
+other side would then read that stale word. Each reset synchronizer
+therefore also drives a clocked copy, a flop without asynchronous clear that
+samples the first stage. The copy asserts at the first clock edge after the
+reset pin falls and releases at the same edge as the synchronizer. The
+partition's departure unit takes the clocked core and port resets, and the
+APB side of both APB FIFOs takes the clocked APB reset. These FIFO sides
+therefore enter reset one cycle after the rest of their domain. The core
+side of the APB FIFOs takes the top's registered core reset described below,
+which also changes only at a clock edge. Because the MAC stops taking words
+one port cycle before the departure unit enters reset, the unit counts the
+words in its output register at both of those edges as flushed.
+
 At the top, the synchronized core reset passes one register in front of
 each unit (every enqueue lane, refill lane and head slice, the register
 block and the core side of the APB bridge), so that no reset net crosses the
@@ -622,9 +638,9 @@ A reset must last four cycles of the slowest clock that it has to reach.
 The two-clock FIFOs latch a request to clear on either side, so they catch
 a reset of any length while both clocks run. At power-up, however, both
 sides of every FIFO must be in reset together for three cycles of each
-clock, and the fourth cycle covers the asynchronous assertion against the
-clock edge. A core reset reaches the APB FIFOs, so it is measured in
-``apb_clk`` cycles.
+clock, and the fourth cycle covers the assertion, which a FIFO side sees
+through the clocked copy one clock edge after the rest of its domain. A
+core reset reaches the APB FIFOs, so it is measured in ``apb_clk`` cycles.
 
 The interface document, section Ports during reset, gives what each port
 shows during a reset and which cells a reset removes.
@@ -1130,9 +1146,9 @@ lockup latch is needed.
      - chains 0 to 7 on ``core_clk`` (partition p's core chain and a share of the top's core flops), 8 to 15 on ``port_clk0`` to ``port_clk7`` (partition p's port chain and the top's port flops), 16 on ``apb_clk``
 
 In scan mode ``test_mode`` = 1 bypasses the reset synchronizers and enables
-the clock gates' test input. The flops of the reset synchronizers and the
-first stages of the data synchronizers are left out of the chains or kept
-away from chain ends, so that a shift never depends on a synchronizer's
+the clock gates' test input. The asynchronously cleared flops of the reset
+synchronizers and the first stages of the data synchronizers are left out of
+the chains or kept away from chain ends, so that a shift never depends on a synchronizer's
 first stage. Scan outputs are tied to 0 in the RTL and the chains are
 stitched by the flow.
 

@@ -44,13 +44,13 @@ load_ff = 10
 # Crossings: departure FIFO from core_clk to port_clk, and the reset pins
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.g_wr_gray_sync[*].u_sync.d", "*.g_rd_gray_sync[*].u_sync.d", "*.rd_clear_ack", "*.rd_clear_req", "*.rd_clear_want", "*.u_wr_ack_sync.d", "*.u_wr_req_sync.d", "*.u_wr_want_sync.d", "*.lost_level"]
-reason = "Gray-coded FIFO pointers, the four-phase reset handshake flags and the departure-loss level (held two port cycles, four core cycles) each cross in a two-flop sync_bit"
+from = ["*.g_wr_gray_sync[*].u_sync.d", "*.g_rd_gray_sync[*].u_sync.d", "*.rd_clear_ack", "*.rd_clear_req", "*.rd_clear_want", "*.u_wr_ack_sync.d", "*.u_wr_req_sync.d", "*.u_wr_want_sync.d", "*.g_lost_sync[*].u_sync.d"]
+reason = "Gray-coded FIFO pointers, the four-phase reset handshake flags and the two departure-loss levels (each held two port cycles, four core cycles, and named after the synchronizer input they drive) each cross in a two-flop sync_bit"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*.entry"]
-reason = "FIFO words are read only after their write pointer has passed the synchronizer, and stay unchanged until popped"
+reason = "FIFO words are read only after their write pointer has passed the synchronizer, and stay unchanged until popped. Each side of the FIFO takes a reset that changes only at an edge of its own clock, so at a reset assertion the write pointer and the written entry's clock gate stop at the same edge"
 
 [[crossing]]
 scheme = "reset"
