@@ -78,7 +78,8 @@
       "+test=apb",
       "+test=weights +seed=2",
       "+test=corners +limit_us=80",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=parked"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,6 +24,7 @@ tests=(
   "+test=weights +seed=2"
   "+test=corners +limit_us=80"
   "+test=sweep"
+  "+test=parked"
 )
 if [ $# -gt 0 ]; then
   selected=()

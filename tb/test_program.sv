@@ -49,6 +49,10 @@ module test_program (
   // Least rate of the one-bank flow set
   localparam real ONEBANK_MCPS = 180.0;
 
+  // Core cycles for the cells of parked flows to leave once their refills are answered
+  // back to back
+  localparam int  PARKED_DRAIN_CYCLES = 4000;
+
   string test_name;
   int    seed;
   int    expected_errors [6];
@@ -548,6 +552,7 @@ module test_program (
   `include "tests/weights.svh"
   `include "tests/corners.svh"
   `include "tests/sweep.svh"
+  `include "tests/parked.svh"
 
   //--------------------------------------------------------------------------
   // Run control
@@ -594,19 +599,20 @@ module test_program (
     tb_note("init done");
 
     case (test_name)
-      "workload": test_workload();
-      "order":    test_order();
-      "onebank":  test_onebank();
-      "bucket":   test_bucket();
-      "reinsert": test_reinsert();
-      "resets":   test_resets();
-      "minreset": test_minreset();
-      "errors":   test_errors();
-      "apb":      test_apb();
-      "weights":  test_weights();
-      "corners":  test_corners();
-      "sweep":    test_sweep();
-      default:    tb_error($sformatf("unknown test %s", test_name));
+      "workload":  test_workload();
+      "order":     test_order();
+      "onebank":   test_onebank();
+      "bucket":    test_bucket();
+      "reinsert":  test_reinsert();
+      "resets":    test_resets();
+      "minreset":  test_minreset();
+      "errors":    test_errors();
+      "apb":       test_apb();
+      "weights":   test_weights();
+      "corners":   test_corners();
+      "sweep":     test_sweep();
+      "parked":    test_parked();
+      default:     tb_error($sformatf("unknown test %s", test_name));
     endcase
 
     $display("FIGURE cycles %0d", core_cycle);
