@@ -79,7 +79,8 @@
       "+test=weights +seed=2",
       "+test=corners +limit_us=80",
       "+test=sweep",
-      "+test=parked"
+      "+test=parked",
+      "+test=busybank"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,6 +38,7 @@ class BufferManager;
   int          trace_address = -1;
   bit          reorder;
   bit          hold [LANES];              // answers wait, due or not, until released
+  int          flow_latency [int];        // refill latency of single flows, in place of the lane's
   longint unsigned requests_accepted [LANES];
   longint unsigned responses_sent [LANES];
 
@@ -195,7 +196,7 @@ class BufferManager;
     response.buffer = c;
     refilled[c] = 1;
     answer_taken[c] = NOT_SENT;
-    response.due  = core_cycle + refill_latency[lane];
+    response.due  = core_cycle + (flow_latency.exists(flow) ? flow_latency[flow] : refill_latency[lane]);
     if (refill_jitter[lane] > 0) begin
       response.due += $urandom % (refill_jitter[lane] + 1);
     end

@@ -25,6 +25,7 @@ tests=(
   "+test=corners +limit_us=80"
   "+test=sweep"
   "+test=parked"
+  "+test=busybank"
 )
 if [ $# -gt 0 ]; then
   selected=()

@@ -49,6 +49,12 @@ module test_program (
   // Least rate of the one-bank flow set
   localparam real ONEBANK_MCPS = 180.0;
 
+  // Longest waits behind a busy descriptor bank: the least rate of the lane's other port,
+  // the grants of its port before a woken parked flow is granted, and an APB access
+  localparam real BUSY_BANK_OTHER_MCPS = 150.0;
+  localparam int  PARKED_WAIT_GRANTS = 512;
+  localparam int  BUSY_BANK_APB_CYCLES = 200;
+
   // Core cycles for the cells of parked flows to leave once their refills are answered
   // back to back
   localparam int  PARKED_DRAIN_CYCLES = 4000;
@@ -553,6 +559,7 @@ module test_program (
   `include "tests/corners.svh"
   `include "tests/sweep.svh"
   `include "tests/parked.svh"
+  `include "tests/busybank.svh"
 
   //--------------------------------------------------------------------------
   // Run control
@@ -612,6 +619,7 @@ module test_program (
       "corners":   test_corners();
       "sweep":     test_sweep();
       "parked":    test_parked();
+      "busybank":  test_busybank();
       default:     tb_error($sformatf("unknown test %s", test_name));
     endcase
 
