@@ -80,7 +80,8 @@
       "+test=corners +limit_us=80",
       "+test=sweep",
       "+test=parked",
-      "+test=busybank"
+      "+test=busybank",
+      "+test=workload +cell_bytes=128"
     ]
   },
   "spec": "doc/spec.rst",

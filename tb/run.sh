@@ -26,6 +26,7 @@ tests=(
   "+test=sweep"
   "+test=parked"
   "+test=busybank"
+  "+test=workload +cell_bytes=128"
 )
 if [ $# -gt 0 ]; then
   selected=()
