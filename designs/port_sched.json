@@ -53,6 +53,7 @@
       "rtl/top/refill_lane.sv",
       "rtl/top/register_block.sv",
       "rtl/top/suwannee_tm.sv",
+      "tb/cdc_fifo_reset_check.sv",
       "tb/tb_pkg.sv",
       "tb/enqueue_driver.sv",
       "tb/buffer_manager_lane.sv",
@@ -81,7 +82,8 @@
       "+test=sweep",
       "+test=parked",
       "+test=busybank",
-      "+test=workload +cell_bytes=128"
+      "+test=workload +cell_bytes=128",
+      "+test=resetedge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -132,6 +132,7 @@
   "bench": {
     "top": "suwannee_tm_tb",
     "files": [
+      "tb/cdc_fifo_reset_check.sv",
       "tb/tb_pkg.sv",
       "tb/enqueue_driver.sv",
       "tb/buffer_manager_lane.sv",
@@ -159,7 +160,8 @@
       "+test=sweep",
       "+test=parked",
       "+test=busybank",
-      "+test=workload +cell_bytes=128"
+      "+test=workload +cell_bytes=128",
+      "+test=resetedge"
     ]
   },
   "spec": "doc/spec.rst",

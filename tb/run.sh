@@ -27,6 +27,7 @@ tests=(
   "+test=parked"
   "+test=busybank"
   "+test=workload +cell_bytes=128"
+  "+test=resetedge"
 )
 if [ $# -gt 0 ]; then
   selected=()
@@ -44,7 +45,7 @@ if [ -n "${DUT:-}" ]; then
   design_files=$(echo "$design_files" | tr ' ' '\n' | grep -v -e rtl/top/ -e rtl/port_sched/ | tr '\n' ' ')
   design_files="$design_files $DUT"
 fi
-bench_files="tb/tb_pkg.sv tb/enqueue_driver.sv tb/buffer_manager_lane.sv tb/mac_model.sv tb/test_program.sv tb/suwannee_tm_tb.sv"
+bench_files="tb/cdc_fifo_reset_check.sv tb/tb_pkg.sv tb/enqueue_driver.sv tb/buffer_manager_lane.sv tb/mac_model.sv tb/test_program.sv tb/suwannee_tm_tb.sv"
 model_files=$(ls tb/models/*.sv)
 
 # Build once

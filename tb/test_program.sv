@@ -560,6 +560,7 @@ module test_program (
   `include "tests/sweep.svh"
   `include "tests/parked.svh"
   `include "tests/busybank.svh"
+  `include "tests/resetedge.svh"
 
   //--------------------------------------------------------------------------
   // Run control
@@ -620,8 +621,14 @@ module test_program (
       "sweep":     test_sweep();
       "parked":    test_parked();
       "busybank":  test_busybank();
+      "resetedge": test_resetedge();
       default:     tb_error($sformatf("unknown test %s", test_name));
     endcase
+
+    // Count the reset timing faults that the FIFO checks found
+    if (reset_check_pkg::violations != 0) begin
+      tb_error($sformatf("%0d reset changes at two-clock FIFOs fell between edges of their clock", reset_check_pkg::violations));
+    end
 
     $display("FIGURE cycles %0d", core_cycle);
     $display("%0d cells enqueued, %0d errors", sb.enqueued_cells, error_count);

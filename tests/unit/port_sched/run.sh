@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$root/build/port_sched_rtl/unit}
 # The weighted run (cells of 1 to 128 bytes) exceeds the fairness bound and is left out of
 # the default list until the bound covers flows that short cells hold at one grant per
 # reinsertion time.
-tests=${TESTS:-"mixed churn hold window portreset corereset fairness double longcells sustained bucket backlog onebank fastrefill"}
+tests=${TESTS:-"mixed churn hold window portreset corereset fairness double longcells sustained bucket backlog onebank fastrefill resetedge"}
 seeds=${SEEDS:-"1 2 3"}
 buckets=${CAL_BUCKETS:-128}
 mkdir -p "$build"
@@ -22,7 +22,7 @@ verilator --binary -GCAL_BUCKETS="$buckets" $sized --timing --assert -j 4 -Wno-f
   --top-module tb_port_sched --Mdir "$build/obj" -o tb_port_sched \
   -I"$root/rtl/common" \
   "$root"/tb/models/*.sv "$root"/rtl/common/*.sv "$root"/rtl/port_sched/*.sv \
-  "$root/tests/unit/port_sched/tb_port_sched.sv" > "$build/build.log" 2>&1
+  "$root/tb/cdc_fifo_reset_check.sv" "$root/tests/unit/port_sched/tb_port_sched.sv" > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -20 "$build/build.log"
   echo "FAIL: bench did not build"

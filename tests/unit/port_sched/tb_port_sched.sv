@@ -438,10 +438,17 @@ module tb_port_sched #(
   endtask
 
   // Reset the core in mid-traffic, where queued cells may be lost but never reordered
-  task automatic reset_core(input int length);
+  // A lead in ps asserts the reset that long before a rising edge, else at a falling edge
+  task automatic reset_core(input int length, input int lead = -1);
     feeding = 1'b0;
-    @(negedge core_clk);
-    core_rst_n <= 1'b0;
+    if (lead < 0) begin
+      @(negedge core_clk);
+      core_rst_n <= 1'b0;
+    end else begin
+      @(posedge core_clk);
+      #(2 * CORE_HALF - lead);
+      core_rst_n = 1'b0;
+    end
     wait_cycles(2);
     for (int f = 0; f < 1024; f++) begin
       while (undeparted[f].size() != 0) begin
@@ -911,6 +918,33 @@ module tb_port_sched #(
         drain(30000);
       end
 
+      "resetedge": begin
+        // A port reset and a core reset, each asserted just before a rising edge of its
+        // own clock, while the FIFO checks watch every reset input of the departure FIFO
+        reset_check_pkg::enabled = 1'b1;
+        for (int i = 0; i < 64; i++) begin
+          active_flows.push_back(($urandom % 1024));
+        end
+        sched_enable  <= 1'b1;
+        feeding       <= 1'b1;
+        drops_allowed = 1'b1;
+        wait_cycles(1000);
+        @(posedge port_clk);
+        #(2 * PORT_HALF - 20);
+        port_rst_n = 1'b0;
+        repeat (4) @(negedge port_clk);
+        port_rst_n <= 1'b1;
+        port_resets++;
+        wait_cycles(700);
+        drain_with_drops(4000);
+        drops_allowed = 1'b0;
+        reset_core(32, 30);
+        sched_enable <= 1'b1;
+        feeding      <= 1'b1;
+        wait_cycles(1000);
+        drain(20000);
+      end
+
       "idle": begin
         // No traffic, for measuring simulation speed
         sched_enable <= 1'b1;
@@ -922,6 +956,11 @@ module tb_port_sched #(
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
+
+    if (reset_check_pkg::violations != 0) begin
+      fail($sformatf("%0d reset changes at the departure FIFO fell between edges of its clock",
+                     reset_check_pkg::violations));
+    end
 
     if (errors == 0) begin
       $display("PASS %s", test_name);
