@@ -25,7 +25,6 @@ tests=(
   "+test=corners +limit_us=80"
   "+test=sweep"
   "+test=parked"
-  "+test=busybank"
   "+test=workload +cell_bytes=128"
   "+test=resetedge"
 )

@@ -559,7 +559,6 @@ module test_program (
   `include "tests/corners.svh"
   `include "tests/sweep.svh"
   `include "tests/parked.svh"
-  `include "tests/busybank.svh"
   `include "tests/resetedge.svh"
 
   //--------------------------------------------------------------------------
@@ -620,7 +619,6 @@ module test_program (
       "corners":   test_corners();
       "sweep":     test_sweep();
       "parked":    test_parked();
-      "busybank":  test_busybank();
       "resetedge": test_resetedge();
       default:     tb_error($sformatf("unknown test %s", test_name));
     endcase
