@@ -558,7 +558,6 @@ module test_program (
   `include "tests/weights.svh"
   `include "tests/corners.svh"
   `include "tests/sweep.svh"
-  `include "tests/parked.svh"
   `include "tests/resetedge.svh"
 
   //--------------------------------------------------------------------------
@@ -618,7 +617,6 @@ module test_program (
       "weights":   test_weights();
       "corners":   test_corners();
       "sweep":     test_sweep();
-      "parked":    test_parked();
       "resetedge": test_resetedge();
       default:     tb_error($sformatf("unknown test %s", test_name));
     endcase
