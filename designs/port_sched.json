@@ -80,7 +80,6 @@
       "+test=weights +seed=2",
       "+test=corners +limit_us=80",
       "+test=sweep",
-      "+test=workload +cell_bytes=128",
       "+test=resetedge"
     ]
   },

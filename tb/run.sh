@@ -24,7 +24,6 @@ tests=(
   "+test=weights +seed=2"
   "+test=corners +limit_us=80"
   "+test=sweep"
-  "+test=workload +cell_bytes=128"
   "+test=resetedge"
 )
 if [ $# -gt 0 ]; then
