@@ -53,7 +53,6 @@
       "rtl/top/refill_lane.sv",
       "rtl/top/register_block.sv",
       "rtl/top/suwannee_tm.sv",
-      "tb/cdc_fifo_reset_check.sv",
       "tb/tb_pkg.sv",
       "tb/enqueue_driver.sv",
       "tb/buffer_manager_lane.sv",
@@ -79,8 +78,7 @@
       "+test=apb",
       "+test=weights +seed=2",
       "+test=corners +limit_us=80",
-      "+test=sweep",
-      "+test=resetedge"
+      "+test=sweep"
     ]
   },
   "spec": "doc/spec.rst",

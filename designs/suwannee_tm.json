@@ -132,7 +132,6 @@
   "bench": {
     "top": "suwannee_tm_tb",
     "files": [
-      "tb/cdc_fifo_reset_check.sv",
       "tb/tb_pkg.sv",
       "tb/enqueue_driver.sv",
       "tb/buffer_manager_lane.sv",
@@ -157,8 +156,7 @@
       "+test=apb",
       "+test=weights +seed=2",
       "+test=corners +limit_us=80",
-      "+test=sweep",
-      "+test=resetedge"
+      "+test=sweep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -66,6 +66,11 @@ start_beside early_port_sched \
 step "floorplan and scan targets" \
   make check-floorplan-port_sched
 
+# Run the reset-edge test, which sign-off's bench leaves out because it binds a check
+# into the design
+step "reset edges at the two-clock FIFOs" \
+  bash tb/run.sh resetedge
+
 step "early signoff, partition" collect early_port_sched
 step "early signoff, top" collect early_suwannee_tm
 step "function checks (lock, design, bench, coverage, mutants)" collect function

@@ -24,6 +24,8 @@ tests=(
   "+test=weights +seed=2"
   "+test=corners +limit_us=80"
   "+test=sweep"
+
+  # Sign-off leaves these out of its bench, because they reach inside the design
   "+test=resetedge"
 )
 if [ $# -gt 0 ]; then
@@ -33,6 +35,10 @@ if [ $# -gt 0 ]; then
       case "$entry" in "+test=$name"|"+test=$name "*) selected+=("$entry");; esac
     done
   done
+  if [ ${#selected[@]} -eq 0 ]; then
+    echo "no test named $*"
+    exit 1
+  fi
   tests=("${selected[@]}")
 fi
 
@@ -49,7 +55,7 @@ model_files=$(ls tb/models/*.sv)
 echo "building suwannee_tm_tb"
 start=$(date +%s)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-      --top-module suwannee_tm_tb -Itb -j "${JOBS:-4}" --Mdir "$build/obj" -o suwannee_tm_tb \
+      --top-module suwannee_tm_tb -Itb +define+RESET_EDGE_CHECK -j "${JOBS:-4}" --Mdir "$build/obj" -o suwannee_tm_tb \
       $model_files $design_files $bench_files > "$build/logs/build.log" 2>&1; then
   tail -n 30 "$build/logs/build.log"
   echo "build failed"

@@ -558,7 +558,11 @@ module test_program (
   `include "tests/weights.svh"
   `include "tests/corners.svh"
   `include "tests/sweep.svh"
+
+  // The reset-edge run needs the FIFO check that tb/run.sh binds into the design
+`ifdef RESET_EDGE_CHECK
   `include "tests/resetedge.svh"
+`endif
 
   //--------------------------------------------------------------------------
   // Run control
@@ -617,14 +621,18 @@ module test_program (
       "weights":   test_weights();
       "corners":   test_corners();
       "sweep":     test_sweep();
+`ifdef RESET_EDGE_CHECK
       "resetedge": test_resetedge();
+`endif
       default:     tb_error($sformatf("unknown test %s", test_name));
     endcase
 
+`ifdef RESET_EDGE_CHECK
     // Count the reset timing faults that the FIFO checks found
     if (reset_check_pkg::violations != 0) begin
       tb_error($sformatf("%0d reset changes at two-clock FIFOs fell between edges of their clock", reset_check_pkg::violations));
     end
+`endif
 
     $display("FIGURE cycles %0d", core_cycle);
     $display("%0d cells enqueued, %0d errors", sb.enqueued_cells, error_count);

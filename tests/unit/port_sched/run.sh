@@ -18,7 +18,7 @@ if [ "$buckets" != 128 ]; then
 fi
 
 echo "building bench in $build with $buckets calendar buckets"
-verilator --binary -GCAL_BUCKETS="$buckets" $sized --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary -GCAL_BUCKETS="$buckets" $sized +define+RESET_EDGE_CHECK --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_port_sched --Mdir "$build/obj" -o tb_port_sched \
   -I"$root/rtl/common" \
   "$root"/tb/models/*.sv "$root"/rtl/common/*.sv "$root"/rtl/port_sched/*.sv \

@@ -918,6 +918,8 @@ module tb_port_sched #(
         drain(30000);
       end
 
+      // Built only with the FIFO check that run.sh binds into the design
+`ifdef RESET_EDGE_CHECK
       "resetedge": begin
         // A port reset and a core reset, each asserted just before a rising edge of its
         // own clock, while the FIFO checks watch every reset input of the departure FIFO
@@ -944,6 +946,7 @@ module tb_port_sched #(
         wait_cycles(1000);
         drain(20000);
       end
+`endif
 
       "idle": begin
         // No traffic, for measuring simulation speed
@@ -957,10 +960,12 @@ module tb_port_sched #(
       end
     endcase
 
+`ifdef RESET_EDGE_CHECK
     if (reset_check_pkg::violations != 0) begin
       fail($sformatf("%0d reset changes at the departure FIFO fell between edges of its clock",
                      reset_check_pkg::violations));
     end
+`endif
 
     if (errors == 0) begin
       $display("PASS %s", test_name);
