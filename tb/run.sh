@@ -24,6 +24,9 @@ tests=(
   "+test=weights +seed=2"
   "+test=corners +limit_us=80"
   "+test=sweep"
+
+  # Sign-off leaves these out of its bench, because they reach inside the design
+  "+test=resetedge"
 )
 if [ $# -gt 0 ]; then
   selected=()
@@ -32,6 +35,10 @@ if [ $# -gt 0 ]; then
       case "$entry" in "+test=$name"|"+test=$name "*) selected+=("$entry");; esac
     done
   done
+  if [ ${#selected[@]} -eq 0 ]; then
+    echo "no test named $*"
+    exit 1
+  fi
   tests=("${selected[@]}")
 fi
 
@@ -41,14 +48,14 @@ if [ -n "${DUT:-}" ]; then
   design_files=$(echo "$design_files" | tr ' ' '\n' | grep -v -e rtl/top/ -e rtl/port_sched/ | tr '\n' ' ')
   design_files="$design_files $DUT"
 fi
-bench_files="tb/tb_pkg.sv tb/enqueue_driver.sv tb/buffer_manager_lane.sv tb/mac_model.sv tb/test_program.sv tb/suwannee_tm_tb.sv"
+bench_files="tb/cdc_fifo_reset_check.sv tb/tb_pkg.sv tb/enqueue_driver.sv tb/buffer_manager_lane.sv tb/mac_model.sv tb/test_program.sv tb/suwannee_tm_tb.sv"
 model_files=$(ls tb/models/*.sv)
 
 # Build once
 echo "building suwannee_tm_tb"
 start=$(date +%s)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-      --top-module suwannee_tm_tb -Itb -j "${JOBS:-4}" --Mdir "$build/obj" -o suwannee_tm_tb \
+      --top-module suwannee_tm_tb -Itb +define+RESET_EDGE_CHECK -j "${JOBS:-4}" --Mdir "$build/obj" -o suwannee_tm_tb \
       $model_files $design_files $bench_files > "$build/logs/build.log" 2>&1; then
   tail -n 30 "$build/logs/build.log"
   echo "build failed"

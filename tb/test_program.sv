@@ -49,6 +49,16 @@ module test_program (
   // Least rate of the one-bank flow set
   localparam real ONEBANK_MCPS = 180.0;
 
+  // Longest waits behind a busy descriptor bank: the least rate of the lane's other port,
+  // the grants of its port before a woken parked flow is granted, and an APB access
+  localparam real BUSY_BANK_OTHER_MCPS = 150.0;
+  localparam int  PARKED_WAIT_GRANTS = 512;
+  localparam int  BUSY_BANK_APB_CYCLES = 200;
+
+  // Core cycles for the cells of parked flows to leave once their refills are answered
+  // back to back
+  localparam int  PARKED_DRAIN_CYCLES = 4000;
+
   string test_name;
   int    seed;
   int    expected_errors [6];
@@ -549,6 +559,11 @@ module test_program (
   `include "tests/corners.svh"
   `include "tests/sweep.svh"
 
+  // The reset-edge run needs the FIFO check that tb/run.sh binds into the design
+`ifdef RESET_EDGE_CHECK
+  `include "tests/resetedge.svh"
+`endif
+
   //--------------------------------------------------------------------------
   // Run control
 
@@ -594,20 +609,30 @@ module test_program (
     tb_note("init done");
 
     case (test_name)
-      "workload": test_workload();
-      "order":    test_order();
-      "onebank":  test_onebank();
-      "bucket":   test_bucket();
-      "reinsert": test_reinsert();
-      "resets":   test_resets();
-      "minreset": test_minreset();
-      "errors":   test_errors();
-      "apb":      test_apb();
-      "weights":  test_weights();
-      "corners":  test_corners();
-      "sweep":    test_sweep();
-      default:    tb_error($sformatf("unknown test %s", test_name));
+      "workload":  test_workload();
+      "order":     test_order();
+      "onebank":   test_onebank();
+      "bucket":    test_bucket();
+      "reinsert":  test_reinsert();
+      "resets":    test_resets();
+      "minreset":  test_minreset();
+      "errors":    test_errors();
+      "apb":       test_apb();
+      "weights":   test_weights();
+      "corners":   test_corners();
+      "sweep":     test_sweep();
+`ifdef RESET_EDGE_CHECK
+      "resetedge": test_resetedge();
+`endif
+      default:     tb_error($sformatf("unknown test %s", test_name));
     endcase
+
+`ifdef RESET_EDGE_CHECK
+    // Count the reset timing faults that the FIFO checks found
+    if (reset_check_pkg::violations != 0) begin
+      tb_error($sformatf("%0d reset changes at two-clock FIFOs fell between edges of their clock", reset_check_pkg::violations));
+    end
+`endif
 
     $display("FIGURE cycles %0d", core_cycle);
     $display("%0d cells enqueued, %0d errors", sb.enqueued_cells, error_count);

@@ -29,4 +29,23 @@ task automatic test_workload();
   check_idle();
   check_counters("after workload");
   check_grants();
+
+  // Refill the same flows with 128-byte cells and measure again
+  for (int port = 0; port < PORTS; port++) begin
+    foreach (flows[k]) feed_length[port * FLOWS + flows[k]] = 128;
+  end
+  prefill(8'hFF);
+  core_wait(400);
+  measure_rates(1000, min_rate, min_port);
+  $display("FIGURE dep_rate_128_byte_min_mcps %0.3f", min_rate);
+  if (min_rate < 390.6) begin
+    tb_error($sformatf("sustained workload with 128-byte cells: port %0d departs %0.2f M cells/s, below 390.6",
+                       min_port, min_rate));
+  end
+  check_sustained("sustained workload with 128-byte cells");
+
+  drain();
+  check_idle();
+  check_counters("after 128-byte cells");
+  check_grants();
 endtask
