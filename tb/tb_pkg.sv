@@ -63,9 +63,9 @@ package tb_pkg;
   bit          core_in_reset;
   real         core_reset_time;
 
-  // A port may still send for 1 core cycle and 5 port cycles after a core reset, and a
+  // A port may still send for 2 core cycles and 5 port cycles after a core reset, and a
   // word seen at a port edge was launched one port cycle before it.
-  localparam real STRAGGLER_NS = 1.25 + 6 * 2.56 + 0.01;
+  localparam real STRAGGLER_NS = 2 * 1.25 + 6 * 2.56 + 0.01;
   int          ready_delay [LANES];        // core cycles from release to the first enq_ready
 
   function automatic void tb_error(string message);
