@@ -198,13 +198,19 @@ flow is in flight again, and its lag would grow by one increment per round.
 
 Prefetch
    The select runs up to two occupied buckets ahead of the one being
-   served, and their head, tail and count are held in registers. An insert
-   into the current bucket or a prefetched one updates the registers only.
-   An insert into an empty bucket that lies between the current bucket and
-   a prefetched one is placed straight into the prefetch registers. It
-   displaces the farthest prefetched bucket, which is written back to the
-   bucket macro if it was changed. A bucket change therefore costs no slot
-   and no extra macro access.
+   served, and their head, tail and count are held in registers. While a
+   register is free, the next occupied bucket is read from the bucket
+   macro, one read per slot. An insert into the current bucket or a
+   prefetched one updates the registers only. An insert into the next
+   occupied bucket before it has been read joins that read and is appended
+   to the row as it arrives, with no access of its own, so a run of
+   inserts into that bucket does not hold its read back. This is the usual
+   case with equal increments, where every reinsertion goes to the same
+   bucket. An insert into an empty bucket that lies between the current
+   bucket and a prefetched one is placed straight into the prefetch
+   registers. It displaces the farthest prefetched bucket, which is written
+   back to the bucket macro if it was changed. A bucket change therefore
+   costs no slot and no extra macro access, whatever the increments.
 
 No insert lands behind V's bucket, because a tag behind V goes into V's
 own bucket. The RTL asserts this, and also that a reinsertion is never taken
@@ -369,7 +375,9 @@ one enqueue per departure and every departure parking its flow.
      - 2
      - 781 of 800 M accesses/s, 97.7%
 
-Without parked flows the descriptor banks need six accesses, 73.2%. Reads
+Without parked flows the descriptor banks need six accesses, 73.2%. An
+insert that joins the prefetch read of its bucket (see Prefetch) needs no
+bucket access of its own. Reads
 have priority over writes, and among the reads the departure head comes
 first, then the old tail, then the parked flow, and the enqueue or weight
 command last. Overload therefore lowers ``enq_ready`` before it delays a

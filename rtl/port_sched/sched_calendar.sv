@@ -128,6 +128,8 @@ module sched_calendar #(
   logic [BW-1:0]          read_index;
   logic                   fetch_read;
   logic                   fetch_slot;
+  logic                   join_read;
+  logic [9:0]             join_flow;
   logic                   tail_hold;
   logic [9:0]             tail_hold_flow;
   logic [9:0]             tail_hold_link;
@@ -177,28 +179,38 @@ module sched_calendar #(
 
   // Look up queued writes when the read is issued, so that only a register and a mux lie
   // between the macro output and the old-tail address. Nothing pushed before the data
-  // returns can hit the row read.
+  // returns can hit the row read. A fetch of the row whose append finishes in this cycle
+  // takes the appended image instead, since the queue does not hold it yet.
+  logic fetch_forward;
+
   always_ff @(posedge clk) begin
-    read_hit      <= queue_hit;
-    read_hit_data <= queue_hit_data;
+    read_hit      <= queue_hit || fetch_forward;
+    read_hit_data <= fetch_forward ? queue_push_a_data : queue_hit_data;
   end
 
   assign read_word    = read_hit ? read_hit_data : bucket_rdata;
   assign virtual_time = vtime;
 
-  // Load the bucket read in the last cycle
+  // Load the bucket read in the last cycle, with the insert that joined the read
   ahead_t [1:0] loaded;
+  bucket_t      fetch_list;
 
   always_comb begin
+    fetch_list = unpack_entry(read_word[30:0]);
+    if (join_read) begin
+      fetch_list = appended(fetch_list, join_flow);
+    end
     loaded[0] = ahead[0];
     loaded[1] = ahead[1];
     if (fetch_read && !fetch_slot) begin
       loaded[0].loaded = 1'b1;
-      loaded[0].list   = unpack_entry(read_word[30:0]);
+      loaded[0].dirty  = join_read;
+      loaded[0].list   = fetch_list;
     end
     if (fetch_read && fetch_slot) begin
       loaded[1].loaded = 1'b1;
-      loaded[1].list   = unpack_entry(read_word[30:0]);
+      loaded[1].dirty  = join_read;
+      loaded[1].list   = fetch_list;
     end
   end
 
@@ -539,27 +551,36 @@ module sched_calendar #(
   end
 
   // Prefetch the next occupied bucket into a register still free after the insert
-  // A read is skipped when the insert goes to the macro at or before that bucket, because
-  // the select result must then change, when an append to that bucket completes in this
-  // cycle, and when writes wait, since first-cycle appends would otherwise leave no cycle
-  // to drain them.
-  logic   fetch;
-  logic   fetch_slot_next;
-  logic   fetch_kept;
-  ahead_t [1:0] fetched;
-  ahead_t       fetch_entry;
+  // An insert to the macro before that bucket skips the read, because the select result
+  // must then change. An append to that bucket joins the read and is applied to the row as
+  // it arrives, so that a run of appends cannot hold the read off until the current bucket
+  // is empty. The read waits while writes wait, since first-cycle appends would otherwise
+  // leave no cycle to drain them, unless it takes the row of an append finishing in this
+  // cycle, which leaves the macro free.
+  logic          fetch;
+  logic          fetch_join;
+  logic          found_finishing;
+  logic          fetch_slot_next;
+  logic          fetch_kept;
+  logic [BW-1:0] found_offset;
+  ahead_t [1:0]  fetched;
+  ahead_t        fetch_entry;
+
+  assign found_offset = bucket_sub(found_index, vbucket);
 
   always_comb begin
     fetch_entry        = '0;
     fetch_entry.valid  = 1'b1;
     fetch_entry.index  = found_index;
-    fetch_entry.vstart = vtime + 15'(bucket_sub(found_index, vbucket));
+    fetch_entry.vstart = vtime + 15'(found_offset);
   end
 
+  assign found_finishing = append_read_data && read_index == found_index;
   assign fetch           = run && second && found_valid && !(ahead[0].valid && ahead[1].valid)
-                           && !(place_macro && stage_offset <= bucket_sub(found_index, vbucket))
-                           && !(append_read_data && read_index == found_index)
-                           && queue_count < 3'd2;
+                           && !(place_macro && stage_offset < found_offset)
+                           && (found_finishing || queue_count < 3'd2);
+  assign fetch_forward   = fetch && found_finishing;
+  assign fetch_join      = fetch_kept && place_append && stage_offset == found_offset;
   assign fetch_slot_next = placed[0].valid;
   assign fetch_kept      = fetch && !(placed[0].valid && placed[1].valid);
 
@@ -628,6 +649,8 @@ module sched_calendar #(
       read_index       <= '0;
       fetch_read       <= 1'b0;
       fetch_slot       <= 1'b0;
+      join_read        <= 1'b0;
+      join_flow        <= '0;
     end else if (!second) begin
       // Grant and advance
       vbucket   <= vbucket_next;
@@ -649,8 +672,16 @@ module sched_calendar #(
       append_want      <= 1'b0;
       append_read_data <= append_read;
       fetch_read       <= 1'b0;
+      join_read        <= 1'b0;
       if (append_read) begin
         read_index <= append_index;
+      end
+
+      // Link the old tail of a fetched bucket to the insert that joined its read
+      if (fetch_read && join_read) begin
+        tail_hold      <= 1'b1;
+        tail_hold_flow <= read_word[19:10];
+        tail_hold_link <= join_flow;
       end
 
       // Insert tag
@@ -673,6 +704,8 @@ module sched_calendar #(
       ahead[1]  <= fetched[1];
       fetch_read       <= fetch_kept;
       fetch_slot       <= fetch_slot_next;
+      join_read        <= fetch_join;
+      join_flow        <= stage_flow;
       append_read_data <= 1'b0;
       stage_valid      <= 1'b0;
       if (fetch) begin
@@ -686,7 +719,7 @@ module sched_calendar #(
       fresh_valid <= place_new;
       fresh_index <= target_index;
 
-      append_want  <= place_append;
+      append_want  <= place_append && !fetch_join;
       append_index <= target_index;
       append_flow  <= stage_flow;
 
@@ -707,7 +740,10 @@ module sched_calendar #(
   end
 
   // Drain bucket writes in cycles without a read
-  assign queue_drain = !append_read && !fetch;
+  logic fetch_macro;
+
+  assign fetch_macro = fetch && !fetch_forward;
+  assign queue_drain = !append_read && !fetch_macro;
   assign issue_index = append_read ? append_index : found_index;
 
   always_comb begin
@@ -715,7 +751,7 @@ module sched_calendar #(
     bucket_we    = 1'b0;
     bucket_addr  = queue_head_row;
     bucket_wdata = queue_head_data;
-    if (append_read || fetch) begin
+    if (append_read || fetch_macro) begin
       bucket_ce   = 1'b1;
       bucket_addr = 8'(issue_index);
     end else if (queue_head_valid) begin
