@@ -129,7 +129,6 @@ module sched_calendar #(
   logic                   fetch_read;
   logic                   fetch_slot;
   logic                   join_read;
-  logic [9:0]             join_flow;
   logic                   tail_hold;
   logic [9:0]             tail_hold_flow;
   logic [9:0]             tail_hold_link;
@@ -198,7 +197,7 @@ module sched_calendar #(
   always_comb begin
     fetch_list = unpack_entry(read_word[30:0]);
     if (join_read) begin
-      fetch_list = appended(fetch_list, join_flow);
+      fetch_list = appended(fetch_list, append_flow);
     end
     loaded[0] = ahead[0];
     loaded[1] = ahead[1];
@@ -650,7 +649,6 @@ module sched_calendar #(
       fetch_read       <= 1'b0;
       fetch_slot       <= 1'b0;
       join_read        <= 1'b0;
-      join_flow        <= '0;
     end else if (!second) begin
       // Grant and advance
       vbucket   <= vbucket_next;
@@ -678,10 +676,10 @@ module sched_calendar #(
       end
 
       // Link the old tail of a fetched bucket to the insert that joined its read
-      if (fetch_read && join_read) begin
+      if (join_read) begin
         tail_hold      <= 1'b1;
         tail_hold_flow <= read_word[19:10];
-        tail_hold_link <= join_flow;
+        tail_hold_link <= append_flow;
       end
 
       // Insert tag
@@ -705,7 +703,6 @@ module sched_calendar #(
       fetch_read       <= fetch_kept;
       fetch_slot       <= fetch_slot_next;
       join_read        <= fetch_join;
-      join_flow        <= stage_flow;
       append_read_data <= 1'b0;
       stage_valid      <= 1'b0;
       if (fetch) begin
@@ -787,6 +784,7 @@ module sched_calendar #(
       assert (!(second && stage_valid && stage_timed) || stage_age <= 4'd11);
       assert (!(!second && current.count != '0) || !head_wait);
       assert (!(append_read_data && tail_hold));
+      assert (!(!second && join_read) || !(tail_hold || append_want));
       assert (!(second && (place_created || place_new)) || !occupied[target_index]);
       assert (!(ahead[1].valid && !ahead[0].valid));
       assert (queue_count <= 3'd4);
