@@ -75,9 +75,10 @@ module sched_descriptor #(
   localparam int QUEUE_DEPTH = 8;
   localparam int QW          = $clog2(QUEUE_DEPTH + 1);
 
-  // Parked flows waiting to be inserted that stop new grants
-  // Each grant held back leaves its insert slot to a parked flow, which bounds the queue.
-  localparam int WAKE_HOLD = 16;
+  // Parked-ready queue, and the woken flows waiting for their tag read that stop new grants
+  // Each grant held back leaves its insert slot to a woken flow.
+  localparam int PARKED_DEPTH = 16;
+  localparam int WAKE_HOLD    = 16;
 
   // Refill requests the top can hold for this port before they are accepted
   localparam int REFILL_OPEN = 8;
@@ -153,16 +154,28 @@ module sched_descriptor #(
   );
 
   // Parked flows whose head cell has arrived, waiting for their descriptor read
+  // A woken flow enters the queue directly while no flow is marked in the slot state and
+  // the queue has room. Otherwise it is marked there and picked into the queue later, so
+  // that a wake is never lost whatever the response pattern.
   logic        parked_push;
   logic [9:0]  parked_push_flow;
   logic        parked_pop;
   logic [9:0]  parked_head;
   logic        parked_present;
-  logic [5:0]  parked_count;
+  logic [4:0]  parked_count;
+  logic        spill;
+  logic        parked_direct;
+  logic [9:0]  parked_direct_flow;
+  logic        pick_valid;
+  logic [9:0]  pick_flow;
+  logic [10:0] marked_count;
+
+  assign parked_push      = parked_direct || pick_valid;
+  assign parked_push_flow = parked_direct ? parked_direct_flow : pick_flow;
 
   sync_fifo #(
     .WIDTH (10),
-    .DEPTH (32)
+    .DEPTH (PARKED_DEPTH)
   ) u_parked_queue (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -259,16 +272,17 @@ module sched_descriptor #(
     end
   end
 
-  logic [1:0] grant_bank;
-  logic       table_room;
-  logic [4:0] refills_open;
-  logic       release_room;
+  logic [1:0]  grant_bank;
+  logic [10:0] woken_count;
+  logic        table_room;
+  logic [4:0]  refills_open;
+  logic        release_room;
 
   assign grant_bank   = bank_of(cand_flow);
   assign table_room   = table_count < (TW+1)'(TABLE_DEPTH);
   assign release_room = 6'(dep_held) + 6'(table_count) < 6'd16;
   assign grant_go     = sched_enable && table_room && release_room && room_grant[grant_bank]
-                        && parked_count < 6'(WAKE_HOLD) && refills_open < 5'(REFILL_OPEN);
+                        && woken_count < 11'(WAKE_HOLD) && refills_open < 5'(REFILL_OPEN);
 
   logic [1:0] tail_bank;
   logic [1:0] parked_bank;
@@ -577,14 +591,22 @@ module sched_descriptor #(
   assign rsp_accept       = rsp_valid && rsp_pending;
   assign rsp_dec_valid    = rsp_valid;
   assign rsp_dec_accept   = rsp_accept;
-  // Queue the woken flow a cycle later, off the slot-state read path
+
+  // Queue the woken flow a cycle later, off the slot-state read path, or mark it
+  // No pick can meet a direct push, since a pick needs a flow marked before the decision.
+  assign spill = marked_count != '0 || parked_count >= 5'(PARKED_DEPTH - 2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parked_push <= 1'b0;
+      parked_direct <= 1'b0;
+      marked_count  <= '0;
+      woken_count   <= '0;
     end else begin
-      parked_push <= rsp_accept && rsp_parked;
+      parked_direct <= rsp_accept && rsp_parked && !spill;
+      marked_count  <= marked_count + 11'(rsp_accept && rsp_parked && spill) - 11'(pick_valid);
+      woken_count   <= woken_count + 11'(rsp_accept && rsp_parked) - 11'(parked_pop);
     end
-    parked_push_flow <= rsp_flow;
+    parked_direct_flow <= rsp_flow;
   end
 
   // Finish time in two stages
@@ -899,7 +921,11 @@ module sched_descriptor #(
     .refill_read_parked   (rsp_parked),
     .release_read_flow    (table_flow[release_ptr]),
     .release_read_slot    (table_head[release_ptr]),
-    .release_read_pending (release_pending)
+    .release_read_pending (release_pending),
+    .wake_mark            (spill),
+    .wake_ready           (parked_count < 5'(PARKED_DEPTH)),
+    .wake_valid           (pick_valid),
+    .wake_flow            (pick_flow)
   );
 
 `ifndef SYNTHESIS
@@ -924,7 +950,8 @@ module sched_descriptor #(
       assert (!grant_modify || !table_valid[alloc_ptr]);
       assert (!grant_modify || grant_match == '0);
       assert (!head_valid || (table_valid[length_ptr] && !table_ready[length_ptr]));
-      assert (!(parked_push && parked_count == 6'd32));
+      assert (!(parked_pop && woken_count == '0));
+      assert (!(parked_direct && pick_valid));
       assert ($countones(enq_match) <= 1 && $countones(cmd_match) <= 1);
       assert (!(enq_modify && !enq_in_table && enq_row.count == 16'hFFFF));
       for (int k = 0; k < 4; k++) begin
