@@ -87,6 +87,9 @@ module sched_descriptor #(
   localparam int GRANT_LOAD  = 6;
   localparam int ACCESS_LOAD = 4;
 
+  // Grants to a bank that may go ahead of a waiting read, weight command or enqueue
+  localparam int PASS_LIMIT = 3;
+
   // Largest increment, two bucket widths below the calendar span
   localparam logic [24:0] CLAMP = 25'((CAL_BUCKETS - 2) * 1024 - 1);
 
@@ -273,6 +276,7 @@ module sched_descriptor #(
   end
 
   logic [1:0]  grant_bank;
+  logic [3:0]  bank_owed;
   logic [10:0] woken_count;
   logic        table_room;
   logic [4:0]  refills_open;
@@ -282,7 +286,8 @@ module sched_descriptor #(
   assign table_room   = table_count < (TW+1)'(TABLE_DEPTH);
   assign release_room = 6'(dep_held) + 6'(table_count) < 6'd16;
   assign grant_go     = sched_enable && table_room && release_room && room_grant[grant_bank]
-                        && woken_count < 11'(WAKE_HOLD) && refills_open < 5'(REFILL_OPEN);
+                        && !bank_owed[grant_bank] && woken_count < 11'(WAKE_HOLD)
+                        && refills_open < 5'(REFILL_OPEN);
 
   logic [1:0] tail_bank;
   logic [1:0] parked_bank;
@@ -296,16 +301,41 @@ module sched_descriptor #(
   logic       enq_issue;
   logic       wake_room;
   logic       activate_room;
+  logic       parked_ready;
+  logic       cmd_ready;
+  logic       enq_ready;
 
   assign tail_bank   = bank_of(tail_flow);
   assign parked_bank = bank_of(parked_head);
   assign cmd_bank    = bank_of(cmd_pending_flow);
   assign enq_bank    = bank_of(enq_head);
 
+  // Hold grants to a bank once PASS_LIMIT of them have gone ahead of a waiting request
+  // Grants keep a bank with a backlog of its own above the access mark, so without the hold
+  // a parked-flow read, weight command or enqueue could wait there as long as the backlog
+  // lasts. A grant counts only if the request already waited in the cycle before, since one
+  // that arrives in the grant's cycle normally takes the bank in the next. A held request
+  // goes ahead of the other requests to its bank and is issued at the grant mark, like the
+  // grant that it replaces, which keeps the write queue bound.
+  logic [1:0] parked_passes;
+  logic [1:0] cmd_passes;
+  logic [1:0] enq_passes;
+  logic       parked_passed;
+  logic       cmd_passed;
+  logic       enq_passed;
+
+  assign parked_passed = parked_passes == 2'(PASS_LIMIT);
+  assign cmd_passed    = cmd_passes == 2'(PASS_LIMIT);
+  assign enq_passed    = enq_passes == 2'(PASS_LIMIT);
+  assign bank_owed     = (parked_passed ? 4'(1) << parked_bank : 4'd0)
+                         | (cmd_passed ? 4'(1) << cmd_bank : 4'd0)
+                         | (enq_passed ? 4'(1) << enq_bank : 4'd0);
+
   // Keep the other reads off the bank of a grant candidate whether or not it is granted,
   // and off every bank while an old tail comes straight from the bucket macro, so that
-  // neither decision lies on their address paths.
-  assign busy_grant  = cand_valid ? 4'(1) << grant_bank : 4'd0;
+  // neither decision lies on their address paths. A candidate on a held bank is never
+  // granted, so its bank stays free.
+  assign busy_grant  = cand_valid ? (4'(1) << grant_bank) & ~bank_owed : 4'd0;
   assign busy_tail   = busy_grant | (tail_valid ? 4'(1) << tail_bank : 4'd0);
 
   logic       parked_modify;
@@ -314,13 +344,65 @@ module sched_descriptor #(
   assign wake_room     = 3'(wake_count) + 3'(parked_modify) < 3'd4;
   assign activate_room = 3'(activate_count) + 3'(enq_modify) < 3'd4;
 
-  assign parked_issue = run && parked_present && wake_room && room_access[parked_bank]
-                        && !busy_tail[parked_bank];
+  assign parked_ready = run && parked_present && wake_room;
+  assign cmd_ready    = run && cmd_pending;
+  assign enq_ready    = run && enq_present && activate_room;
+
+  assign parked_issue = parked_ready && !busy_tail[parked_bank]
+                        && (parked_passed ? room_grant[parked_bank]
+                                          : room_access[parked_bank] && !bank_owed[parked_bank]);
   assign busy_parked  = busy_tail | (parked_issue ? 4'(1) << parked_bank : 4'd0);
-  assign cmd_issue    = run && cmd_pending && room_access[cmd_bank] && !busy_parked[cmd_bank];
+  assign cmd_issue    = cmd_ready && !busy_parked[cmd_bank]
+                        && (cmd_passed ? room_grant[cmd_bank]
+                                       : room_access[cmd_bank] && !bank_owed[cmd_bank]);
   assign busy_cmd     = busy_parked | (cmd_issue ? 4'(1) << cmd_bank : 4'd0);
-  assign enq_issue    = run && enq_present && activate_room && room_access[enq_bank]
-                        && !busy_cmd[enq_bank];
+  assign enq_issue    = enq_ready && !busy_cmd[enq_bank]
+                        && (enq_passed ? room_grant[enq_bank]
+                                       : room_access[enq_bank] && !bank_owed[enq_bank]);
+
+  // Count the grants that go ahead of each waiting request on its bank
+  logic parked_waited;
+  logic cmd_waited;
+  logic enq_waited;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked_waited <= 1'b0;
+      cmd_waited    <= 1'b0;
+      enq_waited    <= 1'b0;
+    end else begin
+      parked_waited <= parked_ready && !parked_issue;
+      cmd_waited    <= cmd_ready && !cmd_issue;
+      enq_waited    <= enq_ready && !enq_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || parked_issue) begin
+      parked_passes <= '0;
+    end else if (grant_fire && grant_bank == parked_bank && parked_ready && parked_waited
+                 && !parked_passed) begin
+      parked_passes <= parked_passes + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cmd_issue) begin
+      cmd_passes <= '0;
+    end else if (grant_fire && grant_bank == cmd_bank && cmd_ready && cmd_waited
+                 && !cmd_passed) begin
+      cmd_passes <= cmd_passes + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || enq_issue) begin
+      enq_passes <= '0;
+    end else if (grant_fire && grant_bank == enq_bank && enq_ready && enq_waited
+                 && !enq_passed) begin
+      enq_passes <= enq_passes + 1'b1;
+    end
+  end
 
   assign parked_pop = parked_issue;
   assign enq_pop    = enq_issue;
