@@ -92,7 +92,9 @@ must not enqueue more to one flow.
 The state of the two head-cell slots of every flow is kept in flops, so
 that a refill report never needs a bank access. Each flow has four bits:
 a pending-refill mark per slot (a refill was asked for that slot and has
-not arrived), a parked flag and the slot it is parked on. No valid bit is
+not arrived), a parked flag and a wake mark. The wake mark holds the parked
+slot while the flow is parked and marks a woken flow that waits for the
+parked-ready queue (see `Queues and FIFOs`_). No valid bit is
 kept, because while the count is above zero the new head slot always holds
 or awaits a cell, so a slot that is not pending holds its cell wherever
 that matters.
@@ -100,8 +102,8 @@ that matters.
 A grant sets the pending mark of its slot when it asks for a refill and
 clears it otherwise. A response is accepted exactly when the pending mark
 of its slot is set. It clears the mark and, if the flow is parked on that
-slot, clears the parked flag and puts the flow into the parked-ready queue,
-where it waits for a read of its tag and is then inserted. A response for a
+slot, clears the parked flag and wakes the flow. A woken flow waits in the
+parked-ready queue for a read of its tag and is then inserted. A response for a
 slot that is not pending changes nothing. If a response for the new head
 slot is accepted in the cycle of the departure's release or the cycle
 before, the release takes the cell as arrived and reinserts the flow
@@ -113,9 +115,10 @@ decision leaves on ``rsp_dec_valid``. A departure is released when its
 in-flight entry ends, 9 to 13 cycles after its grant (see Sizes), and the
 partition raises ``grant_valid`` 2 cycles after the grant. A flow therefore
 never parks at a grant if the response for its new head slot was taken on
-``dram_rsp{i}`` no later than 6 cycles after that grant. How long a parked
-flow then waits in the parked-ready and wake queues depends on the other
-traffic, so the pins do not show when it is back in the calendar.
+``dram_rsp{i}`` no later than 6 cycles after that grant. How long a woken
+flow then waits for its tag read and its insert depends on the other
+traffic, so the pins do not show when it is back in the calendar. The
+bounds are given in `Waits at a descriptor bank`_.
 
 Each bucket of the calendar has one 32-bit word in the bucket macro: [9:0]
 head flow, [19:10] tail flow, [30:20] number of flows, and [31] written as 0.
@@ -371,12 +374,14 @@ one enqueue per departure and every departure parking its flow.
 
 Without parked flows the descriptor banks need six accesses, 73.2%. Reads
 have priority over writes, and among the reads the departure head comes
-first, then the old tail, then the parked flow, and the enqueue or weight
-command last. Overload therefore lowers ``enq_ready`` before it delays a
-reinsertion. Writes wait in a write queue per macro until a cycle without a
-read. A later read of a queued row is served from the queue, and a second
-write to a queued row is merged into its entry. The queue sizes and the
-marks at which grants stop are given in `Queues and FIFOs`_.
+first, then the old tail, then the parked flow, the weight command and the
+enqueue. Overload therefore lowers ``enq_ready`` before it delays a
+reinsertion, but a grant goes ahead of a waiting parked-flow read, weight
+command or enqueue only a few times (see `Waits at a descriptor bank`_).
+Writes wait in a write queue per macro until a cycle without a read. A later
+read of a queued row is served from the queue, and a second write to a
+queued row is merged into its entry. The queue sizes and the marks at which
+grants stop are given in `Queues and FIFOs`_.
 
 The slot-level performance model (``model/perf_model.py --credits 12``,
 seeds 1 and 2) gives the following for one partition. It charges accesses cycle by cycle with the
@@ -427,25 +432,89 @@ In the RTL the narrowest resource is the insert slot. A partition inserts at
 most one flow per slot, reinsertions first, then parked flows, then
 activations. Under the sustained workload every grant needs one insert, so
 the insert slot is 98% busy. The partition's unit bench measured 0.984 to
-0.988 grants per slot (394 to 395 M cells/s) with 64 equal flows, R = 160
+0.992 grants per slot (394 to 397 M cells/s) with 64 equal flows, R = 160
 and every departure parking.
+
+Waits at a descriptor bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A woken flow's tag read, a weight command and an enqueue each wait at the
+head of their own queue until their descriptor bank is free. A grant to the
+bank counts against such a request when the request is ready (for a tag
+read the wake queue has room, for an enqueue the activation queue has room)
+and has already waited a cycle. After three counted grants, grants to that
+bank are held until the request has been issued. The held request goes
+ahead of the other tag reads, commands and enqueues of its bank and may use
+the grant's load mark. At most four grants to its bank therefore go ahead of
+a request that stays ready: the three counted ones and one in the cycle in
+which it became ready.
+
+Once grants to the bank are held, the bank is read only by old tails, in
+the second cycle of a slot, and by held requests, which are issued in the
+order tag read, command, enqueue. The bank's in-flight entries are released
+within 12 cycles, and a write drains in every cycle without a read, so the
+load falls to the grant mark within 16 cycles. Each old-tail read to the
+bank in that time adds one slot. While grants to the bank are held, a new
+old tail in that bank can come only from its flows already in flight or
+held, so these reads end after one for each calendar bucket whose tail flow
+is in the bank. The table gives the longest waits. The measured figures are
+the largest seen in the unit bench's tests, in runs of the unit bench
+outside its test list (64 backlogged flows in one bank, a weight read every
+50 cycles among them, and 250 or 1,000 parked flows whose refills come back
+one per cycle) and, for the APB access, in a run of the testbench outside
+its test list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - request
+     - derived bound
+     - measured
+   * - tag read, weight command or enqueue at its bank, from ready to issue
+     - four grants to the bank, then 16 cycles, plus one slot for each old-tail read to the bank and for each held request ahead
+     - 23 cycles
+   * - woken flow, from the accepted response to its tag read
+     - the flows woken before it while nothing is marked, or at most one visit of each other group of 32 flows while flows are marked, each flow then waiting at its bank as above
+     - 45 cycles under the sustained workload, 179 cycles with 64 backlogged flows in one bank, 1,246 cycles with 1,000 flows woken one per cycle
+   * - weight command, ``cfg_valid`` to ``cfg_rvalid`` at the partition
+     - 4 cycles and the wait at its bank
+     - 27 cycles
+   * - APB access, from its setup phase to ``apb_pready``
+     - the commands ahead of it in the command FIFO (at most three) and its own, each 8 core cycles plus the command's wait at its bank, and the two crossings of the APB FIFOs
+     - 88 core cycles (110 ns) for a read after a ``FLOW_SEL`` and ``FLOW_WINV`` write, with 64 backlogged flows of one port in one bank
+   * - enqueues of a one-bank port while they wait
+     - at least one for every four grants
+     - 58 M enqueues/s at 185 to 187 M cells/s
+
+A flow that waits while V passes its tag keeps its credit as long as the
+wait stays within the lag window (see `Fairness`_).
 
 All flows in one descriptor bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When every active flow of a port falls into one descriptor bank, that bank
 alone offers two accesses per slot to all the traffic. Enqueues have the
-lowest priority, so they lose to departures. The flows then run down to one
-or two cells, they gather in few buckets and the old-tail accesses
-disappear. About four accesses per departure remain (grant read, departure
-write, enqueue read and write), and the port reaches about one departure
-every two slots, 200 M cells/s. The performance model gives 268 M cells/s
-with write merging and 203 M cells/s without it, and the partition's unit
-bench (``tests/unit/port_sched/run.sh``, seeds 1 to 3) measured 256 to
-264 M cells/s with 32 flows in bank 0. The testbench run
-``onebank`` uses 64 backlogged flows of one port, all in descriptor bank 0,
-equal weights, R = 160 and enqueues offered continuously, and requires at
-least 180 M cells/s over its measurement window.
+lowest priority, so they lose to departures, but at most four grants to the
+bank go ahead of a waiting enqueue (see `Waits at a descriptor bank`_). A
+one-bank port therefore takes at least one enqueue for every four grants
+while enqueues wait, and its lane's other port keeps going. While the flows
+hold a long backlog, departures take most of the bank and the backlog runs
+down. The flows then run down to one or two cells, they gather in few
+buckets and the old-tail accesses disappear. About four accesses per
+departure remain (grant read, departure write, enqueue read and write), and
+the port reaches about one departure every two slots, 200 M cells/s, with
+enqueues at the same rate. The performance model, which has no grant hold,
+gives 268 M cells/s with write merging and 203 M cells/s without it, and
+the partition's unit bench (``tests/unit/port_sched/run.sh``, seeds 1 to 3)
+measured 211 to 215 M cells/s with 32 flows in bank 0. With 64 flows in
+bank 0 that each held 60 cells, and enqueues offered continuously, a run of
+the unit bench outside its test list measured 185 to 187 M cells/s and
+58 M enqueues/s, one enqueue per 3.2 grants, while the backlog lasted.
+The testbench run ``onebank`` uses 64 backlogged flows of one port, all in
+descriptor bank 0, equal weights, R = 160 and enqueues offered
+continuously, and requires at least 180 M cells/s over its measurement
+window.
 
 One flow per calendar bucket is the case that prefetching serves. Because
 the select runs two buckets ahead, a bucket change costs no slot, and the
@@ -483,8 +552,11 @@ Queues and FIFOs
      - 4
      - at most one write per insert, and at least one drain per slot
    * - parked-ready queue, per partition
-     - 32
-     - parked flows whose refill has arrived, waiting for their tag read. Grants are held while it holds 16 or more, so that each held grant leaves its insert slot to a parked flow
+     - 16
+     - woken flows waiting for their tag read, in the order of their responses. A flow woken while the queue is within 2 entries of full, or while other flows are marked, is marked instead (next row). Grants are held while 16 or more flows are woken and not yet read, so that each held grant leaves its insert slot to a woken flow
+   * - wake marks, per partition
+     - 1,024 x 1
+     - the wake mark of each flow's slot state, no extra flop. A flow is woken at most once per park and cannot park again before its tag read, so the marks hold every woken flow whatever the pattern of responses. A picker moves marked flows into the parked-ready queue, one per cycle, taking the groups of 32 flows in turn
    * - wake queue, per partition
      - 4
      - parked flows with their tag, waiting for an insert slot. With 2 entries the insert slot went unused 5% of the time under the sustained workload
@@ -502,12 +574,13 @@ A descriptor bank's write queue coalesces writes to one row and forwards
 queued rows to later reads. Grants are issued to a bank only while its load
 (queued writes, in-flight entries of that bank and operations in their
 modify cycle) is at most 6, and parked-flow reads, weight commands and
-enqueues only while it is at most 4. Above those marks only old-tail reads
-use the bank, at most one per slot, so every slot drains at least one write
-and 8 entries are enough. The RTL asserts that no queue overflows. The
-slot-level performance model sees up to 12 writes queued when the queues
-are not bounded, and a queue of 6 lets the port fall to 323 to 346 M
-cells/s.
+enqueues only while it is at most 4. A request for which grants to the bank
+are held takes the grant's mark of 6 instead (see `Waits at a descriptor
+bank`_). Above those marks only old-tail reads use the bank, at most one per
+slot, so every slot drains at least one write and 8 entries are enough. The
+RTL asserts that no queue overflows. The slot-level performance model sees
+up to 12 writes queued when the queues are not bounded, and a queue of 6
+lets the port fall to 323 to 346 M cells/s.
 
 The bucket macro's queue is smaller in the RTL than in the performance
 model. The model also queues prefetch write-backs there and needs 6 entries
