@@ -90,6 +90,9 @@ module sched_descriptor #(
   // Grants to a bank that may go ahead of a waiting read, weight command or enqueue
   localparam int PASS_LIMIT = 3;
 
+  // Insert slots that an activation waits before it goes ahead of woken flows
+  localparam int ACTIVATE_LIMIT = 4;
+
   // Largest increment, two bucket widths below the calendar span
   localparam logic [24:0] CLAMP = 25'((CAL_BUCKETS - 2) * 1024 - 1);
 
@@ -285,8 +288,12 @@ module sched_descriptor #(
   assign grant_bank   = bank_of(cand_flow);
   assign table_room   = table_count < (TW+1)'(TABLE_DEPTH);
   assign release_room = 6'(dep_held) + 6'(table_count) < 6'd16;
+  logic activate_late;
+  logic activate_held;
+
   assign grant_go     = sched_enable && table_room && release_room && room_grant[grant_bank]
                         && !bank_owed[grant_bank] && woken_count < 11'(WAKE_HOLD)
+                        && !(activate_late && !activate_held)
                         && refills_open < 5'(REFILL_OPEN);
 
   logic [1:0] tail_bank;
@@ -807,16 +814,20 @@ module sched_descriptor #(
 
 
   // Offer one insert per slot: reinsertion, then parked flow, then activation
-  assign insert_valid = !second && (reinsert_valid || wake_present || activate_present);
-  assign insert_timed = reinsert_valid;
-  assign insert_age   = reinsert_age;
+  // An activation that has waited too long goes ahead of the parked flows.
+  logic activate_first;
+
+  assign activate_first = activate_late && activate_present;
+  assign insert_valid   = !second && (reinsert_valid || wake_present || activate_present);
+  assign insert_timed   = reinsert_valid;
+  assign insert_age     = reinsert_age;
 
   always_comb begin
     if (reinsert_valid) begin
       insert_flow     = reinsert_flow;
       insert_tag      = reinsert_tag;
       insert_fraction = reinsert_fraction;
-    end else if (wake_present) begin
+    end else if (wake_present && !activate_first) begin
       insert_flow     = wake_head[9:0];
       insert_tag      = wake_head[25:11];
       insert_fraction = wake_head[10];
@@ -827,8 +838,32 @@ module sched_descriptor #(
     end
   end
 
-  assign wake_pop     = run && !second && !reinsert_valid && wake_present;
-  assign activate_pop = run && !second && !reinsert_valid && !wake_present && activate_present;
+  assign wake_pop     = run && !second && !reinsert_valid && wake_present && !activate_first;
+  assign activate_pop = run && !second && !reinsert_valid && activate_present
+                        && (activate_first || !wake_present);
+
+  // Bound the wait of an activation for an insert slot
+  // At full grant rate every slot carries a reinsertion or a woken flow, so an activation
+  // could wait as long as that lasts. After ACTIVATE_LIMIT slots it goes ahead of woken
+  // flows, and one grant is given up, which leaves a slot without a reinsertion within the
+  // in-flight time.
+  logic [2:0] activate_waits;
+
+  assign activate_late = activate_waits == 3'(ACTIVATE_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || activate_pop) begin
+      activate_waits <= '0;
+      activate_held  <= 1'b0;
+    end else if (run && !second) begin
+      if (activate_present && !activate_late) begin
+        activate_waits <= activate_waits + 1'b1;
+      end
+      if (activate_late && cand_valid) begin
+        activate_held <= 1'b1;
+      end
+    end
+  end
 
   // Update the table
   for (genvar i = 0; i < TABLE_DEPTH; i++) begin : g_entry
