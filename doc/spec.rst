@@ -203,14 +203,19 @@ Prefetch
    The select runs up to two occupied buckets ahead of the one being
    served, and their head, tail and count are held in registers. While a
    register is free, the next occupied bucket is read from the bucket
-   macro, one read per slot. An insert into the current bucket or a
-   prefetched one updates the registers only. An insert into the next
-   occupied bucket before it has been read joins that read and is appended
-   to the row as it arrives, with no access of its own, so a run of
-   inserts into that bucket does not hold its read back. This is the usual
-   case with equal increments, where every reinsertion goes to the same
-   bucket. An insert into an empty bucket that lies between the current
-   bucket and a prefetched one is placed straight into the prefetch
+   macro, one read per slot. The read waits while 3 or more bucket writes
+   are queued, and a read of a row that is still in the write queue is
+   served from the queue with no macro access. An insert into the current
+   bucket or a prefetched one updates the registers only. An insert into a
+   bucket held in the macro reads the row and writes it back, but the read
+   is served from the queue while the row's last write waits there, so a
+   run of inserts into one bucket costs one write each. An insert into the
+   next occupied bucket before it has been read joins that read and is
+   appended to the row as it arrives, with no access of its own, so a run
+   of inserts into that bucket does not hold its read back. This is the
+   usual case with equal increments, where every reinsertion goes to the
+   same bucket. An insert into an empty bucket that lies between the
+   current bucket and a prefetched one is placed straight into the prefetch
    registers. It displaces the farthest prefetched bucket, which is written
    back to the bucket macro if it was changed. A bucket change therefore
    costs no slot and no extra macro access, whatever the increments.
@@ -426,7 +431,8 @@ one enqueue per departure and every departure parking its flow.
 
 Without parked flows the descriptor banks need six accesses, 73.2%. An
 insert that joins the prefetch read of its bucket (see Prefetch) needs no
-bucket access of its own. Reads
+bucket access of its own, and an insert into a bucket whose row is still
+queued needs only the write. Reads
 have priority over writes, and among the reads the departure head comes
 first, then the old tail, then the parked flow, the weight command and the
 enqueue. Overload therefore lowers ``enq_ready`` before it delays a
@@ -604,7 +610,7 @@ Queues and FIFOs
      - see below
    * - write queue, bucket macro
      - 4
-     - at most one write per insert, and at least one drain per slot
+     - a slot queues at most two writes, both in its second cycle, and two only when its insert leaves no read for the next first cycle, which then drains. At most 3 writes are therefore queued when a second cycle begins, and its prefetch read takes the macro only while at most 2 are queued, so the queue never holds more than 4
    * - parked-ready queue, per partition
      - 16
      - woken flows waiting for their tag read, in the order of their responses. A flow woken while the queue is within 2 entries of full, or while other flows are marked, is marked instead (next row). Grants are held while 16 or more flows are woken and not yet read, so that each held grant leaves its insert slot to a woken flow
@@ -639,9 +645,7 @@ lets the port fall to 323 to 346 M cells/s.
 The bucket macro's queue is smaller in the RTL than in the performance
 model. The model also queues prefetch write-backs there and needs 6 entries
 to keep full rate when responses are reordered (4 entries give 382 to
-387 M cells/s). The RTL's 4 entries rest on its rule of one write per insert and
-are confirmed only by the testbench's sustained workload with reordered
-responses.
+387 M cells/s). The RTL's 4 entries rest on the bound in the table, which the RTL asserts.
 
 Departure FIFO
 ~~~~~~~~~~~~~~

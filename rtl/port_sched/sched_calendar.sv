@@ -553,9 +553,9 @@ module sched_calendar #(
   // An insert to the macro before that bucket skips the read, because the select result
   // must then change. An append to that bucket joins the read and is applied to the row as
   // it arrives, so that a run of appends cannot hold the read off until the current bucket
-  // is empty. The read waits while writes wait, since first-cycle appends would otherwise
-  // leave no cycle to drain them, unless it takes the row of an append finishing in this
-  // cycle, which leaves the macro free.
+  // is empty. The read waits while 3 writes are queued, since first-cycle appends would
+  // otherwise leave no cycle to drain them, unless it takes its row from the queue or from
+  // an append finishing in this cycle, which leaves the macro free.
   logic          fetch;
   logic          fetch_join;
   logic          found_finishing;
@@ -577,7 +577,7 @@ module sched_calendar #(
   assign found_finishing = append_read_data && read_index == found_index;
   assign fetch           = run && second && found_valid && !(ahead[0].valid && ahead[1].valid)
                            && !(place_macro && stage_offset < found_offset)
-                           && (found_finishing || queue_count < 3'd2);
+                           && (found_finishing || queue_hit || queue_count < 3'd3);
   assign fetch_forward   = fetch && found_finishing;
   assign fetch_join      = fetch_kept && place_append && stage_offset == found_offset;
   assign fetch_slot_next = placed[0].valid;
@@ -736,19 +736,21 @@ module sched_calendar #(
     end
   end
 
-  // Drain bucket writes in cycles without a read
-  logic fetch_macro;
+  // Drain bucket writes in cycles without a macro read
+  // A read of a queued row is served from the queue and leaves the macro to a drain, so a
+  // run of appends to one bucket costs one access each and does not fill the queue.
+  logic macro_read;
 
-  assign fetch_macro = fetch && !fetch_forward;
-  assign queue_drain = !append_read && !fetch_macro;
   assign issue_index = append_read ? append_index : found_index;
+  assign macro_read  = (append_read || (fetch && !fetch_forward)) && !queue_hit;
+  assign queue_drain = !macro_read;
 
   always_comb begin
     bucket_ce    = 1'b0;
     bucket_we    = 1'b0;
     bucket_addr  = queue_head_row;
     bucket_wdata = queue_head_data;
-    if (append_read || fetch_macro) begin
+    if (macro_read) begin
       bucket_ce   = 1'b1;
       bucket_addr = 8'(issue_index);
     end else if (queue_head_valid) begin
