@@ -473,3 +473,14 @@ after detailed routing from extraction. Area is cells and macros.
      - not routed
      - not read
      - suwannee_tm-run15.rst
+   * - 16
+     - suwannee_tm
+     - 3eb8c54 on a new machine, early views of a partition run of the same RTL to its clock-tree stage, east row channel blocked in global placement
+     - route stage to fill; detailed route killed for memory in its first pass
+     - -14.45 ps (placement); -113.25 ps on the route stage's global route
+     - -7.10 ns (route stage's global route)
+     - -48.82 ps (functional mode) after hold repair with 3,937 buffers; -84.16 ps on the global route
+     - 0 tracks
+     - 12,746 router violations at 40% of the first pass, when killed
+     - 247,335 um2 design area at placement
+     - suwannee_tm-run16.rst
