@@ -62,3 +62,10 @@ its synthesis took 17 GB beside the router's 31.7 GB (the router had the
 higher OOM score, as set). So the detailed route's convergence on this
 placement is not measured. It needs the machine to itself: about 32 GB on
 8 threads in its first pass.
+
+.. image:: suwannee_tm_run16_place.png
+
+The placed top (``place.png`` of the placement stage): the channel between
+the east partition rows, right of the centre column at mid-height, stays
+clear, and the top's logic stands in the centre column and around the head
+banks.
