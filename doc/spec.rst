@@ -499,7 +499,10 @@ Waits at a descriptor bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A woken flow's tag read, a weight command and an enqueue each wait at the
-head of their own queue until their descriptor bank is free. A grant to the
+head of their own queue until their descriptor bank is free. An activated
+flow waits for an insert slot that no reinsertion or woken flow uses, and
+after four such slots it goes ahead of the woken flows and one grant is
+given up. A grant to the
 bank counts against such a request when the request is ready (for a tag
 read the wake queue has room, for an enqueue the activation queue has room)
 and has already waited a cycle. After three counted grants, grants to that
@@ -546,6 +549,9 @@ its test list.
    * - enqueues of a one-bank port while they wait
      - at least one for every four grants
      - 58 M enqueues/s at 185 to 187 M cells/s
+   * - activation, from the enqueue's issue to the flow's insert
+     - four insert slots taken by reinsertions or woken flows, then one grant is given up and the insert takes the slot that this leaves free, within the 12-cycle in-flight time
+     - 20 cycles (port 7's idle probe in the testbench run ``order`` with seed 6)
 
 A flow that waits while V passes its tag keeps its credit as long as the
 wait stays within the lag window (see `Fairness`_).
