@@ -21,30 +21,36 @@ notes in `doc/integration.rst` and the design review table in
 
 ## Status
 
-The RTL is frozen at commit 3eb8c54 (one later change, 6a1db35, starts the
-partition's simulation assertions after reset, for the top's gate-level
-runs; it is under `ifndef SYNTHESIS`), and the specification derives the
-die outline from it: partition 137.376 x 187.920 um at 52.7% starting
-utilization, die 816.480 x 408.240 um (die_area_um2 333,319.8), fixed in
-the floorplan settings. The partition is signed off; the top is not.
+The RTL was frozen at commit 3eb8c54 (with 6a1db35, which starts the
+partition's simulation assertions after reset) and changed at commit
+a806d6b to mend four faults seen at the pins: refill answers for parked
+flows sent one per cycle overflowed the parked-ready queue, tag reads,
+weight commands, enqueues and activations could wait without bound at a
+busy descriptor bank, a bucket change cost slots when every increment was
+equal, and resets that asserted between clock edges reached the two-clock
+FIFOs through logic. The specification derives the die outline from the
+frozen RTL: partition 137.376 x 187.920 um, die 816.480 x 408.240 um
+(die_area_um2 333,319.8), fixed in the floorplan settings. The new RTL
+adds about 12% of logic cells to the partition (71,432 against 63,664)
+inside the same outline. Neither level is signed off on the new RTL.
 
-- Partition: run 16 (`runs/port_sched-run16.rst`) is the latest, with the
-  designed clock tree of run 15 and the routed ECO that now splits
-  high-fanout nets over the slew limit: **SIGNOFF PASS**, 29 groups
-  passing, setup +5.226 ps at SS, hold +4.485 ps, power 36.2 mW, die
-  25,816 um2 (sign-off at commit 0e2a827, 3,274 s on 6 jobs). Run 14
-  (`runs/port_sched-run14.rst`) was the first partition at SIGNOFF PASS
-  on the fixed outline (setup +5.112 ps, hold +1.498 ps).
-- Top: the last sign-off run is run 11's (`runs/suwannee_tm-run11.rst`,
-  SIGNOFF OPEN, 21 groups passing), on a layout whose detailed route was
-  stopped after the router's iteration 2. Since then the clock stage is a
-  designed trunk with zone trees (runs 12 and 13), the scan chains are
-  reordered by clock arrival before hold repair (run 14), and the channel
-  between the east partition rows is kept free of the top's cells (run
-  15). No top run since run 11 has a detailed route that finished: run
-  13's was stopped in its second pass, run 14 was judged at global route,
-  and run 15 has reached placement. Each top run's record is in `runs/`, and
+- Partition: run 17 (`runs/port_sched-run17.rst`) lays out the new RTL.
+  PARTITION_RUN17_STATUS
+  Run 16 (`runs/port_sched-run16.rst`), of the frozen RTL, was **SIGNOFF
+  PASS** (setup +5.226 ps at SS, hold +4.485 ps, sign-off at commit
+  0e2a827).
+- Top: no top layout of the new RTL exists. Top run 16
+  (`runs/suwannee_tm-run16.rst`, frozen RTL, early partition views) is
+  the first top whose global route has no overflow, with the channel
+  between the east partition rows blocked in global placement; setup reads
+  -113.25 ps and hold -84.16 ps on the global-route parasitics, and its
+  detailed route was killed for memory in its first pass. The last top
+  sign-off run is run 11's (`runs/suwannee_tm-run11.rst`, SIGNOFF OPEN, 21
+  groups passing). Each top run's record is in `runs/`, and
   `runs/index.rst` lists every run.
+- Function on the new RTL: 12 of the 13 bench runs pass
+  (`tb/run.sh`); `onebank` fails, and sign-off's coverage and mutant
+  checks cannot run (see the open items below).
 
 Each figure below names the run that made it. The bench figures come from
 the partition's sign-off run at commit bf86dea; partition run 16's
@@ -54,10 +60,10 @@ the scripts stand at commit 4e802c6.
 
 | target | required | measured | run |
 |---|---|---|---|
-| departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s | signoff bench at bf86dea |
-| bench runs | all pass | 24 of 24 items (12 runs) | signoff bench at bf86dea |
-| line and branch coverage, partition RTL | 90% each | 100% of 897 lines, 100% of 319 branches | signoff coverage at bf86dea |
-| mutants caught, partition RTL | 85% of all, 70% in control logic | passes: 29 of 30 (survivor 9), 18 of 20 in control logic (survivors 105 and 107) with the unit bench run `fastrefill`; 17 of 20 by the design's own bench, which binds at a release; none of the survivors can change a pin of the top (see below) | signoff mutants, port_sched runs 14 and 16 |
+| departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s with random lengths and 390.625 M cells/s with 128-byte cells | signoff bench at a806d6b |
+| bench runs | all pass | 23 of 24 items (12 runs): `onebank` fails, the lane's other port departing 97.3 M cells/s against 150 while a one-bank port holds a deep backlog; `resetedge`, outside sign-off's bench, passes | signoff bench at a806d6b; `tb/run.sh` |
+| line and branch coverage, partition RTL | 90% each | not measured on the new RTL, since `onebank` fails (frozen RTL: 100% of 897 lines, 100% of 319 branches at bf86dea) | signoff coverage at a806d6b |
+| mutants caught, partition RTL | 85% of all, 70% in control logic | not drawn on the new RTL: with no mutant on, `order +seed=1` fails on the RTL as Yosys reads it (30 departures against 24). Frozen RTL: passes: 29 of 30 (survivor 9), 18 of 20 in control logic (survivors 105 and 107) with the unit bench run `fastrefill`; 17 of 20 by the design's own bench, which binds at a release; none of the survivors can change a pin of the top (see below) | signoff mutants at a806d6b; port_sched runs 14 and 16 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass, 5 not applicable (run 14: 28 pass) | port_sched run 16 |
 | partition setup, SS | met | +5.226 ps (run 14: +5.112 ps) | signoff slack, run 16 |
 | partition hold, FF | met | met (+4.485 ps; run 14: +1.498 ps); removal met | signoff slack, run 16 |
@@ -84,8 +90,8 @@ the scripts stand at commit 4e802c6.
 
 What is closed: the specification, interface, integration and review
 documents; the Murphi cache and pipeline models and the slot-level
-performance model (`make model` passes); full-size RTL of both levels,
-frozen; the self-checking testbench with twelve runs, all passing, with
+performance model (`make model` passes); full-size RTL of both levels;
+the self-checking testbench with twelve sign-off runs and `resetedge`, with
 coverage and mutants in CI; constraints of both levels in both modes; the
 flow from synthesis to GDS of both levels (scan swap and stitch, clock tree
 with the SRAM clock pins hung about 40 ps early, the designed trunk at the
@@ -97,7 +103,8 @@ partition run 15 after runs 11 and 12 stopped with DRT-1231), extraction, KLayou
 corner per session); `make signoff` and the hand-off targets; the
 partition, signed off at SIGNOFF PASS (runs 14 and 16) with its GDS,
 abstract LEF and timing views; the floorplan and scan
-check, the four-state reset check (`make xcheck`), the scan flush, and the
+check, the four-state reset check (`make xcheck`, whose port-reset fault
+case no longer fails, see below), the scan flush, and the
 clock, hold-buffer, cell, offset-table and flat-timing scripts
 (`scripts/checks/`), each seen to fail on its fault case. The top reaches
 GDS with a whole sign-off run (run 11, SIGNOFF OPEN): its equivalence with
@@ -106,6 +113,38 @@ gate-level, crossing, structure, grid, power and constraint groups pass
 there, and its 17 scan chains flush.
 
 What is open, each also in `signoff/pending` where sign-off judges it:
+- A one-bank port does not take enqueues at its departure rate while it
+  holds a deep backlog. With 64 backlogged flows of one port in descriptor
+  bank 0, a tag read, weight command or enqueue now waits at most three
+  grants to that bank before grants are held for it, so nothing waits
+  without bound, but the port takes only about one enqueue per 3.2 grants
+  (58 M enqueues/s against 185 to 187 M departures/s), and the strictly
+  alternating source holds the lane's other port near that rate: `onebank`
+  reads 95.6 to 99.3 M cells/s there against its bound of 150. Letting
+  enqueues go at the departure rate drops the port to about 148 M cells/s
+  against the one-bank figure of 180, because with the backlog kept up
+  about 71% of grants bring an old-tail read and write and a departure
+  costs about 5.7 bank accesses, not four. Serving reads from the bank's
+  write queue would save about 4% of them (measured on `onebank`). A cut
+  in accesses per departure (an old-tail link written without its read,
+  or merged with the release write) is the next candidate; none is built.
+- The idle probe of `order` is marginal on the new RTL: its bound of 24
+  departures holds the departure path (14 to 18 words at full rate) and
+  the probe's enqueue-to-push time (11 to 16 grants), which the bounded
+  activation wait lengthens. Seeds 5 and 6 fail (32 and 30) in the RTL
+  build, and seed 1, which the lists run, fails on the RTL as Yosys reads
+  it (30), so sign-off's mutant check has no clean baseline and draws
+  nothing; coverage needs `onebank` to pass. No flop that decides
+  behaviour is left without reset, and random initial values change
+  nothing in the RTL build; the Yosys-read design gives port 7 2,235
+  grants in the probe's last gap where the RTL build gives 2,177, and the
+  cause of that difference was not found.
+- `make xcheck-fault` fails: its port-reset fault case (port 5's reset never
+  asserted) passes the four-state check on this machine's Icarus, on the
+  frozen RTL too: `dep5_valid` reads 0, not unknown, with the fault forced
+  from time 0. Which register resolves it was not traced; Icarus takes the
+  else branch of an `if` on an unknown condition, which may hide it. The
+  core-reset case fails as it must.
 - Partition run 16 signs off, but the project's offset check fails on it:
   the designed clock tree of run 15 puts `u_desc2`'s SRAM clock only 1.9
   ps ahead of the flop mean at SS, against the planned 40 ps with 25 ps
@@ -312,8 +351,8 @@ package rumur). Only SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI sequence: signoff lock, design, bench, coverage and mutant checks, partition flow through global placement, floorplan and scan check, early constraint checks of both levels |
-| `make bench` | builds the bench once and runs its twelve runs on the RTL |
+| `make test` | the CI sequence: signoff lock, design, bench, coverage and mutant checks, partition flow through global placement, floorplan and scan check, the `resetedge` bench run, early constraint checks of both levels |
+| `make bench` | builds the bench once and runs its twelve runs on the RTL, and `resetedge`, which checks that every reset input of every two-clock FIFO changes only at its own clock's edge; it binds a check into the design, so it stays out of sign-off's bench and CI runs it as a step of its own |
 | `make model` | the two Murphi models and the performance model (outside CI) |
 | `make place-port_sched` | partition from synthesis to detailed placement |
 | `make cts-<level>`, `groute-<level>`, `route-<level>`, `eco-<level>`, `eco-route-<level>`, `final-<level>`, `gds-<level>` | the later stages: clock trunk and trees (`clock_build.odb`), then their balance and setup repair in a session of their own, global route, hold repair with fill and detailed route, setup repair by threshold-voltage swaps on the routed database, slew, setup and hold repair with every move on the routed database and routing of the changed nets (each ECO a copy where the level has no settings for it), extraction and final views, GDS by KLayout |
