@@ -1091,6 +1091,11 @@ floorplan-suwannee_tm``, partition run 10 and top run 6):
    * - die_area_um2
      - 333,319.8
 
+The RTL of commit a806d6b, which mends four faults found after the freeze,
+synthesizes to 68,549 logic cells (12,908.5 um2 with macros, partition run
+17). It keeps the outline above and fills its core to 55% at the floorplan
+(55.3% with the scan allowance).
+
 The partition outline is 50.544 um taller than wide rather than 49.47 um,
 because its width is rounded to the site grid and its height to whole rows.
 The flow makes the center column 4 x (187.920 - 137.376) = 202.176 um wide,
