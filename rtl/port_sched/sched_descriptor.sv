@@ -648,13 +648,32 @@ module sched_descriptor #(
   // Start an activated flow at its tag if that is still ahead of V, else at V
   // The start is written back with the count, so a tag left behind by an idle flow never
   // counts as credit at its next grant.
-  logic [24:0] enq_vstart;
-  logic [24:0] enq_distance;
-  logic [24:0] enq_start;
+  //
+  // The forward-window test is split at the bucket index. The row read then meets only
+  // equality tests against V and V + 1 and a compare of the low bucket bits, instead of
+  // a full-width subtract, because it arrives late from the bank macro.
+  localparam int BW = $clog2(CAL_BUCKETS);
 
-  assign enq_vstart   = {vtime, 10'd0};
-  assign enq_distance = enq_row.tag - enq_vstart;
-  assign enq_start    = enq_distance < FORWARD_SPAN ? enq_row.tag : enq_vstart;
+  logic [24:0]     enq_vstart;
+  logic [14:0]     enq_bucket;
+  logic [14-BW:0]  vtime_high_next;
+  logic [BW-1:0]   vtime_low_last;
+  logic            enq_borrow;
+  logic            enq_high_same;
+  logic            enq_high_next;
+  logic            enq_ahead;
+  logic [24:0]     enq_start;
+
+  assign enq_vstart      = {vtime, 10'd0};
+  assign enq_bucket      = enq_row.tag[24:10];
+  assign vtime_high_next = vtime[14:BW] + 1'b1;
+  assign vtime_low_last  = vtime[BW-1:0] - 1'b1;
+  assign enq_borrow      = enq_bucket[BW-1:0] < vtime[BW-1:0];
+  assign enq_high_same   = enq_bucket[14:BW] == vtime[14:BW];
+  assign enq_high_next   = enq_bucket[14:BW] == vtime_high_next;
+  assign enq_ahead       = enq_bucket[BW-1:0] != vtime_low_last
+                           && (enq_borrow ? enq_high_next : enq_high_same);
+  assign enq_start       = enq_ahead ? enq_row.tag : enq_vstart;
 
   always_comb begin
     enq_write_data       = enq_row;
@@ -1071,6 +1090,7 @@ module sched_descriptor #(
       assert (!(parked_direct && pick_valid));
       assert ($countones(enq_match) <= 1 && $countones(cmd_match) <= 1);
       assert (!(enq_modify && !enq_in_table && enq_row.count == 16'hFFFF));
+      assert (!enq_modify || enq_ahead == (enq_row.tag - enq_vstart < FORWARD_SPAN));
       for (int k = 0; k < 4; k++) begin
         assert (queue_count[k] <= QW'(QUEUE_DEPTH));
       end

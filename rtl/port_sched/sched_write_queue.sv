@@ -4,7 +4,8 @@ module sched_write_queue #(
   parameter int DEPTH = 6,
   parameter int WIDTH = 64,
   // 0: lookup_row is answered in the same cycle from the queue as it stands.
-  // 1: lookup_row is the row read from the bank in this cycle, answered a cycle later.
+  // 1: lookup_row is the row read from the bank in this cycle, answered a cycle later
+  //    from the entry that holds it after the edge.
   parameter bit EARLY_LOOKUP = 0
 ) (
   input  logic                       clk,
@@ -140,30 +141,31 @@ module sched_write_queue #(
 
   // Forward the newest queued image to a read of the same row
   // A row can sit in the head entry and in one newer entry, and the newer one wins.
+  logic [DEPTH-1:0] newer_match;
   logic             newer_hit;
-  logic [WIDTH-1:0] newer_data;
   logic             head_hit;
 
   always_comb begin
-    newer_hit  = 1'b0;
-    newer_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (valid[i] && !head_entry[i] && row[i] == lookup_row) begin
-        newer_hit  = 1'b1;
-        newer_data = newer_data | data[i];
-      end
+      newer_match[i] = valid[i] && !head_entry[i] && row[i] == lookup_row;
     end
   end
 
+  assign newer_hit = newer_match != '0;
+
   if (EARLY_LOOKUP) begin : g_early
-    // The lookup is made in the cycle of the bank read and registered, so that the modify
-    // cycle finds it beside the macro's output and the forwarding logic stays off the path
-    // from the read data to the next push. It answers for the queue as it stands after
-    // this cycle's edge: a push of the row in this cycle gives the pushed image, and a head
-    // entry that drains in this cycle no longer counts. A newer entry that becomes the head
-    // as the head drains keeps its image.
-    logic push_a_hit;
-    logic push_b_hit;
+    // The lookup is made in the cycle of the bank read, so that the modify cycle finds
+    // it beside the macro's output. It answers for the queue as it stands after this
+    // cycle's edge: a push of the row in this cycle gives the pushed image, and a head
+    // entry that drains in this cycle no longer counts. A newer entry that becomes the
+    // head as the head drains keeps its image.
+    //
+    // Only the answering entry is registered, and its data is read from the entry in the
+    // modify cycle. The push data then goes only to the entries, which keeps the lookup
+    // register off the path from the macro's read data through the modify logic.
+    logic             push_a_hit;
+    logic             push_b_hit;
+    logic [DEPTH-1:0] lookup_entry;
 
     assign head_hit   = head_valid && !pop && head_row == lookup_row;
     assign push_a_hit = push_a && push_a_row == lookup_row;
@@ -177,18 +179,39 @@ module sched_write_queue #(
       end
     end
 
+    // Select the entry that holds the answer after the edge
     always_ff @(posedge clk) begin
       if (push_b_hit) begin
-        lookup_data <= push_b_data;
+        lookup_entry <= take_b;
       end else if (push_a_hit) begin
-        lookup_data <= push_a_data;
+        lookup_entry <= take_a;
       end else if (newer_hit) begin
-        lookup_data <= newer_data;
+        lookup_entry <= newer_match;
       end else begin
-        lookup_data <= head_data;
+        lookup_entry <= head_entry;
+      end
+    end
+
+    always_comb begin
+      lookup_data = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (lookup_entry[i]) begin
+          lookup_data = lookup_data | data[i];
+        end
       end
     end
   end else begin : g_same_cycle
+    logic [WIDTH-1:0] newer_data;
+
+    always_comb begin
+      newer_data = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (newer_match[i]) begin
+          newer_data = newer_data | data[i];
+        end
+      end
+    end
+
     assign head_hit    = head_valid && head_row == lookup_row;
     assign lookup_hit  = newer_hit || head_hit;
     assign lookup_data = newer_hit ? newer_data : head_data;
