@@ -729,9 +729,14 @@ its own clock. The pointers and the entry clock gates have no reset and the
 other side reads them, so a reset that asserted between edges could advance
 a pointer at one edge while the entry it names kept its old word, and the
 other side would then read that stale word. Each reset synchronizer
-therefore also drives a clocked copy, a flop without asynchronous clear that
-samples the first stage. The copy asserts at the first clock edge after the
-reset pin falls and releases at the same edge as the synchronizer. The
+therefore also drives a clocked reset: its output ORed with a copy of it in
+a flop without asynchronous clear. The copy holds the clocked reset
+released while the output falls between edges, so the clocked reset asserts
+at the first clock edge after the reset pin falls, and it releases at the
+same edge as the synchronizer. A reset that asserts within one cycle of the
+previous release is the exception, since the copy is then still low, and
+the clocked reset asserts at once. The first stage feeds only the second,
+as a synchronizer's must. The
 partition's departure unit takes the clocked core and port resets, and the
 APB side of both APB FIFOs takes the clocked APB reset. These FIFO sides
 therefore enter reset one cycle after the rest of their domain. The core

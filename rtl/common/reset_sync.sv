@@ -23,16 +23,17 @@ module reset_sync (
     end
   end
 
-  // Copy the second stage without the asynchronous clear
-  // Logic that hands state to another clock takes this copy. It changes only at a clock
-  // edge, so every flop behind it sees a reset assertion at the same edge. It asserts at the
-  // first edge after rst_in_n falls and releases at the same edge as sync.
+  // Hold the synchronized reset one edge longer without the asynchronous clear
+  // Logic that hands state to another clock takes rst_clocked_n. The held copy keeps it
+  // high while sync falls between edges, so it asserts at the first edge after rst_in_n
+  // falls, and sync releases it at the same edge as rst_out_n. The copy samples sync and
+  // not meta, since a synchronizer's first stage must feed only its second.
   always_ff @(posedge clk) begin
-    clocked <= meta;
+    clocked <= sync;
   end
 
   // In shift mode the tester drives the reset directly
   assign rst_out_n     = test_mode ? rst_in_n : sync;
-  assign rst_clocked_n = test_mode ? rst_in_n : clocked;
+  assign rst_clocked_n = test_mode ? rst_in_n : (clocked | sync);
 
 endmodule
