@@ -246,8 +246,9 @@ names them differently, the entries must follow.
      - FIFO words (``entry``)
      - read only after the write pointer has passed the synchronizer, and held
        until popped. Each FIFO side's reset changes only at an edge of its own
-       clock, so a reset stops the write pointer and the entry's clock gate at
-       the same edge
+       clock (unless it asserts within one cycle of the previous release), so
+       a reset stops the write pointer and the entry's clock gate at the same
+       edge
    * - both
      - reset (``func``)
      - ``core_rst_n``, ``port_rst_n``, ``apb_rst_n``

@@ -484,3 +484,25 @@ after detailed routing from extraction. Area is cells and macros.
      - 12,746 router violations at 40% of the first pass, when killed
      - 247,335 um2 design area at placement
      - suwannee_tm-run16.rst
+   * - 17
+     - port_sched
+     - a806d6b (mends of the parked-ready queue, bank waits, bucket changes and reset edges)
+     - GDS, views, sign-off run
+     - -75.72 ps (final views, SS)
+     - -20.33 ns
+     - +4.51 ps (final views)
+     - 0 tracks
+     - routed ECO 0 router violations after iteration 5
+     - 11,376.0 um2 cells, 58.4% of the core
+     - port_sched-run17.rst
+   * - 18
+     - port_sched
+     - ccd061d (descriptor lookup path restructured)
+     - global-route stage
+     - -3.96 ps (global-route stage, after repair)
+     - -0.06 ns
+     - not read
+     - not measured
+     - not routed
+     - 14,008 um2 design area at the clock-tree stage
+     - port_sched-run18.rst

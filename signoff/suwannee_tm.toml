@@ -47,7 +47,7 @@ reason = "Gray-coded FIFO pointers and the four-phase reset handshake flags each
 [[crossing]]
 scheme = "qualified"
 from = ["*.entry"]
-reason = "FIFO words are read only after their write pointer has passed the synchronizer, and stay unchanged until popped. Each side of the FIFO takes a reset that changes only at an edge of its own clock, so at a reset assertion the write pointer and the written entry's clock gate stop at the same edge"
+reason = "FIFO words are read only after their write pointer has passed the synchronizer, and stay unchanged until popped. Each side of the FIFO takes a reset that changes only at an edge of its own clock (unless it asserts within one cycle of the previous release), so at a reset assertion the write pointer and the written entry's clock gate stop at the same edge"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -31,11 +31,17 @@ equal, and resets that asserted between clock edges reached the two-clock
 FIFOs through logic. The specification derives the die outline from the
 frozen RTL: partition 137.376 x 187.920 um, die 816.480 x 408.240 um
 (die_area_um2 333,319.8), fixed in the floorplan settings. The new RTL
-adds about 12% of logic cells to the partition (71,432 against 63,664)
-inside the same outline. Neither level is signed off on the new RTL.
+adds 7.7% of logic cells to the partition in synthesis (68,549 against
+63,664, cell area 12,908 against 12,327 um2) inside the same outline. Neither level is signed off on the new RTL.
 
-- Partition: run 17 (`runs/port_sched-run17.rst`) lays out the new RTL.
-  PARTITION_RUN17_STATUS
+- Partition: run 17 (`runs/port_sched-run17.rst`) lays out the RTL of
+  commit a806d6b to GDS and timing views: routed clean, hold +4.51 ps, but
+  setup -75.72 ps at SS (TNS -20.33 ns) at the descriptor banks'
+  write-queue lookup registers, where synthesis had built the enqueue's
+  forward-window subtract as a ripple of MAJ cells. Commit ccd061d
+  restructures that path with the same bench results cycle for cycle
+  (logic-only slack at SS 33.7 ps against 12.0 ps); partition run 18
+  (`runs/port_sched-run18.rst`) takes it to global route. RUN17_SIGNOFF
   Run 16 (`runs/port_sched-run16.rst`), of the frozen RTL, was **SIGNOFF
   PASS** (setup +5.226 ps at SS, hold +4.485 ps, sign-off at commit
   0e2a827).
