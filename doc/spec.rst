@@ -991,7 +991,14 @@ starts). A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit. One such change followed: commit
 6a1db35 starts the partition's assertions once the unit has been in reset,
 because the top's gate-level runs fired one from random starts; it is
-simulation only. The die outline derived from the frozen RTL is in
+simulation only. Commit a806d6b mends four faults seen at the pins, each
+with a testbench case that fails on the frozen RTL: the parked-ready queue's
+overflow, unbounded waits at a busy descriptor bank, slots lost at bucket
+changes with equal increments, and resets that reached the two-clock FIFOs
+between clock edges. Commit ccd061d restructures the descriptor lookup
+path that partition run 17 missed by 75.7 ps, and commit 88b7a23 the
+clocked reset that run 17's crossing check refused; neither changes the
+bench's results. The die outline derived from the frozen RTL is in
 Floorplan, below.
 
 Floorplan
@@ -1098,8 +1105,9 @@ floorplan-suwannee_tm``, partition run 10 and top run 6):
 
 The RTL of commit a806d6b, which mends four faults found after the freeze,
 synthesizes to 68,549 logic cells (12,908.5 um2 with macros, partition run
-17). It keeps the outline above and fills its core to 55% at the floorplan
-(55.3% with the scan allowance).
+17), and that of commit ccd061d to 67,221 (12,745.1 um2, partition run 18).
+Both keep the outline above and fill its core to about 55% at the floorplan
+(55.3% with the scan allowance at a806d6b).
 
 The partition outline is 50.544 um taller than wide rather than 49.47 um,
 because its width is rounded to the site grid and its height to whole rows.

@@ -41,7 +41,11 @@ adds 7.7% of logic cells to the partition in synthesis (68,549 against
   forward-window subtract as a ripple of MAJ cells. Commit ccd061d
   restructures that path with the same bench results cycle for cycle
   (logic-only slack at SS 33.7 ps against 12.0 ps); partition run 18
-  (`runs/port_sched-run18.rst`) takes it to global route. RUN17_SIGNOFF
+  (`runs/port_sched-run18.rst`) takes it to the global-route stage, where
+  setup reads -3.96 ps after repair against run 17's -41.90 ps. Run 17's
+  sign-off (SIGNOFF FAIL, 21 groups passing) also failed its reset
+  crossing, which commit 88b7a23 mends in the reset synchronizer; routing,
+  DRC, LVS, IR drop (0.82%) and power (36.81 mW) pass.
   Run 16 (`runs/port_sched-run16.rst`), of the frozen RTL, was **SIGNOFF
   PASS** (setup +5.226 ps at SS, hold +4.485 ps, sign-off at commit
   0e2a827).
@@ -58,11 +62,13 @@ adds 7.7% of logic cells to the partition in synthesis (68,549 against
   (`tb/run.sh`); `onebank` fails, and sign-off's coverage and mutant
   checks cannot run (see the open items below).
 
-Each figure below names the run that made it. The bench figures come from
-the partition's sign-off run at commit bf86dea; partition run 16's
-sign-off ran at commit 0e2a827 in a separate checkout, and the mutant
-draws at 66e78cb. The figures of this README come from the records committed with it;
-the scripts stand at commit 4e802c6.
+Each figure below names the run that made it. The function figures come
+from sign-off's function checks at commit a806d6b, and CI dry runs at
+ccd061d and 570e95f gave the same. Partition run 17 and its sign-off ran at
+a806d6b in a separate checkout, run 18 at ccd061d, and top run 16 at
+a928dcd with the frozen RTL; the figures of earlier runs are as their
+records say. The figures of this README come from the records committed
+with it; the scripts stand at the commit of this README.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -70,23 +76,23 @@ the scripts stand at commit 4e802c6.
 | bench runs | all pass | 23 of 24 items (12 runs): `onebank` fails, the lane's other port departing 97.3 M cells/s against 150 while a one-bank port holds a deep backlog; `resetedge`, outside sign-off's bench, passes | signoff bench at a806d6b; `tb/run.sh` |
 | line and branch coverage, partition RTL | 90% each | not measured on the new RTL, since `onebank` fails (frozen RTL: 100% of 897 lines, 100% of 319 branches at bf86dea) | signoff coverage at a806d6b |
 | mutants caught, partition RTL | 85% of all, 70% in control logic | not drawn on the new RTL: with no mutant on, `order +seed=1` fails on the RTL as Yosys reads it (30 departures against 24). Frozen RTL: passes: 29 of 30 (survivor 9), 18 of 20 in control logic (survivors 105 and 107) with the unit bench run `fastrefill`; 17 of 20 by the design's own bench, which binds at a release; none of the survivors can change a pin of the top (see below) | signoff mutants at a806d6b; port_sched runs 14 and 16 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass, 5 not applicable (run 14: 28 pass) | port_sched run 16 |
-| partition setup, SS | met | +5.226 ps (run 14: +5.112 ps) | signoff slack, run 16 |
-| partition hold, FF | met | met (+4.485 ps; run 14: +1.498 ps); removal met | signoff slack, run 16 |
-| partition slew | 320 ps | no pin over (run 15: 43 pins, the loads of one net) | signoff electrical, run 16 |
-| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 306.6 ps, skew 40.2 ps with the designed tree (run 14: 318.6 ps, 53.2 ps) | check-clock-port_sched, run 16 |
-| partition hold-buffer area | under 8% of cell area | 2.79% (4,098 buffers; run 14: 3.40%) | check-hold-buffers-port_sched, run 16 |
-| partition SLVT share, utilization | under 25%; 53% at the start | 12.2%; 52.9% at the start, 55.7% after routing | check-cells-port_sched, run 16 |
-| partition SRAM clock offsets | about -40 ps each | four of five within 25 ps of plan (-46.3 to -63.9 ps); u_desc2 at -1.9 ps at SS, so the check FAILS; no slack below zero at SS and FF (run 14: all five within plan) | offset-table-port_sched, run 16 (the integration notes' table is still run 13's) |
-| partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC, LVS clean; power passes, 36.2 mW on the sustained workload; IR 5.72 mV on VDD (0.82%), 6.43 mV on VSS (0.92%) (run 14: 2.87 and 2.85 mV) | signoff, run 16 |
-| partition scan | both chains flush | 10,794 and 86 flops, 0 mismatches | `make scan-flush-port_sched` on run 16's final.v |
+| partition sign-off | SIGNOFF PASS | run 17 (new RTL): SIGNOFF FAIL, 21 groups pass; fails slack, crossings, bench, gatesim, coverage, mutants, record. Run 16 (frozen RTL): SIGNOFF PASS, 29 groups | port_sched runs 17 and 16 |
+| partition setup, SS | met | -75.725 ps (665 endpoints) at the descriptor write-queue lookup; run 18, restructured path: -3.96 ps at the global-route stage; run 16: +5.226 ps | signoff slack, run 17; run 18's log |
+| partition hold, FF | met | +4.506 ps (run 16: +4.485 ps) | signoff slack, run 17 |
+| partition slew | 320 ps | no pin over | signoff electrical, run 17 |
+| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 327.6 ps, skew 67.2 ps (run 16: 306.6 ps, 40.2 ps) | check-clock-port_sched, run 17 |
+| partition hold-buffer area | under 8% of cell area | 2.98% (4,655 buffers; run 16: 2.79%) | check-hold-buffers-port_sched, run 17 |
+| partition SLVT share, utilization | under 25%; 55% at the start for the new RTL (53% for the frozen RTL) | 15.3%; 55.3% at the floorplan, 58.4% after routing | check-cells-port_sched, run 17; floorplan check in CI |
+| partition SRAM clock offsets | about -40 ps each | all five within 25 ps of plan (-25.1 to -51.8 ps at SS); five slacks below zero at SS, worst -75.7 ps, the setup miss; run 16: u_desc2 at -1.9 ps | offset-table-port_sched, run 17 (the integration notes' table is still run 13's) |
+| partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC, LVS clean; power 36.81 mW on the sustained workload; IR 5.55 mV on VDD (0.79%), 5.72 mV on VSS (0.82%) | signoff, run 17 |
+| partition scan | both chains flush | 10,747 and 92 flops, 0 mismatches | `make scan-flush-port_sched` on run 17's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
-| top setup WNS after placement, SS | no worse than -0.06 ns | -47.57 ps with the east row channel blocked (run 12: -32.64 ps; run 6: -27.1 ps) | suwannee_tm runs 15 and 12 |
+| top setup WNS after placement, SS | no worse than -0.06 ns | -14.45 ps with the east row channel blocked and early partition views (run 15: -47.57 ps; run 12: -32.64 ps) | suwannee_tm runs 16, 15 and 12 |
 | top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 620.2 ps at run 13's clock-tree stage (placement estimate, not routed; run 12: 701.0 ps) | check-clock-suwannee_tm, runs 11 and 13 (`runs/suwannee_tm-run13.rst`) |
 | top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
 | top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 14's route stage with the scan chains reordered: 1,597 hold buffers against run 13's 8,528 (area not measured, not routed) | check-hold-buffers-suwannee_tm, run 11; route stage logs, runs 13 and 14 |
 | top SLVT share | under 25% | 11.7% after the ECO | check-cells-suwannee_tm, run 11 |
-| top routing | no violation | 2,557 router violations after iteration 2, where the route stops; run 13: 35,858 after the first pass, stopped in the second | suwannee_tm runs 11 and 13 |
+| top routing | no violation | global route without overflow in run 16 (0 tracks; runs 13 and 14: 44 and 71), detailed route killed for memory in its first pass; 2,557 router violations after iteration 2, where the route stops; run 13: 35,858 after the first pass, stopped in the second | suwannee_tm runs 11, 13 and 16 |
 | top setup and hold, sign-off | met | setup -46.6 ps at SS (69 endpoints), hold -64.5 ps at FF (456 endpoints) | signoff slack, suwannee_tm run 11 |
 | top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps (run 11); 132.2 ps; 13.2 ps at run 13's clock-tree stage, placement estimate | check-clock-suwannee_tm, runs 11 and 13 |
 | top port clocks, registers near their mean | within 30 ps | 0.3 to 1.5 ps at run 13's clock-tree stage (run 11: up to 132.2 ps) | check-clock-suwannee_tm, run 13 |
@@ -151,12 +157,21 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   from time 0. Which register resolves it was not traced; Icarus takes the
   else branch of an `if` on an unknown condition, which may hide it. The
   core-reset case fails as it must.
-- Partition run 16 signs off, but the project's offset check fails on it:
-  the designed clock tree of run 15 puts `u_desc2`'s SRAM clock only 1.9
-  ps ahead of the flop mean at SS, against the planned 40 ps with 25 ps
-  allowed (run 14: 26.6 ps ahead). Every setup and hold slack at the
-  scheduled elements is positive at SS and FF. The partition's clock tree
-  must be built again to move it, which needs a new partition route.
+- The partition is not signed off on the new RTL. Run 17 (RTL a806d6b)
+  misses setup by 75.7 ps at SS at the descriptor banks' write-queue lookup
+  registers, whose path from a bank's read data runs through the enqueue's
+  forward-window subtract; synthesis built it as a ripple of MAJ cells,
+  since ABC takes the macros' outputs to arrive at time 0. Commit ccd061d
+  restructures the path with the same bench results cycle for cycle, and
+  run 18 reaches -3.96 ps after repair at the global-route stage (run 17:
+  -41.90 ps); its route, ECOs and sign-off did not fit the working session,
+  so closure after the detailed route is not shown. Giving ABC the macros'
+  arrival times would keep such a path from drifting again and is not
+  done. Run 17's sign-off also failed the reset crossing of its core reset
+  synchronizer, whose first stage fed the new clocked copy as well as the
+  second stage; commit 88b7a23 mends that and has not been laid out or
+  checked by sign-off. Its SRAM clocks are all within plan (run 16's
+  u_desc2 miss is gone).
 - The top has no clean route. Run 11's router was stopped after iteration
   2 with 2,557 violations. Run 13's detailed route, alone on 14 threads,
   left 35,858 violations after its first pass (64 minutes, 37.8 GB) and
@@ -174,8 +189,14 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   blocks that channel and opens it again once the cells are placed
   (`row_channel_blocked`). Top run 15 has 212 cells there after placement
   against 4,358, setup -47.57 ps after placement against -32.64 ps (TNS
-  -68.25 against -95.21 ps), and has not yet reached global route
-  (`runs/suwannee_tm-run15.rst`).
+  -68.25 against -95.21 ps) (`runs/suwannee_tm-run15.rst`). Top run 16,
+  placed the same way on a new machine with early partition views, is the
+  first top whose global route has no overflow (0 tracks); setup reads
+  -113.25 ps and hold -84.16 ps on its parasitics, the functional hold
+  repair stops at -48.82 ps, and its detailed route was killed for memory
+  after 18 minutes, at 40% of its first pass with 12,746 violations
+  (`runs/suwannee_tm-run16.rst`). A top route needs the machine to itself
+  (31.7 GB on 8 threads in its first pass).
 - Top hold cells: run 11 has 14,565 hold cells, 9.33% of the cell area
   against 8%. With the scan chains reordered by clock arrival before hold
   repair (`flow/scan_reorder.tcl`), top run 14's functional hold repair
@@ -225,17 +246,21 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   not fit a working session: global placement and placement took 2,000 s
   and 3,219 s, the clock tree 948 s and the route stage to fill 1,826 s on
   6 to 8 threads (runs 14 and 15), and a detailed route of the top needs
-  more than two hours on 14 threads and about 38 GB.
+  more than two hours on 14 threads and about 38 GB. On the machine of top
+  run 16 and partition run 17 the same stages ran about twice as fast
+  (global placement 1,410 s, placement 1,505 s; the whole partition flow to
+  its views in about 2 h 30 min on 8 threads).
 - No release: the hand-off set of a signed-off top, release notes and the
   `v1.0` tag wait for a top that signs off.
-- Partition synthesis on this machine gave 63,664 logic cells, against
+- Partition synthesis of the frozen RTL gave 63,664 logic cells, against
   62,548 for run 10 (on an earlier machine) with the same RTL and scripts;
   both outlines are fixed in the floorplan settings, so the count no longer
   moves the die. On this machine synthesis repeats exactly (a clean-clone
   CI run at commit 3341090 gave the same 63,664 cells and 12,327.4 um2);
   the earlier machine's tools were not compared, so the cause is not
   found.
-- Sizes: the partition synthesizes to about 64,000 logic cells and the top
+- Sizes: the frozen RTL's partition synthesized to about 64,000 logic cells
+  (the mended RTL of ccd061d to 67,221) and the top
   to about 65,000, about three times the first estimates of 22,000 and
   14,000. The planned sizes are corrected to the frozen RTL (specification,
   Planned sizes at RTL freeze), and the whole design holds about 575,000
