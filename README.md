@@ -32,7 +32,8 @@ FIFOs through logic. The specification derives the die outline from the
 frozen RTL: partition 137.376 x 187.920 um, die 816.480 x 408.240 um
 (die_area_um2 333,319.8), fixed in the floorplan settings. The new RTL
 adds 7.7% of logic cells to the partition in synthesis (68,549 against
-63,664, cell area 12,908 against 12,327 um2) inside the same outline. Neither level is signed off on the new RTL.
+63,664, cell area 12,908 against 12,327 um2) inside the same outline.
+Neither level is signed off on the new RTL.
 
 - Partition: run 17 (`runs/port_sched-run17.rst`) lays out the RTL of
   commit a806d6b to GDS and timing views: routed clean, hold +4.51 ps, but
@@ -113,7 +114,7 @@ pass), the routed ECO for slew,
 hold and removal with routing of the changed nets only (routed clean in
 partition run 15 after runs 11 and 12 stopped with DRT-1231), extraction, KLayout stream-out, timing views one
 corner per session); `make signoff` and the hand-off targets; the
-partition, signed off at SIGNOFF PASS (runs 14 and 16) with its GDS,
+partition of the frozen RTL, signed off at SIGNOFF PASS (runs 14 and 16) with its GDS,
 abstract LEF and timing views; the floorplan and scan
 check, the four-state reset check (`make xcheck`, whose port-reset fault
 case no longer fails, see below), the scan flush, and the
