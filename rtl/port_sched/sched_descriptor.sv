@@ -649,31 +649,39 @@ module sched_descriptor #(
   // The start is written back with the count, so a tag left behind by an idle flow never
   // counts as credit at its next grant.
   //
-  // The forward-window test is split at the bucket index. The row read then meets only
-  // equality tests against V and V + 1 and a compare of the low bucket bits, instead of
-  // a full-width subtract, because it arrives late from the bank macro.
+  // The forward-window test is split at the bucket index when CAL_BUCKETS is a power of
+  // two. The row read then meets only equality tests against V and V + 1 and a compare of
+  // the low bucket bits, instead of a full-width subtract, because it arrives late from
+  // the bank macro. Other sizes keep the subtract.
   localparam int BW = $clog2(CAL_BUCKETS);
 
   logic [24:0]     enq_vstart;
-  logic [14:0]     enq_bucket;
-  logic [14-BW:0]  vtime_high_next;
-  logic [BW-1:0]   vtime_low_last;
-  logic            enq_borrow;
-  logic            enq_high_same;
-  logic            enq_high_next;
   logic            enq_ahead;
   logic [24:0]     enq_start;
 
-  assign enq_vstart      = {vtime, 10'd0};
-  assign enq_bucket      = enq_row.tag[24:10];
-  assign vtime_high_next = vtime[14:BW] + 1'b1;
-  assign vtime_low_last  = vtime[BW-1:0] - 1'b1;
-  assign enq_borrow      = enq_bucket[BW-1:0] < vtime[BW-1:0];
-  assign enq_high_same   = enq_bucket[14:BW] == vtime[14:BW];
-  assign enq_high_next   = enq_bucket[14:BW] == vtime_high_next;
-  assign enq_ahead       = enq_bucket[BW-1:0] != vtime_low_last
-                           && (enq_borrow ? enq_high_next : enq_high_same);
-  assign enq_start       = enq_ahead ? enq_row.tag : enq_vstart;
+  assign enq_vstart = {vtime, 10'd0};
+
+  if ((CAL_BUCKETS & (CAL_BUCKETS - 1)) == 0) begin : g_split_window
+    logic [14:0]     enq_bucket;
+    logic [14-BW:0]  vtime_high_next;
+    logic [BW-1:0]   vtime_low_last;
+    logic            enq_borrow;
+    logic            enq_high_same;
+    logic            enq_high_next;
+
+    assign enq_bucket      = enq_row.tag[24:10];
+    assign vtime_high_next = vtime[14:BW] + 1'b1;
+    assign vtime_low_last  = vtime[BW-1:0] - 1'b1;
+    assign enq_borrow      = enq_bucket[BW-1:0] < vtime[BW-1:0];
+    assign enq_high_same   = enq_bucket[14:BW] == vtime[14:BW];
+    assign enq_high_next   = enq_bucket[14:BW] == vtime_high_next;
+    assign enq_ahead       = enq_bucket[BW-1:0] != vtime_low_last
+                             && (enq_borrow ? enq_high_next : enq_high_same);
+  end else begin : g_subtract_window
+    assign enq_ahead = enq_row.tag - enq_vstart < FORWARD_SPAN;
+  end
+
+  assign enq_start = enq_ahead ? enq_row.tag : enq_vstart;
 
   always_comb begin
     enq_write_data       = enq_row;

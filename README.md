@@ -152,6 +152,10 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   nothing in the RTL build; the Yosys-read design gives port 7 2,235
   grants in the probe's last gap where the RTL build gives 2,177, and the
   cause of that difference was not found.
+- `CAL_BUCKETS` values that are not a power of two, which the
+  specification allows, fail a calendar assertion in the partition's unit
+  bench (`CAL_BUCKETS=100`, runs `mixed` and `churn`, seed 1), on the frozen
+  RTL too; the design is built and tested at 128 and 256 only.
 - `make xcheck-fault` fails: its port-reset fault case (port 5's reset never
   asserted) passes the four-state check on this machine's Icarus, on the
   frozen RTL too: `dep5_valid` reads 0, not unknown, with the fault forced
