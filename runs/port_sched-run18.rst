@@ -46,3 +46,7 @@ back to -75.99 ps, so run 18 is not yet shown to close after the detailed
 route. It stopped at the global-route stage because its
 route and routed ECO (about 110 minutes here) did not fit the working
 session.
+
+.. image:: port_sched_run18_place.png
+
+The placed partition (``place.def`` of the placement stage, ``flow/picture.py``).
