@@ -65,7 +65,7 @@ Neither level is signed off on the new RTL.
 
 Each figure below names the run that made it. The function figures come
 from sign-off's function checks at commit a806d6b, and CI dry runs at
-ccd061d and 570e95f gave the same. Partition run 17 and its sign-off ran at
+ccd061d, 570e95f and 7615ba7 gave the same. Partition run 17 and its sign-off ran at
 a806d6b in a separate checkout, run 18 at ccd061d, and top run 16 at
 a928dcd with the frozen RTL; the figures of earlier runs are as their
 records say. The figures of this README come from the records committed
