@@ -1120,11 +1120,14 @@ die, whatever its synthesis gives. The partition's floorplan stage reports
 the starting utilization that it gets.
 
 The four descriptor banks stand in two stacks of two against the
-partition's outer edges with their pins facing a central spine. The bucket
-macro stands in the spine beside the bitmap and select. The departure FIFO
-and the port logic sit at the north end under the port pins. Macros sit on
-the placement grid with halos and a strip beside each pin edge that leaves
-room for about five hold buffers per input pin.
+partition's west and east edges with their pins facing the core. The
+bucket macro stands against the west edge above the west stack, its pins
+facing east. No macro stands between the stacks, because a route on M2 or
+M4 cannot pass over a macro and M5 runs north to south, so a macro in the
+middle makes every east-west route along its height go round it. The
+departure FIFO and the port logic sit at the north end under the port
+pins. Macros sit on the placement grid with halos and a strip beside each
+pin edge that leaves room for about five hold buffers per input pin.
 
 Planned sizes at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,7 @@ set targets {
     utilization 0.55
     signal_layers M2-M5
     supply_top M5
-    macros {*u_desc0* MY *u_desc1* MY *u_desc2* R0 *u_desc3* R0 *u_bucket* spine}
+    macros {*u_desc0* MY *u_desc1* MY *u_desc2* R0 *u_desc3* R0 *u_bucket* MY}
     pin_sides {
       north {dep_valid dep_data* dep_credit port_clk port_rst_n scan_in[1] scan_out[1]}
       south {core_clk}
@@ -83,7 +83,6 @@ if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) ne ""} {
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_center_x [expr {([$die xMin] + [$die xMax]) / 2}]
 
 # Macros: inside the core, on the placement grid, pins facing the logic
 set site_width 54
@@ -120,12 +119,7 @@ foreach inst $macros {
       break
     }
   }
-  if {$expected eq "spine"} {
-    set spine [expr {abs($center_x - $die_center_x) < [$die dx] / 6}]
-    verdict "macro $name in the spine" $spine "orientation $orient, centre [microns $center_x] um"
-  } else {
-    verdict "macro $name orientation" [expr {$orient eq $expected}] "$orient, expected '$expected'"
-  }
+  verdict "macro $name orientation" [expr {$orient eq $expected}] "$orient, expected '$expected'"
 }
 
 # Keep-outs: no row and no standard cell within the halo, a soft blockage

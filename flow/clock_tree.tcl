@@ -561,7 +561,10 @@ report_tns
 
 # Repair setup. Hold is repaired in the routing stage, with the fast corner
 # loaded too.
-repair_timing -setup -skip_last_gasp -repair_tns 100
+if {![info exists place_setup_margin]} {
+  set place_setup_margin 0
+}
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $place_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -25,7 +25,10 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis [expr {$::env(SIGNOFF_MODE) eq "shift"}] [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_last_gasp -repair_tns 100
+if {![info exists place_setup_margin]} {
+  set place_setup_margin 0
+}
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $place_setup_margin
 
 # Legalize
 detailed_placement

@@ -42,14 +42,14 @@ foreach inst [$block getInsts] {
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 set core_height [expr {$die_height - 2 * $core_margin_y}]
 
-# Check room for the two stacks and the spine macro
+# Check room for the two stacks and the bucket macro above the west stack
 set bank_master [$db findMaster fakeram_256x64]
 set bucket_master [$db findMaster fakeram7_256x32]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set bucket_width [expr {[$bucket_master getWidth] / double($dbu)}]
 set bucket_height [expr {[$bucket_master getHeight] / double($dbu)}]
-if {$core_width < 2 * $bank_width + $bucket_width + 20.0 || $core_height < 2 * $bank_height + $stack_gap + 20.0} {
+if {$core_width < 2 * $bank_width + 20.0 || $core_height < 2 * $bank_height + $bucket_height + 2 * $stack_gap + 20.0} {
   error "floorplan: the core is too small for the macros"
 }
 set core_x0 $core_margin_x
@@ -85,10 +85,7 @@ if {[llength $banks] != 4 || $bucket eq ""} {
 
 # Stack banks 0 and 1 on the west edge and 2 and 3 on the east edge, from
 # the south edge up. Pins are on the macro's left edge, so the west stack is
-# mirrored to face the spine.
-proc snap {value grid} {
-  expr {$grid * round($value / $grid)}
-}
+# mirrored to face the core.
 set upper_y [expr {$core_y0 + 2.16 * ceil(($bank_height + $stack_gap) / 2.16)}]
 set east_x [expr {$core_x0 + 0.054 * floor(($core_width - $bank_width) / 0.054)}]
 place_macro -macro_name [lindex $banks 0] -location [list $core_x0 $core_y0] -orientation MY
@@ -96,11 +93,13 @@ place_macro -macro_name [lindex $banks 1] -location [list $core_x0 $upper_y] -or
 place_macro -macro_name [lindex $banks 2] -location [list $east_x $core_y0] -orientation R0
 place_macro -macro_name [lindex $banks 3] -location [list $east_x $upper_y] -orientation R0
 
-# Put the bucket macro in the spine between the stacks, pins facing east to
-# the select logic and the interface pins
+# Put the bucket macro on the west edge above the west stack, pins facing
+# east. In the spine it blocked every horizontal route between the stacks
+# along its height, since M2 and M4 cannot pass over a macro and M5 runs
+# vertically, and global routes across it took detours of twice their length.
 set stack_top [expr {$upper_y + $bank_height}]
-set bucket_x [snap [expr {($core_x0 + $core_x1 - $bucket_width) / 2.0}] 0.054]
-set bucket_y [snap [expr {($core_y0 + $stack_top - $bucket_height) / 2.0}] 2.16]
+set bucket_x $core_x0
+set bucket_y [expr {$core_y0 + 2.16 * ceil(($stack_top - $core_y0 + $stack_gap) / 2.16)}]
 place_macro -macro_name $bucket -location [list $bucket_x $bucket_y] -orientation MY
 
 # Cut rows around macros and add taps

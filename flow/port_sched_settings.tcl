@@ -38,6 +38,12 @@ set strap_pitch 5.4
 set place_density 0.65
 set place_overflow 0.1
 
+# Setup margin in ps for the repairs after placement and after the clock
+# tree, which time the nets from the placement. Global-route parasitics read
+# about 40 ps worse once no macro stood between the stacks (-8.2 ps after
+# repair at the clock-tree stage, -47.0 ps at global route).
+set place_setup_margin 40
+
 # Scan chains: index, clock port, block chains joined in
 set scan_chains {
   {0 core_clk {}}
