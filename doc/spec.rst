@@ -89,6 +89,15 @@ The init sweep writes F = 0, winv = 0x100, count = 0, link = 0 and head = 0
 into every row. A flow can hold at most 65,535 cells, and the buffer manager
 must not enqueue more to one flow.
 
+When a flow is appended behind the tail of a calendar bucket, the old tail's
+link is normally not written into its row. It is kept in the link store, 48
+entries of flow and link in flops, until the old tail is granted. The grant
+takes the link from the store instead of the row and frees the entry, and a
+grant in the cycle in which the link is stored takes it as well. Only while
+all 48 entries are taken is the link written into the row, by a read and a
+write of the old tail's row. The link field of a row is therefore current
+only for a flow whose link found the store full.
+
 The state of the two head-cell slots of every flow is kept in flops, so
 that a refill report never needs a bank access. Each flow has four bits:
 a pending-refill mark per slot (a refill was asked for that slot and has
@@ -417,7 +426,7 @@ one enqueue per departure and every departure parking its flow.
      - per slot
      - use at 390.625 M departures/s
    * - descriptor banks, 4 x 256x64
-     - grant read, departure write, parked-flow read, old-tail read and write, enqueue read and write: 7
+     - grant read, departure write, parked-flow read, old-tail read and write while the link store is full, enqueue read and write: 7
      - 8
      - 2,734 of 3,200 M accesses/s, 85.4%
    * - bucket macro, 256x32
@@ -429,7 +438,9 @@ one enqueue per departure and every departure parking its flow.
      - 2
      - 781 of 800 M accesses/s, 97.7%
 
-Without parked flows the descriptor banks need six accesses, 73.2%. An
+Without parked flows the descriptor banks need six accesses, 73.2%. An old
+tail whose link finds a free entry in the link store (see `Flow state`_)
+needs no access, which leaves five, or four without parked flows. An
 insert that joins the prefetch read of its bucket (see Prefetch) needs no
 bucket access of its own, and an insert into a bucket whose row is still
 queued needs only the write. Reads
@@ -614,6 +625,9 @@ Queues and FIFOs
    * - write queue, per descriptor bank
      - 8 rows
      - see below
+   * - link store, per partition
+     - 48 x 20
+     - old-tail links waiting for the tail's grant, see below
    * - write queue, bucket macro
      - 4
      - a slot queues at most two writes, both in its second cycle, and two only when its insert leaves no read for the next first cycle, which then drains. At most 3 writes are therefore queued when a second cycle begins, and its prefetch read takes the macro only while at most 2 are queued, so the queue never holds more than 4
@@ -647,6 +661,14 @@ slot, so every slot drains at least one write and 8 entries are enough. The
 RTL asserts that no queue overflows. The slot-level performance model sees
 up to 12 writes queued when the queues are not bounded, and a queue of 6
 lets the port fall to 323 to 346 M cells/s.
+
+The link store needs an entry for each flow that waits in a calendar bucket
+behind which another flow was appended. With 64 backlogged flows in one bank
+nearly all flows wait in buckets, and 48 entries leave about 2% of the links
+to the rows (testbench runs ``onebank`` and ``workload``). Most of these are
+taken when the 64 flows are activated together and enter one bucket. A link
+that finds the store full costs a read and a write of the old tail's row, as
+in the `Access budget`_.
 
 The bucket macro's queue is smaller in the RTL than in the performance
 model. The model also queues prefetch write-backs there and needs 6 entries

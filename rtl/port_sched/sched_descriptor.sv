@@ -90,6 +90,9 @@ module sched_descriptor #(
   // Grants to a bank that may go ahead of a waiting read, weight command or enqueue
   localparam int PASS_LIMIT = 3;
 
+  // Old-tail links held in flops
+  localparam int LINK_DEPTH = 48;
+
   // Insert slots that an activation waits before it goes ahead of woken flows
   localparam int ACTIVATE_LIMIT = 4;
 
@@ -263,6 +266,17 @@ module sched_descriptor #(
     end
   end
 
+  // Links of old tails waiting for the tail's grant
+  logic [LINK_DEPTH-1:0]      link_valid;
+  logic [LINK_DEPTH-1:0][9:0] link_owner;
+  logic [LINK_DEPTH-1:0][9:0] link_next;
+  logic                       link_free;
+  logic                       store_modify;
+  logic                       grant_link_hit;
+  logic [9:0]                 grant_link;
+
+  assign link_free = link_valid != '1;
+
   // Bank arbitration, grant and old tail first, enqueue last
   logic [3:0][QW-1:0] queue_count;
   logic [3:0]         modify_on_bank;
@@ -296,6 +310,7 @@ module sched_descriptor #(
                         && !(activate_late && !activate_held)
                         && refills_open < 5'(REFILL_OPEN);
 
+  logic       tail_read;
   logic [1:0] tail_bank;
   logic [1:0] parked_bank;
   logic [1:0] cmd_bank;
@@ -312,6 +327,7 @@ module sched_descriptor #(
   logic       cmd_ready;
   logic       enq_ready;
 
+  assign tail_read   = tail_valid && !link_free;
   assign tail_bank   = bank_of(tail_flow);
   assign parked_bank = bank_of(parked_head);
   assign cmd_bank    = bank_of(cmd_pending_flow);
@@ -343,7 +359,7 @@ module sched_descriptor #(
   // neither decision lies on their address paths. A candidate on a held bank is never
   // granted, so its bank stays free.
   assign busy_grant  = cand_valid ? (4'(1) << grant_bank) & ~bank_owed : 4'd0;
-  assign busy_tail   = busy_grant | (tail_valid ? 4'(1) << tail_bank : 4'd0);
+  assign busy_tail   = busy_grant | (tail_read ? 4'(1) << tail_bank : 4'd0);
 
   logic       parked_modify;
   logic       enq_modify;
@@ -431,7 +447,7 @@ module sched_descriptor #(
       read_row[k]    = '0;
       if (grant_fire && grant_bank == 2'(k)) begin
         read_row[k] = cand_flow[9:2];
-      end else if (tail_valid && tail_bank == 2'(k)) begin
+      end else if (tail_read && tail_bank == 2'(k)) begin
         read_row[k] = tail_flow[9:2];
       end else if (parked_issue && parked_bank == 2'(k)) begin
         read_row[k] = parked_head[9:2];
@@ -473,12 +489,14 @@ module sched_descriptor #(
     if (!rst_n) begin
       grant_modify  <= 1'b0;
       tail_modify   <= 1'b0;
+      store_modify  <= 1'b0;
       parked_modify <= 1'b0;
       cmd_modify    <= 1'b0;
       enq_modify    <= 1'b0;
     end else begin
       grant_modify  <= grant_fire;
-      tail_modify   <= tail_valid;
+      tail_modify   <= tail_read;
+      store_modify  <= tail_valid && link_free;
       parked_modify <= parked_issue;
       cmd_modify    <= cmd_issue;
       enq_modify    <= enq_issue;
@@ -499,7 +517,7 @@ module sched_descriptor #(
   // Count the ops in their modify cycle per bank, and the in-flight entries per bank
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      bank_read[k] = (grant_fire && grant_bank == 2'(k)) || (tail_valid && tail_bank == 2'(k))
+      bank_read[k] = (grant_fire && grant_bank == 2'(k)) || (tail_read && tail_bank == 2'(k))
                      || (parked_issue && parked_bank == 2'(k)) || (cmd_issue && cmd_bank == 2'(k))
                      || (enq_issue && enq_bank == 2'(k));
     end
@@ -569,7 +587,7 @@ module sched_descriptor #(
   assign grant_flow   = grant_modify_flow;
   assign grant_slot   = grant_row.head;
   assign grant_refill = grant_row.count >= 16'd3;
-  assign link_flow    = grant_row.link;
+  assign link_flow    = grant_link_hit ? grant_link : grant_row.link;
 
   // Count granted refills not yet accepted on the refill lane
   // A grant is counted when its read shows the refill, one cycle after the grant decision,
@@ -590,6 +608,68 @@ module sched_descriptor #(
   always_comb begin
     tail_write_data      = tail_row;
     tail_write_data.link = tail_modify_link;
+  end
+
+  // Keep the link in a free entry instead, when one was free at the old tail's issue
+  // Links go to the row only while every entry is taken. An entry is freed by its owner's
+  // grant, which takes the link in place of the row's. A grant in the cycle of the store
+  // takes the link that is being stored, since the old tail can be granted right away.
+  logic                  store_take;
+  logic                  store_match;
+  logic [LINK_DEPTH-1:0] store_slot;
+  logic [LINK_DEPTH-1:0] link_match;
+  logic                  link_hit;
+  logic [9:0]            link_found;
+
+  assign store_take  = store_modify && tail_match == '0;
+  assign store_match = store_take && tail_modify_flow == cand_flow;
+
+  always_comb begin
+    store_slot = '0;
+    for (int i = LINK_DEPTH - 1; i >= 0; i--) begin
+      if (!link_valid[i]) begin
+        store_slot    = '0;
+        store_slot[i] = store_take;
+      end
+    end
+  end
+
+  always_comb begin
+    link_found = store_match ? tail_modify_link : 10'd0;
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      link_match[i] = link_valid[i] && link_owner[i] == cand_flow;
+      if (link_match[i]) begin
+        link_found = link_found | link_next[i];
+      end
+    end
+  end
+
+  assign link_hit = store_match || link_match != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid     <= '0;
+      grant_link_hit <= 1'b0;
+    end else begin
+      grant_link_hit <= link_hit;
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        if (grant_fire && (link_match[i] || (store_slot[i] && store_match))) begin
+          link_valid[i] <= 1'b0;
+        end else if (store_slot[i]) begin
+          link_valid[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      if (store_slot[i]) begin
+        link_owner[i] <= tail_modify_flow;
+        link_next[i]  <= tail_modify_link;
+      end
+    end
+    grant_link <= link_found;
   end
 
   // Parked read
@@ -1101,6 +1181,39 @@ module sched_descriptor #(
       assert (!enq_modify || enq_ahead == (enq_row.tag - enq_vstart < FORWARD_SPAN));
       for (int k = 0; k < 4; k++) begin
         assert (queue_count[k] <= QW'(QUEUE_DEPTH));
+      end
+    end
+  end
+
+  // Check that a stored link has a free entry and no other entry of its flow
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!store_take || link_valid != '1);
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        assert (!(store_take && link_valid[i] && link_owner[i] == tail_modify_flow));
+      end
+      assert ($countones(link_match) <= 1);
+      assert (!(store_match && link_match != '0));
+    end
+  end
+
+  // Follow every link written since the flow's last grant, and check that the grant
+  // returns it, whether it was kept in an entry or in the row
+  logic [1023:0]     follow_valid;
+  logic [9:0]        follow_link [1024];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      follow_valid <= '0;
+    end else begin
+      if (grant_modify) begin
+        assert (!(reset_seen && follow_valid[grant_modify_flow])
+                || link_flow == follow_link[grant_modify_flow]);
+        follow_valid[grant_modify_flow] <= 1'b0;
+      end
+      if (store_take || tail_write) begin
+        follow_valid[tail_modify_flow] <= 1'b1;
+        follow_link[tail_modify_flow]  <= tail_modify_link;
       end
     end
   end
