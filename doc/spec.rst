@@ -521,10 +521,14 @@ bank are held until the request has been issued. The held request goes
 ahead of the other tag reads, commands and enqueues of its bank and may use
 the grant's load mark. At most four grants to its bank therefore go ahead of
 a request that stays ready: the three counted ones and one in the cycle in
-which it became ready.
+which it became ready. An enqueue is held for after one counted grant
+instead of three while every in-flight entry of the partition, at least two,
+belongs to its bank. That is the case when all active flows of the port are
+in one bank (see `All flows in one descriptor bank`_), and at most two
+grants then go ahead of the enqueue.
 
-Once grants to the bank are held, the bank is read only by old tails, in
-the second cycle of a slot, and by held requests, which are issued in the
+Once grants to the bank are held, the bank is read only by old tails whose
+links find the link store full, in the second cycle of a slot, and by held requests, which are issued in the
 order tag read, command, enqueue. The bank's in-flight entries are released
 within 12 cycles, and a write drains in every cycle without a read, so the
 load falls to the grant mark within 16 cycles. Each old-tail read to the
@@ -558,8 +562,8 @@ its test list.
      - the commands ahead of it in the command FIFO (at most three) and its own, each 8 core cycles plus the command's wait at its bank, and the two crossings of the APB FIFOs
      - 88 core cycles (110 ns) for a read after a ``FLOW_SEL`` and ``FLOW_WINV`` write, with 64 backlogged flows of one port in one bank
    * - enqueues of a one-bank port while they wait
-     - at least one for every four grants
-     - 58 M enqueues/s at 185 to 187 M cells/s
+     - at least one for every two grants
+     - 168 to 171 M enqueues/s at 201 to 203 M cells/s (testbench run ``onebank``, seed 1)
    * - activation, from the enqueue's issue to the flow's insert
      - four insert slots taken by reinsertions or woken flows, then one grant is given up and the insert takes the slot that this leaves free, within the 12-cycle in-flight time
      - 20 cycles (port 7's idle probe in the testbench run ``order`` with seed 6)
@@ -571,27 +575,53 @@ All flows in one descriptor bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When every active flow of a port falls into one descriptor bank, that bank
-alone offers two accesses per slot to all the traffic. Enqueues have the
-lowest priority, so they lose to departures, but at most four grants to the
-bank go ahead of a waiting enqueue (see `Waits at a descriptor bank`_). A
-one-bank port therefore takes at least one enqueue for every four grants
-while enqueues wait, and its lane's other port keeps going. While the flows
-hold a long backlog, departures take most of the bank and the backlog runs
-down. The flows then run down to one or two cells, they gather in few
-buckets and the old-tail accesses disappear. About four accesses per
-departure remain (grant read, departure write, enqueue read and write), and
-the port reaches about one departure every two slots, 200 M cells/s, with
-enqueues at the same rate. The performance model, which has no grant hold,
-gives 268 M cells/s with write merging and 203 M cells/s without it, and
-the partition's unit bench (``tests/unit/port_sched/run.sh``, seeds 1 to 3)
-measured 211 to 215 M cells/s with 32 flows in bank 0. With 64 flows in
-bank 0 that each held 60 cells, and enqueues offered continuously, a run of
-the unit bench outside its test list measured 185 to 187 M cells/s and
-58 M enqueues/s, one enqueue per 3.2 grants, while the backlog lasted.
-The testbench run ``onebank`` uses 64 backlogged flows of one port, all in
+alone offers two accesses per slot to all the traffic. The old tails' links
+wait in the link store (see `Flow state`_), so a departure costs about four
+accesses at the bank: the grant read, the departure write, and the read and
+write of one enqueue. The port therefore reaches about one departure every
+two slots, 200 M cells/s, with enqueues at nearly the same rate. Enqueues
+have the lowest priority, so they lose to departures, but while all
+in-flight entries are in their bank at most two grants go ahead of a waiting
+enqueue (see `Waits at a descriptor bank`_). A one-bank port therefore takes
+at least one enqueue for every two grants. Because the lane alternates
+between its ports, the lane's other port takes enqueues at about the same
+rate.
+
+The performance model, which has neither the grant hold nor the link store,
+gives 268 M cells/s with write merging and 203 M cells/s without it. The
+partition's unit bench (``tests/unit/port_sched/run.sh``, seeds 1 to 3)
+measured 208 to 209 M cells/s with 32 flows in bank 0 and enqueues offered
+continuously.
+
+The testbench run ``onebank`` uses 64 backlogged flows on every port, all in
 descriptor bank 0, equal weights, R = 160 and enqueues offered
 continuously, and requires at least 180 M cells/s over its measurement
-window.
+window. Its second part keeps 64 backlogged flows of port 0 in bank 0 while
+port 1 has flows in every bank, and requires at least 150 M cells/s from
+port 1. With its default seed the run measured the following. Port 1
+departs faster than it takes enqueues only while it sends the cells that
+were queued before the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - case
+     - port
+     - M cells/s
+     - M enqueues/s
+   * - all flows of every port in bank 0
+     - 0 to 7
+     - 200.6 to 202.8
+     - 168.1 to 170.2
+   * - second part, 64 flows of port 0 in bank 0
+     - 0
+     - 201.9
+     - 171.1
+   * - second part, the other port of lane 0
+     - 1
+     - 292.3
+     - 170.7
 
 One flow per calendar bucket is the case that prefetching serves. Because
 the select runs two buckets ahead, a bucket change costs no slot, and the

@@ -90,6 +90,11 @@ module sched_descriptor #(
   // Grants to a bank that may go ahead of a waiting read, weight command or enqueue
   localparam int PASS_LIMIT = 3;
 
+  // Grants that may go ahead of a waiting enqueue while the in-flight entries, at least
+  // CROWD_MARK of them, all belong to its bank
+  localparam int CROWD_PASS_LIMIT = 1;
+  localparam int CROWD_MARK       = 2;
+
   // Old-tail links held in flops
   localparam int LINK_DEPTH = 48;
 
@@ -340,16 +345,24 @@ module sched_descriptor #(
   // that arrives in the grant's cycle normally takes the bank in the next. A held request
   // goes ahead of the other requests to its bank and is issued at the grant mark, like the
   // grant that it replaces, which keeps the write queue bound.
+  //
+  // An enqueue is held for sooner when every in-flight entry is in its bank. All active
+  // flows of the port are then in that bank, and with three grants per enqueue the port
+  // would stall the lane's other port at about a third of its departure rate.
   logic [1:0] parked_passes;
   logic [1:0] cmd_passes;
   logic [1:0] enq_passes;
   logic       parked_passed;
   logic       cmd_passed;
   logic       enq_passed;
+  logic       enq_crowded;
 
+  assign enq_crowded   = table_in_bank[enq_bank] == 4'(table_count)
+                         && table_count >= (TW+1)'(CROWD_MARK);
   assign parked_passed = parked_passes == 2'(PASS_LIMIT);
   assign cmd_passed    = cmd_passes == 2'(PASS_LIMIT);
-  assign enq_passed    = enq_passes == 2'(PASS_LIMIT);
+  assign enq_passed    = enq_passes == 2'(PASS_LIMIT)
+                         || (enq_crowded && enq_passes >= 2'(CROWD_PASS_LIMIT));
   assign bank_owed     = (parked_passed ? 4'(1) << parked_bank : 4'd0)
                          | (cmd_passed ? 4'(1) << cmd_bank : 4'd0)
                          | (enq_passed ? 4'(1) << enq_bank : 4'd0);
