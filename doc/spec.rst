@@ -521,11 +521,11 @@ bank are held until the request has been issued. The held request goes
 ahead of the other tag reads, commands and enqueues of its bank and may use
 the grant's load mark. At most four grants to its bank therefore go ahead of
 a request that stays ready: the three counted ones and one in the cycle in
-which it became ready. An enqueue is held for after one counted grant
-instead of three while every in-flight entry of the partition, at least two,
-belongs to its bank. That is the case when all active flows of the port are
-in one bank (see `All flows in one descriptor bank`_), and at most two
-grants then go ahead of the enqueue.
+which it became ready. For an enqueue, grants are held after one counted
+grant instead of three while every in-flight entry of the partition, at
+least two, belongs to its bank. That is the case when all active flows of
+the port are in one bank (see `All flows in one descriptor bank`_), and at
+most two grants then go ahead of the enqueue.
 
 Once grants to the bank are held, the bank is read only by old tails whose
 links find the link store full, in the second cycle of a slot, and by held requests, which are issued in the
@@ -583,9 +583,9 @@ two slots, 200 M cells/s, with enqueues at nearly the same rate. Enqueues
 have the lowest priority, so they lose to departures, but while all
 in-flight entries are in their bank at most two grants go ahead of a waiting
 enqueue (see `Waits at a descriptor bank`_). A one-bank port therefore takes
-at least one enqueue for every two grants. Because the lane alternates
-between its ports, the lane's other port takes enqueues at about the same
-rate.
+at least one enqueue for every two grants while enqueues wait. Because the
+lane alternates between its ports, its other port takes enqueues at about
+the same rate.
 
 The performance model, which has neither the grant hold nor the link store,
 gives 268 M cells/s with write merging and 203 M cells/s without it. The
