@@ -280,7 +280,17 @@ module sched_descriptor #(
   logic                       grant_link_hit;
   logic [9:0]                 grant_link;
 
-  assign link_free = link_valid != '1;
+  // Register the room for a store a cycle ahead, off the bank arbitration
+  // An old tail is issued only in a second cycle and stored in the next cycle, and a
+  // first cycle stores at most one link, so two free entries seen in the first cycle
+  // leave one for the store.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_free <= 1'b1;
+    end else begin
+      link_free <= $countones(~link_valid) >= 2;
+    end
+  end
 
   // Bank arbitration, grant and old tail first, enqueue last
   logic [3:0][QW-1:0] queue_count;
