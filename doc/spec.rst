@@ -93,10 +93,11 @@ When a flow is appended behind the tail of a calendar bucket, the old tail's
 link is normally not written into its row. It is kept in the link store, 48
 entries of flow and link in flops, until the old tail is granted. The grant
 takes the link from the store instead of the row and frees the entry, and a
-grant in the cycle in which the link is stored takes it as well. Only while
-all 48 entries are taken is the link written into the row, by a read and a
-write of the old tail's row. The link field of a row is therefore current
-only for a flow whose link found the store full.
+grant in the cycle in which the link is stored takes it as well. The store
+counts as full when fewer than two entries were free in the cycle before the
+old tail arrives, which lets the decision be registered. A link that finds
+the store full is written into the row, by a read and a write of the old
+tail's row, so the link field of a row is current only for such a flow.
 
 The state of the two head-cell slots of every flow is kept in flops, so
 that a refill report never needs a bank access. Each flow has four bits:
