@@ -529,10 +529,11 @@ the port are in one bank (see `All flows in one descriptor bank`_), and at
 most two grants then go ahead of the enqueue.
 
 Once grants to the bank are held, the bank is read only by old tails whose
-links find the link store full, in the second cycle of a slot, and by held requests, which are issued in the
-order tag read, command, enqueue. The bank's in-flight entries are released
-within 12 cycles, and a write drains in every cycle without a read, so the
-load falls to the grant mark within 16 cycles. Each old-tail read to the
+links find the link store full, in the second cycle of a slot, and by held
+requests, which are issued in the order tag read, command, enqueue. The
+bank's in-flight entries are released within 12 cycles, and a write drains
+in every cycle without a read, so the load falls to the grant mark within
+16 cycles. Each old-tail read to the
 bank in that time adds one slot. While grants to the bank are held, a new
 old tail in that bank can come only from its flows already in flight or
 held, so these reads end after one for each calendar bucket whose tail flow
@@ -696,10 +697,10 @@ lets the port fall to 323 to 346 M cells/s.
 The link store needs an entry for each flow that waits in a calendar bucket
 behind which another flow was appended. With 64 backlogged flows in one bank
 nearly all flows wait in buckets, and 48 entries leave about 2% of the links
-to the rows (testbench runs ``onebank`` and ``workload``). Most of these are
-taken when the 64 flows are activated together and enter one bucket. A link
-that finds the store full costs a read and a write of the old tail's row, as
-in the `Access budget`_.
+to the rows (testbench runs ``onebank`` and ``workload``). Most of those go
+to the rows when the 64 flows are activated together and enter one bucket.
+A link that finds the store full costs a read and a write of the old tail's
+row, as in the `Access budget`_.
 
 The bucket macro's queue is smaller in the RTL than in the performance
 model. The model also queues prefetch write-backs there and needs 6 entries
