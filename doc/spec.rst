@@ -89,6 +89,16 @@ The init sweep writes F = 0, winv = 0x100, count = 0, link = 0 and head = 0
 into every row. A flow can hold at most 65,535 cells, and the buffer manager
 must not enqueue more to one flow.
 
+When a flow is appended behind the tail of a calendar bucket, the old tail's
+link is normally not written into its row. It is kept in the link store, 48
+entries of flow and link in flops, until the old tail is granted. The grant
+takes the link from the store instead of the row and frees the entry, and a
+grant in the cycle in which the link is stored takes it as well. The store
+counts as full when fewer than two entries were free in the cycle before the
+old tail arrives, which lets the decision be registered. A link that finds
+the store full is written into the row, by a read and a write of the old
+tail's row, so the link field of a row is current only for such a flow.
+
 The state of the two head-cell slots of every flow is kept in flops, so
 that a refill report never needs a bank access. Each flow has four bits:
 a pending-refill mark per slot (a refill was asked for that slot and has
@@ -417,7 +427,7 @@ one enqueue per departure and every departure parking its flow.
      - per slot
      - use at 390.625 M departures/s
    * - descriptor banks, 4 x 256x64
-     - grant read, departure write, parked-flow read, old-tail read and write, enqueue read and write: 7
+     - grant read, departure write, parked-flow read, old-tail read and write while the link store is full, enqueue read and write: 7
      - 8
      - 2,734 of 3,200 M accesses/s, 85.4%
    * - bucket macro, 256x32
@@ -429,7 +439,9 @@ one enqueue per departure and every departure parking its flow.
      - 2
      - 781 of 800 M accesses/s, 97.7%
 
-Without parked flows the descriptor banks need six accesses, 73.2%. An
+Without parked flows the descriptor banks need six accesses, 73.2%. An old
+tail whose link finds a free entry in the link store (see `Flow state`_)
+needs no access, which leaves five, or four without parked flows. An
 insert that joins the prefetch read of its bucket (see Prefetch) needs no
 bucket access of its own, and an insert into a bucket whose row is still
 queued needs only the write. Reads
@@ -510,13 +522,18 @@ bank are held until the request has been issued. The held request goes
 ahead of the other tag reads, commands and enqueues of its bank and may use
 the grant's load mark. At most four grants to its bank therefore go ahead of
 a request that stays ready: the three counted ones and one in the cycle in
-which it became ready.
+which it became ready. For an enqueue, grants are held after one counted
+grant instead of three while every in-flight entry of the partition, at
+least two, belongs to its bank. That is the case when all active flows of
+the port are in one bank (see `All flows in one descriptor bank`_), and at
+most two grants then go ahead of the enqueue.
 
-Once grants to the bank are held, the bank is read only by old tails, in
-the second cycle of a slot, and by held requests, which are issued in the
-order tag read, command, enqueue. The bank's in-flight entries are released
-within 12 cycles, and a write drains in every cycle without a read, so the
-load falls to the grant mark within 16 cycles. Each old-tail read to the
+Once grants to the bank are held, the bank is read only by old tails whose
+links find the link store full, in the second cycle of a slot, and by held
+requests, which are issued in the order tag read, command, enqueue. The
+bank's in-flight entries are released within 12 cycles, and a write drains
+in every cycle without a read, so the load falls to the grant mark within
+16 cycles. Each old-tail read to the
 bank in that time adds one slot. While grants to the bank are held, a new
 old tail in that bank can come only from its flows already in flight or
 held, so these reads end after one for each calendar bucket whose tail flow
@@ -547,8 +564,8 @@ its test list.
      - the commands ahead of it in the command FIFO (at most three) and its own, each 8 core cycles plus the command's wait at its bank, and the two crossings of the APB FIFOs
      - 88 core cycles (110 ns) for a read after a ``FLOW_SEL`` and ``FLOW_WINV`` write, with 64 backlogged flows of one port in one bank
    * - enqueues of a one-bank port while they wait
-     - at least one for every four grants
-     - 58 M enqueues/s at 185 to 187 M cells/s
+     - at least one for every two grants
+     - 168 to 171 M enqueues/s at 201 to 203 M cells/s (testbench run ``onebank``, seed 1)
    * - activation, from the enqueue's issue to the flow's insert
      - four insert slots taken by reinsertions or woken flows, then one grant is given up and the insert takes the slot that this leaves free, within the 12-cycle in-flight time
      - 20 cycles (port 7's idle probe in the testbench run ``order`` with seed 6)
@@ -560,27 +577,53 @@ All flows in one descriptor bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When every active flow of a port falls into one descriptor bank, that bank
-alone offers two accesses per slot to all the traffic. Enqueues have the
-lowest priority, so they lose to departures, but at most four grants to the
-bank go ahead of a waiting enqueue (see `Waits at a descriptor bank`_). A
-one-bank port therefore takes at least one enqueue for every four grants
-while enqueues wait, and its lane's other port keeps going. While the flows
-hold a long backlog, departures take most of the bank and the backlog runs
-down. The flows then run down to one or two cells, they gather in few
-buckets and the old-tail accesses disappear. About four accesses per
-departure remain (grant read, departure write, enqueue read and write), and
-the port reaches about one departure every two slots, 200 M cells/s, with
-enqueues at the same rate. The performance model, which has no grant hold,
-gives 268 M cells/s with write merging and 203 M cells/s without it, and
-the partition's unit bench (``tests/unit/port_sched/run.sh``, seeds 1 to 3)
-measured 211 to 215 M cells/s with 32 flows in bank 0. With 64 flows in
-bank 0 that each held 60 cells, and enqueues offered continuously, a run of
-the unit bench outside its test list measured 185 to 187 M cells/s and
-58 M enqueues/s, one enqueue per 3.2 grants, while the backlog lasted.
-The testbench run ``onebank`` uses 64 backlogged flows of one port, all in
+alone offers two accesses per slot to all the traffic. The old tails' links
+wait in the link store (see `Flow state`_), so a departure costs about four
+accesses at the bank: the grant read, the departure write, and the read and
+write of one enqueue. The port therefore reaches about one departure every
+two slots, 200 M cells/s, with enqueues at nearly the same rate. Enqueues
+have the lowest priority, so they lose to departures, but while all
+in-flight entries are in their bank at most two grants go ahead of a waiting
+enqueue (see `Waits at a descriptor bank`_). A one-bank port therefore takes
+at least one enqueue for every two grants while enqueues wait. Because the
+lane alternates between its ports, its other port takes enqueues at about
+the same rate.
+
+The performance model, which has neither the grant hold nor the link store,
+gives 268 M cells/s with write merging and 203 M cells/s without it. The
+partition's unit bench (``tests/unit/port_sched/run.sh``, seeds 1 to 3)
+measured 208 to 209 M cells/s with 32 flows in bank 0 and enqueues offered
+continuously.
+
+The testbench run ``onebank`` uses 64 backlogged flows on every port, all in
 descriptor bank 0, equal weights, R = 160 and enqueues offered
 continuously, and requires at least 180 M cells/s over its measurement
-window.
+window. Its second part keeps 64 backlogged flows of port 0 in bank 0 while
+port 1 has flows in every bank, and requires at least 150 M cells/s from
+port 1. With its default seed the run measured the following. Port 1
+departs faster than it takes enqueues only while it sends the cells that
+were queued before the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - case
+     - port
+     - M cells/s
+     - M enqueues/s
+   * - all flows of every port in bank 0
+     - 0 to 7
+     - 200.6 to 202.8
+     - 168.1 to 170.2
+   * - second part, 64 flows of port 0 in bank 0
+     - 0
+     - 201.9
+     - 171.1
+   * - second part, the other port of lane 0
+     - 1
+     - 292.3
+     - 170.7
 
 One flow per calendar bucket is the case that prefetching serves. Because
 the select runs two buckets ahead, a bucket change costs no slot, and the
@@ -614,6 +657,9 @@ Queues and FIFOs
    * - write queue, per descriptor bank
      - 8 rows
      - see below
+   * - link store, per partition
+     - 48 x 20
+     - old-tail links waiting for the tail's grant, see below
    * - write queue, bucket macro
      - 4
      - a slot queues at most two writes, both in its second cycle, and two only when its insert leaves no read for the next first cycle, which then drains. At most 3 writes are therefore queued when a second cycle begins, and its prefetch read takes the macro only while at most 2 are queued, so the queue never holds more than 4
@@ -647,6 +693,14 @@ slot, so every slot drains at least one write and 8 entries are enough. The
 RTL asserts that no queue overflows. The slot-level performance model sees
 up to 12 writes queued when the queues are not bounded, and a queue of 6
 lets the port fall to 323 to 346 M cells/s.
+
+The link store needs an entry for each flow that waits in a calendar bucket
+behind which another flow was appended. With 64 backlogged flows in one bank
+nearly all flows wait in buckets, and 48 entries leave about 2% of the links
+to the rows (testbench runs ``onebank`` and ``workload``). Most of those go
+to the rows when the 64 flows are activated together and enter one bucket.
+A link that finds the store full costs a read and a write of the old tail's
+row, as in the `Access budget`_.
 
 The bucket macro's queue is smaller in the RTL than in the performance
 model. The model also queues prefetch write-backs there and needs 6 entries
