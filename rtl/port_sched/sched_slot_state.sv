@@ -47,6 +47,12 @@ module sched_slot_state (
   logic [4:0]         pick_group;
   logic [31:0]        pick_bit;
 
+  // Decode the refilled flow, so that each flow tests its own parked bit and mark
+  // rather than a 1,024-way read of them
+  logic [1023:0] refill_hit;
+
+  assign refill_hit = refill_write ? 1024'(1) << refill_flow : '0;
+
   // Write the addressed slot and flow, the grant last since it never meets a refill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,9 +62,11 @@ module sched_slot_state (
     end else begin
       if (refill_write) begin
         pending[{refill_flow, refill_slot}] <= 1'b0;
-        if (parked[refill_flow] && refill_slot == mark[refill_flow]) begin
-          parked[refill_flow] <= 1'b0;
-          mark[refill_flow]   <= wake_mark;
+      end
+      for (int f = 0; f < 1024; f++) begin
+        if (refill_hit[f] && parked[f] && refill_slot == mark[f]) begin
+          parked[f] <= 1'b0;
+          mark[f]   <= wake_mark;
         end
       end
       if (grant_write) begin
