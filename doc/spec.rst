@@ -1159,9 +1159,10 @@ floorplan-suwannee_tm``, partition run 10 and top run 6):
 
 The RTL of commit a806d6b, which mends four faults found after the freeze,
 synthesizes to 68,549 logic cells (12,908.5 um2 with macros, partition run
-17), and that of commit ccd061d to 67,221 (12,745.1 um2, partition run 18).
-Both keep the outline above and fill its core to about 55% at the floorplan
-(55.3% with the scan allowance at a806d6b).
+17). That of commit 2cf3fdd, which adds the link store and the slot state's
+per-flow decode, synthesizes to 76,544 logic cells and 11,640 flops
+(13,756.3 um2 with macros, partition run 20). It keeps the outline above
+and fills its core to 58.9% at the floorplan, with the scan allowance.
 
 The partition outline is 50.544 um taller than wide rather than 49.47 um,
 because its width is rounded to the site grid and its height to whole rows.

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/${design}_settings.tcl
 # Targets by level, from the floorplan, layer and scan plans
 set targets {
   port_sched {
-    utilization 0.55
+    utilization 0.59
     signal_layers M2-M5
     supply_top M5
     macros {*u_desc0* MY *u_desc1* MY *u_desc2* R0 *u_desc3* R0 *u_bucket* MY}
