@@ -499,10 +499,32 @@ after detailed routing from extraction. Area is cells and macros.
      - port_sched
      - ccd061d (descriptor lookup path restructured)
      - global-route stage
-     - -3.96 ps (global-route stage, after repair)
-     - -0.06 ns
+     - -242.50 ps on its global routes; -3.96 ps on the placement estimate after repair
+     - -173.20 ns (global routes)
      - not read
      - not measured
      - not routed
      - 14,008 um2 design area at the clock-tree stage
      - port_sched-run18.rst
+   * - 19
+     - port_sched
+     - 7615ba7 (as run 18), bucket macro on the west edge, 40 ps setup margin at placement (commit c882659)
+     - GDS, views; sign-off's physical groups
+     - +5.15 ps (final report, SS)
+     - 0.00 ns
+     - +7.41 ps (final report)
+     - 0 tracks
+     - routed ECO 0 router violations after iteration 4
+     - 12,786 um2 after synthesis
+     - port_sched-run19.rst
+   * - 17
+     - suwannee_tm
+     - 2cf3fdd's top RTL at commit c882659, early views of partition run 19's clock-tree stage
+     - route stage to fill
+     - -30.35 ps (placement); -97.20 ps on the route stage's global route
+     - -3.38 ns (route stage's global route)
+     - -94.94 ps (functional mode) after hold repair with 4,972 buffers; -51.63 ps on the global route
+     - 0 tracks
+     - not routed
+     - 247,341 um2 design area at placement
+     - suwannee_tm-run17.rst

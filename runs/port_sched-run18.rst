@@ -31,15 +31,19 @@ threads, beside run 17's routed ECO and sign-off.
    * - SRAM clocks from the flop mean (clock-tree stage)
      - -26.1 to -44.8 ps
      - -29.7 to -39.6 ps
-   * - setup at the global-route stage, before and after repair
+   * - setup at the global-route stage, on the global routes and on the
+       placement estimate after repair
      - -154.76 ps, -41.90 ps (TNS -2.10 ns)
-     - -242.50 ps, -3.96 ps (TNS -63.6 ps)
+     - -242.50 ps (TNS -173.2 ns), -3.96 ps (TNS -63.6 ps)
    * - design area at the clock-tree stage
      - 14,262 um2, 57%
      - 14,008 um2, 56%
 
-The placement and the clock-tree stage now close, where run 17 carried
-about 40 ps into the route, and the global-route stage ends 38 ps better.
+The placement and the clock-tree stage now close on the placement
+estimate, where run 17 carried about 40 ps into the route. The
+global-route stage's repair is timed on that estimate too, and on the
+global routes run 18 reads 88 ps worse than run 17. Partition run 19
+finds the cause in the floorplan.
 In run 17 setup went from -41.90 ps after the global-route stage to
 -142.70 ps on the extracted route, and the threshold-voltage swaps took it
 back to -75.99 ps, so run 18 is not yet shown to close after the detailed
