@@ -509,7 +509,7 @@ after detailed routing from extraction. Area is cells and macros.
    * - 19
      - port_sched
      - 7615ba7 (as run 18), bucket macro on the west edge, 40 ps setup margin at placement (commit c882659)
-     - GDS, views; sign-off's physical groups
+     - GDS, views; sign-off's physical groups pass
      - +5.15 ps (final report, SS)
      - 0.00 ns
      - +7.41 ps (final report)

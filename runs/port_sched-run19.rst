@@ -88,6 +88,36 @@ The last setup endpoint after the swaps is a wake mark in the slot state
 the testbench run ``onebank``, so run 19 is not a sign-off candidate; the
 RTL of commit 2cf3fdd is laid out in run 20 with this floorplan.
 
+Sign-off's physical groups
+--------------------------
+
+``signoff run signoff/port_sched.toml --only`` with every group but bench,
+coverage, mutants, gatesim and record, on 4 jobs in the run's checkout
+(2,384 s). Every group passes on its items; crossings and slack fail only
+because their pending rows (written for run 17) no longer find a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 19
+   * - setup, SS
+     - -75.725 ps
+     - +5.150 ps
+   * - hold, FF
+     - +4.506 ps
+     - +7.406 ps
+   * - utilization, wire length
+     - 58.4%
+     - 57.6%, 509.0 mm
+   * - IR drop, power
+     - 0.82%, 36.81 mW
+     - 0.84% (5.90 mV), 36.05 mW
+   * - DRC, LVS, routing, reset crossings
+     - clean; crossings refused
+     - clean; crossings pass
+
 .. image:: port_sched_run19_place.png
 
 The placed partition (``place.png`` of the placement stage): the bucket
