@@ -1052,7 +1052,11 @@ changes with equal increments, and resets that reached the two-clock FIFOs
 between clock edges. Commit ccd061d restructures the descriptor lookup
 path that partition run 17 missed by 75.7 ps, and commit 88b7a23 the
 clocked reset that run 17's crossing check refused; neither changes the
-bench's results. The die outline derived from the frozen RTL is in
+bench's results. Commit 2cf3fdd adds the link store, because the testbench
+run ``onebank`` showed a one-bank port stalling its lane's other port, and
+decodes the refilled flow per flow in the slot state, because that mark
+path ended partition run 19's setup repair; the second changes no bench
+result. The die outline derived from the frozen RTL is in
 Floorplan, below.
 
 Floorplan
