@@ -22,60 +22,62 @@ notes in `doc/integration.rst` and the design review table in
 ## Status
 
 The RTL was frozen at commit 3eb8c54 (with 6a1db35, which starts the
-partition's simulation assertions after reset) and changed at commit
-a806d6b to mend four faults seen at the pins: refill answers for parked
-flows sent one per cycle overflowed the parked-ready queue, tag reads,
-weight commands, enqueues and activations could wait without bound at a
-busy descriptor bank, a bucket change cost slots when every increment was
-equal, and resets that asserted between clock edges reached the two-clock
-FIFOs through logic. The specification derives the die outline from the
-frozen RTL: partition 137.376 x 187.920 um, die 816.480 x 408.240 um
-(die_area_um2 333,319.8), fixed in the floorplan settings. The new RTL
-adds 7.7% of logic cells to the partition in synthesis (68,549 against
-63,664, cell area 12,908 against 12,327 um2) inside the same outline.
-Neither level is signed off on the new RTL.
+partition's simulation assertions after reset) and changed after it to mend
+faults seen at the pins: refill answers for parked flows sent one per cycle
+overflowed the parked-ready queue, tag reads, weight commands, enqueues and
+activations could wait without bound at a busy descriptor bank, a bucket
+change cost slots when every increment was equal, resets that asserted
+between clock edges reached the two-clock FIFOs through logic (commit
+a806d6b, with 88b7a23), and a one-bank port took only one enqueue per 3.2
+grants, which stalled its lane's other port (commit 2cf3fdd, the link
+store). Commits ccd061d and 2cf3fdd also restructure two paths that layout
+runs missed, with the same bench results cycle for cycle. The
+specification derives the die outline from the frozen RTL: partition
+137.376 x 187.920 um, die 816.480 x 408.240 um (die_area_um2 333,319.8),
+fixed in the floorplan settings. The partition RTL of 2cf3fdd has 76,544
+logic cells and 11,640 flops in synthesis (frozen RTL: 63,664 and 10,884)
+and fills 58.9% of the same core at the floorplan.
 
-- Partition: run 17 (`runs/port_sched-run17.rst`) lays out the RTL of
-  commit a806d6b to GDS and timing views: routed clean, hold +4.51 ps, but
-  setup -75.72 ps at SS (TNS -20.33 ns) at the descriptor banks'
-  write-queue lookup registers, where synthesis had built the enqueue's
-  forward-window subtract as a ripple of MAJ cells. Commit ccd061d
-  restructures that path with the same bench results cycle for cycle
-  (logic-only slack at SS 33.7 ps against 12.0 ps); partition run 18
-  (`runs/port_sched-run18.rst`) takes it to the global-route stage, where
-  setup reads -3.96 ps after repair against run 17's -41.90 ps. Run 17's
-  sign-off (SIGNOFF FAIL, 21 groups passing) also failed its reset
-  crossing, which commit 88b7a23 mends in the reset synchronizer; routing,
-  DRC, LVS, IR drop (0.82%) and power (36.81 mW) pass.
-  Run 16 (`runs/port_sched-run16.rst`), of the frozen RTL, was **SIGNOFF
-  PASS** (setup +5.226 ps at SS, hold +4.485 ps, sign-off at commit
-  0e2a827).
-- Top: no top layout of the new RTL exists. Top run 16
-  (`runs/suwannee_tm-run16.rst`, frozen RTL, early partition views) is
-  the first top whose global route has no overflow, with the channel
-  between the east partition rows blocked in global placement; setup reads
-  -113.25 ps and hold -84.16 ps on the global-route parasitics, and its
-  detailed route was killed for memory in its first pass. The last top
-  sign-off run is run 11's (`runs/suwannee_tm-run11.rst`, SIGNOFF OPEN, 21
-  groups passing). Each top run's record is in `runs/`, and
-  `runs/index.rst` lists every run.
-- Function on the new RTL: 12 of the 13 bench runs pass
-  (`tb/run.sh`); `onebank` fails, and sign-off's coverage and mutant
-  checks cannot run (see the open items below).
+- Partition: run 20 (`runs/port_sched-run20.rst`) lays out the RTL of
+  commit 2cf3fdd to GDS and timing views with the bucket macro moved from
+  the spine to the west edge. In the spine it made every east-west route
+  along its height go round it, so global routes were 2.3 times the
+  placement estimate and setup read -236 ps on them where the estimate read
+  -4 ps (run 19, `runs/port_sched-run19.rst`). Run 20 routes clean with
+  setup +5.91 ps and hold +5.80 ps in the flow's final report.
+  SIGNOFF_RESULT_PARTITION
+  Run 19 (RTL 7615ba7, same floorplan) passed every physical group of
+  sign-off (setup +5.150 ps at SS, hold +7.406 ps at FF).
+- Top: no routed top of the new RTL exists. Top run 17
+  (`runs/suwannee_tm-run17.rst`, current top RTL, early views of partition
+  run 19) reaches fill with 0 tracks of global-route overflow, setup
+  -97.20 ps and hold -51.63 ps on the global routes; the setup misses are
+  lane 0's DRAM request outputs, 400 um from their registers in the center
+  column, and the refill lanes' registers, and the functional hold repair
+  stops at -94.94 ps at the refill lanes' response registers, which sit on
+  late branches of the tree. Its detailed route was not started. The last
+  top sign-off run is run 11's (`runs/suwannee_tm-run11.rst`, SIGNOFF
+  OPEN, 21 groups passing). `runs/index.rst` lists every run.
+- Function on the RTL of 2cf3fdd: the 13 bench runs pass (`tb/run.sh`),
+  `onebank` at 200.6 M cells/s for a one-bank port and 292.3 M cells/s for
+  its lane's other port; coverage of the top 100% of lines and 99.83% of
+  branches, of the partition 100% and 100% by its own bench. The idle
+  probe of `order` passes with seed 1 (23 departures against 24) and fails
+  with five of seven other seeds (see the open items below).
 
 Each figure below names the run that made it. The function figures come
-from sign-off's function checks at commit a806d6b, and CI dry runs at
-ccd061d, 570e95f and 7615ba7 gave the same. Partition run 17 and its sign-off ran at
-a806d6b in a separate checkout, run 18 at ccd061d, and top run 16 at
-a928dcd with the frozen RTL; the figures of earlier runs are as their
-records say. The figures of this README come from the records committed
-with it; the scripts stand at the commit of this README.
+from sign-off's function checks on the RTL of commit 2cf3fdd, run in this
+checkout. Partition runs 19 and 20 ran at commits c882659 and 2cf3fdd in
+separate checkouts, and run 20's sign-off in this checkout with run 20's
+build folder; top run 17 ran at c882659 and top run 16 at a928dcd with the
+frozen RTL. The figures of earlier runs are as their records say, and the
+scripts stand at the commit of this README.
 
 | target | required | measured | run |
 |---|---|---|---|
-| departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s with random lengths and 390.625 M cells/s with 128-byte cells | signoff bench at a806d6b |
-| bench runs | all pass | 23 of 24 items (12 runs): `onebank` fails, the lane's other port departing 97.3 M cells/s against 150 while a one-bank port holds a deep backlog; `resetedge`, outside sign-off's bench, passes | signoff bench at a806d6b; `tb/run.sh` |
-| line and branch coverage, partition RTL | 90% each | not measured on the new RTL, since `onebank` fails (frozen RTL: 100% of 897 lines, 100% of 319 branches at bf86dea) | signoff coverage at a806d6b |
+| departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s with random lengths and 390.625 M cells/s with 128-byte cells | signoff bench at 2cf3fdd |
+| bench runs | all pass | 24 of 24 items (12 runs) for the top, 17 of 17 for the partition with `fastrefill`; `onebank`: one-bank port 200.65 M cells/s, its lane's other port 292.27 M cells/s; `resetedge`, outside sign-off's bench, passes | signoff bench at 2cf3fdd; `tb/run.sh` |
+| line and branch coverage | 90% each | partition 100% of 1,061 lines and 100% of 394 branches by its own bench; top 100% of 1,583 lines, 99.83% of 586 branches (not `rtl/top/register_block.sv:121`, else) | signoff coverage at 2cf3fdd |
 | mutants caught, partition RTL | 85% of all, 70% in control logic | not drawn on the new RTL: with no mutant on, `order +seed=1` fails on the RTL as Yosys reads it (30 departures against 24). Frozen RTL: passes: 29 of 30 (survivor 9), 18 of 20 in control logic (survivors 105 and 107) with the unit bench run `fastrefill`; 17 of 20 by the design's own bench, which binds at a release; none of the survivors can change a pin of the top (see below) | signoff mutants at a806d6b; port_sched runs 14 and 16 |
 | partition sign-off | SIGNOFF PASS | run 17 (new RTL): SIGNOFF FAIL, 21 groups pass; fails slack, crossings, bench, gatesim, coverage, mutants, record. Run 16 (frozen RTL): SIGNOFF PASS, 29 groups | port_sched runs 17 and 16 |
 | partition setup, SS | met | -75.725 ps (665 endpoints) at the descriptor write-queue lookup; run 18, restructured path: -3.96 ps at the global-route stage; run 16: +5.226 ps | signoff slack, run 17; run 18's log |
@@ -126,32 +128,27 @@ gate-level, crossing, structure, grid, power and constraint groups pass
 there, and its 17 scan chains flush.
 
 What is open, each also in `signoff/pending` where sign-off judges it:
-- A one-bank port does not take enqueues at its departure rate while it
-  holds a deep backlog. With 64 backlogged flows of one port in descriptor
-  bank 0, a tag read, weight command or enqueue now waits at most three
-  grants to that bank before grants are held for it, so nothing waits
-  without bound, but the port takes only about one enqueue per 3.2 grants
-  (58 M enqueues/s against 185 to 187 M departures/s), and the strictly
-  alternating source holds the lane's other port near that rate: `onebank`
-  reads 95.6 to 99.3 M cells/s there against its bound of 150. Letting
-  enqueues go at the departure rate drops the port to about 148 M cells/s
-  against the one-bank figure of 180, because with the backlog kept up
-  about 71% of grants bring an old-tail read and write and a departure
-  costs about 5.7 bank accesses, not four. Serving reads from the bank's
-  write queue would save about 4% of them (measured on `onebank`). A cut
-  in accesses per departure (an old-tail link written without its read,
-  or merged with the release write) is the next candidate; none is built.
-- The idle probe of `order` is marginal on the new RTL: its bound of 24
-  departures holds the departure path (14 to 18 words at full rate) and
-  the probe's enqueue-to-push time (11 to 16 grants), which the bounded
-  activation wait lengthens. Seeds 5 and 6 fail (32 and 30) in the RTL
-  build, and seed 1, which the lists run, fails on the RTL as Yosys reads
-  it (30), so sign-off's mutant check has no clean baseline and draws
-  nothing; coverage needs `onebank` to pass. No flop that decides
-  behaviour is left without reset, and random initial values change
-  nothing in the RTL build; the Yosys-read design gives port 7 2,235
-  grants in the probe's last gap where the RTL build gives 2,177, and the
-  cause of that difference was not found.
+- The link store lets a one-bank port take enqueues near its departure
+  rate, but the shorter enqueue hold acts only while every in-flight entry
+  of the partition is in the enqueue's bank. A port with most, not all, of
+  its flows in one bank still takes about one enqueue per three grants to
+  that bank while it is busy, and no bench run covers that case. In
+  `onebank` a one-bank port takes 168 to 171 M enqueues/s while it departs
+  201 to 203 M cells/s, so a deep backlog runs down slowly. The
+  performance model has no link store, and the measured waits in the
+  specification's table of waits at a descriptor bank (23, 179, 27 and 88
+  cycles) were taken before it and not again.
+- The idle probe of `order` fails for most seeds. Its bound of 24
+  departures (three calendar turns of port 7's eight clamped flows) counts
+  departures at the MAC, so it also holds the cells granted before the
+  probe that are still on their way: up to 16 in the partition's departure
+  FIFO and 8 on credit. With the link store port 7 now runs at the MAC's
+  rate and that path stays full. Seed 1, which the bench lists run, waits
+  23 departures; seeds 2, 3, 4, 5 and 8 wait 29 to 41 and fail, and seeds 6
+  and 7 pass (the RTL build of commit 2cf3fdd, run by hand). Before the
+  link store seeds 5 and 6 failed (32 and 30) and seed 1 failed on the RTL
+  as Yosys reads it (30). The bound has not been derived again, and no
+  check separates the probe's own wait from the departure path.
 - `CAL_BUCKETS` values that are not a power of two, which the
   specification allows, fail a calendar assertion in the partition's unit
   bench (`CAL_BUCKETS=100`, runs `mixed` and `churn`, seed 1), on the frozen
@@ -200,8 +197,14 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   -113.25 ps and hold -84.16 ps on its parasitics, the functional hold
   repair stops at -48.82 ps, and its detailed route was killed for memory
   after 18 minutes, at 40% of its first pass with 12,746 violations
-  (`runs/suwannee_tm-run16.rst`). A top route needs the machine to itself
-  (31.7 GB on 8 threads in its first pass).
+  (`runs/suwannee_tm-run16.rst`). Top run 17, of the current top RTL
+  with early views of partition run 19, reaches fill with 0 tracks of
+  overflow again; on its global routes setup reads -97.20 ps, at lane 0's
+  DRAM request outputs, whose registers stand in the center column about
+  400 um from their ports on the east edge, and at the refill lanes'
+  registers, and the functional hold repair stops at -94.94 ps
+  (`runs/suwannee_tm-run17.rst`). Neither was worked on. A top route
+  needs the machine to itself (31.7 GB on 8 threads in its first pass).
 - Top hold cells: run 11 has 14,565 hold cells, 9.33% of the cell area
   against 8%. With the scan chains reordered by clock arrival before hold
   repair (`flow/scan_reorder.tcl`), top run 14's functional hold repair
