@@ -528,3 +528,14 @@ after detailed routing from extraction. Area is cells and macros.
      - not routed
      - 247,341 um2 design area at placement
      - suwannee_tm-run17.rst
+   * - 20
+     - port_sched
+     - 2cf3fdd (link store, slot-state decode), run 19's floorplan
+     - GDS, views, sign-off run (SIGNOFF OPEN, mutants)
+     - +5.914 ps (sign-off, SS)
+     - 0.00 ns
+     - +5.804 ps (sign-off, FF)
+     - 0 tracks
+     - routed ECO 0 router violations after iteration 5
+     - 12,122.6 um2 cells, 61.4% of the core
+     - port_sched-run20.rst

@@ -52,3 +52,43 @@ waited until run 19's routed ECO had ended.
 .. image:: port_sched_run20_route.png
 
 The routed partition (``final.def``, ``flow/picture.py`` at 400 pixels).
+
+Sign-off and project checks
+---------------------------
+
+``signoff run signoff/port_sched.toml -j 6 --record`` in this checkout with
+run 20's build folder took 2,500 s and ends **SIGNOFF OPEN**: 27 groups
+pass and only the mutant check is open. ``runs/signoff.csv`` holds the
+figures that it recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group or check
+     - result
+   * - slack
+     - setup +5.914 ps at SS (``u_calendar.vbucket[0]`` to a segment's
+       low-first register), hold +5.804 ps at FF
+   * - electrical
+     - no pin over; worst slew 274.8 ps against 320 ps
+   * - IR drop, power
+     - 4.97 mV on VDD (0.71%), 5.63 mV on VSS (0.80%); 38.07 mW on the
+       sustained workload at TT
+   * - routing, DRC, LVS, crossings, equivalence, gate-level simulation,
+       bench, coverage
+     - pass (bench 16 of 16 items, gate-level 24 of 24, lines and branches
+       100%)
+   * - mutants
+     - open: 25 of 30 caught, 83.3% against 85%; control logic 19 of 20,
+       95%; survivors 9, 15, 19, 23, 27 and 108 (see ``signoff/pending``)
+   * - ``make check-clock-port_sched``
+     - core_clk insertion 310.3 ps, skew 39.9 ps; port_clk 59.6 ps, 2.2 ps
+   * - ``make check-hold-buffers-port_sched``
+     - 3,309 hold buffers, 1.99% of the cell area
+   * - ``make check-cells-port_sched``
+     - SLVT 8.4% of 87,690 cells, utilization 61.4%
+   * - ``make offset-table-port_sched``
+     - SRAM clocks -37.9 to -50.4 ps from the flop mean at SS, every slack
+       at the scheduled elements positive
+   * - ``make scan-flush-port_sched NETLIST=build/port_sched/final.v``
+     - 11,544 and 92 flops, 0 mismatches

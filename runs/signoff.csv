@@ -1,22 +1,24 @@
 name,figure,value
 port_sched,bench_bucket_rate_min_mcps,390.625
-port_sched,bench_cycles,4916
+port_sched,bench_busy_bank_other_port_mcps,292.269
+port_sched,bench_cycles,8796
+port_sched,bench_dep_rate_128_byte_min_mcps,390.625
 port_sched,bench_dep_rate_min_mcps,390.625
 port_sched,bench_lone_flow_rate_mcps,49.527
-port_sched,bench_onebank_rate_min_mcps,218.494
-port_sched,cell_area_um2,10778.8
+port_sched,bench_onebank_rate_min_mcps,200.649
+port_sched,cell_area_um2,12122.6
 port_sched,core_area_um2,24905
 port_sched,die_area_um2,25815.7
 port_sched,excepted_endpoints,276
 port_sched,exceptions,12
-port_sched,hold_slack_ns,0.001498
+port_sched,hold_slack_ns,0.005804
 port_sched,max_delays_ns,13.81
 port_sched,period_ns,1.25
-port_sched,power_mw,35.7012
-port_sched,setup_slack_ns,0.005112
-port_sched,synth_cells,71754
-port_sched,timed_endpoints,44468
-port_sched,wire_length_um,466578
+port_sched,power_mw,38.0655
+port_sched,setup_slack_ns,0.005914
+port_sched,synth_cells,86346
+port_sched,timed_endpoints,47490
+port_sched,wire_length_um,535671
 suwannee_tm,bench_bucket_rate_min_mcps,390.625
 suwannee_tm,bench_cycles,4916
 suwannee_tm,bench_dep_rate_min_mcps,390.625

@@ -12,7 +12,7 @@ holds the APB registers.
 
 ![Routed top, run 11](runs/suwannee_tm_run11_route.png)
 
-![Routed partition, run 16](runs/port_sched_run16_route.png)
+![Routed partition, run 20](runs/port_sched_run20_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints in `doc/constraints.rst`, the integration
@@ -45,7 +45,11 @@ and fills 58.9% of the same core at the floorplan.
   placement estimate and setup read -236 ps on them where the estimate read
   -4 ps (run 19, `runs/port_sched-run19.rst`). Run 20 routes clean with
   setup +5.91 ps and hold +5.80 ps in the flow's final report.
-  SIGNOFF_RESULT_PARTITION
+  Its sign-off (`signoff run signoff/port_sched.toml -j 6 --record`, in
+  this checkout with run 20's build folder) ends **SIGNOFF OPEN**: 27
+  groups pass, setup +5.914 ps at SS and hold +5.804 ps at FF, IR drop
+  0.80%, power 38.07 mW, and the mutant check alone is open (25 of 30
+  caught, 83.3% against 85%).
   Run 19 (RTL 7615ba7, same floorplan) passed every physical group of
   sign-off (setup +5.150 ps at SS, hold +7.406 ps at FF).
 - Top: no routed top of the new RTL exists. Top run 17
@@ -78,17 +82,17 @@ scripts stand at the commit of this README.
 | departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s with random lengths and 390.625 M cells/s with 128-byte cells | signoff bench at 2cf3fdd |
 | bench runs | all pass | 24 of 24 items (12 runs) for the top, 17 of 17 for the partition with `fastrefill`; `onebank`: one-bank port 200.65 M cells/s, its lane's other port 292.27 M cells/s; `resetedge`, outside sign-off's bench, passes | signoff bench at 2cf3fdd; `tb/run.sh` |
 | line and branch coverage | 90% each | partition 100% of 1,061 lines and 100% of 394 branches by its own bench; top 100% of 1,583 lines, 99.83% of 586 branches (not `rtl/top/register_block.sv:121`, else) | signoff coverage at 2cf3fdd |
-| mutants caught, partition RTL | 85% of all, 70% in control logic | not drawn on the new RTL: with no mutant on, `order +seed=1` fails on the RTL as Yosys reads it (30 departures against 24). Frozen RTL: passes: 29 of 30 (survivor 9), 18 of 20 in control logic (survivors 105 and 107) with the unit bench run `fastrefill`; 17 of 20 by the design's own bench, which binds at a release; none of the survivors can change a pin of the top (see below) | signoff mutants at a806d6b; port_sched runs 14 and 16 |
-| partition sign-off | SIGNOFF PASS | run 17 (new RTL): SIGNOFF FAIL, 21 groups pass; fails slack, crossings, bench, gatesim, coverage, mutants, record. Run 16 (frozen RTL): SIGNOFF PASS, 29 groups | port_sched runs 17 and 16 |
-| partition setup, SS | met | -75.725 ps (665 endpoints) at the descriptor write-queue lookup; run 18, restructured path: -3.96 ps at the global-route stage; run 16: +5.226 ps | signoff slack, run 17; run 18's log |
-| partition hold, FF | met | +4.506 ps (run 16: +4.485 ps) | signoff slack, run 17 |
-| partition slew | 320 ps | no pin over | signoff electrical, run 17 |
-| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 327.6 ps, skew 67.2 ps (run 16: 306.6 ps, 40.2 ps) | check-clock-port_sched, run 17 |
-| partition hold-buffer area | under 8% of cell area | 2.98% (4,655 buffers; run 16: 2.79%) | check-hold-buffers-port_sched, run 17 |
-| partition SLVT share, utilization | under 25%; 55% at the start for the new RTL (53% for the frozen RTL) | 15.3%; 55.3% at the floorplan, 58.4% after routing | check-cells-port_sched, run 17; floorplan check in CI |
-| partition SRAM clock offsets | about -40 ps each | all five within 25 ps of plan (-25.1 to -51.8 ps at SS); five slacks below zero at SS, worst -75.7 ps, the setup miss; run 16: u_desc2 at -1.9 ps | offset-table-port_sched, run 17 (the integration notes' table is still run 13's) |
-| partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC, LVS clean; power 36.81 mW on the sustained workload; IR 5.55 mV on VDD (0.79%), 5.72 mV on VSS (0.82%) | signoff, run 17 |
-| partition scan | both chains flush | 10,747 and 92 flops, 0 mismatches | `make scan-flush-port_sched` on run 17's final.v |
+| mutants caught, partition RTL | 85% of all, 70% in control logic | 25 of 30 (83.3%, survivors 9, 15, 19, 23 and 27), 19 of 20 in control logic (survivor 108), 1 set aside; the top's draw is not made, since its baseline run `order +seed=1` fails on the whole RTL as Yosys reads it (32 departures against 24) | signoff mutants, port_sched run 20; CI dry run at 43f596b |
+| partition sign-off | SIGNOFF PASS | run 20 (RTL 2cf3fdd): SIGNOFF OPEN, 27 groups pass, mutants open. Run 16 (frozen RTL): SIGNOFF PASS, 29 groups | port_sched runs 20 and 16 |
+| partition setup, SS | met | +5.914 ps (run 19: +5.150 ps; run 17: -75.725 ps) | signoff slack, run 20 |
+| partition hold, FF | met | +5.804 ps (run 19: +7.406 ps) | signoff slack, run 20 |
+| partition slew | 320 ps | no pin over, worst 274.8 ps at SS | signoff electrical, run 20 |
+| partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 310.3 ps, skew 39.9 ps | check-clock-port_sched, run 20 |
+| partition hold-buffer area | under 8% of cell area | 1.99% (3,309 buffers) | check-hold-buffers-port_sched, run 20 |
+| partition SLVT share, utilization | under 25%; 59% at the start for the RTL of 2cf3fdd | 8.4%; 58.9% at the floorplan, 61.4% after routing | check-cells-port_sched, run 20; floorplan check in CI |
+| partition SRAM clock offsets | about -40 ps each | all five within 25 ps of plan (-37.9 to -50.4 ps at SS), every slack at the scheduled elements positive | offset-table-port_sched, run 20 (the integration notes' table is still run 13's) |
+| partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC, LVS clean; IR 4.97 mV on VDD (0.71%), 5.63 mV on VSS (0.80%); power 38.07 mW on the sustained workload | signoff, run 20 |
+| partition scan | both chains flush | 11,544 and 92 flops, 0 mismatches | `make scan-flush-port_sched` on run 20's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -14.45 ps with the east row channel blocked and early partition views (run 15: -47.57 ps; run 12: -32.64 ps) | suwannee_tm runs 16, 15 and 12 |
 | top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 620.2 ps at run 13's clock-tree stage (placement estimate, not routed; run 12: 701.0 ps) | check-clock-suwannee_tm, runs 11 and 13 (`runs/suwannee_tm-run13.rst`) |
@@ -117,7 +121,9 @@ hold and removal with routing of the changed nets only (routed clean in
 partition run 15 after runs 11 and 12 stopped with DRT-1231), extraction, KLayout stream-out, timing views one
 corner per session); `make signoff` and the hand-off targets; the
 partition of the frozen RTL, signed off at SIGNOFF PASS (runs 14 and 16) with its GDS,
-abstract LEF and timing views; the floorplan and scan
+abstract LEF and timing views; the partition of the RTL of 2cf3fdd laid
+out to GDS and views in run 20, with every sign-off group but the mutant
+check passing; the floorplan and scan
 check, the four-state reset check (`make xcheck`, whose port-reset fault
 case no longer fails, see below), the scan flush, and the
 clock, hold-buffer, cell, offset-table and flat-timing scripts
@@ -159,21 +165,19 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   from time 0. Which register resolves it was not traced; Icarus takes the
   else branch of an `if` on an unknown condition, which may hide it. The
   core-reset case fails as it must.
-- The partition is not signed off on the new RTL. Run 17 (RTL a806d6b)
-  misses setup by 75.7 ps at SS at the descriptor banks' write-queue lookup
-  registers, whose path from a bank's read data runs through the enqueue's
-  forward-window subtract; synthesis built it as a ripple of MAJ cells,
-  since ABC takes the macros' outputs to arrive at time 0. Commit ccd061d
-  restructures the path with the same bench results cycle for cycle, and
-  run 18 reaches -3.96 ps after repair at the global-route stage (run 17:
-  -41.90 ps); its route, ECOs and sign-off did not fit the working session,
-  so closure after the detailed route is not shown. Giving ABC the macros'
-  arrival times would keep such a path from drifting again and is not
-  done. Run 17's sign-off also failed the reset crossing of its core reset
-  synchronizer, whose first stage fed the new clocked copy as well as the
-  second stage; commit 88b7a23 mends that and has not been laid out or
-  checked by sign-off. Its SRAM clocks are all within plan (run 16's
-  u_desc2 miss is gone).
+- The partition is not signed off on the RTL of 2cf3fdd: run 20's
+  sign-off is OPEN on its mutant check, 25 of 30 caught (83.3%) against
+  85%. The survivors are 9 (the enqueue queue's clock-gate test enable
+  stuck at 1, which an earlier draw also left), 15 (one flow's parked bit
+  stuck at 1 in the slot state's per-flow refill test), 19 (one bit of a
+  descriptor write queue's lookup data stuck at 0), 23 (the reset of one
+  bit of `cmd_passes`) and 27 (`rd_clear_req` in the departure FIFO's read
+  side), and 108 in control logic (the reset of `cmd_modify`). None has
+  been given a better test yet, and whether each can change a pin has not
+  been worked out. Synthesis still maps the descriptor's forward-window
+  test without the macros' clock-to-output, which ABC takes as time 0; the
+  path closes in run 20 but giving ABC the macros' arrival times is not
+  done.
 - The top has no clean route. Run 11's router was stopped after iteration
   2 with 2,557 violations. Run 13's detailed route, alone on 14 threads,
   left 35,858 violations after its first pass (64 minutes, 37.8 GB) and
@@ -268,7 +272,7 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   the earlier machine's tools were not compared, so the cause is not
   found.
 - Sizes: the frozen RTL's partition synthesized to about 64,000 logic cells
-  (the mended RTL of ccd061d to 67,221) and the top
+  (the RTL of 2cf3fdd to 76,544) and the top
   to about 65,000, about three times the first estimates of 22,000 and
   14,000. The planned sizes are corrected to the frozen RTL (specification,
   Planned sizes at RTL freeze), and the whole design holds about 575,000
