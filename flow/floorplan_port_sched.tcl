@@ -47,7 +47,6 @@ set bank_master [$db findMaster fakeram_256x64]
 set bucket_master [$db findMaster fakeram7_256x32]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
-set bucket_width [expr {[$bucket_master getWidth] / double($dbu)}]
 set bucket_height [expr {[$bucket_master getHeight] / double($dbu)}]
 if {$core_width < 2 * $bank_width + 20.0 || $core_height < 2 * $bank_height + $bucket_height + 2 * $stack_gap + 20.0} {
   error "floorplan: the core is too small for the macros"

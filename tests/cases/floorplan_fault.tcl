@@ -1,6 +1,6 @@
 # Floorplan check fault case
 
-# Turn descriptor bank 0 away from the spine
+# Turn descriptor bank 0 away from the core
 foreach inst [$block getInsts] {
   if {[regexp {u_desc0} [$inst getName]] && [[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
