@@ -71,8 +71,8 @@ and fills 58.9% of the same core at the floorplan.
 
 Each figure below names the run that made it. The function figures come
 from sign-off's function checks on the RTL of commit 2cf3fdd, run in this
-checkout, and a CI dry run from a clean clone with an empty HOME at commit
-22cdf43 gave the same (7 of 7 steps, about 12 minutes). Partition runs 19 and 20 ran at commits c882659 and 2cf3fdd in
+checkout, and CI dry runs from clean clones with an empty HOME at commits
+22cdf43 and 10ff3a0 gave the same (7 of 7 steps, about 12 and 13 minutes). Partition runs 19 and 20 ran at commits c882659 and 2cf3fdd in
 separate checkouts, and run 20's sign-off in this checkout with run 20's
 build folder; top run 17 ran at c882659 and top run 16 at a928dcd with the
 frozen RTL. The figures of earlier runs are as their records say, and the
