@@ -1166,7 +1166,8 @@ synthesizes to 68,549 logic cells (12,908.5 um2 with macros, partition run
 17). That of commit 2cf3fdd, which adds the link store and the slot state's
 per-flow decode, synthesizes to 76,544 logic cells and 11,640 flops
 (13,756.3 um2 with macros, partition run 20). It keeps the outline above
-and fills its core to 58.9% at the floorplan, with the scan allowance.
+and fills its core to 58.9% at the floorplan, with the scan allowance, which
+misses the 53% starting utilization of the requirements.
 
 The partition outline is 50.544 um taller than wide rather than 49.47 um,
 because its width is rounded to the site grid and its height to whole rows.

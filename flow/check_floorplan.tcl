@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/${design}_settings.tcl
 # Targets by level, from the floorplan, layer and scan plans
 set targets {
   port_sched {
-    utilization 0.59
+    utilization 0.53
     signal_layers M2-M5
     supply_top M5
     macros {*u_desc0* MY *u_desc1* MY *u_desc2* R0 *u_desc3* R0 *u_bucket* MY}
@@ -69,7 +69,7 @@ set target_utilization [dict get $target utilization]
 if {$target_utilization eq ""} {
   set target_utilization $utilization
 }
-verdict "floorplan utilization near [format %.0f [expr {100 * $target_utilization}]]%" \
+listed_verdict ${design}_utilization "floorplan utilization near [format %.0f [expr {100 * $target_utilization}]]%" \
   [expr {abs($utilization - $target_utilization) <= 0.02}] \
   [format "%.1f%% of %.1f um2, cells with scan flops %.1f um2, macros %.1f um2" \
     [expr {100 * $utilization}] $core_area $cell_area $macro_area]

@@ -26,6 +26,35 @@ proc verdict {item passed detail} {
   }
 }
 
+# A target that the design misses stands in signoff/pending under a key of
+# its own. Such a miss is reported as open and ends no run; a listed key whose
+# target is met fails, so that the row is removed.
+proc pending_keys {} {
+  set keys {}
+  if {![file exists signoff/pending]} {
+    return $keys
+  }
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^([^\s#]+)\s} $line -> key]} {
+      lappend keys $key
+    }
+  }
+  close $file
+  return $keys
+}
+
+proc listed_verdict {key item passed detail} {
+  set listed [expr {$key in [pending_keys]}]
+  if {$passed && $listed} {
+    verdict $item 0 "$detail; met, but still listed in signoff/pending as $key"
+  } elseif {!$passed && $listed} {
+    puts "check: OPEN $item ($detail; missed, listed in signoff/pending as $key)"
+  } else {
+    verdict $item $passed $detail
+  }
+}
+
 proc finish {check} {
   if {$::failures > 0} {
     puts "$check: FAIL ($::failures items failed)"

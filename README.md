@@ -36,7 +36,8 @@ specification derives the die outline from the frozen RTL: partition
 137.376 x 187.920 um, die 816.480 x 408.240 um (die_area_um2 333,319.8),
 fixed in the floorplan settings. The partition RTL of 2cf3fdd has 76,544
 logic cells and 11,640 flops in synthesis (frozen RTL: 63,664 and 10,884)
-and fills 58.9% of the same core at the floorplan.
+and fills 58.9% of the same core at the floorplan, against the 53% that
+the requirements set for the start (a miss, listed in `signoff/pending`).
 
 - Partition: run 20 (`runs/port_sched-run20.rst`) lays out the RTL of
   commit 2cf3fdd to GDS and timing views with the bucket macro moved from
@@ -90,7 +91,7 @@ scripts stand at the commit of this README.
 | partition slew | 320 ps | no pin over, worst 274.8 ps at SS | signoff electrical, run 20 |
 | partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 310.3 ps, skew 39.9 ps | check-clock-port_sched, run 20 |
 | partition hold-buffer area | under 8% of cell area | 1.99% (3,309 buffers) | check-hold-buffers-port_sched, run 20 |
-| partition SLVT share, utilization | under 25%; 59% at the start for the RTL of 2cf3fdd | 8.4%; 58.9% at the floorplan, 61.4% after routing | check-cells-port_sched, run 20; floorplan check in CI |
+| partition SLVT share, utilization | under 25%; 53% at the start | 8.4%; **58.9% at the floorplan, missed** (the RTL grew after the outline was fixed at RTL freeze), 61.4% after routing | check-cells-port_sched, run 20; floorplan check in CI |
 | partition SRAM clock offsets | about -40 ps each | all five within 25 ps of plan (-37.9 to -50.4 ps at SS), every slack at the scheduled elements positive | offset-table-port_sched, run 20 (the integration notes' table is still run 13's) |
 | partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC, LVS clean; IR 4.97 mV on VDD (0.71%), 5.63 mV on VSS (0.80%); power 38.07 mW on the sustained workload | signoff, run 20 |
 | partition scan | both chains flush | 11,544 and 92 flops, 0 mismatches | `make scan-flush-port_sched` on run 20's final.v |
@@ -156,6 +157,12 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   link store seeds 5 and 6 failed (32 and 30) and seed 1 failed on the RTL
   as Yosys reads it (30). The bound has not been derived again, and no
   check separates the probe's own wait from the departure path.
+- The partition starts at 58.9% utilization at the floorplan against the
+  53% that the requirements set, since the RTL mended after the freeze
+  keeps the outline fixed at the freeze. The floorplan check compares it
+  with 53% and reports it as open while `port_sched_utilization` stands in
+  `signoff/pending`; it fails if the row is removed, or if the target is
+  met while the row is still there.
 - `CAL_BUCKETS` values that are not a power of two, which the
   specification allows, fail a calendar assertion in the partition's unit
   bench (`CAL_BUCKETS=100`, runs `mixed` and `churn`, seed 1), on the frozen
