@@ -251,6 +251,32 @@ than that of a newly activated flow. The error is bounded and does not
 repeat, because that cell's departure sets F' = S + inc from a tag inside
 the window.
 
+Counted in grants, the wait depends on the other flows of the port. Take a
+port whose other flows all run at the clamped increment, as port 7 does in
+the testbench run ``order`` with eight such flows. After the partition
+issues the enqueue, the activation waits for at most four insert slots
+taken by other flows, the slot of the given-up grant and the 12-cycle
+in-flight time (see `Waits at a descriptor bank`_), so at most 11 grants
+come before its insert. V can move on in that time, and the insert then
+places S by the rules for a parked flow, with V at insert time. From the
+insert to the flow's grant, V stays at or behind the flow's bucket. Every
+grant ahead of it starts at a tag less than one calendar turn behind V's
+bucket at the insert (the lag window) and no further on than the end of the
+flow's own bucket, at most ``CAL_BUCKETS`` - 2 buckets ahead. That span is
+less than three clamped increments, and each grant moves a flow's next
+start on by at least one, so each other flow is granted at most three times
+ahead of it. With eight other flows the first cell after the idle period is
+therefore granted within 11 + 3 x 8 = 35 grants of the enqueue's issue.
+
+At the MAC the cell also waits behind the cells granted before the issue
+that are still in the release queue, the departure FIFO or the two output
+registers, at most 16 + 16 + 2 = 34, so it leaves within 70 departures of
+the issue. Most of a departure count is therefore the fill of the departure
+path. The pins do not show the issue, so the testbench counts only the
+cells that were taken on the lane after the idle flow's enqueue and leave
+ahead of it. Each of them was issued after the activation and granted
+before the flow, so the grant bound above holds for their number.
+
 Weights
 ~~~~~~~
 
