@@ -7,7 +7,9 @@ task automatic test_order();
   int weights [3] = '{128, 256, 512};
   int probe;
   int probe_gaps [3] = '{300, 2200, 4600};
-  int turns_worst;
+  int overtake_limit;
+  int overtaken_worst;
+  int waited_worst;
   int park_latency;
   int park_ready_pct;
   int fair_latency;
@@ -65,6 +67,11 @@ task automatic test_order();
   feed_flows(7, clamped, 4, 128);
   probe = 7 * FLOWS + 999;
 
+  // Cells taken on the lane after the probe were issued after its activation, so those that
+  // leave ahead of it count grants between its activation and its grant. Up to its insert
+  // 11 grants can come first, and in the calendar at most three of each clamped flow.
+  overtake_limit = 11 + 3 * clamped.size();
+
   interleave_feed();
   prefill(8'hC0);
   random_on = 1;
@@ -75,12 +82,17 @@ task automatic test_order();
   sb.fairness_start(6, group);
   checks_start = sb.fair_checks;
   parks_start = sb.parks_possible[6];
-  turns_worst = 0;
+  overtaken_worst = 0;
+  waited_worst = 0;
   foreach (probe_gaps[k]) begin
     longint unsigned start_count;
     longint unsigned start_cycle;
     longint unsigned gap_start;
+    longint unsigned probe_taken;
+    longint unsigned left_before [8];
+    int present [8];
     int waited;
+    int overtaken;
 
     // End the window with parked flows, and start one without
     if (k == 2) begin
@@ -102,22 +114,43 @@ task automatic test_order();
     while (queued[probe] != 0) core_wait(1);
     start_count = sb.departed[7];
     start_cycle = core_cycle;
+
+    // Note each clamped flow's cells taken on the lane before the probe
+    probe_taken = sb.expected[probe][0].enq_cycle;
+    foreach (clamped[j]) begin
+      left_before[j] = sb.departed_flow[7 * FLOWS + clamped[j]];
+      present[j] = 0;
+      foreach (sb.expected[7 * FLOWS + clamped[j]][c]) begin
+        if (sb.expected[7 * FLOWS + clamped[j]][c].enq_cycle < probe_taken) present[j]++;
+      end
+    end
     while (sb.backlog(probe) != 0 && core_cycle < start_cycle + 3000) core_wait(2);
     waited = int'(sb.departed[7] - start_count);
 
-    // Eight flows at the clamp move V about a clamped increment per eight grants
-    tb_note($sformatf("idle probe after %0d cycles: %0d grants of port 7 in the gap, V moved about %0d M units (tags wrap at 33.5 M), waited %0d departures",
-                      probe_gaps[k], start_count - gap_start, (start_count - gap_start) * INC_CLAMP / 8 / 1000000, waited));
-    if (waited > turns_worst) turns_worst = waited;
+    // Count the cells taken after the probe that left ahead of it
+    overtaken = 0;
+    foreach (clamped[j]) begin
+      longint later;
+      later = longint'(sb.departed_flow[7 * FLOWS + clamped[j]] - left_before[j]) - present[j];
+      if (later > 0) overtaken += int'(later);
+    end
 
-    // A new flow starts in V's bucket, a wrapped tag at most one turn (eight grants) later
-    if (sb.backlog(probe) != 0 || waited > 24) begin
-      tb_error($sformatf("idle flow %0d on port 7 waited %0d departures after %0d idle cycles, more than three calendar turns",
-                         probe % FLOWS, waited, probe_gaps[k]));
+    // Eight flows at the clamp move V about a clamped increment per eight grants
+    tb_note($sformatf("idle probe after %0d cycles: %0d grants of port 7 in the gap, V moved about %0d M units (tags wrap at 33.5 M), waited %0d departures, %0d of cells taken after it",
+                      probe_gaps[k], start_count - gap_start, (start_count - gap_start) * INC_CLAMP / 8 / 1000000, waited, overtaken));
+    if (waited > waited_worst) waited_worst = waited;
+    if (overtaken > overtaken_worst) overtaken_worst = overtaken;
+    if (sb.backlog(probe) != 0) begin
+      tb_error($sformatf("idle flow %0d on port 7 did not leave within 3000 cycles after %0d idle cycles",
+                         probe % FLOWS, probe_gaps[k]));
+    end else if (overtaken > overtake_limit) begin
+      tb_error($sformatf("idle flow %0d on port 7 left behind %0d cells taken after it (%0d departures) after %0d idle cycles, more than the %0d grants that may follow its activation",
+                         probe % FLOWS, overtaken, waited, probe_gaps[k], overtake_limit));
     end
   end
   sb.fairness_stop(6);
-  tb_note($sformatf("idle probe waited %0d departures at most", turns_worst));
+  tb_note($sformatf("idle probe waited %0d departures at most, and at most %0d cells taken after it left ahead of it (limit %0d)",
+                    waited_worst, overtaken_worst, overtake_limit));
   check_fairness_window(checks_start, $sformatf("answers %0d cycles after the request", fair_latency));
 
   // Drain with every MAC at full rate
