@@ -70,9 +70,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 mode = "func"
 workload = "test=workload"
 
-# Partition bench with the longest head latency that the interface allows
-# (6), with refill answers 1 to 3 cycles after the request is taken
+# Partition bench: the longest head latency that the interface allows (6),
+# with refill answers 1 to 3 cycles after the request is taken, and bursts of
+# enqueues to idle flows that fill the enqueue queue
 [[extra_bench]]
 top = "tb_port_sched"
 files = ["tests/unit/port_sched/tb_port_sched.sv"]
-plusargs = ["+test=fastrefill"]
+plusargs = ["+test=fastrefill", "+test=activate"]

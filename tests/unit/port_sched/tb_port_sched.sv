@@ -589,6 +589,29 @@ module tb_port_sched #(
     end
   endtask
 
+  // Enqueue one cell to each of the next idle flows, back to back
+  int burst_flow;
+
+  function automatic bit in_feed(int flow);
+    foreach (active_flows[i]) begin
+      if (active_flows[i] == flow) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic burst_enqueue(input int count);
+    for (int i = 0; i < count; i++) begin
+      while (undeparted[burst_flow].size() != 0 || in_feed(burst_flow)) begin
+        burst_flow = (burst_flow + 1) % 1024;
+      end
+      manual_due.push_back(cycle);
+      manual_flow.push_back(burst_flow);
+      burst_flow = (burst_flow + 1) % 1024;
+    end
+  endtask
+
   initial begin
     logic [31:0] result;
     int          flow;
@@ -916,6 +939,25 @@ module tb_port_sched #(
         wait_cycles(200);
         measure(600, 0.45, "one descriptor bank");
         drain(30000);
+      end
+
+      "activate": begin
+        // Bursts of enqueues to idle flows while 64 backlogged flows take every insert slot,
+        // so that activations wait and the enqueues sent in the 3-cycle skid fill the queue
+        for (int i = 0; i < 64; i++) begin
+          active_flows.push_back((i * 211 + 3) % 1024);
+        end
+        backlog_target = 8;
+        feeding        <= 1'b1;
+        wait_cycles(1700);
+        sched_enable <= 1'b1;
+        wait_cycles(200);
+        for (int i = 0; i < 20; i++) begin
+          burst_enqueue(12);
+          wait_cycles(100);
+        end
+        $display("20 bursts of 12 enqueues to idle flows sent");
+        drain(20000);
       end
 
       // Built only with the FIFO check that run.sh binds into the design
