@@ -71,9 +71,10 @@ mode = "func"
 workload = "test=workload"
 
 # Partition bench: the longest head latency that the interface allows (6),
-# with refill answers 1 to 3 cycles after the request is taken, and bursts of
-# enqueues to idle flows that fill the enqueue queue
+# with refill answers 1 to 3 cycles after the request is taken, bursts of
+# enqueues to idle flows that fill the enqueue queue, and weight commands
+# timed against their bound at a busy descriptor bank
 [[extra_bench]]
 top = "tb_port_sched"
 files = ["tests/unit/port_sched/tb_port_sched.sv"]
-plusargs = ["+test=fastrefill", "+test=activate"]
+plusargs = ["+test=fastrefill", "+test=activate", "+test=weightwait"]

@@ -589,6 +589,43 @@ module tb_port_sched #(
     end
   endtask
 
+  // Weight command at a busy bank, cfg_valid to cfg_rvalid at the ports
+  // The bound is 4 cycles, then the wait at the bank: four grants (four slots), 16 cycles,
+  // one slot per old-tail read to the bank (at most one per active flow, 16 here) and one
+  // for the tag read that may be held ahead of the command.
+  localparam int COMMAND_BOUND = 4 + 2 * 4 + 16 + 2 * 16 + 2;
+
+  int longest_command;
+
+  // Drive the command between edges, so that the cycle it fills is unambiguous
+  task automatic timed_command(input logic [1:0] op, input int flow, input int value,
+                               output logic [31:0] result);
+    longint start;
+    int     waited;
+    @(negedge core_clk);
+    start     = $time - CORE_HALF;
+    cfg_valid = 1'b1;
+    cfg_op    = op;
+    cfg_flow  = 10'(flow);
+    cfg_wdata = 12'(value);
+    @(negedge core_clk);
+    cfg_valid = 1'b0;
+
+    // Count cycles up to the rising edge that set cfg_rvalid
+    do begin
+      @(negedge core_clk);
+      waited = int'(($time - CORE_HALF - start) / (2 * CORE_HALF));
+    end while (!cfg_rvalid && waited < 10 * COMMAND_BOUND);
+    result = cfg_rdata;
+    if (waited > longest_command) begin
+      longest_command = waited;
+    end
+    if (waited > COMMAND_BOUND) begin
+      fail($sformatf("weight command %0d to flow %0d took %0d cycles, bound %0d", op, flow,
+                     waited, COMMAND_BOUND));
+    end
+  endtask
+
   // Enqueue one cell to each of the next idle flows, back to back
   int burst_flow;
 
@@ -958,6 +995,49 @@ module tb_port_sched #(
         end
         $display("20 bursts of 12 enqueues to idle flows sent");
         drain(20000);
+      end
+
+      "weightwait": begin
+        // Sixteen backlogged flows in descriptor bank 0 keep it above its access mark, while
+        // weight writes and reads to those flows must each finish within the bound below
+        flow = 0;
+        while (active_flows.size() < 16) begin
+          if (bank_of(flow) == 0) begin
+            active_flows.push_back(flow);
+          end
+          flow += 3;
+        end
+        backlog_target = 12;
+        feeding        <= 1'b1;
+        wait_cycles(900);
+        sched_enable <= 1'b1;
+        wait_cycles(200);
+
+        // Check the count on a no-operation, which takes exactly 2 cycles
+        timed_command(2'd3, 0, 0, result);
+        if (longest_command != 2) begin
+          fail($sformatf("no-operation took %0d cycles", longest_command));
+        end
+
+        // Write and read back weights under traffic
+        for (int i = 0; i < 40 && errors == 0; i++) begin
+          int target;
+          int value;
+          wait_cycles(20 + ($urandom % 30));
+          target = active_flows[$urandom % active_flows.size()];
+          value  = 256 + ($urandom % 64);
+          timed_command(2'd0, target, value, result);
+          if (errors != 0) begin
+            break;
+          end
+          timed_command(2'd1, target, 0, result);
+          if (result[11:0] != 12'(value)) begin
+            fail($sformatf("flow %0d reads inverse weight %0d after a write of %0d", target,
+                           result[11:0], value));
+          end
+        end
+        $display("longest weight command %0d cycles, bound %0d", longest_command, COMMAND_BOUND);
+        drain(30000);
       end
 
       // Built only with the FIFO check that run.sh binds into the design
