@@ -649,6 +649,67 @@ module tb_port_sched #(
     end
   endtask
 
+  // Wake storm: flows that park, flows left idle
+  int parked_flows [$];
+  int idle_flows [$];
+  int refused_before;
+
+  function automatic void split_flows(input int round);
+    parked_flows.delete();
+    idle_flows.delete();
+    for (int f = 0; f < 1024; f++) begin
+      if (f % 3 == round) begin
+        idle_flows.push_back(f);
+      end else begin
+        parked_flows.push_back(f);
+      end
+    end
+  endfunction
+
+  // Give each flow to be parked three cells, then grant until each waits for its refill
+  task automatic park_all();
+    int waiting;
+    active_flows   = parked_flows;
+    feed_index     = 0;
+    backlog_target = 3;
+    refill_min     = 1000000;
+    refill_max     = 1000000;
+    feeding        = 1'b1;
+    while (total_left() != 3 * parked_flows.size() || pending_enq.size() != 0) begin
+      @(posedge core_clk);
+    end
+    feeding = 1'b0;
+    sched_enable <= 1'b1;
+    waiting = 0;
+    while (waiting != parked_flows.size()) begin
+      @(posedge core_clk);
+      waiting = 0;
+      foreach (parked_flows[i]) begin
+        if (ungranted[parked_flows[i]].size() == 1 && head_bank[parked_flows[i]][0] == EMPTY
+            && head_bank[parked_flows[i]][1] == EMPTY) begin
+          waiting++;
+        end
+      end
+    end
+    $display("%0d flows parked at cycle %0d, %0d refills held", parked_flows.size(), cycle,
+             refill_queue.size());
+  endtask
+
+  // Answer the held refills back to back, then send one response for each idle flow
+  // A woken flow leaves the parked-flow queue about once per slot, so the queue stays
+  // full and flows stay marked for about as long again as the answers took.
+  task automatic release_answers();
+    foreach (refill_queue[i]) begin
+      refill_queue[i].time_due = cycle;
+    end
+    foreach (idle_flows[i]) begin
+      refill_queue.push_back('{cycle, idle_flows[i], 0, UNEXPECTED});
+    end
+    refused_before = refused;
+    refill_min     = 20;
+    refill_max     = 60;
+  endtask
+
   initial begin
     logic [31:0] result;
     int          flow;
@@ -1038,6 +1099,31 @@ module tb_port_sched #(
         end
         $display("longest weight command %0d cycles, bound %0d", longest_command, COMMAND_BOUND);
         drain(30000);
+      end
+
+      "wakestorm": begin
+        // Two thirds of the flows park on refills held back, and their answers come one per
+        // cycle. Responses for the idle third follow while woken flows are still queued and
+        // marked, and must be refused without waking anyone. Each third is idle once.
+        for (int round = 0; round < 3; round++) begin
+          sched_enable <= 1'b0;
+          wait_cycles(10);
+          split_flows(round);
+          park_all();
+          release_answers();
+          drain(20000);
+          while (refill_queue.size() != 0 || rsp_pending.size() != 0) begin
+            @(posedge core_clk);
+          end
+          $display("round %0d: %0d of %0d responses for idle flows refused", round,
+                   refused - refused_before, idle_flows.size());
+          if (refused - refused_before != idle_flows.size()) begin
+            fail("responses for idle flows went missing");
+          end
+          if (errors != 0) begin
+            break;
+          end
+        end
       end
 
       // Built only with the FIFO check that run.sh binds into the design
