@@ -73,9 +73,11 @@ workload = "test=workload"
 # Partition bench: the longest head latency that the interface allows (6),
 # with refill answers 1 to 3 cycles after the request is taken, bursts of
 # enqueues to idle flows that fill the enqueue queue, weight commands timed
-# against their bound at a busy descriptor bank, and responses for idle
-# flows among a storm of wake-ups
+# against their bound at a busy descriptor bank, responses for idle flows
+# among a storm of wake-ups, and the fairness bound for flows whose tags
+# move by 64 units per cell in every bank
 [[extra_bench]]
 top = "tb_port_sched"
 files = ["tests/unit/port_sched/tb_port_sched.sv"]
-plusargs = ["+test=fastrefill", "+test=activate", "+test=weightwait", "+test=wakestorm"]
+plusargs = ["+test=fastrefill", "+test=activate", "+test=weightwait", "+test=wakestorm",
+            "+test=finetags"]

@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$root/build/port_sched_rtl/unit}
 # The weighted run (cells of 1 to 128 bytes) exceeds the fairness bound and is left out of
 # the default list until the bound covers flows that short cells hold at one grant per
 # reinsertion time.
-tests=${TESTS:-"mixed churn hold window portreset corereset fairness double longcells sustained bucket backlog onebank fastrefill activate weightwait wakestorm resetedge"}
+tests=${TESTS:-"mixed churn hold window portreset corereset fairness double longcells sustained bucket backlog onebank fastrefill activate weightwait wakestorm finetags resetedge"}
 seeds=${SEEDS:-"1 2 3"}
 buckets=${CAL_BUCKETS:-128}
 mkdir -p "$build"

@@ -1039,6 +1039,48 @@ module tb_port_sched #(
         drain(30000);
       end
 
+      "finetags": begin
+        // Eight flows of 64-byte cells at inverse weight 1, two in each descriptor bank,
+        // so that each cell moves a tag by 64 units and only its low bits change. A flow's
+        // row is often still in its bank's write queue when it is read again, and the
+        // fairness bound then holds only if the queue returns every tag bit.
+        flow = 5;
+        while (weight_of.num() < 8) begin
+          if (bank_of(flow) == weight_of.num() % 4) begin
+            weight_of[flow] = 1;
+          end
+          flow += 7;
+        end
+        steady_length = 64;
+        drain_percent = 50;
+        foreach (weight_of[f]) begin
+          active_flows.push_back(f);
+          configure(2'd0, f, weight_of[f], result);
+          fair_sum[f]   = 0;
+          fair_max[f]   = 64 * weight_of[f];
+          fair_cells[f] = 0;
+          fair_dry[f]   = 0;
+        end
+        foreach (fair_sum[a]) begin
+          foreach (fair_sum[b]) begin
+            fair_spread[a][b] = 0;
+          end
+        end
+        backlog_target = 24;
+        refill_min     = 16;
+        refill_max     = 16;
+        feeding        <= 1'b1;
+        wait_cycles(600);
+        sched_enable <= 1'b1;
+        wait_cycles(300);
+        fair_window = 1'b1;
+        wait_cycles(16000);
+        fair_window = 1'b0;
+        check_fairness("8 flows in 4 banks, 64 units per cell", 1'b1);
+        void'(cells_at(1));
+        drain(20000);
+      end
+
       "activate": begin
         // Bursts of enqueues to idle flows while 64 backlogged flows take every insert slot,
         // so that activations wait and the enqueues sent in the 3-cycle skid fill the queue
