@@ -73,6 +73,7 @@ task automatic busy_bank();
   int parked_port;
   int parked_flow;
   int config_port;
+  int config_ports [$];
   int cells;
   int window;
   real other_rate;
@@ -97,8 +98,9 @@ task automatic busy_bank();
   refill_latency[1] = 2;
   bm.flow_latency[parked_flow] = 300;
 
-  // Lane 2: port 4 crowds bank 0 and takes APB commands
+  // Lane 2: port 4 crowds bank 0, and it and port 0 take APB commands
   config_port = 4;
+  config_ports = '{4, 0};
   feed_flows(config_port, crowd[0:63], cells);
   refill_latency[2] = 2;
   for (int lane = 0; lane < LANES; lane++) refill_jitter[lane] = 0;
@@ -132,21 +134,23 @@ task automatic busy_bank();
     // A woken parked flow is granted within the lag window
     watch_parked(parked_port, parked_flow, PARKED_WAIT_GRANTS, 30000);
 
-    // An APB command to the crowded port, then a read behind it
+    // An APB command to each crowded port, then a read behind it
     begin
       logic [31:0] id;
       realtime start;
       int waited;
       core_wait(400);
-      set_weight(config_port * FLOWS + crowd[5], 'h100);
-      start = $realtime;
-      apb_read(REG_ID, id);
-      waited = int'(($realtime - start) / 10.0);
-      tb_note($sformatf("ID read behind a FLOW_WINV write to port %0d took %0d apb_clk cycles", config_port, waited));
-      if (id != ID_VALUE) tb_error($sformatf("ID reads %08h behind a weight write", id));
-      if (waited > BUSY_BANK_APB_CYCLES) begin
-        tb_error($sformatf("ID read behind a FLOW_WINV write to a busy bank took %0d apb_clk cycles, more than %0d",
-                           waited, BUSY_BANK_APB_CYCLES));
+      foreach (config_ports[i]) begin
+        set_weight(config_ports[i] * FLOWS + crowd[5], 'h100);
+        start = $realtime;
+        apb_read(REG_ID, id);
+        waited = int'(($realtime - start) / 10.0);
+        tb_note($sformatf("ID read behind a FLOW_WINV write to port %0d took %0d apb_clk cycles", config_ports[i], waited));
+        if (id != ID_VALUE) tb_error($sformatf("ID reads %08h behind a weight write", id));
+        if (waited > BUSY_BANK_APB_CYCLES) begin
+          tb_error($sformatf("ID read behind a FLOW_WINV write to a busy bank took %0d apb_clk cycles, more than %0d",
+                             waited, BUSY_BANK_APB_CYCLES));
+        end
       end
     end
   join
