@@ -622,7 +622,7 @@ were queued before the window.
      - 171.1
    * - second part, the other port of lane 0
      - 1
-     - 292.3
+     - 293.1
      - 170.7
 
 One flow per calendar bucket is the case that prefetching serves. Because

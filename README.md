@@ -63,7 +63,7 @@ and fills 58.9% of the same core at the floorplan.
   top sign-off run is run 11's (`runs/suwannee_tm-run11.rst`, SIGNOFF
   OPEN, 21 groups passing). `runs/index.rst` lists every run.
 - Function on the RTL of 2cf3fdd: the 13 bench runs pass (`tb/run.sh`),
-  `onebank` at 200.6 M cells/s for a one-bank port and 292.3 M cells/s for
+  `onebank` at 200.6 M cells/s for a one-bank port and 293.1 M cells/s for
   its lane's other port; coverage of the top 100% of lines and 99.83% of
   branches, of the partition 100% and 100% by its own bench. The idle
   probe of `order` passes with seed 1 (23 departures against 24) and fails
@@ -81,9 +81,9 @@ scripts stand at the commit of this README.
 | target | required | measured | run |
 |---|---|---|---|
 | departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s with random lengths and 390.625 M cells/s with 128-byte cells | signoff bench at 2cf3fdd |
-| bench runs | all pass | 24 of 24 items (12 runs) for the top, 17 of 17 for the partition with `fastrefill`; `onebank`: one-bank port 200.65 M cells/s, its lane's other port 292.27 M cells/s; `resetedge`, outside sign-off's bench, passes | signoff bench at 2cf3fdd; `tb/run.sh` |
+| bench runs | all pass | 24 of 24 items (12 runs) for the top, 17 of 17 for the partition with `fastrefill`; `onebank`: one-bank port 200.65 M cells/s, its lane's other port 293.07 M cells/s since `onebank` also writes a weight to port 0 (292.27 before); `resetedge`, outside sign-off's bench, passes | signoff bench at 2cf3fdd; `tb/run.sh` |
 | line and branch coverage | 90% each | partition 100% of 1,061 lines and 100% of 394 branches by its own bench; top 100% of 1,583 lines, 99.83% of 586 branches (not `rtl/top/register_block.sv:121`, else) | signoff coverage at 2cf3fdd |
-| mutants caught, partition RTL | 85% of all, 70% in control logic | 25 of 30 (83.3%, survivors 9, 15, 19, 23 and 27), 19 of 20 in control logic (survivor 108), 1 set aside; the top's draw is not made, since its baseline run `order +seed=1` fails on the whole RTL as Yosys reads it (32 departures against 24) | signoff mutants, port_sched run 20; CI dry run at 43f596b |
+| mutants caught, partition RTL | 85% of all, 70% in control logic | 29 of 30 (96.7%, survivor 27; 86.7% by the top's bench alone), 19 of 20 in control logic (survivor 108), 1 set aside (run 20's sign-off: 25 of 30, 83.3%); the top's draw is not made, since its baseline run `order +seed=1` fails on the whole RTL as Yosys reads it (32 departures against 24) | signoff mutants on the RTL of 2cf3fdd with the tests of a148f86; port_sched run 20; CI dry run at 43f596b |
 | partition sign-off | SIGNOFF PASS | run 20 (RTL 2cf3fdd): SIGNOFF OPEN, 27 groups pass, mutants open. Run 16 (frozen RTL): SIGNOFF PASS, 29 groups | port_sched runs 20 and 16 |
 | partition setup, SS | met | +5.914 ps (run 19: +5.150 ps; run 17: -75.725 ps) | signoff slack, run 20 |
 | partition hold, FF | met | +5.804 ps (run 19: +7.406 ps) | signoff slack, run 20 |
@@ -168,17 +168,27 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   core-reset case fails as it must.
 - The partition is not signed off on the RTL of 2cf3fdd: run 20's
   sign-off is OPEN on its mutant check, 25 of 30 caught (83.3%) against
-  85%. The survivors are 9 (the enqueue queue's clock-gate test enable
-  stuck at 1, which an earlier draw also left), 15 (one flow's parked bit
-  stuck at 1 in the slot state's per-flow refill test), 19 (one bit of a
-  descriptor write queue's lookup data stuck at 0), 23 (the reset of one
-  bit of `cmd_passes`) and 27 (`rd_clear_req` in the departure FIFO's read
-  side), and 108 in control logic (the reset of `cmd_modify`). None has
-  been given a better test yet, and whether each can change a pin has not
-  been worked out. Synthesis still maps the descriptor's forward-window
-  test without the macros' clock-to-output, which ABC takes as time 0; the
-  path closes in run 20 but giving ABC the macros' arrival times is not
-  done.
+  85%. Four of its survivors now have tests that catch them, each seen on
+  a bench built against that run's mutated RTL: 9 (the enqueue queue's
+  clock-gate test enable stuck at 1) by the unit bench run `activate`, 15
+  (one flow's parked bit stuck at 1 in the slot state's refill test) by
+  `wakestorm`, 19 (bit 6 of bank 3's write-queue lookup data stuck at 0)
+  by `finetags`, and 23 (bit 0 of `cmd_passes`) by `weightwait` and by the
+  top's `onebank`, which now also times a weight write to port 0. The four
+  unit runs add about 1 s. With them the function checks (`signoff run
+  signoff/port_sched.toml --only lock,design,bench,mutants`, RTL unchanged)
+  catch 29 of 30 (96.7%), 86.7% by the top's bench alone, which is what
+  binds at a release, and 19 of 20 in control logic. The layout groups
+  were not run again. Survivor 27 (`!rd_clear_req` in the departure
+  FIFO's `rd_active`) reads as redundant in the RTL, because
+  `rd_clear_req` rises only while `rd_clear_want` is 1 and both fall
+  together, but no proof was run. Survivor 108 (the reset of `cmd_modify`)
+  appears from the RTL to reach a pin only as `cfg_rdata` in the cycle
+  after a core reset asserts, while `cfg_rvalid` is 0, which the interface
+  does not define; this was not simulated. Synthesis still maps the
+  descriptor's forward-window test without the macros' clock-to-output,
+  which ABC takes as time 0; the path closes in run 20 but giving ABC the
+  macros' arrival times is not done.
 - The top has no clean route. Run 11's router was stopped after iteration
   2 with 2,557 violations. Run 13's detailed route, alone on 14 threads,
   left 35,858 violations after its first pass (64 minutes, 37.8 GB) and
