@@ -70,9 +70,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 mode = "func"
 workload = "test=workload"
 
-# Partition bench with the longest head latency that the interface allows
-# (6), with refill answers 1 to 3 cycles after the request is taken
+# Partition bench: the longest head latency that the interface allows (6),
+# with refill answers 1 to 3 cycles after the request is taken, bursts of
+# enqueues to idle flows that fill the enqueue queue, weight commands timed
+# against their bound at a busy descriptor bank, responses for idle flows
+# among a storm of wake-ups, and the fairness bound for flows whose tags
+# move by 64 units per cell in every bank
 [[extra_bench]]
 top = "tb_port_sched"
 files = ["tests/unit/port_sched/tb_port_sched.sv"]
-plusargs = ["+test=fastrefill"]
+plusargs = ["+test=fastrefill", "+test=activate", "+test=weightwait", "+test=wakestorm",
+            "+test=finetags"]

@@ -589,6 +589,127 @@ module tb_port_sched #(
     end
   endtask
 
+  // Weight command at a busy bank, cfg_valid to cfg_rvalid at the ports
+  // The bound is 4 cycles, then the wait at the bank: four grants (four slots), 16 cycles,
+  // one slot per old-tail read to the bank (at most one per active flow, 16 here) and one
+  // for the tag read that may be held ahead of the command.
+  localparam int COMMAND_BOUND = 4 + 2 * 4 + 16 + 2 * 16 + 2;
+
+  int longest_command;
+
+  // Drive the command between edges, so that the cycle it fills is unambiguous
+  task automatic timed_command(input logic [1:0] op, input int flow, input int value,
+                               output logic [31:0] result);
+    longint start;
+    int     waited;
+    @(negedge core_clk);
+    start     = $time - CORE_HALF;
+    cfg_valid = 1'b1;
+    cfg_op    = op;
+    cfg_flow  = 10'(flow);
+    cfg_wdata = 12'(value);
+    @(negedge core_clk);
+    cfg_valid = 1'b0;
+
+    // Count cycles up to the rising edge that set cfg_rvalid
+    do begin
+      @(negedge core_clk);
+      waited = int'(($time - CORE_HALF - start) / (2 * CORE_HALF));
+    end while (!cfg_rvalid && waited < 10 * COMMAND_BOUND);
+    result = cfg_rdata;
+    if (waited > longest_command) begin
+      longest_command = waited;
+    end
+    if (waited > COMMAND_BOUND) begin
+      fail($sformatf("weight command %0d to flow %0d took %0d cycles, bound %0d", op, flow,
+                     waited, COMMAND_BOUND));
+    end
+  endtask
+
+  // Enqueue one cell to each of the next idle flows, back to back
+  int burst_flow;
+
+  function automatic bit in_feed(int flow);
+    foreach (active_flows[i]) begin
+      if (active_flows[i] == flow) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic burst_enqueue(input int count);
+    for (int i = 0; i < count; i++) begin
+      while (undeparted[burst_flow].size() != 0 || in_feed(burst_flow)) begin
+        burst_flow = (burst_flow + 1) % 1024;
+      end
+      manual_due.push_back(cycle);
+      manual_flow.push_back(burst_flow);
+      burst_flow = (burst_flow + 1) % 1024;
+    end
+  endtask
+
+  // Wake storm: flows that park, flows left idle
+  int parked_flows [$];
+  int idle_flows [$];
+  int refused_before;
+
+  function automatic void split_flows(input int round);
+    parked_flows.delete();
+    idle_flows.delete();
+    for (int f = 0; f < 1024; f++) begin
+      if (f % 3 == round) begin
+        idle_flows.push_back(f);
+      end else begin
+        parked_flows.push_back(f);
+      end
+    end
+  endfunction
+
+  // Give each flow to be parked three cells, then grant until each waits for its refill
+  task automatic park_all();
+    int waiting;
+    active_flows   = parked_flows;
+    feed_index     = 0;
+    backlog_target = 3;
+    refill_min     = 1000000;
+    refill_max     = 1000000;
+    feeding        = 1'b1;
+    while (total_left() != 3 * parked_flows.size() || pending_enq.size() != 0) begin
+      @(posedge core_clk);
+    end
+    feeding = 1'b0;
+    sched_enable <= 1'b1;
+    waiting = 0;
+    while (waiting != parked_flows.size()) begin
+      @(posedge core_clk);
+      waiting = 0;
+      foreach (parked_flows[i]) begin
+        if (ungranted[parked_flows[i]].size() == 1 && head_bank[parked_flows[i]][0] == EMPTY
+            && head_bank[parked_flows[i]][1] == EMPTY) begin
+          waiting++;
+        end
+      end
+    end
+    $display("%0d flows parked at cycle %0d, %0d refills held", parked_flows.size(), cycle,
+             refill_queue.size());
+  endtask
+
+  // Answer the held refills back to back, then send one response for each idle flow
+  // A woken flow leaves the parked-flow queue about once per slot, so the queue stays
+  // full and flows stay marked for about as long again as the answers took.
+  task automatic release_answers();
+    foreach (refill_queue[i]) begin
+      refill_queue[i].time_due = cycle;
+    end
+    foreach (idle_flows[i]) begin
+      refill_queue.push_back('{cycle, idle_flows[i], 0, UNEXPECTED});
+    end
+    refused_before = refused;
+    refill_min     = 20;
+    refill_max     = 60;
+  endtask
+
   initial begin
     logic [31:0] result;
     int          flow;
@@ -916,6 +1037,135 @@ module tb_port_sched #(
         wait_cycles(200);
         measure(600, 0.45, "one descriptor bank");
         drain(30000);
+      end
+
+      "finetags": begin
+        // Eight flows of 64-byte cells at inverse weight 1, two in each descriptor bank,
+        // so that each cell moves a tag by 64 units and only its low bits change. A flow's
+        // row is often still in its bank's write queue when it is read again, and the
+        // fairness bound then holds only if the queue returns every tag bit.
+        flow = 5;
+        while (weight_of.num() < 8) begin
+          if (bank_of(flow) == weight_of.num() % 4) begin
+            weight_of[flow] = 1;
+          end
+          flow += 7;
+        end
+        steady_length = 64;
+        drain_percent = 50;
+        foreach (weight_of[f]) begin
+          active_flows.push_back(f);
+          configure(2'd0, f, weight_of[f], result);
+          fair_sum[f]   = 0;
+          fair_max[f]   = 64 * weight_of[f];
+          fair_cells[f] = 0;
+          fair_dry[f]   = 0;
+        end
+        foreach (fair_sum[a]) begin
+          foreach (fair_sum[b]) begin
+            fair_spread[a][b] = 0;
+          end
+        end
+        backlog_target = 24;
+        refill_min     = 16;
+        refill_max     = 16;
+        feeding        <= 1'b1;
+        wait_cycles(600);
+        sched_enable <= 1'b1;
+        wait_cycles(300);
+        fair_window = 1'b1;
+        wait_cycles(16000);
+        fair_window = 1'b0;
+        check_fairness("8 flows in 4 banks, 64 units per cell", 1'b1);
+        void'(cells_at(1));
+        drain(20000);
+      end
+
+      "activate": begin
+        // Bursts of enqueues to idle flows while 64 backlogged flows take every insert slot,
+        // so that activations wait and the enqueues sent in the 3-cycle skid fill the queue
+        for (int i = 0; i < 64; i++) begin
+          active_flows.push_back((i * 211 + 3) % 1024);
+        end
+        backlog_target = 8;
+        feeding        <= 1'b1;
+        wait_cycles(1700);
+        sched_enable <= 1'b1;
+        wait_cycles(200);
+        for (int i = 0; i < 20; i++) begin
+          burst_enqueue(12);
+          wait_cycles(100);
+        end
+        $display("20 bursts of 12 enqueues to idle flows sent");
+        drain(20000);
+      end
+
+      "weightwait": begin
+        // Sixteen backlogged flows in descriptor bank 0 keep it above its access mark, while
+        // weight writes and reads to those flows must each finish within the bound below
+        flow = 0;
+        while (active_flows.size() < 16) begin
+          if (bank_of(flow) == 0) begin
+            active_flows.push_back(flow);
+          end
+          flow += 3;
+        end
+        backlog_target = 12;
+        feeding        <= 1'b1;
+        wait_cycles(900);
+        sched_enable <= 1'b1;
+        wait_cycles(200);
+
+        // Check the count on a no-operation, which takes exactly 2 cycles
+        timed_command(2'd3, 0, 0, result);
+        if (longest_command != 2) begin
+          fail($sformatf("no-operation took %0d cycles", longest_command));
+        end
+
+        // Write and read back weights under traffic
+        for (int i = 0; i < 40 && errors == 0; i++) begin
+          int target;
+          int value;
+          wait_cycles(20 + ($urandom % 30));
+          target = active_flows[$urandom % active_flows.size()];
+          value  = 256 + ($urandom % 64);
+          timed_command(2'd0, target, value, result);
+          if (errors != 0) begin
+            break;
+          end
+          timed_command(2'd1, target, 0, result);
+          if (result[11:0] != 12'(value)) begin
+            fail($sformatf("flow %0d reads inverse weight %0d after a write of %0d", target,
+                           result[11:0], value));
+          end
+        end
+        $display("longest weight command %0d cycles, bound %0d", longest_command, COMMAND_BOUND);
+        drain(30000);
+      end
+
+      "wakestorm": begin
+        // Two thirds of the flows park on refills held back, and their answers come one per
+        // cycle. Responses for the idle third follow while woken flows are still queued and
+        // marked, and must be refused without waking anyone. Each third is idle once.
+        for (int round = 0; round < 3; round++) begin
+          sched_enable <= 1'b0;
+          wait_cycles(10);
+          split_flows(round);
+          park_all();
+          release_answers();
+          drain(20000);
+          while (refill_queue.size() != 0 || rsp_pending.size() != 0) begin
+            @(posedge core_clk);
+          end
+          $display("round %0d: %0d of %0d responses for idle flows refused", round,
+                   refused - refused_before, idle_flows.size());
+          if (refused - refused_before != idle_flows.size()) begin
+            fail("responses for idle flows went missing");
+          end
+          if (errors != 0) begin
+            break;
+          end
+        end
       end
 
       // Built only with the FIFO check that run.sh binds into the design
