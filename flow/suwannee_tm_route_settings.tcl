@@ -74,8 +74,8 @@ foreach vt {R L SL} {
 # layers' width tables allow 0.032 um and then 0.16 um, and wires wider than
 # 0.032 um need 0.072 um of spacing, so a double-width rule is not legal
 # here. The partition's flops lie its own mean insertion behind its pin
-# (256 ps at SS, clock-tree stage of partition run 15), and the top's tree is
-# delayed to meet them.
+# (270.0 ps at SS, mean_clock_arrival on partition run 20's routed database
+# and SPEF), and the top's tree is delayed to meet them.
 set partition_master port_sched
 set partition_channel $channel
 set trunk_buffer BUFx16f_ASAP7_75t_SL
@@ -89,7 +89,7 @@ set trunk_ndr_spacing 0.072
 set trunk_ndr_min_length 20.0
 set trunk_wire_resistance 0.0025
 set trunk_wire_capacitance 0.25
-set partition_latency_ps 256.0
+set partition_latency_ps 270.0
 
 # Setup repair after the slew repair of the global-route stage, which the
 # top runs on placement parasitics: endpoints in percent, and a cap on
