@@ -65,6 +65,23 @@ if {!$from_fill} {
   report_tns
   report_worst_slack -min
 
+  # Repair the setup and functional hold misses that the global routes show
+  # where the settings ask for it. The placement estimate misses the long
+  # wires from the center column to the die's edge pins, which the routes
+  # take over the partitions. Each move is routed again, so only the
+  # failing endpoints are worked on.
+  if {[info exists route_repair_iterations] && $route_repair_iterations > 0} {
+    repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations $route_repair_iterations
+    repair_timing -hold -hold_margin 0 -max_iterations $route_repair_iterations
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_wns
+    report_tns
+    report_worst_slack -min
+  }
+
   # Fill every gap in the rows, then connect the new cells' supplies
   filler_placement $filler_cells
   global_connect

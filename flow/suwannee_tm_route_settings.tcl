@@ -98,6 +98,12 @@ set partition_latency_ps 270.0
 set groute_repair_tns 100
 set groute_setup_iterations 1000
 
+# Setup and hold repair on the global routes, in the route stage. On top run
+# 17's global routes, setup read -96.7 ps at lane 0's DRAM request outputs
+# where the placement estimate had read -4.04 ps: 622 ps of buffers and wire
+# from the register in the column's south zone to the east pin.
+set route_repair_iterations 200
+
 # Detailed routing runs to the router's own end, with its violation report
 # written after every iteration. Run 11 stopped it after iteration 2 (26,458,
 # 4,768 and 2,557 violations, 2 h 41 min on 14 threads), where the
