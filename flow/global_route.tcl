@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 if {$groute_stage_routes} {
   global_route -congestion_iterations $groute_congestion_iterations {*}$groute_extra_args -verbose \
     -congestion_report_file $build_dir/congestion.rpt
-  estimate_parasitics -global_routing
+  estimate_global_routes
 } else {
   estimate_placement
 }

@@ -98,11 +98,23 @@ proc check_hold_kept {before after loss} {
   }
 }
 
-# Estimate parasitics from the placement. Where the level has a clock trunk,
-# its nets take the estimate of their wide rule (clock_procs.tcl), which the
-# platform's layer figures do not cover.
+# Estimate parasitics from the placement or the global routes. Where the
+# level has a clock trunk, its nets take the estimate of their wide rule
+# (clock_procs.tcl), which the platform's layer figures do not cover and
+# which the route stage applies only before detailed routing. Without it,
+# the global routes of top run 18 put the east edge channel's registers
+# 150 ps behind the column's.
 proc estimate_placement {} {
   estimate_parasitics -placement
+  trunk_estimate
+}
+
+proc estimate_global_routes {} {
+  estimate_parasitics -global_routing
+  trunk_estimate
+}
+
+proc trunk_estimate {} {
   if {![info exists ::trunk_wire_resistance]} {
     return
   }

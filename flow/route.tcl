@@ -60,7 +60,7 @@ if {!$from_fill} {
   }
   global_route -congestion_iterations $groute_congestion_iterations {*}$groute_extra_args -verbose \
     -congestion_report_file $build_dir/congestion.rpt
-  estimate_parasitics -global_routing
+  estimate_global_routes
   report_wns
   report_tns
   report_worst_slack -min
@@ -71,12 +71,12 @@ if {!$from_fill} {
   # take over the partitions. Each move is routed again, so only the
   # failing endpoints are worked on.
   if {[info exists route_repair_iterations] && $route_repair_iterations > 0} {
-    repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations $route_repair_iterations
+    repair_timing -setup -skip_last_gasp -repair_tns $route_repair_tns -max_iterations $route_repair_iterations
     repair_timing -hold -hold_margin 0 -max_iterations $route_repair_iterations
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
-    estimate_parasitics -global_routing
+    estimate_global_routes
     report_wns
     report_tns
     report_worst_slack -min

@@ -103,6 +103,7 @@ set groute_setup_iterations 1000
 # where the placement estimate had read -4.04 ps: 622 ps of buffers and wire
 # from the register in the column's south zone to the east pin.
 set route_repair_iterations 200
+set route_repair_tns 100
 
 # Detailed routing runs to the router's own end, with its violation report
 # written after every iteration. Run 11 stopped it after iteration 2 (26,458,
