@@ -124,5 +124,16 @@ proc trunk_estimate {} {
   set ::block [ord::get_db_block]
   set ::dbu [$::block getDbUnitsPerMicron]
   set ::trunk_nets [find_trunk_nets]
-  trunk_parasitics
+
+  # Set the estimate in every corner's scene: the parasitic model commands
+  # act on the command scene alone, and the fast corner then timed the trunk
+  # at the narrow wire's resistance. On top run 18's global routes that put
+  # the east edge channel's registers 185 ps behind the flop mean at FF, and
+  # the hold repair buffered their inputs for it.
+  set command_scene [sta::cmd_scene]
+  foreach scene [sta::scenes] {
+    sta::set_cmd_scene $scene
+    trunk_parasitics
+  }
+  sta::set_cmd_scene $command_scene
 }
