@@ -98,11 +98,23 @@ proc check_hold_kept {before after loss} {
   }
 }
 
-# Estimate parasitics from the placement. Where the level has a clock trunk,
-# its nets take the estimate of their wide rule (clock_procs.tcl), which the
-# platform's layer figures do not cover.
+# Estimate parasitics from the placement or the global routes. Where the
+# level has a clock trunk, its nets take the estimate of their wide rule
+# (clock_procs.tcl), which the platform's layer figures do not cover and
+# which the route stage applies only before detailed routing. Without it,
+# the global routes of top run 18 put the east edge channel's registers
+# 150 ps behind the column's.
 proc estimate_placement {} {
   estimate_parasitics -placement
+  trunk_estimate
+}
+
+proc estimate_global_routes {} {
+  estimate_parasitics -global_routing
+  trunk_estimate
+}
+
+proc trunk_estimate {} {
   if {![info exists ::trunk_wire_resistance]} {
     return
   }
@@ -112,5 +124,16 @@ proc estimate_placement {} {
   set ::block [ord::get_db_block]
   set ::dbu [$::block getDbUnitsPerMicron]
   set ::trunk_nets [find_trunk_nets]
-  trunk_parasitics
+
+  # Set the estimate in every corner's scene: the parasitic model commands
+  # act on the command scene alone, and the fast corner then timed the trunk
+  # at the narrow wire's resistance. On top run 18's global routes that put
+  # the east edge channel's registers 185 ps behind the flop mean at FF, and
+  # the hold repair buffered their inputs for it.
+  set command_scene [sta::cmd_scene]
+  foreach scene [sta::scenes] {
+    sta::set_cmd_scene $scene
+    trunk_parasitics
+  }
+  sta::set_cmd_scene $command_scene
 }

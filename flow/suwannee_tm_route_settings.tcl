@@ -74,8 +74,8 @@ foreach vt {R L SL} {
 # layers' width tables allow 0.032 um and then 0.16 um, and wires wider than
 # 0.032 um need 0.072 um of spacing, so a double-width rule is not legal
 # here. The partition's flops lie its own mean insertion behind its pin
-# (256 ps at SS, clock-tree stage of partition run 15), and the top's tree is
-# delayed to meet them.
+# (270.0 ps at SS, mean_clock_arrival on partition run 20's routed database
+# and SPEF), and the top's tree is delayed to meet them.
 set partition_master port_sched
 set partition_channel $channel
 set trunk_buffer BUFx16f_ASAP7_75t_SL
@@ -89,7 +89,7 @@ set trunk_ndr_spacing 0.072
 set trunk_ndr_min_length 20.0
 set trunk_wire_resistance 0.0025
 set trunk_wire_capacitance 0.25
-set partition_latency_ps 256.0
+set partition_latency_ps 270.0
 
 # Setup repair after the slew repair of the global-route stage, which the
 # top runs on placement parasitics: endpoints in percent, and a cap on
@@ -97,6 +97,13 @@ set partition_latency_ps 256.0
 # setup from -84.1 to -178.7 ps.
 set groute_repair_tns 100
 set groute_setup_iterations 1000
+
+# Setup and hold repair on the global routes, in the route stage. On top run
+# 17's global routes, setup read -96.7 ps at lane 0's DRAM request outputs
+# where the placement estimate had read -4.04 ps: 622 ps of buffers and wire
+# from the register in the column's south zone to the east pin.
+set route_repair_iterations 200
+set route_repair_tns 100
 
 # Detailed routing runs to the router's own end, with its violation report
 # written after every iteration. Run 11 stopped it after iteration 2 (26,458,
