@@ -1,6 +1,6 @@
 name,figure,value
 port_sched,bench_bucket_rate_min_mcps,390.625
-port_sched,bench_busy_bank_other_port_mcps,292.269
+port_sched,bench_busy_bank_other_port_mcps,293.069
 port_sched,bench_cycles,8796
 port_sched,bench_dep_rate_128_byte_min_mcps,390.625
 port_sched,bench_dep_rate_min_mcps,390.625
