@@ -531,7 +531,7 @@ after detailed routing from extraction. Area is cells and macros.
    * - 20
      - port_sched
      - 2cf3fdd (link store, slot-state decode), run 19's floorplan
-     - GDS, views, sign-off run (SIGNOFF OPEN, mutants)
+     - GDS, views, sign-off runs (SIGNOFF OPEN on mutants, then SIGNOFF PASS with the new tests)
      - +5.914 ps (sign-off, SS)
      - 0.00 ns
      - +5.804 ps (sign-off, FF)
@@ -539,3 +539,14 @@ after detailed routing from extraction. Area is cells and macros.
      - routed ECO 0 router violations after iteration 5
      - 12,122.6 um2 cells, 61.4% of the core
      - port_sched-run20.rst
+   * - 18
+     - suwannee_tm
+     - 2cf3fdd's top RTL at commit 89ce5e6, run 17's placement, final views of partition run 20
+     - route stage to fill (three route stages, 18a to 18c)
+     - -70.15 ps on the global route before its repair, -87.01 ps after it (18c)
+     - -2.73 ns (18c, after the repair)
+     - +0.05 ps on the global route (18c) after 3,981 functional hold buffers
+     - 0 tracks
+     - not routed
+     - run 17's placement
+     - suwannee_tm-run18.rst

@@ -92,3 +92,17 @@ figures that it recorded.
        at the scheduled elements positive
    * - ``make scan-flush-port_sched NETLIST=build/port_sched/final.v``
      - 11,544 and 92 flops, 0 mismatches
+
+Second sign-off run
+-------------------
+
+With four new unit bench runs (``activate``, ``weightwait``, ``wakestorm``
+and ``finetags``) and a weight write added to the top bench's ``onebank``,
+``signoff run signoff/port_sched.toml -j 6 --record`` was run again on the
+same build folder at commit 1032a1d, RTL unchanged. It ends **SIGNOFF
+PASS** with 28 groups passing in 2,576 s (``runs/port_sched-run20-signoff.txt``).
+The physical figures are the first run's. The mutant check catches 29 of
+30 (86.7% by the top's bench alone, which binds at a release) and 19 of 20
+in control logic. Survivors 27 (``!rd_clear_req`` in the departure FIFO's
+``rd_active``) and 108 (the reset of ``cmd_modify``) stay.
+``runs/signoff.csv`` was recorded from this run.

@@ -1,0 +1,120 @@
+Top run 18
+==========
+
+Run 18 takes top run 17's placement through the clock stage, the
+global-route stage and the route stage to fill with the final views of
+partition run 20 (written from its routed database, one corner a session).
+The top's RTL is that of commit 2cf3fdd, and the partition's LEF is byte
+for byte the one that run 17 placed against, so synthesis, floorplan,
+grid and placement were reused by ``make -o``. It ran by ``make`` in a
+separate checkout on 6 threads, with the clock stage at commit 5754101.
+The route stage ran three times (18a to 18c), each from the same
+global-route stage database, as two faults in the timing of the global
+routes came to light. The placement picture is run 17's
+(``runs/suwannee_tm_run17_place.png``).
+
+Clock stage
+-----------
+
+The top's tree is now aimed at partition run 20's mean flop, 270.0 ps
+behind the partition pin at SS (``mean_clock_arrival`` on its routed
+database and SPEF), in place of the 256 ps of partition run 15's
+clock-tree estimate. The partition pins arrive at 265.3 to 279.2 ps, and
+every zone ends within 9 ps of the goal of 542.2 ps on the flow's
+estimate. The head-bank clocks stand -35.1 to -53.8 ps from the flop mean.
+Clock build 100 s, clock tree 825 s, global-route stage 138 s (setup
+-40.67 ps on the placement estimate after its repair).
+
+Route stage
+-----------
+
+Run 17's global routes had read setup -96.7 ps where the placement
+estimate read -4.04 ps. The route stage now repairs setup and functional
+hold on the global routes themselves, where the level's settings ask for
+it (``route_repair_iterations``). Reading those repairs showed that the
+global routes were timed wrongly at the top:
+
+* The clock trunk's long nets get their wide rule only before detailed
+  routing, and the placement estimate stands in for it with the trunk's
+  own figures. The global-route estimate did not, so it timed the trunk
+  at the narrow wire's resistance. On 18a's global routes the east edge
+  channel's registers came 150 ps behind the column's at SS. The global
+  routes now get the trunk's estimate too (``estimate_global_routes``).
+* The parasitic model commands that set the trunk's estimate act on the
+  command scene alone. With both corners loaded for hold repair, the fast
+  corner kept the narrow wire, and the east edge channel's registers came
+  185 ps behind the flop mean at FF. The placement-estimate hold repair
+  buffered their inputs for it, and setup repair then took the buffers out
+  again. The estimate is now set in every scene. On 18b's database the
+  worst hold at FF went from -38.94 ps to +93.44 ps at a response
+  register of lane 3 with this alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 18a
+     - 18b
+     - 18c
+   * - scripts
+     - cc2b5de
+     - 857f180
+     - 89ce5e6
+   * - trunk estimate on the global routes
+     - none
+     - SS only
+     - SS and FF
+   * - functional hold buffers on the placement estimate
+     - 4,663 (RSZ-0064)
+     - 4,663 (RSZ-0064)
+     - 3,981
+   * - shift-mode hold buffers
+     - 455
+     - 455
+     - 1
+   * - setup before the repair on the global routes
+     - -115.78 ps, TNS -6.44 ns
+     - -123.58 ps, TNS -13.99 ns
+     - -70.15 ps, TNS -2.81 ns
+   * - setup after it
+     - -77.06 ps, TNS -2.55 ns (worst endpoint only)
+     - -41.70 ps, TNS -0.75 ns
+     - -87.01 ps, TNS -2.73 ns, 43 endpoints
+   * - hold after it
+     - -29.23 ps
+     - -63.83 ps
+     - +0.05 ps (61 buffers)
+   * - global-route overflow
+     - 0 tracks
+     - 0 tracks
+     - 0 tracks
+   * - stage time
+     - 1,314 s
+     - 1,482 s
+     - 703 s
+
+In 18a the setup repair worked on the worst endpoint alone. In 18b it
+removed 198 hold buffers from the response inputs, whose hold was then
+missed again. The repair on 18c's global routes cut the failing endpoints
+from 73 to 43 but left the worst one 17 ps worse, and was kept.
+
+OpenSTA on 18c's ``fill.odb`` (global routes with the trunk's estimate,
+SS and FF) reads setup -81.35 ps, TNS -2.49 ns, at 44 endpoints: 41 of lane
+0's DRAM request data registers and its valid register, one response
+register and one skid register. Hold is met. The lane's request registers
+stand in the center column's south zone, about 400 um from the lane's pins
+on the east edge, where the other lanes' request and response registers
+stand in the east edge channel beside their pins. Each path runs from the
+input ``dram_req0_ready`` (input budget 625 ps) over that distance and
+through the lane's hold logic to the request registers' enables:
+
+.. code-block:: text
+
+  1212.0  dram_req0_ready (in), input external delay 625.0
+  1316.8  wire28556/Y (BUFx16f_ASAP7_75t_SL)      43.9
+  1437.6  wire7705/Y (BUFx16f_ASAP7_75t_SL)      120.8   53.7 fF
+  1625.6  _108800_/Y (OR2x6_ASAP7_75t_SL)         187.9
+  ...     four buffers to 41 register enables
+
+Not done: lane 0's request registers were not moved, and the detailed
+route was started from 18c's fill (see below).

@@ -44,25 +44,27 @@ the requirements set for the start (a miss, listed in `signoff/pending`).
   the spine to the west edge. In the spine it made every east-west route
   along its height go round it, so global routes were 2.3 times the
   placement estimate and setup read -236 ps on them where the estimate read
-  -4 ps (run 19, `runs/port_sched-run19.rst`). Run 20 routes clean with
-  setup +5.91 ps and hold +5.80 ps in the flow's final report.
-  Its sign-off (`signoff run signoff/port_sched.toml -j 6 --record`, in
-  this checkout with run 20's build folder) ends **SIGNOFF OPEN**: 27
-  groups pass, setup +5.914 ps at SS and hold +5.804 ps at FF, IR drop
-  0.80%, power 38.07 mW, and the mutant check alone is open (25 of 30
-  caught, 83.3% against 85%).
-  Run 19 (RTL 7615ba7, same floorplan) passed every physical group of
-  sign-off (setup +5.150 ps at SS, hold +7.406 ps at FF).
-- Top: no routed top of the new RTL exists. Top run 17
-  (`runs/suwannee_tm-run17.rst`, current top RTL, early views of partition
-  run 19) reaches fill with 0 tracks of global-route overflow, setup
-  -97.20 ps and hold -51.63 ps on the global routes; the setup misses are
-  lane 0's DRAM request outputs, 400 um from their registers in the center
-  column, and the refill lanes' registers, and the functional hold repair
-  stops at -94.94 ps at the refill lanes' response registers, which sit on
-  late branches of the tree. Its detailed route was not started. The last
-  top sign-off run is run 11's (`runs/suwannee_tm-run11.rst`, SIGNOFF
-  OPEN, 21 groups passing). `runs/index.rst` lists every run.
+  -4 ps (run 19, `runs/port_sched-run19.rst`). Run 20 routes clean, and
+  its sign-off (`signoff run signoff/port_sched.toml -j 6 --record`, in
+  this checkout with run 20's build folder, commit 1032a1d) ends
+  **SIGNOFF PASS**: 28 groups, setup +5.914 ps at SS and hold +5.804 ps at
+  FF, IR drop 0.80%, power 38.07 mW, mutants 29 of 30
+  (`runs/port_sched-run20-signoff.txt`). Its first sign-off, before four
+  new unit bench runs, was OPEN on the mutant check alone (25 of 30).
+- Top: no routed top of the new RTL exists. Top run 18
+  (`runs/suwannee_tm-run18.rst`, run 17's placement, final views of
+  partition run 20) reaches fill with 0 tracks of global-route overflow,
+  hold met and setup -87.01 ps at 43 endpoints on the global routes, all
+  but two of them lane 0's DRAM request registers, which stand in the
+  center column 400 um from the lane's pins and take their enables from
+  the input `dram_req0_ready`. Run 18 found two faults in the timing of
+  the top's global routes, both now mended: the clock trunk was timed at
+  the narrow wire's resistance there, and at the fast corner everywhere,
+  so hold repair buffered the east edge channel's inputs for a clock 185
+  ps too late (4,663 hold buffers and 455 in shift mode before, 3,981 and
+  1 after). The last top sign-off run is run 11's
+  (`runs/suwannee_tm-run11.rst`, SIGNOFF OPEN, 21 groups passing).
+  `runs/index.rst` lists every run.
 - Function on the RTL of 2cf3fdd: the 13 bench runs pass (`tb/run.sh`),
   `onebank` at 200.6 M cells/s for a one-bank port and 293.1 M cells/s for
   its lane's other port; coverage of the top 100% of lines and 99.83% of
@@ -73,11 +75,13 @@ the requirements set for the start (a miss, listed in `signoff/pending`).
 
 Each figure below names the run that made it. The function figures come
 from sign-off's function checks on the RTL of commit 2cf3fdd, run in this
-checkout, and CI dry runs from clean clones with an empty HOME at commits
-22cdf43 and 10ff3a0 gave the same (7 of 7 steps, about 12 and 13 minutes). Partition runs 19 and 20 ran at commits c882659 and 2cf3fdd in
+checkout. A CI dry run from a clean clone with an empty HOME at commit
+866bc9a passed its 7 steps in about 16 minutes, the top's mutant draw
+taking 947 s of it beside the other steps. Partition runs 19 and 20 ran at commits c882659 and 2cf3fdd in
 separate checkouts, and run 20's sign-off in this checkout with run 20's
-build folder; top run 17 ran at c882659 and top run 16 at a928dcd with the
-frozen RTL. The figures of earlier runs are as their records say, and the
+build folder; top run 18 ran at commits 5754101 to 89ce5e6 on run 17's
+placement, top run 17 at c882659 and top run 16 at a928dcd with the frozen
+RTL. The figures of earlier runs are as their records say, and the
 scripts stand at the commit of this README.
 
 | target | required | measured | run |
@@ -86,7 +90,7 @@ scripts stand at the commit of this README.
 | bench runs | all pass | 24 of 24 items (12 runs) for the top, 17 of 17 for the partition with `fastrefill`; `onebank`: one-bank port 200.65 M cells/s, its lane's other port 293.07 M cells/s since `onebank` also writes a weight to port 0 (292.27 before); `resetedge`, outside sign-off's bench, passes | signoff bench at 2cf3fdd; `tb/run.sh` |
 | line and branch coverage | 90% each | partition 100% of 1,061 lines and 100% of 394 branches by its own bench; top 100% of 1,583 lines, 99.83% of 586 branches (not `rtl/top/register_block.sv:121`, else) | signoff coverage at 2cf3fdd |
 | mutants caught | 85% of all, 70% in control logic | partition: 29 of 30 (96.7%, survivor 27; 86.7% by the top's bench alone, which binds at a release), 19 of 20 in control logic (survivor 108), 1 set aside (run 20's sign-off: 25 of 30). Top: 26 of 30 (survivors 5, 10, 15 and 23), 17 of 20 in control logic (survivors 93, 96 and 100) | `signoff run --only lock,design,bench,mutants` on the RTL of 2cf3fdd with the tests of be9af03 (partition) and 6cd989c (top) |
-| partition sign-off | SIGNOFF PASS | run 20 (RTL 2cf3fdd): SIGNOFF OPEN, 27 groups pass, mutants open. Run 16 (frozen RTL): SIGNOFF PASS, 29 groups | port_sched runs 20 and 16 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups (RTL 2cf3fdd, tests of 1032a1d). Run 16 (frozen RTL): SIGNOFF PASS, 29 groups | port_sched run 20's second sign-off; run 16 |
 | partition setup, SS | met | +5.914 ps (run 19: +5.150 ps; run 17: -75.725 ps) | signoff slack, run 20 |
 | partition hold, FF | met | +5.804 ps (run 19: +7.406 ps) | signoff slack, run 20 |
 | partition slew | 320 ps | no pin over, worst 274.8 ps at SS | signoff electrical, run 20 |
@@ -98,6 +102,7 @@ scripts stand at the commit of this README.
 | partition scan | both chains flush | 11,544 and 92 flops, 0 mismatches | `make scan-flush-port_sched` on run 20's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -14.45 ps with the east row channel blocked and early partition views (run 15: -47.57 ps; run 12: -32.64 ps) | suwannee_tm runs 16, 15 and 12 |
+| top setup and hold on the global routes, before detailed routing | met | setup -87.01 ps, TNS -2.73 ns at 43 endpoints (all but two on lane 0's DRAM request registers), hold +0.05 ps, with 3,981 functional and 1 shift-mode hold buffers (run 17: -97.20 ps, hold -51.63 ps, 4,972 and 227 buffers) | route stage log, suwannee_tm run 18c |
 | top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 620.2 ps at run 13's clock-tree stage (placement estimate, not routed; run 12: 701.0 ps) | check-clock-suwannee_tm, runs 11 and 13 (`runs/suwannee_tm-run13.rst`) |
 | top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
 | top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 14's route stage with the scan chains reordered: 1,597 hold buffers against run 13's 8,528 (area not measured, not routed) | check-hold-buffers-suwannee_tm, run 11; route stage logs, runs 13 and 14 |
@@ -176,29 +181,27 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   from time 0. Which register resolves it was not traced; Icarus takes the
   else branch of an `if` on an unknown condition, which may hide it. The
   core-reset case fails as it must.
-- The partition is not signed off on the RTL of 2cf3fdd: run 20's
-  sign-off is OPEN on its mutant check, 25 of 30 caught (83.3%) against
-  85%. Four of its survivors now have tests that catch them, each seen on
-  a bench built against that run's mutated RTL: 9 (the enqueue queue's
-  clock-gate test enable stuck at 1) by the unit bench run `activate`, 15
-  (one flow's parked bit stuck at 1 in the slot state's refill test) by
-  `wakestorm`, 19 (bit 6 of bank 3's write-queue lookup data stuck at 0)
-  by `finetags`, and 23 (bit 0 of `cmd_passes`) by `weightwait` and by the
-  top's `onebank`, which now also times a weight write to port 0. The four
-  unit runs add about 1 s. With them the function checks (`signoff run
-  signoff/port_sched.toml --only lock,design,bench,mutants`, RTL unchanged)
-  catch 29 of 30 (96.7%), 86.7% by the top's bench alone, which is what
-  binds at a release, and 19 of 20 in control logic. The layout groups
-  were not run again. Survivor 27 (`!rd_clear_req` in the departure
-  FIFO's `rd_active`) reads as redundant in the RTL, because
+- Partition mutants: run 20's second sign-off catches 29 of 30 (96.7%),
+  86.7% by the top's bench alone, which is what binds at a release, one
+  mutant above the bar; the unit bench runs `activate`, `wakestorm` and
+  `finetags` catch 9, 15 and 19, and the top's `onebank` catches 23. A
+  draw that moves could fall below the bar at a release, since those three
+  runs are in the unit bench only. Survivor 27 (`!rd_clear_req` in the
+  departure FIFO's `rd_active`) reads as redundant in the RTL, because
   `rd_clear_req` rises only while `rd_clear_want` is 1 and both fall
   together, but no proof was run. Survivor 108 (the reset of `cmd_modify`)
   appears from the RTL to reach a pin only as `cfg_rdata` in the cycle
   after a core reset asserts, while `cfg_rvalid` is 0, which the interface
-  does not define; this was not simulated. Synthesis still maps the
-  descriptor's forward-window test without the macros' clock-to-output,
-  which ABC takes as time 0; the path closes in run 20 but giving ABC the
-  macros' arrival times is not done.
+  does not define; this was not simulated. `finetags` holds its flows to
+  the bench's fairness bound, which leaves out the specification's lag
+  terms, and `wakestorm` does not check by itself that the idle responses
+  arrive while woken flows are queued (a build that looked inside the
+  design showed it for seeds 1 to 3). The top's mutant draw catches 26 of
+  30 (survivors 5, 10, 15 and 23) and 17 of 20 in control logic (93, 96
+  and 100), with no better test yet for those survivors. Synthesis still
+  maps the descriptor's forward-window test without the macros'
+  clock-to-output, which ABC takes as time 0; the path closes in run 20
+  but giving ABC the macros' arrival times is not done.
 - The top has no clean route. Run 11's router was stopped after iteration
   2 with 2,557 violations. Run 13's detailed route, alone on 14 threads,
   left 35,858 violations after its first pass (64 minutes, 37.8 GB) and
@@ -228,10 +231,20 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   DRAM request outputs, whose registers stand in the center column about
   400 um from their ports on the east edge, and at the refill lanes'
   registers, and the functional hold repair stops at -94.94 ps
-  (`runs/suwannee_tm-run17.rst`). Neither was worked on. A top route
-  needs the machine to itself (31.7 GB on 8 threads in its first pass).
+  (`runs/suwannee_tm-run17.rst`). Top run 18, on run 17's placement with
+  partition run 20's final views and the global routes timed with the
+  trunk's estimate in both corners, holds hold and leaves setup -87.01 ps
+  at 43 endpoints, nearly all lane 0's DRAM request registers, whose
+  enables come from `dram_req0_ready` over about 400 um
+  (`runs/suwannee_tm-run18.rst`); those registers were not moved. A top
+  route needs the machine to itself (31.7 GB on 8 threads in its first
+  pass).
 - Top hold cells: run 11 has 14,565 hold cells, 9.33% of the cell area
-  against 8%. With the scan chains reordered by clock arrival before hold
+  against 8%. Until run 18 the route stage timed the clock trunk at the
+  narrow wire's resistance at the fast corner, which put registers far
+  along the trunk up to 185 ps late there and drew hold buffers onto
+  their inputs; run 18c's route stage took 3,981 functional and 1
+  shift-mode hold buffers (area not measured, not routed). With the scan chains reordered by clock arrival before hold
   repair (`flow/scan_reorder.tcl`), top run 14's functional hold repair
   took 976 buffers where run 13's took 7,905 for the same result (-161.0
   to -37.2 ps), and shift mode 621 (623). The repair stops at -37.2 ps at
