@@ -1,6 +1,6 @@
 # Layout picture
 #
-# Run as: klayout -zz -r flow/picture.py -rd def=DEF -rd lefs="LEF ..." -rd png=PNG
+# Run as: klayout -zz -r flow/picture.py -rd def=DEF -rd lefs="LEF ..." -rd png=PNG [-rd routes=1]
 
 import pya
 
@@ -20,6 +20,8 @@ config.produce_placement_blockages = True
 config.placement_blockage_layer = "PLACEMENT_BLK"
 config.produce_regions = False
 config.macro_resolution_mode = 1
+if globals().get("routes", "0") == "1":
+    config.produce_special_routing = False
 layout = pya.Layout()
 print(f"picture: reading {def_file}")
 layout.read(def_file, options)
@@ -40,6 +42,19 @@ layers = [
     ("M4.PIN", 0x2ca02c, 0),
     ("M5.PIN", 0x2ca02c, 0),
 ]
+
+# Draw the signal routes instead of the straps where asked (-rd routes=1)
+if globals().get("routes", "0") == "1":
+    layers = [
+        ("OUTLINE", 0x4a6fa5, 1),
+        ("M4.OBS", 0x7f7f7f, 0),
+        ("M2", 0x1f77b4, 0),
+        ("M3", 0x2ca02c, 0),
+        ("M4", 0x9467bd, 0),
+        ("M5", 0xd62728, 0),
+        ("M6", 0xff7f0e, 0),
+        ("M7", 0x8c564b, 0),
+    ]
 for name, color, pattern in layers:
     info = next((layout.get_info(index) for index in layout.layer_indexes() if layout.get_info(index).name == name), None)
     if info is None:

@@ -542,11 +542,11 @@ after detailed routing from extraction. Area is cells and macros.
    * - 18
      - suwannee_tm
      - 2cf3fdd's top RTL at commit 89ce5e6, run 17's placement, final views of partition run 20
-     - route stage to fill (three route stages, 18a to 18c)
-     - -70.15 ps on the global route before its repair, -87.01 ps after it (18c)
-     - -2.73 ns (18c, after the repair)
-     - +0.05 ps on the global route (18c) after 3,981 functional hold buffers
+     - detailed route and ECO stage (route stage to fill three times, 18a to 18c)
+     - -87.01 ps on 18c's global route after its repair; -85.75 ps routed (extracted, ECO stage)
+     - -2.73 ns (global route); -4.03 ns routed
+     - +0.05 ps on the global route (18c); -105.50 ps routed at FF
      - 0 tracks
-     - not routed
+     - 0 router violations after iteration 7
      - run 17's placement
      - suwannee_tm-run18.rst

@@ -116,5 +116,84 @@ through the lane's hold logic to the request registers' enables:
   1625.6  _108800_/Y (OR2x6_ASAP7_75t_SL)         187.9
   ...     four buffers to 41 register enables
 
-Not done: lane 0's request registers were not moved, and the detailed
-route was started from 18c's fill (see below).
+Lane 0's request registers were not moved.
+
+Detailed route
+--------------
+
+The route stage ran again from 18c's ``fill.odb`` (``ROUTE_FROM_FILL=1``)
+on 12 threads, by itself on the machine, with the router running to its
+own end. It is the first top route of this project to finish clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - router iteration
+     - time
+     - violations after it
+   * - 0 (first pass)
+     - 38.6 min
+     - 32,164
+   * - 1
+     - 52.7 min
+     - 4,134
+   * - 2
+     - 21.5 min
+     - 2,351
+   * - 3
+     - 11.7 min
+     - 41
+   * - 4 to 6
+     - 2.3 min
+     - 5, 4, 4
+   * - 7
+     - under 1 min
+     - 0
+
+The stage took 8,027 s in all, with a peak of 40.8 GB, and left 1,490,440
+um of wire and 1,062,834 vias; ``check_antennas`` found no violation. Run
+11, on an older placement with 10% held back on every layer, stood at
+26,458, 4,768 and 2,557 violations after the same three iterations when it
+was stopped.
+
+.. image:: suwannee_tm_run18_route.png
+
+The routed top's signal wires (``flow/picture.py`` with ``routes=1`` on the
+routed DEF; M6 in orange runs over the partitions).
+
+Routed timing
+-------------
+
+The ECO stage extracted the routed database (OpenRCX, SS and FF) and read
+setup -85.75 ps (TNS -4.03 ns) and hold -83.69 ps before its swaps, and
+-105.50 ps in the functional mode and -93.74 ps in shift mode by its own
+hold measure. Its threshold-voltage swaps reached -55.78 ps in their first
+round, but the stage allows them 1 ps of hold and hold was already missed,
+so it kept 21 swaps and the extracted database reads -85.75 ps again (ECO
+390 s, extraction 50 s). Read by OpenSTA on the ECO database with the
+routed SPEF: the setup misses are lane 0's and lane 1's DRAM request
+registers (40 and 7), two skid registers, one response register and one
+slice register; the hold misses are spread over 753 endpoints, the worst
+at the east edge channel's response registers of lane 3:
+
+.. code-block:: text
+
+   304.2  clock_trunk_buffer_77/Y   (FF, routed)
+   388.7  clock_trunk_buffer_78/Y    84.4
+   490.2  clock_trunk_buffer_79/Y   101.5
+   551.3  clock_trunk_buffer_80/Y    61.1
+   609.2  g_refill[3].u_lane.rsp_data[47]$_DFF_P_/CLK
+  -105.5  hold slack, from dram_rsp3_data[47] at the flop mean (420.7 ps)
+
+The trunk's wide rule covers M6 and M7 only, and the router took the long
+segments along the channel between the partition rows on M4 at the
+default width: ``clock_trunk_net_58`` (``clock_trunk_buffer_78`` to 79)
+runs 187 um on M4. Those segments have about eight times the resistance
+that the trunk's estimate gives them, so the east edge channel's registers
+arrive late at both corners once routed, where the clock stage balanced
+them on the estimate. This is the cause to remove before the next top run:
+keep the trunk on M6 and M7, or give the rule M4 and M5 widths, so that
+the route matches the estimate that the tree is balanced on. With the
+estimate now set in both scenes, the route stage's hold repair no longer
+saw the slow trunk at FF (18a and 18b had, by accident), which is why the
+routed hold miss is larger than the global routes showed.

@@ -10,7 +10,7 @@ queuing on a calendar and is placed eight times (`u_port0` to `u_port7`).
 of every flow in eight 2048x39 head-cell banks, refills them from DRAM and
 holds the APB registers.
 
-![Routed top, run 11](runs/suwannee_tm_run11_route.png)
+![Routed top, run 18 (signal wires)](runs/suwannee_tm_run18_route.png)
 
 ![Routed partition, run 20](runs/port_sched_run20_route.png)
 
@@ -51,20 +51,26 @@ the requirements set for the start (a miss, listed in `signoff/pending`).
   FF, IR drop 0.80%, power 38.07 mW, mutants 29 of 30
   (`runs/port_sched-run20-signoff.txt`). Its first sign-off, before four
   new unit bench runs, was OPEN on the mutant check alone (25 of 30).
-- Top: no routed top of the new RTL exists. Top run 18
-  (`runs/suwannee_tm-run18.rst`, run 17's placement, final views of
-  partition run 20) reaches fill with 0 tracks of global-route overflow,
-  hold met and setup -87.01 ps at 43 endpoints on the global routes, all
-  but two of them lane 0's DRAM request registers, which stand in the
-  center column 400 um from the lane's pins and take their enables from
-  the input `dram_req0_ready`. Run 18 found two faults in the timing of
-  the top's global routes, both now mended: the clock trunk was timed at
-  the narrow wire's resistance there, and at the fast corner everywhere,
-  so hold repair buffered the east edge channel's inputs for a clock 185
-  ps too late (4,663 hold buffers and 455 in shift mode before, 3,981 and
-  1 after). The last top sign-off run is run 11's
-  (`runs/suwannee_tm-run11.rst`, SIGNOFF OPEN, 21 groups passing).
-  `runs/index.rst` lists every run.
+- Top: run 18 (`runs/suwannee_tm-run18.rst`, run 17's placement, final
+  views of partition run 20) is the first top route that finishes clean:
+  0 router violations after iteration 7 (32,164 after the first pass,
+  4,134, 2,351, 41, then 5 to 0), 0 antenna violations, 8,027 s and 40.8
+  GB on 12 threads. Its global route had 0 tracks of overflow. Routed and
+  extracted, it misses setup by 85.75 ps (TNS -4.03 ns), at lane 0's and
+  lane 1's DRAM request registers, which stand in the center column 400
+  um from their pins and take their enables from `dram_reqN_ready`, and
+  hold by 105.50 ps at FF, at the east edge channel's response registers.
+  The clock trunk's wide rule covers M6 and M7 only, and the router took
+  its long segments along the channel between the partition rows on M4
+  at the default width, about eight times the resistance that the tree
+  was balanced on, so the registers far along the trunk arrive late once
+  routed. Run 18 also found that the route stage timed the trunk on
+  global routes without its estimate, and at the fast corner everywhere
+  without it; both are mended, which made the flow's own timing
+  consistent but no closer to the routed trunk. The routed ECO was
+  started and not finished in this session. The last top sign-off run is
+  run 11's (`runs/suwannee_tm-run11.rst`, SIGNOFF OPEN, 21 groups
+  passing). `runs/index.rst` lists every run.
 - Function on the RTL of 2cf3fdd: the 13 bench runs pass (`tb/run.sh`),
   `onebank` at 200.6 M cells/s for a one-bank port and 293.1 M cells/s for
   its lane's other port; coverage of the top 100% of lines and 99.83% of
@@ -102,12 +108,13 @@ scripts stand at the commit of this README.
 | partition scan | both chains flush | 11,544 and 92 flops, 0 mismatches | `make scan-flush-port_sched` on run 20's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -14.45 ps with the east row channel blocked and early partition views (run 15: -47.57 ps; run 12: -32.64 ps) | suwannee_tm runs 16, 15 and 12 |
+| top setup and hold, routed and extracted, before the routed ECO | met | setup -85.75 ps at SS (TNS -4.03 ns, lane 0's and 1's DRAM request registers), hold -105.50 ps at FF (753 endpoints, worst at the east edge channel's response registers) | ECO stage log and OpenSTA on run 18's routed SPEF |
 | top setup and hold on the global routes, before detailed routing | met | setup -87.01 ps, TNS -2.73 ns at 43 endpoints (all but two on lane 0's DRAM request registers), hold +0.05 ps, with 3,981 functional and 1 shift-mode hold buffers (run 17: -97.20 ps, hold -51.63 ps, 4,972 and 227 buffers) | route stage log, suwannee_tm run 18c |
 | top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 620.2 ps at run 13's clock-tree stage (placement estimate, not routed; run 12: 701.0 ps) | check-clock-suwannee_tm, runs 11 and 13 (`runs/suwannee_tm-run13.rst`) |
 | top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
 | top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 14's route stage with the scan chains reordered: 1,597 hold buffers against run 13's 8,528 (area not measured, not routed) | check-hold-buffers-suwannee_tm, run 11; route stage logs, runs 13 and 14 |
 | top SLVT share | under 25% | 11.7% after the ECO | check-cells-suwannee_tm, run 11 |
-| top routing | no violation | global route without overflow in run 16 (0 tracks; runs 13 and 14: 44 and 71), detailed route killed for memory in its first pass; 2,557 router violations after iteration 2, where the route stops; run 13: 35,858 after the first pass, stopped in the second | suwannee_tm runs 11, 13 and 16 |
+| top routing | no violation | 0 router violations after iteration 7, 0 antenna violations, global route 0 tracks of overflow (run 11: 2,557 violations when stopped after iteration 2); DRC and LVS by sign-off not run on it | route stage log, suwannee_tm run 18 |
 | top setup and hold, sign-off | met | setup -46.6 ps at SS (69 endpoints), hold -64.5 ps at FF (456 endpoints) | signoff slack, suwannee_tm run 11 |
 | top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps (run 11); 132.2 ps; 13.2 ps at run 13's clock-tree stage, placement estimate | check-clock-suwannee_tm, runs 11 and 13 |
 | top port clocks, registers near their mean | within 30 ps | 0.3 to 1.5 ps at run 13's clock-tree stage (run 11: up to 132.2 ps) | check-clock-suwannee_tm, run 13 |
@@ -202,43 +209,25 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   maps the descriptor's forward-window test without the macros'
   clock-to-output, which ABC takes as time 0; the path closes in run 20
   but giving ABC the macros' arrival times is not done.
-- The top has no clean route. Run 11's router was stopped after iteration
-  2 with 2,557 violations. Run 13's detailed route, alone on 14 threads,
-  left 35,858 violations after its first pass (64 minutes, 37.8 GB) and
-  18,103 at 60% of its second, and was stopped, since it could not finish
-  in the working session; its global route had left 44 tracks of
-  overflow, which the route stage should not have taken to a detailed
-  route. The route stage now can stop after fill (`ROUTE_STOP_AT_FILL=1`)
-  so that a global route is judged first. Every global route of the top
-  overflows in the channel between the east partition rows (x 520 to 806
-  um, y 198.7 to 209.5 um), where about 5,000 of the top's cells (refill
-  lane 3's logic) stood at 40 to 48% of the row area with only M1 to M5
-  below the partitions' M6 and M7 (`runs/suwannee_tm-run14.rst`). Fencing
-  the top's units in the specification's regions was tried earlier and
-  not adopted (908 to 1,218 tracks of overflow). Global placement now
-  blocks that channel and opens it again once the cells are placed
-  (`row_channel_blocked`). Top run 15 has 212 cells there after placement
-  against 4,358, setup -47.57 ps after placement against -32.64 ps (TNS
-  -68.25 against -95.21 ps) (`runs/suwannee_tm-run15.rst`). Top run 16,
-  placed the same way on a new machine with early partition views, is the
-  first top whose global route has no overflow (0 tracks); setup reads
-  -113.25 ps and hold -84.16 ps on its parasitics, the functional hold
-  repair stops at -48.82 ps, and its detailed route was killed for memory
-  after 18 minutes, at 40% of its first pass with 12,746 violations
-  (`runs/suwannee_tm-run16.rst`). Top run 17, of the current top RTL
-  with early views of partition run 19, reaches fill with 0 tracks of
-  overflow again; on its global routes setup reads -97.20 ps, at lane 0's
-  DRAM request outputs, whose registers stand in the center column about
-  400 um from their ports on the east edge, and at the refill lanes'
-  registers, and the functional hold repair stops at -94.94 ps
-  (`runs/suwannee_tm-run17.rst`). Top run 18, on run 17's placement with
-  partition run 20's final views and the global routes timed with the
-  trunk's estimate in both corners, holds hold and leaves setup -87.01 ps
-  at 43 endpoints, nearly all lane 0's DRAM request registers, whose
-  enables come from `dram_req0_ready` over about 400 um
-  (`runs/suwannee_tm-run18.rst`); those registers were not moved. A top
-  route needs the machine to itself (31.7 GB on 8 threads in its first
-  pass).
+- Top timing after routing (run 18, `runs/suwannee_tm-run18.rst`). The
+  route is clean, but setup misses by 85.75 ps and hold by 105.50 ps on
+  the extracted database, and the routed ECO did not finish in the
+  session. Two causes are known and neither is removed yet. The clock
+  trunk's long segments in the channel between the partition rows were
+  routed on M4 at the default width, outside the trunk's wide rule (M6
+  and M7 only), so the trunk is slower than the estimate that the tree
+  is balanced on and the east edge channel's registers come late; the
+  trunk must be kept on M6 and M7, or the rule given M4 and M5 widths.
+  Lane 0's and lane 1's DRAM request registers stand in the center column
+  about 400 um from their pins, with enables from `dram_reqN_ready`,
+  where lanes 2 and 3 put theirs nearer the edge; their placement is not
+  constrained. Earlier top routes never finished: run 11's router was
+  stopped after iteration 2 with 2,557 violations, run 13's in its second
+  pass after a global route with 44 tracks of overflow, and run 16's was
+  killed for memory. Global placement blocks the channel between the
+  east partition rows and opens it once the cells are placed
+  (`row_channel_blocked`), which took the overflow there away from run 16
+  on. A top route needs the machine to itself (40.8 GB on 12 threads).
 - Top hold cells: run 11 has 14,565 hold cells, 9.33% of the cell area
   against 8%. Until run 18 the route stage timed the clock trunk at the
   narrow wire's resistance at the fast corner, which put registers far
