@@ -138,9 +138,9 @@ partition run 15 after runs 11 and 12 stopped with DRT-1231), extraction, KLayou
 corner per session); `make signoff` and the hand-off targets; the
 partition of the frozen RTL, signed off at SIGNOFF PASS (runs 14 and 16) with its GDS,
 abstract LEF and timing views; the partition of the RTL of 2cf3fdd laid
-out to GDS and views in run 20, with every sign-off group but the mutant
-check passing; the floorplan and scan
-check, the four-state reset check (`make xcheck`, whose port-reset fault
+out to GDS and views in run 20 and signed off at SIGNOFF PASS; a clean
+detailed route of the top on the RTL of 2cf3fdd (run 18, timing not met);
+the floorplan and scan check, the four-state reset check (`make xcheck`, whose port-reset fault
 case no longer fails, see below), the scan flush, and the
 clock, hold-buffer, cell, offset-table and flat-timing scripts
 (`scripts/checks/`), each seen to fail on its fault case. The top reaches
