@@ -197,3 +197,17 @@ the route matches the estimate that the tree is balanced on. With the
 estimate now set in both scenes, the route stage's hold repair no longer
 saw the slow trunk at FF (18a and 18b had, by accident), which is why the
 routed hold miss is larger than the global routes showed.
+
+Routed ECO, not finished
+------------------------
+
+The routed ECO stage (``make eco-route-suwannee_tm``, 12 threads) ran on
+the extracted ECO database. Its slew and setup repair took setup to -55.78
+ps (TNS -1.63 ns), and its hold repair inserted 1,288 buffers in the
+functional mode (885 endpoints, RSZ-0064) and 2 in shift mode, leaving
+hold at +0.29 ps and +5.05 ps by the stage's own measure, all on the
+extracted parasitics of the unchanged wires. It added 2,911 cells in all
+and destroyed the wires of 5,170 nets for routing again. That detailed
+route stood at 40% of its first pass with 3,862 violations after about 17
+minutes (42 GB) when the working session ended, and was stopped; its
+result is not known.

@@ -67,8 +67,10 @@ the requirements set for the start (a miss, listed in `signoff/pending`).
   routed. Run 18 also found that the route stage timed the trunk on
   global routes without its estimate, and at the fast corner everywhere
   without it; both are mended, which made the flow's own timing
-  consistent but no closer to the routed trunk. The routed ECO was
-  started and not finished in this session. The last top sign-off run is
+  consistent but no closer to the routed trunk. The routed ECO's repair
+  reached setup -55.78 ps and hold +0.29 ps on the unchanged wires' parasitics
+  with 2,911 new cells, and its route of the 5,170 changed nets was stopped
+  unfinished at the end of the session. The last top sign-off run is
   run 11's (`runs/suwannee_tm-run11.rst`, SIGNOFF OPEN, 21 groups
   passing). `runs/index.rst` lists every run.
 - Function on the RTL of 2cf3fdd: the 13 bench runs pass (`tb/run.sh`),
