@@ -100,10 +100,11 @@ proc check_hold_kept {before after loss} {
 
 # Estimate parasitics from the placement or the global routes. Where the
 # level has a clock trunk, its nets take the estimate of their wide rule
-# (clock_procs.tcl), which the platform's layer figures do not cover and
-# which the route stage applies only before detailed routing. Without it,
-# the global routes of top run 18 put the east edge channel's registers
-# 150 ps behind the column's.
+# on M6 and M7 (clock_procs.tcl), which the route stage applies only before
+# detailed routing. The estimate holds only where the router keeps the
+# trunk on those layers: top run 18 routed long segments on M4 at the
+# default width, and its registers far along the trunk came late once
+# extracted.
 proc estimate_placement {} {
   estimate_parasitics -placement
   trunk_estimate

@@ -101,7 +101,9 @@ set groute_setup_iterations 1000
 # Setup and hold repair on the global routes, in the route stage. On top run
 # 17's global routes, setup read -96.7 ps at lane 0's DRAM request outputs
 # where the placement estimate had read -4.04 ps: 622 ps of buffers and wire
-# from the register in the column's south zone to the east pin.
+# from the register in the column's south zone to the east pin. On run
+# 18c's global routes the repair took the failing endpoints from 73 to 43
+# and TNS from -2.81 to -2.73 ns, but left the worst 17 ps worse.
 set route_repair_iterations 200
 set route_repair_tns 100
 
