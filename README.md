@@ -85,8 +85,8 @@ Each figure below names the run that made it. The function figures come
 from sign-off's function checks on the RTL of commit 2cf3fdd, run in this
 checkout. CI dry runs from clean clones with an empty HOME passed their 7
 steps at commit 866bc9a in about 16 minutes (the top's mutant draw 947 s
-of it) and at d46cc77 in 19 minutes beside a 12-thread route on the same
-machine. Partition runs 19 and 20 ran at commits c882659 and 2cf3fdd in
+of it), at d46cc77 in 19 minutes beside a 12-thread route on the same
+machine, and at 4dcbfc7, the last change to code, in about 16 minutes. Partition runs 19 and 20 ran at commits c882659 and 2cf3fdd in
 separate checkouts, and run 20's sign-off in this checkout with run 20's
 build folder; top run 18 ran at commits 5754101 to 89ce5e6 on run 17's
 placement, top run 17 at c882659 and top run 16 at a928dcd with the frozen
