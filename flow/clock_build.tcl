@@ -9,6 +9,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Bring the cones of the named inputs to their ports before the tree is
+# built on them (flow/anchor_inputs.tcl)
+if {[info exists anchored_inputs]} {
+  source $::env(FLOW_DIR)/anchor_inputs.tcl
+}
+
 # Take the SRAM clock pins off the net, so that the tree builder does not
 # balance them with the flops; they are hung on the built tree below
 set sram_clock_pins {}
@@ -144,6 +150,14 @@ if {[llength $partition_clock_pins]} {
       puts [format "clock tree: %s, pin of %s through %d buffers" $net_name [[$pin getInst] getName] [llength $buffers]]
     }
   }
+  # Legalise the moved registers and cells, so that each sink has a spot of
+  # its own. In the first try of top run 19's clock stage, where only the
+  # request stages were legalised and the departure port registers were
+  # then set onto unlegalised spots, the tree builder left one of
+  # port_clk1's moved registers without a clock; legalised after every
+  # move, it left none.
+  detailed_placement
+  check_placement -verbose
   freeze_trunk 1
 
   # Name the gated nets below the zones as well: given its roots, the tree

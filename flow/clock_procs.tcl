@@ -227,6 +227,74 @@ proc widen_trunk {} {
   puts "clock trunk: $widened of [llength $::trunk_nets] trunk nets on the wide rule"
 }
 
+# Lift the global routes of the trunk's wide-rule nets to M6 and M7, where
+# the rule applies and where the trunk's estimate puts them. The global
+# router has no layer range of a net's own, and with the clock layers M4 to
+# M7 it took the whole trunk on M4 and M5: in top run 18 the detailed router
+# then kept clock_trunk_net_58 on 187 um of M4 at the default width, about
+# eight times the estimate's resistance, and hold was missed by 105.50 ps
+# at FF once routed. Each guide along M2 to M5 moves to M6 if it runs
+# east-west and to M7 if north-south, widened by trunk_guide_bloat global
+# route cells on each side, with a stack of guides up from its old layer at
+# each end, as wide; the stacks at the pins stay. The guides must reach
+# past the supply straps: with 2 cells on each side, the M7 strap pair
+# (0.544 um wide, every 10.8 um) filled the guide of a trunk segment along
+# a channel, and the router left it on M5.
+proc lift_trunk_guides {} {
+  set tech [[$::block getDataBase] getTech]
+  set lifted 0
+  set nets 0
+  foreach net $::trunk_nets {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    incr nets
+    set guides [$net getGuides]
+    set cell 0
+    foreach guide $guides {
+      set box [$guide getBox]
+      set side [expr {min([$box dx], [$box dy])}]
+      if {$cell == 0 || $side < $cell} {
+        set cell $side
+      }
+    }
+    set bloat [expr {$::trunk_guide_bloat * $cell}]
+    foreach guide $guides {
+      set layer [$guide getLayer]
+      set level [$layer getRoutingLevel]
+      set box [$guide getBox]
+      if {[$guide getViaLayer] ne $layer || $level >= 6 || max([$box dx], [$box dy]) <= $cell} {
+        continue
+      }
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {[$box dx] > [$box dy]} {
+        set top [$tech findRoutingLayer 6]
+        set wide [odb::new_Rect $x0 [expr {$y0 - $bloat}] $x1 [expr {$y1 + $bloat}]]
+        set ends [list [list $x0 [expr {$y0 - $bloat}] [expr {$x0 + $cell}] [expr {$y1 + $bloat}]] \
+          [list [expr {$x1 - $cell}] [expr {$y0 - $bloat}] $x1 [expr {$y1 + $bloat}]]]
+      } else {
+        set top [$tech findRoutingLayer 7]
+        set wide [odb::new_Rect [expr {$x0 - $bloat}] $y0 [expr {$x1 + $bloat}] $y1]
+        set ends [list [list [expr {$x0 - $bloat}] $y0 [expr {$x1 + $bloat}] [expr {$y0 + $cell}]] \
+          [list [expr {$x0 - $bloat}] [expr {$y1 - $cell}] [expr {$x1 + $bloat}] $y1]]
+      }
+      odb::dbGuide_create $net $top $top $wide 0
+      foreach end $ends {
+        set end_box [odb::new_Rect {*}$end]
+        for {set l $level} {$l < [$top getRoutingLevel]} {incr l} {
+          odb::dbGuide_create $net [$tech findRoutingLayer $l] [$tech findRoutingLayer [expr {$l + 1}]] $end_box 0
+        }
+      }
+      odb::dbGuide_destroy $guide
+      incr lifted
+    }
+  }
+  puts "clock trunk: $lifted global-route segments of $nets wide-rule nets lifted to M6 and M7"
+}
+
 # Measure the pins' arrivals
 proc partition_arrivals {} {
   estimate_clock_parasitics

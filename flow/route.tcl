@@ -105,6 +105,7 @@ if {[info exists trunk_ndr_width]} {
   freeze_trunk 0
   widen_trunk
   freeze_trunk 1
+  lift_trunk_guides
 }
 
 # Route in detail, within the layers set above

@@ -17,6 +17,13 @@ set rebalance_ps 30.0
 # Departure port registers farther than this many um from their group's
 # middle are moved to it ahead of the tree
 set port_register_radius 30.0
+# Each DRAM request stage stands beside its lane's pins: the cone of the
+# lane's ready input and the registers it ends on, and the cells between
+# those registers and the request outputs (flow/anchor_inputs.tcl)
+set anchored_inputs {dram_req*_ready}
+set anchored_outputs {dram_req*_valid dram_req*_data*}
+set anchor_columns 4
+set anchor_max_cells 400
 set sram_clock_pin clk
 set sram_clock_offset -40.0
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
@@ -87,6 +94,12 @@ set trunk_zone_span 120.0
 set trunk_ndr_width 0.16
 set trunk_ndr_spacing 0.072
 set trunk_ndr_min_length 20.0
+# The trunk's global routes are lifted to M6 and M7 before detailed routing,
+# in guides widened by this many global-route cells on each side
+# (lift_trunk_guides in flow/clock_procs.tcl). Routing only the trunk on top
+# run 18's global routes left 10,352 um of it on M2 to M5 as run 18 had
+# routed it, 2,734 um with 2 cells and 2,191 um with 5.
+set trunk_guide_bloat 5
 set trunk_wire_resistance 0.0025
 set trunk_wire_capacitance 0.25
 set partition_latency_ps 270.0

@@ -1,0 +1,144 @@
+# Move the fan-out cone of each input port named in anchored_inputs, and the
+# registers that the cone ends on, beside the port, ahead of the clock tree;
+# and likewise the cells that drive each output port named in
+# anchored_outputs, back to their registers.
+#
+# Top run 18: lane 0's DRAM request registers stood in the center column's
+# south zone, about 400 um from their pins on the east edge, and took their
+# enables from dram_req0_ready (625 ps of input budget) over that distance:
+# setup -87.01 ps on the global routes and -85.75 ps routed, at 40 of lane
+# 0's and 7 of lane 1's request registers. The request stage's data comes
+# from the column over a whole cycle instead once it stands at the pins.
+# With the input side alone moved (first try of top run 19), the request
+# registers' output inverters stayed in the column, and each output went
+# there and back: setup -268.42 ps at the request outputs after the
+# global-route stage.
+#
+# Expects block, dbu and the settings anchored_inputs (port patterns),
+# anchored_outputs (optional), anchor_columns and anchor_max_cells. The
+# clock stage legalises the moved cells before the tree is built on them.
+
+proc anchor_cone {port} {
+  set net [$port getNet]
+  set cells {}
+  set registers {}
+  set seen [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        error "anchor: [$port getName] reaches the macro or partition $name"
+      }
+      if {[$master isSequential]} {
+        lappend registers $inst
+        continue
+      }
+      lappend cells $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+    if {[llength $cells] + [llength $registers] > $::anchor_max_cells} {
+      error "anchor: the cone of [$port getName] passes $::anchor_max_cells cells"
+    }
+  }
+  list $cells $registers
+}
+
+# The cells that drive an output port, back to the registers that start
+# them
+proc anchor_cone_back {port} {
+  set cells {}
+  set registers {}
+  set seen [dict create]
+  set pending [list [$port getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      error "anchor: [$port getName] is driven from the macro or partition $name"
+    }
+    if {[$master isSequential]} {
+      lappend registers $inst
+      continue
+    }
+    lappend cells $inst
+    foreach in [$inst getITerms] {
+      if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+        lappend pending [$in getNet]
+      }
+    }
+    if {[llength $cells] + [llength $registers] > $::anchor_max_cells} {
+      error "anchor: the cone of [$port getName] passes $::anchor_max_cells cells"
+    }
+  }
+  list $cells $registers
+}
+
+set core [$block getCoreArea]
+set anchored_outputs_list {}
+if {[info exists anchored_outputs]} {
+  set anchored_outputs_list $anchored_outputs
+}
+foreach {patterns direction} [list $anchored_inputs forward $anchored_outputs_list back] {
+ foreach pattern $patterns {
+  set moved_ports 0
+  set moved_registers 0
+  set moved_cells 0
+  foreach port [$block getBTerms] {
+    if {![string match $pattern [$port getName]] || [$port getNet] eq "NULL"} {
+      continue
+    }
+    if {$direction eq "forward"} {
+      lassign [anchor_cone $port] cells registers
+    } else {
+      lassign [anchor_cone_back $port] cells registers
+    }
+    set box [$port getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    # Stack the cells in rows of anchor_columns from the core's edge nearest
+    # the port, registers first, centred on the port's height
+    set members [concat $registers $cells]
+    set rows [expr {([llength $members] + $anchor_columns - 1) / $anchor_columns}]
+    set pitch_x [expr {int(round(1.512 * $dbu))}]
+    set pitch_y [expr {int(round(0.54 * $dbu))}]
+    set x0 [expr {min(max($px, [$core xMin]), [$core xMax] - $anchor_columns * $pitch_x)}]
+    set y0 [expr {min(max($py - $rows * $pitch_y / 2, [$core yMin]), [$core yMax] - $rows * $pitch_y)}]
+    set index 0
+    foreach inst $members {
+      $inst setLocation [expr {$x0 + ($index % $anchor_columns) * $pitch_x}] [expr {$y0 + ($index / $anchor_columns) * $pitch_y}]
+      incr index
+    }
+    incr moved_ports
+    incr moved_registers [llength $registers]
+    incr moved_cells [llength $cells]
+  }
+  puts "anchor: $pattern, $moved_ports ports, $moved_registers registers and $moved_cells other cells moved beside them"
+ }
+}
