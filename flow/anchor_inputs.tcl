@@ -106,39 +106,39 @@ if {[info exists anchored_outputs]} {
   set anchored_outputs_list $anchored_outputs
 }
 foreach {patterns direction} [list $anchored_inputs forward $anchored_outputs_list back] {
- foreach pattern $patterns {
-  set moved_ports 0
-  set moved_registers 0
-  set moved_cells 0
-  foreach port [$block getBTerms] {
-    if {![string match $pattern [$port getName]] || [$port getNet] eq "NULL"} {
-      continue
+  foreach pattern $patterns {
+    set moved_ports 0
+    set moved_registers 0
+    set moved_cells 0
+    foreach port [$block getBTerms] {
+      if {![string match $pattern [$port getName]] || [$port getNet] eq "NULL"} {
+        continue
+      }
+      if {$direction eq "forward"} {
+        lassign [anchor_cone $port] cells registers
+      } else {
+        lassign [anchor_cone_back $port] cells registers
+      }
+      set box [$port getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      # Stack the cells in rows of anchor_columns at the port, registers
+      # first, clamped into the core
+      set members [concat $registers $cells]
+      set rows [expr {([llength $members] + $anchor_columns - 1) / $anchor_columns}]
+      set pitch_x [expr {int(round(1.512 * $dbu))}]
+      set pitch_y [expr {int(round(0.54 * $dbu))}]
+      set x0 [expr {min(max($px, [$core xMin]), [$core xMax] - $anchor_columns * $pitch_x)}]
+      set y0 [expr {min(max($py - $rows * $pitch_y / 2, [$core yMin]), [$core yMax] - $rows * $pitch_y)}]
+      set index 0
+      foreach inst $members {
+        $inst setLocation [expr {$x0 + ($index % $anchor_columns) * $pitch_x}] [expr {$y0 + ($index / $anchor_columns) * $pitch_y}]
+        incr index
+      }
+      incr moved_ports
+      incr moved_registers [llength $registers]
+      incr moved_cells [llength $cells]
     }
-    if {$direction eq "forward"} {
-      lassign [anchor_cone $port] cells registers
-    } else {
-      lassign [anchor_cone_back $port] cells registers
-    }
-    set box [$port getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    # Stack the cells in rows of anchor_columns from the core's edge nearest
-    # the port, registers first, centred on the port's height
-    set members [concat $registers $cells]
-    set rows [expr {([llength $members] + $anchor_columns - 1) / $anchor_columns}]
-    set pitch_x [expr {int(round(1.512 * $dbu))}]
-    set pitch_y [expr {int(round(0.54 * $dbu))}]
-    set x0 [expr {min(max($px, [$core xMin]), [$core xMax] - $anchor_columns * $pitch_x)}]
-    set y0 [expr {min(max($py - $rows * $pitch_y / 2, [$core yMin]), [$core yMax] - $rows * $pitch_y)}]
-    set index 0
-    foreach inst $members {
-      $inst setLocation [expr {$x0 + ($index % $anchor_columns) * $pitch_x}] [expr {$y0 + ($index / $anchor_columns) * $pitch_y}]
-      incr index
-    }
-    incr moved_ports
-    incr moved_registers [llength $registers]
-    incr moved_cells [llength $cells]
+    puts "anchor: $pattern, $moved_ports ports, $moved_registers registers and $moved_cells other cells moved beside them"
   }
-  puts "anchor: $pattern, $moved_ports ports, $moved_registers registers and $moved_cells other cells moved beside them"
- }
 }
