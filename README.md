@@ -51,28 +51,37 @@ the requirements set for the start (a miss, listed in `signoff/pending`).
   FF, IR drop 0.80%, power 38.07 mW, mutants 29 of 30
   (`runs/port_sched-run20-signoff.txt`). Its first sign-off, before four
   new unit bench runs, was OPEN on the mutant check alone (25 of 30).
-- Top: run 18 (`runs/suwannee_tm-run18.rst`, run 17's placement, final
-  views of partition run 20) is the first top route that finishes clean:
-  0 router violations after iteration 7 (32,164 after the first pass,
-  4,134, 2,351, 41, then 5 to 0), 0 antenna violations, 8,027 s and 40.8
-  GB on 12 threads. Its global route had 0 tracks of overflow. Routed and
-  extracted, it misses setup by 85.75 ps (TNS -4.03 ns), at lane 0's and
-  lane 1's DRAM request registers, which stand in the center column 400
-  um from their pins and take their enables from `dram_reqN_ready`, and
-  hold by 105.50 ps at FF, at the east edge channel's response registers.
-  The clock trunk's wide rule covers M6 and M7 only, and the router took
-  its long segments along the channel between the partition rows on M4
-  at the default width, about eight times the resistance that the tree
-  was balanced on, so the registers far along the trunk arrive late once
-  routed. Run 18 also found that the route stage timed the trunk on
-  global routes without its estimate, and at the fast corner everywhere
-  without it; both are mended, which made the flow's own timing
-  consistent but no closer to the routed trunk. The routed ECO's repair
-  reached setup -55.78 ps and hold +0.29 ps on the unchanged wires' parasitics
-  with 2,911 new cells, and its route of the 5,170 changed nets was stopped
-  unfinished at the end of the session. The last top sign-off run is
-  run 11's (`runs/suwannee_tm-run11.rst`, SIGNOFF OPEN, 21 groups
-  passing). `runs/index.rst` lists every run.
+- Top: run 19 (`runs/suwannee_tm-run19.rst`, run 17's placement, final
+  views of partition run 20) removes the two causes of run 18's routed
+  misses. Each lane's DRAM request stage (the cone of `dram_reqN_ready`,
+  the registers it ends on and the cells on to the request outputs) is
+  moved beside the lane's pins ahead of the tree, where run 18 left lane
+  0's and 1's 400 um away in the center column; and the clock trunk's
+  global routes are lifted to M6 and M7, where its wide rule and the
+  estimate that the tree is balanced on put it, where run 18's router
+  kept most of it on M4 and M5 at the default width. The detailed route
+  finished clean (0 violations after iteration 7, 0 antenna violations,
+  8,580 s, 40.6 GB on 12 threads), with 3,190 um of the trunk left on M2
+  to M5 against run 18's 10,352 um. Routed and extracted (the ECO
+  stage's OpenRCX), setup read -22.74 ps (TNS -42.37 ps; run 18: -85.75
+  ps, -4.03 ns) and the stage's threshold-voltage swaps met it at +0.27
+  ps; hold read -56.06 ps at FF in both modes (run 18: -105.50 ps) over
+  1,081 endpoints, mostly scan inputs of the head slices' pending queues
+  and the refill lanes' response registers. On the worst path the
+  launching register's clock arrives 138 ps before the capturing one's at
+  FF; their zones were balanced at SS, the launching one through the
+  tap's delay chains and the capturing one also over two of the trunk's
+  long nets on M6 and M7, and their spread at SS on the routed database
+  was not read.
+  The routed ECO repaired hold on the unchanged wires' parasitics (583
+  buffers in the functional mode and 1 in shift mode, 5 ps margin) and
+  slew (68 buffers), and destroyed the wires of 3,513 nets for routing
+  again; that route was in the router's iteration 1 at this commit, so
+  run 19 has no final database, views or sign-off yet. The last top
+  sign-off run is run 11's (`runs/suwannee_tm-run11.rst`, SIGNOFF OPEN,
+  21 groups passing); run 18 (`runs/suwannee_tm-run18.rst`) was the first
+  top route to finish.
+  `runs/index.rst` lists every run.
 - Function on the RTL of 2cf3fdd: the 13 bench runs pass (`tb/run.sh`),
   `onebank` at 200.6 M cells/s for a one-bank port and 293.1 M cells/s for
   its lane's other port; coverage of the top 100% of lines and 99.83% of
@@ -88,8 +97,9 @@ steps at commit 866bc9a in about 16 minutes (the top's mutant draw 947 s
 of it), at d46cc77 in 19 minutes beside a 12-thread route on the same
 machine, and at 4dcbfc7, the last change to code, in about 16 minutes. Partition runs 19 and 20 ran at commits c882659 and 2cf3fdd in
 separate checkouts, and run 20's sign-off in this checkout with run 20's
-build folder; top run 18 ran at commits 5754101 to 89ce5e6 on run 17's
-placement, top run 17 at c882659 and top run 16 at a928dcd with the frozen
+build folder; top run 19 ran at commit 0cc55f9 (some of its comments were
+written while it ran) and top run 18 at commits 5754101 to 89ce5e6, both on
+run 17's placement, top run 17 at c882659 and top run 16 at a928dcd with the frozen
 RTL. The figures of earlier runs are as their records say, and the
 scripts stand at the commit of this README.
 
@@ -111,13 +121,13 @@ scripts stand at the commit of this README.
 | partition scan | both chains flush | 11,544 and 92 flops, 0 mismatches | `make scan-flush-port_sched` on run 20's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -14.45 ps with the east row channel blocked and early partition views (run 15: -47.57 ps; run 12: -32.64 ps) | suwannee_tm runs 16, 15 and 12 |
-| top setup and hold, routed and extracted, before the routed ECO | met | setup -85.75 ps at SS (TNS -4.03 ns, lane 0's and 1's DRAM request registers), hold -105.50 ps at FF (753 endpoints, worst at the east edge channel's response registers) | ECO stage log and OpenSTA on run 18's routed SPEF |
-| top setup and hold on the global routes, before detailed routing | met | setup -87.01 ps, TNS -2.73 ns at 43 endpoints (all but two on lane 0's DRAM request registers), hold +0.05 ps, with 3,981 functional and 1 shift-mode hold buffers (run 17: -97.20 ps, hold -51.63 ps, 4,972 and 227 buffers) | route stage log, suwannee_tm run 18c |
+| top setup and hold, routed and extracted, before the routed ECO | met | setup -22.74 ps at SS (TNS -42.37 ps), met after the ECO stage's threshold-voltage swaps (+0.27 ps); hold -56.06 ps at FF (1,081 endpoints, both modes). Run 18: setup -85.75 ps (TNS -4.03 ns), hold -105.50 ps | ECO stage log and OpenSTA on run 19's ECO database and SPEF; run 18 |
+| top setup and hold on the global routes, before detailed routing | met | setup -14.64 ps at one endpoint, hold +0.04 ps, with 3,297 functional and no shift-mode hold buffers (run 18c: -87.01 ps at 43 endpoints, hold +0.05 ps, 3,981 and 1 buffers) | route stage log, suwannee_tm run 19 |
 | top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 620.2 ps at run 13's clock-tree stage (placement estimate, not routed; run 12: 701.0 ps) | check-clock-suwannee_tm, runs 11 and 13 (`runs/suwannee_tm-run13.rst`) |
 | top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
 | top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 14's route stage with the scan chains reordered: 1,597 hold buffers against run 13's 8,528 (area not measured, not routed) | check-hold-buffers-suwannee_tm, run 11; route stage logs, runs 13 and 14 |
 | top SLVT share | under 25% | 11.7% after the ECO | check-cells-suwannee_tm, run 11 |
-| top routing | no violation | 0 router violations after iteration 7, 0 antenna violations, global route 0 tracks of overflow (run 11: 2,557 violations when stopped after iteration 2); DRC and LVS by sign-off not run on it | route stage log, suwannee_tm run 18 |
+| top routing | no violation | 0 router violations after iteration 7, 0 antenna violations, global route 0 tracks of overflow (run 18 the same; run 11: 2,557 violations when stopped after iteration 2); DRC and LVS by sign-off not run on either | route stage logs, suwannee_tm runs 19 and 18 |
 | top setup and hold, sign-off | met | setup -46.6 ps at SS (69 endpoints), hold -64.5 ps at FF (456 endpoints) | signoff slack, suwannee_tm run 11 |
 | top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps (run 11); 132.2 ps; 13.2 ps at run 13's clock-tree stage, placement estimate | check-clock-suwannee_tm, runs 11 and 13 |
 | top port clocks, registers near their mean | within 30 ps | 0.3 to 1.5 ps at run 13's clock-tree stage (run 11: up to 132.2 ps) | check-clock-suwannee_tm, run 13 |
@@ -141,7 +151,8 @@ corner per session); `make signoff` and the hand-off targets; the
 partition of the frozen RTL, signed off at SIGNOFF PASS (runs 14 and 16) with its GDS,
 abstract LEF and timing views; the partition of the RTL of 2cf3fdd laid
 out to GDS and views in run 20 and signed off at SIGNOFF PASS; a clean
-detailed route of the top on the RTL of 2cf3fdd (run 18, timing not met);
+detailed route of the top on the RTL of 2cf3fdd (runs 18 and 19; run 19
+meets setup after the ECO stage's swaps, with hold open);
 the floorplan and scan check, the four-state reset check (`make xcheck`, whose port-reset fault
 case no longer fails, see below), the scan flush, and the
 clock, hold-buffer, cell, offset-table and flat-timing scripts
@@ -212,25 +223,26 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   maps the descriptor's forward-window test without the macros'
   clock-to-output, which ABC takes as time 0; the path closes in run 20
   but giving ABC the macros' arrival times is not done.
-- Top timing after routing (run 18, `runs/suwannee_tm-run18.rst`). The
-  route is clean, but setup misses by 85.75 ps and hold by 105.50 ps on
-  the extracted database, and the routed ECO did not finish in the
-  session. Two causes are known and neither is removed yet. The clock
-  trunk's long segments in the channel between the partition rows were
-  routed on M4 at the default width, outside the trunk's wide rule (M6
-  and M7 only), so the trunk is slower than the estimate that the tree
-  is balanced on and the east edge channel's registers come late; the
-  trunk must be kept on M6 and M7, or the rule given M4 and M5 widths.
-  Lane 0's and lane 1's DRAM request registers stand in the center column
-  about 400 um from their pins, with enables from `dram_reqN_ready`,
-  where lanes 2 and 3 put theirs nearer the edge; their placement is not
-  constrained. Earlier top routes never finished: run 11's router was
-  stopped after iteration 2 with 2,557 violations, run 13's in its second
-  pass after a global route with 44 tracks of overflow, and run 16's was
-  killed for memory. Global placement blocks the channel between the
-  east partition rows and opens it once the cells are placed
-  (`row_channel_blocked`), which took the overflow there away from run 16
-  on. A top route needs the machine to itself (40.8 GB on 12 threads).
+- Top timing after routing (run 19, `runs/suwannee_tm-run19.rst`). The
+  route is clean and setup is met after the ECO stage's swaps, but hold
+  read -56.06 ps at FF over 1,081 endpoints before the routed ECO, which
+  repaired it with 583 hold buffers in the functional mode and 1 in shift
+  mode (5 ps margin, on the unchanged wires' parasitics) and had not
+  finished routing them at this commit. The worst path
+  runs between two zones whose clocks were balanced at SS, 138 ps apart at
+  FF on the routed database. The trunk lift left 3,190 um of the trunk
+  below M6 (run 18: 10,352 um): `clock_trunk_net_60`, along the channel
+  between the partition rows, still has 156 um on M2 off its lifted
+  guide. The request stages at the pins leave one path over the skid
+  flag, which the cone moved to the pins while the queues' pop logic that
+  reads it was not moved (-14.64 ps on the global routes; setup is met
+  after the ECO stage's swaps).
+  Earlier top routes: run 11's router was stopped after iteration 2 with
+  2,557 violations, run 13's in its second pass after a global route with
+  44 tracks of overflow, run 16's was killed for memory, and run 18 routed
+  clean with the misses above. A top route needs the machine to itself
+  (40.6 GB on 12 threads), and the routed ECO's route takes 43 GB, since
+  it keeps the timing data of both corners while it routes.
 - Top hold cells: run 11 has 14,565 hold cells, 9.33% of the cell area
   against 8%. Until run 18 the route stage timed the clock trunk at the
   narrow wire's resistance at the fast corner, which put registers far
@@ -246,10 +258,10 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   (run 13: -116.8 ps); the slew repair after the reorder, which runs over
   every net, added 1,156 buffers, and the change was not traced to its
   nets.
-- Top timing and the routed ECO: run 11's sign-off read setup -46.6 ps at
-  SS and hold -64.5 ps at FF. The routed ECO stage for slew, hold and
-  high-fanout nets is set up for the top but has not run, since no top
-  route has finished.
+- Top sign-off: the last top sign-off run is run 11's, which read setup
+  -46.6 ps at SS and hold -64.5 ps at FF on a route stopped after the
+  router's iteration 2. No sign-off has run on the RTL of 2cf3fdd at the
+  top, nor on the clean routes of runs 18 and 19.
 - The insertion delay target of 600 ps is missed at the top: 908.4 ps in
   run 11. The clock stage is now a BUFx16f trunk every 200 um to a tap in
   the column and on to each partition pin, and 25 zones of the top's
