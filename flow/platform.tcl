@@ -104,7 +104,9 @@ proc check_hold_kept {before after loss} {
 # detailed routing. The estimate holds only where the router keeps the
 # trunk on those layers: top run 18 routed long segments on M4 at the
 # default width, and its registers far along the trunk came late once
-# extracted.
+# extracted. The route stage now lifts the trunk's global routes to M6
+# and M7 (lift_trunk_guides), and top run 19 left 3,190 um of the trunk
+# below M6 where run 18 left 10,352 um.
 proc estimate_placement {} {
   estimate_parasitics -placement
   trunk_estimate
