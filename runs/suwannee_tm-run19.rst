@@ -118,6 +118,12 @@ channel between the partition rows from x = 514 to 704 um (run 18's
 ``clock_trunk_net_58``), with 156 um on M2 and 34 um on M4, off its
 lifted guides.
 
+.. image:: suwannee_tm_run19_route.png
+
+The routed top's signal wires (``flow/picture.py`` with ``routes=1`` on
+the DEF written from the route stage's ``route.odb``; M6 in orange runs
+over the partitions).
+
 Routed timing and the ECO stage
 -------------------------------
 

@@ -10,7 +10,7 @@ queuing on a calendar and is placed eight times (`u_port0` to `u_port7`).
 of every flow in eight 2048x39 head-cell banks, refills them from DRAM and
 holds the APB registers.
 
-![Routed top, run 18 (signal wires)](runs/suwannee_tm_run18_route.png)
+![Routed top, run 19 (signal wires)](runs/suwannee_tm_run19_route.png)
 
 ![Routed partition, run 20](runs/port_sched_run20_route.png)
 
