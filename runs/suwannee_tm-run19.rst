@@ -166,6 +166,8 @@ parasitics with 583 buffers in the functional mode (1,081 endpoints,
 the stage's count. It destroyed the wires of 3,083 nets whose pins
 changed and of 430 nets that run over their own pins across a
 global-route cell line, and routed them again: 9,504 violations after
-the first pass (about 40 minutes), and the router was in its iteration 1
-at 80% with 3,517 when this record was written. The stage holds 43 GB
+the first pass (about 40 minutes), then 2,130, 1,906 and 10 after
+iterations 1 to 3 (about 65 minutes), and the router was in its
+iteration 4 when the working session ended; its result and the stage's
+timing after it are not known. The stage holds 43 GB
 while it routes, since the timing data of both corners stays loaded.

@@ -76,8 +76,9 @@ the requirements set for the start (a miss, listed in `signoff/pending`).
   The routed ECO repaired hold on the unchanged wires' parasitics (583
   buffers in the functional mode and 1 in shift mode, 5 ps margin) and
   slew (68 buffers), and destroyed the wires of 3,513 nets for routing
-  again; that route was in the router's iteration 1 at this commit, so
-  run 19 has no final database, views or sign-off yet. The last top
+  again; that route had 10 violations left after the router's iteration
+  3 and was still running at this commit, so run 19 has no final
+  database, views or sign-off yet. The last top
   sign-off run is run 11's (`runs/suwannee_tm-run11.rst`, SIGNOFF OPEN,
   21 groups passing); run 18 (`runs/suwannee_tm-run18.rst`) was the first
   top route to finish.
@@ -232,7 +233,8 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   read -56.06 ps at FF over 1,081 endpoints before the routed ECO, which
   repaired it with 583 hold buffers in the functional mode and 1 in shift
   mode (5 ps margin, on the unchanged wires' parasitics) and had not
-  finished routing them at this commit. The worst path
+  finished routing them at this commit (10 violations left after
+  iteration 3). The worst path
   runs between two zones whose clocks were balanced at SS, 138 ps apart at
   FF on the routed database. The trunk lift left 3,190 um of the trunk
   below M6 (run 18: 10,352 um): `clock_trunk_net_60`, along the channel
