@@ -18,50 +18,10 @@
 # anchored_outputs (optional), anchor_columns and anchor_max_cells. The
 # clock stage legalises the moved cells before the tree is built on them.
 
-proc anchor_cone {port} {
-  set net [$port getNet]
-  set cells {}
-  set registers {}
-  set seen [dict create]
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {[dict exists $seen $name]} {
-        continue
-      }
-      dict set seen $name 1
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        error "anchor: [$port getName] reaches the macro or partition $name"
-      }
-      if {[$master isSequential]} {
-        lappend registers $inst
-        continue
-      }
-      lappend cells $inst
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend pending [$out getNet]
-        }
-      }
-    }
-    if {[llength $cells] + [llength $registers] > $::anchor_max_cells} {
-      error "anchor: the cone of [$port getName] passes $::anchor_max_cells cells"
-    }
-  }
-  list $cells $registers
-}
-
-# The cells that drive an output port, back to the registers that start
-# them
-proc anchor_cone_back {port} {
+# The cells that a port's net reaches forward (an input port, through the
+# cells' outputs) or back (an output port, through the cells' inputs), up
+# to the registers that end the cone
+proc anchor_cone {port direction} {
   set cells {}
   set registers {}
   set seen [dict create]
@@ -69,28 +29,37 @@ proc anchor_cone_back {port} {
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
+    set reached {}
+    if {$direction eq "forward"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend reached [$iterm getInst]
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      set reached [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
     }
-    set inst [$driver getInst]
-    set name [$inst getName]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      error "anchor: [$port getName] is driven from the macro or partition $name"
-    }
-    if {[$master isSequential]} {
-      lappend registers $inst
-      continue
-    }
-    lappend cells $inst
-    foreach in [$inst getITerms] {
-      if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
-        lappend pending [$in getNet]
+    foreach inst $reached {
+      set name [$inst getName]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        error "anchor: the cone of [$port getName] reaches the macro or partition $name"
+      }
+      if {[$master isSequential]} {
+        lappend registers $inst
+        continue
+      }
+      lappend cells $inst
+      foreach iterm [$inst getITerms] {
+        set next [expr {$direction eq "forward" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+        if {$next && [$iterm getNet] ne "NULL"} {
+          lappend pending [$iterm getNet]
+        }
       }
     }
     if {[llength $cells] + [llength $registers] > $::anchor_max_cells} {
@@ -114,11 +83,7 @@ foreach {patterns direction} [list $anchored_inputs forward $anchored_outputs_li
       if {![string match $pattern [$port getName]] || [$port getNet] eq "NULL"} {
         continue
       }
-      if {$direction eq "forward"} {
-        lassign [anchor_cone $port] cells registers
-      } else {
-        lassign [anchor_cone_back $port] cells registers
-      }
+      lassign [anchor_cone $port $direction] cells registers
       set box [$port getBBox]
       set px [expr {([$box xMin] + [$box xMax]) / 2}]
       set py [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -8,7 +8,9 @@ two changes that answer what run 18 found. Synthesis, floorplan, grid and
 placement were reused by ``make -o``, and the partition's final views are
 partition run 20's. It ran by ``make`` in a separate checkout with the
 scripts of commit 0cc55f9 (some of their comments were written while it
-ran, and commit 3d4a680 only reindents ``flow/anchor_inputs.tcl``), on 6
+ran; commit 3d4a680 reindents ``flow/anchor_inputs.tcl``, and a later
+commit merges its two cone walks into one, which moves the same 176
+registers and 1,160 other cells on run 17's placement), on 6
 threads up to fill and 12 threads from the detailed route on. Only a
 short timing probe ran beside the detailed route, in its first minutes.
 
@@ -167,7 +169,7 @@ the stage's count. It destroyed the wires of 3,083 nets whose pins
 changed and of 430 nets that run over their own pins across a
 global-route cell line, and routed them again: 9,504 violations after
 the first pass (about 40 minutes), then 2,130, 1,906 and 10 after
-iterations 1 to 3 (about 65 minutes), and the router was in its
-iteration 4 when the working session ended; its result and the stage's
-timing after it are not known. The stage holds 43 GB
+iterations 1 to 3 (about 65 minutes), and it was stopped in the
+router's iteration 4 at the end of the working session; its result and
+the stage's timing after it are not known. The stage holds 43 GB
 while it routes, since the timing data of both corners stays loaded.
