@@ -96,10 +96,9 @@ from sign-off's function checks on the RTL of commit 2cf3fdd, run in this
 checkout. CI dry runs from clean clones with an empty HOME passed their 7
 steps at commit 866bc9a in about 16 minutes (the top's mutant draw 947 s
 of it), at d46cc77 in 19 minutes beside a 12-thread route on the same
-machine, and at 4dcbfc7 in about 16 minutes. No dry run followed the
-flow changes of 0cc55f9 (clock and route stages, which CI does not run;
-in `flow/platform.tcl`, which CI runs, only a comment changed), since
-run 19's routed ECO held the machine's memory.
+machine, at 4dcbfc7 in about 16 minutes, and at d26d9b5, after run 19's
+flow changes, in about 16 minutes (synthesis 108 s, partition flow
+through global placement 380 s, function checks 324 s).
 Partition runs 19 and 20 ran at commits c882659 and 2cf3fdd in
 separate checkouts, and run 20's sign-off in this checkout with run 20's
 build folder; top run 19 ran at commit 0cc55f9 (some of its comments were
