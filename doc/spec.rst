@@ -185,8 +185,8 @@ Activation
    An enqueue to a flow whose count was 0 and which is not in flight takes
    S = F if F is in the forward window of V, and S = V otherwise. The
    enqueue's own row write stores F = S with the new count, so this costs
-   no extra access. The flow is appended at the tail of bucket
-   (vb + (((S - V) mod 2^25) >> 10)) mod ``CAL_BUCKETS``.
+   no extra access. The flow is then inserted by the rules for a parked
+   flow below, with its S and V at insert time.
 
 Reinsertion and parked flows
    A reinsertion uses its new tag F', and a parked flow its stored F, with

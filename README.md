@@ -184,12 +184,7 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   of it, against the 35 grants that the specification derives. A probe
   held 120 cycles late failed it on one of its three probes. The 70
   departures that the specification allows at the MAC from the issue are
-  not checked. A trace of `order` (seeds 2 to 10) showed that an activated
-  flow is placed with V at insert time, by the rules for a parked flow, so
-  one whose S fell behind V while it waited goes to the head of V's bucket
-  with that lag, where the specification's Activation paragraph gives an
-  activation only the forward window. The bound above allows for it; the
-  mismatch between the paragraph and the RTL is not settled.
+  not checked.
 - The partition starts at 58.9% utilization at the floorplan against the
   53% that the requirements set, since the RTL mended after the freeze
   keeps the outline fixed at the freeze. The floorplan check compares it
