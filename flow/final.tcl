@@ -8,6 +8,26 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Rename every net that shares its name with an instance, which Verilog does
+# not allow. insert_buffer numbers buffers and nets from separate counters, so
+# a slew-split buffer and another split's net can both be slew_splitN (top
+# run 19: slew_split35470).
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set suffix 0
+  while {[$block findNet "${name}_net$suffix"] ne "NULL"} {
+    incr suffix
+  }
+  $net rename "${name}_net$suffix"
+  incr renamed
+}
+puts "flow: $renamed nets renamed that shared a name with an instance"
+
 # Write the views before extraction, which drops the router's patches
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
