@@ -38,6 +38,7 @@ class BufferManager;
   int          trace_address = -1;
   bit          reorder;
   bit          hold [LANES];              // answers wait, due or not, until released
+  bit          hold_slot [2];             // answers for this head-cell slot wait likewise
   int          flow_latency [int];        // refill latency of single flows, in place of the lane's
   longint unsigned requests_accepted [LANES];
   longint unsigned responses_sent [LANES];
@@ -213,7 +214,7 @@ class BufferManager;
       return 0;
     end
     for (int k = 0; k < pending[lane].size(); k++) begin
-      if (pending[lane][k].due <= core_cycle) begin
+      if (pending[lane][k].due <= core_cycle && !hold_slot[pending[lane][k].slot]) begin
         due_count++;
         if (chosen < 0 || (reorder && ($urandom % due_count) == 0)) begin
           chosen = k;
@@ -252,9 +253,21 @@ class BufferManager;
 
   function bit answer_due(int lane);
     foreach (pending[lane][k]) begin
-      if (pending[lane][k].due <= core_cycle) return 1;
+      if (pending[lane][k].due <= core_cycle && !hold_slot[pending[lane][k].slot]) return 1;
     end
     return 0;
+  endfunction
+
+  // Answers still to send that no slot hold keeps back
+  function int unheld();
+    int total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (pending[lane][k]) begin
+        if (!hold_slot[pending[lane][k].slot]) total++;
+      end
+    end
+    return total;
   endfunction
 
   function int outstanding();

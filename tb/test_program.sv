@@ -583,8 +583,8 @@ module test_program (
     void'($urandom(seed));
     quiet = $test$plusargs("quiet");
 
-    // Every flow of every port holds four cells at once in the sweep
-    bm = new(test_name == "sweep" ? 40000 : 16384);
+    // Every flow of every port holds up to seven cells in the sweep
+    bm = new(test_name == "sweep" ? 65536 : 16384);
     sb = new();
     for (int lane = 0; lane < LANES; lane++) begin
       refill_latency[lane] = 160;
