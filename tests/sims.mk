@@ -1,7 +1,7 @@
-# Simulation checks: reset X check, scan flush and the low_first proof
+# Simulation checks: reset X check, scan flush and the calendar proofs
 
 .PHONY: xcheck xcheck-fault scan-flush-port_sched scan-flush-suwannee_tm scan-flush-fault-port_sched low-first-proof \
-        low-first-mutant-proof
+        low-first-mutant-proof prefetch-proof
 
 XCHECK_FAULTS := tests/cases/xcheck_core_reset_fault.sv tests/cases/xcheck_port_reset_fault.sv
 SCAN_FAULTS := swap cut alias
@@ -48,3 +48,8 @@ low-first-proof:
 # value forced to 12), with its fault case, each by PDR within PROOF_TIMEOUT seconds
 low-first-mutant-proof:
 	sh tests/unit/port_sched/proof/mutant.sh
+
+# Proof that a calendar prefetch register is never loaded without being valid, with its
+# fault case
+prefetch-proof:
+	sh tests/unit/port_sched/proof/prefetch.sh

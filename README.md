@@ -453,6 +453,7 @@ package rumur). Only SIGNOFF PASS is signed off.
 | `make check-faults` | runs each of the checks above on its fault cases (seven), which it must fail |
 | `make low-first-proof` | the calendar's `low_first` property proof (k-induction) and its fault case |
 | `make low-first-mutant-proof` | equivalence of the calendar and its copy with top mutant 23 (PDR on a miter, `PROOF_TIMEOUT` 3,600 s) and its fault case, which must fail |
+| `make prefetch-proof` | the calendar's prefetch registers are never loaded without being valid (k-induction), and its fault case |
 | `make signoff` | in a clean checkout: both levels to GDS, `signoff run` on each, the project checks above, the fault cases and the hand-off views (`scripts/signoff.sh`; `KEEP_BUILD=1` reuses build/); outside CI |
 | `make handoff-port_sched`, `make handoff-suwannee_tm`, `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, routed netlist, SPEF and the constraints of each mode written flat from the final database, of a level under `build/handoff/<level>` with SHA256SUMS |
 
