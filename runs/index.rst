@@ -429,6 +429,17 @@ after detailed routing from extraction. Area is cells and macros.
      - not applicable
      - not applicable
      - bench-survivors.rst
+   * - bench refill order
+     - testbench
+     - RTL 2cf3fdd
+     - sweep with refill answers out of order (top mutants 5, 93, 96), make prefetch-proof (100), analysis of 10
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - bench-refill-order.rst
    * - 15
      - port_sched
      - 3eb8c54, designed clock tree of commit 2450c80, routed ECO on

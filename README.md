@@ -382,6 +382,15 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   assertions catch some mutants in the bench, but the mutant check reads
   the RTL without them. `bucket` now starts its wrapped search from V at
   bucket 37, and `sweep` takes every flow of every port.
+- Survivors 5, 93 and 96 of the top's draw on the RTL of 2cf3fdd each let
+  one flow's parked flag clear on the refill answer for its other slot.
+  `sweep` now holds the answers of one slot at a time, so that every flow
+  of every port parks on each slot and takes the other slot's answer
+  first, and it catches all three when they are applied by hand to a
+  scratch copy of the RTL. Survivor 100 changes no output of the calendar
+  (`make prefetch-proof`), and 10 could show only after a core reset shorter
+  than its 40 ns minimum (`runs/bench-refill-order.rst`). Sign-off's
+  mutant check has not been run since.
 - The bench runs' lengths: `corners` cannot fall below about 33,000 core
   cycles while mutant 16 of the top draw (bit 14 of port 3's statistic in
   the register block's read mux) must stay caught, so ENQ_PORT_ERR's
