@@ -382,6 +382,15 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   assertions catch some mutants in the bench, but the mutant check reads
   the RTL without them. `bucket` now starts its wrapped search from V at
   bucket 37, and `sweep` takes every flow of every port.
+- Survivors 5, 93 and 96 of the top's draw on the RTL of 2cf3fdd each let
+  one flow's parked flag clear on the refill answer for its other slot.
+  `sweep` now holds the answers of one slot at a time, so that every flow
+  of every port parks on each slot and takes the other slot's answer
+  first, and it catches all three when they are applied by hand to a
+  scratch copy of the RTL. Survivor 100 changes no output of the calendar
+  (`make prefetch-proof`), and 10 could show only after a core reset shorter
+  than its 40 ns minimum (`runs/bench-refill-order.rst`). Sign-off's
+  mutant check has not been run since.
 - The bench runs' lengths: `corners` cannot fall below about 33,000 core
   cycles while mutant 16 of the top draw (bit 14 of port 3's statistic in
   the register block's read mux) must stay caught, so ENQ_PORT_ERR's
@@ -453,6 +462,7 @@ package rumur). Only SIGNOFF PASS is signed off.
 | `make check-faults` | runs each of the checks above on its fault cases (seven), which it must fail |
 | `make low-first-proof` | the calendar's `low_first` property proof (k-induction) and its fault case |
 | `make low-first-mutant-proof` | equivalence of the calendar and its copy with top mutant 23 (PDR on a miter, `PROOF_TIMEOUT` 3,600 s) and its fault case, which must fail |
+| `make prefetch-proof` | the calendar's prefetch registers are never loaded without being valid (k-induction), and its fault case |
 | `make signoff` | in a clean checkout: both levels to GDS, `signoff run` on each, the project checks above, the fault cases and the hand-off views (`scripts/signoff.sh`; `KEEP_BUILD=1` reuses build/); outside CI |
 | `make handoff-port_sched`, `make handoff-suwannee_tm`, `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, routed netlist, SPEF and the constraints of each mode written flat from the final database, of a level under `build/handoff/<level>` with SHA256SUMS |
 
