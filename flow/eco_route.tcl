@@ -337,7 +337,7 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_route_conge
 
 # Fill every gap again, connect the new cells' supplies, and route in detail
 filler_placement $filler_cells
-global_connect
+connect_supplies
 check_placement -verbose
 
 detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1

@@ -140,3 +140,20 @@ proc trunk_estimate {} {
   }
   sta::set_cmd_scene $command_scene
 }
+
+# Connect every cell's supply pins. global_connect skips do-not-touch cells
+# (ODB-0383), which left the 418 buffers of top run 19's clock trunk with
+# no supply net, so their flag is cleared while it runs.
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}

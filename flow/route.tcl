@@ -84,7 +84,7 @@ if {!$from_fill} {
 
   # Fill every gap in the rows, then connect the new cells' supplies
   filler_placement $filler_cells
-  global_connect
+  connect_supplies
   check_placement -verbose
 
   write_db $build_dir/fill.odb
