@@ -564,11 +564,11 @@ after detailed routing from extraction. Area is cells and macros.
    * - 19
      - suwannee_tm
      - 2cf3fdd's top RTL at commit 0cc55f9, run 17's placement, final views of partition run 20
-     - clock stage to the routed ECO's route, unfinished (request stages at their pins, trunk lifted to M6 and M7)
-     - -16.26 ps after the global-route stage; -14.64 ps on the route stage's global route; -22.74 ps routed (extracted), +0.27 ps after the ECO stage's swaps
-     - -42.37 ps routed
-     - +0.04 ps on the global route; -56.06 ps routed at FF before the routed ECO
+     - clock stage to GDS, views and sign-off (request stages at their pins, trunk lifted to M6 and M7)
+     - -16.26 ps after the global-route stage; -14.64 ps on the route stage's global route; -22.74 ps routed (extracted), +0.27 ps after the ECO stage's swaps; -2.18 ps at sign-off
+     - -42.37 ps routed; -4.20 ps at sign-off
+     - +0.04 ps on the global route; -56.06 ps routed at FF before the routed ECO; -13.58 ps at FF at sign-off
      - 0 tracks
-     - 0 router violations after iteration 7
+     - 0 router violations after iteration 7, and after iteration 4 of the routed ECO
      - run 17's placement
      - suwannee_tm-run19.rst

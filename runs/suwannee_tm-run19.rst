@@ -167,9 +167,97 @@ parasitics with 583 buffers in the functional mode (1,081 endpoints,
 -56.06 ps to +5.00 ps) and 1 in shift mode, 1,720 cells added in all by
 the stage's count. It destroyed the wires of 3,083 nets whose pins
 changed and of 430 nets that run over their own pins across a
-global-route cell line, and routed them again: 9,504 violations after
-the first pass (about 40 minutes), then 2,130, 1,906 and 10 after
-iterations 1 to 3 (about 65 minutes), and it was stopped in the
-router's iteration 4 at the end of the working session; its result and
-the stage's timing after it are not known. The stage holds 43 GB
-while it routes, since the timing data of both corners stays loaded.
+global-route cell line, and routed them again. A first attempt was
+stopped in the router's iteration 4; the stage was run again from the
+same ECO database and SPEF at commit 3f6117b, and repeated it exactly up
+to there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - router pass
+     - violations
+   * - first pass
+     - 9,504
+   * - iterations 1, 2, 3
+     - 2,130, 1,906, 10
+   * - iteration 4
+     - 0
+
+The stage took 8,302 s, the detailed route 2 h 4 min of it, with a peak
+of 46.5 GB of the machine's 47 GB (the timing data of both corners stays
+loaded while it routes). ``check_antennas`` found no violation, and 399
+routed nets still run over their own pins across a global-route cell line
+(no DRT-1231 stop).
+
+Final stage
+-----------
+
+The final stage (172 s) read the routed ECO database. Its first netlist
+held 25 nets named like a slew-split buffer (``slew_split35470`` to
+``slew_split35494``): ``insert_buffer`` numbers buffers and nets from
+separate counters, and Yosys refused the file, so sign-off's netlist
+checks could not run. The final stage now renames such nets (commit
+a458468). The first sign-off run then found the 418 clock trunk buffers'
+VDD and VSS pins on no net: ``freeze_trunk`` marks them do not touch, and
+``global_connect`` skips such cells (ODB-0383) in the route and routed-ECO
+stages. ``connect_supplies`` (commit 925049d) clears the flag while
+``global_connect`` runs, in those stages and in the final stage, which
+connected the 836 pins on this database. The GDS (KLayout) and the three
+timing views (88 to 91 s each) followed.
+
+The final stage's OpenSTA on the final SPEF reads setup +0.12 ps and hold
+-18.54 ps, and 19 pins over the 320 ps slew limit at SS. Fifteen of them
+are inputs of the routed ECO's slew-split buffers (880.8 ps at
+``slew_split35495/A``, 790.6 ps at ``slew_split35491/A``), which the
+stage judged on the placement estimate; the routed nets from the original
+drivers to those buffers were not traced. The others are
+``g_departure[7]``'s reset synchronizer (482.3 ps) and two response
+registers of refill lane 0 (340.7 ps).
+
+Project checks on the final database
+------------------------------------
+
+Each check read ``final.odb`` with ``final.spef`` (check-clock, hold
+buffers and cells at SS; the offset table and the flat sessions at SS and
+FF in the functional mode, with partition run 20's final netlist and SPEF).
+The offset table and flat sessions ran before the final stage was run again
+for the supply connections, which change no signal net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 11
+     - run 19
+   * - core_clk insertion delay (600 ps)
+     - 908.4 ps
+     - 726.6 ps at ``dram_req2_data[0]``
+   * - core_clk skew (100 ps); partition pins (20 ps)
+     - 203.7 ps; 48.3 ps
+     - 160.0 ps (566.6 to 726.6 ps); 54.0 ps
+   * - port clocks, top registers near their mean (30 ps)
+     - up to 132.2 ps
+     - 0.6 to 2.3 ps; apb_clk skew 99.6 ps
+   * - hold-buffer area (8%)
+     - 9.33%
+     - 3.78% (5,970 cells, 556.5 um2)
+   * - SLVT share (25%)
+     - 11.7%
+     - 15.2% of 86,649 cells
+   * - head-bank clock offsets (-40 ps, 25 ps allowed)
+     - u_head1 +5.4 ps, u_head4 +1.4 ps
+     - u_head4 -9.1 ps, the others -59.0 to -25.4 ps
+   * - flat setup at SS, functional mode
+     - -36.5 ps
+     - +0.1 ps at the top, +5.9 ps in every partition copy
+   * - flat hold at FF, functional mode
+     - -94.7 ps
+     - -13.6 ps (core_clk), -1.9 ps (apb_clk); +5.7 ps or more in every copy
+   * - scan flush, 17 chains
+     - 0 mismatches
+     - 0 mismatches (354 s)
+
+``make offset-table`` took 2,507 s on 2 threads beside the first sign-off
+run, and its table replaces the integration notes' copy. Flat timing in
+shift mode was not run.
