@@ -212,8 +212,8 @@ are inputs of the routed ECO's slew-split buffers (880.8 ps at
 ``slew_split35495/A``, 790.6 ps at ``slew_split35491/A``), which the
 stage judged on the placement estimate; the routed nets from the original
 drivers to those buffers were not traced. The others are
-``g_departure[7]``'s reset synchronizer (482.3 ps) and two response
-registers of refill lane 0 (340.7 ps).
+two pins of ``g_departure[7]``'s reset synchronizer (482.3 and 346.1 ps)
+and two response registers of refill lane 0 (340.7 and 330.2 ps).
 
 Project checks on the final database
 ------------------------------------
@@ -261,3 +261,54 @@ for the supply connections, which change no signal net.
 ``make offset-table`` took 2,507 s on 2 threads beside the first sign-off
 run, and its table replaces the integration notes' copy. Flat timing in
 shift mode was not run.
+
+Sign-off run
+------------
+
+``signoff run signoff/suwannee_tm.toml -j 12 --record`` ran at commit
+925049d in the separate checkout with run 19's build folder, beside the
+offset check and the scan flush, and took 4,165 s (DRC 673 of the die's
+3,362 windows). A first run at a458468 stopped on the netlist's duplicate
+names and the trunk buffers' supplies (above) and was not finished. The
+run ends SIGNOFF FAIL, since the pending rows of DRC and LVS were still
+listed while nothing else fails in those groups; the rows are removed.
+The lock check read N/A, because that checkout has no lock beside it
+(``runs/suwannee_tm-run19-signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - run 11
+     - run 19
+   * - slack
+     - setup -46.6 ps (69 endpoints); hold -64.5 ps at FF (456)
+     - setup -2.18 ps (2); hold -13.58 ps at FF (17); removal -7.05 ps at
+       FF in shift mode (2, ``apb_rst_n``)
+   * - electrical
+     - 13 pins over the slew limit (worst 422 ps)
+     - 19 pins over (worst 880.8 ps, 15 at slew-split buffers)
+   * - clocks
+     - clock slew 227.7 ps at 1,506 pins (TT); port registers up to 90.5 ps
+     - clock slew 292.65 ps at 811 pins (TT); port registers up to 95.2 ps
+   * - ir
+     - 6.27% VDD, 7.43% VSS
+     - 2.70% VDD, 2.96% VSS
+   * - routing
+     - 30 of 34 items fail
+     - 16 metal spacing items on M6 and M7, each at a clock trunk net
+   * - drc
+     - 8 of 11 items fail
+     - no failing item but the stale pending row
+   * - lvs
+     - 132 shorts
+     - no failing item but the stale pending row
+   * - mutants
+     - not comparable (earlier RTL)
+     - 27 of 30, 19 of 20 in control logic (survivors 10, 15, 23, 100)
+
+The grid group passes after ``connect_supplies``. The routing items lie
+between the trunk's wide nets and their neighbours; the router reported
+none of them, and sign-off notes that it holds nets with a non-default
+rule to the LEF's spacing. Their cause was not traced, and no routed ECO
+followed this run.
