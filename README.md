@@ -55,33 +55,33 @@ the requirements set for the start (a miss, listed in `signoff/pending`).
   views of partition run 20) removes the two causes of run 18's routed
   misses. Each lane's DRAM request stage (the cone of `dram_reqN_ready`,
   the registers it ends on and the cells on to the request outputs) is
-  moved beside the lane's pins ahead of the tree, where run 18 left lane
-  0's and 1's 400 um away in the center column; and the clock trunk's
+  moved beside the lane's pins ahead of the tree, and the clock trunk's
   global routes are lifted to M6 and M7, where its wide rule and the
-  estimate that the tree is balanced on put it, where run 18's router
-  kept most of it on M4 and M5 at the default width. The detailed route
-  finished clean (0 violations after iteration 7, 0 antenna violations,
-  8,580 s, 40.6 GB on 12 threads), with 3,190 um of the trunk left on M2
-  to M5 against run 18's 10,352 um. Routed and extracted (the ECO
-  stage's OpenRCX), setup read -22.74 ps (TNS -42.37 ps; run 18: -85.75
-  ps, -4.03 ns) and the stage's threshold-voltage swaps met it at +0.27
-  ps; hold read -56.06 ps at FF in both modes (run 18: -105.50 ps) over
-  1,081 endpoints, mostly scan inputs of the head slices' pending queues
-  and the refill lanes' response registers. On the worst path the
-  launching register's clock arrives 138 ps before the capturing one's at
-  FF; their zones were balanced at SS, the launching one through the
-  tap's delay chains and the capturing one also over two of the trunk's
-  long nets on M6 and M7, and their spread at SS on the routed database
-  was not read.
-  The routed ECO repaired hold on the unchanged wires' parasitics (583
-  buffers in the functional mode and 1 in shift mode, 5 ps margin) and
-  slew (68 buffers), and destroyed the wires of 3,513 nets for routing
-  again; that route had 10 violations left after the router's iteration
-  3 and was still running at this commit, so run 19 has no final
-  database, views or sign-off yet. The last top
-  sign-off run is run 11's (`runs/suwannee_tm-run11.rst`, SIGNOFF OPEN,
-  21 groups passing); run 18 (`runs/suwannee_tm-run18.rst`) was the first
-  top route to finish.
+  estimate that the tree is balanced on put it. The route stage routed
+  clean (0 violations after iteration 7, 8,580 s, 40.6 GB on 12 threads),
+  with 3,190 um of the trunk left on M2 to M5 against run 18's 10,352 um.
+  Routed and extracted, setup read -22.74 ps (run 18: -85.75 ps), met by
+  the ECO stage's threshold-voltage swaps, and hold -56.06 ps at FF over
+  1,081 endpoints. The routed ECO added 583 functional and 1 shift-mode
+  hold buffers and 68 slew buffers and routed 3,513 nets again, clean after
+  the router's iteration 4 (8,302 s, peak 46.5 GB). The final stage, GDS
+  and timing views followed, after two flow faults that sign-off found
+  were mended: duplicate net and instance names in the netlist, and the
+  clock trunk's 418 buffers without supply connections (`global_connect`
+  skips do-not-touch cells). Run 19's sign-off (`signoff run
+  signoff/suwannee_tm.toml -j 12 --record`, commit 925049d) reads setup
+  -2.18 ps at SS (2 endpoints, from `dram_req3_ready`), hold -13.58 ps at
+  FF (17 endpoints), removal -7.05 ps at FF in shift mode (`apb_rst_n`),
+  and 19 pins over the slew limit (worst 880.8 ps at a slew-split buffer
+  added by the routed ECO). It ends SIGNOFF FAIL only because the
+  pending rows of DRC and LVS, which now pass, were still listed (rows
+  removed since): DRC (on 673 of the die's 3,362 windows) and LVS have no
+  other failing item. 21 groups pass, and routing (16 metal spacing items
+  at the clock trunk's wide nets on M6 and M7), IR drop (2.70% and
+  2.96%), slack, clocks and electrical are open
+  (`runs/suwannee_tm-run19-signoff.txt`, 4,165 s). The lock check read
+  N/A there, since that checkout has no lock beside it; CI's function
+  checks compare the lock.
   `runs/index.rst` lists every run.
 - Function on the RTL of 2cf3fdd: the 13 bench runs pass (`tb/run.sh`),
   `onebank` at 200.6 M cells/s for a one-bank port and 293.1 M cells/s for
@@ -98,11 +98,20 @@ steps at commit 866bc9a in about 16 minutes (the top's mutant draw 947 s
 of it), at d46cc77 in 19 minutes beside a 12-thread route on the same
 machine, at 4dcbfc7 in about 16 minutes, and at d26d9b5, after run 19's
 flow changes, in about 16 minutes (synthesis 108 s, partition flow
-through global placement 380 s, function checks 324 s).
+through global placement 380 s, function checks 324 s). The last, at
+811ca30 (the new `sweep`), passed its 7 steps in 1,218 s beside the top's
+first sign-off run and a flat timing session on the same machine
+(synthesis 177 s, partition flow through global placement 557 s,
+function checks 296 s). The later commits add `connect_supplies` to
+`flow/platform.tcl`, which CI's stages source (a session that sourced it
+alone read it without error), and change the route, routed-ECO and final
+stages, which CI does not run, and the documents.
 Partition runs 19 and 20 ran at commits c882659 and 2cf3fdd in
 separate checkouts, and run 20's sign-off in this checkout with run 20's
-build folder; top run 19 ran at commit 0cc55f9 (some of its comments were
-written while it ran) and top run 18 at commits 5754101 to 89ce5e6, both on
+build folder; top run 19 ran at commit 0cc55f9 up to the route stage (some
+of its comments were written while it ran), its routed ECO at 3f6117b and
+its final stage, views and sign-off at 925049d, in a separate checkout
+with run 19's build folder, and top run 18 at commits 5754101 to 89ce5e6, both on
 run 17's placement, top run 17 at c882659 and top run 16 at a928dcd with the frozen
 RTL. The figures of earlier runs are as their records say, and the
 scripts stand at the commit of this README.
@@ -112,7 +121,7 @@ scripts stand at the commit of this README.
 | departure rate, sustained workload, lowest port | 390.6 M cells/s | 390.625 M cells/s with random lengths and 390.625 M cells/s with 128-byte cells | signoff bench at 2cf3fdd |
 | bench runs | all pass | 24 of 24 items (12 runs) for the top, 17 of 17 for the partition with `fastrefill`; `onebank`: one-bank port 200.65 M cells/s, its lane's other port 293.07 M cells/s since `onebank` also writes a weight to port 0 (292.27 before); `resetedge`, outside sign-off's bench, passes | signoff bench at 2cf3fdd; `tb/run.sh` |
 | line and branch coverage | 90% each | partition 100% of 1,061 lines and 100% of 394 branches by its own bench; top 100% of 1,583 lines, 99.83% of 586 branches (not `rtl/top/register_block.sv:121`, else) | signoff coverage at 2cf3fdd |
-| mutants caught | 85% of all, 70% in control logic | partition: 29 of 30 (96.7%, survivor 27; 86.7% by the top's bench alone, which binds at a release), 19 of 20 in control logic (survivor 108), 1 set aside (run 20's sign-off: 25 of 30). Top: 26 of 30 (survivors 5, 10, 15 and 23), 17 of 20 in control logic (survivors 93, 96 and 100) | `signoff run --only lock,design,bench,mutants` on the RTL of 2cf3fdd with the tests of be9af03 (partition) and 6cd989c (top) |
+| mutants caught | 85% of all, 70% in control logic | partition: 29 of 30 (96.7%, survivor 27; 86.7% by the top's bench alone, which binds at a release), 19 of 20 in control logic (survivor 108), 1 set aside (run 20's sign-off: 25 of 30). Top: 27 of 30 (90.0%, survivors 10, 15 and 23), 19 of 20 in control logic (95.0%, survivor 100), with the new `sweep` (before it: 26 of 30 and 17 of 20) | partition: `signoff run --only lock,design,bench,mutants` on the RTL of 2cf3fdd with the tests of be9af03; top: run 19's sign-off at 925049d |
 | partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups (RTL 2cf3fdd, tests of 1032a1d). Run 16 (frozen RTL): SIGNOFF PASS, 29 groups | port_sched run 20's second sign-off; run 16 |
 | partition setup, SS | met | +5.914 ps (run 19: +5.150 ps; run 17: -75.725 ps) | signoff slack, run 20 |
 | partition hold, FF | met | +5.804 ps (run 19: +7.406 ps) | signoff slack, run 20 |
@@ -120,24 +129,24 @@ scripts stand at the commit of this README.
 | partition insertion delay and skew, core_clk | 600 ps in all (200 ps planned inside), 80 ps skew | 310.3 ps, skew 39.9 ps | check-clock-port_sched, run 20 |
 | partition hold-buffer area | under 8% of cell area | 1.99% (3,309 buffers) | check-hold-buffers-port_sched, run 20 |
 | partition SLVT share, utilization | under 25%; 53% at the start | 8.4%; **58.9% at the floorplan, missed** (the RTL grew after the outline was fixed at RTL freeze), 61.4% after routing | check-cells-port_sched, run 20; floorplan check in CI |
-| partition SRAM clock offsets | about -40 ps each | all five within 25 ps of plan (-37.9 to -50.4 ps at SS), every slack at the scheduled elements positive | offset-table-port_sched, run 20 (the integration notes' table is still run 13's) |
+| partition SRAM clock offsets | about -40 ps each | all five within 25 ps of plan (-37.9 to -50.4 ps at SS), every slack at the scheduled elements positive | offset-table-port_sched, run 20 (also in the integration notes' table) |
 | partition routing, DRC, LVS, IR drop, power | clean; 1% | routing, DRC, LVS clean; IR 4.97 mV on VDD (0.71%), 5.63 mV on VSS (0.80%); power 38.07 mW on the sustained workload | signoff, run 20 |
 | partition scan | both chains flush | 11,544 and 92 flops, 0 mismatches | `make scan-flush-port_sched` on run 20's final.v |
 | top cells | about 65,000 planned at RTL freeze (first estimate 14,000), 130,000 logic cells allowed by sign-off | 65,245 logic cells after synthesis | suwannee_tm runs 6 and 7 |
 | top setup WNS after placement, SS | no worse than -0.06 ns | -14.45 ps with the east row channel blocked and early partition views (run 15: -47.57 ps; run 12: -32.64 ps) | suwannee_tm runs 16, 15 and 12 |
 | top setup and hold, routed and extracted, before the routed ECO | met | setup -22.74 ps at SS (TNS -42.37 ps), met after the ECO stage's threshold-voltage swaps (+0.27 ps); hold -56.06 ps at FF (1,081 endpoints, both modes). Run 18: setup -85.75 ps (TNS -4.03 ns), hold -105.50 ps | ECO stage log and OpenSTA on run 19's ECO database and SPEF; run 18 |
 | top setup and hold on the global routes, before detailed routing | met | setup -14.64 ps at one endpoint, hold +0.04 ps, with 3,297 functional and no shift-mode hold buffers (run 18c: -87.01 ps at 43 endpoints, hold +0.05 ps, 3,981 and 1 buffers) | route stage log, suwannee_tm run 19 |
-| top insertion delay | at most 600 ps | 908.4 ps at a head-slice register (routed, SS); 620.2 ps at run 13's clock-tree stage (placement estimate, not routed; run 12: 701.0 ps) | check-clock-suwannee_tm, runs 11 and 13 (`runs/suwannee_tm-run13.rst`) |
-| top setup and hold, final views | met | setup -36.55 ps at SS, hold -93.10 ps (SS and FF) | suwannee_tm run 11, final stage's report |
-| top hold-buffer area | under 8% of cell area | 9.33% (14,565 cells, mostly HB4xp67) on the routed database; run 14's route stage with the scan chains reordered: 1,597 hold buffers against run 13's 8,528 (area not measured, not routed) | check-hold-buffers-suwannee_tm, run 11; route stage logs, runs 13 and 14 |
-| top SLVT share | under 25% | 11.7% after the ECO | check-cells-suwannee_tm, run 11 |
-| top routing | no violation | 0 router violations after iteration 7, 0 antenna violations, global route 0 tracks of overflow (run 18 the same; run 11: 2,557 violations when stopped after iteration 2); DRC and LVS by sign-off not run on either | route stage logs, suwannee_tm runs 19 and 18 |
-| top setup and hold, sign-off | met | setup -46.6 ps at SS (69 endpoints), hold -64.5 ps at FF (456 endpoints) | signoff slack, suwannee_tm run 11 |
-| top skew, trunk match | 100 ps; 20 ps | 203.7 ps; 48.3 ps (run 11); 132.2 ps; 13.2 ps at run 13's clock-tree stage, placement estimate | check-clock-suwannee_tm, runs 11 and 13 |
-| top port clocks, registers near their mean | within 30 ps | 0.3 to 1.5 ps at run 13's clock-tree stage (run 11: up to 132.2 ps) | check-clock-suwannee_tm, run 13 |
-| top flat timing across the hierarchy | met; skew 100 ps | setup -36.5 ps at SS at the top, and -2.2 ps inside u_port0 (u_port1 -0.4, u_port5 -0.5 ps); hold -94.7 ps at FF at a DRAM request register; core_clk skew 203.7 ps (704.7 to 908.4 ps) | `make flat-timing`, run 11 with partition run 13 (partition endpoints: functional mode at SS only) |
-| top static IR drop | 2% | 6.27% VDD, 7.43% VSS, at u_port1 (run 6: 36.2% and 21.6%); grid of commit ac82f1a: flow estimate 6.98 mV VDD, 6.42 mV VSS at the partitions, sign-off not run | signoff ir, suwannee_tm run 11; `runs/suwannee_tm-ir-drop.rst` |
-| top scan | every chain flushes | 17 chains, 0 mismatches | `make scan-flush-suwannee_tm` on run 11's final.v with partition run 13's |
+| top insertion delay | at most 600 ps | 726.6 ps at the DRAM request register `dram_req2_data[0]` (routed, SS; run 11: 908.4 ps at a head-slice register); 620.2 ps at run 13's clock-tree stage (placement estimate) | check-clock-suwannee_tm, runs 19, 11 and 13 (`runs/suwannee_tm-run13.rst`) |
+| top setup and hold, final views | met | setup +0.12 ps at SS, hold -18.54 ps (run 11: -36.55 ps and -93.10 ps) | suwannee_tm run 19, final stage's report |
+| top hold-buffer area | under 8% of cell area | 3.78% (5,970 cells: 4,160 HB4xp67, 1,810 BUFx2; 556.5 um2) on the routed database (run 11: 9.33%) | check-hold-buffers-suwannee_tm, runs 19 and 11 |
+| top SLVT share | under 25% | 15.2% of 86,649 cells on the routed database (run 11: 11.7%) | check-cells-suwannee_tm, runs 19 and 11 |
+| top routing | no violation | router: route stage 0 violations after iteration 7 and routed ECO 0 after iteration 4, 0 antenna violations, global route 0 tracks of overflow; sign-off: 16 metal spacing items on M6 and M7, each at a clock trunk net; LVS (metal and vias traced to the cells' pins, the kit has no LVS deck) clean | route and routed-ECO stage logs, signoff routing and lvs, suwannee_tm run 19 |
+| top setup and hold, sign-off | met | setup -2.18 ps at SS (2 endpoints, from `dram_req3_ready`), hold -13.58 ps at FF (17 endpoints), removal -7.05 ps at FF in shift mode (run 11: setup -46.6 ps, hold -64.5 ps) | signoff slack, suwannee_tm run 19 |
+| top skew, trunk match | 100 ps; 20 ps | 160.0 ps; 54.0 ps on the routed database (run 11: 203.7 ps; 48.3 ps); 132.2 ps; 13.2 ps at run 13's clock-tree stage, placement estimate | check-clock-suwannee_tm, runs 19, 11 and 13 |
+| top port clocks, registers near their mean | within 30 ps | 0.6 to 2.3 ps at the top's own registers (routed, SS); across the hierarchy port_clk1, 3, 5 and 7 registers 44.8 to 52.9 ps | check-clock-suwannee_tm and `make flat-timing`, run 19 |
+| top flat timing across the hierarchy | met; skew 100 ps | functional mode: setup met at SS (+0.1 ps at the top, +5.9 ps in every partition copy); hold met at SS, at FF -13.6 ps on core_clk (a scan input of `g_refill[0]`) and -1.9 ps on apb_clk, every partition copy +5.7 ps or more; core_clk skew 160.0 ps (566.6 to 726.6 ps); shift mode not run | `make offset-table` (flat sessions, functional mode, SS and FF), run 19 with partition run 20 |
+| top static IR drop | 2% | 2.70% VDD (18.9 mV at u_port0), 2.96% VSS (20.8 mV at u_port5) on the grid of commit ac82f1a (run 11: 6.27% and 7.43%) | signoff ir, suwannee_tm run 19 |
+| top scan | every chain flushes | 17 chains, 0 mismatches | `make scan-flush-suwannee_tm` on run 19's final.v with partition run 20's |
 
 What is closed: the specification, interface, integration and review
 documents; the Murphi cache and pipeline models and the slot-level
@@ -154,17 +163,19 @@ partition run 15 after runs 11 and 12 stopped with DRT-1231), extraction, KLayou
 corner per session); `make signoff` and the hand-off targets; the
 partition of the frozen RTL, signed off at SIGNOFF PASS (runs 14 and 16) with its GDS,
 abstract LEF and timing views; the partition of the RTL of 2cf3fdd laid
-out to GDS and views in run 20 and signed off at SIGNOFF PASS; a clean
-detailed route of the top on the RTL of 2cf3fdd (runs 18 and 19; run 19
-meets setup after the ECO stage's swaps, with hold open);
+out to GDS and views in run 20 and signed off at SIGNOFF PASS; the top of
+the RTL of 2cf3fdd laid out to GDS and views in run 19, with clean routes
+in the route stage and the routed ECO;
 the floorplan and scan check, the four-state reset check (`make xcheck`, whose port-reset fault
 case no longer fails, see below), the scan flush, and the
 clock, hold-buffer, cell, offset-table and flat-timing scripts
-(`scripts/checks/`), each seen to fail on its fault case. The top reaches
-GDS with a whole sign-off run (run 11, SIGNOFF OPEN): its equivalence with
-the partitions' scan inputs held at 0 under `[[inserted]]`, the bench,
-gate-level, crossing, structure, grid, power and constraint groups pass
-there, and its 17 scan chains flush.
+(`scripts/checks/`), each seen to fail on its fault case. On run 19 the
+top's sign-off passes its equivalence with the partitions' scan inputs
+held at 0 under `[[inserted]]`, the bench, gate-level, crossing,
+structure, placement, grid, power, macro, parasitics, corner and
+constraint groups, and LVS traces every item clean; its 17 scan chains
+flush, and `make offset-check` passes (707 rows within 0.1 ps of the
+integration notes' copy, 2,260 s on 2 threads).
 
 What is open, each also in `signoff/pending` where sign-off judges it:
 - The link store lets a one-bank port take enqueues near its departure
@@ -216,82 +227,68 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   the bench's fairness bound, which leaves out the specification's lag
   terms, and `wakestorm` does not check by itself that the idle responses
   arrive while woken flows are queued (a build that looked inside the
-  design showed it for seeds 1 to 3). The top's mutant draw catches 26 of
-  30 (survivors 5, 10, 15 and 23) and 17 of 20 in control logic (93, 96
-  and 100), with no better test yet for those survivors. Synthesis still
+  design showed it for seeds 1 to 3). The top's mutant draw catches 27 of
+  30 (survivors 10, 15 and 23) and 19 of 20 in control logic (100). Synthesis still
   maps the descriptor's forward-window test without the macros'
   clock-to-output, which ABC takes as time 0; the path closes in run 20
   but giving ABC the macros' arrival times is not done.
-- Top timing after routing (run 19, `runs/suwannee_tm-run19.rst`). The
-  route is clean and setup is met after the ECO stage's swaps, but hold
-  read -56.06 ps at FF over 1,081 endpoints before the routed ECO, which
-  repaired it with 583 hold buffers in the functional mode and 1 in shift
-  mode (5 ps margin, on the unchanged wires' parasitics) and had not
-  finished routing them at this commit (10 violations left after
-  iteration 3). The worst path
-  runs between two zones whose clocks were balanced at SS, 138 ps apart at
-  FF on the routed database. The trunk lift left 3,190 um of the trunk
-  below M6 (run 18: 10,352 um): `clock_trunk_net_60`, along the channel
-  between the partition rows, still has 156 um on M2 off its lifted
-  guide. The request stages at the pins leave one path over the skid
-  flag, which the cone moved to the pins while the queues' pop logic that
-  reads it was not moved (-14.64 ps on the global routes; setup is met
-  after the ECO stage's swaps).
+- Top timing after routing (run 19, `runs/suwannee_tm-run19.rst`). Sign-off
+  reads setup -2.18 ps at SS on 2 endpoints (`dram_req3_ready` to the
+  DRAM request registers), hold -13.58 ps at FF on 17 endpoints (worst a
+  scan input of `g_refill[0].pair_lookup_flow[10]`), and removal -0.74 ps
+  at TT and -7.05 ps at FF in shift mode from `apb_rst_n` to the APB reset
+  synchronizer. The routed ECO repaired hold on the unchanged wires'
+  parasitics with a 5 ps margin, and hold read worse once its nets were
+  routed and extracted; those paths were not traced, and no second routed
+  ECO was run. Nineteen pins are over the
+  320 ps slew limit, 15 of them inputs of the routed ECO's slew-split
+  buffers (880.8 ps worst), which the stage judged on the placement
+  estimate; their routed nets were not traced. Before the routed ECO the
+  worst hold path ran between two clock zones balanced at SS and 138 ps
+  apart at FF; the zones' spread at SS was not read. The trunk lift left
+  3,190 um of the trunk below M6 (run 18: 10,352 um): `clock_trunk_net_60`,
+  along the channel between the partition rows, still has 156 um on M2
+  off its lifted guide.
   Earlier top routes: run 11's router was stopped after iteration 2 with
   2,557 violations, run 13's in its second pass after a global route with
   44 tracks of overflow, run 16's was killed for memory, and run 18 routed
-  clean with the misses above. A top route needs the machine to itself
-  (40.6 GB on 12 threads), and the routed ECO's route takes 43 GB, since
-  it keeps the timing data of both corners while it routes.
-- Top hold cells: run 11 has 14,565 hold cells, 9.33% of the cell area
-  against 8%. Until run 18 the route stage timed the clock trunk at the
-  narrow wire's resistance at the fast corner, which put registers far
-  along the trunk up to 185 ps late there and drew hold buffers onto
-  their inputs; run 18c's route stage took 3,981 functional and 1
-  shift-mode hold buffers (area not measured, not routed). With the scan chains reordered by clock arrival before hold
-  repair (`flow/scan_reorder.tcl`), top run 14's functional hold repair
-  took 976 buffers where run 13's took 7,905 for the same result (-161.0
-  to -37.2 ps), and shift mode 621 (623). The repair stops at -37.2 ps at
-  refill lane 3's response data registers (RSZ-0064), which is not a scan
-  link and is not diagnosed. Run 14's global route has 71 tracks of
-  overflow (run 13: 44) and setup -140.1 ps on global-route parasitics
-  (run 13: -116.8 ps); the slew repair after the reorder, which runs over
-  every net, added 1,156 buffers, and the change was not traced to its
-  nets.
-- Top sign-off: the last top sign-off run is run 11's, which read setup
-  -46.6 ps at SS and hold -64.5 ps at FF on a route stopped after the
-  router's iteration 2. No sign-off has run on the RTL of 2cf3fdd at the
-  top, nor on the clean routes of runs 18 and 19.
-- The insertion delay target of 600 ps is missed at the top: 908.4 ps in
-  run 11. The clock stage is now a BUFx16f trunk every 200 um to a tap in
-  the column and on to each partition pin, and 25 zones of the top's
-  registers, each driven from the tap through a branch that ends at the
-  zone's centre and delayed to the partitions' mean flop. At run 13's
-  clock-tree stage (placement estimate, late arrivals) check-clock reads
-  insertion 620.2 ps and skew 132.2 ps, with the partition pins 13.2 ps
-  apart and every port clock's registers within 1.5 ps of their mean
-  (`runs/suwannee_tm-run13.rst`). The partition pins arrive at 267 to 281
-  ps and the partitions' flops 256 ps (mean) to about 307 ps (latest)
-  behind them, so the whole window sits near 600 ps, and the trunk's
-  repeaters are already the fastest that keep the clock slew limit
-  (`runs/suwannee_tm-trunk-repeaters.rst`). `apb_clk`'s registers lie in
-  two groups, at the west edge and beside the column, on one tree, and its
-  skew (146.3 ps) is open.
-- Top static IR drop: run 11 reads 6.27% on VDD and 7.43% on VSS at
-  sign-off, both inside u_port1's footprint, against 2% at the top. The
-  grid now has centre pairs along the partitions' M5 supply pins (commit
-  ac82f1a): the flow's estimate on a fresh pdn stage reads 6.98 mV on VDD
-  and 6.42 mV on VSS at the partitions, against 34.9 mV on run 11's grid
-  (`runs/suwannee_tm-ir-drop.rst`). Sign-off has not run on it.
-- Flat timing lists the worst endpoints inside each partition copy. On
-  run 11 with partition run 13 (functional mode, SS) it finds setup misses
-  that the top's worst hid: -2.2 ps in u_port0 (23 endpoints), -0.4 ps in
-  u_port1 and -0.5 ps in u_port5, all at
-  `u_descriptor.g_bank[1].u_queue.data[294]`; hold inside every copy is
-  +28.2 ps. The FF and shift-mode sessions were killed for memory and have
-  not been read, and the committed offset table's flat FF columns read
-  "not run", so `make offset-check` fails until it is regenerated from a
-  routed top.
+  clean with larger misses. A top route needs the machine to itself
+  (40.6 GB on 12 threads), and the routed ECO's route peaks at 46.5 GB of
+  the machine's 47 GB, since it keeps the timing data of both corners
+  while it routes.
+- The insertion delay target of 600 ps is missed at the top: 726.6 ps at
+  the DRAM request register `dram_req2_data[0]` in run 19 (run 11: 908.4
+  ps), with core_clk skew 160.0 ps against 100 ps and the trunk's eight
+  partition pins 54.0 ps apart against 20 ps (check-clock-suwannee_tm on
+  the final database). At run 13's clock-tree stage (placement estimate)
+  the same clock stage read 620.2 ps, skew 132.2 ps and 13.2 ps between
+  the partition pins (`runs/suwannee_tm-run13.rst`); the spread that the
+  routed trunk adds was not traced to its nets. The partition pins arrive
+  near 270 ps and the partitions' flops 256 ps (mean) to about 307 ps
+  (latest) behind them, so the whole window sits near 600 ps, and the
+  trunk's repeaters are already the fastest that keep the clock slew limit
+  (`runs/suwannee_tm-trunk-repeaters.rst`). `apb_clk` meets its skew at
+  99.6 ps. Across the hierarchy port_clk1, 3, 5 and 7 registers lie 44.8
+  to 52.9 ps from their mean against 30 ps, where the top's own registers
+  lie within 2.3 ps.
+- Top static IR drop: run 19's sign-off reads 2.70% on VDD (18.9 mV at
+  u_port0) and 2.96% on VSS (20.8 mV at u_port5) against 2% at the top, on
+  the grid with centre pairs along the partitions' M5 supply pins (commit
+  ac82f1a); run 11 read 6.27% and 7.43% on the earlier grid
+  (`runs/suwannee_tm-ir-drop.rst`). Each partition counts with its own
+  run's 38.07 mW.
+- Flat timing (run 19 with partition run 20, functional mode, by `make
+  offset-table`): setup is met at SS (+0.1 ps at the top, +5.9 ps inside
+  every partition copy) and hold at SS; at FF hold misses by 13.6 ps on
+  core_clk and 1.9 ps on apb_clk at the top, and every partition copy
+  holds +5.7 ps or more. Shift mode was not run on run 19. The offset
+  table in the integration notes is regenerated from these databases;
+  head bank `u_head4` sits at -9.1 ps against the planned -40 ps (25 ps
+  allowed), with every slack in the table positive. `make offset-check`
+  regenerated it from run 19's final database (after the supply
+  connections) and partition run 20's, and matched all 707 rows within
+  0.1 ps; `scripts/signoff.sh` runs it after the flow and before the
+  hand-off.
 - `make signoff` has not run from a clean checkout. The top's flow does
   not fit a working session: global placement and placement took 2,000 s
   and 3,219 s, the clock tree 948 s and the route stage to fill 1,826 s on
@@ -389,8 +386,10 @@ What is open, each also in `signoff/pending` where sign-off judges it:
   first, and it catches all three when they are applied by hand to a
   scratch copy of the RTL. Survivor 100 changes no output of the calendar
   (`make prefetch-proof`), and 10 could show only after a core reset shorter
-  than its 40 ns minimum (`runs/bench-refill-order.rst`). Sign-off's
-  mutant check has not been run since.
+  than its 40 ns minimum (`runs/bench-refill-order.rst`). Run 19's sign-off
+  draws the same mutants and catches 5, 93 and 96, leaving 10, 15, 23 and
+  100, none of which a legal stimulus can show at a pin by the analysis
+  and proofs above.
 - The bench runs' lengths: `corners` cannot fall below about 33,000 core
   cycles while mutant 16 of the top draw (bit 14 of port 3's statistic in
   the register block's read mux) must stay caught, so ENQ_PORT_ERR's
