@@ -268,8 +268,9 @@ Sign-off run
 ``signoff run signoff/suwannee_tm.toml -j 12 --record`` ran at commit
 925049d in the separate checkout with run 19's build folder, beside the
 offset check and the scan flush, and took 4,165 s (DRC 673 of the die's
-3,362 windows). A first run at a458468 stopped on the netlist's duplicate
-names and the trunk buffers' supplies (above) and was not finished. The
+3,362 windows). Two earlier runs were stopped: one at a2d6447, whose
+netlist checks could not read the duplicate names, and one at a458468,
+whose grid check found the trunk buffers' supply pins on no net (above). The
 run ends SIGNOFF FAIL, since the pending rows of DRC and LVS were still
 listed while nothing else fails in those groups; the rows are removed.
 The lock check read N/A, because that checkout has no lock beside it
