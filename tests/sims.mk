@@ -42,7 +42,7 @@ scan-flush-fault-port_sched: $(LIB_DIR)/.unzipped
 # Proof that a calendar segment's low_first is unused while its low_any is clear, with its
 # fault case
 low-first-proof:
-	sh tests/unit/port_sched/proof/run.sh
+	sh tests/unit/port_sched/proof/run.sh low_first
 
 # Equivalence of the calendar and its copy with top mutant 23 (segment 5's stage-13 else
 # value forced to 12), with its fault case, each by PDR within PROOF_TIMEOUT seconds
@@ -52,4 +52,4 @@ low-first-mutant-proof:
 # Proof that a calendar prefetch register is never loaded without being valid, with its
 # fault case
 prefetch-proof:
-	sh tests/unit/port_sched/proof/prefetch.sh
+	sh tests/unit/port_sched/proof/run.sh prefetch

@@ -5,6 +5,7 @@
   logic            cut_valid;
   logic [BW-1:0]   cut_index;
 
+  // The fault case lets segment 5 pass a free value with low_any set
   for (genvar g = 0; g < NSEG; g++) begin : g_cut
 `ifdef CUT_FAULT
     assign cut_first[g] = (low_any[g] && g != 5) ? low_first[g] : free_first[g];

@@ -1,6 +1,8 @@
   // Prefetch registers: an entry is loaded only while valid
   // use_ahead then needs current.count == 0 and ahead[0].valid only where use_current
   // already decides the candidate.
+  // The fault case asserts that ahead[0] is never loaded with the current bucket empty,
+  // which the select needs
   always_comb begin
 `ifdef CUT_FAULT
     assert (!(ahead[0].loaded && current.count == '0));

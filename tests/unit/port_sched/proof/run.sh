@@ -1,16 +1,17 @@
 #!/bin/sh
-# Proof that a segment's low_first is never used while its low_any is clear
+# Calendar property proof and its fault case
 set -u
+name=${1:?usage: run.sh low_first|prefetch}
 
 root=$(cd "$(dirname "$0")/../../../.." && pwd)
 here=$root/tests/unit/port_sched/proof
-work=${PROOF_DIR:-$root/build/port_sched_rtl/low_first_proof}
+work=${PROOF_DIR:-$root/build/port_sched_rtl/${name}_proof}
 mkdir -p "$work"
 
 # Put the checker into a copy of the calendar
 echo "preparing the calendar with the checker in $work"
 sed -e '/^endmodule/,$d' "$root/rtl/port_sched/sched_calendar.sv" > "$work/sched_calendar.sv"
-cat "$here/low_first_check.svh" >> "$work/sched_calendar.sv"
+cat "$here/${name}_check.svh" >> "$work/sched_calendar.sv"
 echo "endmodule" >> "$work/sched_calendar.sv"
 
 # Leave the bucket write queue's outputs free, which only widens what they may do
@@ -31,12 +32,12 @@ cat >> "$work/sched_write_queue_box.sv" <<'STUB'
   assign count       = free_count;
 endmodule
 STUB
-cp "$here/low_first.sby" "$work/"
+cp "$here/$name.sby" "$work/"
 
 cd "$work" || exit 1
 status=0
-echo "running the proof"
-if sby -f low_first.sby proof > proof.log 2>&1 && grep -q "DONE (PASS" proof.log; then
+echo "running the $name proof"
+if sby -f "$name.sby" proof > proof.log 2>&1 && grep -q "DONE (PASS" proof.log; then
   echo "proof: PASS"
 else
   grep -E "summary|Assert|DONE" proof.log | tail -5
@@ -44,9 +45,9 @@ else
   status=1
 fi
 
-# The fault case lets segment 5 pass a free value with low_any set, which must fail
+# The fault case builds the checker with CUT_FAULT, which the calendar breaks, so it must fail
 echo "running the fault case"
-if sby -f low_first.sby fault > fault.log 2>&1; then
+if sby -f "$name.sby" fault > fault.log 2>&1; then
   echo "fault case: passed, so the proof is broken"
   status=1
 elif grep -q "DONE (FAIL" fault.log; then
