@@ -28,10 +28,6 @@ foreach net [$block getNets] {
 }
 puts "flow: $renamed nets renamed that shared a name with an instance"
 
-# Connect the supplies of cells that an earlier stage's global_connect
-# skipped
-connect_supplies
-
 # Write the views before extraction, which drops the router's patches
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -202,8 +202,10 @@ a458468). The first sign-off run then found the 418 clock trunk buffers'
 VDD and VSS pins on no net: ``freeze_trunk`` marks them do not touch, and
 ``global_connect`` skips such cells (ODB-0383) in the route and routed-ECO
 stages. ``connect_supplies`` (commit 925049d) clears the flag while
-``global_connect`` runs, in those stages and in the final stage, which
-connected the 836 pins on this database. The GDS (KLayout) and the three
+``global_connect`` runs. The route and routed-ECO stages call it; at
+925049d the final stage called it too, which connected the 836 pins on
+this database, and a later commit drops that call, since a new run
+connects them before routing. The GDS (KLayout) and the three
 timing views (88 to 91 s each) followed.
 
 The final stage's OpenSTA on the final SPEF reads setup +0.12 ps and hold
