@@ -102,9 +102,10 @@ through global placement 380 s, function checks 324 s). The last, at
 811ca30 (the new `sweep`), passed its 7 steps in 1,218 s beside the top's
 first sign-off run and a flat timing session on the same machine
 (synthesis 177 s, partition flow through global placement 557 s,
-function checks 296 s), and at fd18926, the last code and document change
-before this README, in 993 s with the machine to itself (synthesis 130 s,
-partition flow through global placement 379 s, function checks 301 s).
+function checks 296 s), and at fd18926 in 993 s with the machine to
+itself (synthesis 130 s, partition flow through global placement 379 s,
+function checks 301 s). The commits after fd18926 change the calendar
+proof scripts and the final stage, which CI does not run, and this README.
 Partition runs 19 and 20 ran at commits c882659 and 2cf3fdd in
 separate checkouts, and run 20's sign-off in this checkout with run 20's
 build folder; top run 19 ran at commit 0cc55f9 up to the route stage (some
