@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/${design}_settings.tcl
 source $::env(FLOW_DIR)/${design}_route_settings.tcl
-read_db $build_dir/eco_route.odb
+read_db $build_dir/fix.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -122,13 +122,24 @@ build/%/eco.odb: build/%/route.odb $(call stamp,$(FLOW_DIR)/eco.tcl) $$(call sta
 build/%/eco.spef: build/%/eco.odb $(call stamp,$(FLOW_DIR)/extract.tcl)
 	$(call run_stage,$*,extract_eco,extract.tcl,EXTRACT_SOURCE=eco)
 build/%/eco_route.odb: build/%/eco.odb build/%/eco.spef $(call stamp,$(FLOW_DIR)/eco_route.tcl) $(call stamp,$(FLOW_DIR)/useful_skew.tcl) \
-    $(call stamp,$(FLOW_DIR)/slew_split.tcl) \
+    $(call stamp,$(FLOW_DIR)/slew_split.tcl) $(call stamp,$(FLOW_DIR)/eco_procs.tcl) \
     $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) $$(call stamp,$$(wildcard $(FLOW_DIR)/$$*_eco_settings.tcl)) \
     $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
 	$(call run_stage,$*,eco_route,eco_route.tcl,CORNERS="SS FF")
 
+# Last routed ECO, on the routed ECO's database against its extracted wires
+# where the design has settings for it
+FIX_INPUTS_suwannee_tm := build/suwannee_tm/eco_route.spef
+build/%/eco_route.spef: build/%/eco_route.odb $(call stamp,$(FLOW_DIR)/extract.tcl)
+	$(call run_stage,$*,extract_eco_route,extract.tcl,EXTRACT_SOURCE=eco_route)
+build/%/fix.odb: build/%/eco_route.odb $$(FIX_INPUTS_$$*) $(call stamp,$(FLOW_DIR)/fix.tcl) $(call stamp,$(FLOW_DIR)/eco_procs.tcl) \
+    $(call stamp,$(FLOW_DIR)/slew_split.tcl) $(call stamp,$(FLOW_DIR)/clock_procs.tcl) \
+    $$(call stamp,$(FLOW_DIR)/$$*_route_settings.tcl) $$(call stamp,$$(wildcard $(FLOW_DIR)/$$*_eco_settings.tcl)) \
+    $$(call stamp,$$(SDC_$$*)) $$(call stamp,$$(BLOCK_TIMING_$$*))
+	$(call run_stage,$*,fix,fix.tcl,CORNERS="SS FF")
+
 # Final database, netlist and parasitics
-build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/eco_route.odb $(call stamp,$(FLOW_DIR)/final.tcl)
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/fix.odb $(call stamp,$(FLOW_DIR)/final.tcl)
 	$(call run_stage,$*,final,final.tcl,CORNERS="SS FF")
 
 # GDS by KLayout from the final DEF and the cells' layouts. The technology file
