@@ -437,9 +437,11 @@ Power
 
 The supply is 0.7 V nominal, and the timing corners run at 0.63 V (SS) and
 0.77 V (FF). You connect the chip's supply to the mesh through a bump array
-at a 50 um pitch over the whole block. The bump points that sign-off uses
-are listed in ``signoff/suwannee_tm.toml``. Inside, each partition takes its
-supply on 25 M5 pins per rail.
+at a 50 um pitch over the whole block. Each bump must have a pad of at least
+12 um, joined by vias to the M9 strap of its rail along 12 um of the strap,
+since sign-off feeds each rail there (``signoff/suwannee_tm.toml``, written
+by ``scripts/bump_sources.py``). Inside, each partition takes its supply on
+25 M5 pins per rail.
 
 The requirements allow 3% static drop per rail from the bumps to any cell.
 The drops of the two levels add, so the budget is shared as the
@@ -460,24 +462,23 @@ the power of the sustained workload at TT, where the shares are 7 mV and
      - 1%
      - its M5 supply pins, held at the supply
      - its own cells and macros
-     - 5.72 mV on VDD (0.82%), 6.43 mV on VSS (0.92%), partition run 16
-       sign-off (run 14: 2.87 and 2.85 mV)
+     - 4.97 mV on VDD (0.71%), 5.63 mV on VSS (0.80%), partition run 20
+       sign-off
    * - ``suwannee_tm``
      - 2%
-     - the M9 bump points
+     - the M9 bump pads
      - each partition's current node, joined to the middle of each of its
        M5 pins, and the top's own cells and head banks
-     - 43.9 mV on VDD (6.27%) and 52.0 mV on VSS (7.43%), both at
-       ``u_port1``, top run 11 sign-off
+     - 17.0 mV on VDD (2.43%) at ``u_port0`` and 12.2 mV on VSS (1.74%),
+       sign-off's ``ir`` group on top run 19's final database
 
 The top's share therefore starts at the bumps and ends at the partitions'
 pins, where the partition's share starts. The top's analysis takes each
-partition at the power of its own sign-off run (35.67 mW in partition run
-13, 35.70 mW in run 14, 36.2 mW in run 16) and each memory at the powers below, which are
-estimates. Top run 11's sign-off run read 356.6 mW in its ``power`` group.
-The grid has been changed since run 11 (commit ac82f1a). The flow's
-estimate of it (``make ir-estimate-suwannee_tm``) reads 6.98 mV on VDD and
-6.42 mV on VSS at the partitions, and sign-off has not been run on it.
+partition at the power of its own sign-off run (38.07 mW in partition run
+20) and each memory at the powers below, which are estimates. Top run 19's
+sign-off read 376.0 mW in its ``power`` group. The VDD drop is over the top's
+share at the partitions' current nodes, so it is listed as open in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

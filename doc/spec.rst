@@ -1320,11 +1320,19 @@ shares are 7 mV and 14 mV.
    * - partition, 1%
      - its M5 supply pins, held at the supply
      - its own cells and macros
-     - partition sign-off, ``ir`` group (run 13: 3.27 mV, 0.47%)
+     - partition sign-off, ``ir`` group (run 20: 4.97 mV on VDD, 5.63 mV
+       on VSS)
    * - top, 2%
-     - the bump points on M9 listed in ``signoff/suwannee_tm.toml``
+     - the bump pads on M9 listed in ``signoff/suwannee_tm.toml``
      - the partition pins, and the top's own cells and head-cell banks
-     - top sign-off, ``ir`` group (run 11: 43.9 mV on VDD, 52.0 mV on VSS)
+     - top sign-off, ``ir`` group (run 19: 17.0 mV on VDD, 12.2 mV on VSS)
+
+Each bump is a pad of 12 um, whose via array lands on the M9 strap of its
+rail along 12 um of the strap. Sign-off therefore feeds each rail at points
+1.3 um apart along that length of strap under every bump, which
+``scripts/bump_sources.py`` writes into ``signoff/suwannee_tm.toml``. With
+one point per bump, the whole current of a bump enters one 1.6 um square of
+M9, and run 19's final database read 18.9 mV on VDD and 20.8 mV on VSS.
 
 The partition's share therefore ends at its pins, and the top's share
 starts at the bumps and ends at those same pins. The top takes each
